@@ -1,0 +1,124 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. The table keeps each fault that was shown
+with its failing case, the fix that the plan and the specification now carry,
+and the testbench run (``+test=NAME``) or flow run that covers it. A finding
+stays open until its run has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - Port 3, slot 7 holds A, B and C in epoch 0. The event releases them
+       without touching the word, and two calendar cycles later the epoch
+       matches again, so the freed and reused descriptors go out a second
+       time.
+     - high
+     - Every release leaves its word empty. Staging clears the word's live
+       bit, and the release takes the staged copy.
+     - ``+test=review_release``
+     - open
+   * - R2
+     - Frame F passes the lateness check in the cycle its slot's event fires.
+       The release reads the word before F's write-back, and F is linked
+       behind a list already handed over, so it is never sent, refused or
+       completed.
+     - high
+     - One point of decision per port. Slot N is staged ahead of its event,
+       enqueues for it merge into the staging register, the slot closes the
+       cycle after the event is found due, and the release waits until every
+       frame admitted for the slot has merged.
+     - ``+test=review_release``
+     - open
+   * - R3
+     - Two ``tod_ns`` register stages, a calendar read, a descriptor read, a
+       prefetch write and a grant register put ``tx_valid`` 10 cycles after
+       the event, against a bound of 8.
+     - high
+     - The staged word takes the calendar read out of the series, the timers
+       compare early by the depth of the ``tod_ns`` pipeline, and the first
+       descriptor is granted from the channel's output register.
+     - ``+test=release_latency``, FIGURE ``release_latency_cycles`` at most 8
+     - open
+   * - R4
+     - A release writes next[T] = H onto a transmit list whose tail T is
+       being read, so the read returns the old pointer and H's frames are
+       lost. The writes also take link write cycles from enqueue.
+     - high
+     - Transmit lists are queues of released segments, so a release makes no
+       next-pointer write and the race cannot occur.
+     - ``+test=review_append``, and ``+test=workload`` with S = 8 on every
+       port
+     - open
+   * - R5
+     - With the map slot[1:0] ^ port[1:0], a stagger in which port p opens
+       only slots with slot mod 4 = p mod 4 puts every list in bank 0, and
+       enqueue runs at one per two cycles against 595 M/s offered.
+     - high
+     - None for every schedule, because each new list costs its single-port
+       bank a read and a write, and any fixed map onto four banks has a legal
+       schedule that loads one bank. The staged slot takes the common case off
+       the banks, the map slot[1:0] ^ port[1:0] ^ port[3:2] ^ slot[3:2]
+       spreads aligned and staggered schedules, and the bound is stated as a
+       limit of the design.
+     - ``+test=review_schedules`` with aligned, staggered and worst-case
+       schedules, and the rate of ``+test=workload``
+     - open
+   * - R6
+     - Index 37 is at the MAC for port 5 when ``rst_n`` pulses. Port 2 takes
+       index 37 after the reset, and the late done completion frees it under
+       port 2 and drives port 5's occupancy below zero. Credits reset to any
+       value are wrong for the MAC's queue.
+     - high
+     - A generation bit in ``tx_desc``, echoed in ``cpl_data``. Completions of
+       the old generation or for an index not in flight are dropped and
+       counted. Credit counts are kept across a core reset alone and count
+       returns during it.
+     - ``+test=reset_core``
+     - open
+   * - R7
+     - Port 6 has preemptable P1 and P2 prefetched at depth 2 when
+       ``hold_req[6]`` rises, and express E1 finds no free entry until the
+       hold ends.
+     - high
+     - Separate prefetch entries per class. ``PREFETCH_DEPTH`` counts entries
+       per port and class.
+     - ``+test=review_hold``
+     - open
+   * - R8
+     - Word {2, 7} holds a live list when ``rst_n`` pulses. The SRAM is not
+       cleared, so a frame enqueued after the reset is linked behind freed
+       descriptors.
+     - medium
+     - A live bitmap in flops marks every calendar word, and a core reset
+       clears it in one cycle.
+     - ``+test=reset_core``
+     - open
+   * - R9
+     - With the 16 compares precomputed, the guaranteed-minimum change must
+       add a compare, an AND and an OR after the selected count, about 150 ps
+       at the slow corner.
+     - medium
+     - The loop selects the count and then compares it with the shifted free
+       count, so the change adds one OR. Revision A keeps at least 60 ps at
+       the admit decision.
+     - Slack at the admit decision in the placed and routed run records
+     - open
+   * - R10
+     - The macros' pins give 1,796 wrapper flops, not 800, which moves
+       utilization to 47% on the first outline.
+     - medium
+     - Wrapper flops are counted from the pins, and the core is sized from
+       the first synthesis's area at 46%.
+     - Counts by unit from the first synthesis, in runs/
+     - open

@@ -1,0 +1,773 @@
+==========================================
+Calendar queue manager interface
+==========================================
+
+``cqm`` takes frame descriptors from the forwarding pipeline and completions
+from the MACs on its west edge, gives transmit descriptors to the MACs and
+takes their credits and preemption holds on its east edge, and takes the time
+of day, gives back refused buffers and serves the host's AXI4-Lite registers on
+its north edge. Every port except the AXI4-Lite ports and ``axi_rst_n`` is on
+``clk``. This document gives what you need to drive the block and to check it
+at its ports and registers.
+
+Cycles are counted on ``clk`` unless ``axi_clk`` is named. A transfer "in cycle
+t" is one whose valid and ready are both high at the rising edge that ends
+cycle t. A level "at the pin in cycle t" is the value sampled at that edge.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Port
+     - Clock
+     - Notes
+   * - ``clk``
+     - 937.5 MHz
+     - Core clock, 1066.6 ps
+   * - ``axi_clk``
+     - 468.75 MHz
+     - ``clk`` divided by two outside the block. Its rising edges are aligned
+       with every other rising edge of ``clk``.
+   * - ``rst_n``
+     - ``clk``
+     - Core reset, synchronous, active low
+   * - ``axi_rst_n``
+     - ``axi_clk``
+     - AXI4-Lite reset, synchronous, active low
+
+At power-up you hold both resets low together for at least 8 ``clk`` cycles.
+
+Ports
+=====
+
+Every input is registered in the first flop past the pin, and every output
+except ``scan_out`` is driven straight from a flop. Minimum input delays and
+output hold delays are 0 ps. Every input is driven by ``BUFx2_ASAP7_75t_R`` and
+every output sees 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 7 10 8 10 36
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Delay
+     - Use
+   * - ``clk``, ``axi_clk``
+     - in
+     - 1
+     - none
+     - south
+     - none
+     - Clocks
+   * - ``rst_n``
+     - in
+     - 1
+     - clk
+     - south
+     - 430 ps
+     - Core reset
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - axi_clk
+     - south
+     - 1070 ps
+     - AXI4-Lite reset
+   * - ``enq_valid``
+     - in
+     - 1
+     - clk
+     - west
+     - 430 ps
+     - Descriptor offered
+   * - ``enq_ready``
+     - out
+     - 1
+     - clk
+     - west
+     - 530 ps
+     - Descriptor taken when both are high
+   * - ``enq_desc``
+     - in
+     - 80
+     - clk
+     - west
+     - 430 ps
+     - Enqueue descriptor
+   * - ``cpl_valid``
+     - in
+     - 1
+     - clk
+     - west
+     - 430 ps
+     - Completion offered
+   * - ``cpl_ready``
+     - out
+     - 1
+     - clk
+     - west
+     - 530 ps
+     - Completion taken when both are high
+   * - ``cpl_data``
+     - in
+     - 32
+     - clk
+     - west
+     - 430 ps
+     - Completion
+   * - ``tx_valid``
+     - out
+     - 1
+     - clk
+     - east
+     - 480 ps
+     - One transmit descriptor in each cycle it is high, no back-pressure
+   * - ``tx_desc``
+     - out
+     - 72
+     - clk
+     - east
+     - 480 ps
+     - Transmit descriptor, valid only while ``tx_valid`` is high
+   * - ``crd_return``
+     - in
+     - 16
+     - clk
+     - east
+     - 430 ps
+     - Bit p high for one cycle returns one credit to port p
+   * - ``hold_req``
+     - in
+     - 16
+     - clk
+     - east
+     - 430 ps
+     - Level. Bit p high holds the preemptable grants of port p.
+   * - ``tod_ns``
+     - in
+     - 64
+     - clk
+     - north
+     - 590 ps
+     - Time of day in ns, advancing by 1 or 2 in every cycle in normal
+       operation
+   * - ``free_valid``
+     - out
+     - 1
+     - clk
+     - north
+     - 530 ps
+     - One refused buffer in each cycle it is high, no back-pressure
+   * - ``free_data``
+     - out
+     - 32
+     - clk
+     - north
+     - 530 ps
+     - Refused buffer, valid only while ``free_valid`` is high
+   * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[15:0]``
+     - in, out, in
+     - 1, 1, 16
+     - axi_clk
+     - north
+     - 1070 ps
+     - Write address
+   * - ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``
+     - in, out, in, in
+     - 1, 1, 32, 4
+     - axi_clk
+     - north
+     - 1070 ps
+     - Write data
+   * - ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``
+     - out, in, out
+     - 1, 1, 2
+     - axi_clk
+     - north
+     - 1070 ps
+     - Write response
+   * - ``axi_arvalid``, ``axi_arready``, ``axi_araddr[15:0]``
+     - in, out, in
+     - 1, 1, 16
+     - axi_clk
+     - north
+     - 1070 ps
+     - Read address
+   * - ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``
+     - out, in, out, out
+     - 1, 1, 32, 2
+     - axi_clk
+     - north
+     - 1070 ps
+     - Read data
+   * - ``scan_en``
+     - in
+     - 1
+     - clk
+     - south
+     - 3 ns in shift
+     - 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - clk
+     - south
+     - 3 ns in shift
+     - Chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - clk
+     - south
+     - 3 ns in shift
+     - Chain outputs, tied to 0 in the RTL and driven by the chains once they
+       are stitched
+
+The AXI4-Lite ports have no protection signals. In ``shift`` both clock ports
+run at 100 MHz in phase.
+
+Field layouts
+=============
+
+Every field is listed from the most significant bit down.
+
+.. list-table:: ``enq_desc[79:0]``
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 79:76
+     - Port
+   * - 75
+     - Preemptable (0 express, 1 preemptable)
+   * - 74:72
+     - Traffic class
+   * - 71:58
+     - Length in bytes
+   * - 57:38
+     - Buffer handle
+   * - 37:0
+     - Launch time in ns, the low 38 bits of the time of day
+
+.. list-table:: ``tx_desc[71:0]``
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 71:68
+     - Port
+   * - 67
+     - Preemptable
+   * - 66:64
+     - Traffic class
+   * - 63:50
+     - Length
+   * - 49:30
+     - Buffer handle
+   * - 29:20
+     - Descriptor index, echoed in the completion
+   * - 19
+     - Resume (1 when the grant resumes a preempted frame)
+   * - 18
+     - Generation, echoed in the completion
+   * - 17:0
+     - Launch time bits 17:0
+
+.. list-table:: ``cpl_data[31:0]``
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 31:28
+     - Port
+   * - 27:26
+     - Kind (0 done, 1 preempted, 2 resumed, 3 reserved)
+   * - 25:12
+     - Bytes sent
+   * - 11
+     - Generation
+   * - 10
+     - Reserved
+   * - 9:0
+     - Descriptor index
+
+.. list-table:: ``free_data[31:0]``
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 31:29
+     - Reason (0 threshold, 1 late, 2 beyond horizon, 3 port disabled)
+   * - 28:25
+     - Port
+   * - 24:20
+     - Reserved, 0
+   * - 19:0
+     - Buffer handle
+
+.. list-table:: Gate control list entry, 32 bits
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 31
+     - Express gate open
+   * - 30
+     - Preemptable gate open
+   * - 29
+     - Hold (1 holds preemptable grants while the entry is in effect)
+   * - 28:24
+     - Reserved
+   * - 23:0
+     - Offset of the gate event from the slot's start, in ns
+
+Admission
+=========
+
+Frames are decided one at a time in the order of their transfers. A frame
+transferred in cycle t is decided in cycle t+2 if nothing stalls, and a
+refusal shows on ``free_valid`` and ``free_data`` in the cycle after its
+decision. Refusals come out in decision order. When several reasons apply, the
+first of these is given: port disabled, late, beyond horizon, threshold.
+
+A frame of port p is refused as disabled when PORT_CFG(p) bit 0 is 0 in its
+decision cycle.
+
+Per port the block holds S, the effective slot shift (8 to 24), and B, the
+start time in ns of the next slot to be released, which is slot N. B is a
+multiple of 2^S. With L the frame's launch time and
+D = (L - B[37:0]) mod 2^38, the frame is
+
+* late when D[37] = 1, or when D < 2^S and slot N is closed in the decision
+  cycle,
+* otherwise beyond the horizon when D >= 64 * 2^S,
+* otherwise linkable, onto the list of its port, its class (the preemptable
+  bit) and slot L[S+5:S], with epoch L[S+6].
+
+A linkable frame is admitted when occ[p] < T and refused for the threshold
+otherwise. F is the free descriptor count (0 to 1024), occ[p] the number of
+descriptors of port p admitted and not yet completed as done, and k the signed
+CTRL field. T is F shifted left by k when k >= 0 and F shifted right by -k
+(rounding down) when k < 0. With F = 0 every frame is refused. The F and occ
+seen by a decision include every earlier decision and every done completion
+applied in an earlier cycle.
+
+``enq_ready`` falls while decisions cannot be taken, which happens when no free
+index is ready although F > 0, or when the calendar bank that a frame needs is
+blocked. Decisions then slip, and their order never changes. Without stalls the
+block takes one frame per cycle.
+
+Gate events and release
+=======================
+
+Slot i of a port is governed by its gate control list entry i. The event of
+slot N falls at E = B + offset of entry N, in 64 bits. Let c be the first cycle
+in which ``tod_ns`` at the pin is at least E. The block finds the event due in
+cycle c or c+1, never earlier. Slot N is closed from the cycle after the event
+is found due until its release. Decisions in cycle c or earlier therefore see
+slot N open, decisions from cycle c+2 on see it closed, and a decision in cycle
+c+1 may see either.
+
+At the release the slot's two lists are appended to the port's transmit lists,
+the entry's gate bits take effect, B advances by 2^S and N by one (mod 64). The
+release waits until every frame admitted for slot N has been linked, until
+the slot's word has been staged, and until the selector has room for the
+segments. At most one port is released per cycle, and events of one port are
+released in slot order.
+
+For an idle port, ``tx_valid`` shows the slot's first express descriptor no
+later than cycle c+8 when all of these hold: the express gate of entry N is
+open, the port has credit, no frame for slot N is in the pipeline, and no
+other port or list contends.
+
+The gate control list is an SRAM and is not initialized at power-up. You
+write all 64 entries of a port before you enable it. Until then its timers run
+on whatever the entries hold, and its gates may open with nothing to send.
+
+After a forward step of ``tod_ns`` the passed events of a port are released one
+after another, a few cycles apart, each with its own lists and gate bits.
+After a backward step the port waits until ``tod_ns`` reaches E again, and
+frames with launch times before B are refused as late.
+
+A port initializes after a core reset, and at the release that follows a
+change of S. Its B becomes the time of day with the low S bits cleared, N
+becomes bits [S+5:S] of the time of day, and entry N is read. The time of day
+used is one that the pin held in the three cycles before. Until the first
+event after a core reset both gates are closed and the hold bit is 0.
+
+Transmit
+========
+
+A grant is made for at most one port per cycle and shows as ``tx_valid`` with
+``tx_desc``. The port is chosen round robin over the ports that have an
+eligible descriptor and credit. Within a port express goes first. An express
+descriptor is eligible while the express gate is open. A preemptable
+descriptor is eligible while the preemptable gate is open, ``hold_req`` for the
+port is low and the entry's hold bit is 0. Within a class descriptors go out
+in list order, and lists in release order.
+
+Every grant carries the generation bit. The in-flight bitmap marks the index
+from its grant until a done completion for it is applied.
+
+Credits
+-------
+
+Each port has a count of outstanding descriptors, from 0 to 15. A port has
+credit while its count is below its credit limit in PORT_CFG. Let g be 1 when
+a grant of the port is decided in a cycle, and r be 1 when the port's
+``crd_return`` bit was high at the pin in the cycle before. At the end of the
+cycle the count becomes count + 1 - r when g is 1, and max(count - r, 0) when
+g is 0. A return that finds the count at 0 without a grant is lost.
+
+A grant decided in cycle g shows on ``tx_valid`` in cycle g+1, so the grant
+shown in cycle g+1 is already counted by the decision of that cycle. A credit
+returned at the pin in cycle t first counts for the grant shown in cycle t+3.
+
+Returns are counted during a core reset too. The count is kept across a reset
+of one domain alone and is cleared only while both resets are low.
+
+Hold
+----
+
+``hold_req`` is registered at the pin and used by the grant decision of the next
+cycle. When bit p is high at the pin in cycle t, no preemptable descriptor of
+port p shows on ``tx_valid`` in cycle t+2 or later while the bit stays high. A
+preemptable descriptor of port p may still show in cycle t+1. When the bit is
+low again at the pin in cycle t, preemptable grants of port p may show from
+cycle t+2.
+
+Preemption and resume
+---------------------
+
+A preempted completion that passes the check below stores its index and bytes
+sent as the port's resume state and sets the port's resume flag. The index
+stays in flight. While the flag is set, the port's next preemptable grant sends
+that descriptor again with the resume bit 1, ahead of every other preemptable
+descriptor of the port, and clears the flag. A resumed grant takes a credit
+like any other. A later preempted completion of the same index sets the state
+again.
+
+Completions
+===========
+
+A completion transferred in cycle t is applied at the end of cycle t+2, and
+decisions from cycle t+3 on see it. ``cpl_ready`` is high except during and
+after a core reset, as given under Resets. One completion is taken per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Kind
+     - Effect
+   * - done
+     - When the index is in flight and the generation matches, the index is
+       freed (F + 1), occupancy of the port in ``cpl_data`` falls by one, and
+       the in-flight mark is cleared. If the port's resume flag is set for
+       that index, the flag is cleared. Otherwise the completion is dropped
+       and counted in CPL_DROPS.
+   * - preempted
+     - When the index is in flight and the generation matches, the resume
+       state is set as above. Otherwise it is dropped and counted in
+       CPL_DROPS.
+   * - resumed
+     - Counted in CPL_RESUMED, no other effect.
+   * - reserved
+     - Dropped and counted in CPL_DROPS.
+
+The port field of a completion must name the port of its grant. The block
+does not check it.
+
+Registers
+=========
+
+The host reaches the registers through AXI4-Lite with 16-bit byte addresses
+and 32-bit data. Address bits [1:0] are ignored. Unmapped addresses read 0 and
+ignore writes. Reserved fields read 0 and ignore writes. Every response is OKAY
+(0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 10 50
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+   * - 0x0000
+     - ID
+     - RO
+     - 0x43514D01
+   * - 0x0004
+     - CTRL
+     - RW
+     - 0
+   * - 0x0008
+     - STATUS
+     - RO
+     - live
+   * - 0x000C
+     - LAUNCH_MISS
+     - RO
+     - 0, reserved for revision B
+   * - 0x0010
+     - REFUSE_THRESHOLD
+     - RO
+     - 0
+   * - 0x0014
+     - REFUSE_LATE
+     - RO
+     - 0
+   * - 0x0018
+     - REFUSE_HORIZON
+     - RO
+     - 0
+   * - 0x001C
+     - REFUSE_DISABLED
+     - RO
+     - 0
+   * - 0x0020
+     - CPL_DROPS
+     - RO
+     - 0
+   * - 0x0024
+     - CPL_RESUMED
+     - RO
+     - 0
+   * - 0x0100 + 16p
+     - PORT_CFG(p)
+     - RW
+     - 0x0004_0C00
+   * - 0x0104 + 16p
+     - PORT_STATUS(p)
+     - RO
+     - live
+   * - 0x0108 + 16p
+     - PORT_RESUME(p)
+     - RO
+     - 0
+   * - 0x1000 + 256p + 4i
+     - GCL(p, i)
+     - RW
+     - none, SRAM
+
+Here p is the port (0 to 15) and i the entry (0 to 63). The six counters at
+0x0010 to 0x0024 are 32-bit counts of refusals by reason and of completions,
+saturating at 2^32 - 1 and cleared only by a core reset.
+
+.. list-table:: Register fields
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Register
+     - Bits
+     - Field
+   * - CTRL
+     - 2:0
+     - k of alpha = 2^k, two's complement, -4 to 3
+   * - STATUS
+     - 10:0
+     - Free descriptor count F
+   * - STATUS
+     - 16
+     - Core ready
+   * - LAUNCH_MISS
+     - 4, 3:0
+     - Flag and port, reading 0 in revision A
+   * - PORT_CFG
+     - 0
+     - Enable, reset 0
+   * - PORT_CFG
+     - 12:8
+     - Slot shift S, reset 12. A write below 8 stores 8, and one above 24
+       stores 24.
+   * - PORT_CFG
+     - 19:16
+     - Credit limit, reset 4. A limit of 0 stops the port's grants.
+   * - PORT_CFG
+     - 27:24
+     - Guaranteed minimum, reading 0 in revision A
+   * - PORT_STATUS
+     - 10:0
+     - Occupancy
+   * - PORT_STATUS
+     - 15:12
+     - Outstanding credits
+   * - PORT_STATUS
+     - 21:16
+     - Next slot N
+   * - PORT_STATUS
+     - 24
+     - Express gate open
+   * - PORT_STATUS
+     - 25
+     - Preemptable gate open
+   * - PORT_STATUS
+     - 26
+     - Hold bit of the entry in effect
+   * - PORT_STATUS
+     - 27
+     - Resume flag
+   * - PORT_RESUME
+     - 13:0
+     - Bytes sent of the resume state
+   * - PORT_RESUME
+     - 25:16
+     - Index of the resume state
+   * - GCL
+     - 31:0
+     - The gate control list entry
+
+PORT_CFG writes, and how they act on frames in flight, are covered under
+"Where requests meet". A change of S shows in PORT_CFG at once and takes effect
+at the port's next release.
+
+AXI4-Lite behaviour
+===================
+
+The front end serves one transaction at a time. It takes a write when both
+``axi_awvalid`` and ``axi_wvalid`` are high, raising ``axi_awready`` and
+``axi_wready`` together for one cycle. It takes a read by raising
+``axi_arready`` for one cycle. When a write and a read are both waiting in the
+same cycle, the write is taken first. No new address is taken until the
+response of the last one has been accepted by ``axi_bready`` or ``axi_rready``.
+Writes honour ``axi_wstrb`` byte by byte.
+
+A write is applied in the core before its response is given. A read returns
+the value of one ``clk`` cycle between its acceptance and its response. Outside
+resets, a register access is answered within 16 ``axi_clk`` cycles of its
+acceptance, and a gate control list access within 32.
+
+A write to a gate control list entry is a read-modify-write of the 64-bit word
+that holds the entry and its pair, made by the gate engine between its own
+timer reads. The other entry of the word is never changed by it.
+
+The readies ``axi_awready``, ``axi_wready`` and ``axi_arready`` stay low while
+``axi_rst_n`` is low, while the core is in reset and until the core is ready
+after it.
+
+Resets
+======
+
+Core reset alone
+----------------
+
+Let ``rst_n`` be low at the pin first in cycle r. From cycle r+3 every
+``clk``-domain output holds its reset value: ``enq_ready``, ``cpl_ready``,
+``tx_valid`` and ``free_valid`` are low. Transfers taken in cycles r to r+2 are
+lost with the rest of the block's state. The reset empties every queue without
+returning the buffers of queued frames, sets F to 1024, clears occupancy, the
+in-flight bitmap and the resume state, closes every gate, returns every
+register in the core to its reset value and clears the six counters. The gate
+control list keeps its contents. Credit counts are kept, and returns are
+counted during the reset.
+
+Let ``rst_n`` be high at the pin first in cycle r'. The generation bit is
+inverted, and grants after the reset carry the new value. ``enq_ready`` and
+``cpl_ready`` rise no later than cycle r' + 16, and STATUS bit 16 reads 1 from
+then on. A frame transferred in the first cycle ``enq_ready`` is high is decided
+against an empty calendar with F = 1024. Because PORT_CFG resets with the port
+disabled, it is refused as disabled. A completion transferred in the first
+cycle ``cpl_ready`` is high finds the in-flight bitmap clear and is dropped.
+
+An AXI4-Lite transaction in progress during a core reset completes after the
+core reset ends. Its response follows the core's readiness. A write whose
+response comes before cycle r+3 may be undone by the reset, and one whose
+response comes later is applied after the reset.
+
+AXI4-Lite reset alone
+---------------------
+
+Let ``axi_rst_n`` be low at the pin first in ``axi_clk`` cycle a. From ``axi_clk``
+cycle a+3 the AXI4-Lite outputs hold their reset values, with every ready and
+valid low. The transaction in progress is dropped without a response. If it was
+a write, it is applied completely or not at all. The core and its registers
+keep running. When ``axi_rst_n`` is high at the pin first in cycle a', the front
+end leaves reset at cycle a'+3 at the latest, and an address offered in the
+first cycle its ready is high is taken.
+
+Both resets
+-----------
+
+While both resets are low together, the credit counts and the generation bit
+are cleared as well.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Enqueue for slot N and the event of slot N
+     - A frame decided in cycle c or earlier is linked and released with
+       slot N. A frame decided from cycle c+2 on with D < 2^S is refused as
+       late. A frame decided in cycle c+1 gets one of the two outcomes, never
+       both and never neither.
+   * - Frames in flight when the event fires
+     - Every frame admitted for slot N before it closed is released with
+       slot N. The release waits for the last of them, which can add up to
+       three cycles to the release.
+   * - Enqueue and release on one list
+     - A release hands over exactly the frames admitted for that list before
+       the slot closed, in admission order. An enqueue after the release with
+       the same slot number belongs to the next calendar cycle (D of 63 slots
+       or more) and goes into the emptied word.
+   * - Completion and allocation of one index
+     - An index freed by a done completion can be given out again only after
+       the completion is applied. When it is given out again is free. F counts
+       it from cycle t+3.
+   * - Done completion for an index not in flight, of the old generation, or
+       repeated
+     - Dropped and counted in CPL_DROPS. F, occupancy, the in-flight bitmap
+       and the resume state do not change.
+   * - AXI write and gate engine read of one GCL word
+     - A timer read after the write's response sees the new entry. A timer
+       read during the write sees the whole old entry or the whole new one.
+       The other entry of the word is never disturbed. The pending entry N
+       has been read at the previous release, so a write to it applies one
+       calendar cycle later.
+   * - Two AXI accesses to one register
+     - They are served one after the other. When a read and a write wait
+       together, the write goes first and the read returns the written value.
+   * - PORT_CFG write while frames of the port are in flight
+     - Frames decided before the write is taken use the old value, and frames
+       decided after its response use the new one. A frame decided in between
+       may use either, and each decision uses one value. A disable leaves
+       frames already admitted to go out. A new S applies from the port's next
+       release, and frames decided before it keep the slot computed with the
+       old S. A new credit limit applies to grants decided after the write is
+       applied.
+   * - CTRL write while frames are in flight
+     - As for PORT_CFG. Each decision uses one value of k.
+   * - Credit returned in the cycle of a grant
+     - A return at the pin in the cycle ``tx_valid`` shows a grant of the same
+       port is counted two cycles later, after that grant. Both are counted,
+       by the rule under Credits.
+   * - ``hold_req`` rising in the cycle of a grant
+     - A preemptable grant of the port shown in that cycle (t) or the next
+       (t+1) goes out. None is shown from cycle t+2 on.
+   * - Two ports due in one cycle
+     - They are released in different cycles, round robin. Which goes first is
+       free.
+   * - Core reset in mid-transfer
+     - As under Resets. Transfers taken up to cycle r+2 are lost.
+       Completions and credits for earlier grants may still arrive after the
+       reset, where completions are dropped by the checks and credits are
+       counted.
+   * - AXI4-Lite reset in mid-transfer
+     - The transaction is dropped without a response, as under Resets.

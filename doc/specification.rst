@@ -1,0 +1,779 @@
+=========================
+Calendar queue manager
+=========================
+
+The calendar queue manager (``cqm``) holds the descriptors of frames that carry
+a launch time and releases them to the transmit side of a 16-port 25GbE
+time-sensitive-networking switch on each port's gate schedule. There is one per
+chip, and it carries industrial and in-vehicle backbone traffic. The forwarding
+pipeline offers one 80-bit descriptor per cycle. Each frame is admitted by a
+dynamic threshold on the free descriptor count, stored, and linked onto a list
+that belongs to its port, its class (express or preemptable) and the gate slot
+of its launch time. When the gate event of that slot fires, the slot's lists
+are handed to the port's transmit lists, and a 16-way selector grants one
+transmit descriptor per cycle against the MAC's credits. Completions from the
+MAC free the descriptors. Refused frames give their buffer back on the
+buffer-free interface.
+
+The block is implemented flat in ASAP7 at 937.5 MHz (1066.6 ps), which is
+12/5 of the 390.625 MHz 25GBASE-R MAC clock. It holds about 50,000 cells and
+twelve SRAM macros. What you see at the ports and registers, with every
+latency and every ordering rule, is specified in the interface document
+(``interface.rst``). This document is the plan: how the block is built, why,
+and where its limits are.
+
+Units
+=====
+
+The top, ``cqm``, only instantiates and connects the units below. Every unit
+runs on ``clk`` except the AXI4-Lite front end, which runs on ``axi_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Unit
+     - Module
+     - Function
+   * - Enqueue and admission
+     - ``cqm_admit``
+     - Input skid register, slot and bank of each frame, the one-cycle
+       admission decision, occupancy per port, refusals on ``free_*``
+   * - Free list
+     - ``cqm_alloc``
+     - 1,024-bit flop bitmap of free indices, a ready queue per descriptor
+       bank refilled by a pipelined find-first-set, free count
+   * - List update
+     - ``cqm_link``
+     - Calendar read-modify-write with bypass, write-holding register per
+       bank, live bitmap, stage lane and staging registers, next-pointer link
+       writes
+   * - Gate engine
+     - ``cqm_gate``
+     - ``tod_ns`` pipeline, 16 port timers, gate control list reads, slot
+       closing and release
+   * - Transmit selector
+     - ``cqm_txsel``
+     - Transmit segment queues, fetch engine, prefetch per port and class,
+       grant with credits and hold, preemption resume, completions,
+       generation bit, in-flight bitmap
+   * - Registers
+     - ``cqm_regs``
+     - AXI4-Lite front end on ``axi_clk``, register file on ``clk``, gate
+       control list accesses through the gate engine
+   * - Memory wrappers
+     - ``cqm_sram_256x64``, ``cqm_rf_128x64``
+     - One wrapper per macro type, inputs and outputs registered
+   * - Clock gate
+     - ``cqm_clock_gate``
+     - Wraps the library's integrated clock gate, test enable tied to
+       ``scan_en``
+
+The sizing parameter is ``PREFETCH_DEPTH``, the number of descriptors
+prefetched per port and class. It is planned at 2 and may be set from 1 to 4
+without changing throughput. The first synthesis sets it to the value whose
+cell count lies nearest 50,000.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Store
+     - Macros
+     - Organization
+   * - Descriptor store
+     - ``u_desc_store[0..3]``, ``fakeram_256x64``
+     - Index bits [1:0] select the bank and [9:2] the row. One 64-bit
+       descriptor per word.
+   * - Next pointers
+     - ``u_next_ptr[0..1]``, ``fakeregfile_128x64``
+     - Index bit [9] selects the macro, [8:2] the row and [1:0] one of four
+       16-bit lanes, with the 10-bit pointer in the lane's low bits. Lanes
+       are written under the bit mask.
+   * - Calendar
+     - ``u_calendar[0..3]``, ``fakeram_256x64``
+     - One word per port and slot. The bank is
+       slot[1:0] ^ port[1:0] ^ port[3:2] ^ slot[3:2] and the row is
+       {port, slot[5:2]}.
+   * - Gate control list
+     - ``u_gcl[0..1]``, ``fakeram_256x64``
+     - One word per port and entry pair. Port bit [0] selects the bank,
+       {port[3:1], entry[5:1]} the row and entry[0] the half (0 is bits 31:0).
+
+A calendar word holds the express list in bits 31:0 and the preemptable list in
+bits 63:32. Each list has a head (bits 9:0), a tail (19:10), a count (30:20) and
+an epoch bit (31). The stored descriptor keeps the buffer handle (63:44), the
+length (43:30), the traffic class (29:27) and the low 27 bits of the launch
+time (26:0). Its port and class are implied by the list that holds it.
+
+The kit's Verilog model of ``fakeregfile_128x64`` has the wrong ports, so the
+testbench uses a model written from the macro's LEF and Liberty pins. The
+``fakeram_256x64`` has no write mask, so every partial write is a
+read-modify-write.
+
+Pipelines
+=========
+
+Every port input is registered in the first flop past the pin and every port
+output is driven straight from a flop. A wrapper registers the request of a
+macro at the end of the cycle in which it is presented, the macro is accessed
+in the next cycle, and its output is registered in the channel beside it. Read
+data are therefore valid three cycles after the request is presented. A write
+presented in cycle t is in the array from cycle t+2.
+
+Enqueue
+-------
+
+An enqueue moves through five stages, one per cycle, without stalls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - E0
+     - The skid register (two entries) holds the descriptor. The frame's slot
+       (launch[S+5:S]), epoch (launch[S+6]), calendar bank and row are
+       computed with the port's effective slot shift S.
+   * - E1
+     - Admission is decided (see below). On admission the ready index is taken
+       from the free list, the descriptor write to its bank is presented, and
+       occupancy and the free count are updated. The calendar read of the word
+       is presented in the same cycle, before the decision is known, unless a
+       newer copy is held inside the block or the word is not live. A refusal
+       is registered toward ``free_*``.
+   * - E2
+     - Calendar and descriptor macros are accessed.
+   * - E3
+     - Calendar read data are registered in the channel.
+   * - E4
+     - The list is merged with the newest copy of the word. The result is
+       written to the port's staging register when the word is the port's
+       staged slot, and otherwise to the bank's write-holding register. An
+       append onto a non-empty list writes next[old tail] = index.
+
+The decision drives only the enables of the descriptor write, the index take
+and the link operation. Addresses and data come from E1's flops, so the
+decision's fan-out stays small and inside the west region.
+
+A calendar read of a word that is in E2 to E4, waits in a write-holding
+register, or is staged takes the newest copy from there. Repeated enqueues to
+one list therefore need no read. A word whose live bit is clear is known to be
+empty and is not read either. Each bank has one write-holding register, which
+drains into the macro on any cycle in which the bank is not read. When E1 needs
+a read of a bank whose holding register is still full, E1 stalls, ``enq_ready``
+falls once the skid register is full, and decisions slip without changing
+order. E1 also stalls while the free count is above zero but no index is ready.
+
+Stage lane and staging
+----------------------
+
+Each port has one point of decision for its next slot N. As soon as N
+advances, the gate engine asks the link unit to stage word N. The stage lane
+reads the word in a cycle in which its bank is free, takes the newest copy from
+the pipeline and the holding register, clears the word's live bit and loads
+the port's 64-bit staging register. From then on every enqueue for slot N (the
+7-bit slot and epoch matching) merges into the staging register and costs no
+bank access. In normal operation staging completes long before the event,
+because a slot lasts at least 2^8 ns, which is 240 cycles.
+
+Release
+-------
+
+The event of slot N becomes due when ``tod_ns`` reaches the event time E (see
+Gate events). The ``tod_ns`` input register and the registered distribution
+stage delay the time by two cycles, so each timer compares the delayed time
+plus 2 ns, the least the time can advance in two cycles. The event is then
+found due in the cycle in which ``tod_ns`` at the pin first reaches E, or in the
+cycle after, and never earlier.
+
+The release of an idle port, in the worst case, runs as follows, where d is
+the cycle in which the event is found due.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Step
+   * - d
+     - The timer finds the event due. The release arbiter picks one port.
+   * - d+1
+     - The release is registered. The link unit moves the staged word into
+       its release register and the slot's gate bits take effect.
+   * - d+2
+     - The selector loads the segments and presents the read of the first
+       express descriptor to its bank. The read of its next pointer is
+       presented in the same cycle.
+   * - d+3
+     - The descriptor macro is accessed.
+   * - d+4
+     - The descriptor is registered in the channel.
+   * - d+5
+     - The grant takes the descriptor from the channel's output register,
+       and the prefetch entry is written in parallel.
+   * - d+6
+     - ``tx_valid`` is high with the descriptor.
+
+Since d is at most one cycle after the pin reaches E, ``tx_valid`` follows at
+most seven cycles after it, one cycle inside the bound that the interface
+states. The gate control list entry and the next slot's calendar word are read
+ahead and never sit in this series.
+
+The release waits while a frame admitted for slot N is still between E1 and
+its merge, while the staging of word N is not complete, or while the
+selector's segment queue for the port has no room. Only one port is released
+per cycle.
+
+Fetch and grant
+---------------
+
+A transmit list is a queue of released segments, each a head index and a
+count. Appending a segment needs no next-pointer write, so a release can
+never race a pointer read. The fetch engine presents one descriptor read and
+one next-pointer read per cycle, round robin over the lists that have prefetch
+room and no pointer read pending. It skips the descriptor bank that E1 writes
+in that cycle, which it knows from flops one cycle ahead. Express and
+preemptable entries are prefetched apart, so preemptable entries held by a
+closed gate or by ``hold_req`` never keep an express frame out.
+
+The grant picks one port per cycle, round robin over the ports that have an
+eligible descriptor and credit. Within a port express goes first. The grant
+is decided from registered inputs and counters, and ``tx_desc`` is registered
+at the east edge, so ``tx_valid`` follows the decision by one cycle.
+
+Completions
+-----------
+
+A completion is registered at the west edge, checked in the next cycle against
+the in-flight bitmap and the generation bit, and applied at the end of that
+cycle. A done completion frees its index into the bitmap, lowers the port's
+occupancy and raises the free count. The allocator's find-first-set picks up
+the freed index some cycles later, but the free count includes it at once.
+
+Admission
+=========
+
+The admission rule is Choudhury's dynamic threshold scheme, as described in
+Subasi and Koklukaya, Performance improvement of dynamic buffered ATM switch,
+section 1.
+The longest queue that a port may hold is proportional to the unused part of
+the common descriptor pool, so one busy port can never take the whole pool,
+and an idle pool lets a single port grow. Here the pool is the 1,024
+descriptors, the queue is a port's occupancy (descriptors admitted and not yet
+completed as done), and the factor alpha is a power of two, 2^k with k from
+-4 to 3 in CTRL. A frame is admitted while occupancy is below alpha times the
+free count F.
+
+Each decision sees the occupancy and free count left by the previous frame
+and by every done completion applied in an earlier cycle, so the rule closes a
+loop of one cycle. The loop is built in one form on purpose. The port's count
+is selected first (a 16-way multiplexer of 11-bit counts, steered by E1's port
+flop), and the selected count is then compared with the free count shifted by
+k. The shift is steered by a register, so it settles early. The new counts are
+precomputed as count + 1 and count - 1 and chosen by the decision. The loop is
+about 14 levels of logic and stays inside the west region.
+
+The guaranteed-minimum change (see Late changes) adds a second term that
+compares the same selected count with the port's minimum. That compare is
+shorter than the threshold compare and runs beside it, so the change adds a
+single OR at the decision. Revision A keeps at least 60 ps of setup slack at
+the admit decision for it.
+
+Late, beyond-horizon and disabled refusals do not depend on the previous
+decision. They take the full cycle beside the loop and join the decision at
+its last gate.
+
+Calendar, slots and epochs
+==========================
+
+Each port has a slot width of 2^S ns, with S from 8 to 24 set per port. The 64
+slots of a port form its calendar cycle, and slot i is governed by gate control
+list entry i. A frame's slot is launch[S+5:S] and its epoch is launch[S+6]. The
+gate engine holds, per port, the start time B of the next slot to be released
+(slot N), aligned to 2^S.
+
+A frame's offset D is its 38-bit launch time L less the low 38 bits of B,
+taken modulo 2^38. A frame is late when D is negative, or when it falls in
+slot N after slot N has closed. It is beyond the horizon when D reaches 64
+slots. Every other frame is linked onto its slot. The interface document
+states the rule exactly. Note that lateness is judged against the release of
+the frame's slot and not against the time of day, so a frame whose launch
+time has passed is still linked while its slot is held.
+
+The window's edges behave as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Offset D from B
+     - Outcome
+   * - D = 0
+     - Slot N. The frame merges into the staging register while slot N is
+       open and is refused as late once it is closed.
+   * - D = 2^S - 1, slot open
+     - Slot N, as for D = 0. This is the last nanosecond of the slot.
+   * - D = 2^S - 1, slot closed
+     - Refused as late.
+   * - D = 2^S
+     - Slot N+1, linked even while slot N is closed.
+   * - D = 64 * 2^S - 1
+     - Slot N+63 (mod 64), the word released last, which its release left
+       empty. Its 7-bit slot and epoch is N7 + 63 (mod 128).
+   * - D = 64 * 2^S
+     - Refused as beyond the horizon. Its slot number equals N, which the
+       horizon keeps apart.
+   * - D[37] = 1
+     - Refused as late. This covers every launch time before B and every
+       launch time more than 2^37 ns ahead.
+   * - Wrap of L at 2^38
+     - No effect. D is taken modulo 2^38, and 2^38 is a multiple of
+       2^(S+7), so slot and epoch run on across the wrap.
+
+A one-bit epoch repeats every second calendar cycle, so it cannot mark a
+released list as stale. Every release therefore leaves its word empty, by
+clearing the word's live bit when it is staged. Within the horizon a word only
+ever holds frames of one calendar cycle. The epoch lets the link unit tell an
+enqueue for the staged slot N from one for the same slot number a calendar
+cycle later, which goes into the emptied word.
+
+Gate events
+===========
+
+An entry of the gate control list holds an express gate bit, a preemptable
+gate bit, a hold bit and a 24-bit offset in ns. The event of slot N has the
+64-bit time E = B + offset. At the event, slot N is closed. Once every frame
+admitted for slot N has merged, the slot's two lists go to the selector, the
+entry's gate bits take effect, B advances by 2^S and N by one (mod 64). The
+entry of the new slot N is then read and its event time computed, long before
+that event falls due.
+
+Events fire in slot order, one at a time per port. An offset of 2^S or more
+puts the event after the slot's own time. That is legal, and the schedule then
+runs behind the time of day.
+
+After a core reset, and at the first event after a change of S, a port
+initializes from the time of day. B is tod with its low S bits cleared (the
+start of the slot that holds the current time), N is tod[S+5:S], and entry N
+is read. Both gates are closed and hold is 0 until the first event.
+
+Transmit
+========
+
+A port's express descriptor is eligible when the express gate is open. A
+preemptable descriptor is eligible when the preemptable gate is open,
+``hold_req`` for the port is low and the current entry's hold bit is 0. Within a
+class descriptors go in list order and lists in release order.
+
+Credits are counted per port as outstanding descriptors. A grant adds one and
+each cycle with the port's ``crd_return`` bit high takes one away, never below
+0. A port is granted only while its count is below its credit limit in
+PORT_CFG.
+
+A preempted completion stores the descriptor index and the bytes sent as the
+port's resume state, and the index stays in flight. The port's next
+preemptable grant sends that descriptor again with the resume bit set, ahead
+of any other preemptable descriptor of the port.
+
+Each grant carries a generation bit, which the completion echoes. The bit is
+inverted at the end of each core reset. A completion is acted on only when its
+index is in flight and its generation matches. Any other is dropped and
+counted. That keeps completions for grants made before a core reset from
+freeing an index that was given out again after it.
+
+Resets
+======
+
+Each reset input is registered where it enters, and each unit takes its own
+registered copy. Both resets are synchronous and active low.
+
+A reset of ``rst_n`` alone empties every queue, fills the free list, clears
+occupancy, the live bitmap and the in-flight bitmap, closes every gate and
+returns the registers to their reset values. The live bitmap is in flops and
+clears in one cycle, so the calendar SRAM needs no clearing pass. The gate
+control list is an SRAM and keeps its contents. The credit counters are kept,
+and returns are still counted during the reset, so no port overfills the MAC's
+queue and no port is left without credit. The buffers of frames that were
+queued are not returned on ``free_*``. The generation bit is inverted when the
+reset ends. While the reset lasts, and for a few cycles after it, the ready
+outputs are low.
+
+A reset of ``axi_rst_n`` alone drops the AXI transaction in progress and leaves
+the core and its registers running.
+
+The credit counters and the generation bit are cleared only while both resets
+are low together, which a power-up does.
+
+Mode changes
+============
+
+The port enable (PORT_CFG) gates admission only. A disabled port refuses new
+frames, and its timers, releases and transmission go on, so its queued frames
+still go out.
+
+A change of S takes effect at the port's next event. The port releases slot N
+under the old width and then initializes from the time of day with the new
+width. Frames already linked stay in their words and go out when the new
+schedule reaches each word, which can be earlier or later than their launch
+times. To change S cleanly, you disable the port, wait until its occupancy in
+PORT_STATUS is 0, write S, and enable the port after N has moved.
+
+A gate control list entry is read when the slot before it is released, so the
+entry of the pending slot N has already been read. A write to any other entry
+applies from its next read. A write to entry N applies one calendar cycle
+later. You can read N from PORT_STATUS before you rewrite a running schedule.
+
+A forward step of ``tod_ns`` makes the passed events due at once. They fire one
+after another, each a few cycles after the last, and release their lists late.
+Recovery takes one event per slot passed, so a large step on a narrow slot
+takes long (a step of 1 s at S = 8 passes about four million slots). A
+backward step holds the port until ``tod_ns`` reaches E again. Its gates stay as
+they are, and frames that launch before B are refused as late.
+
+Throughput
+==========
+
+The block takes one enqueue and one transmit descriptor per cycle, 937.5 M/s
+each, against the 595 M/s of minimum-size frames on sixteen 25GbE ports.
+Enqueues to the staged slot cost no bank access, and repeated enqueues to one
+list are served from the bypass. An enqueue to a live word that is held
+nowhere inside the block costs its calendar bank a read and, later, a write.
+The banks are single-ported, so a stream of enqueues to distinct live words of
+one bank runs at one enqueue per two cycles at worst, 468.75 M/s.
+
+The bank map slot[1:0] ^ port[1:0] ^ port[3:2] ^ slot[3:2] spreads the
+schedules that switches use. An aligned schedule, in which every port opens the
+same slots, puts four ports in each bank. A four-way stagger, in which port p
+opens the slots with slot mod 4 = p mod 4, is spread by slot[3:2] and
+port[3:2]. No fixed map onto four banks spreads every schedule, and for this
+map the worst case is a sixteen-way stagger in which port p opens only the
+slots with slot[3:0] = p. All of its words fall in bank 0.
+
+The descriptor store has no conflict, because the fetch engine skips the bank
+that E1 writes. The next-pointer macros take at most one link write per cycle
+and one pointer read per cycle on separate ports.
+
+Size
+====
+
+The table counts flops and cells per unit at a depth of 2. It starts from the
+planning figures and adds what the review's fixes brought in: the live bitmap
+and the staging registers in the list update (the staging registers move there
+from the gate engine) and the in-flight bitmap in the selector. The wrapper
+flops follow from the macros' pins, which are 74 inputs and 64 outputs on each
+``fakeram_256x64`` and 144 and 64 on each ``fakeregfile_128x64``, 1,796 flops in
+all. Every figure is an estimate until the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Unit
+     - Flops
+     - Cells
+   * - Enqueue and admission
+     - 900
+     - 5,000
+   * - Free list
+     - 1,300
+     - 6,500
+   * - List update, with live bitmap and staging registers
+     - 2,950
+     - 9,900
+   * - Gate engine
+     - 2,400
+     - 8,500
+   * - Transmit selector, with in-flight bitmap
+     - 6,000
+     - 21,400
+   * - Registers
+     - 1,200
+     - 4,500
+   * - Memory wrappers
+     - 1,800
+     - 4,000
+   * - Total
+     - 16,550
+     - 59,800
+
+A depth of 1 removes about 2,400 flops of prefetch buffer and about 3,500
+cells, which gives about 56,000. The estimate thus points to a depth of 1. If
+the first synthesis confirms it, the block lands above 50,000 at every depth,
+and no logic is added or removed to reach a size.
+
+Floorplan
+=========
+
+The core is a rectangle of aspect 1.6 at 46% utilization, counting the macros.
+The planning figures give about 8,100 um2 of cells. The macros take
+10 x 16.72 x 42.0 um plus 2 x 8.36 x 33.6 um, which is 7,584 um2. The core
+area is then (8,100 + 7,584) / 0.46 = 34,096 um2, which gives about
+233 x 146 um. The cells start near 31% of the area the macros leave free. The
+core is sized again from the first synthesis's area. Each 1,000 um2 of cells
+above the plan adds about 7.5 um of width and 4.7 um of height, so the
+estimate above gives about 238 x 149 um.
+
+Macro rows
+----------
+
+The macros sit in two rows flush with the south and north core edges. All of
+their pins are on one edge in M4, so only the orientations R0 and MY are used.
+Each pair faces across a 14 um channel (MY to the west, R0 to the east) that
+holds each bank's input and output registers. A ``fakeram_256x64`` pair needs
+276 wrapper flops in 14 x 42.0 = 588 um2, and a ``fakeregfile_128x64`` pair 416
+flops in 14 x 33.6 = 470 um2. At about 0.36 um2 per scan flop the channels are
+about 17% and 32% full before buffers, which leaves room for the
+multiplexers and the hold buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - Row
+     - From x (um), west to east
+     - Contents
+   * - South
+     - 0 to 18
+     - Scan pins, no macro
+   * - South
+     - 20 to 50.7
+     - Next-pointer pair
+   * - South
+     - 53 to 100.4
+     - Descriptor store banks 0 and 1
+   * - South
+     - 100.4 to 132.6
+     - Window for the clock and reset pins, centered at 116.5
+   * - South
+     - 132.6 to 180
+     - Descriptor store banks 2 and 3
+   * - South
+     - 183 to 230.4
+     - Gate control list pair
+   * - North
+     - 0 to 20
+     - Window for ``free_*``
+   * - North
+     - 22 to 119.4
+     - Calendar banks 0 and 1, then 2 and 3
+   * - North
+     - 122 to 160
+     - Window for ``tod_ns``
+   * - North
+     - 165 to 233
+     - Window for AXI4-Lite
+
+The band between the rows is 146 - 2 x 42.0 = 62 um high and holds the logic
+along the data flow. Admission, the free list and the list update are placed at
+the west, next to the enqueue and completion pins and to the calendar banks.
+The gate engine is placed under the ``tod_ns`` window, and the transmit selector
+with its prefetch buffers at the east. The register file is placed at the
+north-east under the AXI4-Lite window.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 15 25
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer and pitch
+   * - West
+     - Enqueue, completion
+     - 116
+     - M4, 0.53 um over the 62 um band
+   * - East
+     - Transmit, credits, hold
+     - 105
+     - M4, 0.59 um over the band
+   * - North
+     - ``free_*``, ``tod_ns``, AXI4-Lite
+     - 33, 64, 114
+     - M5, about 0.6 um in each window
+   * - South
+     - Clocks and resets in the middle, scan at the west end
+     - 4, 33
+     - M5
+
+Power grid
+----------
+
+The grid uses M1 and M2 rails on the cell rows, M5 and M6 straps, and M7
+straps that are the block's supply pins. Nothing is routed above M7. The
+macros join the grid through M5 straps over their M4 supply pins. Static IR
+drop must stay within 2% of 0.63 V, 12.6 mV, on each rail. The block is one
+level, so the whole limit is its own. The macros draw 4 mW each for the ten
+``fakeram_256x64`` and 3 mW each for the two ``fakeregfile_128x64``, 46 mW or
+73 mA in all. The strap pitch is set from the first static IR run.
+
+Clocking
+========
+
+``clk`` and ``axi_clk`` enter in the south window. ``axi_clk`` is ``clk`` divided
+by two outside the block, with its rising edges aligned to every other rising
+edge of ``clk``. Both clocks are timed as related clocks of fixed phase, so no
+path is asynchronous and no synchronizer is used. The crossing between the
+AXI4-Lite front end and the register file is a four-phase request and
+acknowledge handshake on levels, timed single-cycle in the faster clock. The
+two trees are balanced to one mean insertion delay, because their difference
+is skew on those paths.
+
+The ``clk`` tree is rooted at the south middle. The clock gates of each unit's
+groups sit directly below the root buffers, because idle standard-cell power
+(links up, timers running, no frames) must stay within 16% of full load. Their
+enables come straight from flops. A gate high in the tree receives its clock
+early by the insertion delay below it, and the enable path loses that time.
+The gate needs about 60 ps of enable setup at the slow corner. With about
+100 ps of insertion below the gate, an estimate until the tree is built, the
+enable path keeps 1034.6 - 100 - 60, about 875 ps, which is enough for a
+route from a unit's region to the root.
+
+The clock pins of the SRAMs are balanced about 40 ps ahead of their wrapper
+registers. The macros need 50 ps of hold, 55 ps with the 10% derate. With the
+8 ps hold uncertainty and the 40 ps advance, a wrapper register's path to a
+macro input needs only about 23 ps, which its own clock-to-output covers on
+most of the 1,028 macro inputs, so no buffer chain is needed on each of them.
+The advance costs 40 ps on the path into the macro and gives 40 ps to the
+read.
+
+Timing budgets
+--------------
+
+Every budget below starts from the period less the setup uncertainty,
+1066.6 - 32 = 1034.6 ps for ``clk`` and 2133.2 - 32 = 2101.2 ps for ``axi_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - Path
+     - External
+     - Inside the block
+   * - ``enq_*``, ``cpl_*``, ``crd_return``, ``hold_req``, ``rst_n`` in
+     - 430 ps
+     - 604.6 ps to the first flop
+   * - ``tod_ns`` in
+     - 590 ps
+     - 444.6 ps to the input register
+   * - ``tx_*`` out
+     - 480 ps
+     - 554.6 ps from the edge flop
+   * - ``free_*`` and ready outputs
+     - 530 ps
+     - 504.6 ps from the edge flop
+   * - AXI4-Lite in and out
+     - 1070 ps
+     - 1031.2 ps
+   * - Scan ports in ``shift``
+     - 3 ns
+     - 6968 ps of the 10 ns shift period
+   * - SRAM read
+     - internal
+     - 218 ps clock to output, 240 ps with the derate, registered in the
+       channel, leaving 834.6 ps with the 40 ps advance
+   * - SRAM input
+     - internal
+     - 1034.6 - 40 - 55 = 939.6 ps from the wrapper register
+   * - Admission loop
+     - internal
+     - 974.6 ps in revision A, which keeps 60 ps at the admit decision
+   * - ``tod_ns`` to 16 timers
+     - internal
+     - input register, then a registered distribution stage
+   * - Grant
+     - internal
+     - one cycle inside the east region
+
+The port figures hold for ideal clocks. With the tree built, an input gains
+the insertion delay of its capturing flop and an output loses that of its
+launching flop, so the outputs are the tighter side. Placed timing at the slow
+corner, with scan flops, clock gates, 5% OCV and the uncertainty, must come
+within 5% of the period before the RTL is frozen. SLVT cells are held to 32%
+of all cells.
+
+Test
+====
+
+The flops are stitched after placement into 16 chains, about 1,040 flops each
+at the estimated count. Shift runs at 100 MHz with both clock ports in phase
+and ``scan_en`` high. The scan ports sit at the west end of the south edge.
+A chain that passes from ``clk`` flops to ``axi_clk`` flops, or back, does so
+through a lockup latch, because the two trees are balanced only on average.
+In ``func``, ``scan_en`` is held at 0 by case analysis and the scan ports carry
+no functional timing. The clock gates' test enable is tied to ``scan_en``, so
+every gate is open during shift.
+
+Late changes
+============
+
+Two changes arrive after netlist freeze as ECOs on the routed database. Each
+adds or moves at most 300 instances, and the macros, pins, grid and clock tree
+stay fixed. Revision A keeps room for both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Change
+     - Function
+     - Room in revision A
+   * - Guaranteed minimum
+     - Admit a frame while its port holds fewer descriptors than a 4-bit
+       minimum per port, even above the threshold, provided 32 stay free. It
+       waits on the first customer's conformance run, so revision A ships
+       without it.
+     - PORT_CFG bits [27:24] read 0. The loop form takes the term as one OR,
+       and 60 ps are kept at the admit decision.
+   * - Launch-miss flag
+     - A write-one-to-clear flag that records the number of the first port to
+       grant a frame after its launch time. It belongs to revision B.
+     - LAUNCH_MISS reads 0. The stored and transmit descriptors carry launch
+       time bits for the compare, which takes the time of day from the gate
+       engine's distribution stage.
+
+New flops join the register file's leaf clock gate and an existing scan
+chain, so that gate and one chain are left short by about 70 flops. The
+guaranteed minimum is estimated at about 270 instances (64 flops with their
+write multiplexers, the read path, a 16-way selection of the minimum, the
+compare and the OR), close to the 300 limit. The launch-miss flag is
+estimated at about 120.
+
+Estimates
+=========
+
+Both macro types have a typical Liberty view only. Paths that touch them
+carry a 10% derate, and every figure that rests on them (SRAM read and input
+budgets, hold at the macros, macro power and IR drop) is an estimate. The
+size, area and insertion delay figures are estimates until the first
+synthesis and clock tree.
+
+Limits of the design
+====================
+
+* A stream of enqueues to distinct live calendar words of one bank runs at one
+  enqueue per two cycles. The sixteen-way stagger with slot[3:0] = port is the
+  worst case for this bank map.
+* The release bound holds for an idle port without contention. A frame for the
+  slot still in the pipeline, or a full segment queue, delays the release.
+* The generation is a single bit, so a completion for a grant made before a
+  core reset must reach the block before a second core reset ends.
+* A core reset does not return the buffers of queued frames, so the buffer
+  manager is reset with the block.
+* Frames linked before a change of S go out when the new schedule reaches
+  their word.
+* A forward step of the time of day is recovered at one event per slot
+  passed.
+
+Status
+======
+
+The RTL is not frozen. No synthesis, placement or testbench run has been made
+yet, so every figure in this document is a planning figure.
