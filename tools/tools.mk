@@ -1,0 +1,32 @@
+# Synthesis and equivalence commands
+
+SYNTH_TOOL   ?= gatesyn
+EQUIV_TOOL   ?= eqcheck
+EQUIV_WALL_S ?= 3600
+
+# Slow-corner libraries, the first Vt first and the macros last
+LIB_DIR    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBS  := $(foreach vt,$(VT_LIST),$(foreach family,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*)))
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+# Synthesize
+$(SYNTH_NETLIST): tools/synth.tcl tools/tools.mk tools/unit_counts.awk $(RTL_FILES) $(SDC_FUNC)
+	@test -n "$(CELL_LIBS)" || { echo "no slow-corner Liberty under $(LIB_DIR)"; exit 1; }
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	DESIGN_TOP=$(DESIGN) SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC_FUNC) \
+	CELL_LIBS="$(CELL_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" MACROS="$(MACROS)" VT_LIST="$(VT_LIST)" \
+	SYNTH_THREADS=$(THREADS) SYNTH_CLOCK_GATING=$(CLOCK_GATING) \
+	$(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
+	awk -f tools/unit_counts.awk $(SYNTH_DIR)/cells.txt $(SYNTH_NETLIST) > $(SYNTH_DIR)/units.txt
+	cat $(SYNTH_DIR)/units.txt
+
+$(SYNTH_SDC): $(SYNTH_NETLIST)
+
+# Prove the synthesized netlist equal to the RTL
+$(EQUIV_DIR)/pass: $(SYNTH_NETLIST) tools/eqcheck.sh tools/eqcheck.yaml.in
+	EQUIV_TOOL=$(EQUIV_TOOL) THREADS=$(THREADS) WALL_S=$(EQUIV_WALL_S) DESIGN=$(DESIGN) \
+	LIBERTY="$(CELL_LIBS) $(MACRO_LIBS)" \
+	bash tools/eqcheck.sh $(BUILD) synth/$(DESIGN).v $(notdir $(EQUIV_DIR))
