@@ -18,6 +18,9 @@ package cqm_pkg;
   localparam int SHIFT_RESET    = 12;
   localparam int CREDIT_RESET   = 4;
 
+  // Prefetched descriptors per port and class, 1 to 4
+  localparam int PREFETCH_DEPTH = 1;
+
   // Enqueue descriptor fields
   localparam int ENQ_W          = 80;
   localparam int ENQ_PORT_LSB   = 76;
