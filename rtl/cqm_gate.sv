@@ -138,17 +138,17 @@ module cqm_gate
     end
   endfunction
 
-  // Time of day pipeline. The compare value is the sampled time plus two,
-  // because the sample is two cycles old and tod_ns advances at least 1 ns in
-  // each 1.0667 ns cycle. A due event is then never early at the pin in normal
+  // Time of day pipeline. The compare value is the sampled time plus three,
+  // and the compare itself is registered, so a due seen in cycle c compares
+  // the pin value of cycle c-3. tod_ns advances at least 3 ns in three cycles
+  // of 1.0667 ns, so a due event is never early at the pin in normal
   // operation, and is late by at most one cycle.
   logic [63:0] tod_in;
   logic [63:0] tod_cmp;
 
-  // Add two by adding one above a forced bit 0, then restore bit 0
   always_ff @(posedge clk) begin
     tod_in  <= tod_ns;
-    tod_cmp <= increment({tod_in[63:1], 1'b1}) | 64'(tod_in[0]);
+    tod_cmp <= tod_in + 64'd3;
   end
 
   // Port state
@@ -163,13 +163,15 @@ module cqm_gate
   logic [NUM_PORTS-1:0]                  pend_hold;
   logic [NUM_PORTS-1:0]                  init_need;
   logic [NUM_PORTS-1:0]                  gcl_need;
+  logic [NUM_PORTS-1:0]                  due_q;
+  logic [NUM_PORTS-1:0]                  due;
 
   // Drive the other units
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       s_eff[p]       = shift[p];
       slot_start[p]  = {start_hi[p][LAUNCH_W-SHIFT_MIN-1:0], SHIFT_MIN'(0)};
-      slot_closed[p] = state[p] == ST_INIT || state[p] == ST_ADVANCE || state[p] == ST_CLOSED;
+      slot_closed[p] = state[p] == ST_INIT || state[p] == ST_ADVANCE || state[p] == ST_CLOSED || due[p];
       n_slot7[p]     = slot7[p];
       n_slot[p]      = slot7[p][SLOT_W-1:0];
       stage_req[p]   = state[p] != ST_INIT && !stage_valid[p];
@@ -500,12 +502,22 @@ module cqm_gate
     end
   end
 
-  // Compare each armed event with the time of day
-  logic [NUM_PORTS-1:0] due;
+  // Compare each armed event with the time of day. The registered compare
+  // lets a port be released in the cycle its event is seen due.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      due_q <= '0;
+    end
+    else begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        due_q[p] <= state[p] == ST_ARMED && at_least(tod_cmp, event_time[p]);
+      end
+    end
+  end
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      due[p] = state[p] == ST_ARMED && at_least(tod_cmp, event_time[p]);
+      due[p] = state[p] == ST_ARMED && due_q[p];
     end
   end
 
@@ -517,7 +529,7 @@ module cqm_gate
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      rel_candidate[p] = state[p] == ST_CLOSED && stage_valid[p] && !drain_busy[p] && rel_ready[p] && !rel_go[p];
+      rel_candidate[p] = (state[p] == ST_CLOSED || due[p]) && stage_valid[p] && !drain_busy[p] && rel_ready[p] && !rel_go[p];
     end
     rel_grant = rr_pick(rel_candidate, rel_mask);
   end

@@ -677,7 +677,8 @@ module cqm_link
     end
   end
 
-  // Release the staged word
+  // Release the staged word. The release leaves in the cycle of rel_go,
+  // straight from the staging flops, to keep the release latency.
   logic [63:0] rel_word;
 
   always_comb begin
@@ -687,26 +688,13 @@ module cqm_link
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rel_valid <= 1'b0;
-    end
-    else begin
-      rel_valid <= rel_go != '0;
-    end
-  end
+  assign rel_valid     = rel_go != '0;
+  assign rel_port      = encode(rel_go);
+  assign rel_exp_head  = rel_word[LIST_HEAD_LSB +: INDEX_W];
+  assign rel_exp_count = rel_word[LIST_COUNT_LSB +: COUNT_W];
+  assign rel_pre_head  = rel_word[LIST_W + LIST_HEAD_LSB +: INDEX_W];
+  assign rel_pre_count = rel_word[LIST_W + LIST_COUNT_LSB +: COUNT_W];
 
-  always_ff @(posedge clk) begin
-    if (rel_go != '0) begin
-      rel_port      <= encode(rel_go);
-      rel_exp_head  <= rel_word[LIST_HEAD_LSB +: INDEX_W];
-      rel_exp_count <= rel_word[LIST_COUNT_LSB +: COUNT_W];
-      rel_pre_head  <= rel_word[LIST_W + LIST_HEAD_LSB +: INDEX_W];
-      rel_pre_count <= rel_word[LIST_W + LIST_COUNT_LSB +: COUNT_W];
-    end
-  end
-
-  // Check the invariants
   a_rel_onehot: assert property (@(posedge clk) disable iff (!rst_n)
     $onehot0(rel_go));
 
