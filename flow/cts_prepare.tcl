@@ -1,0 +1,71 @@
+# Clock tree preparation
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_ly [[$block getCoreArea] yMin]
+
+# Take the memories' clock pins off the tree, to hang them ahead of their input registers once it is built
+set ::memory_clock_pins {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { [lsearch -exact {clk rclk wclk} [[$iterm getMTerm] getName]] >= 0 } {
+      $iterm disconnect
+      lappend ::memory_clock_pins $iterm
+    }
+  }
+}
+utl::info FLW 941 "Took [llength $::memory_clock_pins] memory clock pins off the tree."
+
+# Sort the core clock's loads into clock gates and registers
+set clock_port [$block findBTerm clk]
+set pin_x [[[lindex [$clock_port getBPins] 0] getBBox] xCenter]
+set gates {}
+set register_pins {}
+foreach iterm [[$clock_port getNet] getITerms] {
+  set inst [$iterm getInst]
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    lappend gates $inst
+  } else {
+    lappend register_pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+  }
+}
+
+# Drive the gates and the ungated branch from one root buffer at the clock pin
+set root [insert_buffer -net [[$clock_port getNet] getName] -buffer_cell $::env(CQM_CLOCK_ROOT_CELL) -buffer_name clk_root \
+  -net_name clk_root -location [list [expr {$pin_x / double($dbu)}] [expr {$core_ly / double($dbu) + 1.0}]]]
+set free [insert_buffer -load_pins $register_pins -buffer_cell $::env(CQM_CLOCK_ROOT_CELL) \
+  -buffer_name clk_free -net_name clk_free \
+  -location [list [expr {$pin_x / double($dbu)}] [expr {$core_ly / double($dbu) + 2.5}]]]
+set root [$block findInst [expr {[catch { $root getName } name] ? [get_name $root] : $name}]]
+set free [$block findInst [expr {[catch { $free getName } name] ? [get_name $free] : $name}]]
+foreach inst [list $root $free] {
+  $inst setPlacementStatus FIRM
+}
+
+# Set the gates in rows beside the root, so that each sits right below it
+set index 0
+foreach inst $gates {
+  set x [expr {$pin_x + (($index % 12) - 6) * 2.0 * $dbu}]
+  set y [expr {$core_ly + (4.0 + ($index / 12) * 1.08) * $dbu}]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  incr index
+}
+detailed_placement
+foreach inst $gates {
+  $inst setPlacementStatus FIRM
+}
+utl::info FLW 940 "Put [llength $gates] clock gates and the ungated branch below the root buffer."
+
+# Build a tree below the ungated branch, each gate and the register interface clock, and none above them
+set ::clock_free_net [[[$free findITerm Y] getNet] getName]
+set tree_nets [list $::clock_free_net]
+foreach inst $gates {
+  lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+}
+lappend tree_nets [[[$block findBTerm axi_clk] getNet] getName]
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets -buf_list $::env(CTS_BUF_LIST) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)]
+utl::info FLW 942 "Trees on [llength $tree_nets] nets."
