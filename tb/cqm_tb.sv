@@ -1,0 +1,1740 @@
+// Calendar queue manager testbench
+
+`timescale 1ns/1ps
+
+module cqm_tb;
+
+  import cqm_pkg::*;
+  import cqm_model_pkg::*;
+
+  // Clocks and resets
+  real   period_ns = 1.0666;
+  logic  clk = 1'b0;
+  logic  axi_clk = 1'b0;
+  logic  rst_n = 1'b0;
+  logic  axi_rst_n = 1'b0;
+
+  // Port signals
+  logic         enq_valid = 1'b0;
+  logic         enq_ready;
+  logic [79:0]  enq_desc = '0;
+  logic         cpl_valid = 1'b0;
+  logic         cpl_ready;
+  logic [31:0]  cpl_data = '0;
+  logic         tx_valid;
+  logic [71:0]  tx_desc;
+  logic [15:0]  crd_return = '0;
+  logic [15:0]  hold_req = '0;
+  logic [63:0]  tod_ns = '0;
+  logic         free_valid;
+  logic [31:0]  free_data;
+  logic         axi_awvalid = 1'b0;
+  logic         axi_awready;
+  logic [15:0]  axi_awaddr = '0;
+  logic         axi_wvalid = 1'b0;
+  logic         axi_wready;
+  logic [31:0]  axi_wdata = '0;
+  logic [3:0]   axi_wstrb = '0;
+  logic         axi_bvalid;
+  logic         axi_bready = 1'b0;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid = 1'b0;
+  logic         axi_arready;
+  logic [15:0]  axi_araddr = '0;
+  logic         axi_rvalid;
+  logic         axi_rready = 1'b0;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  cqm dut (
+    .clk         (clk),
+    .axi_clk     (axi_clk),
+    .rst_n       (rst_n),
+    .axi_rst_n   (axi_rst_n),
+    .enq_valid   (enq_valid),
+    .enq_ready   (enq_ready),
+    .enq_desc    (enq_desc),
+    .cpl_valid   (cpl_valid),
+    .cpl_ready   (cpl_ready),
+    .cpl_data    (cpl_data),
+    .tx_valid    (tx_valid),
+    .tx_desc     (tx_desc),
+    .crd_return  (crd_return),
+    .hold_req    (hold_req),
+    .tod_ns      (tod_ns),
+    .free_valid  (free_valid),
+    .free_data   (free_data),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awaddr  (axi_awaddr),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_bresp   (axi_bresp),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // Register map
+  localparam bit [15:0] REG_ID           = 16'h0000;
+  localparam bit [15:0] REG_CTRL         = 16'h0004;
+  localparam bit [15:0] REG_STATUS       = 16'h0008;
+  localparam bit [15:0] REG_LAUNCH_MISS  = 16'h000C;
+  localparam bit [15:0] REG_REFUSE_BASE  = 16'h0010;
+  localparam bit [15:0] REG_CPL_DROPS    = 16'h0020;
+  localparam bit [15:0] REG_CPL_RESUMED  = 16'h0024;
+  localparam bit [31:0] ID_VALUE         = 32'h4351_4D01;
+  localparam bit [31:0] PORT_CFG_RESET   = 32'h0004_0C00;
+
+  // Run control
+  cqm_model     model;
+  string        test_name;
+  int           seed;
+  longint       cycle = 0;
+  longint       watchdog_cycles = 200000;
+  bit           finished = 1'b0;
+
+  // Time of day with exact 16/15 ns steps
+  longint unsigned tod_value;
+  int           tod_acc = 0;
+  bit           tod_jump = 1'b0;
+  longint unsigned tod_jump_to;
+
+  // Pins that the sequencer sets for the next cycle
+  logic         rst_next = 1'b0;
+  logic [15:0]  hold_next = '0;
+
+  // Enqueue source
+  bit [79:0]    enq_q[$];
+  longint       enq_at[$];
+  bit           offer = 1'b1;
+  int           gen_mode = 0;
+  int           gen_port = 0;
+  int           gen_pre_pct = 25;
+  int           gen_ahead = 3;
+  int           gen_near_pct = 10;
+  int           gen_margin = 64;
+  bit           gen_staged_only = 1'b0;
+  bit [15:0]    gen_ports = '1;
+  int           gen_pattern = 0;
+  longint       gen_slot_base = 0;
+  int           gen_step = 0;
+  bit [19:0]    next_handle;
+
+  // MAC side
+  int           crd_delay_min = 8;
+  int           crd_delay_max = 24;
+  int           cpl_delay_min = 12;
+  int           cpl_delay_max = 40;
+  int           preempt_pct = 0;
+  bit [15:0]    crd_manual = '0;
+  bit [15:0]    cpl_hold = '0;
+  longint       crd_q[16][$];
+  longint       cq_time[$];
+  bit [31:0]    cq_data[$];
+  bit [31:0]    held_cpl[$];
+  int           held_port[$];
+  bit           preempted_index[1024];
+  bit [15:0]    preempt_open = '0;
+
+  // Schedules
+  int           port_shift[16];
+  bit [31:0]    gcl_plan[16][64];
+  bit [31:0]    gcl_value[16][64];
+  bit           gcl_valid[16][64];
+  int           gcl_wq_port[$];
+  int           gcl_wq_entry[$];
+  bit           gcl_writer_busy = 1'b0;
+
+  // AXI master
+  longint       axi_cycle = 0;
+  bit           axi_time_check = 1'b1;
+  int           axi_slowest = 0;
+
+  // Measurements
+  bit           window_on = 1'b0;
+  longint       win_cycles = 0;
+  longint       win_offered = 0;
+  longint       win_accepted = 0;
+  longint       win_tx = 0;
+  int           win_min_free = 1024;
+  longint       offered_total = 0;
+  longint       accepted_total = 0;
+  longint       tx_since_mark[16];
+  longint       last_tx_cycle = -1;
+  bit           rst_low_prev = 1'b1;
+  int           ready_faults = 0;
+
+  // Clock generation; axi_clk toggles on every rising edge of clk
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0666;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      axi_clk = ~axi_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  always @(posedge axi_clk) axi_cycle <= axi_cycle + 1;
+
+  // Pin trace of the AXI4-Lite ports between two clk cycles, for debugging
+  longint trace_from = -1;
+  bit     trace_stall = 1'b0;
+  bit [79:0] recent_desc[$];
+  int     trace_port = -1;
+  longint trace_to = -1;
+  always @(posedge axi_clk) begin
+    if (cycle >= trace_from && cycle <= trace_to) begin
+      $display("[%0d] aw %0d/%0d 0x%04h w %0d/%0d 0x%08h/%h b %0d/%0d %0d ar %0d/%0d 0x%04h r %0d/%0d 0x%08h rst %0d/%0d", cycle,
+               axi_awvalid, axi_awready, axi_awaddr, axi_wvalid, axi_wready, axi_wdata, axi_wstrb, axi_bvalid, axi_bready, axi_bresp,
+               axi_arvalid, axi_arready, axi_araddr, axi_rvalid, axi_rready, axi_rdata, rst_n, axi_rst_n);
+    end
+  end
+
+  // Random numbers
+  function automatic int urand(int lo, int hi);
+    if (hi <= lo) return lo;
+    return lo + int'($urandom % (hi - lo + 1));
+  endfunction
+
+  // Descriptor of one frame
+  function automatic bit [79:0] make_desc(int p, bit pre, longint unsigned launch);
+    bit [79:0] d;
+    d = '0;
+    d[79:76] = 4'(p);
+    d[75] = pre;
+    d[74:72] = 3'($urandom);
+    d[71:58] = 14'(urand(60, 9600));
+    d[57:38] = next_handle;
+    d[37:0] = 38'(launch);
+    next_handle = next_handle + 1;
+    return d;
+  endfunction
+
+  function automatic bit [31:0] gcl_entry(bit express, bit preempt, bit hold, int offset);
+    return {express, preempt, hold, 5'b0, 24'(offset)};
+  endfunction
+
+  // Event time of a slot by the plan
+  function automatic longint unsigned plan_event(int p, longint slot);
+    return (longint'(slot) << port_shift[p]) + longint'(gcl_plan[p][slot % 64][23:0]);
+  endfunction
+
+  // First slot of a port whose event lies at least margin ns ahead
+  function automatic longint safe_slot(int p, int margin);
+    longint j;
+    j = model.next_slot[p];
+    if (!model.tracked[p]) return longint'(tod_value >> port_shift[p]) + 2;
+    while (plan_event(p, j) < tod_value + longint'(margin)) j++;
+    return j;
+  endfunction
+
+  function automatic longint unsigned slot_start(int p, longint slot);
+    return longint'(slot) << port_shift[p];
+  endfunction
+
+  // Launch time inside a slot
+  function automatic longint unsigned launch_in(int p, longint slot);
+    return slot_start(p, slot) + longint'($urandom % (1 << port_shift[p]));
+  endfunction
+
+  // Completion word
+  function automatic bit [31:0] cpl_word(int p, int kind, int bytes, bit g, int index);
+    return {4'(p), 2'(kind), 14'(bytes), g, 1'b0, 10'(index)};
+  endfunction
+
+  // Queue a completion for a cycle
+  function automatic void push_cpl(longint at, bit [31:0] data);
+    int pos;
+    pos = cq_time.size();
+    while (pos > 0 && cq_time[pos - 1] > at) pos--;
+    cq_time.insert(pos, at);
+    cq_data.insert(pos, data);
+  endfunction
+
+  // Queue a credit return for a port
+  function automatic void push_credit(int p, longint at);
+    if (crd_q[p].size() > 0 && crd_q[p][crd_q[p].size() - 1] >= at) at = crd_q[p][crd_q[p].size() - 1] + 1;
+    crd_q[p].push_back(at);
+  endfunction
+
+  // Next frame of the traffic generator
+  function automatic void generate_frame(longint c);
+    int p;
+    longint j;
+    bit pre;
+    int tries;
+    tries = 0;
+    do begin
+      p = gen_port;
+      gen_port = (gen_port + 1) % 16;
+      tries++;
+    end while (!gen_ports[p] && tries < 17);
+    case (gen_pattern)
+      1: begin
+        // Aligned: every port on the same slot, one past the staged one
+        j = safe_slot(p, 96) + 1;
+        if (gen_slot_base < j) gen_slot_base = j;
+        j = gen_slot_base;
+        if (p == 15 || gen_step % 64 == 63) gen_step++;
+      end
+      2: begin
+        // Four-way stagger: port p on slots with slot mod 4 = p mod 4
+        j = safe_slot(p, 96);
+        while (j % 4 != p % 4) j++;
+      end
+      3: begin
+        // Sixteen-way stagger: distinct lists of bank 0
+        j = safe_slot(p, 96);
+        while (j % 16 != p) j++;
+      end
+      default: begin
+        // Only staged slots: a port whose event is near gives way to the next
+        tries = 0;
+        while (gen_staged_only && plan_event(p, model.next_slot[p]) < tod_value + longint'(gen_margin) && tries < 16) begin
+          do begin
+            p = gen_port;
+            gen_port = (gen_port + 1) % 16;
+          end while (!gen_ports[p]);
+          tries++;
+        end
+        j = safe_slot(p, gen_margin);
+        if (urand(0, 99) < gen_near_pct) j = j + urand(1, gen_ahead);
+      end
+    endcase
+    pre = (urand(0, 99) < gen_pre_pct);
+    enq_q.push_back(make_desc(p, pre, launch_in(p, j)));
+    enq_at.push_back(c);
+  endfunction
+
+  // MAC reaction to a grant
+  function automatic void mac_grant(longint c, bit [71:0] d);
+    int p;
+    int index;
+    bit pre;
+    bit resume;
+    bit [31:0] word;
+    p = int'(d[71:68]);
+    pre = d[67];
+    index = int'(d[29:20]);
+    resume = d[19];
+    if (!crd_manual[p]) push_credit(p, c + urand(crd_delay_min, crd_delay_max));
+    // One preempted frame at a time per port, as on the wire
+    if (pre && !resume && !preempted_index[index] && !preempt_open[p] && urand(0, 99) < preempt_pct && !cpl_hold[p]) begin
+      preempted_index[index] = 1'b1;
+      preempt_open[p] = 1'b1;
+      push_cpl(c + urand(cpl_delay_min, cpl_delay_max), cpl_word(p, 1, int'(d[63:50]) / 2, d[18], index));
+      return;
+    end
+    if (resume) begin
+      preempted_index[index] = 1'b0;
+      preempt_open[p] = 1'b0;
+      push_cpl(c + urand(2, 6), cpl_word(p, 2, 0, d[18], index));
+    end
+    word = cpl_word(p, 0, int'(d[63:50]), d[18], index);
+    if (cpl_hold[p]) begin
+      held_cpl.push_back(word);
+      held_port.push_back(p);
+    end
+    else push_cpl(c + urand(cpl_delay_min, cpl_delay_max) + (resume ? 8 : 0), word);
+  endfunction
+
+  // Per-cycle sampling, checking and driving
+  always @(posedge clk) begin
+    longint c;
+    bit enq_fire;
+    bit cpl_fire;
+    c = cycle;
+    enq_fire = enq_valid && enq_ready;
+    cpl_fire = cpl_valid && cpl_ready;
+
+    // Reset state and ready outputs during a core reset
+    model.set_tod(c, tod_value);
+    if (!rst_n) begin
+      model.core_reset(c, !axi_rst_n);
+      if (c - model.reset_start >= RESET_ENTRY_CYCLES && c > 20 &&
+          (enq_ready || cpl_ready || axi_awready || axi_wready || axi_arready) && ready_faults < 3) begin
+        ready_faults++;
+        model.mismatch($sformatf("ready high during the core reset (enq %0d cpl %0d aw %0d w %0d ar %0d)",
+                                 enq_ready, cpl_ready, axi_awready, axi_wready, axi_arready));
+      end
+    end
+    else if (rst_low_prev) begin
+      model.core_reset_release(c);
+    end
+    rst_low_prev = !rst_n;
+    if (rst_n && model.reset_end > 0 && c == model.reset_end + 16 && !(enq_ready && cpl_ready)) begin
+      model.mismatch($sformatf("enq_ready %0d and cpl_ready %0d in cycle r'+16 after the core reset", enq_ready, cpl_ready));
+    end
+
+    // Outputs of the block
+    model.hold(c, hold_req);
+    if (trace_port >= 0 && tx_valid && tx_desc[71:68] == trace_port) begin
+      $display("[%0d] tx port %0d pre %0d index %0d resume %0d gen %0d handle 0x%05h", c, trace_port, tx_desc[67], tx_desc[29:20], tx_desc[19], tx_desc[18], tx_desc[49:30]);
+    end
+    if (trace_port >= 0 && cpl_valid && cpl_ready && cpl_data[31:28] == trace_port) begin
+      $display("[%0d] cpl port %0d kind %0d index %0d gen %0d", c, trace_port, cpl_data[27:26], cpl_data[9:0], cpl_data[11]);
+    end
+    if (tx_valid && c > 20) begin
+      model.transmit(c, tx_desc);
+      last_tx_cycle = c;
+      tx_since_mark[tx_desc[71:68]]++;
+      if (!model.core_in_reset) mac_grant(c, tx_desc);
+      if (window_on) win_tx++;
+    end
+    model.credit_cycle(c, tx_valid && c > 20, int'(tx_desc[71:68]), crd_return);
+    if (free_valid && c > 20) begin
+      if (!model.core_in_reset || c - model.reset_start < RESET_ENTRY_CYCLES) model.free_out(c, free_data);
+      else model.mismatch($sformatf("free_valid high in cycle %0d during the core reset", c));
+    end
+
+    // Transfers into the block
+    if (cpl_fire) begin
+      if (!model.core_in_reset) model.completion(c, cpl_data);
+      void'(cq_time.pop_front());
+      void'(cq_data.pop_front());
+    end
+    if (enq_fire) begin
+      model.enqueue(c, enq_desc);
+      void'(enq_q.pop_front());
+      void'(enq_at.pop_front());
+    end
+    if (trace_stall && window_on && enq_valid && !enq_ready) begin
+      string s;
+      s = "";
+      for (int i = recent_desc.size() - 1; i >= 0 && i >= recent_desc.size() - 6; i--) begin
+        int rp;
+        longint rs;
+        rp = int'(recent_desc[i][79:76]);
+        rs = longint'(recent_desc[i][37:0] >> port_shift[rp]);
+        s = {s, $sformatf(" p%0d/N+%0d/b%0d", rp, rs - (model.next_slot[rp] & ((64'd1 << (38 - port_shift[rp])) - 1)),
+                          calendar_bank(4'(rp), 6'(rs)))};
+      end
+      $display("[%0d] enqueue stall, recent frames (port/slot from N/bank):%s", c, s);
+    end
+    if (enq_fire) begin
+      recent_desc.push_back(enq_desc);
+      if (recent_desc.size() > 8) void'(recent_desc.pop_front());
+    end
+    if (enq_valid) offered_total++;
+    if (enq_fire) accepted_total++;
+    if (window_on) begin
+      if (model.free_count() < win_min_free) win_min_free = model.free_count();
+      win_cycles++;
+      if (enq_valid) win_offered++;
+      if (enq_fire) win_accepted++;
+    end
+    model.decide(c);
+    model.settle(c);
+
+    // Time of day for the next cycle
+    if (tod_jump) begin
+      tod_value = tod_jump_to;
+      tod_jump = 1'b0;
+    end
+    else begin
+      tod_acc = tod_acc + 16;
+      tod_value = tod_value + longint'(tod_acc / 15);
+      tod_acc = tod_acc % 15;
+    end
+    tod_ns <= tod_value;
+    rst_n <= rst_next;
+    hold_req <= hold_next;
+
+    // Enqueue for the next cycle; valid stays up until the transfer
+    if (gen_mode != 0 && offer && enq_q.size() == 0) generate_frame(c + 1);
+    if (enq_q.size() > 0 && enq_at[0] <= c + 1 && (offer || (enq_valid && !enq_fire))) begin
+      enq_valid <= 1'b1;
+      enq_desc <= enq_q[0];
+    end
+    else begin
+      enq_valid <= 1'b0;
+    end
+
+    // Completion for the next cycle
+    if (cq_time.size() > 0 && cq_time[0] <= c + 1) begin
+      cpl_valid <= 1'b1;
+      cpl_data <= cq_data[0];
+    end
+    else begin
+      cpl_valid <= 1'b0;
+    end
+
+    // Credit returns for the next cycle
+    for (int p = 0; p < 16; p++) begin
+      if (crd_q[p].size() > 0 && crd_q[p][0] <= c + 1) begin
+        crd_return[p] <= 1'b1;
+        void'(crd_q[p].pop_front());
+      end
+      else crd_return[p] <= 1'b0;
+    end
+
+    cycle <= cycle + 1;
+  end
+
+  // Watchdog
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles && !finished) begin
+      model.mismatch($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
+      finish_run();
+    end
+  end
+
+  // Waits; the sequencer works on falling edges
+  task automatic wait_cycles(int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  task automatic wait_until_cycle(longint c);
+    while (cycle < c) @(negedge clk);
+  endtask
+
+  task automatic wait_tod(longint unsigned t);
+    while (tod_value < t) @(negedge clk);
+  endtask
+
+  // AXI4-Lite master. Every pin is sampled and driven in this one process on
+  // the edge, because a task that waits on the edge itself may wake after the
+  // block's flops have updated. Tasks only queue requests and wait.
+  localparam int AXI_WRITE = 0;
+  localparam int AXI_READ = 1;
+  localparam int AXI_BOTH = 2;
+  int           axi_q_kind[$];
+  bit [15:0]    axi_q_addr[$];
+  bit [31:0]    axi_q_data[$];
+  bit [3:0]     axi_q_strb[$];
+  int           axi_q_id[$];
+  int           axi_next_id = 0;
+  int           axi_done_id = -1;
+  bit [31:0]    axi_done_data;
+  int           axi_state = 0;
+  int           axi_kind;
+  bit [15:0]    axi_addr_cur;
+  bit [31:0]    axi_data_cur;
+  bit [3:0]     axi_strb_cur;
+  int           axi_id_cur;
+  longint       axi_issue;
+  int           axi_wait;
+  bit           axi_w_taken;
+  bit           axi_r_taken;
+  bit           axi_abort = 1'b0;
+  logic         axi_rst_next = 1'b0;
+  bit           axi_hold_response = 1'b0;
+
+  // Start the next queued access
+  task automatic axi_start();
+    if (axi_q_kind.size() > 0) begin
+      axi_kind = axi_q_kind.pop_front();
+      axi_addr_cur = axi_q_addr.pop_front();
+      axi_data_cur = axi_q_data.pop_front();
+      axi_strb_cur = axi_q_strb.pop_front();
+      axi_id_cur = axi_q_id.pop_front();
+      axi_issue = cycle;
+      axi_wait = 0;
+      axi_w_taken = 1'b0;
+      axi_r_taken = 1'b0;
+      if (axi_kind != AXI_READ) begin
+        axi_awvalid <= 1'b1;
+        axi_awaddr <= axi_addr_cur;
+        axi_wvalid <= 1'b1;
+        axi_wdata <= axi_data_cur;
+        axi_wstrb <= axi_strb_cur;
+      end
+      if (axi_kind != AXI_WRITE) begin
+        axi_arvalid <= 1'b1;
+        axi_araddr <= axi_addr_cur;
+      end
+      axi_state = 1;
+    end
+  endtask
+
+  int axi_since_reset = 100;
+
+  always @(posedge axi_clk) begin
+    axi_rst_n <= axi_rst_next;
+    if (!axi_rst_n) axi_since_reset = 0;
+    else if (axi_since_reset < 100) axi_since_reset++;
+    if (axi_abort || !axi_rst_n) begin
+      axi_awvalid <= 1'b0;
+      axi_wvalid <= 1'b0;
+      axi_arvalid <= 1'b0;
+      axi_bready <= 1'b0;
+      axi_rready <= 1'b0;
+      if (axi_state != 0) axi_done_id = axi_id_cur;
+      axi_state = 0;
+      axi_abort = 1'b0;
+
+      // An access queued for the end of the reset is offered in its first cycle
+      if (!axi_rst_n && axi_rst_next) axi_start();
+    end
+    else begin
+      // Responses with nothing outstanding
+      if (axi_bvalid && axi_state != 2 && axi_state != 4 && rst_n && cycle > 40 && axi_since_reset >= 3) begin
+        model.mismatch($sformatf("axi_bvalid high with no write waiting for its response (state %0d)", axi_state));
+      end
+      if (axi_rvalid && axi_state != 3 && axi_state != 5 && rst_n && cycle > 40 && axi_since_reset >= 3) begin
+        model.mismatch($sformatf("axi_rvalid high with no read waiting for its data (state %0d)", axi_state));
+      end
+      case (axi_state)
+        0: axi_start();
+        1: begin
+          // Address phase
+          axi_wait++;
+          if (axi_awvalid && axi_wvalid && axi_awready != axi_wready) begin
+            model.mismatch($sformatf("write to 0x%04h: awready %0d and wready %0d differ", axi_addr_cur, axi_awready, axi_wready));
+          end
+          if (axi_awvalid && axi_awready) begin
+            axi_awvalid <= 1'b0;
+            axi_wvalid <= 1'b0;
+            axi_w_taken = 1'b1;
+          end
+          if (axi_arvalid && axi_arready) begin
+            axi_arvalid <= 1'b0;
+            axi_r_taken = 1'b1;
+            if (axi_kind == AXI_BOTH && axi_w_taken) model.mismatch("read address taken in the same cycle as the write offered with it");
+            else if (axi_kind == AXI_BOTH) model.mismatch("read taken ahead of the write offered in the same cycle");
+          end
+          if (axi_w_taken && axi_awvalid && axi_awready) model.reg_write(axi_addr_cur, axi_data_cur, axi_strb_cur, axi_issue, OPEN_END);
+          if (axi_kind == AXI_WRITE && axi_w_taken) begin
+            axi_bready <= !axi_hold_response;
+            axi_state = 2;
+            axi_wait = 0;
+          end
+          else if (axi_kind == AXI_READ && axi_r_taken) begin
+            axi_rready <= !axi_hold_response;
+            axi_state = 3;
+            axi_wait = 0;
+          end
+          else if (axi_kind == AXI_BOTH && axi_w_taken) begin
+            axi_bready <= 1'b0;
+            axi_state = 4;
+            axi_wait = 0;
+          end
+          if (axi_wait > 4000) begin
+            model.mismatch($sformatf("access to 0x%04h not taken within 4000 axi_clk cycles", axi_addr_cur));
+            axi_state = 9;
+          end
+        end
+        2: begin
+          // Write response
+          axi_wait++;
+          axi_bready <= !axi_hold_response;
+          if (axi_bvalid && axi_bready) begin
+            axi_bready <= 1'b0;
+            if (axi_bresp != 2'b00) model.mismatch($sformatf("write to 0x%04h answered with response %0d", axi_addr_cur, axi_bresp));
+            if (axi_time_check && axi_wait > (axi_addr_cur >= 16'h1000 && axi_addr_cur < 16'h2000 ? 32 : 16)) begin
+              model.mismatch($sformatf("write to 0x%04h answered %0d axi_clk cycles after it was taken", axi_addr_cur, axi_wait));
+            end
+            if (axi_wait > axi_slowest) axi_slowest = axi_wait;
+            model.reg_write_done(cycle);
+            axi_state = 0;
+            axi_done_id = axi_id_cur;
+          end
+          else if (axi_wait > 4000) begin
+            model.mismatch($sformatf("write to 0x%04h got no response", axi_addr_cur));
+            axi_state = 9;
+          end
+        end
+        3: begin
+          // Read data
+          axi_wait++;
+          axi_rready <= !axi_hold_response;
+          if (axi_rvalid && axi_rready) begin
+            axi_rready <= 1'b0;
+            axi_done_data = axi_rdata;
+            if (axi_rresp != 2'b00) model.mismatch($sformatf("read of 0x%04h answered with response %0d", axi_addr_cur, axi_rresp));
+            if (axi_time_check && axi_wait > (axi_addr_cur >= 16'h1000 && axi_addr_cur < 16'h2000 ? 32 : 16)) begin
+              model.mismatch($sformatf("read of 0x%04h answered %0d axi_clk cycles after it was taken", axi_addr_cur, axi_wait));
+            end
+            if (axi_wait > axi_slowest) axi_slowest = axi_wait;
+            axi_state = 0;
+            axi_done_id = axi_id_cur;
+          end
+          else if (axi_wait > 4000) begin
+            model.mismatch($sformatf("read of 0x%04h got no data", axi_addr_cur));
+            axi_state = 9;
+          end
+        end
+        4: begin
+          // Write and read offered together: response held back for six cycles
+          axi_wait++;
+          if (axi_arvalid && axi_arready) begin
+            axi_arvalid <= 1'b0;
+            axi_r_taken = 1'b1;
+            model.mismatch("read address taken before the write response was accepted");
+          end
+          if (axi_wait == 6) begin
+            if (!axi_bvalid) model.mismatch("write offered with a read has no response after six axi_clk cycles");
+            axi_bready <= 1'b1;
+          end
+          if (axi_bvalid && axi_bready) begin
+            axi_bready <= 1'b0;
+            model.reg_write_done(cycle);
+            axi_state = 5;
+            axi_wait = 0;
+          end
+          else if (axi_wait > 4000) begin
+            model.mismatch("write offered with a read got no response");
+            axi_state = 9;
+          end
+        end
+        5: begin
+          // Then the read
+          axi_wait++;
+          if (axi_arvalid && axi_arready) begin
+            axi_arvalid <= 1'b0;
+            axi_r_taken = 1'b1;
+          end
+          if (axi_r_taken) axi_rready <= 1'b1;
+          if (axi_rvalid && axi_rready) begin
+            axi_rready <= 1'b0;
+            axi_done_data = axi_rdata;
+            axi_state = 0;
+            axi_done_id = axi_id_cur;
+          end
+          else if (axi_wait > 4000) begin
+            model.mismatch("read offered with a write got no data");
+            axi_state = 9;
+          end
+        end
+        default: begin
+          axi_awvalid <= 1'b0;
+          axi_wvalid <= 1'b0;
+          axi_arvalid <= 1'b0;
+          axi_bready <= 1'b0;
+          axi_rready <= 1'b0;
+          axi_done_id = axi_id_cur;
+          axi_state = 0;
+        end
+      endcase
+    end
+  end
+
+  // Queue one access and wait for it
+  task automatic axi_access(int kind, bit [15:0] addr, bit [31:0] data, bit [3:0] strb, output bit [31:0] result);
+    int id;
+    id = axi_next_id;
+    axi_next_id++;
+    axi_q_kind.push_back(kind);
+    axi_q_addr.push_back(addr);
+    axi_q_data.push_back(data);
+    axi_q_strb.push_back(strb);
+    axi_q_id.push_back(id);
+    while (axi_done_id < id) @(negedge clk);
+    result = axi_done_data;
+  endtask
+
+  task automatic axi_write(bit [15:0] addr, bit [31:0] data, bit [3:0] strb = 4'hF);
+    bit [31:0] unused;
+    axi_access(AXI_WRITE, addr, data, strb, unused);
+  endtask
+
+  task automatic axi_read(bit [15:0] addr, output bit [31:0] data);
+    axi_access(AXI_READ, addr, 32'h0, 4'h0, data);
+  endtask
+
+  // Read a register and compare under a mask
+  task automatic expect_reg(bit [15:0] addr, bit [31:0] value, bit [31:0] mask = 32'hFFFF_FFFF, string what = "");
+    bit [31:0] data;
+    axi_read(addr, data);
+    if ((data & mask) != (value & mask)) begin
+      model.mismatch($sformatf("register 0x%04h %s reads 0x%08h, expected 0x%08h under mask 0x%08h", addr, what, data, value, mask));
+    end
+  endtask
+
+  // Gate control list writer, in order of need
+  always @(negedge clk) begin
+    if (!gcl_writer_busy && gcl_wq_port.size() > 0 && !finished) begin
+      int p;
+      int i;
+      gcl_writer_busy = 1'b1;
+      p = gcl_wq_port.pop_front();
+      i = gcl_wq_entry.pop_front();
+      if (!gcl_valid[p][i] || gcl_value[p][i] != gcl_plan[p][i]) begin
+        axi_write(16'h1000 + 16'(p * 256) + 16'(i * 4), gcl_plan[p][i]);
+        gcl_value[p][i] = gcl_plan[p][i];
+        gcl_valid[p][i] = 1'b1;
+      end
+      gcl_writer_busy = 1'b0;
+    end
+  end
+
+  // Queue the entries of a range of slots for the writer
+  task automatic plan_slots(bit [15:0] ports, longint from_slot, longint to_slot);
+    for (longint j = from_slot; j <= to_slot; j++) begin
+      for (int p = 0; p < 16; p++) begin
+        if (!ports[p]) continue;
+        gcl_wq_port.push_back(p);
+        gcl_wq_entry.push_back(int'(j % 64));
+      end
+    end
+  endtask
+
+  task automatic wait_gcl_written();
+    while (gcl_wq_port.size() > 0 || gcl_writer_busy) @(negedge clk);
+  endtask
+
+  // Power-up reset of both domains
+  task automatic power_up(longint unsigned t0);
+    tod_value = t0;
+    tod_ns = t0;
+    rst_next = 1'b0;
+    axi_rst_next = 1'b0;
+    wait_cycles(16);
+    axi_rst_next = 1'b1;
+    rst_next = 1'b1;
+    wait_ready();
+  endtask
+
+  task automatic wait_ready();
+    int n;
+    n = 0;
+    while (!(enq_ready && cpl_ready) && n < 2000) begin
+      @(negedge clk);
+      n++;
+    end
+    if (n >= 2000) model.mismatch("enq_ready and cpl_ready stay low after the reset");
+  endtask
+
+  // Port configuration
+  task automatic configure(bit [15:0] ports, int s, int credit, bit en);
+    for (int p = 0; p < 16; p++) begin
+      if (!ports[p]) continue;
+      port_shift[p] = s;
+      axi_write(16'h0100 + 16'(p * 16), {12'b0, 4'(credit), 3'b0, 5'(s), 7'b0, en});
+    end
+  endtask
+
+  task automatic set_alpha(int k);
+    axi_write(REG_CTRL, 32'(k) & 32'h7);
+  endtask
+
+  // Move the ports onto the planned schedule. The entries are written first,
+  // then PORT_CFG right after an event of the reset slot width, then a step of
+  // the time of day past any event that an unwritten entry can hold (2^24 ns)
+  // fires the pending event, and each port restarts with the new width there.
+  task automatic sync_ports(bit [15:0] ports, int s, int credit, longint unsigned min_start, int ahead, int align = -1);
+    longint unsigned target;
+    longint first;
+    target = tod_value + 64'h0100_0000 + 64'h1_0000;
+    if (target < min_start) target = min_start;
+    first = longint'(target >> s) + 1;
+    if (align >= 0) while (first % 64 != align) first++;
+    target = (longint'(first) << s) + 8;
+    plan_slots(ports, first, first + (ahead > 63 ? ahead : 63));
+    wait_gcl_written();
+    while (tod_value % 4096 < 300 || tod_value % 4096 > 1200) wait_cycles(1);
+
+    // Every port moves to the new width, so that none catches up on the passed slots
+    for (int p = 0; p < 16; p++) begin
+      port_shift[p] = s;
+      axi_write(16'h0100 + 16'(p * 16), {12'b0, 4'(credit), 3'b0, 5'(s), 7'b0, ports[p]});
+    end
+    $display("[%0d] step time of day from %0d to %0d for ports 0x%04h", cycle, tod_value, target, ports);
+    tod_jump_to = target;
+    tod_jump = 1'b1;
+    wait_cycles(200);
+    for (int p = 0; p < 16; p++) begin
+      if (ports[p]) model.port_sync(p, s, longint'(tod_value >> s) + 1);
+    end
+  endtask
+
+  // Keep the writer ahead of the schedule
+  task automatic plan_ahead(bit [15:0] ports, longint slots);
+    longint from;
+    int p0;
+    p0 = 0;
+    for (int p = 0; p < 16; p++) if (ports[p]) p0 = p;
+    from = model.next_slot[p0];
+    plan_slots(ports, from, from + slots);
+  endtask
+
+  // Wait until every admitted frame is sent and completed
+  task automatic drain(int limit);
+    int n;
+    gen_mode = 0;
+    n = 0;
+    while (n < limit && (model.open_work() > 0 || enq_q.size() > 0 || cq_time.size() > 0 || held_cpl.size() > 0 || credits_waiting() > 0)) begin
+      wait_cycles(16);
+      n += 16;
+    end
+    if (n >= limit) begin
+      model.mismatch($sformatf("drain not finished after %0d cycles: %0d frames open, %0d enqueues and %0d completions waiting",
+                               limit, model.open_work(), enq_q.size(), cq_time.size() + held_cpl.size()));
+    end
+  endtask
+
+  function automatic int credits_waiting();
+    int n;
+    n = 0;
+    for (int p = 0; p < 16; p++) n += crd_q[p].size();
+    return n;
+  endfunction
+
+  // Release the held completions, one a cycle
+  task automatic release_held(int port = -1);
+    int i;
+    i = 0;
+    while (i < held_cpl.size()) begin
+      if (port < 0 || held_port[i] == port) begin
+        push_cpl(cycle + 1 + i, held_cpl[i]);
+        held_cpl.delete(i);
+        held_port.delete(i);
+      end
+      else i++;
+    end
+  endtask
+
+  // Compare the counters with the model when nothing is moving
+  task automatic check_counters();
+    expect_reg(REG_REFUSE_BASE + 0, 32'(model.refuse_count[0]), 32'hFFFF_FFFF, "REFUSE_THRESHOLD");
+    expect_reg(REG_REFUSE_BASE + 4, 32'(model.refuse_count[1]), 32'hFFFF_FFFF, "REFUSE_LATE");
+    expect_reg(REG_REFUSE_BASE + 8, 32'(model.refuse_count[2]), 32'hFFFF_FFFF, "REFUSE_HORIZON");
+    expect_reg(REG_REFUSE_BASE + 12, 32'(model.refuse_count[3]), 32'hFFFF_FFFF, "REFUSE_DISABLED");
+    expect_reg(REG_CPL_DROPS, 32'(model.cpl_drops), 32'hFFFF_FFFF, "CPL_DROPS");
+    expect_reg(REG_CPL_RESUMED, 32'(model.cpl_resumed), 32'hFFFF_FFFF, "CPL_RESUMED");
+  endtask
+
+  task automatic check_quiet_state(bit [15:0] ports);
+    expect_reg(REG_STATUS, {15'b0, 1'b1, 5'b0, 11'(model.free_count())}, 32'h0001_07FF, "STATUS");
+    for (int p = 0; p < 16; p++) begin
+      if (!ports[p]) continue;
+      expect_reg(16'h0104 + 16'(p * 16), {16'b0, 4'(model.outstanding[p]), 1'b0, 11'(model.occupancy(p))}, 32'h0000_F7FF,
+                 $sformatf("PORT_STATUS(%0d)", p));
+    end
+  endtask
+
+  // Default schedule: both gates open, a small offset per port
+  task automatic plan_open(bit [15:0] ports, int offset_step);
+    for (int p = 0; p < 16; p++) begin
+      if (!ports[p]) continue;
+      for (int i = 0; i < 64; i++) gcl_plan[p][i] = gcl_entry(1'b1, 1'b1, 1'b0, (p * offset_step + (i % 4) * 3) % 200);
+    end
+  endtask
+
+  // Enqueue one frame in a given cycle
+  task automatic enqueue_at(longint c, bit [79:0] d);
+    enq_q.push_back(d);
+    enq_at.push_back(c);
+  endtask
+
+  // Start of every run
+  task automatic bring_up(bit [15:0] ports, int s, int credit, int k, longint unsigned min_start, int ahead);
+    $display("[%0d] reset, then ports 0x%04h at S %0d, credit %0d, alpha 2^%0d", cycle, ports, s, credit, k);
+    power_up(64'h0000_0123_4560_0008 + (longint'(seed % 64) << 12));
+    set_alpha(k);
+    sync_ports(ports, s, credit, min_start, ahead);
+  endtask
+
+  // Sustained traffic on every port. During the first slots some frames go to
+  // the slots after the staged one; from the pause on every frame goes to its
+  // port's staged slot, the case for which one enqueue per cycle is stated.
+  // The pause (credit limit 0 on every port) builds a backlog, so that the
+  // window measures the transmit side at saturation.
+  task automatic test_workload();
+    longint unsigned wrap_point;
+    wrap_point = 64'h0000_0140_0000_0000 - 64'd6000;
+    plan_open(16'hFFFF, 9);
+    crd_delay_min = 8;
+    crd_delay_max = 24;
+    cpl_delay_min = 8;
+    cpl_delay_max = 24;
+    preempt_pct = 4;
+    bring_up(16'hFFFF, 8, 15, 3, wrap_point, 63);
+    $display("[%0d] traffic on all ports, enqueue offered every cycle", cycle);
+    gen_mode = 1;
+    gen_pattern = 0;
+    gen_ahead = 2;
+    gen_near_pct = 10;
+    gen_pre_pct = 25;
+    wait_cycles(960);
+    gen_near_pct = 0;
+    gen_margin = 12;
+    gen_staged_only = 1'b1;
+    $display("[%0d] grants paused to build a backlog", cycle);
+    for (int p = 0; p < 16; p++) axi_write(16'h0100 + 16'(p * 16), {12'b0, 4'd0, 3'b0, 5'd8, 7'b0, 1'b1});
+    wait_cycles(100);
+    for (int p = 0; p < 16; p++) axi_write(16'h0100 + 16'(p * 16), {12'b0, 4'd15, 3'b0, 5'd8, 7'b0, 1'b1});
+    wait_cycles(200);
+    $display("[%0d] steady window opens", cycle);
+    $display("FIGURE workload_begin_ns %0d", longint'($realtime));
+    window_on = 1'b1;
+    wait_cycles(7200);
+    window_on = 1'b0;
+    $display("FIGURE workload_end_ns %0d", longint'($realtime));
+    $display("[%0d] steady window closes, drain", cycle);
+    gen_mode = 0;
+    drain(8000);
+    $display("FIGURE enqueue_per_cycle %0.4f", win_offered > 0 ? real'(win_accepted) / real'(win_offered) : 0.0);
+    $display("FIGURE transmit_per_cycle %0.4f", win_cycles > 0 ? real'(win_tx) / real'(win_cycles) : 0.0);
+    $display("window: %0d cycles, %0d offered, %0d accepted, %0d granted, free count down to %0d", win_cycles, win_offered,
+             win_accepted, win_tx, win_min_free);
+    check_counters();
+    check_quiet_state(16'hFFFF);
+  endtask
+
+  // Links up, timers running, no frames
+  task automatic test_idle();
+    plan_open(16'hFFFF, 11);
+    bring_up(16'hFFFF, 8, 15, 0, 0, 20);
+    plan_ahead(16'hFFFF, 16);
+    wait_gcl_written();
+    $display("[%0d] idle window", cycle);
+    $display("FIGURE idle_begin_ns %0d", longint'($realtime));
+    wait_cycles(2400);
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    if (model.tx_count != 0) model.mismatch($sformatf("%0d descriptors sent with no frames queued", model.tx_count));
+    if (model.free_count_seen != 0) model.mismatch($sformatf("%0d buffers returned with no frames offered", model.free_count_seen));
+    check_counters();
+    check_quiet_state(16'hFFFF);
+  endtask
+
+  // One express frame on an idle port, timed from the event
+  task automatic test_release_latency();
+    int worst;
+    int ports[4];
+    worst = -1;
+    ports[0] = 5;
+    ports[1] = 12;
+    ports[2] = 0;
+    ports[3] = 9;
+    for (int p = 0; p < 16; p++) begin
+      for (int i = 0; i < 64; i++) gcl_plan[p][i] = gcl_entry(1'b1, 1'b1, 1'b0, 17 + 29 * (i % 8) + p);
+    end
+    bring_up(16'h1221, 8, 4, 0, 0, 30);
+    for (int n = 0; n < 8; n++) begin
+      int p;
+      longint j;
+      longint due_cycle;
+      longint sent;
+      longint base_tx;
+      p = ports[n % 4];
+      j = safe_slot(p, 120) + 1;
+      $display("[%0d] port %0d, one express frame in slot %0d", cycle, p, j);
+      enqueue_at(cycle + 1, make_desc(p, 1'b0, launch_in(p, j)));
+      base_tx = model.tx_per_port[p];
+      while (model.due_of(p, j) < 0) wait_cycles(1);
+      due_cycle = model.due_of(p, j);
+      while (model.tx_per_port[p] == base_tx && cycle < due_cycle + 100) wait_cycles(1);
+      sent = last_tx_cycle;
+      if (model.tx_per_port[p] == base_tx) model.mismatch($sformatf("port %0d sent nothing within 100 cycles of its event", p));
+      else begin
+        $display("[%0d] event due in cycle %0d, tx_valid in cycle %0d: %0d cycles", cycle, due_cycle, sent, sent - due_cycle);
+        if (sent - due_cycle > worst) worst = int'(sent - due_cycle);
+        if (sent - due_cycle > 8) model.mismatch($sformatf("release latency %0d cycles on port %0d, bound 8", sent - due_cycle, p));
+      end
+      wait_cycles(urand(20, 60));
+    end
+    drain(2000);
+    $display("FIGURE release_latency_cycles %0d", worst);
+  endtask
+
+  // Repeated enqueues to one list
+  task automatic test_same_list();
+    longint j;
+    longint start;
+    longint accepted0;
+    longint offered0;
+    plan_open(16'h0018, 5);
+    bring_up(16'h0018, 8, 15, 3, 0, 40);
+    j = safe_slot(3, 100) + 2;
+    $display("[%0d] 200 express frames to port 3 slot %0d, one a cycle", cycle, j);
+    accepted0 = accepted_total;
+    offered0 = offered_total;
+    start = cycle + 2;
+    for (int n = 0; n < 200; n++) enqueue_at(start, make_desc(3, 1'b0, launch_in(3, j)));
+    wait_cycles(260);
+    $display("[%0d] 150 preemptable frames to port 4 slot %0d, then alternate two lists", cycle, j + 1);
+    start = cycle + 2;
+    for (int n = 0; n < 150; n++) enqueue_at(start, make_desc(4, 1'b1, launch_in(4, j + 1)));
+    for (int n = 0; n < 100; n++) enqueue_at(start, make_desc(3, n % 2, launch_in(3, j + 2)));
+    wait_cycles(300);
+    $display("FIGURE same_list_enqueue_per_cycle %0.4f", real'(accepted_total - accepted0) / real'(offered_total - offered0));
+    if (accepted_total - accepted0 != offered_total - offered0) begin
+      model.mismatch($sformatf("repeated enqueues to one list took %0d cycles for %0d frames", offered_total - offered0, accepted_total - accepted0));
+    end
+
+    // Frames into the staged slot right up to its event
+    j = safe_slot(3, 40);
+    $display("[%0d] frames into port 3 slot %0d until 12 cycles before its event", cycle, j);
+    while (plan_event(3, j) > tod_value + 14) begin
+      enqueue_at(cycle + 1, make_desc(3, 1'(urand(0, 1)), launch_in(3, j)));
+      wait_cycles(1);
+    end
+    plan_ahead(16'h0018, 8);
+    drain(4000);
+    check_counters();
+  endtask
+
+  // Every refusal reason, the horizon edges and the exact threshold
+  task automatic test_refusals();
+    longint j;
+    longint unsigned b;
+    int span;
+    int k;
+    for (int p = 0; p < 16; p++) begin
+      for (int i = 0; i < 64; i++) gcl_plan[p][i] = gcl_entry(1'b1, 1'b1, 1'b0, 40 + 7 * p);
+    end
+    cpl_hold = 16'h000C;
+    bring_up(16'h000E, 8, 15, -4, 0, 63);
+    configure(16'h0001, 8, 15, 1'b0);
+    model.strict_mode = 1'b1;
+    span = 256;
+
+    // Disabled port, with and without a late launch
+    $display("[%0d] port 0 disabled", cycle);
+    for (int n = 0; n < 4; n++) enqueue_at(cycle + 1 + n * 3, make_desc(0, 1'(n % 2), tod_value + 2000 - longint'(n) * 3000));
+    wait_cycles(40);
+
+    // Late and horizon on port 1, away from its events
+    $display("[%0d] port 1 late and beyond the horizon", cycle);
+    j = model.next_slot[1];
+    while (plan_event(1, j) < tod_value + 80 || (model.due_of(1, j - 1) >= 0 && model.due_of(1, j - 1) + 24 > cycle)) begin
+      wait_cycles(4);
+      j = model.next_slot[1];
+    end
+    b = slot_start(1, j);
+    enqueue_at(cycle + 1, make_desc(1, 1'b1, b));
+    enqueue_at(cycle + 1, make_desc(1, 1'b0, b + span - 1));
+    enqueue_at(cycle + 1, make_desc(1, 1'b0, b - 1));
+    enqueue_at(cycle + 2, make_desc(1, 1'b0, b - 64'd5000));
+    enqueue_at(cycle + 3, make_desc(1, 1'b0, b + (64'd1 << 37)));
+    enqueue_at(cycle + 4, make_desc(1, 1'b1, b + (64'd1 << 37) - 1));
+    enqueue_at(cycle + 5, make_desc(1, 1'b0, b + 64 * span));
+    enqueue_at(cycle + 6, make_desc(1, 1'b0, b + 64 * span - 1));
+    enqueue_at(cycle + 7, make_desc(1, 1'b1, b + span));
+    enqueue_at(cycle + 8, make_desc(1, 1'b0, b + 63 * span));
+    wait_cycles(30);
+
+    // Horizon edge across an event
+    j = safe_slot(1, 60);
+    $display("[%0d] port 1 horizon edge around the event of slot %0d", cycle, j);
+    while (plan_event(1, j) > tod_value + 8) wait_cycles(1);
+    for (int n = 0; n < 24; n++) begin
+      enqueue_at(cycle + 1, make_desc(1, 1'b0, slot_start(1, j + 64) + 32));
+      enqueue_at(cycle + 1, make_desc(1, 1'b1, slot_start(1, j) + 100));
+      wait_cycles(2);
+    end
+    wait_cycles(40);
+
+    // Fill port 2 to the threshold and hold its completions
+    j = safe_slot(2, 40);
+    $display("[%0d] fill port 2 at alpha 2^-4 into slot %0d", cycle, j);
+    for (int n = 0; n < 70; n++) enqueue_at(cycle + 1, make_desc(2, 1'(n % 3 == 0), launch_in(2, j)));
+    j = safe_slot(3, 40);
+    for (int n = 0; n < 30; n++) enqueue_at(cycle + 1, make_desc(3, 1'b0, launch_in(3, j)));
+    while (model.tx_per_port[2] < 55 || model.tx_per_port[3] < 25) wait_cycles(8);
+    wait_cycles(40);
+
+    // Completions against enqueues in every relative cycle
+    $display("[%0d] completions against enqueues at the threshold edge", cycle);
+    for (int n = 0; n < 48; n++) begin
+      int rel;
+      int p;
+      longint t;
+      rel = (n % 6) - 3;
+      p = (n % 5 == 4) ? 3 : 2;
+      t = cycle + 4;
+      if (held_cpl.size() > 0 && n % 4 != 3) begin
+        int i;
+        i = 0;
+        while (i < held_cpl.size() - 1 && held_port[i] != p) i++;
+        push_cpl(t + rel, held_cpl[i]);
+        held_cpl.delete(i);
+        held_port.delete(i);
+      end
+      j = safe_slot(p, 60) + 1;
+      enqueue_at(t, make_desc(p, 1'b0, launch_in(p, j)));
+      if (n % 3 == 0) enqueue_at(t + 1, make_desc(p == 2 ? 3 : 2, 1'b0, launch_in(p == 2 ? 3 : 2, j)));
+      wait_cycles(12);
+    end
+
+    // Alpha at every value
+    for (k = -4; k <= 3; k++) begin
+      set_alpha(k);
+      wait_cycles(8);
+      j = safe_slot(2, 60) + 1;
+      for (int n = 0; n < 6; n++) enqueue_at(cycle + 1 + n, make_desc(2, 1'b0, launch_in(2, j)));
+      wait_cycles(20);
+    end
+    set_alpha(-4);
+    model.strict_mode = 1'b0;
+    release_held();
+    cpl_hold = '0;
+    plan_ahead(16'h000E, 63);
+    drain(20000);
+    check_counters();
+    check_quiet_state(16'h000F);
+  endtask
+
+  // Write first, and no new address before the last response is accepted
+  task automatic axi_simultaneous();
+    bit [31:0] data;
+    axi_access(AXI_BOTH, REG_CTRL, 32'h6, 4'hF, data);
+    if (data != 32'h6) model.mismatch($sformatf("read offered with a write to CTRL returns 0x%08h, expected the written 0x6", data));
+  endtask
+
+  // Register reset values, access rules and the gate control list
+  task automatic test_axi_gcl();
+    bit [31:0] values[64];
+    longint j;
+    power_up(64'h0000_0055_0000_0008);
+    $display("[%0d] reset values", cycle);
+    expect_reg(REG_ID, ID_VALUE);
+    expect_reg(REG_CTRL, 32'h0);
+    expect_reg(REG_STATUS, 32'h0001_0400);
+    expect_reg(REG_LAUNCH_MISS, 32'h0);
+    for (int i = 0; i < 6; i++) expect_reg(REG_REFUSE_BASE + 16'(4 * i), 32'h0);
+    for (int p = 0; p < 16; p++) begin
+      expect_reg(16'h0100 + 16'(16 * p), PORT_CFG_RESET);
+      expect_reg(16'h0104 + 16'(16 * p), 32'h0, 32'h0800_F7FF, $sformatf("PORT_STATUS(%0d)", p));
+      expect_reg(16'h0108 + 16'(16 * p), 32'h0);
+    end
+
+    $display("[%0d] writes, strobes, reserved fields and unmapped addresses", cycle);
+    axi_write(REG_CTRL, 32'hFFFF_FFFF);
+    expect_reg(REG_CTRL, 32'h7);
+    axi_write(REG_CTRL, 32'h0000_0005, 4'h0);
+    expect_reg(REG_CTRL, 32'h7);
+    axi_write(REG_CTRL, 32'h0000_0005);
+    expect_reg(REG_CTRL, 32'h5);
+    axi_write(16'h0130, 32'hFFFF_FFFF);
+    expect_reg(16'h0130, 32'h000F_1801);
+    axi_write(16'h0130, 32'h0000_0300);
+    expect_reg(16'h0130, 32'h0000_0800);
+    axi_write(16'h0130, 32'h0000_1400);
+    expect_reg(16'h0130, 32'h0000_1400);
+    axi_write(16'h0140, 32'h00FF_0A01, 4'b0010);
+    expect_reg(16'h0140, 32'h0004_0A00);
+    axi_write(16'h0140, 32'h0009_0000, 4'b0100);
+    expect_reg(16'h0140, 32'h0009_0A00);
+    axi_write(REG_ID, 32'h1234_5678);
+    expect_reg(REG_ID, ID_VALUE);
+    axi_write(REG_STATUS, 32'hFFFF_FFFF);
+    expect_reg(REG_STATUS, 32'h0001_0400);
+    axi_write(REG_LAUNCH_MISS, 32'hFFFF_FFFF);
+    expect_reg(REG_LAUNCH_MISS, 32'h0);
+    axi_write(16'h0028, 32'hFFFF_FFFF);
+    expect_reg(16'h0028, 32'h0);
+    axi_write(16'h010C, 32'hFFFF_FFFF);
+    expect_reg(16'h010C, 32'h0);
+    expect_reg(16'h0200, 32'h0);
+    expect_reg(16'h2000, 32'h0);
+    expect_reg(16'hFFFC, 32'h0);
+    expect_reg(16'h1002, 32'h0, 32'h0, "unaligned");
+    axi_write(REG_CTRL, 32'h0);
+    axi_write(16'h0130, PORT_CFG_RESET);
+
+    // A write and a read offered together, with the write response held back
+    $display("[%0d] write and read to CTRL offered together", cycle);
+    axi_simultaneous();
+    axi_write(16'h0140, PORT_CFG_RESET);
+
+    $display("[%0d] gate control list of port 7, all 64 entries", cycle);
+    for (int i = 0; i < 64; i++) begin
+      values[i] = $urandom;
+      axi_write(16'h1700 + 16'(4 * i), values[i]);
+    end
+    for (int i = 0; i < 64; i++) expect_reg(16'h1700 + 16'(4 * i), values[i] & 32'hE0FF_FFFF, 32'hFFFF_FFFF, $sformatf("GCL(7,%0d)", i));
+    axi_write(16'h1700 + 16'(4 * 5), 32'hA5A5_A5A5, 4'b0101);
+    expect_reg(16'h1700 + 16'(4 * 5), {values[5][31:24], 8'hA5, values[5][15:8], 8'hA5} & 32'hE0FF_FFFF, 32'hFFFF_FFFF, "GCL(7,5) strobed");
+    axi_write(16'h1700 + 16'(4 * 4), 32'h5A5A_5A5A, 4'b1010);
+    expect_reg(16'h1700 + 16'(4 * 4), {8'h5A, values[4][23:16], 8'h5A, values[4][7:0]} & 32'hE0FF_FFFF, 32'hFFFF_FFFF, "GCL(7,4) strobed");
+    expect_reg(16'h1600 + 16'(4 * 5), 32'h0, 32'h0, "GCL(6,5)");
+
+    $display("[%0d] rewrite of a running schedule on port 7", cycle);
+    for (int i = 0; i < 64; i++) gcl_plan[7][i] = gcl_entry(1'b1, 1'b1, 1'b0, 30);
+    for (int i = 0; i < 64; i++) gcl_valid[7][i] = 1'b0;
+    sync_ports(16'h0080, 8, 8, 0, 63);
+    j = safe_slot(7, 120);
+    for (int n = 0; n < 8; n++) begin
+      enqueue_at(cycle + 1 + n, make_desc(7, 1'b0, launch_in(7, j + n)));
+      enqueue_at(cycle + 1 + n, make_desc(7, 1'b1, launch_in(7, j + n)));
+    end
+    wait_cycles(20);
+
+    // New offsets and gates for slots that the engine has not read yet
+    gcl_plan[7][(j + 3) % 64] = gcl_entry(1'b1, 1'b1, 1'b0, 180);
+    gcl_plan[7][(j + 4) % 64] = gcl_entry(1'b0, 1'b1, 1'b0, 5);
+    gcl_plan[7][(j + 5) % 64] = gcl_entry(1'b1, 1'b0, 1'b0, 250);
+    gcl_plan[7][(j + 6) % 64] = gcl_entry(1'b1, 1'b1, 1'b1, 77);
+    plan_slots(16'h0080, j + 3, j + 6);
+    wait_gcl_written();
+    for (int n = 3; n <= 6; n++) begin
+      expect_reg(16'h1700 + 16'(4 * ((j + n) % 64)), gcl_plan[7][(j + n) % 64], 32'hFFFF_FFFF, "rewritten GCL");
+    end
+    while (model.due_of(7, j + 9) < 0) wait_cycles(10);
+    wait_cycles(60);
+    expect_reg(16'h0174, {10'b0, 6'((model.next_slot[7]) % 64), 16'b0}, 32'h003F_0000, "PORT_STATUS(7) next slot");
+    drain(4000);
+    check_counters();
+  endtask
+
+  // Core reset alone in mid-traffic
+  task automatic test_reset_core();
+    longint j;
+    longint unsigned t;
+    int align;
+    longint shift_slots;
+    int status_id;
+    plan_open(16'hFFFF, 13);
+    crd_delay_min = 30;
+    crd_delay_max = 90;
+    cpl_delay_min = 40;
+    cpl_delay_max = 120;
+    bring_up(16'hFFFF, 8, 15, 3, 0, 40);
+    gen_mode = 1;
+    gen_pattern = 0;
+    gen_ahead = 4;
+    $display("[%0d] traffic on all ports", cycle);
+    for (int n = 0; n < 10; n++) begin
+      plan_ahead(16'hFFFF, 30);
+      wait_cycles(240);
+    end
+
+    // Frames far ahead, in words that are used again after the reset
+    j = safe_slot(6, 100) + 30;
+    for (int n = 0; n < 10; n++) enqueue_at(cycle + 1, make_desc(6, 1'(n % 2), launch_in(6, j)));
+    wait_cycles(30);
+
+    // Reset shortly after a boundary of the reset slot width
+    t = ((tod_value >> 12) + 1) << 12;
+    wait_tod(t + 64);
+    gen_mode = 0;
+    align = int'(model.next_slot[0] % 64);
+    $display("[%0d] rst_n low with %0d grants outstanding", cycle, cq_time.size());
+    rst_next = 1'b0;
+    wait_cycles(8);
+
+    // An enqueue and a read waiting, to be taken in the first cycle that ready is high
+    enqueue_at(cycle, make_desc(0, 1'b0, tod_value + 5000));
+    status_id = axi_next_id;
+    axi_q_kind.push_back(AXI_READ);
+    axi_q_addr.push_back(REG_STATUS);
+    axi_q_data.push_back(32'h0);
+    axi_q_strb.push_back(4'h0);
+    axi_q_id.push_back(axi_next_id);
+    axi_next_id++;
+    wait_cycles(4);
+    rst_next = 1'b1;
+    while (!enq_ready) @(negedge clk);
+    $display("[%0d] core ready after the reset", cycle);
+    while (axi_done_id < status_id) @(negedge clk);
+    if (axi_done_data != 32'h0001_0400) begin
+      model.mismatch($sformatf("STATUS read in the first cycle after the core reset returns 0x%08h, expected 0x00010400", axi_done_data));
+    end
+    expect_reg(16'h0100, PORT_CFG_RESET, 32'hFFFF_FFFF, "PORT_CFG(0) after core reset");
+    expect_reg(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after core reset");
+    wait_cycles(300);
+    check_counters();
+
+    // Old completions and credits keep arriving while the ports come back
+    $display("[%0d] reconfigure and resynchronize", cycle);
+    set_alpha(3);
+    shift_slots = model.next_slot[0];
+    sync_ports(16'hFFFF, 8, 15, 0, 63, align);
+    shift_slots = model.next_slot[0] - shift_slots;
+    for (int p = 0; p < 16; p++) tx_since_mark[p] = 0;
+    j = j + shift_slots;
+    j = safe_slot(6, 100) + (((j - safe_slot(6, 100)) % 64) + 64) % 64;
+    $display("[%0d] 10 new frames for port 6 word %0d, which held frames at the reset", cycle, j % 64);
+    for (int n = 0; n < 10; n++) enqueue_at(cycle + 1, make_desc(6, 1'(n % 2), launch_in(6, j)));
+    gen_mode = 1;
+    for (int n = 0; n < 36; n++) begin
+      plan_ahead(16'hFFFF, 30);
+      wait_cycles(240);
+    end
+    gen_mode = 0;
+    plan_ahead(16'hFFFF, 40);
+    drain(12000);
+    for (int p = 0; p < 16; p++) begin
+      if (tx_since_mark[p] == 0) model.mismatch($sformatf("port %0d sent nothing after the core reset", p));
+    end
+    check_counters();
+    check_quiet_state(16'hFFFF);
+  endtask
+
+  // AXI reset alone in mid-transaction
+  task automatic test_reset_axi();
+    bit [31:0] data;
+    longint tx0;
+    longint enq0;
+    int n;
+    plan_open(16'h000F, 17);
+    bring_up(16'h000F, 8, 15, 2, 0, 30);
+    gen_ports = 16'h000F;
+    gen_mode = 1;
+    for (int i = 0; i < 4; i++) begin
+      plan_ahead(16'h000F, 30);
+      wait_cycles(240);
+    end
+
+    // Write in progress when axi_rst_n falls
+    $display("[%0d] axi_rst_n low during a write to CTRL", cycle);
+    tx0 = model.tx_count;
+    enq0 = accepted_total;
+    axi_time_check = 1'b0;
+    axi_hold_response = 1'b1;
+    axi_q_kind.push_back(AXI_WRITE);
+    axi_q_addr.push_back(REG_CTRL);
+    axi_q_data.push_back(32'h2);
+    axi_q_strb.push_back(4'hF);
+    axi_q_id.push_back(axi_next_id);
+    axi_next_id++;
+    n = 0;
+    while (axi_state != 2 && n < 400) begin
+      wait_cycles(1);
+      n++;
+    end
+    if (n >= 400) model.mismatch("write to CTRL not taken");
+    wait_cycles(2);
+    axi_rst_next = 1'b0;
+    axi_abort = 1'b1;
+    wait_cycles(12);
+    axi_hold_response = 1'b0;
+
+    // A read queued to go out in the first cycle after the reset
+    axi_q_kind.push_back(AXI_READ);
+    axi_q_addr.push_back(16'h0110);
+    axi_q_data.push_back(32'h0);
+    axi_q_strb.push_back(4'h0);
+    axi_q_id.push_back(axi_next_id);
+    n = axi_next_id;
+    axi_next_id++;
+    axi_rst_next = 1'b1;
+    while (axi_done_id < n) wait_cycles(1);
+    data = axi_done_data;
+    if (data != {12'b0, 4'd15, 3'b0, 5'd8, 7'b0, 1'b1}) model.mismatch($sformatf("PORT_CFG(1) reads 0x%08h after the AXI reset", data));
+    expect_reg(REG_CTRL, 32'h2, 32'hFFFF_FFFF, "CTRL after the dropped write");
+
+    // Read in progress when axi_rst_n falls
+    $display("[%0d] axi_rst_n low during a read", cycle);
+    axi_hold_response = 1'b1;
+    axi_q_kind.push_back(AXI_READ);
+    axi_q_addr.push_back(REG_STATUS);
+    axi_q_data.push_back(32'h0);
+    axi_q_strb.push_back(4'h0);
+    axi_q_id.push_back(axi_next_id);
+    axi_next_id++;
+    n = 0;
+    while (axi_state != 3 && n < 400) begin
+      wait_cycles(1);
+      n++;
+    end
+    wait_cycles(2);
+    axi_rst_next = 1'b0;
+    axi_abort = 1'b1;
+    wait_cycles(2);
+    axi_hold_response = 1'b0;
+    axi_rst_next = 1'b1;
+    wait_cycles(80);
+    axi_time_check = 1'b1;
+    axi_write(REG_CTRL, 32'h3);
+    expect_reg(REG_CTRL, 32'h3);
+    if (model.tx_count == tx0 || accepted_total == enq0) model.mismatch("the core stopped during the AXI reset");
+    gen_mode = 0;
+    plan_ahead(16'h000F, 30);
+    drain(6000);
+    check_counters();
+  endtask
+
+  // R1 and R2: released lists stay released, frames at the event
+  task automatic test_review_release();
+    longint j;
+    longint unsigned e;
+    plan_open(16'h0138, 15);
+    bring_up(16'h0138, 8, 15, 3, 0, 63);
+
+    // R1: one slot used, then idle for two calendar cycles
+    j = safe_slot(3, 100) + 1;
+    $display("[%0d] R1: port 3 slot %0d (word %0d) used once", cycle, j, j % 64);
+    for (int n = 0; n < 6; n++) enqueue_at(cycle + 1, make_desc(3, 1'(n / 3), launch_in(3, j)));
+    gen_ports = 16'h0030;
+    gen_mode = 1;
+    offer = 1'b1;
+    for (int n = 0; n < 140; n++) begin
+      gen_mode = (n % 4 == 0) ? 1 : 0;
+      if (n % 20 == 0) $display("[%0d] R1: slot %0d of port 3", cycle, model.next_slot[3]);
+      wait_cycles(240);
+    end
+    gen_mode = 0;
+    $display("[%0d] R1: port 3 past slot %0d twice more", cycle, j + 128);
+
+    // R2: enqueue into a slot in every cycle from 8 before to 8 after its event
+    for (int round = 0; round < 4; round++) begin
+      j = safe_slot(8, 60);
+      e = plan_event(8, j);
+      $display("[%0d] R2: port 8 slot %0d, event at %0d", cycle, j, e);
+      if (round % 2 == 1) for (int n = 0; n < 20; n++) enqueue_at(cycle + 1, make_desc(8, 1'b0, launch_in(8, j)));
+      while (tod_value + 12 < e) wait_cycles(1);
+      for (int n = 0; n < 22; n++) begin
+        enqueue_at(cycle + 1, make_desc(8, 1'((n + round) % 2), slot_start(8, j) + longint'(n * 11)));
+        wait_cycles(1);
+      end
+      wait_cycles(80);
+    end
+    drain(6000);
+    check_counters();
+  endtask
+
+  // R4: releases onto a transmit list at every stage of its prefetch. The
+  // second release of each pair follows the first by 1 to 12 ns, so that it
+  // meets the tail of the first list in each step from its fetch to its grant.
+  // In half of the rounds a credit limit of 0 holds the tail in the prefetch.
+  task automatic test_review_append();
+    longint j;
+    int gap;
+    for (int i = 0; i < 64; i++) gcl_plan[9][i] = gcl_entry(1'b1, 1'b1, 1'b0, (i % 2 == 0) ? 255 : 0);
+    crd_delay_min = 3;
+    crd_delay_max = 6;
+    bring_up(16'h0200, 8, 1, 3, 0, 63);
+    for (int round = 0; round < 24; round++) begin
+      bit withheld;
+      int first_count;
+      j = safe_slot(9, 200) + 1;
+      if (j % 2 == 1) j++;
+      gap = 1 + (round % 12);
+      withheld = (round >= 12);
+      first_count = 1 + (round % 3 == 2);
+      gcl_plan[9][(j + 1) % 64] = gcl_entry(1'b1, 1'b1, 1'b0, gap - 1);
+      plan_slots(16'h0200, j + 1, j + 1);
+      wait_gcl_written();
+      $display("[%0d] R4: slot %0d with %0d frame(s), next release %0d ns later, credit %s", cycle, j, first_count, gap,
+               withheld ? "withheld" : "free");
+      if (withheld) axi_write(16'h0190, {12'b0, 4'd0, 3'b0, 5'd8, 7'b0, 1'b1});
+      for (int n = 0; n < first_count; n++) enqueue_at(cycle + 1, make_desc(9, 1'b0, launch_in(9, j)));
+      for (int n = 0; n < 3; n++) enqueue_at(cycle + 1, make_desc(9, 1'b0, launch_in(9, j + 1)));
+      while (model.due_of(9, j + 1) < 0) wait_cycles(1);
+      wait_cycles(30);
+      if (withheld) axi_write(16'h0190, {12'b0, 4'd1, 3'b0, 5'd8, 7'b0, 1'b1});
+      wait_cycles(60);
+    end
+    drain(4000);
+    check_counters();
+  endtask
+
+  // R5: enqueue rate under three schedules
+  task automatic measure_rate(int pattern, string name);
+    longint offered0;
+    longint accepted0;
+    real rate;
+    gen_pattern = pattern;
+    gen_step = 0;
+    gen_slot_base = 0;
+    gen_mode = 1;
+    wait_cycles(100);
+    offered0 = offered_total;
+    accepted0 = accepted_total;
+    wait_cycles(900);
+    gen_mode = 0;
+    rate = real'(accepted_total - accepted0) / real'(offered_total - offered0);
+    $display("FIGURE enqueue_rate_%s %0.4f", name, rate);
+    if (rate < 0.5) model.mismatch($sformatf("enqueue rate %0.4f under the %s schedule, below the stated one per two cycles", rate, name));
+    plan_ahead(16'hFFFF, 8);
+    drain(6000);
+  endtask
+
+  task automatic test_review_schedules();
+    for (int p = 0; p < 16; p++) begin
+      for (int i = 0; i < 64; i++) gcl_plan[p][i] = gcl_entry(1'b1, 1'b1, 1'b0, 60);
+    end
+    crd_delay_min = 8;
+    crd_delay_max = 20;
+    cpl_delay_min = 10;
+    cpl_delay_max = 30;
+    bring_up(16'hFFFF, 8, 15, 3, 0, 40);
+    $display("[%0d] R5: aligned schedule", cycle);
+    measure_rate(1, "aligned");
+    plan_ahead(16'hFFFF, 24);
+    $display("[%0d] R5: four-way staggered schedule", cycle);
+    measure_rate(2, "staggered");
+    plan_ahead(16'hFFFF, 24);
+    $display("[%0d] R5: sixteen-way stagger, every list in bank 0", cycle);
+    measure_rate(3, "worst");
+    check_counters();
+  endtask
+
+  // R7: express frames under hold_req and a closed preemptable gate
+  task automatic test_review_hold();
+    longint j;
+    int worst;
+    longint due_cycle;
+    longint base;
+    bit [31:0] data;
+    worst = -1;
+    for (int i = 0; i < 64; i++) gcl_plan[10][i] = gcl_entry(1'b1, 1'b1, 1'b0, 20);
+    bring_up(16'h0400, 8, 15, 3, 0, 63);
+    for (int round = 0; round < 3; round++) begin
+      j = safe_slot(10, 200) + 2;
+      gcl_plan[10][j % 64] = gcl_entry(round == 2 ? 1'b0 : 1'b1, round != 1, round == 2, 20);
+      gcl_plan[10][(j + 1) % 64] = gcl_entry(1'b1, 1'b0, 1'b0, 20 + round * 37);
+      gcl_plan[10][(j + 2) % 64] = gcl_entry(1'b1, 1'b1, 1'b0, 20);
+      plan_slots(16'h0400, j, j + 2);
+      wait_gcl_written();
+      $display("[%0d] R7 round %0d: preemptable frames in slot %0d held, express in slot %0d", cycle, round, j, j + 1);
+      hold_next = (round == 0) ? 16'h0400 : 16'h0000;
+      for (int n = 0; n < 4; n++) enqueue_at(cycle + 1, make_desc(10, 1'b1, launch_in(10, j)));
+      for (int n = 0; n < 3; n++) enqueue_at(cycle + 1, make_desc(10, 1'b0, launch_in(10, j + 1)));
+      while (model.due_of(10, j + 1) < 0) wait_cycles(1);
+      due_cycle = model.due_of(10, j + 1);
+      base = model.tx_per_port[10];
+      while (model.tx_per_port[10] == base && cycle < due_cycle + 60) wait_cycles(1);
+      if (model.tx_per_port[10] == base) model.mismatch("no express frame sent under hold");
+      else begin
+        $display("[%0d] express sent %0d cycles after its event", cycle, last_tx_cycle - due_cycle);
+        if (last_tx_cycle - due_cycle > worst) worst = int'(last_tx_cycle - due_cycle);
+        if (last_tx_cycle - due_cycle > 8) model.mismatch($sformatf("express frame under hold sent %0d cycles after its event, bound 8", last_tx_cycle - due_cycle));
+      end
+      wait_cycles(40);
+      hold_next = '0;
+      while (model.due_of(10, j + 2) < 0) wait_cycles(4);
+      wait_cycles(60);
+    end
+
+    // Preemption and resume, with the resume held back by hold_req
+    $display("[%0d] preempted completion, resume held by hold_req", cycle);
+    cpl_hold = 16'h0400;
+    j = safe_slot(10, 100);
+    for (int n = 0; n < 3; n++) enqueue_at(cycle + 1, make_desc(10, 1'b1, launch_in(10, j)));
+    while (model.due_of(10, j) < 0) wait_cycles(1);
+    while (held_cpl.size() < 3) wait_cycles(4);
+    hold_next = 16'h0400;
+    wait_cycles(8);
+    data = held_cpl[0];
+    held_cpl.delete(0);
+    held_port.delete(0);
+    push_cpl(cycle + 1, {data[31:28], 2'd1, 14'd77, data[11:0]});
+    wait_cycles(12);
+    expect_reg(16'h01A4, 32'h0800_0000, 32'h0800_0000, "PORT_STATUS(10) resume pending");
+    expect_reg(16'h01A8, {6'b0, 10'(model.resume_index[10]), 2'b0, 14'(model.resume_bytes[10])}, 32'h03FF_3FFF, "PORT_RESUME(10)");
+    cpl_hold = '0;
+    hold_next = '0;
+    wait_cycles(40);
+    release_held();
+
+    // Completions that must be dropped
+    $display("[%0d] stale, unknown and reserved completions", cycle);
+    push_cpl(cycle + 2, cpl_word(10, 0, 64, ~model.gen, 100));
+    push_cpl(cycle + 3, cpl_word(10, 0, 64, model.gen, 1000));
+    push_cpl(cycle + 4, cpl_word(10, 3, 64, model.gen, 5));
+    push_cpl(cycle + 5, cpl_word(10, 2, 64, model.gen, 6));
+    wait_cycles(20);
+    drain(4000);
+    check_counters();
+    $display("FIGURE release_latency_cycles %0d", worst);
+  endtask
+
+  // End of the run
+  task automatic finish_run();
+    finished = 1'b1;
+    model.final_check();
+    $display("FIGURE cycles %0d", cycle);
+    $display("run %s: %0d enqueues, %0d grants, %0d refusals, %0d mismatches", test_name, model.enq_count, model.tx_count,
+             model.free_count_seen, model.mismatches);
+    if (model.mismatches == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end
+    else begin
+      $display("BENCH FAIL");
+      $error("%0d mismatches in run %s", model.mismatches, test_name);
+      $finish;
+    end
+  endtask
+
+  // Sequencer
+  initial begin
+    model = new();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+    void'($value$plusargs("trace_port=%d", trace_port));
+    trace_stall = $test$plusargs("trace_stall");
+    void'($urandom(seed));
+    next_handle = 20'(seed * 7919);
+    for (int p = 0; p < 16; p++) begin
+      port_shift[p] = SHIFT_RESET;
+      tx_since_mark[p] = 0;
+      for (int i = 0; i < 64; i++) begin
+        gcl_plan[p][i] = '0;
+        gcl_value[p][i] = '0;
+        gcl_valid[p][i] = 1'b0;
+      end
+    end
+    for (int i = 0; i < 1024; i++) preempted_index[i] = 1'b0;
+    tod_value = 64'h0000_0123_4560_0008;
+    $display("run %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload": begin
+        watchdog_cycles = 45000;
+        test_workload();
+      end
+      "idle": begin
+        watchdog_cycles = 30000;
+        test_idle();
+      end
+      "release_latency": begin
+        watchdog_cycles = 20000;
+        test_release_latency();
+      end
+      "same_list": begin
+        watchdog_cycles = 16000;
+        test_same_list();
+      end
+      "refusals": begin
+        watchdog_cycles = 40000;
+        test_refusals();
+      end
+      "axi_gcl": begin
+        watchdog_cycles = 30000;
+        test_axi_gcl();
+      end
+      "reset_core": begin
+        watchdog_cycles = 40000;
+        test_reset_core();
+      end
+      "reset_axi": begin
+        watchdog_cycles = 16000;
+        test_reset_axi();
+      end
+      "review_release": begin
+        watchdog_cycles = 50000;
+        test_review_release();
+      end
+      "review_append": begin
+        watchdog_cycles = 30000;
+        test_review_append();
+      end
+      "review_schedules": begin
+        watchdog_cycles = 30000;
+        test_review_schedules();
+      end
+      "review_hold": begin
+        watchdog_cycles = 16000;
+        test_review_hold();
+      end
+      default: begin
+        model.bench_fault($sformatf("unknown test %s", test_name));
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
