@@ -374,11 +374,13 @@ Gate events and release
 
 Slot i of a port is governed by its gate control list entry i. The event of
 slot N falls at E = B + offset of entry N, in 64 bits. Let c be the first cycle
-in which ``tod_ns`` at the pin is at least E. The block finds the event due in
-cycle c or c+1, never earlier. Slot N is closed from the cycle after the event
-is found due until its release. Decisions in cycle c or earlier therefore see
-slot N open, decisions from cycle c+2 on see it closed, and a decision in cycle
-c+1 may see either.
+in which ``tod_ns`` at the pin is at least E, and let k be the first cycle in
+which the value of ``tod_ns`` at the pin in cycle k-3, plus 3, is at least E.
+Because ``tod_ns`` advances at least 3 ns in three cycles, k is c or c+1 and
+never earlier than c. The event is due in cycle k, with the gate control list
+entry of slot N read before it. Slot N is closed from cycle k until its
+release, so decisions in cycle k-1 or earlier see slot N open and decisions
+from cycle k on see it closed.
 
 At the release the slot's two lists are appended to the port's transmit lists,
 the entry's gate bits take effect, B advances by 2^S and N by one (mod 64). The
@@ -637,12 +639,14 @@ at the port's next release.
 AXI4-Lite behaviour
 ===================
 
-The front end serves one transaction at a time. It takes a write when both
-``axi_awvalid`` and ``axi_wvalid`` are high, raising ``axi_awready`` and
-``axi_wready`` together for one cycle. It takes a read by raising
-``axi_arready`` for one cycle. When a write and a read are both waiting in the
-same cycle, the write is taken first. No new address is taken until the
-response of the last one has been accepted by ``axi_bready`` or ``axi_rready``.
+The front end holds one write address, one write data word and one read
+address. Each of ``axi_awready``, ``axi_wready`` and ``axi_arready`` is high
+while its holding register is free, so the three channels are taken
+independently, also in one cycle and while an access runs. Accesses are carried
+out one at a time. A write starts once its address and data are both held, a
+read once its address is held, and when a write and a read could both start in
+one cycle the write goes first. A read can therefore pass a write whose data
+has not arrived. Responses come in the order the accesses were carried out.
 Writes honour ``axi_wstrb`` byte by byte.
 
 A write is applied in the core before its response is given. A read returns
@@ -654,9 +658,13 @@ A write to a gate control list entry is a read-modify-write of the 64-bit word
 that holds the entry and its pair, made by the gate engine between its own
 timer reads. The other entry of the word is never changed by it.
 
-The readies ``axi_awready``, ``axi_wready`` and ``axi_arready`` stay low while
-``axi_rst_n`` is low, while the core is in reset and until the core is ready
-after it.
+The readies ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while
+``axi_rst_n`` is low. After ``rst_n`` falls they fall within 7 ``clk`` cycles
+(the reset's entry register, the register file's reset copy and the next
+``axi_clk`` edge), and they stay low until the core is ready after the reset.
+An address or data word taken before they fall is held by the front end, which
+``rst_n`` does not reset, and its access is carried out after the core reset
+ends.
 
 Resets
 ======
@@ -714,10 +722,9 @@ Where requests meet
    * - Requests
      - Outcome
    * - Enqueue for slot N and the event of slot N
-     - A frame decided in cycle c or earlier is linked and released with
-       slot N. A frame decided from cycle c+2 on with D < 2^S is refused as
-       late. A frame decided in cycle c+1 gets one of the two outcomes, never
-       both and never neither.
+     - With k as defined under "Gate events and release", a frame decided
+       in cycle k-1 or earlier is linked and released with slot N, and a
+       frame decided from cycle k on with D < 2^S is refused as late.
    * - Frames in flight when the event fires
      - Every frame admitted for slot N before it closed is released with
        slot N. The release waits for the last of them, which can add up to

@@ -185,11 +185,12 @@ Release
 -------
 
 The event of slot N becomes due when ``tod_ns`` reaches the event time E (see
-Gate events). The ``tod_ns`` input register and the registered distribution
-stage delay the time by two cycles, so each timer compares the delayed time
-plus 2 ns, the least the time can advance in two cycles. The event is then
-found due in the cycle in which ``tod_ns`` at the pin first reaches E, or in the
-cycle after, and never earlier.
+Gate events). The ``tod_ns`` input register, the registered distribution stage
+and the registered compare delay the time by three cycles, so each timer
+compares the delayed time plus 3 ns, the least the time can advance in three
+cycles. The event is then found due in the cycle in which ``tod_ns`` at the pin
+first reaches E, or in the cycle after, and never earlier. The slot closes for
+admission in that same cycle, because the compare result comes from a flop.
 
 The release of an idle port, in the worst case, runs as follows, where d is
 the cycle in which the event is found due.

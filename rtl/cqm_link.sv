@@ -204,7 +204,12 @@ module cqm_link
                      || (e3_valid && e3_word == e1_word)
                      || (e4_valid && e4_word == e1_word)
                      || (hist_valid[0] && hist_word[0] == e1_word);
-  assign e1_need_read = e1_valid && !e1_in_flight;
+  // An op for the staged slot merges into the staging register and needs no
+  // read. The slot cannot be released before the op merges (drain_busy).
+  logic e1_staged;
+
+  assign e1_staged    = stage_valid[e1_port] && e1_slot7 == n_slot7[e1_port];
+  assign e1_need_read = e1_valid && !e1_in_flight && !e1_staged;
   assign e1_hold_hit  = hold_valid[e1_bank] && hold_row[e1_bank] == e1_row;
 
   // Arbitrate each bank. A holding register drains before a merge result

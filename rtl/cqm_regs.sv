@@ -286,6 +286,9 @@ module cqm_regs
   logic [NUM_PORTS-1:0][SHIFT_W-1:0] shift_q;
   logic [NUM_PORTS-1:0][CREDIT_W-1:0] credit_q;
 
+  // Reserved entry bits read as zero whatever the array holds
+  localparam logic [31:0] GCL_READ_MASK = 32'hE0FF_FFFF;
+
   logic                              gcl_req_q;
 
   // Hold off until the core has left reset for two cycles
@@ -443,7 +446,7 @@ module cqm_regs
       end
     end
     else if (core_state == C_GCL && gcl_ack) begin
-      rdata_c <= gcl_rdata;
+      rdata_c <= gcl_rdata & GCL_READ_MASK;
     end
   end
 
