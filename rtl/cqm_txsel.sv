@@ -71,7 +71,6 @@ module cqm_txsel
   localparam int NUM_LISTS = 2 * NUM_PORTS;
   localparam int LID_W     = $clog2(NUM_LISTS);
   localparam int CNT_W     = $clog2(DEPTH + 1);
-  localparam int SEG_DEPTH = 2;
   localparam int BYTES_W   = 14;
 
   // Find requests below each position
@@ -195,29 +194,27 @@ module cqm_txsel
     logic                              chase_q;
     logic [INDEX_W-1:0]                ptr_q;
     logic [COUNT_W-1:0]                remain_q;
-    logic [1:0]                        queued_q;
-    logic [SEG_DEPTH-1:0][INDEX_W-1:0] queue_head_q;
-    logic [SEG_DEPTH-1:0][COUNT_W-1:0] queue_count_q;
+    logic                              queued_q;
+    logic [INDEX_W-1:0]                queue_head_q;
+    logic [COUNT_W-1:0]                queue_count_q;
 
     logic       seg_end;
     logic       take_next;
     logic       pull;
     logic       push_seg;
-    logic       push_pos;
-    logic [1:0] queued_next;
+    logic       queued_next;
 
     assign seg_end     = list_issue[l] & (remain_q == COUNT_W'(1));
     assign take_next   = ~cur_valid_q | seg_end;
-    assign pull        = take_next & (queued_q != 2'd0);
-    assign push_seg    = rel_hit[l] & ~(take_next & (queued_q == 2'd0));
-    assign push_pos    = 1'(queued_q - {1'b0, pull});
-    assign queued_next = queued_q - {1'b0, pull} + {1'b0, push_seg};
+    assign pull        = take_next & queued_q;
+    assign push_seg    = rel_hit[l] & ~(take_next & ~queued_q);
+    assign queued_next = (queued_q & ~pull) | push_seg;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         cur_valid_q <= 1'b0;
         chase_q     <= 1'b0;
-        queued_q    <= 2'd0;
+        queued_q    <= 1'b0;
       end else begin
         queued_q <= queued_next;
         if (take_next) begin
@@ -235,8 +232,8 @@ module cqm_txsel
     always_ff @(posedge clk) begin
       if (take_next) begin
         if (pull) begin
-          ptr_q    <= queue_head_q[0];
-          remain_q <= queue_count_q[0];
+          ptr_q    <= queue_head_q;
+          remain_q <= queue_count_q;
         end else if (rel_hit[l]) begin
           ptr_q    <= in_head;
           remain_q <= in_count;
@@ -251,21 +248,19 @@ module cqm_txsel
       end
     end
 
-    // Shift the queue on a pull, then write a new segment behind it
+    // Hold one released segment behind the current one. The gate engine
+    // releases a port only while both its class queues are empty, so one
+    // entry is enough.
     always_ff @(posedge clk) begin
-      if (pull) begin
-        queue_head_q[0]  <= queue_head_q[1];
-        queue_count_q[0] <= queue_count_q[1];
-      end
       if (push_seg) begin
-        queue_head_q[push_pos]  <= in_head;
-        queue_count_q[push_pos] <= in_count;
+        queue_head_q  <= in_head;
+        queue_count_q <= in_count;
       end
     end
 
     assign list_ptr[l]         = ptr_q;
     assign list_chase[l]       = remain_q != COUNT_W'(1);
-    assign list_queue_empty[l] = queued_next == 2'd0;
+    assign list_queue_empty[l] = ~queued_next;
 
     // Count buffered entries and entries in flight
     logic [CNT_W-1:0] cnt_q;
@@ -342,7 +337,7 @@ module cqm_txsel
     a_pop_has_entry: assert property (@(posedge clk) disable iff (!rst_n)
       pop[l] |-> list_avail[l]);
     a_segment_queue: assert property (@(posedge clk) disable iff (!rst_n)
-      push_seg |-> ((queued_q < 2'(SEG_DEPTH)) || pull));
+      push_seg |-> (!queued_q || pull));
     a_issue_ready: assert property (@(posedge clk) disable iff (!rst_n)
       list_issue[l] |-> list_fetchable[l]);
   end
