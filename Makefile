@@ -37,8 +37,6 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/$(FLOW_DIR)/config.mk \
             WORK_HOME=$(CURDIR)/$(BUILD)/flow NUM_CORES=$(THREADS)
 FLOW_RESULTS := $(BUILD)/flow/results/asap7/$(DESIGN)/base
-FLOW_LOGS    := $(BUILD)/flow/logs/asap7/$(DESIGN)/base
-FLOW_REPORTS := $(BUILD)/flow/reports/asap7/$(DESIGN)/base
 STAMPS       := $(BUILD)/stamps
 STAGE_LOGS   := $(BUILD)/logs
 
@@ -46,22 +44,27 @@ STAGE_LOGS   := $(BUILD)/logs
 LAYOUT_INPUTS := $(SYNTH_NETLIST) $(SDC_FUNC) $(FLOW_DIR)/config.mk $(FLOW_DIR)/parasitics.tcl tools/flow.mk
 
 # Stages: the hook scripts each one reads, the stage before it, its database and its steps
-floorplan_HOOKS := $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/tapcell.tcl $(FLOW_DIR)/pdn.tcl
+floorplan_HOOKS := $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/tapcell.tcl $(FLOW_DIR)/pdn.tcl \
+                   $(FLOW_DIR)/route.tcl
 floorplan_AFTER :=
 floorplan_DB    := 2_floorplan
 floorplan_STEPS := do-1_synth do-floorplan
+
+# The floorplan starts from the synthesis netlist, in place of the stock flow's own synthesis.
+floorplan_PREPARE = mkdir -p $(FLOW_RESULTS) && cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v \
+                    && cp $(SDC_FUNC) $(FLOW_RESULTS)/1_2_yosys.sdc
 
 place_HOOKS := $(FLOW_DIR)/scan_stitch.tcl
 place_AFTER := floorplan
 place_DB    := 3_place
 place_STEPS := do-place
 
-cts_HOOKS := $(FLOW_DIR)/cts_prepare.tcl $(FLOW_DIR)/cts.tcl
+cts_HOOKS := $(FLOW_DIR)/cts_prepare.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_reorder.tcl
 cts_AFTER := place
 cts_DB    := 4_cts
 cts_STEPS := do-cts
 
-grt_HOOKS := $(FLOW_DIR)/route.tcl
+grt_HOOKS :=
 grt_AFTER := cts
 grt_DB    := 5_1_grt
 grt_STEPS := do-5_1_grt
@@ -90,7 +93,7 @@ $(STAMPS)/$(1).inputs: $(LAYOUT_INPUTS) $($(1)_HOOKS) $(if $($(1)_AFTER),$(STAMP
 $(STAMPS)/$(1).done: $(STAMPS)/$(1).inputs
 	@mkdir -p $(STAGE_LOGS)
 	@echo "$(1): running $($(1)_STEPS)"
-	$(if $(filter floorplan,$(1)),mkdir -p $(FLOW_RESULTS) && cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v && cp $(SDC_FUNC) $(FLOW_RESULTS)/1_2_yosys.sdc)
+	$($(1)_PREPARE)
 	set -o pipefail; $(FLOW_MAKE) $($(1)_STEPS) 2>&1 | tee $(STAGE_LOGS)/$(1).log \
 	  | awk '/^Running|^Elapsed time/' || { tail -40 $(STAGE_LOGS)/$(1).log; exit 1; }
 	set -o pipefail; $(FLOW_MAKE) $($(1)_DB).odb.def 2>&1 | tail -3
@@ -113,6 +116,43 @@ $(FINAL_DEF): $(STAMPS)/finish.done
 
 $(FINAL_GDS): $(STAMPS)/finish.done
 	cp $(FLOW_RESULTS)/6_final.gds $@
+
+# Hand-off views: GDS, abstract, a timing model for each corner written in a session of its own, netlist,
+# parasitics and constraints
+VIEWS        := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+
+.PHONY: views
+views: $(STAMPS)/views.done
+
+$(STAMPS)/views.done: $(STAMPS)/finish.done $(FINAL_GDS) $(FLOW_DIR)/views.tcl
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	grep -v set_driving_cell $(FLOW_RESULTS)/6_final.sdc > $(FLOW_RESULTS)/6_final_views.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  echo "views: $$corner"; \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/$(FLOW_DIR)/views.tcl CORNERS=$$corner \
+	    CQM_VIEWS_DIR=$(CURDIR)/$(VIEWS) CQM_VIEWS_SDC=6_final_views.sdc > $(VIEWS)/$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
+	  test -s $(VIEWS)/$(DESIGN)_$$corner.lib || { echo "views: no $$corner model"; exit 1; }; \
+	done
+	test -s $(VIEWS)/$(DESIGN).lef
+	cp $(FINAL_GDS) $(VIEWS)/$(DESIGN).gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
+	cp $(FLOW_RESULTS)/6_final.sdc $(VIEWS)/$(DESIGN).sdc
+	touch $@
+	@ls -l $(VIEWS)
+
+# Summarize a stage: slack by corner, area, utilization, clocks, overflow, router violations and runtimes
+REPORT_DIR := $(BUILD)/reports
+
+report-%: $(STAMPS)/%.done
+	@mkdir -p $(REPORT_DIR)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/layout_report.tcl REPORT_STAGE=$($*_DB) \
+	  REPORT_FILE=$(CURDIR)/$(REPORT_DIR)/$*.txt NUM_CORES=4 > $(REPORT_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(REPORT_DIR)/$*.log; exit 1; }
+	@cat $(REPORT_DIR)/$*.txt
 
 # Print the runtime of every step
 .PHONY: runtimes

@@ -31,6 +31,7 @@ export ADDITIONAL_LEFS = $(CQM_MACRO_LEFS)
 export ADDITIONAL_LIBS = $(CQM_MACRO_LIBS)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CQM_MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CQM_MACRO_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(CQM_MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Parasitics, with the clock estimated on M5
@@ -59,11 +60,15 @@ export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(CQM_FLOW)/scan_stitch.tcl
 
 # Clock tree
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+# The tree is built of LVT buffers, which take about a quarter off the RVT tree's insertion delay and with it
+# most of the hold repair that derates on unshared branches call for.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
-export CQM_CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_R
-export CQM_CLOCK_PAD_CELL = BUFx4_ASAP7_75t_R
+export CQM_CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_L
+export CQM_CLOCK_PAD_CELL = BUFx4_ASAP7_75t_L
+export CQM_MEMORY_CLOCK_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+                                BUFx8_ASAP7_75t_L
 export CQM_MEMORY_CLOCK_ADVANCE = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(CQM_FLOW)/cts_prepare.tcl

@@ -32,7 +32,7 @@ proc driver_of { net } {
   return NULL
 }
 
-# List the register and gate clock pins below a net, through buffers and inverters
+# List the register and gate clock pins below a net, through buffers and inverters, without the memories
 proc tree_sinks { net } {
   set sinks {}
   set pending [list $net]
@@ -43,6 +43,9 @@ proc tree_sinks { net } {
         continue
       }
       set inst [$iterm getInst]
+      if { [[$inst getMaster] isBlock] } {
+        continue
+      }
       if { [is_tree_cell $inst] } {
         foreach output [$inst getITerms] {
           if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
@@ -78,108 +81,93 @@ proc refresh_timing {} {
   estimate_parasitics -placement
 }
 
-proc driver_location { net } {
-  set driver [driver_of $net]
-  if { $driver ne "NULL" } {
-    return [[$driver getInst] getLocation]
+# Insert buffers right after a net's driver. They go beside a port, whose driving cell is weak, and elsewhere at the
+# mean place of the net's loads.
+proc add_pads { net count } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x 0.0
+  set y 0.0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+      incr loads
+    }
   }
-  set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
-  return [list [$box xCenter] [$box yCenter]]
+  set location [list [expr {$x / $loads / $dbu}] [expr {$y / $loads / $dbu}]]
+  if { [llength [$net getBTerms]] > 0 } {
+    set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    set core [[ord::get_db_block] getCoreArea]
+    set location [list [expr {[$box xCenter] / double($dbu)}] [expr {max([$box yCenter], [$core yMin]) / double($dbu) + 1.0}]]
+  }
+  set names {}
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $::env(CQM_CLOCK_PAD_CELL) \
+      -buffer_name clk_pad -net_name clk_pad -location $location]
+    lappend names [expr {[catch { $buffer getName } name] ? [get_name $buffer] : $name}]
+  }
+  return $names
 }
 
-proc instance_name { object } {
-  if { [catch { $object getName } name] } {
-    set name [get_name $object]
+# Take a buffer out and join its loads to its input net
+proc remove_pad { name } {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm disconnect
+      $iterm connect $input
+    }
   }
-  return $name
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
 }
 
-# Place the buffers of a chain evenly from its driver toward the mean place of its loads
-proc spread_chain { net chain loads } {
-  lassign [driver_location $net] from_x from_y
-  set links {}
-  set next $net
-  while { $next ne "NULL" } {
-    set link NULL
-    foreach iterm [$next getITerms] {
-      if { [$iterm isInputSignal] && [lsearch -exact $chain [[$iterm getInst] getName]] >= 0 } {
-        set link [$iterm getInst]
+# Pad or unpad each entry {driver sinks aim} until the mean arrival of its sinks lies within half a buffer of its aim.
+# The first round measures the delay of one buffer on each net. Returns the buffers of each entry.
+proc even_out { entries } {
+  set pads [dict create]
+  set steps [dict create]
+  for {set round 0} {$round < 6} {incr round} {
+    set changes [dict create]
+    dict for {name entry} $entries {
+      lassign $entry driver sinks aim
+      set error [expr {[mean_arrival $sinks] - $aim}]
+      set step [expr {[dict exists $steps $name] ? [dict get $steps $name] : 30.0}]
+      set count 0
+      if { $error < -$step / 2.0 } {
+        set count [expr {$round == 0 ? 1 : max(1, int(round(-$error / $step)))}]
+        dict lappend pads $name {*}[add_pads [$driver getNet] $count]
+      } elseif { $error > $step / 2.0 && [dict exists $pads $name] && [dict get $pads $name] ne {} } {
+        set count -1
+        remove_pad [lindex [dict get $pads $name] end]
+        dict set pads $name [lrange [dict get $pads $name] 0 end-1]
+      }
+      if { $count != 0 } {
+        dict set changes $name [list $error $count]
       }
     }
-    if { $link eq "NULL" } {
+    if { [dict size $changes] == 0 } {
       break
     }
-    lappend links $link
-    set next [[$link findITerm Y] getNet]
+    detailed_placement
+    refresh_timing
+    dict for {name change} $changes {
+      lassign $change error count
+      lassign [dict get $entries $name] driver sinks aim
+      set gain [expr {([mean_arrival $sinks] - $aim - $error) / $count}]
+      dict set steps $name [expr {max($gain, 5.0)}]
+    }
   }
-  set to_x 0.0
-  set to_y 0.0
-  foreach iterm $loads {
-    lassign [[$iterm getInst] getLocation] x y
-    set to_x [expr {$to_x + $x / double([llength $loads])}]
-    set to_y [expr {$to_y + $y / double([llength $loads])}]
-  }
-  set count [llength $links]
-  for {set index 0} {$index < $count} {incr index} {
-    set share [expr {($index + 1.0) / ($count + 1.0)}]
-    [lindex $links $index] setLocation [expr {int($from_x + $share * ($to_x - $from_x))}] \
-      [expr {int($from_y + $share * ($to_y - $from_y))}]
-  }
+  return $pads
 }
 
-# Gather each tree: the ungated branch, every gate's branch and the register interface clock
-set trees [dict create free [$block findNet $::clock_free_net]]
-foreach inst [$block getInsts] {
-  if { [string match ICG* [[$inst getMaster] getName]] } {
-    dict set trees [$inst getName] [[$inst findITerm GCLK] getNet]
-  }
-}
-dict set trees axi_clk [[$block findBTerm axi_clk] getNet]
-set sinks [dict create]
-dict for {name net} $trees {
-  dict set sinks $name [tree_sinks $net]
-}
-refresh_timing
-
-# Pad each early tree to the ungated branch's mean with a chain of buffers right after its gate or port.
-# The chain stays below the gate, so that a closed gate still stops it. The first round measures one buffer's delay.
-set target [mean_arrival [dict get $sinks free]]
-set pads [dict create]
-set steps [dict create]
-for {set round 0} {$round < 4} {incr round} {
-  set added [dict create]
-  dict for {name net} $trees {
-    set early [expr {$target - [mean_arrival [dict get $sinks $name]]}]
-    set step [expr {[dict exists $steps $name] ? [dict get $steps $name] : 25.0}]
-    if { $name eq "free" || $early < $step / 2.0 } {
-      continue
-    }
-    set count [expr {$round == 0 ? 1 : max(1, int(round($early / $step)))}]
-    lassign [driver_location $net] x y
-    for {set index 0} {$index < $count} {incr index} {
-      set buffer [insert_buffer -net [$net getName] -buffer_cell $::env(CQM_CLOCK_PAD_CELL) \
-        -buffer_name clk_pad -net_name clk_pad -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
-      dict lappend pads $name [instance_name $buffer]
-    }
-    dict set added $name [list $early $count]
-    spread_chain $net [dict get $pads $name] [dict get $sinks $name]
-  }
-  if { [dict size $added] == 0 } {
-    break
-  }
-  detailed_placement
-  refresh_timing
-  dict for {name change} $added {
-    lassign $change early count
-    set gain [expr {($early - ($target - [mean_arrival [dict get $sinks $name]])) / $count}]
-    dict set steps $name [expr {max($gain, 5.0)}]
-  }
-}
-set padded 0
-dict for {name chain} $pads {
-  incr padded [llength $chain]
-}
-utl::info FLW 952 [format "Padded the early trees with %d buffers to a mean of %.1f ps." $padded $target]
+# Reorder the scan chains along the leaves of the tree
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # Find the registers whose outputs reach a memory, through buffers and inverters
 proc input_registers { inst } {
@@ -209,40 +197,94 @@ proc input_registers { inst } {
   return [lsort -unique $registers]
 }
 
-# Hang each memory clock pin on the tree net whose arrival lies nearest to its input registers' mean less the advance.
-# The memories need more hold than a wrapper register's clock-to-output gives, and an early clock gives it.
+# Clock each memory pin through a buffer of its own, fed from two levels above the leaf that clocks most of its input
+# registers, and size the buffer for the advance. The memories need more hold than a register's clock-to-output gives.
 set advance $::env(CQM_MEMORY_CLOCK_ADVANCE)
+set memories [dict create]
 foreach iterm $::memory_clock_pins {
   set inst [$iterm getInst]
   set registers [input_registers $inst]
   if { $registers eq {} } {
     utl::error FLW 950 "No input registers found for [$inst getName]."
   }
-  set aim [expr {[mean_arrival $registers] - $advance}]
-  set best NULL
-  set best_error 1e9
+  set leaves [dict create]
   foreach register $registers {
-    set net [$register getNet]
-    while { [llength [$net getBTerms]] == 0 } {
-      set driver [driver_of $net]
-      if { $driver eq "NULL" } {
-        break
-      }
-      set error [expr {abs([arrival $driver] - $aim)}]
-      if { $error < $best_error } {
-        set best $net
-        set best_error $error
-      }
-      set source [$driver getInst]
-      if { ![is_tree_cell $source] } {
-        break
-      }
-      set net [[$source findITerm A] getNet]
+    dict incr leaves [[$register getNet] getName]
+  }
+  set net [$block findNet [lindex [lsort -integer -decreasing -stride 2 -index 1 $leaves] 0]]
+  for {set level 0} {$level < 2} {incr level} {
+    set driver [[driver_of $net] getInst]
+    if { ![is_tree_cell $driver] } {
+      utl::error FLW 951 "The clock above [$inst getName]'s input registers comes from no buffer."
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  set name "clk_memory_[dict size $memories]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CQM_MEMORY_CLOCK_CELLS) 0]] $name]
+  set box [$iterm getBBox]
+  $buffer setLocation [$box xCenter] [$box yCenter]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block "${name}_clk"]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+  [$buffer findITerm A] connect $net
+  dict set memories $name [list $iterm $registers]
+}
+detailed_placement
+
+# Try each buffer size on every memory at once and keep the one nearest the advance
+set choices [dict create]
+foreach cell $::env(CQM_MEMORY_CLOCK_CELLS) {
+  set master [[ord::get_db] findMaster $cell]
+  dict for {name memory} $memories {
+    [$block findInst $name] swapMaster $master
+  }
+  refresh_timing
+  dict for {name memory} $memories {
+    lassign $memory iterm registers
+    set error [expr {abs([mean_arrival $registers] - [arrival $iterm] - $advance)}]
+    if { ![dict exists $choices $name] || $error < [lindex [dict get $choices $name] 1] } {
+      dict set choices $name [list $master $error]
     }
   }
-  $iterm connect $best
+}
+dict for {name choice} $choices {
+  [$block findInst $name] swapMaster [lindex $choice 0]
+}
+detailed_placement
+refresh_timing
+
+# Gather each tree by the pin that drives it: the ungated branch, every gate's branch and the register interface clock
+set trees [dict create free [[$block findInst [lindex $::clock_root_cells 1]] findITerm Y]]
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    dict set trees [$inst getName] [$inst findITerm GCLK]
+  }
+}
+dict set trees axi_clk [$block findBTerm axi_clk]
+set sinks [dict create]
+dict for {name driver} $trees {
+  dict set sinks $name [tree_sinks [$driver getNet]]
 }
 refresh_timing
+
+# Pad every other tree to the ungated branch's mean, right after its gate or port.
+# The buffers stay below the gate, so that a closed gate still stops them.
+set target [mean_arrival [dict get $sinks free]]
+set entries [dict create]
+dict for {name driver} $trees {
+  if { $name ne "free" } {
+    dict set entries $name [list $driver [dict get $sinks $name] $target]
+  }
+}
+set pads [even_out $entries]
+set padded 0
+dict for {name names} $pads {
+  incr padded [llength $names]
+}
+utl::info FLW 952 [format "Padded the gated and register interface trees with %d buffers to a mean of %.1f ps." \
+  $padded $target]
 
 # Report the memory clock advance
 set report [open $::env(REPORTS_DIR)/4_cts_clock.rpt w]
@@ -250,9 +292,8 @@ puts $report "Memory clock pins against their input registers (ps)"
 puts $report [format "%-44s %-5s %8s %8s %8s" memory pin clock registers advance]
 foreach iterm $::memory_clock_pins {
   set inst [$iterm getInst]
-  set registers [input_registers $inst]
   set pin_arrival [arrival $iterm]
-  set register_arrival [mean_arrival $registers]
+  set register_arrival [mean_arrival [input_registers $inst]]
   puts $report [format "%-44s %-5s %8.1f %8.1f %8.1f" [$inst getName] [[$iterm getMTerm] getName] \
     $pin_arrival $register_arrival [expr {$register_arrival - $pin_arrival}]]
 }
@@ -261,7 +302,7 @@ foreach iterm $::memory_clock_pins {
 puts $report "\nTrees by branch, late arrival at the slow corner (ps)"
 puts $report [format "%-56s %6s %6s %8s %8s %8s %5s" branch sinks pads min mean max depth]
 set clocks [dict create clk {} axi_clk {}]
-dict for {name net} $trees {
+dict for {name driver} $trees {
   set arrivals {}
   foreach iterm [dict get $sinks $name] {
     lappend arrivals [arrival $iterm]
@@ -270,13 +311,13 @@ dict for {name net} $trees {
   if { $name eq "axi_clk" } {
     set depth 0
   } elseif { $name eq "free" } {
-    set depth [clock_depth [[[driver_of $net] getInst] findITerm A]]
+    set depth [clock_depth [[$block findInst [lindex $::clock_root_cells 1]] findITerm A]]
   } else {
     set depth [clock_depth [[$block findInst $name] findITerm CLK]]
   }
   set count [expr {[dict exists $pads $name] ? [llength [dict get $pads $name]] : 0}]
-  puts $report [format "%-56s %6d %6d %8.1f %8.1f %8.1f %5d" $name [llength $arrivals] $count [lindex $arrivals 0] \
-    [mean_arrival [dict get $sinks $name]] [lindex $arrivals end] $depth]
+  puts $report [format "%-56s %6d %6d %8.1f %8.1f %8.1f %5d" $name [llength $arrivals] $count \
+    [lindex $arrivals 0] [mean_arrival [dict get $sinks $name]] [lindex $arrivals end] $depth]
   dict lappend clocks [expr {$name eq "axi_clk" ? "axi_clk" : "clk"}] {*}$arrivals
 }
 puts $report "\nInsertion delay by clock (ps)"
@@ -304,6 +345,39 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+report_checks -path_delay min -format full_clock_expanded
+
+# Count the hold misses by register pin before repair
+set misses [dict create]
+foreach inst [$block getInsts] {
+  if { ![regexp {^(SDF|DFF|DLL|ICG)} [[$inst getMaster] getName]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![$iterm isClocked] } {
+      set slack [get_property [clock_pin $iterm] slack_min]
+      if { $slack ne "" && $slack < 0 } {
+        dict incr misses [[$iterm getMTerm] getName]
+      }
+    }
+  }
+}
+utl::info FLW 953 "Hold misses before repair by pin: $misses"
+
+# Keep the buffer at each port, which the repair would otherwise fold into the logic behind it
+set kept 0
+foreach bterm [$block getBTerms] {
+  if { [$bterm getNet] eq "NULL" || [lsearch -exact {POWER GROUND} [$bterm getSigType]] >= 0 } {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if { [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      [$iterm getInst] setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+utl::info FLW 954 "Kept $kept port buffers."
 
 # Repair setup and hold, then legalize
 repair_timing_helper

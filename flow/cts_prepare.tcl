@@ -34,16 +34,14 @@ foreach iterm [[$clock_port getNet] getITerms] {
 }
 
 # Drive the gates and the ungated branch from one root buffer at the clock pin
-set root [insert_buffer -net [[$clock_port getNet] getName] -buffer_cell $::env(CQM_CLOCK_ROOT_CELL) -buffer_name clk_root \
-  -net_name clk_root -location [list [expr {$pin_x / double($dbu)}] [expr {$core_ly / double($dbu) + 1.0}]]]
+set root [insert_buffer -net [[$clock_port getNet] getName] -buffer_cell $::env(CQM_CLOCK_ROOT_CELL) \
+  -buffer_name clk_root -net_name clk_root \
+  -location [list [expr {$pin_x / double($dbu)}] [expr {$core_ly / double($dbu) + 1.0}]]]
 set free [insert_buffer -load_pins $register_pins -buffer_cell $::env(CQM_CLOCK_ROOT_CELL) \
   -buffer_name clk_free -net_name clk_free \
   -location [list [expr {$pin_x / double($dbu)}] [expr {$core_ly / double($dbu) + 2.5}]]]
 set root [$block findInst [expr {[catch { $root getName } name] ? [get_name $root] : $name}]]
 set free [$block findInst [expr {[catch { $free getName } name] ? [get_name $free] : $name}]]
-foreach inst [list $root $free] {
-  $inst setPlacementStatus FIRM
-}
 
 # Set the gates in rows beside the root, so that each sits right below it
 set index 0
@@ -54,18 +52,19 @@ foreach inst $gates {
   incr index
 }
 detailed_placement
-foreach inst $gates {
+foreach inst [list $root $free {*}$gates] {
   $inst setPlacementStatus FIRM
 }
 utl::info FLW 940 "Put [llength $gates] clock gates and the ungated branch below the root buffer."
 
 # Build a tree below the ungated branch, each gate and the register interface clock, and none above them
+set ::clock_root_cells [list [$root getName] [$free getName]]
 set ::clock_free_net [[[$free findITerm Y] getNet] getName]
 set tree_nets [list $::clock_free_net]
 foreach inst $gates {
   lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
 }
 lappend tree_nets [[[$block findBTerm axi_clk] getNet] getName]
-set ::env(CTS_ARGS) [list -clk_nets $tree_nets -buf_list $::env(CTS_BUF_LIST) \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)]
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets -buf_list $::env(CTS_BUF_LIST) -sink_clustering_enable \
+  -repair_clock_nets -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)]
 utl::info FLW 942 "Trees on [llength $tree_nets] nets."

@@ -30,12 +30,15 @@ foreach {store count} {desc_store 4 next_ptr 2 calendar 4 gcl 2} {
 }
 
 # Pairs face each other across a channel, the west one mirrored so that both pin edges meet there.
+# The router breaks end-of-line spacing at the pins of a mirrored register file, so that pair stays unmirrored,
+# with the west pins facing the scan window.
 set channel 14.0
 proc place_pair { memories store first x y channel } {
   set west [dict get $memories $store $first]
   set east [dict get $memories $store [expr {$first + 1}]]
   set width [expr {[[$west getMaster] getWidth] / double([[$west getBlock] getDbUnitsPerMicron])}]
-  place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY
+  set orientation [expr {$store eq "next_ptr" ? "R0" : "MY"}]
+  place_macro -macro_name [$west getName] -location [list $x $y] -orientation $orientation
   place_macro -macro_name [$east getName] \
     -location [list [expr {$x + $width + $channel}] $y] -orientation R0
   foreach inst [list $west $east] {
