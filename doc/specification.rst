@@ -524,52 +524,39 @@ Macro rows
 
 The macros sit in two rows flush with the south and north core edges. All of
 their pins are on one edge in M4, so only the orientations R0 and MY are used.
-Each pair faces across a 14 um channel (MY to the west, R0 to the east) that
-holds each bank's input and output registers. A ``fakeram_256x64`` pair needs
-276 wrapper flops in 14 x 42.0 = 588 um2, and a ``fakeregfile_128x64`` pair 416
-flops in 14 x 33.6 = 470 um2. At about 0.36 um2 per scan flop the channels are
-about 17% and 32% full before buffers, which leaves room for the
-multiplexers and the hold buffers.
+Each ``fakeram_256x64`` pair faces across a 14 um channel (MY to the west, R0 to
+the east) that holds each bank's input and output registers. A pair needs 276
+wrapper flops in 14 x 42.0 = 588 um2, about 17% of the channel at 0.36 um2 per
+scan flop before buffers, which leaves room for the multiplexers and the hold
+buffers. The two ``fakeregfile_128x64`` macros both stand R0, with their pins
+to the west. A mirrored register file left the router spacing errors at its
+pins, because its M4 obstruction stops 0.1 um short of the pin edge, so the
+pair does not face.
+
+The built floorplan has a die of 254.8 x 160.8 um and a core of 250.8 x 156.6
+um (aspect 1.60) at 46.1% starting utilization, sized from the first
+synthesis's area. The macros stand at these places (lower-left corners, from
+the routed layout of commit 170bf48):
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 35 45
+   :widths: 15 45 40
 
    * - Row
-     - From x (um), west to east
-     - Contents
-   * - South
-     - 0 to 18
-     - Scan pins, no macro
-   * - South
-     - 20 to 50.7
-     - Next-pointer pair
-   * - South
-     - 53 to 100.4
-     - Descriptor store banks 0 and 1
-   * - South
-     - 100.4 to 132.6
-     - Window for the clock and reset pins, centered at 116.5
-   * - South
-     - 132.6 to 180
-     - Descriptor store banks 2 and 3
-   * - South
-     - 183 to 230.4
-     - Gate control list pair
-   * - North
-     - 0 to 20
-     - Window for ``free_*``
-   * - North
-     - 22 to 119.4
-     - Calendar banks 0 and 1, then 2 and 3
-   * - North
-     - 122 to 160
-     - Window for ``tod_ns``
-   * - North
-     - 165 to 233
-     - Window for AXI4-Lite
+     - Macros, west to east, with x (um)
+     - Windows
+   * - South, y = 2.16
+     - Next-pointer 0 R0 (14.05) and 1 R0 (36.41); descriptor store 0 MY
+       (44.77) and 1 R0 (75.49); descriptor store 2 MY (157.95) and 3 R0
+       (188.67); gate control list 0 MY (205.39) and 1 R0 (236.11)
+     - Scan pins west of 14; clock and reset pins between 92.2 and 157.9
+   * - North, y = 116.74
+     - Calendar 0 MY (16.05) and 1 R0 (46.77); calendar 2 MY (63.49) and
+       3 R0 (94.21)
+     - ``free_*`` at the west end, ``tod_ns`` in the middle, AXI4-Lite at
+       the east end
 
-The band between the rows is 146 - 2 x 42.0 = 62 um high and holds the logic
+The band between the rows is 156.6 - 2 x 42.0 = 72.6 um high and holds the logic
 along the data flow. Admission, the free list and the list update are placed at
 the west, next to the enqueue and completion pins and to the calendar banks.
 The gate engine is placed under the ``tod_ns`` window, and the transmit selector
@@ -632,10 +619,12 @@ groups sit directly below the root buffers, because idle standard-cell power
 (links up, timers running, no frames) must stay within 16% of full load. Their
 enables come straight from flops. A gate high in the tree receives its clock
 early by the insertion delay below it, and the enable path loses that time.
-The gate needs about 60 ps of enable setup at the slow corner. With about
-100 ps of insertion below the gate, an estimate until the tree is built, the
-enable path keeps 1034.6 - 100 - 60, about 875 ps, which is enough for a
-route from a unit's region to the root.
+The gate needs about 60 ps of enable setup at the slow corner. In the built
+tree the root buffer drives all 48 gates and the head of the ungated tree, and
+each gated tree is padded to the ungated mean, so a gate receives its clock
+about 305 ps before its registers. The enable path then keeps
+1034.6 - 305 - 60, about 670 ps, which covers a route from a unit's region to
+the root; the routed layout meets these paths.
 
 The clock pins of the SRAMs are balanced about 40 ps ahead of their wrapper
 registers. The macros need 50 ps of hold, 55 ps with the 10% derate. With the
