@@ -1,5 +1,8 @@
 include = "signoff/cqm.limits.toml"
 
+# The timing audit of some 80,000 cells takes close to an hour at one thread
+patience = 3
+
 # axi_clk is clk divided by two outside the block, with aligned rising edges
 related_clocks = [["clk", "axi_clk"]]
 

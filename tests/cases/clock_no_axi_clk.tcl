@@ -1,0 +1,3 @@
+# Constraints without the register interface clock
+
+delete_clock [get_clocks axi_clk]
