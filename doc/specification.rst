@@ -765,5 +765,12 @@ Limits of the design
 Status
 ======
 
-The RTL is not frozen. No synthesis, placement or testbench run has been made
-yet, so every figure in this document is a planning figure.
+The RTL is frozen at commit c1fd585. Its synthesis at the slow corner gives
+71,808 cells, 16,902 flops and 17,935 um2 with the 12 macros (10,351 um2 of
+standard cells), with ``PREFETCH_DEPTH`` at 1. At 46% starting utilization
+and aspect 1.6 that sets a core of 250.8 x 156.6 um in a die of
+254.8 x 160.8 um. From here on an RTL change needs a reason from a report, a
+review or a failing test, written in its commit.
+
+Figures above that name no run are planning figures. The built figures and
+the runs that made them are in the run records.

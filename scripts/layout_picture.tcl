@@ -16,12 +16,14 @@ foreach lef [list asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7
 }
 read_def $::env(LAYOUT_DEF)
 
-# Draw cells, macros, pins and signal wires, without the supply grid
+# Draw the outline and the macros, without wires or the supply grid
 gui::show [join [list \
   {gui::set_display_controls "Nets/Power" visible false} \
   {gui::set_display_controls "Nets/Ground" visible false} \
   {gui::set_display_controls "Instances/Physical/*" visible false} \
-  "save_image -width 640 $::env(LAYOUT_PNG)"] "\n"] false
+  {gui::set_display_controls "Nets/Signal" visible false} \
+  {gui::set_display_controls "Nets/Clock" visible false} \
+  "save_image -width 480 $::env(LAYOUT_PNG)"] "\n"] false
 
 if { ![file exists $::env(LAYOUT_PNG)] } {
   puts stderr "layout_picture: no picture written"

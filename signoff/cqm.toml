@@ -19,6 +19,15 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
+# The scan ports carry no functional data, and the specification gives them
+# budgets in shift only. In func they take zero external delay, as the SDC
+# sets, so that the last flop of each chain stays a timed path.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cqm_func.sdc"]
@@ -32,3 +41,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains during layout, and the RTL ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch where a scan chain passes from clk to axi_clk"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "every access is answered OKAY; unmapped addresses read zero and ignore writes"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "cpl_data[10]"]
+reason = "registers are 32-bit words, so the byte offset is not decoded; cpl_data[10] is a reserved field"
