@@ -77,8 +77,8 @@ set_output_delay {*}$axi_mean -min 0 $axi_outputs
 
 # Scan ports
 # The chains carry no functional data and their 3 ns budgets belong to the shift mode.
-# Here they get zero delays so that the last flop of each chain is still a timed path.
-set_input_delay {*}$clk_mean -max 0 [get_ports {scan_in[*]}]
+# Here they take the core ports' budgets, so that the last flop of each chain is still a timed path.
+set_input_delay {*}$clk_mean -max 430 [get_ports {scan_in[*]}]
 set_input_delay {*}$clk_mean -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$clk_mean -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$clk_mean -max 530 [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_mean -min 0 [get_ports {scan_out[*]}]

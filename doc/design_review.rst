@@ -6,7 +6,8 @@ The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it. The table keeps each fault that was shown
 with its failing case, the fix that the plan and the specification now carry,
 and the testbench run (``+test=NAME``) or flow run that covers it. A finding
-stays open until its run has passed.
+stays open until its run has passed. "The first whole run" is the sign-off
+run recorded in the run records (``runs/signoff_full1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +28,7 @@ stays open until its run has passed.
      - Every release leaves its word empty. Staging clears the word's live
        bit, and the release takes the staged copy.
      - ``+test=review_release``
-     - open
+     - closed, passed in the first whole run
    * - R2
      - Frame F passes the lateness check in the cycle its slot's event fires.
        The release reads the word before F's write-back, and F is linked
@@ -35,11 +36,11 @@ stays open until its run has passed.
        completed.
      - high
      - One point of decision per port. Slot N is staged ahead of its event,
-       enqueues for it merge into the staging register, the slot closes the
-       cycle after the event is found due, and the release waits until every
+       enqueues for it merge into the staging register, the slot closes in
+       the cycle the event is found due, and the release waits until every
        frame admitted for the slot has merged.
      - ``+test=review_release``
-     - open
+     - closed, passed in the first whole run
    * - R3
      - Two ``tod_ns`` register stages, a calendar read, a descriptor read, a
        prefetch write and a grant register put ``tx_valid`` 10 cycles after
@@ -49,7 +50,7 @@ stays open until its run has passed.
        compare early by the depth of the ``tod_ns`` pipeline, and the first
        descriptor is granted from the channel's output register.
      - ``+test=release_latency``, FIGURE ``release_latency_cycles`` at most 8
-     - open
+     - closed, 7 cycles in the first whole run
    * - R4
      - A release writes next[T] = H onto a transmit list whose tail T is
        being read, so the read returns the old pointer and H's frames are
@@ -59,7 +60,7 @@ stays open until its run has passed.
        next-pointer write and the race cannot occur.
      - ``+test=review_append``, and ``+test=workload`` with S = 8 on every
        port
-     - open
+     - closed, passed in the first whole run
    * - R5
      - With the map slot[1:0] ^ port[1:0], a stagger in which port p opens
        only slots with slot mod 4 = p mod 4 puts every list in bank 0, and
@@ -73,7 +74,7 @@ stays open until its run has passed.
        limit of the design.
      - ``+test=review_schedules`` with aligned, staggered and worst-case
        schedules, and the rate of ``+test=workload``
-     - open
+     - closed as a stated limit, worst case 0.51 per cycle
    * - R6
      - Index 37 is at the MAC for port 5 when ``rst_n`` pulses. Port 2 takes
        index 37 after the reset, and the late done completion frees it under
@@ -85,7 +86,7 @@ stays open until its run has passed.
        counted. Credit counts are kept across a core reset alone and count
        returns during it.
      - ``+test=reset_core``
-     - open
+     - closed, passed in the first whole run
    * - R7
      - Port 6 has preemptable P1 and P2 prefetched at depth 2 when
        ``hold_req[6]`` rises, and express E1 finds no free entry until the
@@ -94,7 +95,7 @@ stays open until its run has passed.
      - Separate prefetch entries per class. ``PREFETCH_DEPTH`` counts entries
        per port and class.
      - ``+test=review_hold``
-     - open
+     - closed, passed in the first whole run
    * - R8
      - Word {2, 7} holds a live list when ``rst_n`` pulses. The SRAM is not
        cleared, so a frame enqueued after the reset is linked behind freed
@@ -103,7 +104,7 @@ stays open until its run has passed.
      - A live bitmap in flops marks every calendar word, and a core reset
        clears it in one cycle.
      - ``+test=reset_core``
-     - open
+     - closed, passed in the first whole run
    * - R9
      - With the 16 compares precomputed, the guaranteed-minimum change must
        add a compare, an AND and an OR after the selected count, about 150 ps
@@ -113,7 +114,7 @@ stays open until its run has passed.
        count, so the change adds one OR. Revision A keeps at least 60 ps at
        the admit decision.
      - Slack at the admit decision in the placed and routed run records
-     - open
+     - closed, 124.1 ps on the routed layout
    * - R10
      - The macros' pins give 1,796 wrapper flops, not 800, which moves
        utilization to 47% on the first outline.
@@ -121,4 +122,4 @@ stays open until its run has passed.
      - Wrapper flops are counted from the pins, and the core is sized from
        the first synthesis's area at 46%.
      - Counts by unit from the first synthesis, in runs/
-     - open
+     - closed, counts in the run records

@@ -35,11 +35,14 @@ Diagnosis and fixes:
   registers are 32-bit words, so address bits 1:0 are not decoded; bit 10 of
   ``cpl_data`` is a reserved field. Each is now listed under ``[[allow]]`` with
   its reason.
-* sdc: the functional SDC gives the scan ports zero delays so that the last
+* sdc: the functional SDC gave the scan ports zero delays so that the last
   flop of each chain stays timed (without them the early run failed
-  ``constrained``), and the limits give those ports budgets in shift only. The
-  configuration now states a zero functional budget for them, with the
-  reason.
+  ``constrained``), and the limits give those ports budgets in shift only. A
+  zero budget in the configuration was refused by the early run ("max above
+  0"), so in the functional mode the scan ports now take the budgets of the
+  other ``clk`` ports, 430 ps in and 530 ps out, in both the SDC and the
+  configuration. On the routed layout those paths keep 294 ps of setup slack
+  at the slow corner.
 * mutants: ten survivors, listed in ``signoff/pending``; the bench needs runs
   that reach them.
 * record: the next whole run is recorded.

@@ -20,13 +20,13 @@ name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
 # The scan ports carry no functional data, and the specification gives them
-# budgets in shift only. In func they take zero external delay, as the SDC
-# sets, so that the last flop of each chain stays a timed path.
+# budgets in shift only. In func they take the core ports' budgets, as the
+# SDC sets, so that the last flop of each chain stays a timed path.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.43]
+output_ns = [0.0, 0.53]
 
 [[mode]]
 name = "func"
