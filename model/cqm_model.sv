@@ -72,6 +72,7 @@ package cqm_model_pkg;
     // Configuration as the block should hold it
     bit      enable[16];
     int      shift[16];
+    int      cfg_shift[16];
     int      credit_limit[16];
     int      alpha;
     bit [31:0] gcl[16][64];
@@ -84,6 +85,7 @@ package cqm_model_pkg;
     longint  chg_hi[$];
     int      chg_old[$];
     int      chg_new[$];
+    int      chg_write[$];
 
     // Gate schedule per port
     bit      tracked[16];
@@ -91,6 +93,7 @@ package cqm_model_pkg;
     longint  next_slot[16];
     longint unsigned next_event[16];
     longint  due[longint];
+    longint  due_pin[longint];
     bit [31:0] slot_entry[longint];
     longint  gate_quiet_until[16];
 
@@ -141,6 +144,8 @@ package cqm_model_pkg;
     // Statistics
     longint  tx_count;
     longint  tx_per_port[16];
+    longint  tx_slot_last[32];
+    longint  tx_slot_at[32];
     longint  enq_count;
     longint  free_count_seen;
 
@@ -181,6 +186,7 @@ package cqm_model_pkg;
       for (int p = 0; p < 16; p++) begin
         enable[p] = 1'b0;
         shift[p] = SHIFT_RESET;
+        cfg_shift[p] = SHIFT_RESET;
         credit_limit[p] = CREDIT_RESET;
         tracked[p] = 1'b0;
         adm_def[p] = 0;
@@ -189,6 +195,10 @@ package cqm_model_pkg;
         resume_pending[p] = 1'b0;
         last_exp_grant[p] = -1000000;
         gate_quiet_until[p] = 0;
+        for (int k = 0; k < 2; k++) begin
+          tx_slot_last[2 * p + k] = -1;
+          tx_slot_at[2 * p + k] = -1;
+        end
         for (int k = 0; k < 2; k++) cand[p][k].delete();
       end
       alpha = 0;
@@ -203,6 +213,7 @@ package cqm_model_pkg;
       chg_hi.delete();
       chg_old.delete();
       chg_new.delete();
+      chg_write.delete();
       for (int i = 0; i < 4; i++) refuse_count[i] = 0;
       cpl_drops = 0;
       cpl_resumed = 0;
@@ -264,12 +275,20 @@ package cqm_model_pkg;
       return due[key(p, slot)];
     endfunction
 
+    // First cycle in which the pin held the event time
+    function longint due_pin_of(int p, longint slot);
+      if (!due_pin.exists(key(p, slot))) return -1;
+      return due_pin[key(p, slot)];
+    endfunction
+
     // Absolute slot that holds a time
     function longint slot_of(int p, longint unsigned t);
       return longint'(t >> shift[p]);
     endfunction
 
-    // Record the time of day driven in cycle c and find due events
+    // Record the time of day driven in cycle c and find due events. The event
+    // is due in the first cycle k whose pin value of cycle k-3, plus 3, has
+    // reached the event time.
     function void set_tod(longint c, longint unsigned t);
       now = c;
       tod_hist.push_back(t);
@@ -277,8 +296,12 @@ package cqm_model_pkg;
         int guard;
         if (!tracked[p]) continue;
         guard = 0;
-        while (t >= next_event[p] && guard < 4096) begin
+        while (c >= 3 && tod_at(c - 3) + 3 >= next_event[p] && guard < 4096) begin
+          longint first;
+          first = c;
+          while (first > c - 8 && first > 0 && tod_at(first - 1) >= next_event[p]) first--;
           due[key(p, next_slot[p])] = c;
+          due_pin[key(p, next_slot[p])] = first;
           next_slot[p]++;
           next_event[p] = event_time(p, next_slot[p]);
           guard++;
@@ -287,7 +310,8 @@ package cqm_model_pkg;
     endfunction
 
     // Configuration write seen through its issue and response cycles
-    function void add_change(int kind, int p, longint lo, longint hi, int old_value, int new_value);
+    function void add_change(int kind, int p, longint lo, longint hi, int old_value, int new_value, int wid);
+      chg_write.push_back(wid);
       chg_kind.push_back(kind);
       chg_port.push_back(p);
       chg_lo.push_back(lo);
@@ -296,7 +320,7 @@ package cqm_model_pkg;
       chg_new.push_back(new_value);
     endfunction
 
-    function void reg_write(bit [15:0] addr, bit [31:0] data, bit [3:0] strb, longint lo, longint hi);
+    function void reg_write(bit [15:0] addr, bit [31:0] data, bit [3:0] strb, longint lo, longint hi, int wid);
       bit [31:0] mask;
       bit [31:0] old_value;
       bit [31:0] new_value;
@@ -305,40 +329,43 @@ package cqm_model_pkg;
       if (addr == 16'h0004) begin
         old_value = 32'(alpha) & 32'h7;
         new_value = (old_value & ~mask) | (data & mask);
-        add_change(0, 0, lo, hi, alpha, signed_alpha(new_value[2:0]));
+        add_change(0, 0, lo, hi, alpha, signed_alpha(new_value[2:0]), wid);
         alpha = signed_alpha(new_value[2:0]);
       end
       else if (addr >= 16'h0100 && addr < 16'h0200 && addr[3:0] == 4'h0) begin
         p = int'(addr[7:4]);
         old_value = port_cfg(p);
         new_value = (old_value & ~mask) | (data & mask);
-        if (new_value[0] != enable[p]) add_change(1, p, lo, hi, enable[p], new_value[0]);
-        if (int'(new_value[19:16]) != credit_limit[p]) add_change(2, p, lo, hi, credit_limit[p], int'(new_value[19:16]));
+        if (new_value[0] != enable[p]) add_change(1, p, lo, hi, enable[p], new_value[0], wid);
+        if (int'(new_value[19:16]) != credit_limit[p]) add_change(2, p, lo, hi, credit_limit[p], int'(new_value[19:16]), wid);
         enable[p] = new_value[0];
         credit_limit[p] = int'(new_value[19:16]);
-        if (new_value[12:8] < 8) shift[p] = 8;
-        else if (new_value[12:8] > 24) shift[p] = 24;
-        else shift[p] = int'(new_value[12:8]);
+        if (new_value[12:8] < 8) cfg_shift[p] = 8;
+        else if (new_value[12:8] > 24) cfg_shift[p] = 24;
+        else cfg_shift[p] = int'(new_value[12:8]);
       end
       else if (addr >= 16'h1000 && addr < 16'h2000 && addr[1:0] == 2'b00) begin
         p = int'(addr[11:8]);
         gcl[p][addr[7:2]] = (gcl[p][addr[7:2]] & ~mask) | (data & mask);
         gcl_done[p][addr[7:2]] = hi;
-        pending_gcl_port = p;
-        pending_gcl_entry = int'(addr[7:2]);
+        gcl_write_port[wid] = p;
+        gcl_write_entry[wid] = int'(addr[7:2]);
       end
     endfunction
 
     // Response of a write whose change was recorded when it was taken
-    int      pending_gcl_port = -1;
-    int      pending_gcl_entry = -1;
+    int      gcl_write_port[int];
+    int      gcl_write_entry[int];
 
-    function void reg_write_done(longint hi);
+    function void reg_write_done(int wid, longint hi);
       for (int i = 0; i < chg_hi.size(); i++) begin
-        if (chg_hi[i] == OPEN_END) chg_hi[i] = hi;
+        if (chg_write[i] == wid && chg_hi[i] == OPEN_END) chg_hi[i] = hi;
       end
-      if (pending_gcl_port >= 0) gcl_done[pending_gcl_port][pending_gcl_entry] = hi;
-      pending_gcl_port = -1;
+      if (gcl_write_port.exists(wid)) begin
+        gcl_done[gcl_write_port[wid]][gcl_write_entry[wid]] = hi;
+        gcl_write_port.delete(wid);
+        gcl_write_entry.delete(wid);
+      end
     endfunction
 
     function int signed_alpha(bit [2:0] value);
@@ -349,7 +376,7 @@ package cqm_model_pkg;
       bit [31:0] value;
       value = '0;
       value[0] = enable[p];
-      value[12:8] = 5'(shift[p]);
+      value[12:8] = 5'(cfg_shift[p]);
       value[19:16] = 4'(credit_limit[p]);
       return value;
     endfunction
@@ -412,16 +439,9 @@ package cqm_model_pkg;
       j = next_slot[p];
       while (j - 1 >= first_slot[p] && has_due(p, j - 1) && d <= due_of(p, j - 1) + RELEASE_WINDOW) j--;
       for (int n = 0; n < 4; n++) begin
-        if (!has_due(p, j) || d <= due_of(p, j)) begin
+        if (!has_due(p, j) || d < due_of(p, j)) begin
           sl.push_back(j);
           cl.push_back(1'b0);
-          return;
-        end
-        if (d == due_of(p, j) + 1) begin
-          sl.push_back(j);
-          cl.push_back(1'b0);
-          sl.push_back(j);
-          cl.push_back(1'b1);
           return;
         end
         sl.push_back(j);
@@ -830,6 +850,12 @@ package cqm_model_pkg;
       end
       else if (c <= due_of(p, f.slot)) begin
         mismatch($sformatf("%s sent in cycle %0d, not after its event in cycle %0d", frame_text(f), c, due_of(p, f.slot)));
+      end
+
+      // Latest slot of each list seen on the transmit side, which proves its release
+      if (f.slot_known && f.slot > tx_slot_last[2 * p + int'(pre)]) begin
+        tx_slot_last[2 * p + int'(pre)] = f.slot;
+        tx_slot_at[2 * p + int'(pre)] = c;
       end
 
       check_order(f);

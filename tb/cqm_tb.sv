@@ -100,6 +100,9 @@ module cqm_tb;
   localparam bit [31:0] ID_VALUE         = 32'h4351_4D01;
   localparam bit [31:0] PORT_CFG_RESET   = 32'h0004_0C00;
 
+  // Cycles after rst_n falls by which the AXI4-Lite readies are low
+  localparam int AXI_READY_FALL = 7;
+
   // Run control
   cqm_model     model;
   string        test_name;
@@ -129,6 +132,12 @@ module cqm_tb;
   int           gen_near_pct = 10;
   int           gen_margin = 64;
   bit           gen_staged_only = 1'b0;
+  int           gen_after = 32;
+  int           gen_no_port = 0;
+  int           gen_repeats = 0;
+  int           gen_prev_port = -1;
+  longint       gen_prev_slot = 0;
+  int           gen_count[longint];
   bit [15:0]    gen_ports = '1;
   int           gen_pattern = 0;
   longint       gen_slot_base = 0;
@@ -177,6 +186,7 @@ module cqm_tb;
   longint       tx_since_mark[16];
   longint       last_tx_cycle = -1;
   bit           rst_low_prev = 1'b1;
+  longint       core_ready_at = -1;
   int           ready_faults = 0;
 
   // Clock generation; axi_clk toggles on every rising edge of clk
@@ -274,6 +284,34 @@ module cqm_tb;
     crd_q[p].push_back(at);
   endfunction
 
+  // Staged slot of a port away from its events. The event of slot N lies at
+  // least gen_margin ns ahead, and slot N-1 has been released and N staged.
+  // A release waits for room in the selector, which is known only once a
+  // frame of the last list that holds frames has been sent, in each class.
+  // Each empty slot after it and the staging get gen_after cycles.
+  function automatic bit staged_open(int p);
+    longint n;
+    longint last;
+    longint j;
+    longint ready_at;
+    n = model.next_slot[p];
+    if (plan_event(p, n) < tod_value + longint'(gen_margin)) return 1'b0;
+    last = model.due_of(p, n - 1);
+    if (last < 0) return 1'b1;
+    ready_at = last + longint'(gen_after);
+    for (int k = 0; k < 2; k++) begin
+      j = n - 1;
+      while (j > n - 64 && !gen_count.exists((j * 16 + p) * 2 + k)) j--;
+      if (gen_count.exists((j * 16 + p) * 2 + k)) begin
+        if (model.tx_slot_last[2 * p + k] < j) return 1'b0;
+        if (model.tx_slot_at[2 * p + k] + longint'(gen_after) * (n - j) > ready_at) begin
+          ready_at = model.tx_slot_at[2 * p + k] + longint'(gen_after) * (n - j);
+        end
+      end
+    end
+    return cycle >= ready_at;
+  endfunction
+
   // Next frame of the traffic generator
   function automatic void generate_frame(longint c);
     int p;
@@ -305,9 +343,10 @@ module cqm_tb;
         while (j % 16 != p) j++;
       end
       default: begin
-        // Only staged slots: a port whose event is near gives way to the next
+        // Only staged slots: a port gives way from shortly before its event
+        // until the next slot has been staged
         tries = 0;
-        while (gen_staged_only && plan_event(p, model.next_slot[p]) < tod_value + longint'(gen_margin) && tries < 16) begin
+        while (gen_staged_only && !staged_open(p) && tries < 16) begin
           do begin
             p = gen_port;
             gen_port = (gen_port + 1) % 16;
@@ -315,10 +354,24 @@ module cqm_tb;
           tries++;
         end
         j = safe_slot(p, gen_margin);
+
+        // With no port clear, repeat the last frame's list, which the bypass serves
+        if (gen_staged_only && !staged_open(p)) begin
+          if (gen_prev_port >= 0 && plan_event(gen_prev_port, gen_prev_slot) >= tod_value + 8) begin
+            p = gen_prev_port;
+            j = gen_prev_slot;
+            gen_repeats++;
+          end
+          else gen_no_port++;
+        end
         if (urand(0, 99) < gen_near_pct) j = j + urand(1, gen_ahead);
+        gen_prev_port = p;
+        gen_prev_slot = j;
       end
     endcase
     pre = (urand(0, 99) < gen_pre_pct);
+    if (gen_count.exists((j * 16 + p) * 2 + int'(pre))) gen_count[(j * 16 + p) * 2 + int'(pre)]++;
+    else gen_count[(j * 16 + p) * 2 + int'(pre)] = 1;
     enq_q.push_back(make_desc(p, pre, launch_in(p, j)));
     enq_at.push_back(c);
   endfunction
@@ -368,11 +421,13 @@ module cqm_tb;
     model.set_tod(c, tod_value);
     if (!rst_n) begin
       model.core_reset(c, !axi_rst_n);
-      if (c - model.reset_start >= RESET_ENTRY_CYCLES && c > 20 &&
-          (enq_ready || cpl_ready || axi_awready || axi_wready || axi_arready) && ready_faults < 3) begin
+      core_ready_at = -1;
+      if (c > 20 && ready_faults < 3 &&
+          ((c - model.reset_start >= RESET_ENTRY_CYCLES && (enq_ready || cpl_ready)) ||
+           (c - model.reset_start >= AXI_READY_FALL && (axi_awready || axi_wready || axi_arready)))) begin
         ready_faults++;
-        model.mismatch($sformatf("ready high during the core reset (enq %0d cpl %0d aw %0d w %0d ar %0d)",
-                                 enq_ready, cpl_ready, axi_awready, axi_wready, axi_arready));
+        model.mismatch($sformatf("ready high in cycle r+%0d of the core reset (enq %0d cpl %0d aw %0d w %0d ar %0d)",
+                                 c - model.reset_start, enq_ready, cpl_ready, axi_awready, axi_wready, axi_arready));
       end
     end
     else if (rst_low_prev) begin
@@ -511,233 +566,328 @@ module cqm_tb;
 
   // AXI4-Lite master. Every pin is sampled and driven in this one process on
   // the edge, because a task that waits on the edge itself may wake after the
-  // block's flops have updated. Tasks only queue requests and wait.
+  // block's flops have updated. Tasks only queue accesses and wait.
   localparam int AXI_WRITE = 0;
   localparam int AXI_READ = 1;
-  localparam int AXI_BOTH = 2;
-  int           axi_q_kind[$];
-  bit [15:0]    axi_q_addr[$];
-  bit [31:0]    axi_q_data[$];
-  bit [3:0]     axi_q_strb[$];
-  int           axi_q_id[$];
+
+  // One access, with the offer delays of its channels and of its response
+  // ready counted in axi_clk cycles from the start of its group
+  class axi_op;
+    int        kind;
+    bit [15:0] addr;
+    bit [31:0] data;
+    bit [3:0]  strb;
+    int        id;
+    int        group;
+    int        addr_at;
+    int        data_at;
+    int        resp_at;
+    longint    addr_taken = -1;
+    longint    data_taken = -1;
+    longint    accept_axi = -1;
+    longint    accept_clk = -1;
+    longint    resp_axi = -1;
+    longint    resp_clk = -1;
+    longint    done_clk = -1;
+    bit        aborted = 1'b0;
+    bit        timed = 1'b0;
+    bit [31:0] rdata;
+  endclass
+
+  axi_op        axi_wait_q[$];
+  axi_op        axi_act[$];
+  axi_op        axi_aw_op;
+  axi_op        axi_w_op;
+  axi_op        axi_ar_op;
   int           axi_next_id = 0;
-  int           axi_done_id = -1;
-  bit [31:0]    axi_done_data;
-  int           axi_state = 0;
-  int           axi_kind;
-  bit [15:0]    axi_addr_cur;
-  bit [31:0]    axi_data_cur;
-  bit [3:0]     axi_strb_cur;
-  int           axi_id_cur;
-  longint       axi_issue;
-  int           axi_wait;
-  bit           axi_w_taken;
-  bit           axi_r_taken;
+  int           axi_next_group = 0;
+  longint       axi_group_start = 0;
   bit           axi_abort = 1'b0;
   logic         axi_rst_next = 1'b0;
   bit           axi_hold_response = 1'b0;
+  int           axi_resp_log[$];
+  int           axi_since_reset = 100;
+  int           axi_ready_faults = 0;
+  int           axi_low_count = 0;
+  longint       axi_reset_end = 0;
 
-  // Start the next queued access
-  task automatic axi_start();
-    if (axi_q_kind.size() > 0) begin
-      axi_kind = axi_q_kind.pop_front();
-      axi_addr_cur = axi_q_addr.pop_front();
-      axi_data_cur = axi_q_data.pop_front();
-      axi_strb_cur = axi_q_strb.pop_front();
-      axi_id_cur = axi_q_id.pop_front();
-      axi_issue = cycle;
-      axi_wait = 0;
-      axi_w_taken = 1'b0;
-      axi_r_taken = 1'b0;
-      if (axi_kind != AXI_READ) begin
-        axi_awvalid <= 1'b1;
-        axi_awaddr <= axi_addr_cur;
-        axi_wvalid <= 1'b1;
-        axi_wdata <= axi_data_cur;
-        axi_wstrb <= axi_strb_cur;
+  function automatic axi_op axi_new(int kind, bit [15:0] addr, bit [31:0] data, bit [3:0] strb, int group,
+                                    int addr_at = 0, int data_at = 0, int resp_at = 0);
+    axi_op op;
+    op = new();
+    op.kind = kind;
+    op.addr = addr;
+    op.data = data;
+    op.strb = strb;
+    op.id = axi_next_id;
+    axi_next_id++;
+    op.group = group;
+    op.addr_at = addr_at;
+    op.data_at = data_at;
+    op.resp_at = resp_at;
+    return op;
+  endfunction
+
+  function automatic int axi_group();
+    axi_next_group++;
+    return axi_next_group;
+  endfunction
+
+  // Oldest access of a kind that still waits for its response
+  function automatic axi_op axi_oldest(int kind);
+    foreach (axi_act[i]) begin
+      if (axi_act[i].kind == kind && axi_act[i].done_clk < 0 && !axi_act[i].aborted) return axi_act[i];
+    end
+    return null;
+  endfunction
+
+  // Holding register of a channel in use by a taken access
+  function automatic bit axi_held(int channel);
+    foreach (axi_act[i]) begin
+      axi_op op;
+      op = axi_act[i];
+      if (op.done_clk >= 0 || op.aborted) continue;
+      if (channel == 0 && op.kind == AXI_WRITE && op.addr_taken >= 0) return 1'b1;
+      if (channel == 1 && op.kind == AXI_WRITE && op.data_taken >= 0) return 1'b1;
+      if (channel == 2 && op.kind == AXI_READ && op.addr_taken >= 0) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Offer the next address and data of the group for the next cycle
+  task automatic axi_offer(longint now);
+    longint rel;
+    rel = now + 1 - axi_group_start;
+    if (axi_aw_op == null) begin
+      foreach (axi_act[i]) begin
+        if (axi_act[i].kind != AXI_WRITE || axi_act[i].addr_taken >= 0 || axi_act[i].aborted) continue;
+        if (rel >= axi_act[i].addr_at) begin
+          axi_aw_op = axi_act[i];
+          axi_awvalid <= 1'b1;
+          axi_awaddr <= axi_act[i].addr;
+        end
+        break;
       end
-      if (axi_kind != AXI_WRITE) begin
-        axi_arvalid <= 1'b1;
-        axi_araddr <= axi_addr_cur;
+    end
+    if (axi_w_op == null) begin
+      foreach (axi_act[i]) begin
+        if (axi_act[i].kind != AXI_WRITE || axi_act[i].data_taken >= 0 || axi_act[i].aborted) continue;
+        if (rel >= axi_act[i].data_at) begin
+          axi_w_op = axi_act[i];
+          axi_wvalid <= 1'b1;
+          axi_wdata <= axi_act[i].data;
+          axi_wstrb <= axi_act[i].strb;
+        end
+        break;
       end
-      axi_state = 1;
+    end
+    if (axi_ar_op == null) begin
+      foreach (axi_act[i]) begin
+        if (axi_act[i].kind != AXI_READ || axi_act[i].addr_taken >= 0 || axi_act[i].aborted) continue;
+        if (rel >= axi_act[i].addr_at) begin
+          axi_ar_op = axi_act[i];
+          axi_arvalid <= 1'b1;
+          axi_araddr <= axi_act[i].addr;
+        end
+        break;
+      end
+    end
+    begin
+      axi_op wop;
+      axi_op rop;
+      wop = axi_oldest(AXI_WRITE);
+      rop = axi_oldest(AXI_READ);
+      axi_bready <= 1'b0;
+      axi_rready <= 1'b0;
+      if (wop != null) axi_bready <= !axi_hold_response && rel >= wop.resp_at;
+      if (rop != null) axi_rready <= !axi_hold_response && rel >= rop.resp_at;
     end
   endtask
 
-  int axi_since_reset = 100;
+  task automatic axi_start_group(longint now);
+    int g;
+    if (axi_act.size() > 0 || axi_wait_q.size() == 0) return;
+    g = axi_wait_q[0].group;
+    while (axi_wait_q.size() > 0 && axi_wait_q[0].group == g) axi_act.push_back(axi_wait_q.pop_front());
+    if (axi_act.size() == 1) axi_act[0].timed = 1'b1;
+    axi_group_start = now + 1;
+  endtask
+
+  // Acceptance of an access once its address, and for a write its data, are held
+  task automatic axi_accepted(axi_op op, longint now);
+    if (op.kind == AXI_WRITE && (op.addr_taken < 0 || op.data_taken < 0)) return;
+    op.accept_axi = now;
+    op.accept_clk = cycle;
+    if (op.kind == AXI_WRITE) model.reg_write(op.addr, op.data, op.strb, cycle, OPEN_END, op.id);
+  endtask
+
+  // First cycle of a response: time limit, and the write applied
+  task automatic axi_response_seen(axi_op op, longint now);
+    int limit;
+    if (op.resp_axi >= 0) return;
+    op.resp_axi = now;
+    op.resp_clk = cycle;
+    limit = (op.addr >= 16'h1000 && op.addr < 16'h2000) ? 32 : 16;
+    if (axi_time_check && op.timed && op.accept_axi >= 0 && now - op.accept_axi > limit) begin
+      model.mismatch($sformatf("%s 0x%04h answered %0d axi_clk cycles after it was taken, limit %0d",
+                               op.kind == AXI_WRITE ? "write to" : "read of", op.addr, now - op.accept_axi, limit));
+    end
+    if (op.kind == AXI_WRITE) begin
+      // A write taken before a core reset and answered after it is applied after the reset
+      if (model.reset_start >= op.accept_clk && model.reset_start > 0) begin
+        if (cycle < model.reset_start + RESET_ENTRY_CYCLES) model.reg_write_done(op.id, cycle);
+        else model.reg_write(op.addr, op.data, op.strb, model.reset_end, cycle, op.id);
+      end
+      else model.reg_write_done(op.id, cycle);
+    end
+  endtask
 
   always @(posedge axi_clk) begin
+    longint now;
+    now = axi_cycle;
     axi_rst_n <= axi_rst_next;
     if (!axi_rst_n) axi_since_reset = 0;
     else if (axi_since_reset < 100) axi_since_reset++;
+
+    // Outputs at their reset values from cycle a+3 of an AXI4-Lite reset
+    if (!axi_rst_n) begin
+      if (axi_low_count >= 3 && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid) && axi_ready_faults < 3) begin
+        axi_ready_faults++;
+        model.mismatch($sformatf("AXI4-Lite output high in cycle a+%0d of axi_rst_n (aw %0d w %0d ar %0d b %0d r %0d)", axi_low_count,
+                                 axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
+      end
+      axi_low_count++;
+    end
+    else begin
+      if (axi_low_count > 0) axi_reset_end = now;
+      axi_low_count = 0;
+    end
     if (axi_abort || !axi_rst_n) begin
       axi_awvalid <= 1'b0;
       axi_wvalid <= 1'b0;
       axi_arvalid <= 1'b0;
       axi_bready <= 1'b0;
       axi_rready <= 1'b0;
-      if (axi_state != 0) axi_done_id = axi_id_cur;
-      axi_state = 0;
+      foreach (axi_act[i]) begin
+        axi_act[i].aborted = 1'b1;
+        axi_act[i].done_clk = cycle;
+      end
+      axi_act.delete();
+      axi_aw_op = null;
+      axi_w_op = null;
+      axi_ar_op = null;
       axi_abort = 1'b0;
 
       // An access queued for the end of the reset is offered in its first cycle
-      if (!axi_rst_n && axi_rst_next) axi_start();
+      if (!axi_rst_n && axi_rst_next) begin
+        axi_start_group(now);
+        axi_offer(now);
+      end
     end
     else begin
+      // Readies while their holding registers are free, once the front end
+      // has come up after a core reset
+      if (rst_n && core_ready_at < 0 && (axi_awready || axi_wready || axi_arready)) core_ready_at = cycle;
+      if (axi_since_reset >= 4 && rst_n && core_ready_at >= 0 && cycle >= core_ready_at + 2 && axi_ready_faults < 3) begin
+        if ((!axi_awready && !axi_held(0)) || (!axi_wready && !axi_held(1)) || (!axi_arready && !axi_held(2))) begin
+          axi_ready_faults++;
+          model.mismatch($sformatf("AXI4-Lite ready low with its holding register free (aw %0d w %0d ar %0d)",
+                                   axi_awready, axi_wready, axi_arready));
+        end
+      end
+
       // Responses with nothing outstanding
-      if (axi_bvalid && axi_state != 2 && axi_state != 4 && rst_n && cycle > 40 && axi_since_reset >= 3) begin
-        model.mismatch($sformatf("axi_bvalid high with no write waiting for its response (state %0d)", axi_state));
+      if (rst_n && cycle > 40 && axi_since_reset >= 3) begin
+        axi_op wop;
+        axi_op rop;
+        wop = axi_oldest(AXI_WRITE);
+        rop = axi_oldest(AXI_READ);
+        if (axi_bvalid) begin
+          if (wop == null) model.mismatch("axi_bvalid high with no write held");
+          else if (wop.accept_axi < 0) model.mismatch("axi_bvalid high with no write held");
+          else axi_response_seen(wop, now);
+        end
+        if (axi_rvalid) begin
+          if (rop == null) model.mismatch("axi_rvalid high with no read held");
+          else if (rop.accept_axi < 0) model.mismatch("axi_rvalid high with no read held");
+          else axi_response_seen(rop, now);
+        end
       end
-      if (axi_rvalid && axi_state != 3 && axi_state != 5 && rst_n && cycle > 40 && axi_since_reset >= 3) begin
-        model.mismatch($sformatf("axi_rvalid high with no read waiting for its data (state %0d)", axi_state));
+
+      // Transfers at this edge
+      if (axi_awvalid && axi_awready && axi_aw_op != null) begin
+        axi_aw_op.addr_taken = now;
+        axi_accepted(axi_aw_op, now);
+        axi_aw_op = null;
+        axi_awvalid <= 1'b0;
       end
-      case (axi_state)
-        0: axi_start();
-        1: begin
-          // Address phase
-          axi_wait++;
-          if (axi_awvalid && axi_wvalid && axi_awready != axi_wready) begin
-            model.mismatch($sformatf("write to 0x%04h: awready %0d and wready %0d differ", axi_addr_cur, axi_awready, axi_wready));
-          end
-          if (axi_awvalid && axi_awready) begin
-            axi_awvalid <= 1'b0;
-            axi_wvalid <= 1'b0;
-            axi_w_taken = 1'b1;
-          end
-          if (axi_arvalid && axi_arready) begin
-            axi_arvalid <= 1'b0;
-            axi_r_taken = 1'b1;
-            if (axi_kind == AXI_BOTH && axi_w_taken) model.mismatch("read address taken in the same cycle as the write offered with it");
-            else if (axi_kind == AXI_BOTH) model.mismatch("read taken ahead of the write offered in the same cycle");
-          end
-          if (axi_w_taken && axi_awvalid && axi_awready) model.reg_write(axi_addr_cur, axi_data_cur, axi_strb_cur, axi_issue, OPEN_END);
-          if (axi_kind == AXI_WRITE && axi_w_taken) begin
-            axi_bready <= !axi_hold_response;
-            axi_state = 2;
-            axi_wait = 0;
-          end
-          else if (axi_kind == AXI_READ && axi_r_taken) begin
-            axi_rready <= !axi_hold_response;
-            axi_state = 3;
-            axi_wait = 0;
-          end
-          else if (axi_kind == AXI_BOTH && axi_w_taken) begin
-            axi_bready <= 1'b0;
-            axi_state = 4;
-            axi_wait = 0;
-          end
-          if (axi_wait > 4000) begin
-            model.mismatch($sformatf("access to 0x%04h not taken within 4000 axi_clk cycles", axi_addr_cur));
-            axi_state = 9;
-          end
+      if (axi_wvalid && axi_wready && axi_w_op != null) begin
+        axi_w_op.data_taken = now;
+        axi_accepted(axi_w_op, now);
+        axi_w_op = null;
+        axi_wvalid <= 1'b0;
+      end
+      if (axi_arvalid && axi_arready && axi_ar_op != null) begin
+        axi_ar_op.addr_taken = now;
+        axi_accepted(axi_ar_op, now);
+        axi_ar_op = null;
+        axi_arvalid <= 1'b0;
+      end
+      if (axi_bvalid && axi_bready) begin
+        axi_op op;
+        op = axi_oldest(AXI_WRITE);
+        if (op == null) model.mismatch("write response with no write outstanding");
+        else if (op.accept_axi >= 0) begin
+          if (axi_bresp != 2'b00) model.mismatch($sformatf("write to 0x%04h answered with response %0d", op.addr, axi_bresp));
+          axi_response_seen(op, now);
+          op.done_clk = cycle;
+          axi_resp_log.push_back(op.id);
         end
-        2: begin
-          // Write response
-          axi_wait++;
-          axi_bready <= !axi_hold_response;
-          if (axi_bvalid && axi_bready) begin
-            axi_bready <= 1'b0;
-            if (axi_bresp != 2'b00) model.mismatch($sformatf("write to 0x%04h answered with response %0d", axi_addr_cur, axi_bresp));
-            if (axi_time_check && axi_wait > (axi_addr_cur >= 16'h1000 && axi_addr_cur < 16'h2000 ? 32 : 16)) begin
-              model.mismatch($sformatf("write to 0x%04h answered %0d axi_clk cycles after it was taken", axi_addr_cur, axi_wait));
-            end
-            if (axi_wait > axi_slowest) axi_slowest = axi_wait;
-            model.reg_write_done(cycle);
-            axi_state = 0;
-            axi_done_id = axi_id_cur;
-          end
-          else if (axi_wait > 4000) begin
-            model.mismatch($sformatf("write to 0x%04h got no response", axi_addr_cur));
-            axi_state = 9;
-          end
+      end
+      if (axi_rvalid && axi_rready) begin
+        axi_op op;
+        op = axi_oldest(AXI_READ);
+        if (op == null) model.mismatch("read data with no read outstanding");
+        else if (op.accept_axi >= 0) begin
+          if (axi_rresp != 2'b00) model.mismatch($sformatf("read of 0x%04h answered with response %0d", op.addr, axi_rresp));
+          axi_response_seen(op, now);
+          op.rdata = axi_rdata;
+          op.done_clk = cycle;
+          axi_resp_log.push_back(op.id);
         end
-        3: begin
-          // Read data
-          axi_wait++;
-          axi_rready <= !axi_hold_response;
-          if (axi_rvalid && axi_rready) begin
-            axi_rready <= 1'b0;
-            axi_done_data = axi_rdata;
-            if (axi_rresp != 2'b00) model.mismatch($sformatf("read of 0x%04h answered with response %0d", axi_addr_cur, axi_rresp));
-            if (axi_time_check && axi_wait > (axi_addr_cur >= 16'h1000 && axi_addr_cur < 16'h2000 ? 32 : 16)) begin
-              model.mismatch($sformatf("read of 0x%04h answered %0d axi_clk cycles after it was taken", axi_addr_cur, axi_wait));
-            end
-            if (axi_wait > axi_slowest) axi_slowest = axi_wait;
-            axi_state = 0;
-            axi_done_id = axi_id_cur;
-          end
-          else if (axi_wait > 4000) begin
-            model.mismatch($sformatf("read of 0x%04h got no data", axi_addr_cur));
-            axi_state = 9;
-          end
+      end
+
+      // Group finished, or stuck
+      if (axi_act.size() > 0) begin
+        bit all_done;
+        all_done = 1'b1;
+        foreach (axi_act[i]) if (axi_act[i].done_clk < 0) all_done = 1'b0;
+        if (all_done) axi_act.delete();
+        else if (now - axi_group_start > 4000) begin
+          model.mismatch($sformatf("AXI4-Lite access to 0x%04h not finished within 4000 axi_clk cycles", axi_act[0].addr));
+          axi_abort = 1'b1;
         end
-        4: begin
-          // Write and read offered together: response held back for six cycles
-          axi_wait++;
-          if (axi_arvalid && axi_arready) begin
-            axi_arvalid <= 1'b0;
-            axi_r_taken = 1'b1;
-            model.mismatch("read address taken before the write response was accepted");
-          end
-          if (axi_wait == 6) begin
-            if (!axi_bvalid) model.mismatch("write offered with a read has no response after six axi_clk cycles");
-            axi_bready <= 1'b1;
-          end
-          if (axi_bvalid && axi_bready) begin
-            axi_bready <= 1'b0;
-            model.reg_write_done(cycle);
-            axi_state = 5;
-            axi_wait = 0;
-          end
-          else if (axi_wait > 4000) begin
-            model.mismatch("write offered with a read got no response");
-            axi_state = 9;
-          end
-        end
-        5: begin
-          // Then the read
-          axi_wait++;
-          if (axi_arvalid && axi_arready) begin
-            axi_arvalid <= 1'b0;
-            axi_r_taken = 1'b1;
-          end
-          if (axi_r_taken) axi_rready <= 1'b1;
-          if (axi_rvalid && axi_rready) begin
-            axi_rready <= 1'b0;
-            axi_done_data = axi_rdata;
-            axi_state = 0;
-            axi_done_id = axi_id_cur;
-          end
-          else if (axi_wait > 4000) begin
-            model.mismatch("read offered with a write got no data");
-            axi_state = 9;
-          end
-        end
-        default: begin
-          axi_awvalid <= 1'b0;
-          axi_wvalid <= 1'b0;
-          axi_arvalid <= 1'b0;
-          axi_bready <= 1'b0;
-          axi_rready <= 1'b0;
-          axi_done_id = axi_id_cur;
-          axi_state = 0;
-        end
-      endcase
+      end
+      axi_start_group(now);
+      axi_offer(now);
     end
   end
 
-  // Queue one access and wait for it
+  // Queue accesses and wait for them
+  task automatic axi_submit(axi_op op);
+    axi_wait_q.push_back(op);
+  endtask
+
+  task automatic axi_wait(axi_op op);
+    while (op.done_clk < 0) @(negedge clk);
+  endtask
+
   task automatic axi_access(int kind, bit [15:0] addr, bit [31:0] data, bit [3:0] strb, output bit [31:0] result);
-    int id;
-    id = axi_next_id;
-    axi_next_id++;
-    axi_q_kind.push_back(kind);
-    axi_q_addr.push_back(addr);
-    axi_q_data.push_back(data);
-    axi_q_strb.push_back(strb);
-    axi_q_id.push_back(id);
-    while (axi_done_id < id) @(negedge clk);
-    result = axi_done_data;
+    axi_op op;
+    op = axi_new(kind, addr, data, strb, axi_group());
+    axi_submit(op);
+    axi_wait(op);
+    result = op.rdata;
   endtask
 
   task automatic axi_write(bit [15:0] addr, bit [31:0] data, bit [3:0] strb = 4'hF);
@@ -965,7 +1115,8 @@ module cqm_tb;
     gen_pre_pct = 25;
     wait_cycles(960);
     gen_near_pct = 0;
-    gen_margin = 12;
+    gen_margin = 24;
+    gen_after = 16;
     gen_staged_only = 1'b1;
     $display("[%0d] grants paused to build a backlog", cycle);
     for (int p = 0; p < 16; p++) axi_write(16'h0100 + 16'(p * 16), {12'b0, 4'd0, 3'b0, 5'd8, 7'b0, 1'b1});
@@ -974,6 +1125,8 @@ module cqm_tb;
     wait_cycles(200);
     $display("[%0d] steady window opens", cycle);
     $display("FIGURE workload_begin_ns %0d", longint'($realtime));
+    gen_no_port = 0;
+    gen_repeats = 0;
     window_on = 1'b1;
     wait_cycles(7200);
     window_on = 1'b0;
@@ -985,6 +1138,7 @@ module cqm_tb;
     $display("FIGURE transmit_per_cycle %0.4f", win_cycles > 0 ? real'(win_tx) / real'(win_cycles) : 0.0);
     $display("window: %0d cycles, %0d offered, %0d accepted, %0d granted, free count down to %0d", win_cycles, win_offered,
              win_accepted, win_tx, win_min_free);
+    $display("window: %0d frames repeated the last list with no staged slot clear, %0d found neither", gen_repeats, gen_no_port);
     check_counters();
     check_quiet_state(16'hFFFF);
   endtask
@@ -1030,7 +1184,7 @@ module cqm_tb;
       enqueue_at(cycle + 1, make_desc(p, 1'b0, launch_in(p, j)));
       base_tx = model.tx_per_port[p];
       while (model.due_of(p, j) < 0) wait_cycles(1);
-      due_cycle = model.due_of(p, j);
+      due_cycle = model.due_pin_of(p, j);
       while (model.tx_per_port[p] == base_tx && cycle < due_cycle + 100) wait_cycles(1);
       sent = last_tx_cycle;
       if (model.tx_per_port[p] == base_tx) model.mismatch($sformatf("port %0d sent nothing within 100 cycles of its event", p));
@@ -1183,11 +1337,105 @@ module cqm_tb;
     check_quiet_state(16'h000F);
   endtask
 
-  // Write first, and no new address before the last response is accepted
-  task automatic axi_simultaneous();
-    bit [31:0] data;
-    axi_access(AXI_BOTH, REG_CTRL, 32'h6, 4'hF, data);
-    if (data != 32'h6) model.mismatch($sformatf("read offered with a write to CTRL returns 0x%08h, expected the written 0x6", data));
+  // Wait for every access of a group
+  task automatic axi_wait_all(axi_op ops[$]);
+    foreach (ops[i]) axi_wait(ops[i]);
+  endtask
+
+  function automatic void expect_order(axi_op first, axi_op second, string what);
+    if (first.resp_axi < 0 || second.resp_axi < 0 || first.resp_axi >= second.resp_axi) begin
+      model.mismatch($sformatf("%s: response of 0x%04h in axi_clk cycle %0d, expected before that of 0x%04h in cycle %0d",
+                               what, first.addr, first.resp_axi, second.addr, second.resp_axi));
+    end
+  endfunction
+
+  function automatic void expect_data(axi_op op, bit [31:0] value, string what);
+    if (op.rdata != value) model.mismatch($sformatf("%s: read of 0x%04h returns 0x%08h, expected 0x%08h", what, op.addr, op.rdata, value));
+  endfunction
+
+  // Independent channels, write first, and a read passing a write without data
+  task automatic axi_channels();
+    axi_op ops[$];
+    axi_op w0;
+    axi_op w1;
+    axi_op r0;
+    axi_op r1;
+    int g;
+
+    // Write and read of CTRL offered in one idle cycle
+    $display("[%0d] write and read of CTRL offered in one cycle", cycle);
+    g = axi_group();
+    w0 = axi_new(AXI_WRITE, REG_CTRL, 32'h6, 4'hF, g);
+    r0 = axi_new(AXI_READ, REG_CTRL, 32'h0, 4'h0, g);
+    ops = '{w0, r0};
+    foreach (ops[i]) axi_submit(ops[i]);
+    axi_wait_all(ops);
+    if (w0.addr_taken != w0.data_taken || w0.addr_taken != r0.addr_taken) begin
+      model.mismatch($sformatf("AW, W and AR offered together taken in axi_clk cycles %0d, %0d and %0d", w0.addr_taken, w0.data_taken,
+                               r0.addr_taken));
+    end
+    expect_order(w0, r0, "write and read held together");
+    expect_data(r0, 32'h6, "read held with a write");
+
+    // The write's data comes 40 cycles after its address, so the read passes it
+    $display("[%0d] read of CTRL passes a write whose data is late", cycle);
+    g = axi_group();
+    w0 = axi_new(AXI_WRITE, REG_CTRL, 32'h3, 4'hF, g, 0, 40);
+    r0 = axi_new(AXI_READ, REG_CTRL, 32'h0, 4'h0, g, 4);
+    ops = '{w0, r0};
+    foreach (ops[i]) axi_submit(ops[i]);
+    axi_wait_all(ops);
+    if (r0.resp_axi < 0 || r0.resp_axi >= w0.data_taken) begin
+      model.mismatch($sformatf("read of CTRL answered in axi_clk cycle %0d, not before the late write data taken in cycle %0d",
+                               r0.resp_axi, w0.data_taken));
+    end
+    expect_data(r0, 32'h6, "read passing a write");
+    expect_reg(REG_CTRL, 32'h3, 32'hFFFF_FFFF, "after the late write data");
+
+    // Data ahead of its address
+    $display("[%0d] write data ahead of its address", cycle);
+    g = axi_group();
+    w0 = axi_new(AXI_WRITE, REG_CTRL, 32'h1, 4'hF, g, 6, 0);
+    axi_submit(w0);
+    axi_wait(w0);
+    expect_reg(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "after data ahead of address");
+
+    // A write and a read taken while a slow read waits for its ready
+    $display("[%0d] PORT_CFG(3) write and read taken while a GCL read waits", cycle);
+    g = axi_group();
+    r0 = axi_new(AXI_READ, 16'h1700, 32'h0, 4'h0, g, 0, 0, 60);
+    w1 = axi_new(AXI_WRITE, 16'h0130, 32'h000A_0901, 4'hF, g, 6, 6);
+    r1 = axi_new(AXI_READ, 16'h0130, 32'h0, 4'h0, g, 6);
+    ops = '{r0, w1, r1};
+    foreach (ops[i]) axi_submit(ops[i]);
+    axi_wait_all(ops);
+    if (w1.accept_axi < 0 || r1.accept_axi < 0 || w1.accept_axi > r0.resp_axi + 60 || r1.accept_axi > r0.resp_axi + 60 ||
+        w1.accept_clk > r0.done_clk || r1.accept_clk > r0.done_clk) begin
+      model.mismatch($sformatf("write and read of PORT_CFG(3) taken in clk cycles %0d and %0d, not while the GCL read ran (to cycle %0d)",
+                               w1.accept_clk, r1.accept_clk, r0.done_clk));
+    end
+    expect_order(r0, w1, "GCL read then the waiting write");
+    expect_order(w1, r1, "write and read waiting together");
+    expect_data(r1, 32'h000A_0901, "read waiting with a write");
+    axi_write(16'h0130, PORT_CFG_RESET);
+
+    // Two writes in one burst, the second taken while the first runs
+    $display("[%0d] two writes back to back", cycle);
+    g = axi_group();
+    w0 = axi_new(AXI_WRITE, 16'h0140, 32'h0003_0901, 4'hF, g);
+    w1 = axi_new(AXI_WRITE, 16'h0150, 32'h0002_0A00, 4'hF, g);
+    ops = '{w0, w1};
+    foreach (ops[i]) axi_submit(ops[i]);
+    axi_wait_all(ops);
+    if (w1.accept_clk > w0.resp_clk) begin
+      model.mismatch($sformatf("second write taken in clk cycle %0d, after the first one's response in cycle %0d", w1.accept_clk, w0.resp_clk));
+    end
+    expect_order(w0, w1, "two writes");
+    expect_reg(16'h0140, 32'h0003_0901, 32'hFFFF_FFFF, "first of two writes");
+    expect_reg(16'h0150, 32'h0002_0A00, 32'hFFFF_FFFF, "second of two writes");
+    axi_write(16'h0140, PORT_CFG_RESET);
+    axi_write(16'h0150, PORT_CFG_RESET);
+    axi_write(REG_CTRL, 32'h0);
   endtask
 
   // Register reset values, access rules and the gate control list
@@ -1242,9 +1490,7 @@ module cqm_tb;
     axi_write(16'h0130, PORT_CFG_RESET);
 
     // A write and a read offered together, with the write response held back
-    $display("[%0d] write and read to CTRL offered together", cycle);
-    axi_simultaneous();
-    axi_write(16'h0140, PORT_CFG_RESET);
+    axi_channels();
 
     $display("[%0d] gate control list of port 7, all 64 entries", cycle);
     for (int i = 0; i < 64; i++) begin
@@ -1292,7 +1538,10 @@ module cqm_tb;
     longint unsigned t;
     int align;
     longint shift_slots;
-    int status_id;
+    int g;
+    axi_op held_write;
+    axi_op held_read;
+    axi_op status_read;
     plan_open(16'hFFFF, 13);
     crd_delay_min = 30;
     crd_delay_max = 90;
@@ -1318,29 +1567,40 @@ module cqm_tb;
     wait_tod(t + 64);
     gen_mode = 0;
     align = int'(model.next_slot[0] % 64);
-    $display("[%0d] rst_n low with %0d grants outstanding", cycle, cq_time.size());
+    // A write and a read of CTRL offered as rst_n falls, then a STATUS read
+    // that waits for the readies after the reset
+    while (axi_act.size() > 0 || axi_wait_q.size() > 0) @(negedge clk);
+    $display("[%0d] rst_n low with %0d grants outstanding, CTRL write and reads offered", cycle, cq_time.size());
+    g = axi_group();
+    held_write = axi_new(AXI_WRITE, REG_CTRL, 32'h5, 4'hF, g);
+    held_read = axi_new(AXI_READ, REG_CTRL, 32'h0, 4'h0, g);
+    status_read = axi_new(AXI_READ, REG_STATUS, 32'h0, 4'h0, g);
+    axi_submit(held_write);
+    axi_submit(held_read);
+    axi_submit(status_read);
     rst_next = 1'b0;
     wait_cycles(8);
 
-    // An enqueue and a read waiting, to be taken in the first cycle that ready is high
+    // An enqueue waiting, to be taken in the first cycle that ready is high
     enqueue_at(cycle, make_desc(0, 1'b0, tod_value + 5000));
-    status_id = axi_next_id;
-    axi_q_kind.push_back(AXI_READ);
-    axi_q_addr.push_back(REG_STATUS);
-    axi_q_data.push_back(32'h0);
-    axi_q_strb.push_back(4'h0);
-    axi_q_id.push_back(axi_next_id);
-    axi_next_id++;
     wait_cycles(4);
     rst_next = 1'b1;
     while (!enq_ready) @(negedge clk);
     $display("[%0d] core ready after the reset", cycle);
-    while (axi_done_id < status_id) @(negedge clk);
-    if (axi_done_data != 32'h0001_0400) begin
-      model.mismatch($sformatf("STATUS read in the first cycle after the core reset returns 0x%08h, expected 0x00010400", axi_done_data));
+    axi_wait(held_write);
+    axi_wait(held_read);
+    axi_wait(status_read);
+    $display("[%0d] CTRL write taken in cycle %0d, answered in cycle %0d; rst_n low from cycle %0d to %0d", cycle,
+             held_write.accept_clk, held_write.resp_clk, model.reset_start, model.reset_end);
+    if (held_write.accept_clk >= 0 && held_write.accept_clk < model.reset_start + AXI_READY_FALL &&
+        held_write.resp_clk < model.reset_end) begin
+      model.mismatch($sformatf("CTRL write taken in cycle %0d of the core reset answered in cycle %0d, before the reset ended in cycle %0d",
+                               held_write.accept_clk, held_write.resp_clk, model.reset_end));
     end
+    expect_data(held_read, 32'h5, "CTRL read held with a write over the core reset");
+    expect_data(status_read, 32'h0001_0400, "STATUS read after the core reset");
     expect_reg(16'h0100, PORT_CFG_RESET, 32'hFFFF_FFFF, "PORT_CFG(0) after core reset");
-    expect_reg(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after core reset");
+    expect_reg(REG_CTRL, 32'h5, 32'hFFFF_FFFF, "CTRL written over the core reset");
     wait_cycles(300);
     check_counters();
 
@@ -1372,7 +1632,7 @@ module cqm_tb;
 
   // AXI reset alone in mid-transaction
   task automatic test_reset_axi();
-    bit [31:0] data;
+    axi_op op;
     longint tx0;
     longint enq0;
     int n;
@@ -1385,63 +1645,48 @@ module cqm_tb;
       wait_cycles(240);
     end
 
-    // Write in progress when axi_rst_n falls
-    $display("[%0d] axi_rst_n low during a write to CTRL", cycle);
+    // Write in progress when axi_rst_n falls, its response held back
+    $display("[%0d] axi_rst_n low while a CTRL write waits for its response", cycle);
     tx0 = model.tx_count;
     enq0 = accepted_total;
     axi_time_check = 1'b0;
-    axi_hold_response = 1'b1;
-    axi_q_kind.push_back(AXI_WRITE);
-    axi_q_addr.push_back(REG_CTRL);
-    axi_q_data.push_back(32'h2);
-    axi_q_strb.push_back(4'hF);
-    axi_q_id.push_back(axi_next_id);
-    axi_next_id++;
+    op = axi_new(AXI_WRITE, REG_CTRL, 32'h2, 4'hF, axi_group(), 0, 0, 100000);
+    axi_submit(op);
     n = 0;
-    while (axi_state != 2 && n < 400) begin
+    while (op.resp_axi < 0 && n < 400) begin
       wait_cycles(1);
       n++;
     end
-    if (n >= 400) model.mismatch("write to CTRL not taken");
+    if (n >= 400) model.mismatch("write to CTRL not answered");
     wait_cycles(2);
     axi_rst_next = 1'b0;
-    axi_abort = 1'b1;
     wait_cycles(12);
-    axi_hold_response = 1'b0;
 
     // A read queued to go out in the first cycle after the reset
-    axi_q_kind.push_back(AXI_READ);
-    axi_q_addr.push_back(16'h0110);
-    axi_q_data.push_back(32'h0);
-    axi_q_strb.push_back(4'h0);
-    axi_q_id.push_back(axi_next_id);
-    n = axi_next_id;
-    axi_next_id++;
+    op = axi_new(AXI_READ, 16'h0110, 32'h0, 4'h0, axi_group());
+    axi_submit(op);
     axi_rst_next = 1'b1;
-    while (axi_done_id < n) wait_cycles(1);
-    data = axi_done_data;
-    if (data != {12'b0, 4'd15, 3'b0, 5'd8, 7'b0, 1'b1}) model.mismatch($sformatf("PORT_CFG(1) reads 0x%08h after the AXI reset", data));
-    expect_reg(REG_CTRL, 32'h2, 32'hFFFF_FFFF, "CTRL after the dropped write");
+    axi_wait(op);
+    if (op.aborted || op.rdata != {12'b0, 4'd15, 3'b0, 5'd8, 7'b0, 1'b1}) begin
+      model.mismatch($sformatf("PORT_CFG(1) read in the first cycle after the AXI reset returns 0x%08h", op.rdata));
+    end
+    if (op.addr_taken > axi_reset_end + 3) begin
+      model.mismatch($sformatf("read offered at the end of the AXI reset taken in axi_clk cycle a'+%0d", op.addr_taken - axi_reset_end));
+    end
+    expect_reg(REG_CTRL, 32'h2, 32'hFFFF_FFFF, "CTRL after the write answered before the AXI reset");
 
     // Read in progress when axi_rst_n falls
-    $display("[%0d] axi_rst_n low during a read", cycle);
-    axi_hold_response = 1'b1;
-    axi_q_kind.push_back(AXI_READ);
-    axi_q_addr.push_back(REG_STATUS);
-    axi_q_data.push_back(32'h0);
-    axi_q_strb.push_back(4'h0);
-    axi_q_id.push_back(axi_next_id);
-    axi_next_id++;
+    $display("[%0d] axi_rst_n low while a STATUS read waits for its data", cycle);
+    op = axi_new(AXI_READ, REG_STATUS, 32'h0, 4'h0, axi_group(), 0, 0, 100000);
+    axi_submit(op);
     n = 0;
-    while (axi_state != 3 && n < 400) begin
+    while (op.resp_axi < 0 && n < 400) begin
       wait_cycles(1);
       n++;
     end
     wait_cycles(2);
     axi_rst_next = 1'b0;
-    axi_abort = 1'b1;
     wait_cycles(2);
-    axi_hold_response = 1'b0;
     axi_rst_next = 1'b1;
     wait_cycles(80);
     axi_time_check = 1'b1;
@@ -1592,7 +1837,7 @@ module cqm_tb;
       for (int n = 0; n < 4; n++) enqueue_at(cycle + 1, make_desc(10, 1'b1, launch_in(10, j)));
       for (int n = 0; n < 3; n++) enqueue_at(cycle + 1, make_desc(10, 1'b0, launch_in(10, j + 1)));
       while (model.due_of(10, j + 1) < 0) wait_cycles(1);
-      due_cycle = model.due_of(10, j + 1);
+      due_cycle = model.due_pin_of(10, j + 1);
       base = model.tx_per_port[10];
       while (model.tx_per_port[10] == base && cycle < due_cycle + 60) wait_cycles(1);
       if (model.tx_per_port[10] == base) model.mismatch("no express frame sent under hold");
