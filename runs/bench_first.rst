@@ -41,7 +41,8 @@ The remaining stalls of the workload came from frames for slot N+1, or for a
 new slot N before its word was staged: each costs its calendar bank a read and
 a write, which is the stated limit of the design. The bench's traffic was then
 held to the staged slot around each port's event, which is the case for which
-the specification states one enqueue per cycle.
+the specification states one enqueue per cycle, and the workload measured 1.0
+enqueue and 1.0 transmit per cycle in the first whole sign-off run.
 
 Release latency measured 7 cycles in ``release_latency`` and ``review_hold``
 after commit 5036eb5 took two cycles out of the release path; before it the

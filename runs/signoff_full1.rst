@@ -3,8 +3,8 @@ First whole sign-off run
 
 The first whole ``signoff run signoff/cqm.toml`` ran from 02:42 to 03:42 at 12
 threads, on the layout of commit 170bf48 (netlist of the RTL of commit
-c1fd585), with HEAD at commit a75ba22 and the testbench's working copy in the
-middle of the changes that commit 3df760b's successors record. It took 60
+c1fd585), with HEAD at commit a75ba22 and the testbench's working copy that a later
+commit records ("Follow the corrected interface in the testbench"). It took 60
 minutes; the audit of the clocks, SDC and exceptions checks took 56 of them.
 The verdict was SIGNOFF FAIL with 25 checks passed and four failed.
 
