@@ -22,20 +22,49 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 SYNTH_SDC     := $(SYNTH_DIR)/$(DESIGN).sdc
 EQUIV_DIR     := $(BUILD)/equiv
 
-.PHONY: all synth equiv clean FORCE
+# Placed netlists and their equivalence check
+PLACED_DIR       := $(BUILD)/placed
+PLACED_NETLIST   := $(PLACED_DIR)/$(DESIGN).v
+PLACED_NO_SCAN   := $(PLACED_DIR)/$(DESIGN)_no_scan.v
+PLACED_REFERENCE := $(PLACED_DIR)/ref.v
+EQUIV_PLACE_DIR  := $(BUILD)/equiv_place
+
+.PHONY: all synth equiv equiv-place tools-check clean FORCE
 all: synth
 
 synth: $(SYNTH_NETLIST)
 
 equiv: $(EQUIV_DIR)/pass
 
+equiv-place: $(EQUIV_PLACE_DIR)/pass
+
 include tools/tools.mk
 include tools/flow.mk
+
+# Stop early when a command that the flow or the checks call is missing
+CHECKED_COMMANDS := $(TOOL_COMMANDS) openroad verilator klayout signoff python3
+
+tools-check:
+	@missing=0; \
+	for command in $(CHECKED_COMMANDS); do \
+	  if found=$$(command -v $$command); then \
+	    echo "tools-check: $$command is $$found"; \
+	  else \
+	    echo "tools-check: $$command is missing from PATH"; \
+	    missing=$$((missing + 1)); \
+	  fi; \
+	done; \
+	if [ ! -d "$(FLOW_HOME)/platforms/asap7" ]; then \
+	  echo "tools-check: no asap7 platform under FLOW_HOME ($(FLOW_HOME))"; \
+	  missing=$$((missing + 1)); \
+	fi; \
+	if [ $$missing -gt 0 ]; then echo "tools-check: $$missing missing"; exit 1; fi
 
 # Layout in the stock flow, one stage at a time
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/$(FLOW_DIR)/config.mk \
-            WORK_HOME=$(CURDIR)/$(BUILD)/flow NUM_CORES=$(THREADS)
+            WORK_HOME=$(CURDIR)/$(BUILD)/flow NUM_CORES=$(THREADS) \
+            SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST)
 FLOW_RESULTS := $(BUILD)/flow/results/asap7/$(DESIGN)/base
 STAMPS       := $(BUILD)/stamps
 STAGE_LOGS   := $(BUILD)/logs
@@ -105,6 +134,47 @@ $(1): $(STAMPS)/$(1).done
 endef
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
+# Placement passes only with its check, and the clock tree waits for it
+PLACED_DEF  := $(FLOW_RESULTS)/$(place_DB).odb.def
+PLACE_CHECK  = CHECK_DEF=$(PLACED_DEF) openroad -no_init -threads $(THREADS) -exit scripts/check_place.tcl
+
+.PHONY: check-place check-place-case print-placed-def
+place check-place: $(STAMPS)/place.checked
+
+$(STAMPS)/cts.inputs: $(STAMPS)/place.checked
+
+$(STAMPS)/place.checked: $(STAMPS)/place.done scripts/check_place.tcl $(SDC_FUNC)
+	@rm -f $@
+	@echo "place: checking constraints, macros and supply pins"
+	set -o pipefail; $(PLACE_CHECK) 2>&1 | tee $(STAGE_LOGS)/check_place.log | grep '^check_place:'
+	touch $@
+
+# Show that the check finds each kind of fault, with exit code 1 and no other
+PLACE_FAULTS := "matches nothing" "unconstrained endpoint" "is turned to" "not on a supply net"
+
+check-place-case: $(STAMPS)/place.done
+	@mkdir -p $(STAGE_LOGS)
+	CHECK_EXTRA=tests/cases/place_faults.tcl $(PLACE_CHECK) > $(STAGE_LOGS)/check_place_case.log 2>&1; \
+	status=$$?; \
+	grep '^check_place:' $(STAGE_LOGS)/check_place_case.log; \
+	test $$status -eq 1 || { echo "check-place-case: exit $$status, expected 1"; exit 1; }; \
+	for fault in $(PLACE_FAULTS); do \
+	  grep -q "^check_place: FAIL.*$$fault" $(STAGE_LOGS)/check_place_case.log \
+	    || { echo "check-place-case: no failure for '$$fault'"; exit 1; }; \
+	done
+
+print-placed-def:
+	@test -s $(PLACED_DEF) || { echo "no placed DEF at $(PLACED_DEF)" >&2; exit 1; }
+	@echo $(PLACED_DEF)
+
+# Netlists of the placed design, one of them without the scan outputs
+$(PLACED_NETLIST) $(PLACED_NO_SCAN) &: $(STAMPS)/place.done scripts/placed_netlist.tcl
+	@mkdir -p $(PLACED_DIR)
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/placed_netlist.tcl RUN_LOG_NAME_STEM=placed_netlist \
+	  NETLIST_STAGE=$(place_DB) NETLIST_OUT=$(CURDIR)/$(PLACED_NETLIST) NETLIST_NO_SCAN=$(CURDIR)/$(PLACED_NO_SCAN) \
+	  > $(PLACED_DIR)/netlist.log 2>&1 || { tail -20 $(PLACED_DIR)/netlist.log; exit 1; }
+	grep '^placed_netlist:' $(PLACED_DIR)/netlist.log
+
 # Results for sign-off
 FINAL_DEF := $(BUILD)/final.def
 FINAL_GDS := $(BUILD)/final.gds
@@ -160,6 +230,14 @@ runtimes:
 	@$(FLOW_MAKE) elapsed
 
 -include $(FLOW_DIR)/targets.mk
+include scripts/checks.mk
+
+# Sign-off: the whole layout, the hand-off views, the command and the project's own checks
+.PHONY: signoff
+signoff: $(FINAL_DEF) $(FINAL_GDS) views
+	signoff run signoff/$(DESIGN).toml -j $(THREADS)
+	$(MAKE) checks checks-cases
+	LAYOUT_DEF=$(FINAL_DEF) openroad -no_init -threads 4 -exit scripts/admit_slack.tcl
 
 clean:
 	rm -rf $(BUILD)

@@ -114,6 +114,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     # Add a lockup latch where the chain passes to another clock
     if { $previous_flop ne "NULL" && $port ne $previous_port } {
       set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$lockups"]
+
+      # Join the latch to the supply nets itself, because the grid's connections were made before it existed
+      foreach supply {VDD VSS} {
+        set supply_pin [$latch findITerm $supply]
+        $supply_pin connect [$block findNet $supply]
+        $supply_pin setSpecial
+      }
       [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
       [$latch findITerm D] connect $previous
       set previous [output_net $block $latch Q]
