@@ -5,23 +5,25 @@ set -euo pipefail
 build=$1
 netlist=$2
 out=$3
-template=$(realpath "$(dirname "$0")/eqcheck.yaml.in")
+template=$(realpath "${4:-$(dirname "$0")/eqcheck.yaml.in}")
+reference=${REFERENCE:-synth/ref.v}
 
 # Run in the real folder, because the checker refuses paths through links and inputs beside its job
 cd -P "$build"
 rm -rf "$out"
 mkdir -p "$out"
-for input in "$netlist" synth/ref.v synth/ref.v.boxes; do
+for input in "$netlist" "$reference" "$reference.boxes"; do
     test -s "$input" || { echo "missing $input"; exit 1; }
 done
 
 # Fill in the job
 liberty=$(printf "'%s', " $LIBERTY)
-sed -e "s|@NETLIST@|$netlist|" -e "s|@DESIGN@|$DESIGN|g" -e "s|@LIBERTY@|${liberty%, }|" \
-    -e "s|@THREADS@|$THREADS|" -e "s|@WALL_S@|$WALL_S|" -e "s|@OUT@|$out|g" "$template" > "$out/job.yaml"
+sed -e "s|@NETLIST@|$netlist|" -e "s|@REFERENCE@|$reference|g" -e "s|@DESIGN@|$DESIGN|g" \
+    -e "s|@LIBERTY@|${liberty%, }|" -e "s|@THREADS@|$THREADS|" -e "s|@WALL_S@|$WALL_S|" -e "s|@OUT@|$out|g" \
+    "$template" > "$out/job.yaml"
 
 # Only exit 0 is a proof; 2 is no answer, which can hide a real difference
-echo "checking $netlist against the RTL with $THREADS threads, at most $WALL_S s"
+echo "checking $netlist against $reference with $THREADS threads, at most $WALL_S s"
 status=0
 timeout $((WALL_S + 600)) "$EQUIV_TOOL" --config "$out/job.yaml" > "$out/stdout.txt" 2>&1 || status=$?
 tail -20 "$out/stdout.txt"

@@ -1,8 +1,12 @@
 # Synthesis and equivalence commands
 
-SYNTH_TOOL   ?= gatesyn
-EQUIV_TOOL   ?= eqcheck
-EQUIV_WALL_S ?= 3600
+SYNTH_TOOL         ?= gatesyn
+EQUIV_TOOL         ?= eqcheck
+EQUIV_WALL_S       ?= 3600
+EQUIV_PLACE_WALL_S ?= 900
+
+# Commands of the synthesis, layout, simulation and equivalence tools
+TOOL_COMMANDS := $(SYNTH_TOOL) laypnr poppy $(EQUIV_TOOL)
 
 # Slow-corner libraries, the first Vt first and the macros last
 LIB_DIR    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -30,3 +34,17 @@ $(EQUIV_DIR)/pass: $(SYNTH_NETLIST) tools/eqcheck.sh tools/eqcheck.yaml.in
 	EQUIV_TOOL=$(EQUIV_TOOL) THREADS=$(THREADS) WALL_S=$(EQUIV_WALL_S) DESIGN=$(DESIGN) \
 	LIBERTY="$(CELL_LIBS) $(MACRO_LIBS)" \
 	bash tools/eqcheck.sh $(BUILD) synth/$(DESIGN).v $(notdir $(EQUIV_DIR))
+
+# Reference without the scan outputs, which the RTL ties low and the layout drives from the chains
+$(PLACED_REFERENCE): $(RTL_FILES) tools/tools.mk
+	@mkdir -p $(@D)
+	$(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+	  --threads $(THREADS) --findings $(@D)/ref.findings -o $@ $(RTL_FILES) > $(@D)/ref.log 2>&1 \
+	  || { tail -20 $(@D)/ref.log; exit 1; }
+
+# Prove the placed netlist equal to the RTL with scan_en held low and the scan outputs taken off both sides
+$(EQUIV_PLACE_DIR)/pass: $(PLACED_NO_SCAN) $(PLACED_REFERENCE) $(SYNTH_NETLIST) tools/eqcheck.sh tools/eqcheck_place.yaml.in
+	EQUIV_TOOL=$(EQUIV_TOOL) THREADS=$(THREADS) WALL_S=$(EQUIV_PLACE_WALL_S) DESIGN=$(DESIGN) \
+	LIBERTY="$(CELL_LIBS) $(MACRO_LIBS)" REFERENCE=$(notdir $(PLACED_DIR))/$(notdir $(PLACED_REFERENCE)) \
+	bash tools/eqcheck.sh $(BUILD) $(notdir $(PLACED_DIR))/$(notdir $(PLACED_NO_SCAN)) $(notdir $(EQUIV_PLACE_DIR)) \
+	  tools/eqcheck_place.yaml.in
