@@ -145,6 +145,8 @@ package cqm_model_pkg;
     longint  tx_count;
     longint  tx_per_port[16];
     longint  tx_slot_last[32];
+    longint  seen_slot[16][$];
+    longint  seen_cycle[16][$];
     longint  tx_slot_at[32];
     longint  enq_count;
     longint  free_count_seen;
@@ -195,6 +197,8 @@ package cqm_model_pkg;
         resume_pending[p] = 1'b0;
         last_exp_grant[p] = -1000000;
         gate_quiet_until[p] = 0;
+        seen_slot[p].delete();
+        seen_cycle[p].delete();
         for (int k = 0; k < 2; k++) begin
           tx_slot_last[2 * p + k] = -1;
           tx_slot_at[2 * p + k] = -1;
@@ -437,8 +441,8 @@ package cqm_model_pkg;
       sl.delete();
       cl.delete();
       j = next_slot[p];
-      while (j - 1 >= first_slot[p] && has_due(p, j - 1) && d <= due_of(p, j - 1) + RELEASE_WINDOW) j--;
-      for (int n = 0; n < 4; n++) begin
+      while (j - 1 >= first_slot[p] && has_due(p, j - 1) && may_hold(p, j - 1, d)) j--;
+      for (int n = 0; n < 8; n++) begin
         if (!has_due(p, j) || d < due_of(p, j)) begin
           sl.push_back(j);
           cl.push_back(1'b0);
@@ -448,6 +452,25 @@ package cqm_model_pkg;
         cl.push_back(1'b1);
         j++;
       end
+    endfunction
+
+    // Slot whose event is due and that may still wait for its release in
+    // cycle d. A port with no unsent frames of older slots has room in the
+    // selector and is released within RELEASE_WINDOW cycles; otherwise the
+    // release is known only once a frame of the slot or a later one is sent.
+    function bit may_hold(int p, longint slot, longint d);
+      longint t;
+      if (d <= due_of(p, slot) + RELEASE_WINDOW) return 1'b1;
+      t = released_at(p, slot);
+      if (t >= 0 && t <= d) return 1'b0;
+      for (int k = 0; k < 2; k++) begin
+        foreach (cand[p][k][i]) begin
+          cqm_frame g;
+          g = frames[cand[p][k][i]];
+          if (g.sends == 0 && g.slot_known && g.slot < slot && (g.state == F_ADMITTED || g.state == F_PENDING)) return 1'b1;
+        end
+      end
+      return 1'b0;
     endfunction
 
     // Outcomes that the specification allows for a frame decided in cycle d
@@ -724,40 +747,60 @@ package cqm_model_pkg;
       resolve_refuse(f, outcome);
     endfunction
 
-    // Gate state of a port in cycle c, as the set of entries that may govern it
-    function bit gate_allows(int p, bit pre, longint c);
+    // Latest slot whose event was due before cycle c
+    function longint due_before(int p, longint c);
       longint j;
-      bit [31:0] e0;
-      bit [31:0] e1;
-      bit ok0, ok1;
-      if (c < gate_quiet_until[p]) return 1'b1;
       j = next_slot[p] - 1;
       while (j >= first_slot[p] && (!has_due(p, j) || due_of(p, j) >= c)) j--;
-      if (j < first_slot[p]) return 1'b1;
-      e0 = slot_entry[key(p, j)];
-      ok0 = pre ? (e0[30] && !e0[29]) : e0[31];
-      if (c - due_of(p, j) > GATE_WINDOW) return ok0;
-      if (j - 1 < first_slot[p] || !slot_entry.exists(key(p, j - 1))) return 1'b1;
-      e1 = slot_entry[key(p, j - 1)];
-      ok1 = pre ? (e1[30] && !e1[29]) : e1[31];
-      return ok0 || ok1;
+      return j;
     endfunction
 
-    // Express gate open through a whole window of cycles
-    function bit express_open_through(int p, longint c0, longint c1);
-      longint j;
+    // Latest slot of a port seen on the transmit side, in either class
+    function longint released_slot(int p);
+      return tx_slot_last[2 * p] > tx_slot_last[2 * p + 1] ? tx_slot_last[2 * p] : tx_slot_last[2 * p + 1];
+    endfunction
+
+    // Gate state of a port in cycle c. A release waits for room in the
+    // selector, so the entry in effect is any from the latest slot seen on
+    // the transmit side to the latest slot whose event was due.
+    function bit gate_allows(int p, bit pre, longint c, longint slot);
+      longint lo;
+      longint hi;
       bit [31:0] e;
-      if (c0 < gate_quiet_until[p]) return 1'b0;
-      j = next_slot[p] - 1;
-      while (j >= first_slot[p] && (!has_due(p, j) || due_of(p, j) >= c1)) j--;
-      while (j >= first_slot[p]) begin
+      bit ok;
+      if (c < gate_quiet_until[p]) return 1'b1;
+      hi = due_before(p, c);
+      lo = released_slot(p);
+      if (slot > lo) lo = slot;
+      if (hi < first_slot[p] || lo > hi) return 1'b1;
+      ok = 1'b0;
+      for (longint j = lo; j <= hi; j++) begin
+        if (!slot_entry.exists(key(p, j))) return 1'b1;
+        e = slot_entry[key(p, j)];
+        ok = ok | (pre ? (e[30] && !e[29]) : e[31]);
+      end
+      return ok;
+    endfunction
+
+    // Express gate open from the release of a slot through cycle c
+    function bit express_open_since(int p, longint slot, longint c);
+      longint hi;
+      bit [31:0] e;
+      hi = due_before(p, c);
+      for (longint j = slot; j <= hi; j++) begin
         if (!slot_entry.exists(key(p, j))) return 1'b0;
         e = slot_entry[key(p, j)];
         if (!e[31]) return 1'b0;
-        if (due_of(p, j) + GATE_WINDOW < c0) return 1'b1;
-        j--;
       end
-      return 1'b0;
+      return hi >= slot;
+    endfunction
+
+    // First cycle in which a slot of a port is known to be released
+    function longint released_at(int p, longint slot);
+      for (int i = 0; i < seen_slot[p].size(); i++) begin
+        if (seen_slot[p][i] >= slot) return seen_cycle[p][i];
+      end
+      return -1;
     endfunction
 
     // Transmit descriptor in cycle c
@@ -857,6 +900,14 @@ package cqm_model_pkg;
         tx_slot_last[2 * p + int'(pre)] = f.slot;
         tx_slot_at[2 * p + int'(pre)] = c;
       end
+      if (f.slot_known && (seen_slot[p].size() == 0 || f.slot > seen_slot[p][seen_slot[p].size() - 1])) begin
+        seen_slot[p].push_back(f.slot);
+        seen_cycle[p].push_back(c);
+        if (seen_slot[p].size() > 64) begin
+          void'(seen_slot[p].pop_front());
+          void'(seen_cycle[p].pop_front());
+        end
+      end
 
       check_order(f);
       check_grant_rules(f, c);
@@ -877,7 +928,7 @@ package cqm_model_pkg;
       int p;
       bit held;
       p = f.port;
-      if (!gate_allows(p, f.pre, c)) begin
+      if (!gate_allows(p, f.pre, c, f.slot)) begin
         mismatch($sformatf("%s granted in cycle %0d while its %s gate is closed", frame_text(f), c, f.pre ? "preemptable" : "express"));
       end
       if (f.pre) begin
@@ -890,13 +941,16 @@ package cqm_model_pkg;
     function void check_express_first(int p, longint c);
       for (int i = 0; i < cand[p][0].size(); i++) begin
         cqm_frame g;
+        longint t;
         g = frames[cand[p][0][i]];
         if (g.state != F_ADMITTED || g.sends > 0 || !g.slot_known || !has_due(p, g.slot)) continue;
-        if (due_of(p, g.slot) + EXPRESS_WAIT > c) continue;
+        t = released_at(p, g.slot);
+        if (t < 0 || t + EXPRESS_WAIT > c) continue;
         if (last_exp_grant[p] + EXPRESS_WAIT > c) continue;
-        if (!express_open_through(p, c - EXPRESS_WAIT, c)) continue;
-        mismatch($sformatf("port %0d granted a preemptable descriptor in cycle %0d while %s, released in cycle %0d, waits",
-                           p, c, frame_text(g), due_of(p, g.slot)));
+        if (c - EXPRESS_WAIT < gate_quiet_until[p]) continue;
+        if (!express_open_since(p, g.slot, c)) continue;
+        mismatch($sformatf("port %0d granted a preemptable descriptor in cycle %0d while %s, released by cycle %0d, waits",
+                           p, c, frame_text(g), t));
         return;
       end
     endfunction

@@ -133,6 +133,7 @@ module cqm_tb;
   int           gen_margin = 64;
   bit           gen_staged_only = 1'b0;
   int           gen_after = 32;
+  bit           gen_thin = 1'b0;
   int           gen_no_port = 0;
   int           gen_repeats = 0;
   int           gen_prev_port = -1;
@@ -513,7 +514,7 @@ module cqm_tb;
     hold_req <= hold_next;
 
     // Enqueue for the next cycle; valid stays up until the transfer
-    if (gen_mode != 0 && offer && enq_q.size() == 0) generate_frame(c + 1);
+    if (gen_mode != 0 && offer && enq_q.size() == 0 && (!gen_thin || model.free_count() >= 128 || c % 4 == 0)) generate_frame(c + 1);
     if (enq_q.size() > 0 && enq_at[0] <= c + 1 && (offer || (enq_valid && !enq_fire))) begin
       enq_valid <= 1'b1;
       enq_desc <= enq_q[0];
@@ -1070,11 +1071,31 @@ module cqm_tb;
     end
   endtask
 
+  // Free count and occupancy while grants and credits still move
+  task automatic check_pool(bit [15:0] ports);
+    expect_reg(REG_STATUS, {15'b0, 1'b1, 5'b0, 11'(model.free_count())}, 32'h0001_07FF, "STATUS");
+    for (int p = 0; p < 16; p++) begin
+      if (!ports[p]) continue;
+      expect_reg(16'h0104 + 16'(p * 16), {21'b0, 11'(model.occupancy(p))}, 32'h0000_07FF, $sformatf("PORT_STATUS(%0d) occupancy", p));
+    end
+  endtask
+
   // Default schedule: both gates open, a small offset per port
   task automatic plan_open(bit [15:0] ports, int offset_step);
     for (int p = 0; p < 16; p++) begin
       if (!ports[p]) continue;
       for (int i = 0; i < 64; i++) gcl_plan[p][i] = gcl_entry(1'b1, 1'b1, 1'b0, (p * offset_step + (i % 4) * 3) % 200);
+    end
+  endtask
+
+  // Random offsets within the slot; express open in three entries of four,
+  // preemptable in two of three, and hold set in one of eight
+  task automatic plan_random(bit [15:0] ports);
+    for (int p = 0; p < 16; p++) begin
+      if (!ports[p]) continue;
+      for (int i = 0; i < 64; i++) begin
+        gcl_plan[p][i] = gcl_entry(1'(urand(0, 3) != 0), 1'(urand(0, 2) != 0), 1'(urand(0, 7) == 0), urand(0, 255));
+      end
     end
   endtask
 
@@ -1139,13 +1160,20 @@ module cqm_tb;
     $display("window: %0d cycles, %0d offered, %0d accepted, %0d granted, free count down to %0d", win_cycles, win_offered,
              win_accepted, win_tx, win_min_free);
     $display("window: %0d frames repeated the last list with no staged slot clear, %0d found neither", gen_repeats, gen_no_port);
+
+    // Every frame went to a staged slot or repeated a list, and a backlog was
+    // kept, so the stated one enqueue and one grant per cycle must hold
+    if (gen_no_port == 0 && win_accepted != win_offered) begin
+      model.mismatch($sformatf("enqueue took %0d of %0d frames offered to staged slots and repeated lists", win_accepted, win_offered));
+    end
+    if (win_tx != win_cycles) model.mismatch($sformatf("%0d grants in a window of %0d cycles with a backlog", win_tx, win_cycles));
     check_counters();
     check_quiet_state(16'hFFFF);
   endtask
 
   // Links up, timers running, no frames
   task automatic test_idle();
-    plan_open(16'hFFFF, 11);
+    plan_random(16'hFFFF);
     bring_up(16'hFFFF, 8, 15, 0, 0, 20);
     plan_ahead(16'hFFFF, 16);
     wait_gcl_written();
@@ -1157,6 +1185,91 @@ module cqm_tb;
     if (model.free_count_seen != 0) model.mismatch($sformatf("%0d buffers returned with no frames offered", model.free_count_seen));
     check_counters();
     check_quiet_state(16'hFFFF);
+    change_shift();
+  endtask
+
+  // Change of S on an idle port. Slot N still closes under S 8, then the
+  // port restarts from the time of day with S 10. The event of slot N falls
+  // inside one 1024 ns slot, so the restart slot is known.
+  task automatic change_shift();
+    longint j;
+    longint unsigned b;
+    longint due_cycle;
+    longint base_tx;
+    j = safe_slot(6, 300);
+    while (plan_event(6, j) % 1024 < 200 || plan_event(6, j) % 1024 > 700) j++;
+    while (model.due_of(6, j - 1) < 0) wait_cycles(1);
+    wait_cycles(4);
+    $display("[%0d] port 6 to S 10 before the event of slot %0d at %0d", cycle, j, plan_event(6, j));
+    model.tracked[6] = 1'b0;
+    axi_write(16'h0160, {12'b0, 4'd15, 3'b0, 5'd10, 7'b0, 1'b1});
+    expect_reg(16'h0160, {12'b0, 4'd15, 3'b0, 5'd10, 7'b0, 1'b1}, 32'hFFFF_FFFF, "PORT_CFG(6) right after the write");
+    expect_reg(16'h0164, {10'b0, 6'(j % 64), 16'b0}, 32'h003F_0000, "PORT_STATUS(6) next slot before the change applies");
+    if (tod_value >= plan_event(6, j)) model.bench_fault("PORT_CFG(6) write finished after the event it should precede");
+    wait_tod(plan_event(6, j) + 64);
+    b = (plan_event(6, j) >> 10) << 10;
+    port_shift[6] = 10;
+    model.port_sync(6, 10, longint'(b >> 10));
+    wait_cycles(20);
+
+    // One express frame on the new schedule, timed from its event
+    j = safe_slot(6, 300) + 1;
+    while (!gcl_plan[6][j % 64][31]) j++;
+    $display("[%0d] port 6 restarted at slot %0d of 1024 ns, one express frame in slot %0d", cycle, b >> 10, j);
+    base_tx = model.tx_per_port[6];
+    enqueue_at(cycle + 1, make_desc(6, 1'b0, launch_in(6, j)));
+    wait_cycles(100);
+    expect_reg(16'h0164, {10'b0, 6'(model.next_slot[6] % 64), 16'b0}, 32'h003F_0000, "PORT_STATUS(6) next slot with S 10");
+    while (model.due_of(6, j) < 0) wait_cycles(1);
+    due_cycle = model.due_pin_of(6, j);
+    while (model.tx_per_port[6] == base_tx && cycle < due_cycle + 100) wait_cycles(1);
+    if (model.tx_per_port[6] == base_tx) model.mismatch("port 6 sent nothing within 100 cycles of its event after the change of S");
+    else if (last_tx_cycle - due_cycle > 8) model.mismatch($sformatf("release latency %0d cycles on port 6 after the change of S", last_tx_cycle - due_cycle));
+    drain(3000);
+    check_counters();
+    latency_sweep();
+  endtask
+
+  // Every port in turn with random offsets and gates: an express frame in a
+  // slot whose express gate opens, timed from its event. Then on every port
+  // at once, an express frame in a slot whose closed gate holds it until the
+  // next event, and a preemptable frame.
+  task automatic latency_sweep();
+    int worst;
+    worst = -1;
+    for (int p = 0; p < 16; p++) begin
+      longint j;
+      longint due_cycle;
+      bit [19:0] handle;
+      int id;
+      if (p == 6) continue;
+      j = safe_slot(p, 150) + 1;
+      while (!gcl_plan[p][j % 64][31]) j++;
+      handle = next_handle;
+      enqueue_at(cycle + 1, make_desc(p, 1'b0, launch_in(p, j)));
+      while (model.due_of(p, j) < 0) wait_cycles(1);
+      due_cycle = model.due_pin_of(p, j);
+      wait_cycles(20);
+      id = model.by_handle[int'(handle)];
+      if (model.frames[id].sends == 0) model.mismatch($sformatf("port %0d: express frame of slot %0d not sent 20 cycles after its event", p, j));
+      else begin
+        if (model.frames[id].tx_cycle - due_cycle > worst) worst = int'(model.frames[id].tx_cycle - due_cycle);
+        if (model.frames[id].tx_cycle - due_cycle > 8) begin
+          model.mismatch($sformatf("release latency %0d cycles on port %0d slot %0d, bound 8", model.frames[id].tx_cycle - due_cycle, p, j));
+        end
+      end
+    end
+    $display("[%0d] latency sweep over every port, worst %0d cycles", cycle, worst);
+    for (int p = 0; p < 16; p++) begin
+      longint j;
+      if (p == 6) continue;
+      j = safe_slot(p, 150) + 1;
+      while (gcl_plan[p][j % 64][31] || !gcl_plan[p][(j + 1) % 64][31]) j++;
+      enqueue_at(cycle + 1, make_desc(p, 1'b0, launch_in(p, j)));
+      enqueue_at(cycle + 1, make_desc(p, 1'b1, launch_in(p, j)));
+      enqueue_at(cycle + 1, make_desc(p, 1'b1, launch_in(p, j + 1)));
+    end
+    drain(6000);
   endtask
 
   // One express frame on an idle port, timed from the event
@@ -1197,6 +1310,76 @@ module cqm_tb;
     end
     drain(2000);
     $display("FIGURE release_latency_cycles %0d", worst);
+    step_forward();
+    step_backward();
+  endtask
+
+  // Forward step of the time of day over 20 slots: frames queued in the
+  // next slots go out during the catch-up, and N ends past the new time
+  task automatic step_forward();
+    longint j;
+    longint unsigned target;
+    j = safe_slot(5, 100);
+    $display("[%0d] frames for port 5 slots %0d to %0d and port 12 slot %0d, then a forward step of 20 slots", cycle, j, j + 3, j + 1);
+    for (int n = 0; n < 4; n++) begin
+      enqueue_at(cycle + 1, make_desc(5, 1'b0, launch_in(5, j + n)));
+      enqueue_at(cycle + 1, make_desc(5, 1'b1, launch_in(5, j + n)));
+    end
+    enqueue_at(cycle + 1, make_desc(12, 1'b0, launch_in(12, j + 1)));
+    wait_cycles(30);
+    target = tod_value + 20 * 256;
+    tod_jump_to = target;
+    tod_jump = 1'b1;
+    wait_cycles(2);
+    while (model.open_work() > 0) wait_cycles(8);
+    wait_caught_up(5, 4000);
+    wait_caught_up(12, 4000);
+    expect_reg(16'h0154, 32'h0300_0000, 32'h0700_0000, "PORT_STATUS(5) gates after the catch-up");
+    j = safe_slot(5, 100) + 1;
+    enqueue_at(cycle + 1, make_desc(5, 1'b0, launch_in(5, j)));
+    drain(2000);
+  endtask
+
+  // Poll PORT_STATUS until N matches the slot after the time of day
+  task automatic wait_caught_up(int p, int limit);
+    bit [31:0] data;
+    longint start;
+    start = cycle;
+    do begin
+      axi_read(16'h0104 + 16'(p * 16), data);
+      if (data[21:16] == 6'(model.next_slot[p] % 64)) break;
+      wait_cycles(32);
+    end while (cycle < start + limit);
+    if (data[21:16] != 6'(model.next_slot[p] % 64)) begin
+      model.mismatch($sformatf("port %0d at slot %0d, %0d cycles after a forward step, expected %0d", p, data[21:16], cycle - start,
+                               model.next_slot[p] % 64));
+    end
+    else $display("[%0d] port %0d caught up at slot %0d", cycle, p, data[21:16]);
+  endtask
+
+  // Backward step of 10 slots: no event until the time of day reaches E
+  // again, and launch times before B are late
+  task automatic step_backward();
+    longint n5;
+    longint unsigned b;
+    longint unsigned e;
+    n5 = model.next_slot[5];
+    while (model.due_of(5, n5 - 1) < 0 || cycle < model.due_of(5, n5 - 1) + 20) wait_cycles(1);
+    b = slot_start(5, n5);
+    e = plan_event(5, n5);
+    $display("[%0d] backward step of 10 slots with slot %0d of port 5 pending, event at %0d", cycle, n5, e);
+    tod_jump_to = tod_value - 10 * 256;
+    tod_jump = 1'b1;
+    wait_cycles(8);
+    enqueue_at(cycle + 1, make_desc(5, 1'b0, b - 1));
+    enqueue_at(cycle + 1, make_desc(5, 1'b1, tod_value));
+    enqueue_at(cycle + 1, make_desc(5, 1'b0, b + 10));
+    enqueue_at(cycle + 1, make_desc(5, 1'b1, b + 256 + 5));
+    enqueue_at(cycle + 1, make_desc(5, 1'b0, b + 64 * 256));
+    wait_cycles(40);
+    expect_reg(16'h0154, {10'b0, 6'(n5 % 64), 16'b0}, 32'h003F_0000, "PORT_STATUS(5) next slot while the time is behind");
+    while (tod_value < e + 40) wait_cycles(8);
+    drain(3000);
   endtask
 
   // Repeated enqueues to one list
@@ -1223,6 +1406,30 @@ module cqm_tb;
     if (accepted_total - accepted0 != offered_total - offered0) begin
       model.mismatch($sformatf("repeated enqueues to one list took %0d cycles for %0d frames", offered_total - offered0, accepted_total - accepted0));
     end
+
+    // Three and then four words in turn, each copy merged from further back
+    $display("[%0d] 70 frames each to three words in turn, then to four", cycle);
+    start = cycle + 2;
+    for (int n = 0; n < 210; n++) enqueue_at(start, make_desc(3, 1'(n % 5 == 0), launch_in(3, j + 3 + n % 3)));
+    wait_cycles(240);
+    start = cycle + 2;
+    for (int n = 0; n < 280; n++) begin
+      int p;
+      p = (n % 4 < 2) ? 3 : 4;
+      enqueue_at(start, make_desc(p, 1'(n % 7 == 0), launch_in(p, j + 6 + n % 2)));
+    end
+    wait_cycles(320);
+
+    // Port 4 disabled with frames queued: they still go out, new ones are refused
+    j = safe_slot(4, 100) + 1;
+    $display("[%0d] 12 frames for port 4 slot %0d, then port 4 disabled", cycle, j);
+    for (int n = 0; n < 12; n++) enqueue_at(cycle + 1, make_desc(4, 1'(n % 3 == 0), launch_in(4, j)));
+    wait_cycles(30);
+    axi_write(16'h0140, {12'b0, 4'd15, 3'b0, 5'd8, 7'b0, 1'b0});
+    for (int n = 0; n < 3; n++) enqueue_at(cycle + 1, make_desc(4, 1'(n % 2), launch_in(4, j + 1)));
+    while (model.due_of(4, j) < 0) wait_cycles(4);
+    wait_cycles(120);
+    axi_write(16'h0140, {12'b0, 4'd15, 3'b0, 5'd8, 7'b0, 1'b1});
 
     // Frames into the staged slot right up to its event
     j = safe_slot(3, 40);
@@ -1335,6 +1542,39 @@ module cqm_tb;
     drain(20000);
     check_counters();
     check_quiet_state(16'h000F);
+  endtask
+
+  // A refused frame in every cycle while idle port 2 releases a slot of 16
+  // express frames. The refusals take no index, so the release bound holds.
+  task automatic refusal_stream();
+    longint j;
+    longint e;
+    longint due_cycle;
+    longint base_tx;
+    set_alpha(0);
+    j = safe_slot(2, 200) + 1;
+    $display("[%0d] 16 express frames for port 2 slot %0d, then a refused frame for port 0 in every cycle", cycle, j);
+    for (int n = 0; n < 16; n++) enqueue_at(cycle + 1, make_desc(2, 1'b0, launch_in(2, j)));
+    wait_cycles(40);
+    e = plan_event(2, j);
+    base_tx = model.tx_per_port[2];
+    while (model.due_of(2, j) < 0 || model.tx_per_port[2] == base_tx) begin
+      if (enq_q.size() < 2) enqueue_at(cycle + 1, make_desc(0, 1'(urand(0, 1)), tod_value + 5000));
+      wait_cycles(1);
+      if (tod_value > e + 600) break;
+    end
+    due_cycle = model.due_pin_of(2, j);
+    if (model.tx_per_port[2] == base_tx) model.mismatch($sformatf("port 2 sent nothing within 560 cycles of its event in cycle %0d", due_cycle));
+    else begin
+      $display("[%0d] event due in cycle %0d, first express descriptor in cycle %0d", cycle, due_cycle, last_tx_cycle);
+      if (last_tx_cycle - due_cycle > 8) begin
+        model.mismatch($sformatf("release latency %0d cycles on idle port 2 while port 0 frames are refused, bound 8", last_tx_cycle - due_cycle));
+      end
+    end
+    set_alpha(-4);
+    plan_ahead(16'h000E, 8);
+    drain(4000);
+    check_counters();
   endtask
 
   // Wait for every access of a group
@@ -1553,9 +1793,25 @@ module cqm_tb;
     gen_ahead = 4;
     $display("[%0d] traffic on all ports", cycle);
     for (int n = 0; n < 10; n++) begin
+      // A refusal in every cycle keeps a descriptor bank from the fetch
+      // (see refusals), so frames are offered in one cycle of four near the floor
+      if (n == 4) begin
+        $display("[%0d] completions held on every port, so the free count falls", cycle);
+        cpl_hold = 16'hFFFF;
+        gen_thin = 1'b1;
+      end
       plan_ahead(16'hFFFF, 30);
       wait_cycles(240);
     end
+
+    // Free count and occupancy with the pool near its floor
+    gen_thin = 1'b0;
+    gen_mode = 0;
+    wait_cycles(40);
+    $display("[%0d] free count %0d, %0d refusals", cycle, model.free_count(), model.free_count_seen);
+    check_pool(16'hFFFF);
+    gen_mode = 1;
+    wait_cycles(200);
 
     // Frames far ahead, in words that are used again after the reset
     j = safe_slot(6, 100) + 30;
@@ -1587,6 +1843,8 @@ module cqm_tb;
     rst_next = 1'b1;
     while (!enq_ready) @(negedge clk);
     $display("[%0d] core ready after the reset", cycle);
+    cpl_hold = '0;
+    release_held();
     axi_wait(held_write);
     axi_wait(held_read);
     axi_wait(status_read);
@@ -1601,7 +1859,8 @@ module cqm_tb;
     expect_data(status_read, 32'h0001_0400, "STATUS read after the core reset");
     expect_reg(16'h0100, PORT_CFG_RESET, 32'hFFFF_FFFF, "PORT_CFG(0) after core reset");
     expect_reg(REG_CTRL, 32'h5, 32'hFFFF_FFFF, "CTRL written over the core reset");
-    wait_cycles(300);
+    while (cq_time.size() > 0) wait_cycles(8);
+    wait_cycles(40);
     check_counters();
 
     // Old completions and credits keep arriving while the ports come back
@@ -1616,7 +1875,7 @@ module cqm_tb;
     $display("[%0d] 10 new frames for port 6 word %0d, which held frames at the reset", cycle, j % 64);
     for (int n = 0; n < 10; n++) enqueue_at(cycle + 1, make_desc(6, 1'(n % 2), launch_in(6, j)));
     gen_mode = 1;
-    for (int n = 0; n < 36; n++) begin
+    for (int n = 0; n < 24; n++) begin
       plan_ahead(16'hFFFF, 30);
       wait_cycles(240);
     end
@@ -1813,6 +2072,57 @@ module cqm_tb;
     $display("[%0d] R5: sixteen-way stagger, every list in bank 0", cycle);
     measure_rate(3, "worst");
     check_counters();
+    credit_limits();
+  endtask
+
+  // Credit limit 2 on every port with slow returns, then the outstanding
+  // count read back on ports 8 and 13 with their returns held
+  task automatic credit_limits();
+    int ports[2];
+    longint base[2];
+    longint j;
+    ports[0] = 8;
+    ports[1] = 13;
+    $display("[%0d] credit limit 2 on every port, returns 40 to 60 cycles after the grant", cycle);
+    crd_delay_min = 40;
+    crd_delay_max = 60;
+    for (int p = 0; p < 16; p++) axi_write(16'h0100 + 16'(p * 16), {12'b0, 4'd2, 3'b0, 5'd8, 7'b0, 1'b1});
+    gen_pattern = 0;
+    gen_ahead = 2;
+    gen_near_pct = 10;
+    gen_mode = 1;
+    for (int n = 0; n < 4; n++) begin
+      plan_ahead(16'hFFFF, 24);
+      wait_cycles(240);
+    end
+    gen_mode = 0;
+    plan_ahead(16'hFFFF, 24);
+    drain(8000);
+
+    $display("[%0d] returns held on ports 8 and 13, four frames each", cycle);
+    crd_manual = 16'h2100;
+    for (int i = 0; i < 2; i++) begin
+      base[i] = model.tx_per_port[ports[i]];
+      j = safe_slot(ports[i], 100) + 1;
+      for (int n = 0; n < 4; n++) enqueue_at(cycle + 1, make_desc(ports[i], 1'(n % 2), launch_in(ports[i], j)));
+    end
+    while (model.tx_per_port[8] < base[0] + 2 || model.tx_per_port[13] < base[1] + 2) wait_cycles(8);
+    wait_cycles(120);
+    for (int i = 0; i < 2; i++) begin
+      int p;
+      p = ports[i];
+      if (model.tx_per_port[p] != base[i] + 2) model.mismatch($sformatf("port %0d sent %0d frames with credit limit 2 and no returns", p, model.tx_per_port[p] - base[i]));
+      expect_reg(16'h0104 + 16'(p * 16), {16'b0, 4'(model.outstanding[p]), 1'b0, 11'(model.occupancy(p))}, 32'h0000_F7FF,
+                 $sformatf("PORT_STATUS(%0d) at the credit limit", p));
+    end
+    crd_manual = '0;
+    for (int i = 0; i < 2; i++) begin
+      push_credit(ports[i], cycle + 4);
+      push_credit(ports[i], cycle + 9);
+    end
+    plan_ahead(16'hFFFF, 8);
+    drain(4000);
+    check_quiet_state(16'hFFFF);
   endtask
 
   // R7: express frames under hold_req and a closed preemptable gate
@@ -1872,6 +2182,31 @@ module cqm_tb;
     hold_next = '0;
     wait_cycles(40);
     release_held();
+    drain(3000);
+
+    // A done completion for the preempted index clears the resume flag, so
+    // no resumed grant follows
+    $display("[%0d] preempted, then done for the same index while hold_req is high", cycle);
+    cpl_hold = 16'h0400;
+    j = safe_slot(10, 100);
+    for (int n = 0; n < 2; n++) enqueue_at(cycle + 1, make_desc(10, 1'b1, launch_in(10, j)));
+    while (held_cpl.size() < 2) wait_cycles(4);
+    hold_next = 16'h0400;
+    wait_cycles(8);
+    data = held_cpl[0];
+    held_cpl.delete(0);
+    held_port.delete(0);
+    push_cpl(cycle + 1, {data[31:28], 2'd1, 14'd91, data[11:0]});
+    wait_cycles(12);
+    expect_reg(16'h01A4, 32'h0800_0000, 32'h0800_0000, "PORT_STATUS(10) resume flag after the preempted completion");
+    expect_reg(16'h01A8, {6'b0, data[9:0], 2'b0, 14'd91}, 32'h03FF_3FFF, "PORT_RESUME(10) after the preempted completion");
+    push_cpl(cycle + 1, data);
+    wait_cycles(12);
+    expect_reg(16'h01A4, 32'h0000_0000, 32'h0800_0000, "PORT_STATUS(10) resume flag after the done completion");
+    cpl_hold = '0;
+    hold_next = '0;
+    release_held();
+    drain(3000);
 
     // Completions that must be dropped
     $display("[%0d] stale, unknown and reserved completions", cycle);
@@ -1932,7 +2267,7 @@ module cqm_tb;
         test_workload();
       end
       "idle": begin
-        watchdog_cycles = 30000;
+        watchdog_cycles = 60000;
         test_idle();
       end
       "release_latency": begin
@@ -1968,7 +2303,7 @@ module cqm_tb;
         test_review_append();
       end
       "review_schedules": begin
-        watchdog_cycles = 30000;
+        watchdog_cycles = 45000;
         test_review_schedules();
       end
       "review_hold": begin
