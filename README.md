@@ -51,8 +51,8 @@ The two late changes (guaranteed minimum, launch-miss flag) are not started.
 | Release of an idle port | at most 8 cycles | 7 cycles | bench, whole run, a75ba22 |
 | Admission in one cycle, slack kept for the late change | 60 ps at the admit decision | 124.1 ps | `scripts/admit_slack.tcl`, layout 170bf48 |
 | Size | about 50,000 cells, 12 macros | 71,808 cells, 12 macros | `make synth`, c1fd585 |
-| Coverage | 90% of lines and branches | 99.2% and 98.7% | whole run, a75ba22 |
-| Mutants | 26 of 30, 14 of 20 in control | **20 of 30 (missed)**, 16 of 20 | whole run, a75ba22 |
+| Coverage | 90% of lines and branches | 99.4% and 99.0% | `--only coverage`, testbench of 67910c6 (99.2% and 98.7% in the whole run) |
+| Mutants | 26 of 30, 14 of 20 in control | **24 of 30 (missed)**, 16 of 20 | `--only mutants` on the testbench of 67910c6 (20 of 30 in the whole run) |
 
 ## Building
 
