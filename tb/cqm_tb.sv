@@ -160,6 +160,7 @@ module cqm_tb;
   int           held_port[$];
   bit           preempted_index[1024];
   bit [15:0]    preempt_open = '0;
+  int           force_preempt = -1;
 
   // Schedules
   int           port_shift[16];
@@ -173,7 +174,6 @@ module cqm_tb;
   // AXI master
   longint       axi_cycle = 0;
   bit           axi_time_check = 1'b1;
-  int           axi_slowest = 0;
 
   // Measurements
   bit           window_on = 1'b0;
@@ -356,9 +356,11 @@ module cqm_tb;
         end
         j = safe_slot(p, gen_margin);
 
-        // With no port clear, repeat the last frame's list, which the bypass serves
+        // With no port clear, repeat the last frame's list, which the bypass
+        // serves. Near its event the frame may be refused as late, which
+        // still takes it in one cycle.
         if (gen_staged_only && !staged_open(p)) begin
-          if (gen_prev_port >= 0 && plan_event(gen_prev_port, gen_prev_slot) >= tod_value + 8) begin
+          if (gen_prev_port >= 0) begin
             p = gen_prev_port;
             j = gen_prev_slot;
             gen_repeats++;
@@ -390,7 +392,8 @@ module cqm_tb;
     resume = d[19];
     if (!crd_manual[p]) push_credit(p, c + urand(crd_delay_min, crd_delay_max));
     // One preempted frame at a time per port, as on the wire
-    if (pre && !resume && !preempted_index[index] && !preempt_open[p] && urand(0, 99) < preempt_pct && !cpl_hold[p]) begin
+    if (pre && !resume && !preempted_index[index] && !preempt_open[p] && (urand(0, 99) < preempt_pct || force_preempt == p) && !cpl_hold[p]) begin
+      if (force_preempt == p) force_preempt = -1;
       preempted_index[index] = 1'b1;
       preempt_open[p] = 1'b1;
       push_cpl(c + urand(cpl_delay_min, cpl_delay_max), cpl_word(p, 1, int'(d[63:50]) / 2, d[18], index));
@@ -605,8 +608,6 @@ module cqm_tb;
   longint       axi_group_start = 0;
   bit           axi_abort = 1'b0;
   logic         axi_rst_next = 1'b0;
-  bit           axi_hold_response = 1'b0;
-  int           axi_resp_log[$];
   int           axi_since_reset = 100;
   int           axi_ready_faults = 0;
   int           axi_low_count = 0;
@@ -700,8 +701,8 @@ module cqm_tb;
       rop = axi_oldest(AXI_READ);
       axi_bready <= 1'b0;
       axi_rready <= 1'b0;
-      if (wop != null) axi_bready <= !axi_hold_response && rel >= wop.resp_at;
-      if (rop != null) axi_rready <= !axi_hold_response && rel >= rop.resp_at;
+      if (wop != null) axi_bready <= rel >= wop.resp_at;
+      if (rop != null) axi_rready <= rel >= rop.resp_at;
     end
   endtask
 
@@ -842,7 +843,6 @@ module cqm_tb;
           if (axi_bresp != 2'b00) model.mismatch($sformatf("write to 0x%04h answered with response %0d", op.addr, axi_bresp));
           axi_response_seen(op, now);
           op.done_clk = cycle;
-          axi_resp_log.push_back(op.id);
         end
       end
       if (axi_rvalid && axi_rready) begin
@@ -854,7 +854,6 @@ module cqm_tb;
           axi_response_seen(op, now);
           op.rdata = axi_rdata;
           op.done_clk = cycle;
-          axi_resp_log.push_back(op.id);
         end
       end
 
@@ -1122,6 +1121,10 @@ module cqm_tb;
     longint unsigned wrap_point;
     wrap_point = 64'h0000_0140_0000_0000 - 64'd6000;
     plan_open(16'hFFFF, 9);
+
+    // Port 15 runs 300 ns behind its slots, so one event carries across the
+    // 2^38 ns wrap of the launch time
+    for (int i = 0; i < 64; i++) gcl_plan[15][i] = gcl_entry(1'b1, 1'b1, 1'b0, 300);
     crd_delay_min = 8;
     crd_delay_max = 24;
     cpl_delay_min = 8;
@@ -1149,7 +1152,16 @@ module cqm_tb;
     gen_no_port = 0;
     gen_repeats = 0;
     window_on = 1'b1;
-    wait_cycles(7200);
+    wait_cycles(1000);
+
+    // A preempted frame of port 5 whose resume waits 1500 cycles under hold_req
+    force_preempt = 5;
+    while (force_preempt >= 0) wait_cycles(1);
+    hold_next[5] = 1'b1;
+    $display("[%0d] port 5 preempted, hold_req[5] high for 1500 cycles", cycle);
+    wait_cycles(1500);
+    hold_next[5] = 1'b0;
+    wait_cycles(4700);
     window_on = 1'b0;
     $display("FIGURE workload_end_ns %0d", longint'($realtime));
     $display("[%0d] steady window closes, drain", cycle);
@@ -1173,19 +1185,38 @@ module cqm_tb;
 
   // Links up, timers running, no frames
   task automatic test_idle();
+    longint unsigned boundary;
+    longint tx_before;
+    boundary = 64'h000C_0000_0000_0000;
     plan_random(16'hFFFF);
-    bring_up(16'hFFFF, 8, 15, 0, 0, 20);
+    bring_up(16'hFFFF, 8, 15, 0, boundary - 4000, 20);
     plan_ahead(16'hFFFF, 16);
     wait_gcl_written();
+    step_across(boundary);
     $display("[%0d] idle window", cycle);
     $display("FIGURE idle_begin_ns %0d", longint'($realtime));
+    tx_before = model.tx_count;
     wait_cycles(2400);
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
-    if (model.tx_count != 0) model.mismatch($sformatf("%0d descriptors sent with no frames queued", model.tx_count));
+    if (model.tx_count != tx_before) model.mismatch($sformatf("%0d descriptors sent with no frames queued", model.tx_count - tx_before));
     if (model.free_count_seen != 0) model.mismatch($sformatf("%0d buffers returned with no frames offered", model.free_count_seen));
     check_counters();
     check_quiet_state(16'hFFFF);
     change_shift();
+  endtask
+
+  // Forward step across a time of day at which bit 50 sets, with one express
+  // frame queued on every port. The catch-up releases them all.
+  task automatic step_across(longint unsigned boundary);
+    if (tod_value + 1000 > boundary) model.bench_fault("time of day already past the step boundary");
+    $display("[%0d] one express frame per port, then a step from %0d to 2000 ns past %0d", cycle, tod_value, boundary);
+    for (int p = 0; p < 16; p++) enqueue_at(cycle + 1, make_desc(p, 1'b0, launch_in(p, safe_slot(p, 100))));
+    wait_cycles(30);
+    tod_jump_to = boundary + 2000;
+    tod_jump = 1'b1;
+    wait_cycles(2);
+    while (model.open_work() > 0) wait_cycles(8);
+    for (int p = 0; p < 16; p++) wait_caught_up(p, 3000);
   endtask
 
   // Change of S on an idle port. Slot N still closes under S 8, then the
@@ -1235,6 +1266,7 @@ module cqm_tb;
   // at once, an express frame in a slot whose closed gate holds it until the
   // next event, and a preemptable frame.
   task automatic latency_sweep();
+    longint slot_sweep[16];
     int worst;
     worst = -1;
     for (int p = 0; p < 16; p++) begin
@@ -1263,11 +1295,20 @@ module cqm_tb;
     for (int p = 0; p < 16; p++) begin
       longint j;
       if (p == 6) continue;
-      j = safe_slot(p, 150) + 1;
-      while (gcl_plan[p][j % 64][31] || !gcl_plan[p][(j + 1) % 64][31]) j++;
-      enqueue_at(cycle + 1, make_desc(p, 1'b0, launch_in(p, j)));
-      enqueue_at(cycle + 1, make_desc(p, 1'b1, launch_in(p, j)));
-      enqueue_at(cycle + 1, make_desc(p, 1'b1, launch_in(p, j + 1)));
+      j = safe_slot(p, 1500) + 1;
+      slot_sweep[p] = j;
+      gcl_plan[p][j % 64] = gcl_entry(1'b0, 1'(p % 2), 1'(p % 2), urand(0, 255));
+      gcl_plan[p][(j + 1) % 64] = gcl_entry(1'b1, 1'(p % 3 != 0), 1'b0, urand(0, 255));
+      gcl_plan[p][(j + 2) % 64] = gcl_entry(1'b1, 1'b1, 1'b0, urand(0, 255));
+      plan_slots(16'(1 << p), j, j + 2);
+    end
+    wait_gcl_written();
+    $display("[%0d] closed gates in the next slots of every port, express and preemptable frames held", cycle);
+    for (int p = 0; p < 16; p++) begin
+      if (p == 6) continue;
+      enqueue_at(cycle + 1, make_desc(p, 1'b0, launch_in(p, slot_sweep[p])));
+      enqueue_at(cycle + 1, make_desc(p, 1'b1, launch_in(p, slot_sweep[p])));
+      enqueue_at(cycle + 1, make_desc(p, 1'b1, launch_in(p, slot_sweep[p] + 1)));
     end
     drain(6000);
   endtask
@@ -1542,6 +1583,7 @@ module cqm_tb;
     drain(20000);
     check_counters();
     check_quiet_state(16'h000F);
+    refusal_stream();
   endtask
 
   // A refused frame in every cycle while idle port 2 releases a slot of 16
@@ -1980,15 +2022,19 @@ module cqm_tb;
     gen_mode = 0;
     $display("[%0d] R1: port 3 past slot %0d twice more", cycle, j + 128);
 
-    // R2: enqueue into a slot in every cycle from 8 before to 8 after its event
-    for (int round = 0; round < 4; round++) begin
+    // R2: enqueue into a slot in every cycle from 8 before to 8 after its
+    // event. From round 4 on every other frame goes to the next slot, whose
+    // word is staged just after the release.
+    for (int round = 0; round < 8; round++) begin
       j = safe_slot(8, 60);
       e = plan_event(8, j);
       $display("[%0d] R2: port 8 slot %0d, event at %0d", cycle, j, e);
       if (round % 2 == 1) for (int n = 0; n < 20; n++) enqueue_at(cycle + 1, make_desc(8, 1'b0, launch_in(8, j)));
       while (tod_value + 12 < e) wait_cycles(1);
-      for (int n = 0; n < 22; n++) begin
-        enqueue_at(cycle + 1, make_desc(8, 1'((n + round) % 2), slot_start(8, j) + longint'(n * 11)));
+      for (int n = 0; n < (round < 4 ? 22 : 32); n++) begin
+        longint slot;
+        slot = (round >= 4 && n % 2 == 1) ? j + 1 : j;
+        enqueue_at(cycle + 1, make_desc(8, 1'((n + round) % 2), slot_start(8, slot) + longint'(n * 7)));
         wait_cycles(1);
       end
       wait_cycles(80);
@@ -2207,6 +2253,34 @@ module cqm_tb;
     hold_next = '0;
     release_held();
     drain(3000);
+
+    // Preemptable lists of two slots held by closed preemptable gates. The
+    // entry of the slot after them opens the gates, and its express frame
+    // must be released and sent.
+    j = safe_slot(10, 300) + 1;
+    gcl_plan[10][j % 64] = gcl_entry(1'b1, 1'b0, 1'b0, 20);
+    gcl_plan[10][(j + 1) % 64] = gcl_entry(1'b1, 1'b0, 1'b0, 20);
+    gcl_plan[10][(j + 2) % 64] = gcl_entry(1'b1, 1'b1, 1'b0, 20);
+    plan_slots(16'h0400, j, j + 2);
+    wait_gcl_written();
+    $display("[%0d] preemptable frames in slots %0d and %0d with closed preemptable gates, express frame in slot %0d", cycle, j, j + 1,
+             j + 2);
+    for (int n = 0; n < 3; n++) begin
+      enqueue_at(cycle + 1, make_desc(10, 1'b1, launch_in(10, j)));
+      enqueue_at(cycle + 1, make_desc(10, 1'b1, launch_in(10, j + 1)));
+    end
+    base = next_handle;
+    enqueue_at(cycle + 1, make_desc(10, 1'b0, launch_in(10, j + 2)));
+    while (model.due_of(10, j + 2) < 0) wait_cycles(1);
+    due_cycle = model.due_pin_of(10, j + 2);
+    wait_cycles(200);
+    if (model.frames[model.by_handle[int'(base)]].sends == 0) begin
+      model.mismatch($sformatf("express frame of port 10 slot %0d not sent 200 cycles after its event in cycle %0d, behind preemptable frames of closed gates",
+                               j + 2, due_cycle));
+    end
+    for (int i = 0; i < 64; i++) gcl_plan[10][i] = gcl_entry(1'b1, 1'b1, 1'b0, 20);
+    plan_slots(16'h0400, model.next_slot[10] + 1, model.next_slot[10] + 64);
+    wait_gcl_written();
 
     // Completions that must be dropped
     $display("[%0d] stale, unknown and reserved completions", cycle);
