@@ -95,7 +95,7 @@ run recorded in the run records (``runs/signoff_full1.rst``).
      - Separate prefetch entries per class. ``PREFETCH_DEPTH`` counts entries
        per port and class.
      - ``+test=review_hold``
-     - closed, passed in the first whole run
+     - reopened by R11; the bench passes again with its fix
    * - R8
      - Word {2, 7} holds a live list when ``rst_n`` pulses. The SRAM is not
        cleared, so a frame enqueued after the reset is linked behind freed
@@ -123,3 +123,31 @@ run recorded in the run records (``runs/signoff_full1.rst``).
        the first synthesis's area at 46%.
      - Counts by unit from the first synthesis, in runs/
      - closed, counts in the run records
+   * - R11
+     - Found by the bench after the first whole run. Port 10's preemptable
+       gate is closed while a preemptable segment is unfinished and a second
+       one waits in the selector's one-entry segment queue. The gate engine
+       releases a port only with both its class queues empty, and the entry
+       that reopens the gate was applied only by a release, so the port
+       stopped for good (cycle 10518 of ``+test=review_hold``). A closed
+       express gate, or ``hold_req`` held high, stopped a port the same way.
+     - high
+     - The gate engine keeps a timer apart from its release pointer. A due
+       event whose slot cannot be released at once is taken by the timer:
+       its gates take effect, the slot is counted as owed and the next entry
+       is read. Owed slots are released in order as the selector makes room,
+       so a closed gate now always reopens at its event.
+     - ``+test=review_hold``
+     - fixed in the RTL; the bench passes with the fix
+   * - R12
+     - Found by the bench after the first whole run. Refused frames follow
+       one another through E1 while the free index stays the same, and the
+       descriptor store bank of that index was kept from the fetch engine
+       for every frame in E1, refused or not. Port 2's first express
+       descriptor waited 560 cycles (cycle 21472 of ``+test=refusals``).
+     - high
+     - Only an admitted frame reserves its descriptor store bank. The admit
+       decision now reaches the fetch engine's bank choice, which R9's
+       slack figure at the admit decision covers.
+     - ``+test=refusals``
+     - fixed in the RTL; the bench passes with the fix

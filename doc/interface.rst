@@ -389,6 +389,16 @@ the slot's word has been staged, and until the selector has room for the
 segments. At most one port is released per cycle, and events of one port are
 released in slot order.
 
+When the release of a due event has to wait, the event is still taken on
+time: its gate bits take effect at most two cycles after it falls due, the
+slot stays closed and counts as owed, and the next entry is read and its
+event armed. Owed slots are released in slot order without applying their
+gate bits again. The gates in effect are therefore those of the latest event
+taken, which may be later than the latest slot released. A port takes at most
+127 events ahead of its releases; at that count it keeps applying the due
+entry and takes the next event after a release. After a change of S the port
+re-initializes once its owed slots are released.
+
 For an idle port, ``tx_valid`` shows the slot's first express descriptor no
 later than cycle c+8 when all of these hold: the express gate of entry N is
 open, the port has credit, no frame for slot N is in the pipeline, and no

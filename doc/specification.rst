@@ -238,7 +238,9 @@ count. Appending a segment needs no next-pointer write, so a release can
 never race a pointer read. The fetch engine presents one descriptor read and
 one next-pointer read per cycle, round robin over the lists that have prefetch
 room and no pointer read pending. It skips the descriptor bank that E1 writes
-in that cycle, which it knows from flops one cycle ahead. Express and
+in that cycle, which it learns from E1's admit decision in the same cycle: a
+refused frame writes nothing and leaves the bank to the fetch engine (review
+finding R12). Express and
 preemptable entries are prefetched apart, so preemptable entries held by a
 closed gate or by ``hold_req`` never keep an express frame out.
 
@@ -349,10 +351,25 @@ Gate events
 An entry of the gate control list holds an express gate bit, a preemptable
 gate bit, a hold bit and a 24-bit offset in ns. The event of slot N has the
 64-bit time E = B + offset. At the event, slot N is closed. Once every frame
-admitted for slot N has merged, the slot's two lists go to the selector, the
-entry's gate bits take effect, B advances by 2^S and N by one (mod 64). The
-entry of the new slot N is then read and its event time computed, long before
-that event falls due.
+admitted for slot N has merged and the selector has room for its segments,
+the slot's two lists go to the selector, the entry's gate bits take effect, B
+advances by 2^S and N by one (mod 64). The entry of the new slot N is then
+read and its event time computed, long before that event falls due.
+
+The gates follow the list in time even when a release has to wait. Each port
+keeps a timer (its own slot start, slot number and event) apart from the
+release pointer (B and N above). A due event that cannot be released at once,
+because the selector's segment queue for the port is full, the word is not yet
+staged or a merge is pending, is taken by the timer: its gate bits take
+effect, the slot is counted as owed, the timer's slot start advances and the
+next entry is read. Owed slots are released in slot order as soon as the
+selector has room, and their gates are not applied again. Without this, a
+closed gate whose segments filled the selector could never reopen, since the
+entry that reopens it was applied only by a release (review finding R11). The
+owed count has 7 bits; a port with 127 owed slots keeps applying its due
+entry but takes no further event until a release is made. After a change of
+S, the timer takes the due event and then waits until the owed slots are
+released before the port re-initializes.
 
 Events fire in slot order, one at a time per port. An offset of 2^S or more
 puts the event after the slot's own time. That is legal, and the schedule then

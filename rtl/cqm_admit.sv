@@ -396,9 +396,12 @@ module cqm_admit
                        e1_desc[ENQ_TC_LSB +: 3],
                        e1_launch[DS_LAUNCH_W-1:0]};
 
+  // Only an admitted frame writes its bank. A refused frame leaves the bank
+  // to the fetch engine, which would otherwise wait for as long as refused
+  // frames follow one another through E1 with the same free index.
   always_comb begin
     dwr_bank_busy = '0;
-    if (e1_valid_q && alloc_valid) begin
+    if (admit) begin
       dwr_bank_busy[alloc_index[1:0]] = 1'b1;
     end
   end

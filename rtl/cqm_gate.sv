@@ -58,8 +58,12 @@ module cqm_gate
     ST_ADVANCE,
     ST_FETCH,
     ST_ARMED,
-    ST_CLOSED
+    ST_REINIT
   } state_t;
+
+  // Releases that a port's timer may run ahead of its releases
+  localparam int OWED_W   = 7;
+  localparam int OWED_MAX = (1 << OWED_W) - 1;
 
   typedef enum logic [2:0] {
     AX_IDLE,
@@ -151,11 +155,21 @@ module cqm_gate
     tod_cmp <= tod_in + 64'd3;
   end
 
-  // Port state
+  // Port state. The timer (state, t_start_hi, t_slot7) follows the gate
+  // control list in time and applies each event's gates when it is due. The
+  // release pointer (start_hi, slot7) names the next slot to be released and
+  // trails the timer by owed slots while the selector has no room for them.
   state_t [NUM_PORTS-1:0]                state;
   logic [NUM_PORTS-1:0][START_W-1:0]     start_hi;
+  logic [NUM_PORTS-1:0][START_W-1:0]     t_start_hi;
   logic [NUM_PORTS-1:0][63:0]            event_time;
   logic [NUM_PORTS-1:0][SLOT_W:0]        slot7;
+  logic [NUM_PORTS-1:0][SLOT_W:0]        t_slot7;
+  logic [NUM_PORTS-1:0][OWED_W-1:0]      owed;
+  logic [NUM_PORTS-1:0]                  owed_any;
+  logic [NUM_PORTS-1:0]                  ev_go;
+  logic [NUM_PORTS-1:0]                  rel_direct;
+  logic [NUM_PORTS-1:0]                  radv_here;
   logic [NUM_PORTS-1:0][SHIFT_W-1:0]     shift;
   logic [NUM_PORTS-1:0]                  shift_changed;
   logic [NUM_PORTS-1:0]                  pend_exp;
@@ -171,7 +185,8 @@ module cqm_gate
     for (int p = 0; p < NUM_PORTS; p++) begin
       s_eff[p]       = shift[p];
       slot_start[p]  = {start_hi[p][LAUNCH_W-SHIFT_MIN-1:0], SHIFT_MIN'(0)};
-      slot_closed[p] = state[p] == ST_INIT || state[p] == ST_ADVANCE || state[p] == ST_CLOSED || due[p];
+      slot_closed[p] = state[p] == ST_INIT || state[p] == ST_ADVANCE || state[p] == ST_REINIT || due[p]
+                    || owed_any[p] || radv_here[p];
       n_slot7[p]     = slot7[p];
       n_slot[p]      = slot7[p][SLOT_W-1:0];
       stage_req[p]   = state[p] != ST_INIT && !stage_valid[p];
@@ -227,28 +242,37 @@ module cqm_gate
     init3_slot7 <= init_slot_bits;
   end
 
-  // Move the released port's slot start on by 2^S in the next cycle
+  // Move the released port's slot start on by 2^S in the next cycle. A
+  // release of the due event itself moves the timer's slot start too, which
+  // is then equal; a release of an owed slot moves only the release pointer.
   logic                 adv_valid;
+  logic                 adv_direct;
   logic [PORT_W-1:0]    adv_port;
   logic [START_W-1:0]   adv_start;
   logic [START_W-1:0]   adv_low;
   logic [START_W-1:0]   rel_start;
   logic [SHIFT_W-1:0]   rel_shift;
   logic                 rel_reinit;
+  logic                 rel_is_direct;
 
   // The carry out of the slot start is dropped, the time of day never wraps
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0]          adv_sum;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // A release re-initialises the port after a change of slot width: a direct
+  // release at once, an owed one when it is the last that the timer waits for
   always_comb begin
-    rel_start  = '0;
-    rel_shift  = '0;
-    rel_reinit = 1'b0;
+    rel_start     = '0;
+    rel_shift     = '0;
+    rel_reinit    = 1'b0;
+    rel_is_direct = 1'b0;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      rel_start  = rel_start | ({START_W{rel_go[p]}} & start_hi[p]);
-      rel_shift  = rel_shift | ({SHIFT_W{rel_go[p]}} & shift[p]);
-      rel_reinit = rel_reinit | (rel_go[p] && shift_changed[p]);
+      rel_start     = rel_start | ({START_W{rel_go[p]}} & start_hi[p]);
+      rel_shift     = rel_shift | ({SHIFT_W{rel_go[p]}} & shift[p]);
+      rel_reinit    = rel_reinit | (rel_go[p] && (rel_direct[p] ? shift_changed[p]
+                                                                : state[p] == ST_REINIT && owed[p] == OWED_W'(1)));
+      rel_is_direct = rel_is_direct | (rel_go[p] && rel_direct[p]);
     end
   end
 
@@ -264,8 +288,9 @@ module cqm_gate
   // Fill the bits below the slot width with ones so that adding one carries into bit S
   always_ff @(posedge clk) begin
     if (rel_go != '0) begin
-      adv_port  <= encode(rel_go);
-      adv_start <= rel_start;
+      adv_port   <= encode(rel_go);
+      adv_start  <= rel_start;
+      adv_direct <= rel_is_direct;
       for (int i = 0; i < START_W; i++) begin
         adv_low[i] <= i + SHIFT_MIN < int'(rel_shift);
       end
@@ -273,6 +298,58 @@ module cqm_gate
   end
 
   assign adv_sum = increment(64'(adv_start | adv_low));
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      radv_here[p] = adv_valid && adv_port == PORT_W'(p);
+      owed_any[p]  = owed[p] != '0;
+    end
+  end
+
+  // Move the timer's slot start on by 2^S after an event taken ahead of its release
+  logic                 tadv_valid;
+  logic [PORT_W-1:0]    tadv_port;
+  logic [START_W-1:0]   tadv_start;
+  logic [START_W-1:0]   tadv_low;
+  logic [START_W-1:0]   ev_start;
+  logic [SHIFT_W-1:0]   ev_shift;
+  logic                 ev_reinit;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0]          tadv_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_comb begin
+    ev_start  = '0;
+    ev_shift  = '0;
+    ev_reinit = 1'b0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      ev_start  = ev_start | ({START_W{ev_go[p]}} & t_start_hi[p]);
+      ev_shift  = ev_shift | ({SHIFT_W{ev_go[p]}} & shift[p]);
+      ev_reinit = ev_reinit | (ev_go[p] && shift_changed[p]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tadv_valid <= 1'b0;
+    end
+    else begin
+      tadv_valid <= ev_go != '0 && !ev_reinit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ev_go != '0) begin
+      tadv_port  <= encode(ev_go);
+      tadv_start <= ev_start;
+      for (int i = 0; i < START_W; i++) begin
+        tadv_low[i] <= i + SHIFT_MIN < int'(ev_shift);
+      end
+    end
+  end
+
+  assign tadv_sum = increment(64'(tadv_start | tadv_low));
 
   // Register file access sequence
   axi_state_t               axi_state;
@@ -384,7 +461,7 @@ module cqm_gate
       grant_port[b]  = encode(lane_grant[b]);
       grant_entry[b] = '0;
       for (int p = 0; p < NUM_PORTS; p++) begin
-        grant_entry[b] = grant_entry[b] | ({SLOT_W{lane_grant[b][p]}} & slot7[p][SLOT_W-1:0]);
+        grant_entry[b] = grant_entry[b] | ({SLOT_W{lane_grant[b][p]}} & t_slot7[p][SLOT_W-1:0]);
       end
     end
   end
@@ -473,7 +550,7 @@ module cqm_gate
     for (int b = 0; b < 2; b++) begin
       if (lane_valid[b][2]) begin
         entry_port[b]  <= lane_port[b][2];
-        entry_start[b] <= start_hi[lane_port[b][2]];
+        entry_start[b] <= t_start_hi[lane_port[b][2]];
         if (lane_half[b][2]) begin
           entry_data[b] <= gcl_mrdata[b][63:32];
         end
@@ -522,27 +599,62 @@ module cqm_gate
   end
 
   // Pick one release a cycle, registered. The round robin mask follows the
-  // registered grant, one cycle late, to keep the pick short.
+  // registered grant, one cycle late, to keep the pick short. A port with no
+  // owed slot is released at its due event, which the release then takes
+  // (a direct release); a port with owed slots releases the oldest of them.
+  logic [NUM_PORTS-1:0] rel_room;
   logic [NUM_PORTS-1:0] rel_candidate;
   logic [NUM_PORTS-1:0] rel_grant;
   logic [NUM_PORTS-1:0] rel_mask;
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      rel_candidate[p] = (state[p] == ST_CLOSED || due[p]) && stage_valid[p] && !drain_busy[p] && rel_ready[p] && !rel_go[p];
+      rel_room[p]      = stage_valid[p] && !drain_busy[p] && rel_ready[p] && !rel_go[p] && !ev_go[p];
+      rel_candidate[p] = rel_room[p] && (owed_any[p] || due[p]);
     end
     rel_grant = rr_pick(rel_candidate, rel_mask);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rel_go   <= '0;
-      rel_mask <= '1;
+      rel_go     <= '0;
+      rel_direct <= '0;
+      rel_mask   <= '1;
     end
     else begin
-      rel_go <= rel_grant;
+      rel_go     <= rel_grant;
+      rel_direct <= rel_grant & ~owed_any;
       if (rel_go != '0) begin
         rel_mask <= above_lowest(rel_go);
+      end
+    end
+  end
+
+  // Take a due event that cannot be released at once, one a cycle, so that
+  // its gates take effect on time and the timer moves on to the next entry.
+  // The release of its slot follows once the selector has room.
+  logic [NUM_PORTS-1:0] ev_candidate;
+  logic [NUM_PORTS-1:0] ev_grant;
+  logic [NUM_PORTS-1:0] ev_mask;
+  logic [NUM_PORTS-1:0] owed_full;
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      owed_full[p]    = owed[p] == OWED_W'(OWED_MAX);
+      ev_candidate[p] = due[p] && !(rel_room[p] && !owed_any[p]) && !owed_full[p] && !rel_go[p] && !ev_go[p];
+    end
+    ev_grant = rr_pick(ev_candidate, ev_mask);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_go   <= '0;
+      ev_mask <= '1;
+    end
+    else begin
+      ev_go <= ev_grant;
+      if (ev_go != '0) begin
+        ev_mask <= above_lowest(ev_go);
       end
     end
   end
@@ -555,6 +667,7 @@ module cqm_gate
       end
       init_need     <= '1;
       gcl_need      <= '0;
+      owed          <= '0;
       gate_exp_open <= '0;
       gate_pre_open <= '0;
       gate_hold     <= '0;
@@ -571,6 +684,7 @@ module cqm_gate
         if (init3_valid && init3_port == PORT_W'(p)) begin
           state[p]    <= ST_FETCH;
           gcl_need[p] <= 1'b1;
+          owed[p]     <= '0;
         end
 
         if ((entry_valid[0] && entry_port[0] == PORT_W'(p))
@@ -578,18 +692,23 @@ module cqm_gate
           state[p] <= ST_ARMED;
         end
 
-        if (due[p]) begin
-          state[p] <= ST_CLOSED;
+        // A timer stopped by a full owed count still applies its due entry,
+        // so that a gate it opens lets the selector drain
+        if (due[p] && owed_full[p]) begin
+          gate_exp_open[p] <= pend_exp[p];
+          gate_pre_open[p] <= pend_pre[p];
+          gate_hold[p]     <= pend_hold[p];
         end
 
-        // Apply the entry at the release, then fetch the next one
-        if (rel_go[p]) begin
+        // Take the event ahead of its release: apply the entry, count the
+        // slot as owed, then fetch the next entry, or wait for the owed
+        // releases before re-initialising after a change of slot width
+        if (ev_go[p]) begin
           gate_exp_open[p] <= pend_exp[p];
           gate_pre_open[p] <= pend_pre[p];
           gate_hold[p]     <= pend_hold[p];
           if (shift_changed[p]) begin
-            state[p]     <= ST_INIT;
-            init_need[p] <= 1'b1;
+            state[p] <= ST_REINIT;
           end
           else begin
             state[p]    <= ST_ADVANCE;
@@ -597,35 +716,76 @@ module cqm_gate
           end
         end
 
-        if (adv_valid && adv_port == PORT_W'(p)) begin
+        if (rel_go[p]) begin
+          if (rel_direct[p]) begin
+            // Apply the entry at the release, then fetch the next one
+            gate_exp_open[p] <= pend_exp[p];
+            gate_pre_open[p] <= pend_pre[p];
+            gate_hold[p]     <= pend_hold[p];
+            if (shift_changed[p]) begin
+              state[p]     <= ST_INIT;
+              init_need[p] <= 1'b1;
+            end
+            else begin
+              state[p]    <= ST_ADVANCE;
+              gcl_need[p] <= 1'b1;
+            end
+          end
+          else if (state[p] == ST_REINIT && owed[p] == OWED_W'(1)) begin
+            state[p]     <= ST_INIT;
+            init_need[p] <= 1'b1;
+          end
+        end
+
+        if (!(init3_valid && init3_port == PORT_W'(p))) begin
+          owed[p] <= owed[p] + OWED_W'(ev_go[p]) - OWED_W'(rel_go[p] && !rel_direct[p]);
+        end
+
+        if ((adv_valid && adv_direct && adv_port == PORT_W'(p)) || (tadv_valid && tadv_port == PORT_W'(p))) begin
           state[p] <= ST_FETCH;
         end
       end
     end
   end
 
-  // Update the slot width, start and number
+  // Update the slot width, the starts and the slot numbers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int p = 0; p < NUM_PORTS; p++) begin
         shift[p] <= SHIFT_W'(SHIFT_RESET);
       end
-      start_hi <= '0;
-      slot7    <= '0;
+      start_hi   <= '0;
+      slot7      <= '0;
+      t_start_hi <= '0;
+      t_slot7    <= '0;
     end
     else begin
       for (int p = 0; p < NUM_PORTS; p++) begin
         if (init3_valid && init3_port == PORT_W'(p)) begin
-          shift[p]    <= init3_shift;
-          start_hi[p] <= init3_start;
-          slot7[p]    <= init3_slot7;
+          shift[p]      <= init3_shift;
+          start_hi[p]   <= init3_start;
+          slot7[p]      <= init3_slot7;
+          t_start_hi[p] <= init3_start;
+          t_slot7[p]    <= init3_slot7;
         end
         else begin
           if (adv_valid && adv_port == PORT_W'(p)) begin
             start_hi[p] <= adv_sum[START_W-1:0];
+            if (adv_direct) begin
+              t_start_hi[p] <= adv_sum[START_W-1:0];
+            end
           end
-          if (rel_go[p] && !shift_changed[p]) begin
+          if (tadv_valid && tadv_port == PORT_W'(p)) begin
+            t_start_hi[p] <= tadv_sum[START_W-1:0];
+          end
+          if (rel_go[p] && !(rel_direct[p] ? shift_changed[p] : state[p] == ST_REINIT && owed[p] == OWED_W'(1))) begin
             slot7[p] <= slot7[p] + 1'b1;
+            if (rel_direct[p]) begin
+              t_slot7[p] <= t_slot7[p] + 1'b1;
+            end
+          end
+          if (ev_go[p] && !shift_changed[p]) begin
+            t_slot7[p] <= t_slot7[p] + 1'b1;
           end
         end
       end
@@ -665,6 +825,17 @@ module cqm_gate
 
   a_rel_closed: assert property (@(posedge clk) disable iff (!rst_n)
     (rel_go & ~slot_closed) == '0);
+
+  a_take_once: assert property (@(posedge clk) disable iff (!rst_n)
+    (ev_go & rel_go & rel_direct) == '0);
+
+  // The release pointer never passes the timer
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_pointer_check
+    a_owed_pointer: assert property (@(posedge clk) disable iff (!rst_n)
+      (state[p] != ST_INIT && !radv_here[p] && !(tadv_valid && tadv_port == PORT_W'(p))
+       && state[p] != ST_ADVANCE && !rel_go[p] && !ev_go[p])
+      |-> t_slot7[p] - slot7[p] == (SLOT_W+1)'(owed[p]) || state[p] == ST_REINIT);
+  end
 
   a_entry_fetch0: assert property (@(posedge clk) disable iff (!rst_n)
     entry_valid[0] |-> state[entry_port[0]] == ST_FETCH);
