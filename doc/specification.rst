@@ -357,8 +357,9 @@ advances by 2^S and N by one (mod 64). The entry of the new slot N is then
 read and its event time computed, long before that event falls due.
 
 The gates follow the list in time even when a release has to wait. Each port
-keeps a timer (its own slot start, slot number and event) apart from the
-release pointer (B and N above). A due event that cannot be released at once,
+keeps a timer apart from the release pointer (B and N above), as a count of
+owed slots: the timer's slot is N plus the count and starts at B plus the
+count times 2^S, so only the count is stored. A due event that cannot be released at once,
 because the selector's segment queue for the port is full, the word is not yet
 staged or a merge is pending, is taken by the timer: its gate bits take
 effect, the slot is counted as owed, the timer's slot start advances and the

@@ -155,16 +155,17 @@ module cqm_gate
     tod_cmp <= tod_in + 64'd3;
   end
 
-  // Port state. The timer (state, t_start_hi, t_slot7) follows the gate
-  // control list in time and applies each event's gates when it is due. The
-  // release pointer (start_hi, slot7) names the next slot to be released and
-  // trails the timer by owed slots while the selector has no room for them.
+  // Port state. The timer (state, event) follows the gate control list in
+  // time and applies each event's gates when it is due. The release pointer
+  // (start_hi, slot7) names the next slot to be released and trails the timer
+  // by the owed slots while the selector has no room for them, so the timer's
+  // slot is slot7 + owed and starts at start_hi + owed * 2^S.
   state_t [NUM_PORTS-1:0]                state;
   logic [NUM_PORTS-1:0][START_W-1:0]     start_hi;
-  logic [NUM_PORTS-1:0][START_W-1:0]     t_start_hi;
   logic [NUM_PORTS-1:0][63:0]            event_time;
   logic [NUM_PORTS-1:0][SLOT_W:0]        slot7;
-  logic [NUM_PORTS-1:0][SLOT_W:0]        t_slot7;
+  logic [NUM_PORTS-1:0][SLOT_W-1:0]      timer_slot;
+  logic [NUM_PORTS-1:0][OWED_W:0]        timer_lead;
   logic [NUM_PORTS-1:0][OWED_W-1:0]      owed;
   logic [NUM_PORTS-1:0]                  owed_any;
   logic [NUM_PORTS-1:0]                  ev_go;
@@ -242,9 +243,7 @@ module cqm_gate
     init3_slot7 <= init_slot_bits;
   end
 
-  // Move the released port's slot start on by 2^S in the next cycle. A
-  // release of the due event itself moves the timer's slot start too, which
-  // is then equal; a release of an owed slot moves only the release pointer.
+  // Move the released port's slot start on by 2^S in the next cycle
   logic                 adv_valid;
   logic                 adv_direct;
   logic [PORT_W-1:0]    adv_port;
@@ -306,50 +305,15 @@ module cqm_gate
     end
   end
 
-  // Move the timer's slot start on by 2^S after an event taken ahead of its release
-  logic                 tadv_valid;
-  logic [PORT_W-1:0]    tadv_port;
-  logic [START_W-1:0]   tadv_start;
-  logic [START_W-1:0]   tadv_low;
-  logic [START_W-1:0]   ev_start;
-  logic [SHIFT_W-1:0]   ev_shift;
-  logic                 ev_reinit;
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0]          tadv_sum;
-  /* verilator lint_on UNUSEDSIGNAL */
-
+  // The timer's slot, and its lead over the release pointer in slots. An
+  // owed release moves owed at once and start_hi a cycle later, so the lead
+  // counts that release until start_hi has moved.
   always_comb begin
-    ev_start  = '0;
-    ev_shift  = '0;
-    ev_reinit = 1'b0;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      ev_start  = ev_start | ({START_W{ev_go[p]}} & t_start_hi[p]);
-      ev_shift  = ev_shift | ({SHIFT_W{ev_go[p]}} & shift[p]);
-      ev_reinit = ev_reinit | (ev_go[p] && shift_changed[p]);
+      timer_slot[p] = slot7[p][SLOT_W-1:0] + SLOT_W'(owed[p]);
+      timer_lead[p] = (OWED_W+1)'(owed[p]) + (OWED_W+1)'(radv_here[p] && !adv_direct);
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tadv_valid <= 1'b0;
-    end
-    else begin
-      tadv_valid <= ev_go != '0 && !ev_reinit;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ev_go != '0) begin
-      tadv_port  <= encode(ev_go);
-      tadv_start <= ev_start;
-      for (int i = 0; i < START_W; i++) begin
-        tadv_low[i] <= i + SHIFT_MIN < int'(ev_shift);
-      end
-    end
-  end
-
-  assign tadv_sum = increment(64'(tadv_start | tadv_low));
 
   // Register file access sequence
   axi_state_t               axi_state;
@@ -461,7 +425,7 @@ module cqm_gate
       grant_port[b]  = encode(lane_grant[b]);
       grant_entry[b] = '0;
       for (int p = 0; p < NUM_PORTS; p++) begin
-        grant_entry[b] = grant_entry[b] | ({SLOT_W{lane_grant[b][p]}} & t_slot7[p][SLOT_W-1:0]);
+        grant_entry[b] = grant_entry[b] | ({SLOT_W{lane_grant[b][p]}} & timer_slot[p]);
       end
     end
   end
@@ -529,11 +493,22 @@ module cqm_gate
     end
   end
 
-  // Capture the entry and the slot start of its port
+  // Capture the entry and the timer's slot start of its port
   logic [1:0]                entry_valid;
   logic [1:0][PORT_W-1:0]    entry_port;
   logic [1:0][31:0]          entry_data;
   logic [1:0][START_W-1:0]   entry_start;
+  logic [1:0][START_W-1:0]   lane_start;
+  logic [1:0][OWED_W:0]      lane_lead;
+  logic [1:0][SHIFT_W-1:0]   lane_shift;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      lane_start[b] = start_hi[lane_port[b][2]];
+      lane_lead[b]  = timer_lead[lane_port[b][2]];
+      lane_shift[b] = shift[lane_port[b][2]] - SHIFT_W'(SHIFT_MIN);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -550,7 +525,7 @@ module cqm_gate
     for (int b = 0; b < 2; b++) begin
       if (lane_valid[b][2]) begin
         entry_port[b]  <= lane_port[b][2];
-        entry_start[b] <= t_start_hi[lane_port[b][2]];
+        entry_start[b] <= lane_start[b] + (START_W'(lane_lead[b]) << lane_shift[b]);
         if (lane_half[b][2]) begin
           entry_data[b] <= gcl_mrdata[b][63:32];
         end
@@ -711,7 +686,7 @@ module cqm_gate
             state[p] <= ST_REINIT;
           end
           else begin
-            state[p]    <= ST_ADVANCE;
+            state[p]    <= ST_FETCH;
             gcl_need[p] <= 1'b1;
           end
         end
@@ -741,51 +716,35 @@ module cqm_gate
           owed[p] <= owed[p] + OWED_W'(ev_go[p]) - OWED_W'(rel_go[p] && !rel_direct[p]);
         end
 
-        if ((adv_valid && adv_direct && adv_port == PORT_W'(p)) || (tadv_valid && tadv_port == PORT_W'(p))) begin
+        if (adv_valid && adv_direct && adv_port == PORT_W'(p)) begin
           state[p] <= ST_FETCH;
         end
       end
     end
   end
 
-  // Update the slot width, the starts and the slot numbers
+  // Update the slot width, start and number
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int p = 0; p < NUM_PORTS; p++) begin
         shift[p] <= SHIFT_W'(SHIFT_RESET);
       end
-      start_hi   <= '0;
-      slot7      <= '0;
-      t_start_hi <= '0;
-      t_slot7    <= '0;
+      start_hi <= '0;
+      slot7    <= '0;
     end
     else begin
       for (int p = 0; p < NUM_PORTS; p++) begin
         if (init3_valid && init3_port == PORT_W'(p)) begin
-          shift[p]      <= init3_shift;
-          start_hi[p]   <= init3_start;
-          slot7[p]      <= init3_slot7;
-          t_start_hi[p] <= init3_start;
-          t_slot7[p]    <= init3_slot7;
+          shift[p]    <= init3_shift;
+          start_hi[p] <= init3_start;
+          slot7[p]    <= init3_slot7;
         end
         else begin
           if (adv_valid && adv_port == PORT_W'(p)) begin
             start_hi[p] <= adv_sum[START_W-1:0];
-            if (adv_direct) begin
-              t_start_hi[p] <= adv_sum[START_W-1:0];
-            end
-          end
-          if (tadv_valid && tadv_port == PORT_W'(p)) begin
-            t_start_hi[p] <= tadv_sum[START_W-1:0];
           end
           if (rel_go[p] && !(rel_direct[p] ? shift_changed[p] : state[p] == ST_REINIT && owed[p] == OWED_W'(1))) begin
             slot7[p] <= slot7[p] + 1'b1;
-            if (rel_direct[p]) begin
-              t_slot7[p] <= t_slot7[p] + 1'b1;
-            end
-          end
-          if (ev_go[p] && !shift_changed[p]) begin
-            t_slot7[p] <= t_slot7[p] + 1'b1;
           end
         end
       end
@@ -829,12 +788,10 @@ module cqm_gate
   a_take_once: assert property (@(posedge clk) disable iff (!rst_n)
     (ev_go & rel_go & rel_direct) == '0);
 
-  // The release pointer never passes the timer
-  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_pointer_check
-    a_owed_pointer: assert property (@(posedge clk) disable iff (!rst_n)
-      (state[p] != ST_INIT && !radv_here[p] && !(tadv_valid && tadv_port == PORT_W'(p))
-       && state[p] != ST_ADVANCE && !rel_go[p] && !ev_go[p])
-      |-> t_slot7[p] - slot7[p] == (SLOT_W+1)'(owed[p]) || state[p] == ST_REINIT);
+  // Owed slots never outlive a re-initialisation
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_owed_check
+    a_owed_init: assert property (@(posedge clk) disable iff (!rst_n)
+      owed[p] != '0 |-> state[p] != ST_INIT);
   end
 
   a_entry_fetch0: assert property (@(posedge clk) disable iff (!rst_n)
