@@ -100,15 +100,22 @@ grt_STEPS := do-5_1_grt
 
 route_HOOKS :=
 route_AFTER := grt
-route_DB    := 5_route
-route_STEPS := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+route_DB    := 5_3_fillcell
+route_STEPS := do-5_2_route do-5_3_fillcell
+
+# The timing ECO writes the routed database that the stock finish reads
+eco_HOOKS := $(FLOW_DIR)/eco.tcl
+eco_AFTER := route
+eco_DB    := 5_route
+eco_STEPS := run RUN_SCRIPT=$(CURDIR)/$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco do-5_route.sdc
+eco_PREPARE = rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
 
 finish_HOOKS :=
-finish_AFTER := route
+finish_AFTER := eco
 finish_DB    := 6_final
 finish_STEPS := do-finish do-gds
 
-LAYOUT_STAGES := floorplan place cts grt route finish
+LAYOUT_STAGES := floorplan place cts grt route eco finish
 
 # A stage's input stamp holds the hashes of its files and of the database before it, and is rewritten only
 # when they change, so that make redoes a stage for a change of content and never for a new date alone.

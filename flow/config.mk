@@ -80,5 +80,14 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_CLK_ROUTING_LAYER = M4
 export FASTROUTE_TCL = $(CQM_FLOW)/route.tcl
 
+# Timing ECO on the routed layout
+# Hold at the fast corner moved by up to 11 ps from global to detailed route, on
+# input ports whose capture clock is late on the mean, so the repair on extracted
+# wires keeps a little margin.
+export CQM_ECO_HOLD_MARGIN = 4
+# Setup moved by up to 27 ps between routed runs of one netlist, so paths under 15 ps
+# are sized up once more on their extracted wires.
+export CQM_ECO_SETUP_MARGIN = 15
+
 # Reports
 export SKIP_REPORT_METRICS = 1
