@@ -22,18 +22,57 @@ proc chain_next { net } {
   return NULL
 }
 
-# Return the pin on a net that leads to a port, through buffers
+# Return the pin where a chain can be joined to its output port: walk back from the port through buffers that
+# serve the port alone. A buffer that repair added on a flop's output may also drive logic, and rewiring its input
+# would change the function, so the walk stops below it.
 proc port_feed { net bterm } {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if { [$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] } {
-      set output [[$inst findITerm Y] getNet]
-      if { $output ne "NULL" && ([lsearch -exact [$output getBTerms] $bterm] >= 0 || [port_feed $output $bterm] ne "NULL") } {
-        return $iterm
+  set pin $bterm
+  set pin_net [$bterm getNet]
+  while { $pin_net ne $net } {
+    set driver NULL
+    set shared 0
+    foreach iterm [$pin_net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { $iterm ne $pin } {
+        set shared 1
+      }
+    }
+    foreach other [$pin_net getBTerms] {
+      if { $other ne $pin } {
+        set shared 1
+      }
+    }
+    if { $shared || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    set pin [[$driver getInst] findITerm A]
+    set pin_net [$pin getNet]
+  }
+  if { ![reaches $net $pin_net] } {
+    return NULL
+  }
+  return $pin
+}
+
+# Tell whether a net leads to another through buffers
+proc reaches { net target } {
+  set pending [list $net]
+  while { $pending ne {} } {
+    set pending [lassign $pending net]
+    if { $net eq $target } {
+      return 1
+    }
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if { $output ne "NULL" } {
+          lappend pending $output
+        }
       }
     }
   }
-  return [expr {[lsearch -exact [$net getBTerms] $bterm] >= 0 ? $bterm : "NULL"}]
+  return 0
 }
 
 proc chain_output { inst } {
@@ -134,8 +173,10 @@ while { [set scan_in [$block findBTerm "scan_in\[$chains\]"]] ne "NULL" } {
       $latch setLocation {*}[$last getLocation]
     }
   }
-  $end disconnect
-  $end connect $previous
+  if { [$end getNet] ne $previous } {
+    $end disconnect
+    $end connect $previous
+  }
   incr chains
 }
 
