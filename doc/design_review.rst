@@ -137,7 +137,8 @@ run recorded in the run records (``runs/signoff_full1.rst``).
        its gates take effect, the slot is counted as owed and the next entry
        is read. Owed slots are released in order as the selector makes room,
        so a closed gate now always reopens at its event.
-     - ``+test=review_hold``
+     - ``+test=review_hold``, with releases 127 slots behind the events,
+       and the change of S with owed slots in ``+test=review_schedules``
      - fixed in the RTL; the bench passes with the fix
    * - R12
      - Found by the bench after the first whole run. Refused frames follow

@@ -57,6 +57,7 @@ package cqm_model_pkg;
     longint          tx_cycle;
     bit              done;
     bit              reset_lost;
+    bit              rescheduled;
   endclass
 
   class cqm_model;
@@ -246,6 +247,12 @@ package cqm_model_pkg;
     // Start following a port's schedule from one slot on
     function void port_sync(int p, int s, longint slot0);
       tracked[p] = 1'b1;
+      seen_slot[p].delete();
+      seen_cycle[p].delete();
+      for (int k = 0; k < 2; k++) begin
+        tx_slot_last[2 * p + k] = -1;
+        tx_slot_at[2 * p + k] = -1;
+      end
       shift[p] = s;
       first_slot[p] = slot0;
       next_slot[p] = slot0;
@@ -885,6 +892,15 @@ package cqm_model_pkg;
       flight_frame[index] = f.id;
       flight_gen[index] = gen;
 
+      // A frame linked under a slot width that has since changed goes out when
+      // the new schedule reaches its word, so its old slot says nothing
+      if (f.rescheduled) begin
+        check_order(f);
+        check_grant_rules(f, c);
+        if (!pre) last_exp_grant[p] = c;
+        return;
+      end
+
       // Slot and event
       if (!f.slot_known) mismatch($sformatf("%s sent, but no slot was open for it", frame_text(f)));
       else if (!has_due(p, f.slot)) begin
@@ -961,10 +977,11 @@ package cqm_model_pkg;
       int q[$];
       k = f.pre ? 1 : 0;
       q = cand[f.port][k];
+      if (f.rescheduled) q.delete();
       for (int i = 0; i < q.size(); i++) begin
         cqm_frame g;
         g = frames[q[i]];
-        if (g.id == f.id) continue;
+        if (g.id == f.id || g.rescheduled) continue;
         if (g.sends > 0 || g.state == F_REFUSED || g.state == F_DISCARDED) continue;
         if (!g.slot_known || g.slot > f.slot || (g.slot == f.slot && g.id > f.id)) continue;
         if (g.state == F_ADMITTED) begin

@@ -1398,6 +1398,32 @@ module cqm_tb;
     else $display("[%0d] port %0d caught up at slot %0d", cycle, p, data[21:16]);
   endtask
 
+  // Wait until the latest event of a port has taken effect and its next one
+  // is far enough ahead for a register read
+  task automatic wait_between_events(int p);
+    while (model.next_event[p] < tod_value + 100 ||
+           (model.due_of(p, model.next_slot[p] - 1) >= 0 && cycle < model.due_of(p, model.next_slot[p] - 1) + 4)) begin
+      wait_cycles(1);
+    end
+  endtask
+
+  // Gates of PORT_STATUS against a gate control list entry
+  task automatic expect_gates(int p, bit [31:0] entry, string what);
+    expect_reg(16'h0104 + 16'(p * 16), {5'b0, entry[29], entry[30], entry[31], 24'b0}, 32'h0700_0000, what);
+  endtask
+
+  // Next slot N of PORT_STATUS as an absolute slot between two bounds
+  task automatic read_next_slot(int p, longint lo, longint hi, output longint slot);
+    bit [31:0] data;
+    axi_read(16'h0104 + 16'(p * 16), data);
+    slot = lo;
+    while (slot <= hi && slot % 64 != longint'(data[21:16])) slot++;
+    if (slot > hi) begin
+      model.mismatch($sformatf("PORT_STATUS(%0d) next slot %0d, expected a slot from %0d to %0d", p, data[21:16], lo, hi));
+      slot = lo;
+    end
+  endtask
+
   // Backward step of 10 slots: no event until the time of day reaches E
   // again, and launch times before B are late
   task automatic step_backward();
@@ -2169,6 +2195,8 @@ module cqm_tb;
     plan_ahead(16'hFFFF, 8);
     drain(4000);
     check_quiet_state(16'hFFFF);
+    shift_with_owed();
+    check_counters();
   endtask
 
   // R7: express frames under hold_req and a closed preemptable gate
@@ -2282,6 +2310,8 @@ module cqm_tb;
     plan_slots(16'h0400, model.next_slot[10] + 1, model.next_slot[10] + 64);
     wait_gcl_written();
 
+    owed_backlog();
+
     // Completions that must be dropped
     $display("[%0d] stale, unknown and reserved completions", cycle);
     push_cpl(cycle + 2, cpl_word(10, 0, 64, ~model.gen, 100));
@@ -2292,6 +2322,264 @@ module cqm_tb;
     drain(4000);
     check_counters();
     $display("FIGURE release_latency_cycles %0d", worst);
+  endtask
+
+  // Releases of port 10 far behind its events. hold_req keeps the
+  // preemptable frames of every slot in the selector, so releases wait and
+  // the timer takes the events ahead of them, applying their gates. A
+  // forward step of the time of day then runs the timer to 127 owed slots.
+  task automatic owed_backlog();
+    longint j;
+    longint last;
+    longint n;
+    longint due_cycle;
+    longint late0;
+    longint horizon0;
+    bit [19:0] express_handle;
+    bit [19:0] probe[4];
+    bit [31:0] stop_entry;
+    cqm_frame f;
+
+    // Express gate closed for slots j to j+2 and again for j+4
+    j = safe_slot(10, 600) + 1;
+    for (int k = 0; k < 3; k++) gcl_plan[10][(j + k) % 64] = gcl_entry(1'b0, 1'b1, 1'b0, 20);
+    gcl_plan[10][(j + 4) % 64] = gcl_entry(1'b0, 1'b1, 1'b0, 20);
+    plan_slots(16'h0400, j, j + 4);
+    wait_gcl_written();
+
+    // One preemptable frame in every slot of the horizon, express frames in
+    // slot j and in four later slots
+    last = model.next_slot[10] + 62;
+    $display("[%0d] owed: hold_req[10] high, preemptable frames in slots %0d to %0d, express frames in %0d and %0d to %0d",
+             cycle, j, last, j, j + 12, j + 21);
+    hold_next[10] = 1'b1;
+    express_handle = next_handle;
+    enqueue_at(cycle + 1, make_desc(10, 1'b0, launch_in(10, j)));
+    for (longint k = j; k <= last; k++) enqueue_at(cycle + 1, make_desc(10, 1'b1, launch_in(10, k)));
+    for (int k = 12; k < 24; k += 3) enqueue_at(cycle + 1, make_desc(10, 1'b0, launch_in(10, j + k)));
+
+    // The event of slot j+3 opens the express gate for the frame that slot j
+    // released, whether or not slot j+3 itself can be released
+    while (model.due_of(10, j + 3) < 0) wait_cycles(1);
+    due_cycle = model.due_pin_of(10, j + 3);
+    wait_cycles(20);
+    f = model.frames[model.by_handle[int'(express_handle)]];
+    if (f.sends == 0) begin
+      model.mismatch($sformatf("express frame of port 10 slot %0d not sent within 20 cycles of the event of slot %0d (cycle %0d), which opens its gate while preemptable releases wait",
+                               j, j + 3, due_cycle));
+    end
+    else if (f.tx_cycle <= due_cycle || f.tx_cycle > due_cycle + 8) begin
+      model.mismatch($sformatf("express frame of port 10 slot %0d sent in cycle %0d, expected within 8 cycles after the event of slot %0d in cycle %0d",
+                               j, f.tx_cycle, j + 3, due_cycle));
+    end
+    else $display("[%0d] owed: express frame sent %0d cycles after the event that opens its gate", cycle, f.tx_cycle - due_cycle);
+
+    // Gates of the owed slots j+4 and j+5 take effect at their events
+    while (model.due_of(10, j + 4) < 0) wait_cycles(1);
+    wait_between_events(10);
+    expect_gates(10, gcl_plan[10][(j + 4) % 64], "PORT_STATUS(10) gates at an event taken while releases wait");
+    while (model.due_of(10, j + 5) < 0) wait_cycles(1);
+    wait_between_events(10);
+    expect_gates(10, gcl_plan[10][(j + 5) % 64], "PORT_STATUS(10) gates at the next event taken while releases wait");
+
+    // N names the oldest slot not released
+    read_next_slot(10, j, model.next_slot[10], n);
+    $display("[%0d] owed: port 10 released up to slot %0d, events taken up to slot %0d", cycle, n - 1, model.next_slot[10] - 1);
+    if (n >= model.next_slot[10] - 1) model.bench_fault("port 10 owes no slot, so the backlog is not built");
+
+    // Entry N+63 is the one that the timer applies, and does not take, at
+    // the full count of 127. Its neighbours close the express gate.
+    gcl_plan[10][(n + 62) % 64] = gcl_entry(1'b0, 1'b1, 1'b0, 20);
+    gcl_plan[10][(n + 63) % 64] = gcl_entry(1'b1, 1'b1, 1'b0, 20);
+    gcl_plan[10][(n + 64) % 64] = gcl_entry(1'b0, 1'b1, 1'b0, 20);
+    plan_slots(16'h0400, n + 62, n + 64);
+    wait_gcl_written();
+
+    // Step 160 slots, which makes far more than 127 events due at once
+    $display("[%0d] owed: step of 160 slots with slot %0d owed", cycle, n);
+    tod_jump_to = tod_value + 160 * 256;
+    tod_jump = 1'b1;
+    wait_cycles(4000);
+    stop_entry = gcl_plan[10][(n + 63) % 64];
+    expect_reg(16'h01A4, {10'b0, 6'(n % 64), 16'b0}, 32'h003F_0000, "PORT_STATUS(10) next slot at 127 owed slots");
+    expect_gates(10, stop_entry, "PORT_STATUS(10) gates at 127 owed slots, the entry of slot N+127");
+
+    // Frames while 127 slots are owed: slot N is closed, N+1 and N+63 are
+    // linked, N+64 is beyond the horizon
+    late0 = model.refuse_count[1];
+    horizon0 = model.refuse_count[2];
+    for (int k = 0; k < 4; k++) probe[k] = 20'(next_handle + k);
+    enqueue_at(cycle + 1, make_desc(10, 1'b1, launch_in(10, n)));
+    enqueue_at(cycle + 1, make_desc(10, 1'b0, launch_in(10, n + 1)));
+    enqueue_at(cycle + 1, make_desc(10, 1'b1, launch_in(10, n + 63)));
+    enqueue_at(cycle + 1, make_desc(10, 1'b1, launch_in(10, n + 64)));
+    wait_cycles(600);
+    if (model.refuse_count[1] != late0 + 1 || model.refuse_count[2] != horizon0 + 1) begin
+      model.mismatch($sformatf("frames for slots N to N+64 of port 10 at 127 owed slots gave %0d late and %0d horizon refusals, expected 1 each",
+                               model.refuse_count[1] - late0, model.refuse_count[2] - horizon0));
+    end
+    for (int k = 1; k < 3; k++) begin
+      if (model.frames[model.by_handle[int'(probe[k])]].state == F_REFUSED) begin
+        model.mismatch($sformatf("frame for slot N+%0d of port 10 refused while the slot is owed", k == 1 ? 1 : 63));
+      end
+    end
+
+    // No event is taken without a release, so N and the gates stay
+    expect_reg(16'h01A4, {10'b0, 6'(n % 64), 16'b0}, 32'h003F_0000, "PORT_STATUS(10) next slot later at 127 owed slots");
+    expect_gates(10, stop_entry, "PORT_STATUS(10) gates later at 127 owed slots");
+
+    // Everything drains in slot order once hold_req falls, and the timer
+    // and the releases catch up with the time of day
+    $display("[%0d] owed: hold_req[10] low", cycle);
+    hold_next[10] = 1'b0;
+    drain(8000);
+    for (int k = 1; k < 3; k++) begin
+      if (model.frames[model.by_handle[int'(probe[k])]].sends != 1) begin
+        model.mismatch($sformatf("frame for owed slot N+%0d of port 10 not sent after the backlog drained", k == 1 ? 1 : 63));
+      end
+    end
+    wait_caught_up(10, 6000);
+    wait_between_events(10);
+    expect_gates(10, gcl_plan[10][(model.next_slot[10] - 1) % 64], "PORT_STATUS(10) gates after the catch-up");
+  endtask
+
+  // Change of S on port 5 while it owes releases. A credit limit of 0 keeps
+  // the frames of every slot in the selector. S moves from 8 to 10 with slots
+  // owed: the timer takes the next event, applies its gates and waits, and
+  // the port restarts from the time of day once the owed slots are released.
+  // Two frames linked beyond that event wait in their words until the new
+  // schedule reaches them.
+  task automatic shift_with_owed();
+    longint j;
+    longint x;
+    longint n;
+    longint word_slot[2];
+    longint unsigned restart_at;
+    longint unsigned lo;
+    longint unsigned hi;
+    longint restart_slot;
+    longint due_cycle;
+    bit [19:0] left_handle[2];
+    bit [19:0] owed_handles[$];
+    bit [19:0] express_handle;
+    bit found;
+    cqm_frame f;
+
+    // Owed slots j to x-1, then x is taken after the change. Entries j+4 and x
+    // close the express gate, and only preemptable frames wait.
+    j = safe_slot(5, 500) + 1;
+    x = j + 8;
+    gcl_plan[5][(j + 4) % 64] = gcl_entry(1'b0, 1'b1, 1'b0, 60);
+    gcl_plan[5][x % 64] = gcl_entry(1'b0, 1'b1, 1'b0, 60);
+    plan_slots(16'h0020, j, x + 2);
+    wait_gcl_written();
+
+    // Restart 64 ns into a 1024 ns slot well after the event of x,
+    // with frames left in the old words of the restart slot's next two
+    found = 1'b0;
+    restart_at = (((plan_event(5, x) + 1400) >> 10) + 1) << 10;
+    while (!found) begin
+      found = 1'b1;
+      for (int k = 0; k < 2; k++) begin
+        word_slot[k] = x + 2;
+        while (word_slot[k] % 64 != ((restart_at >> 10) + 1 + k) % 64) word_slot[k]++;
+        if (word_slot[k] > model.next_slot[5] + 62) found = 1'b0;
+      end
+      if (!found) restart_at += 1024;
+    end
+    restart_at += 64;
+
+    $display("[%0d] S change with owed slots: port 5 credit 0, frames in slots %0d to %0d, and in %0d and %0d for the new schedule",
+             cycle, j, x, word_slot[0], word_slot[1]);
+    axi_write(16'h0150, {12'b0, 4'd0, 3'b0, 5'd8, 7'b0, 1'b1});
+    for (longint k = j; k <= x; k++) begin
+      for (int m = 0; m < 2; m++) begin
+        owed_handles.push_back(next_handle);
+        enqueue_at(cycle + 1, make_desc(5, 1'b1, launch_in(5, k)));
+      end
+    end
+    left_handle[0] = next_handle;
+    enqueue_at(cycle + 1, make_desc(5, 1'b1, launch_in(5, word_slot[0])));
+    left_handle[1] = next_handle;
+    enqueue_at(cycle + 1, make_desc(5, 1'b0, launch_in(5, word_slot[1])));
+    while (!model.by_handle.exists(int'(left_handle[1]))) wait_cycles(1);
+    for (int k = 0; k < 2; k++) model.frames[model.by_handle[int'(left_handle[k])]].rescheduled = 1'b1;
+
+    // Gates follow the events while the releases wait
+    while (model.due_of(5, j + 4) < 0) wait_cycles(1);
+    wait_between_events(5);
+    expect_gates(5, gcl_plan[5][(j + 4) % 64], "PORT_STATUS(5) gates at an event taken while releases wait");
+    while (model.due_of(5, j + 5) < 0) wait_cycles(1);
+    wait_between_events(5);
+    expect_gates(5, gcl_plan[5][(j + 5) % 64], "PORT_STATUS(5) gates at the next event taken while releases wait");
+    read_next_slot(5, j, j + 6, n);
+    if (n >= j + 5) model.bench_fault("port 5 owes no slot, so the change of S does not meet owed slots");
+
+    // S to 10 between the events of x-1 and x
+    while (model.due_of(5, x - 1) < 0 || cycle < model.due_of(5, x - 1) + 20) wait_cycles(1);
+    $display("[%0d] S change with owed slots: port 5 to S 10 with slots %0d to %0d owed", cycle, n, x - 1);
+    axi_write(16'h0150, {12'b0, 4'd0, 3'b0, 5'd10, 7'b0, 1'b1});
+    if (tod_value >= plan_event(5, x)) model.bench_fault("PORT_CFG(5) write finished after the event it should precede");
+    while (model.due_of(5, x) < 0) wait_cycles(1);
+    model.tracked[5] = 1'b0;
+
+    // The timer takes the event of x and then waits: two old events later
+    // the gates are still those of x, and N has not moved
+    wait_tod(plan_event(5, x + 2) + 100);
+    expect_gates(5, gcl_plan[5][x % 64], "PORT_STATUS(5) gates after the change of S, the entry of the event taken last");
+    expect_reg(16'h0154, {10'b0, 6'(n % 64), 16'b0}, 32'h003F_0000, "PORT_STATUS(5) next slot while the change of S waits");
+
+    // Entries of the new schedule, read from the restart on
+    for (int k = 0; k < 5; k++) gcl_plan[5][((restart_at >> 10) + k) % 64] = gcl_entry(1'b1, 1'b1, 1'b0, 800);
+    plan_slots(16'h0020, restart_at >> 10, (restart_at >> 10) + 4);
+    wait_gcl_written();
+    if (tod_value >= restart_at) model.bench_fault("time of day past the planned restart");
+
+    // Credits back: the owed slots and x go out in slot order, then the port restarts
+    wait_tod(restart_at);
+    lo = tod_value;
+    $display("[%0d] S change with owed slots: credit limit 15 on port 5 at %0d", cycle, lo);
+    axi_write(16'h0150, {12'b0, 4'd15, 3'b0, 5'd10, 7'b0, 1'b1});
+    due_cycle = cycle + 3000;
+    foreach (owed_handles[i]) begin
+      while (model.frames[model.by_handle[int'(owed_handles[i])]].sends == 0 && cycle < due_cycle) wait_cycles(1);
+    end
+    hi = tod_value + 10;
+    if ((lo >> 10) != (hi >> 10)) model.bench_fault($sformatf("restart of port 5 between %0d and %0d crosses a 1024 ns slot", lo, hi));
+    restart_slot = longint'(lo >> 10);
+    wait_cycles(20);
+    expect_reg(16'h0154, {10'b0, 6'(restart_slot % 64), 16'b0}, 32'h003F_0000, "PORT_STATUS(5) next slot after the restart with S 10");
+    port_shift[5] = 10;
+    model.port_sync(5, 10, restart_slot);
+    if (model.next_event[5] <= tod_value + 20) model.bench_fault("first event after the restart of port 5 too close");
+
+    // Frames on the new schedule, with an express frame timed from its event
+    express_handle = next_handle;
+    enqueue_at(cycle + 1, make_desc(5, 1'b0, launch_in(5, restart_slot + 3)));
+    enqueue_at(cycle + 1, make_desc(5, 1'b1, launch_in(5, restart_slot + 3)));
+    enqueue_at(cycle + 1, make_desc(5, 1'b1, launch_in(5, restart_slot + 4)));
+    while (model.due_of(5, restart_slot + 3) < 0) wait_cycles(1);
+    due_cycle = model.due_pin_of(5, restart_slot + 3);
+    wait_cycles(20);
+    f = model.frames[model.by_handle[int'(express_handle)]];
+    if (f.sends == 0 || f.tx_cycle > due_cycle + 8) begin
+      model.mismatch($sformatf("express frame of port 5 slot %0d (S 10) not sent within 8 cycles of its event in cycle %0d",
+                               restart_slot + 3, due_cycle));
+    end
+
+    // The frames left in the old words went out at the new schedule's events
+    for (int k = 0; k < 2; k++) begin
+      f = model.frames[model.by_handle[int'(left_handle[k])]];
+      if (f.sends != 1) begin
+        model.mismatch($sformatf("%s, linked before the change of S in word %0d, sent %0d times by the event of new slot %0d",
+                                 model.frame_text(f), word_slot[k] % 64, f.sends, restart_slot + 1 + k));
+      end
+      else if (f.tx_cycle <= model.due_of(5, restart_slot + 1 + k)) begin
+        model.mismatch($sformatf("%s, linked before the change of S in word %0d, sent in cycle %0d before the event of new slot %0d in cycle %0d",
+                                 model.frame_text(f), word_slot[k] % 64, f.tx_cycle, restart_slot + 1 + k, model.due_of(5, restart_slot + 1 + k)));
+      end
+    end
+    drain(4000);
   endtask
 
   // End of the run
@@ -2377,11 +2665,11 @@ module cqm_tb;
         test_review_append();
       end
       "review_schedules": begin
-        watchdog_cycles = 45000;
+        watchdog_cycles = 60000;
         test_review_schedules();
       end
       "review_hold": begin
-        watchdog_cycles = 16000;
+        watchdog_cycles = 32000;
         test_review_hold();
       end
       default: begin
