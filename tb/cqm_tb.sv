@@ -385,14 +385,22 @@ module cqm_tb;
     int index;
     bit pre;
     bit resume;
+    bit preempt;
     bit [31:0] word;
     p = int'(d[71:68]);
     pre = d[67];
     index = int'(d[29:20]);
     resume = d[19];
     if (!crd_manual[p]) push_credit(p, c + urand(crd_delay_min, crd_delay_max));
-    // One preempted frame at a time per port, as on the wire
-    if (pre && !resume && !preempted_index[index] && !preempt_open[p] && (urand(0, 99) < preempt_pct || force_preempt == p) && !cpl_hold[p]) begin
+    // One preempted frame at a time per port, as on the wire. The draw is a
+    // statement of its own, because a simulator may evaluate it inside && even
+    // when an earlier term is false, which moves every later random number.
+    preempt = 1'b0;
+    if (pre && !resume && !preempted_index[index] && !preempt_open[p] && !cpl_hold[p]) begin
+      preempt = urand(0, 99) < preempt_pct;
+      if (force_preempt == p) preempt = 1'b1;
+    end
+    if (preempt) begin
       if (force_preempt == p) force_preempt = -1;
       preempted_index[index] = 1'b1;
       preempt_open[p] = 1'b1;
@@ -1093,7 +1101,13 @@ module cqm_tb;
     for (int p = 0; p < 16; p++) begin
       if (!ports[p]) continue;
       for (int i = 0; i < 64; i++) begin
-        gcl_plan[p][i] = gcl_entry(1'(urand(0, 3) != 0), 1'(urand(0, 2) != 0), 1'(urand(0, 7) == 0), urand(0, 255));
+        bit express;
+        bit preemptable;
+        bit hold;
+        express = urand(0, 3) != 0;
+        preemptable = urand(0, 2) != 0;
+        hold = urand(0, 7) == 0;
+        gcl_plan[p][i] = gcl_entry(express, preemptable, hold, urand(0, 255));
       end
     end
   endtask
@@ -1502,7 +1516,9 @@ module cqm_tb;
     j = safe_slot(3, 40);
     $display("[%0d] frames into port 3 slot %0d until 12 cycles before its event", cycle, j);
     while (plan_event(3, j) > tod_value + 14) begin
-      enqueue_at(cycle + 1, make_desc(3, 1'(urand(0, 1)), launch_in(3, j)));
+      bit pre;
+      pre = 1'(urand(0, 1));
+      enqueue_at(cycle + 1, make_desc(3, pre, launch_in(3, j)));
       wait_cycles(1);
     end
     plan_ahead(16'h0018, 8);
@@ -1627,7 +1643,11 @@ module cqm_tb;
     e = plan_event(2, j);
     base_tx = model.tx_per_port[2];
     while (model.due_of(2, j) < 0 || model.tx_per_port[2] == base_tx) begin
-      if (enq_q.size() < 2) enqueue_at(cycle + 1, make_desc(0, 1'(urand(0, 1)), tod_value + 5000));
+      if (enq_q.size() < 2) begin
+        bit pre;
+        pre = 1'(urand(0, 1));
+        enqueue_at(cycle + 1, make_desc(0, pre, tod_value + 5000));
+      end
       wait_cycles(1);
       if (tod_value > e + 600) break;
     end
