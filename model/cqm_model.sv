@@ -877,6 +877,11 @@ package cqm_model_pkg;
         mismatch($sformatf("%s sent in cycle %0d after it was refused", frame_text(f), c));
         return;
       end
+
+      // A frame that a later frame of its list passed can only have been refused
+      if (f.must_refuse) begin
+        mismatch($sformatf("%s sent in cycle %0d after a frame behind it in list order", frame_text(f), c));
+      end
       if (f.state == F_PENDING) begin
         remove_unresolved(f.id);
         resolve_admit(f, c, f.strict);
