@@ -396,8 +396,9 @@ event armed. Owed slots are released in slot order without applying their
 gate bits again. The gates in effect are therefore those of the latest event
 taken, which may be later than the latest slot released. A port takes at most
 127 events ahead of its releases; at that count it keeps applying the due
-entry and takes the next event after a release. After a change of S the port
-re-initializes once its owed slots are released.
+entry and takes the next event after a release. A change of S takes effect
+at the first event that is released with no owed slot; until then the port
+follows its list with the old S.
 
 For an idle port, ``tx_valid`` shows the slot's first express descriptor no
 later than cycle c+8 when all of these hold: the express gate of entry N is
@@ -413,8 +414,8 @@ after another, a few cycles apart, each with its own lists and gate bits.
 After a backward step the port waits until ``tod_ns`` reaches E again, and
 frames with launch times before B are refused as late.
 
-A port initializes after a core reset, and at the release that follows a
-change of S. Its B becomes the time of day with the low S bits cleared, N
+A port initializes after a core reset, and at the first release after a
+change of S that finds no owed slot. Its B becomes the time of day with the low S bits cleared, N
 becomes bits [S+5:S] of the time of day, and entry N is read. The time of day
 used is one that the pin held in the three cycles before. Until the first
 event after a core reset both gates are closed and the hold bit is 0.
@@ -644,7 +645,7 @@ saturating at 2^32 - 1 and cleared only by a core reset.
 
 PORT_CFG writes, and how they act on frames in flight, are covered under
 "Where requests meet". A change of S shows in PORT_CFG at once and takes effect
-at the port's next release.
+at the port's next release of an event with no owed slot.
 
 AXI4-Lite behaviour
 ===================

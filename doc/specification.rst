@@ -368,16 +368,16 @@ selector has room, and their gates are not applied again. Without this, a
 closed gate whose segments filled the selector could never reopen, since the
 entry that reopens it was applied only by a release (review finding R11). The
 owed count has 7 bits; a port with 127 owed slots keeps applying its due
-entry but takes no further event until a release is made. After a change of
-S, the timer takes the due event and then waits until the owed slots are
-released before the port re-initializes.
+entry but takes no further event until a release is made. A change of S
+waits for an event that is released at once, with no owed slot, so the old
+schedule runs on while slots are owed.
 
 Events fire in slot order, one at a time per port. An offset of 2^S or more
 puts the event after the slot's own time. That is legal, and the schedule then
 runs behind the time of day.
 
-After a core reset, and at the first event after a change of S, a port
-initializes from the time of day. B is tod with its low S bits cleared (the
+After a core reset, and at the first event after a change of S that is
+released with no owed slot, a port initializes from the time of day. B is tod with its low S bits cleared (the
 start of the slot that holds the current time), N is tod[S+5:S], and entry N
 is read. Both gates are closed and hold is 0 until the first event.
 
@@ -435,9 +435,10 @@ The port enable (PORT_CFG) gates admission only. A disabled port refuses new
 frames, and its timers, releases and transmission go on, so its queued frames
 still go out.
 
-A change of S takes effect at the port's next event. The port releases slot N
-under the old width and then initializes from the time of day with the new
-width. Frames already linked stay in their words and go out when the new
+A change of S takes effect at the port's next event that is released at once
+with no owed slot. The port releases slot N under the old width and then
+initializes from the time of day with the new width. Events taken while slots
+are owed keep the old width. Frames already linked stay in their words and go out when the new
 schedule reaches each word, which can be earlier or later than their launch
 times. To change S cleanly, you disable the port, wait until its occupancy in
 PORT_STATUS is 0, write S, and enable the port after N has moved.
@@ -551,10 +552,10 @@ to the west. A mirrored register file left the router spacing errors at its
 pins, because its M4 obstruction stops 0.1 um short of the pin edge, so the
 pair does not face.
 
-The built floorplan has a die of 254.8 x 160.8 um and a core of 250.8 x 156.6
-um (aspect 1.60) at 46.1% starting utilization, sized from the first
-synthesis's area. The macros stand at these places (lower-left corners, from
-the routed layout of commit 170bf48):
+The built floorplan has a die of 256.8 x 162.0 um and a core of 252.7 x 157.7
+um (aspect 1.60) at 46% starting utilization, sized from the synthesized
+area. The macros stand at these places (lower-left corners, from the routed
+layout of commit b7cbee1):
 
 .. list-table::
    :header-rows: 1
@@ -565,16 +566,16 @@ the routed layout of commit 170bf48):
      - Windows
    * - South, y = 2.16
      - Next-pointer 0 R0 (14.05) and 1 R0 (36.41); descriptor store 0 MY
-       (44.77) and 1 R0 (75.49); descriptor store 2 MY (157.95) and 3 R0
-       (188.67); gate control list 0 MY (205.39) and 1 R0 (236.11)
+       (44.77) and 1 R0 (75.49); descriptor store 2 MY (159.89) and 3 R0
+       (190.61); gate control list 0 MY (207.33) and 1 R0 (238.05)
      - Scan pins west of 14; clock and reset pins between 92.2 and 157.9
-   * - North, y = 116.74
+   * - North, y = 117.79
      - Calendar 0 MY (16.05) and 1 R0 (46.77); calendar 2 MY (63.49) and
        3 R0 (94.21)
      - ``free_*`` at the west end, ``tod_ns`` in the middle, AXI4-Lite at
        the east end
 
-The band between the rows is 156.6 - 2 x 42.0 = 72.6 um high and holds the logic
+The band between the rows is 157.7 - 2 x 42.0 = 73.7 um high and holds the logic
 along the data flow. Admission, the free list and the list update are placed at
 the west, next to the enqueue and completion pins and to the calendar banks.
 The gate engine is placed under the ``tod_ns`` window, and the transmit selector
@@ -783,12 +784,15 @@ Limits of the design
 Status
 ======
 
-The RTL is frozen at commit c1fd585. Its synthesis at the slow corner gives
-71,808 cells, 16,902 flops and 17,935 um2 with the 12 macros (10,351 um2 of
-standard cells), with ``PREFETCH_DEPTH`` at 1. At 46% starting utilization
-and aspect 1.6 that sets a core of 250.8 x 156.6 um in a die of
-254.8 x 160.8 um. From here on an RTL change needs a reason from a report, a
-review or a failing test, written in its commit.
+The RTL was frozen at commit c1fd585, at 71,808 cells. Two later commits
+changed it for failing testbench runs, as the freeze requires: 3e6a895
+(review findings R11 and R12) and 78b9e14, which derives R11's timer from
+the owed count instead of storing it. The RTL of commit 78b9e14 synthesizes
+at the slow corner to 74,460 cells, 17,063 flops and 18,222 um2 with the 12
+macros (10,792 um2 of standard cells), with ``PREFETCH_DEPTH`` at 1. At 46%
+starting utilization and aspect 1.6 that sets a core of 252.7 x 157.7 um in
+a die of 256.8 x 162.0 um. From here on an RTL change needs a reason from a
+report, a review or a failing test, written in its commit.
 
 Figures above that name no run are planning figures. The built figures and
 the runs that made them are in the run records.

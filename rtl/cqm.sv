@@ -80,6 +80,9 @@ module cqm
   logic [1:0]          e1_bank;
   logic [7:0]          e1_row;
   logic                e1_admit;
+  logic                e1_take_head;
+  logic [9:0]          e1_head_word;
+  logic [9:0]          e1_redo_word;
   logic                e1_stall;
 
   // Free list
@@ -278,6 +281,9 @@ module cqm
     .e1_bank              (e1_bank),
     .e1_row               (e1_row),
     .e1_admit             (e1_admit),
+    .e1_take_head         (e1_take_head),
+    .e1_head_word         (e1_head_word),
+    .e1_redo_word         (e1_redo_word),
     .dwr_valid            (dwr_valid),
     .dwr_index            (dwr_index),
     .dwr_data             (dwr_data),
@@ -314,6 +320,9 @@ module cqm
     .e1_row        (e1_row),
     .e1_index      (alloc_index),
     .e1_admit      (e1_admit),
+    .e1_take_head  (e1_take_head),
+    .e1_head_word  (e1_head_word),
+    .e1_redo_word  (e1_redo_word),
     .e1_stall      (e1_stall),
     .n_slot7       (n_slot7),
     .stage_req     (stage_req),

@@ -37,6 +37,9 @@ module cqm_admit
   output logic [1:0]                          e1_bank,
   output logic [7:0]                          e1_row,
   output logic                                e1_admit,
+  output logic                                e1_take_head,
+  output logic [PORT_W+SLOT_W-1:0]            e1_head_word,
+  output logic [PORT_W+SLOT_W-1:0]            e1_redo_word,
 
   output logic                                dwr_valid,
   output logic [INDEX_W-1:0]                  dwr_index,
@@ -377,6 +380,12 @@ module cqm_admit
       end
     end
   end
+
+  // Calendar word of the frame that E1 holds next, either case, for the link
+  // unit's look-up of its live bit
+  assign e1_take_head = e1_load & head_valid;
+  assign e1_head_word = {head_port, head_slot7[SLOT_W-1:0]};
+  assign e1_redo_word = {e1_port, redo_slot7[SLOT_W-1:0]};
 
   // E1 view for the list update
   assign e1_valid = e1_valid_q;

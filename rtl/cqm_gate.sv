@@ -57,8 +57,7 @@ module cqm_gate
     ST_INIT,
     ST_ADVANCE,
     ST_FETCH,
-    ST_ARMED,
-    ST_REINIT
+    ST_ARMED
   } state_t;
 
   // Releases that a port's timer may run ahead of its releases
@@ -186,7 +185,7 @@ module cqm_gate
     for (int p = 0; p < NUM_PORTS; p++) begin
       s_eff[p]       = shift[p];
       slot_start[p]  = {start_hi[p][LAUNCH_W-SHIFT_MIN-1:0], SHIFT_MIN'(0)};
-      slot_closed[p] = state[p] == ST_INIT || state[p] == ST_ADVANCE || state[p] == ST_REINIT || due[p]
+      slot_closed[p] = state[p] == ST_INIT || state[p] == ST_ADVANCE || due[p]
                     || owed_any[p] || radv_here[p];
       n_slot7[p]     = slot7[p];
       n_slot[p]      = slot7[p][SLOT_W-1:0];
@@ -259,8 +258,7 @@ module cqm_gate
   logic [63:0]          adv_sum;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // A release re-initialises the port after a change of slot width: a direct
-  // release at once, an owed one when it is the last that the timer waits for
+  // A direct release re-initialises the port after a change of slot width
   always_comb begin
     rel_start     = '0;
     rel_shift     = '0;
@@ -269,8 +267,7 @@ module cqm_gate
     for (int p = 0; p < NUM_PORTS; p++) begin
       rel_start     = rel_start | ({START_W{rel_go[p]}} & start_hi[p]);
       rel_shift     = rel_shift | ({SHIFT_W{rel_go[p]}} & shift[p]);
-      rel_reinit    = rel_reinit | (rel_go[p] && (rel_direct[p] ? shift_changed[p]
-                                                                : state[p] == ST_REINIT && owed[p] == OWED_W'(1)));
+      rel_reinit    = rel_reinit | (rel_go[p] && rel_direct[p] && shift_changed[p]);
       rel_is_direct = rel_is_direct | (rel_go[p] && rel_direct[p]);
     end
   end
@@ -676,19 +673,14 @@ module cqm_gate
         end
 
         // Take the event ahead of its release: apply the entry, count the
-        // slot as owed, then fetch the next entry, or wait for the owed
-        // releases before re-initialising after a change of slot width
+        // slot as owed and fetch the next entry. A change of slot width waits
+        // for a direct release, so the old schedule runs on until then.
         if (ev_go[p]) begin
           gate_exp_open[p] <= pend_exp[p];
           gate_pre_open[p] <= pend_pre[p];
           gate_hold[p]     <= pend_hold[p];
-          if (shift_changed[p]) begin
-            state[p] <= ST_REINIT;
-          end
-          else begin
-            state[p]    <= ST_FETCH;
-            gcl_need[p] <= 1'b1;
-          end
+          state[p]         <= ST_FETCH;
+          gcl_need[p]      <= 1'b1;
         end
 
         if (rel_go[p]) begin
@@ -705,10 +697,6 @@ module cqm_gate
               state[p]    <= ST_ADVANCE;
               gcl_need[p] <= 1'b1;
             end
-          end
-          else if (state[p] == ST_REINIT && owed[p] == OWED_W'(1)) begin
-            state[p]     <= ST_INIT;
-            init_need[p] <= 1'b1;
           end
         end
 
@@ -743,7 +731,7 @@ module cqm_gate
           if (adv_valid && adv_port == PORT_W'(p)) begin
             start_hi[p] <= adv_sum[START_W-1:0];
           end
-          if (rel_go[p] && !(rel_direct[p] ? shift_changed[p] : state[p] == ST_REINIT && owed[p] == OWED_W'(1))) begin
+          if (rel_go[p] && !(rel_direct[p] && shift_changed[p])) begin
             slot7[p] <= slot7[p] + 1'b1;
           end
         end

@@ -16,6 +16,9 @@ module cqm_link
   input  logic [7:0]                         e1_row,
   input  logic [INDEX_W-1:0]                 e1_index,
   input  logic                               e1_admit,
+  input  logic                               e1_take_head,
+  input  logic [PORT_W+SLOT_W-1:0]           e1_head_word,
+  input  logic [PORT_W+SLOT_W-1:0]           e1_redo_word,
   output logic                               e1_stall,
 
   // Gate engine
@@ -128,6 +131,7 @@ module cqm_link
   logic                              e2_valid;
   logic                              e3_valid;
   logic                              e4_valid;
+  logic                              e4_to_cal;
   op_t                               e2_op;
   op_t                               e3_op;
   op_t                               e4_op;
@@ -208,8 +212,31 @@ module cqm_link
   // read. The slot cannot be released before the op merges (drain_busy).
   logic e1_staged;
 
+  // A word whose live bit is clear is empty and is not read. The bit is looked
+  // up a cycle ahead for both words that E1 can hold next, with this cycle's
+  // merge and stage load applied, so that the stall starts at a flop.
+  logic e1_live_q;
+  logic head_live_next;
+  logic redo_live_next;
+
+  function automatic logic live_after(input logic [WORD_W-1:0] word);
+    live_after = (live[word] || (e4_to_cal && e4_word == word)) && !(sp4_valid && sp4_word == word);
+  endfunction
+
+  assign head_live_next = live_after(e1_head_word);
+  assign redo_live_next = live_after(e1_redo_word);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      e1_live_q <= 1'b0;
+    end
+    else begin
+      e1_live_q <= e1_take_head ? head_live_next : redo_live_next;
+    end
+  end
+
   assign e1_staged    = stage_valid[e1_port] && e1_slot7 == n_slot7[e1_port];
-  assign e1_need_read = e1_valid && !e1_in_flight && !e1_staged;
+  assign e1_need_read = e1_valid && !e1_in_flight && !e1_staged && e1_live_q;
   assign e1_hold_hit  = hold_valid[e1_bank] && hold_row[e1_bank] == e1_row;
 
   // Arbitrate each bank. A holding register drains before a merge result
@@ -403,7 +430,6 @@ module cqm_link
   logic [LIST_W-1:0]  e4_new_list;
   logic [63:0]        e4_merged;
   logic               e4_link;
-  logic               e4_to_cal;
 
   assign e4_list  = e4_op.cls ? e4_base[63:32] : e4_base[31:0];
   assign e4_count = e4_list[LIST_COUNT_LSB +: COUNT_W];
