@@ -98,6 +98,10 @@ package cqm_model_pkg;
     bit [31:0] slot_entry[longint];
     longint  gate_quiet_until[16];
 
+    // Event at which a new slot width takes effect, -1 for none
+    longint  restart_slot[16];
+    int      restart_shift[16];
+
     // Frames
     cqm_frame frames[$];
     int      by_handle[int];
@@ -192,6 +196,7 @@ package cqm_model_pkg;
         cfg_shift[p] = SHIFT_RESET;
         credit_limit[p] = CREDIT_RESET;
         tracked[p] = 1'b0;
+        restart_slot[p] = -1;
         adm_def[p] = 0;
         adm_may[p] = 0;
         done_cnt[p] = 0;
@@ -313,11 +318,31 @@ package cqm_model_pkg;
           while (first > c - 8 && first > 0 && tod_at(first - 1) >= next_event[p]) first--;
           due[key(p, next_slot[p])] = c;
           due_pin[key(p, next_slot[p])] = first;
+          guard++;
+          if (next_slot[p] == restart_slot[p]) begin
+            restart(p, c);
+            continue;
+          end
           next_slot[p]++;
           next_event[p] = event_time(p, next_slot[p]);
-          guard++;
         end
       end
+    endfunction
+
+    // Take a new slot width at the event of one slot. That event must lie far
+    // enough inside a slot of the new width that the time of day of any cycle
+    // near it gives the same restart slot.
+    function void restart_at(int p, longint slot, int s);
+      restart_slot[p] = slot;
+      restart_shift[p] = s;
+    endfunction
+
+    // Release the slot under the old width, then start again from the time of day
+    function void restart(int p, longint c);
+      int s;
+      s = restart_shift[p];
+      restart_slot[p] = -1;
+      port_sync(p, s, longint'(tod_at(c) >> s));
     endfunction
 
     // Configuration write seen through its issue and response cycles

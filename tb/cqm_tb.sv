@@ -2465,52 +2465,75 @@ module cqm_tb;
 
   // Change of S on port 5 while it owes releases. A credit limit of 0 keeps
   // the frames of every slot in the selector. S moves from 8 to 10 with slots
-  // owed: the timer takes the next event, applies its gates and waits, and
-  // the port restarts from the time of day once the owed slots are released.
-  // Two frames linked beyond that event wait in their words until the new
-  // schedule reaches them.
+  // owed, and the old schedule runs on: its events are taken at their S 8
+  // times and their gates applied, while N stays on the oldest owed slot.
+  // Credit comes back just after the event of slot r-1, so the event of r is
+  // the first one released at once with no owed slot, and the port restarts
+  // there from the time of day. Two frames linked beyond r wait in their
+  // words until the new schedule reaches them.
   task automatic shift_with_owed();
     longint j;
     longint x;
+    longint r;
     longint n;
-    longint word_slot[2];
-    longint unsigned restart_at;
-    longint unsigned lo;
-    longint unsigned hi;
+    longint first;
+    longint credit_at;
     longint restart_slot;
+    longint word_slot[2];
     longint due_cycle;
+    longint last_owed;
+    int delay;
     bit [19:0] left_handle[2];
     bit [19:0] owed_handles[$];
     bit [19:0] express_handle;
     bit found;
     cqm_frame f;
 
-    // Owed slots j to x-1, then x is taken after the change. Entries j+4 and x
-    // close the express gate, and only preemptable frames wait.
+    // Owed slots from j on, x taken right after the change, and restart at r
     j = safe_slot(5, 500) + 1;
     x = j + 8;
+    r = x + 4;
+
+    // The entries of r and r+1 delay their events by whole slots, so that
+    // the event of r falls 60 ns into a slot R of 1024 ns whose entries R to
+    // R+4 are free and whose words R+1 and R+2 lie between r and the horizon.
+    // Entries R to R+4 get an offset of 224 ns, which suits both widths, so
+    // the old schedule may read them too. A restart before the event of r
+    // shows in N while the port waits for that event, and one at the event of
+    // r+1 or later finds the event of R passed, which moves N on.
+    found = 1'b0;
+    first = model.next_slot[5];
+    delay = 1;
+    while (!found && delay < 400) begin
+      found = (r + delay) % 4 == 0;
+      restart_slot = (r + delay) / 4;
+      for (int k = 0; k < 5; k++) begin
+        if (((restart_slot + k - first) % 64 + 64) % 64 <= x + 2 - first || (restart_slot + k) % 64 == r % 64 ||
+            (restart_slot + k) % 64 == (r + 1) % 64) found = 1'b0;
+      end
+      for (int k = 0; k < 2; k++) begin
+        word_slot[k] = r + 2;
+        while (word_slot[k] % 64 != (restart_slot + 1 + k) % 64) word_slot[k]++;
+        if (word_slot[k] > first + 62) found = 1'b0;
+      end
+      if (!found) delay++;
+    end
+    if (!found) model.bench_fault("no restart slot of port 5 fits between the owed slots and the horizon");
+
+    // Express gate closed at j+4 and x, hold at x+1
     gcl_plan[5][(j + 4) % 64] = gcl_entry(1'b0, 1'b1, 1'b0, 60);
     gcl_plan[5][x % 64] = gcl_entry(1'b0, 1'b1, 1'b0, 60);
-    plan_slots(16'h0020, j, x + 2);
+    gcl_plan[5][(x + 1) % 64] = gcl_entry(1'b1, 1'b1, 1'b1, 60);
+    gcl_plan[5][r % 64] = gcl_entry(1'b1, 1'b1, 1'b0, 60 + 256 * delay);
+    gcl_plan[5][(r + 1) % 64] = gcl_entry(1'b1, 1'b1, 1'b0, 60 + 256 * delay);
+    for (int k = 0; k < 5; k++) gcl_plan[5][(restart_slot + k) % 64] = gcl_entry(1'b1, 1'b1, 1'b0, 224);
+    plan_slots(16'h0020, j, r + 1);
+    plan_slots(16'h0020, restart_slot, restart_slot + 4);
     wait_gcl_written();
+    if (plan_event(5, r) >> 10 != restart_slot || plan_event(5, r) % 1024 != 60) model.bench_fault("event of the restart slot of port 5 misplaced");
 
-    // Restart 64 ns into a 1024 ns slot well after the event of x,
-    // with frames left in the old words of the restart slot's next two
-    found = 1'b0;
-    restart_at = (((plan_event(5, x) + 1400) >> 10) + 1) << 10;
-    while (!found) begin
-      found = 1'b1;
-      for (int k = 0; k < 2; k++) begin
-        word_slot[k] = x + 2;
-        while (word_slot[k] % 64 != ((restart_at >> 10) + 1 + k) % 64) word_slot[k]++;
-        if (word_slot[k] > model.next_slot[5] + 62) found = 1'b0;
-      end
-      if (!found) restart_at += 1024;
-    end
-    restart_at += 64;
-
-    $display("[%0d] S change with owed slots: port 5 credit 0, frames in slots %0d to %0d, and in %0d and %0d for the new schedule",
-             cycle, j, x, word_slot[0], word_slot[1]);
+    $display("[%0d] S change with owed slots: port 5 credit 0, frames in slots %0d to %0d, restart at the event of slot %0d, %0d slots late, into slot %0d of 1024 ns",
+             cycle, j, x, r, delay, restart_slot);
     axi_write(16'h0150, {12'b0, 4'd0, 3'b0, 5'd8, 7'b0, 1'b1});
     for (longint k = j; k <= x; k++) begin
       for (int m = 0; m < 2; m++) begin
@@ -2540,38 +2563,63 @@ module cqm_tb;
     $display("[%0d] S change with owed slots: port 5 to S 10 with slots %0d to %0d owed", cycle, n, x - 1);
     axi_write(16'h0150, {12'b0, 4'd0, 3'b0, 5'd10, 7'b0, 1'b1});
     if (tod_value >= plan_event(5, x)) model.bench_fault("PORT_CFG(5) write finished after the event it should precede");
-    while (model.due_of(5, x) < 0) wait_cycles(1);
-    model.tracked[5] = 1'b0;
+    model.restart_at(5, r, 10);
 
-    // The timer takes the event of x and then waits: two old events later
-    // the gates are still those of x, and N has not moved
-    wait_tod(plan_event(5, x + 2) + 100);
-    expect_gates(5, gcl_plan[5][x % 64], "PORT_STATUS(5) gates after the change of S, the entry of the event taken last");
-    expect_reg(16'h0154, {10'b0, 6'(n % 64), 16'b0}, 32'h003F_0000, "PORT_STATUS(5) next slot while the change of S waits");
+    // The old schedule runs on: gates of x to x+2 at their S 8 events, and N
+    // on the oldest owed slot
+    for (longint k = x; k < x + 3; k++) begin
+      while (model.due_of(5, k) < 0) wait_cycles(1);
+      wait_between_events(5);
+      expect_reg(16'h0154, {5'b0, gcl_plan[5][k % 64][29], gcl_plan[5][k % 64][30], gcl_plan[5][k % 64][31], 2'b0, 6'(n % 64), 16'b0},
+                 32'h073F_0000, $sformatf("PORT_STATUS(5) after the event of slot %0d, taken with S 8 after the change of S (gates of entry %0d, N on owed slot %0d)",
+                                         k, k % 64, n % 64));
+    end
 
-    // Entries of the new schedule, read from the restart on
-    for (int k = 0; k < 5; k++) gcl_plan[5][((restart_at >> 10) + k) % 64] = gcl_entry(1'b1, 1'b1, 1'b0, 800);
-    plan_slots(16'h0020, restart_at >> 10, (restart_at >> 10) + 4);
-    wait_gcl_written();
-    if (tod_value >= restart_at) model.bench_fault("time of day past the planned restart");
-
-    // Credits back: the owed slots and x go out in slot order, then the port restarts
-    wait_tod(restart_at);
-    lo = tod_value;
-    $display("[%0d] S change with owed slots: credit limit 15 on port 5 at %0d", cycle, lo);
+    // Credit back after the event of r-1, which is still taken as owed
+    while (model.due_of(5, r - 1) < 0 || cycle < model.due_of(5, r - 1) + 8) wait_cycles(1);
+    credit_at = cycle;
+    $display("[%0d] S change with owed slots: credit limit 15 on port 5 with slots %0d to %0d owed", cycle, n, r - 1);
     axi_write(16'h0150, {12'b0, 4'd15, 3'b0, 5'd10, 7'b0, 1'b1});
-    due_cycle = cycle + 3000;
+
+    // The owed frames go out in slot order, each once
+    due_cycle = credit_at + 2000;
     foreach (owed_handles[i]) begin
       while (model.frames[model.by_handle[int'(owed_handles[i])]].sends == 0 && cycle < due_cycle) wait_cycles(1);
     end
-    hi = tod_value + 10;
-    if ((lo >> 10) != (hi >> 10)) model.bench_fault($sformatf("restart of port 5 between %0d and %0d crosses a 1024 ns slot", lo, hi));
-    restart_slot = longint'(lo >> 10);
-    wait_cycles(20);
-    expect_reg(16'h0154, {10'b0, 6'(restart_slot % 64), 16'b0}, 32'h003F_0000, "PORT_STATUS(5) next slot after the restart with S 10");
+    last_owed = -1;
+    foreach (owed_handles[i]) begin
+      f = model.frames[model.by_handle[int'(owed_handles[i])]];
+      if (f.sends != 1) begin
+        model.mismatch($sformatf("%s of owed slot %0d sent %0d times within 2000 cycles of the credit return in cycle %0d",
+                                 model.frame_text(f), j + i / 2, f.sends, credit_at));
+      end
+      else if (f.tx_cycle < last_owed) begin
+        model.mismatch($sformatf("%s of owed slot %0d sent in cycle %0d, after a frame of a later owed slot in cycle %0d",
+                                 model.frame_text(f), j + i / 2, f.tx_cycle, last_owed));
+      end
+      else last_owed = f.tx_cycle;
+    end
+    $display("[%0d] S change with owed slots: owed frames sent in cycles %0d to %0d, event of slot %0d at %0d",
+             cycle, model.frames[model.by_handle[int'(owed_handles[0])]].tx_cycle, last_owed, r, plan_event(5, r));
+
+    // With the owed slots released, the port waits for the event of r under
+    // the old width: N on r and the gates of entry r-1
+    wait_until_cycle(last_owed + 40);
+    if (tod_value + 200 > plan_event(5, r)) begin
+      model.bench_fault($sformatf("owed frames of port 5 sent until cycle %0d, too close to the event of slot %0d for a restart there", last_owed, r));
+    end
+    expect_reg(16'h0154, {5'b0, gcl_plan[5][(r - 1) % 64][29], gcl_plan[5][(r - 1) % 64][30], gcl_plan[5][(r - 1) % 64][31], 2'b0, 6'(r % 64), 16'b0},
+               32'h073F_0000, $sformatf("PORT_STATUS(5) with the owed slots released, before the event of slot %0d (gates of entry %0d, N on slot %0d)",
+                                       r, (r - 1) % 64, r % 64));
+    while (model.due_of(5, r) < 0) wait_cycles(1);
+
+    // N restarts from the time of day with S 10
     port_shift[5] = 10;
-    model.port_sync(5, 10, restart_slot);
-    if (model.next_event[5] <= tod_value + 20) model.bench_fault("first event after the restart of port 5 too close");
+    wait_cycles(20);
+    if (model.first_slot[5] != restart_slot) model.bench_fault($sformatf("model restarted port 5 at slot %0d, planned %0d", model.first_slot[5], restart_slot));
+    expect_reg(16'h0154, {10'b0, 6'(restart_slot % 64), 16'b0}, 32'h003F_0000,
+               $sformatf("PORT_STATUS(5) next slot after the restart with S 10 at the event of slot %0d", r));
+    if (model.due_of(5, restart_slot) >= 0) model.bench_fault("first event after the restart of port 5 due before N was read");
 
     // Frames on the new schedule, with an express frame timed from its event
     express_handle = next_handle;
