@@ -95,7 +95,7 @@ run recorded in the run records (``runs/signoff_full1.rst``).
      - Separate prefetch entries per class. ``PREFETCH_DEPTH`` counts entries
        per port and class.
      - ``+test=review_hold``
-     - reopened by R11; the bench passes again with its fix
+     - reopened by R11, closed again with R11's fix
    * - R8
      - Word {2, 7} holds a live list when ``rst_n`` pulses. The SRAM is not
        cleared, so a frame enqueued after the reset is linked behind freed
@@ -136,10 +136,14 @@ run recorded in the run records (``runs/signoff_full1.rst``).
        event whose slot cannot be released at once is taken by the timer:
        its gates take effect, the slot is counted as owed and the next entry
        is read. Owed slots are released in order as the selector makes room,
-       so a closed gate now always reopens at its event.
+       so a closed gate reopens at its event while fewer than 127 slots are
+       owed (see R13). A change of S waits for an event released with no
+       owed slot, so the old schedule runs on meanwhile; the first version
+       stopped the timer after a change of S, which the bench showed could
+       stop a port whose last entry closed both gates.
      - ``+test=review_hold``, with releases 127 slots behind the events,
        and the change of S with owed slots in ``+test=review_schedules``
-     - fixed in the RTL; the bench passes with the fix
+     - fixed in the RTL
    * - R12
      - Found by the bench after the first whole run. Refused frames follow
        one another through E1 while the free index stays the same, and the
@@ -151,4 +155,30 @@ run recorded in the run records (``runs/signoff_full1.rst``).
        decision now reaches the fetch engine's bank choice, which R9's
        slack figure at the admit decision covers.
      - ``+test=refusals``
-     - fixed in the RTL; the bench passes with the fix
+     - fixed in the RTL
+   * - R13
+     - Found by the bench while testing R11's fix. A port's releases fall
+       127 slots behind its events, for example with ``hold_req`` high and a
+       preemptable frame in every slot, or after a forward step of the time
+       of day. The timer then stops at its due entry. If that entry closes
+       the gate that holds the selector's queue, nothing drains and the port
+       stops until a core reset.
+     - medium
+     - Open. The timer is derived from the 7-bit owed count, so it cannot
+       run further ahead; the remedy needs either a wider count with a
+       stored timer slot or segment queues that can be joined, and was not
+       made.
+     - A scratch variant of ``+test=review_hold``; not in the committed bench
+     - open
+   * - R14
+     - Found by the bench (workload with other seeds). E1 read the
+       calendar word of a frame even when the word's live bit was clear,
+       and a stage read that took the bank then stalled E1 for one cycle,
+       so ``enq_ready`` fell once in a window that the specification keeps
+       at one enqueue per cycle.
+     - medium
+     - The live bit of the next E1 word is looked up a cycle ahead, with
+       that cycle's merge and stage load applied; an empty word is not
+       read.
+     - ``+test=workload``; its other seeds are not in the committed bench
+     - fixed in the RTL

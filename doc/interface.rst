@@ -767,8 +767,9 @@ Where requests meet
        decided after its response use the new one. A frame decided in between
        may use either, and each decision uses one value. A disable leaves
        frames already admitted to go out. A new S applies from the port's next
-       release, and frames decided before it keep the slot computed with the
-       old S. A new credit limit applies to grants decided after the write is
+       release of an event with no owed slot, and admission keeps using the
+       old S until then. Frames decided before it keep the slot computed with
+       the old S. A new credit limit applies to grants decided after the write is
        applied.
    * - CTRL write while frames are in flight
      - As for PORT_CFG. Each decision uses one value of k.

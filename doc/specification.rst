@@ -379,7 +379,9 @@ runs behind the time of day.
 After a core reset, and at the first event after a change of S that is
 released with no owed slot, a port initializes from the time of day. B is tod with its low S bits cleared (the
 start of the slot that holds the current time), N is tod[S+5:S], and entry N
-is read. Both gates are closed and hold is 0 until the first event.
+is read. After a core reset both gates are closed and hold is 0 until the
+first event. After a change of S the gates of the event released last stay in
+effect until the first event under the new S.
 
 Transmit
 ========
@@ -552,10 +554,10 @@ to the west. A mirrored register file left the router spacing errors at its
 pins, because its M4 obstruction stops 0.1 um short of the pin edge, so the
 pair does not face.
 
-The built floorplan has a die of 256.8 x 162.0 um and a core of 252.7 x 157.7
+The built floorplan has a die of 258.1 x 162.8 um and a core of 254.0 x 158.5
 um (aspect 1.60) at 46% starting utilization, sized from the synthesized
 area. The macros stand at these places (lower-left corners, from the routed
-layout of commit b7cbee1):
+layout of commit 5095eca):
 
 .. list-table::
    :header-rows: 1
@@ -566,16 +568,16 @@ layout of commit b7cbee1):
      - Windows
    * - South, y = 2.16
      - Next-pointer 0 R0 (14.05) and 1 R0 (36.41); descriptor store 0 MY
-       (44.77) and 1 R0 (75.49); descriptor store 2 MY (159.89) and 3 R0
-       (190.61); gate control list 0 MY (207.33) and 1 R0 (238.05)
+       (44.77) and 1 R0 (75.49); descriptor store 2 MY (161.19) and 3 R0
+       (191.91); gate control list 0 MY (208.63) and 1 R0 (239.35)
      - Scan pins west of 14; clock and reset pins between 92.2 and 157.9
-   * - North, y = 117.79
+   * - North, y = 118.61
      - Calendar 0 MY (16.05) and 1 R0 (46.77); calendar 2 MY (63.49) and
        3 R0 (94.21)
      - ``free_*`` at the west end, ``tod_ns`` in the middle, AXI4-Lite at
        the east end
 
-The band between the rows is 157.7 - 2 x 42.0 = 73.7 um high and holds the logic
+The band between the rows is 158.5 - 2 x 42.0 = 74.5 um high and holds the logic
 along the data flow. Admission, the free list and the list update are placed at
 the west, next to the enqueue and completion pins and to the calendar banks.
 The gate engine is placed under the ``tod_ns`` window, and the transmit selector
@@ -784,15 +786,15 @@ Limits of the design
 Status
 ======
 
-The RTL was frozen at commit c1fd585, at 71,808 cells. Two later commits
-changed it for failing testbench runs, as the freeze requires: 3e6a895
-(review findings R11 and R12) and 78b9e14, which derives R11's timer from
-the owed count instead of storing it. The RTL of commit 78b9e14 synthesizes
-at the slow corner to 74,460 cells, 17,063 flops and 18,222 um2 with the 12
-macros (10,792 um2 of standard cells), with ``PREFETCH_DEPTH`` at 1. At 46%
-starting utilization and aspect 1.6 that sets a core of 252.7 x 157.7 um in
-a die of 256.8 x 162.0 um. From here on an RTL change needs a reason from a
-report, a review or a failing test, written in its commit.
+The RTL was frozen at commit c1fd585, at 71,808 cells. Later commits changed
+it for failing testbench runs and review findings R11, R12 and R14, as the
+freeze requires: 3e6a895, 78b9e14 and 5095eca. The RTL of commit 5095eca
+synthesizes at the slow corner to 75,261 cells, 17,064 flops and 18,406 um2
+with the 12 macros (10,976 um2 of standard cells), with ``PREFETCH_DEPTH`` at
+1. At 46% starting utilization and aspect 1.6 that sets a core of
+254.0 x 158.5 um in a die of 258.1 x 162.8 um. From here on an RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit.
 
 Figures above that name no run are planning figures. The built figures and
 the runs that made them are in the run records.

@@ -88,5 +88,45 @@ uncertainty; area is standard-cell area.
      - 0
      - 83,378, 12,766 um2
      - ``signoff_full1.rst``
+   * - Owed releases (R11, R12)
+     - 3e6a895
+     - Detailed route, GDS
+     - +33.9 ps
+     - 0
+     - +5.2 ps
+     - 2
+     - 0
+     - 91,140, 13,859 um2
+     - ``gate_owed.rst``
+   * - Timer from the owed count
+     - 78b9e14
+     - Detailed route, GDS
+     - +7.1 ps
+     - 0
+     - -1.4 ps
+     - 3
+     - 0
+     - 85,604, 12,981 um2
+     - ``gate_owed.rst``
+   * - Routed timing ECO
+     - b7cbee1
+     - ECO, GDS
+     - +16.1 ps
+     - 0
+     - +9.6 ps
+     - 3
+     - 0
+     - 85,780, 12,991 um2
+     - ``gate_owed.rst``
+   * - Scan join fixed, empty words not read
+     - 5095eca
+     - Detailed route, GDS
+     - +19.4 ps
+     - 0
+     - +7.2 ps
+     - 0
+     - 0
+     - 87,134, 13,205 um2
+     - ``gate_owed.rst``
 
 The bench's first runs are in ``bench_first.rst``.
