@@ -54,7 +54,18 @@ foreach net [[ord::get_db_block] getNets] {
 if { $routed > 0 } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  set parasitics "extracted from $routed routed nets"
+
+  # Hand the extracted parasitics to the timer through a SPEF file, since extraction alone annotates no net
+  set spef_file [file join [file dirname [file normalize $layout_def]] [file rootname [file tail $layout_def]].$corner.spef]
+  write_spef $spef_file
+  read_spef $spef_file
+  file delete $spef_file
+  with_output_to_variable annotation { report_parasitic_annotation }
+  if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated > 0.01 * $routed } {
+    puts "read_layout: FAIL extracted parasitics reach the timer on too few nets: $annotation"
+    exit 1
+  }
+  set parasitics "extracted from $routed routed nets, $unannotated drivers unannotated"
 } else {
   set ::env(PLATFORM_DIR) $platform_dir
   source $root/flow/parasitics.tcl
