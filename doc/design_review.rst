@@ -114,7 +114,11 @@ run recorded in the run records (``runs/signoff_full1.rst``).
        count, so the change adds one OR. Revision A keeps at least 60 ps at
        the admit decision.
      - Slack at the admit decision in the placed and routed run records
-     - closed, 124.1 ps on the routed layout
+       (``scripts/admit_slack.tcl``)
+     - open: 47.7 ps on the routed layout of commit 5095eca, read with
+       extracted parasitics; the earlier 124.1 ps was read without wire
+       parasitics. Synthesis folds the occupancy select behind the decision
+       into an 11-bit adder.
    * - R10
      - The macros' pins give 1,796 wrapper flops, not 800, which moves
        utilization to 47% on the first outline.

@@ -118,6 +118,16 @@ uncertainty; area is standard-cell area.
      - 0
      - 85,780, 12,991 um2
      - ``gate_owed.rst``
+   * - Inferred clock gates, hub tree (not merged)
+     - 74e162f, branch idle-power
+     - Detailed route, GDS
+     - +30.8 ps
+     - 0
+     - +0.7 ps
+     - 7
+     - 0
+     - 85,124, 13,408 um2
+     - ``clock_gating_trial.rst``
    * - Scan join fixed, empty words not read
      - 5095eca
      - Detailed route, GDS
