@@ -138,5 +138,15 @@ uncertainty; area is standard-cell area.
      - 0
      - 87,134, 13,205 um2
      - ``gate_owed.rst``
+   * - Second whole sign-off
+     - d2ebfc7, layout 5095eca
+     - Whole run, SIGNOFF FAIL (mutants), recorded
+     - +31.0 ps
+     - 0
+     - +6.3 ps
+     - 0
+     - 0
+     - 87,134, 13,205 um2
+     - ``signoff_full2.rst``
 
 The bench's first runs are in ``bench_first.rst``.
