@@ -15,44 +15,49 @@ registers are in [doc/interface.rst](doc/interface.rst), the review findings in
 
 ## Status
 
-The design is **not signed off**. The first whole `signoff run` (commit
-a75ba22, layout of commit 170bf48, 60 minutes) ended SIGNOFF FAIL with 25
-checks passed: bench, coverage, gate-level simulation, equivalence, routing,
-DRC, LVS, power, IR drop, slack in both modes at every corner, clocks and
-electrical rules all pass. It failed four: mutants (20 of 30 caught, 85%
-needed), structure and SDC (both since answered in the configuration, with
-reasons) and the run record (no recorded run yet). Two targets that the
-command does not measure are missed: idle power and the balance of the two
-clock trees. Every miss stands in `signoff/pending` with its figure.
+The design is **not signed off**. The second whole `signoff run` (HEAD at
+commit d2ebfc7, layout of commit 5095eca, recorded in `runs/signoff.csv`)
+passed 27 checks and failed one: mutants, 24 of 30 caught against 26. Bench,
+coverage, gate-level simulation and equivalence of the routed netlist, DRC,
+LVS, power, IR drop, slack in both modes at every corner, clocks, SDC and
+electrical rules all pass. With the mutant row now in `signoff/pending` the
+same results read SIGNOFF OPEN, not PASS. Three targets that the command
+does not measure are open too: idle power, the admission reserve of review
+finding R9, and review finding R13. Every open item stands in
+`signoff/pending` with its figure; `runs/signoff_full2.rst` has the run.
 
-The RTL is frozen at commit c1fd585 (see the specification's Status section):
-71,808 cells and 12 macros after synthesis, 12,766 um2 of standard cells in a
-core of 250.8 x 156.6 um. It is about 44% above the planned 50,000 cells at
-the smallest prefetch depth; `runs/synthesis_first.rst` gives the cause.
-The two late changes (guaranteed minimum, launch-miss flag) are not started.
+The RTL was frozen at commit c1fd585 and changed since for failing bench runs
+and review findings R11, R12 and R14 (commits 3e6a895, 78b9e14 and 5095eca,
+each with its reason). At commit 5095eca it synthesizes to 75,261 cells and
+12 macros, 10,976 um2 of standard cells, in a core of 254.0 x 158.5 um at
+46% starting utilization. It is about 50% above the planned 50,000 cells;
+`runs/synthesis_first.rst` gives the cause. The guaranteed minimum, the
+launch-miss flag and revision B are not started.
 
 ## Targets and results
 
+Figures are from the second whole run (layout of commit 5095eca) unless the
+row names another run.
+
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Core clock 937.5 MHz, SS 0.63 V 100 C, 5% OCV, 32 ps uncertainty | setup >= 0 | +39.2 ps | whole run, a75ba22 |
-| Hold at FF, 8 ps uncertainty | hold >= 0 | +9.0 ps | whole run, a75ba22 |
-| AXI4-Lite clock 468.75 MHz, related to the core clock | timed together | met in the same run | whole run, a75ba22 |
-| Scan shift at 100 MHz, 16 chains | every chain shifts | 16 chains of 1,056 to 1,057 flops pass | `make scan-shift`, layout 170bf48 |
-| Port budgets from the mean clock arrival | as the limits | met; port skew 13.2 ps | whole run, a75ba22 |
-| Aspect 1.6:1, 46% starting utilization | 1.6, 46% | 1.60, 46.1%; 52.2% routed | `make check-floorplan`, 170bf48 |
-| Pin edges as planned | west, east, north, south | as planned | `make check-floorplan`, 170bf48 |
-| Routing M1 to M7 | no layer above M7 | M2 to M7 used | whole run, a75ba22 |
-| SLVT share | at most 32% of cells | 0.8% routed (4.4% synthesized) | stage report, 170bf48 |
-| Static IR drop per rail | at most 2% | 0.99% | whole run, a75ba22 |
-| Idle standard-cell power | at most 16% of full load | **86.1% (missed)** | `make idle-power`, layout 170bf48 |
-| Clock trees balanced to one mean | within 30 ps | **42.8 ps (missed)** at SS; 27.2 ps at FF | `make clock-balance`, 170bf48 |
-| Enqueue and transmit per cycle | 1.0 each | 1.0 and 1.0 | bench workload, whole run, a75ba22 |
-| Release of an idle port | at most 8 cycles | 7 cycles | bench, whole run, a75ba22 |
-| Admission in one cycle, slack kept for the late change | 60 ps at the admit decision | 124.1 ps | `scripts/admit_slack.tcl`, layout 170bf48 |
-| Size | about 50,000 cells, 12 macros | 71,808 cells, 12 macros | `make synth`, c1fd585 |
-| Coverage | 90% of lines and branches | 99.4% and 99.0% | `--only coverage`, testbench of 67910c6 (99.2% and 98.7% in the whole run) |
-| Mutants | 26 of 30, 14 of 20 in control | **24 of 30 (missed)**, 16 of 20 | `--only mutants` on the testbench of 67910c6 (20 of 30 in the whole run) |
+| Core clock 937.5 MHz, SS 0.63 V 100 C, 5% OCV, 32 ps uncertainty | setup >= 0 | +31.0 ps | whole run, 5095eca |
+| Hold at FF, 8 ps uncertainty | hold >= 0 | +6.3 ps | whole run, 5095eca |
+| AXI4-Lite clock 468.75 MHz, related to the core clock | timed together | met in the same run | whole run, 5095eca |
+| Scan shift at 100 MHz, 16 chains | every chain shifts | 16 chains pass | `make scan-shift`, 5095eca |
+| Port budgets from the mean clock arrival | as the limits | met; port skew 13.3 ps | whole run, 5095eca |
+| Aspect 1.6:1, 46% starting utilization | 1.6, 46% | 1.60, 46%; 52.0% routed | whole run, 5095eca |
+| Routing M1 to M7 | no layer above M7 | M2 to M7 used, 0 router violations | whole run, 5095eca |
+| SLVT share | at most 32% of cells | 4.2% routed (6.8% synthesized) | stage report, 5095eca |
+| Static IR drop per rail | at most 2% | 1.10% | whole run, 5095eca |
+| Idle standard-cell power | at most 16% of full load | **82.05% (missed)**; 50.1% on a trial with inferred clock gates | `make idle-power`, 5095eca; `runs/clock_gating_trial.rst` |
+| Clock trees balanced to one mean | within 30 ps | 7.6 ps at SS, 8.7 ps at FF | `make clock-balance`, 5095eca |
+| Enqueue and transmit per cycle | 1.0 each | 1.0 and 1.0 | bench workload, whole run |
+| Release of an idle port | at most 8 cycles | 7 cycles | bench, whole run |
+| Admission in one cycle, 60 ps kept for the late change (R9) | 60 ps at the admit decision | **47.7 ps (missed)** | `scripts/admit_slack.tcl`, 5095eca |
+| Size | about 50,000 cells, 12 macros | 75,261 cells, 12 macros | `make synth`, 5095eca |
+| Coverage | 90% of lines and branches | 99.58% and 99.19% | whole run |
+| Mutants | 26 of 30, 14 of 20 in control | **24 of 30 (missed)**, 16 of 20 | whole run |
 
 ## Building
 
@@ -70,5 +75,6 @@ cache folder; the Makefile creates what it needs.
 | `make views` | Hand-off views in `build/cqm/views/`: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC |
 | `make signoff` | Everything from a clean checkout, then `signoff run signoff/cqm.toml` and the project's own checks |
 | `make checks` | The project's own checks: four-state reset, scan shift, idle power, clock balance |
+| `make eco` | Timing repair on the routed layout: extraction, setup sizing and hold buffers, routing of the touched nets again |
 
 Open items stand in [signoff/pending](signoff/pending) with their figures.
