@@ -1133,6 +1133,7 @@ module cqm_tb;
   // window measures the transmit side at saturation.
   task automatic test_workload();
     longint unsigned wrap_point;
+    int held_ports[2] = '{5, 13};
     wrap_point = 64'h0000_0140_0000_0000 - 64'd6000;
     plan_open(16'hFFFF, 9);
 
@@ -1168,13 +1169,17 @@ module cqm_tb;
     window_on = 1'b1;
     wait_cycles(1000);
 
-    // A preempted frame of port 5 whose resume waits 1500 cycles under hold_req
-    force_preempt = 5;
-    while (force_preempt >= 0) wait_cycles(1);
-    hold_next[5] = 1'b1;
-    $display("[%0d] port 5 preempted, hold_req[5] high for 1500 cycles", cycle);
+    // Preempted frames of ports 5 and 13 whose resumes wait 1500 cycles
+    // under hold_req. A resume that has been fetched takes no further reads,
+    // so the other ports keep one grant per cycle.
+    foreach (held_ports[i]) begin
+      force_preempt = held_ports[i];
+      while (force_preempt >= 0) wait_cycles(1);
+      hold_next[held_ports[i]] = 1'b1;
+      $display("[%0d] port %0d preempted, hold_req[%0d] high for 1500 cycles", cycle, held_ports[i], held_ports[i]);
+    end
     wait_cycles(1500);
-    hold_next[5] = 1'b0;
+    hold_next = '0;
     wait_cycles(4700);
     window_on = 1'b0;
     $display("FIGURE workload_end_ns %0d", longint'($realtime));
