@@ -1529,6 +1529,70 @@ module cqm_tb;
     plan_ahead(16'h0018, 8);
     drain(4000);
     check_counters();
+    released_word_stall();
+  endtask
+
+  // Bank of a calendar word
+  function automatic int word_bank(int p, longint slot);
+    return int'((slot & 3) ^ (p & 3) ^ (p >> 2) ^ ((slot >> 2) & 3));
+  endfunction
+
+  // Frames for the word that port 3 released last (slot n + 64), while the
+  // staging of slot n + 1 waits for the same bank. A stream of frames to a
+  // third word of that bank keeps a merge arriving at the bank's holding
+  // register in every cycle, so the stage read of word n + 1 is held off and
+  // every later frame for word n that needs a read stalls in E1. The list
+  // that the first of them started must keep its frames. The other ports move
+  // to S 24, so that no other port stages a word meanwhile.
+  task automatic released_word_stall();
+    longint n;
+    longint m;
+    longint due_cycle;
+    int extra;
+    bit [19:0] first_handle[2];
+    cqm_frame f;
+
+    $display("[%0d] other ports to S 24, frames for port 3 words just released", cycle);
+    for (int p = 0; p < 16; p++) begin
+      if (p == 3) continue;
+      model.tracked[p] = 1'b0;
+      port_shift[p] = 24;
+      axi_write(16'h0100 + 16'(p * 16), {12'b0, 4'd15, 3'b0, 5'd24, 7'b0, 1'b0});
+    end
+    wait_cycles(800);
+
+    for (int round = 0; round < 2; round++) begin
+      n = safe_slot(3, 300);
+      while (n % 8 != 7) n++;
+      m = n + 17;
+      if (word_bank(3, n) != word_bank(3, n + 1) || word_bank(3, m) != word_bank(3, n)) model.bench_fault("words of port 3 not in one bank");
+      while (plan_event(3, n) > tod_value + 30) wait_cycles(1);
+      $display("[%0d] port 3 round %0d: slot %0d released with frames streaming to slot %0d, then frames for slot %0d (bank %0d)",
+               cycle, round, n, m, n + 64, word_bank(3, n));
+
+      // Stream to slot m through the event, then one frame in six for slot n + 64
+      extra = 0;
+      first_handle[round] = 20'h0;
+      while (extra < 5) begin
+        due_cycle = model.due_of(3, n);
+        if (due_cycle >= 0 && cycle >= due_cycle + 4 && (cycle - due_cycle) % 6 == 4) begin
+          if (extra == 0) first_handle[round] = next_handle;
+          enqueue_at(cycle + 1, make_desc(3, 1'b0, launch_in(3, n + 64)));
+          extra++;
+        end
+        else enqueue_at(cycle + 1, make_desc(3, 1'(urand(0, 1)), launch_in(3, m)));
+        wait_cycles(1);
+      end
+      wait_cycles(300);
+      if (!model.by_handle.exists(int'(first_handle[round]))) model.bench_fault("first frame for the released word not seen");
+      else begin
+        f = model.frames[model.by_handle[int'(first_handle[round])]];
+        if (f.state == F_REFUSED) model.bench_fault($sformatf("%s refused, so the released word stays empty", model.frame_text(f)));
+      end
+    end
+    plan_ahead(16'h0008, 70);
+    drain(20000);
+    check_counters();
   endtask
 
   // Every refusal reason, the horizon edges and the exact threshold
@@ -2710,7 +2774,7 @@ module cqm_tb;
         test_release_latency();
       end
       "same_list": begin
-        watchdog_cycles = 16000;
+        watchdog_cycles = 40000;
         test_same_list();
       end
       "refusals": begin
