@@ -93,3 +93,11 @@ layout: idle power 82.05% of full load against 16% (missed), clock balance
 7.6 ps at SS and 8.7 ps at FF (met), scan shift through 16 chains (passes),
 four-state reset on RTL, synthesized and routed netlists (passes), and the
 admission slack of review finding R9, 47.7 ps against 60 ps (missed).
+
+After the run, two bench checks (commits a48d8d7 and 7b319a0) catch the
+stage-load term and the resume request: a run of lock, design, bench, coverage
+and mutants on the RTL of commit 5095eca then caught 26 of 30 and 16 of 20,
+and the mutant row left ``signoff/pending``. The other four survivors change
+nothing that an output shows: an address bit that the memory ignores while
+idle, a reset value overwritten in the first cycle, a read that nothing uses,
+and a timer term whose cycle never meets a read.
