@@ -21,10 +21,11 @@ passed 27 checks and failed one: mutants, 24 of 30 caught against 26. Bench,
 coverage, gate-level simulation and equivalence of the routed netlist, DRC,
 LVS, power, IR drop, slack in both modes at every corner, clocks, SDC and
 electrical rules all pass. Two bench checks added after it (commits a48d8d7
-and 7b319a0) catch 26 of 30 in a run of lock, design, bench, coverage and
-mutants (26 of 30 and 16 of 20); no whole run has been made since. Three targets that the command
-does not measure are open too: idle power, the admission reserve of review
-finding R9, and review finding R13. Every open item stands in
+and 7b319a0) bring mutants to 26 of 30 and 16 of 20 in a run of lock,
+design, bench, coverage and mutants, so nothing that the command judged is
+open; no whole run has been made since, so no SIGNOFF PASS exists. Three
+targets that the command does not measure are open: idle power, the
+admission reserve of review finding R9, and review finding R13. Every open item stands in
 `signoff/pending` with its figure; `runs/signoff_full2.rst` has the run.
 
 The RTL was frozen at commit c1fd585 and changed since for failing bench runs
