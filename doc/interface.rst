@@ -270,7 +270,7 @@ Every field is listed from the most significant bit down.
    * - 66:64
      - Traffic class
    * - 63:50
-     - Length
+     - Length, the frame's whole length also in a resumed grant
    * - 49:30
      - Buffer handle
    * - 29:20
@@ -280,7 +280,8 @@ Every field is listed from the most significant bit down.
    * - 18
      - Generation, echoed in the completion
    * - 17:0
-     - Launch time bits 17:0
+     - Launch time bits 17:0. In a resumed grant, bits 13:0 carry the bytes
+       sent before the preemption and bits 17:14 are 0.
 
 .. list-table:: ``cpl_data[31:0]``
    :header-rows: 1
@@ -437,9 +438,18 @@ from its grant until a done completion for it is applied.
 Credits
 -------
 
-Each port has a count of outstanding descriptors, from 0 to 15. A port has
-credit while its count is below its credit limit in PORT_CFG. Let g be 1 when
-a grant of the port is decided in a cycle, and r be 1 when the port's
+Each port has a count of outstanding descriptors, from 0 to 15. The last
+credit of a port is kept for express frames. An express descriptor may be
+granted while the count is below the port's credit limit in PORT_CFG, and a
+preemptable descriptor that is not a resume only while the count is at least
+two below the limit. Preemptable frames that wait in the MAC, for example
+under ``hold_req``, therefore never take the credit that an express frame
+needs to reach the MAC and preempt them. With a limit of 1 only express
+descriptors are granted. A resumed grant needs no credit and takes none,
+because the preempted frame keeps the credit of its first grant.
+
+Let g be 1 when a grant that takes a credit (express, or preemptable and not
+a resume) is decided for the port in a cycle, and r be 1 when the port's
 ``crd_return`` bit was high at the pin in the cycle before. At the end of the
 cycle the count becomes count + 1 - r when g is 1, and max(count - r, 0) when
 g is 0. A return that finds the count at 0 without a grant is lost.
@@ -468,9 +478,36 @@ A preempted completion that passes the check below stores its index and bytes
 sent as the port's resume state and sets the port's resume flag. The index
 stays in flight. While the flag is set, the port's next preemptable grant sends
 that descriptor again with the resume bit 1, ahead of every other preemptable
-descriptor of the port, and clears the flag. A resumed grant takes a credit
-like any other. A later preempted completion of the same index sets the state
-again.
+descriptor of the port, and clears the flag. The resumed grant carries the
+stored bytes sent in ``tx_desc`` bits 13:0 and the frame's whole length, so
+the MAC restarts the frame at that byte. It takes no credit. A later
+preempted completion of the same index sets the state again, and its bytes
+sent count from the start of the frame.
+
+A port holds one resume state, which is enough because the MAC keeps the
+rules below. A preempted completion of another index while the flag is set
+breaks them. The block then stores the newer state, and the frame held
+before stays in flight until a core reset.
+
+What the MAC must do
+--------------------
+
+The block relies on these rules at the MAC side of each port:
+
+* The MAC queue of a port holds at least as many descriptors as the port's
+  credit limit. Preemptable traffic needs a limit of at least 2.
+* Every ``tx_valid`` is a grant that the MAC takes, including one shown in the
+  first cycles of a core reset (see Resets).
+* The MAC returns one credit for each grant that took one, once the frame
+  can no longer be preempted: when its transmission has ended as done, or
+  earlier for a frame that it will not preempt. A preempted frame therefore
+  keeps its credit until the end of its resumed transmission.
+* After preempting a frame, the MAC starts no other preemptable frame of the
+  port until that frame's resumed grant has arrived and the frame has been
+  finished, as frame preemption requires. Preemptable descriptors granted in
+  the meantime, including one granted before the block has applied the
+  preempted completion, wait in the MAC queue. Express frames go on.
+* The bytes sent of a preempted completion count from the start of the frame.
 
 Completions
 ===========
@@ -608,7 +645,8 @@ saturating at 2^32 - 1 and cleared only by a core reset.
        stores 24.
    * - PORT_CFG
      - 19:16
-     - Credit limit, reset 4. A limit of 0 stops the port's grants.
+     - Credit limit, reset 4. A limit of 0 stops the port's grants, and a
+       limit of 1 lets only express descriptors through.
    * - PORT_CFG
      - 27:24
      - Guaranteed minimum, reading 0 in revision A
@@ -691,7 +729,11 @@ returning the buffers of queued frames, sets F to 1024, clears occupancy, the
 in-flight bitmap and the resume state, closes every gate, returns every
 register in the core to its reset value and clears the six counters. The gate
 control list keeps its contents. Credit counts are kept, and returns are
-counted during the reset.
+counted during the reset. A grant shown on ``tx_valid`` in cycles r to r+2 was
+counted when it was decided, so the MAC takes it and later returns its credit
+like any other. No grant is counted that does not show on ``tx_valid``. The
+count therefore matches the MAC queue through the reset, whatever the MAC
+returns while it lasts.
 
 Let ``rst_n`` be high at the pin first in cycle r'. The generation bit is
 inverted, and grants after the reset carry the new value. ``enq_ready`` and
@@ -777,6 +819,11 @@ Where requests meet
      - A return at the pin in the cycle ``tx_valid`` shows a grant of the same
        port is counted two cycles later, after that grant. Both are counted,
        by the rule under Credits.
+   * - Preempted completion and a preemptable grant of the same port
+     - A preemptable grant decided before the completion is applied (cycle
+       t+2) goes out and waits in the MAC queue until the preempted frame is
+       finished. From cycle t+3 on the port's next preemptable grant is the
+       resume.
    * - ``hold_req`` rising in the cycle of a grant
      - A preemptable grant of the port shown in that cycle (t) or the next
        (t+1) goes out. None is shown from cycle t+2 on.

@@ -393,13 +393,25 @@ class descriptors go in list order and lists in release order.
 
 Credits are counted per port as outstanding descriptors. A grant adds one and
 each cycle with the port's ``crd_return`` bit high takes one away, never below
-0. A port is granted only while its count is below its credit limit in
-PORT_CFG.
+0. An express descriptor is granted while the count is below the credit limit
+in PORT_CFG, and a new preemptable descriptor only while it is at least two
+below. The last credit is kept for express because preemptable frames held in
+the MAC by ``hold_req`` keep their credits. Had they taken all of them, an
+express frame could not reach the MAC to preempt them (case C3 of the design
+review). Both compares are made a cycle ahead for both outcomes of the grant,
+so the grant still sees only flops.
 
 A preempted completion stores the descriptor index and the bytes sent as the
 port's resume state, and the index stays in flight. The port's next
 preemptable grant sends that descriptor again with the resume bit set, ahead
-of any other preemptable descriptor of the port.
+of any other preemptable descriptor of the port. The resumed grant carries the
+bytes sent in the low launch time bits, which a resumed frame has no use for,
+so the MAC is told where to restart (C6). It needs no credit, because the
+preempted frame keeps its own until it is finished. One resume state per port
+is enough only because the MAC starts no other preemptable frame of the port
+while one is preempted, as frame preemption requires. A resume grant that
+needed a credit could then wait for ever behind preemptable frames that the
+MAC holds for it (C2). The interface document lists what the MAC must do.
 
 Each grant carries a generation bit, which the completion echoes. The bit is
 inverted at the end of each core reset. A completion is acted on only when its
@@ -419,7 +431,10 @@ returns the registers to their reset values. The live bitmap is in flops and
 clears in one cycle, so the calendar SRAM needs no clearing pass. The gate
 control list is an SRAM and keeps its contents. The credit counters are kept,
 and returns are still counted during the reset, so no port overfills the MAC's
-queue and no port is left without credit. The buffers of frames that were
+queue and no port is left without credit. The counters are loaded only while
+both resets are low. The grant is gated by the selector's own reset copy, and
+so is the ``tx_valid`` flop a cycle later, so every grant that was counted
+shows on ``tx_valid`` and none is cancelled on its way to the MAC (C4). The buffers of frames that were
 queued are not returned on ``free_*``. The generation bit is inverted when the
 reset ends. While the reset lasts, and for a few cycles after it, the ready
 outputs are low.
@@ -744,11 +759,44 @@ stay fixed. Revision A keeps room for both.
      - PORT_CFG bits [27:24] read 0. The loop form takes the term as one OR,
        and 60 ps are kept at the admit decision.
    * - Launch-miss flag
-     - A write-one-to-clear flag that records the number of the first port to
-       grant a frame after its launch time. It belongs to revision B.
-     - LAUNCH_MISS reads 0. The stored and transmit descriptors carry launch
-       time bits for the compare, which takes the time of day from the gate
-       engine's distribution stage.
+     - A write-one-to-clear flag that records the number of the first port
+       that misses a launch. A port misses a launch when a gate event of the
+       port is taken while a frame released by an earlier event is still not
+       granted. It belongs to revision B.
+     - LAUNCH_MISS reads 0. The test uses the selector's per-port signal that
+       its transmit lists, prefetch or resume state hold a descriptor, and the
+       gate engine's event strobe, both of which exist in revision A.
+
+The launch-miss rule does not compare launch times. The transmit descriptor
+carries only 18 bits of launch time, 262 us, while a slot can last 2^24 ns,
+16.8 ms, so a compare at the grant would take early frames for late ones
+once S is above 17 (C5). The stored bits above 17 have no reader in
+revision A and are removed by synthesis from the prefetch entries.
+Restoring them would take 9 flops in each of the 32 entries at a depth of 1,
+288 flops before any compare, against the 300 instances that the change may
+add. A frame that is still waiting at the next event of its port has
+missed its slot's window, whatever S is, and the test needs no new state
+per frame.
+
+.. list-table:: Tests planned for revision B
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Expected
+   * - S = 20, an express frame released at the slot start with a launch
+       time 200 us later, granted at once
+     - No miss
+   * - A preemptable frame held by ``hold_req`` across the next event of its
+       port, on port 9
+     - Flag set with port 9 at that event
+   * - Misses on ports 3 and 12 in turn, then a write of 1 to the flag
+     - Port 3 recorded until the write, then the next miss is recorded
+   * - A miss in the cycle of the write that clears the flag
+     - The flag stays set and records that port
+   * - Frames granted before their port's next event on every port under
+       the workload
+     - No miss
 
 New flops join the register file's leaf clock gate and an existing scan
 chain, so that gate and one chain are left short by about 70 flops. The
