@@ -638,25 +638,33 @@ module cqm_txsel
     localparam int EXP = 2 * p;
     localparam int PRE = 2 * p + 1;
 
-    // Count outstanding credits, comparing ahead for both grant outcomes
+    // Count outstanding credits, comparing ahead for both grant outcomes.
+    // A new preemptable grant leaves the last credit to express, and a
+    // resumed grant takes none, since its frame still holds its first one.
     logic [CREDIT_W-1:0] count_q;
     logic                ok_q;
+    logic                ok_pre_q;
+    logic                credit_taken;
     logic [CREDIT_W:0]   if_grant;
     logic [CREDIT_W:0]   if_idle;
 
-    assign if_grant = crd_q[p] ? {1'b0, count_q} : {1'b0, count_q} + (CREDIT_W+1)'(1);
-    assign if_idle  = (crd_q[p] && count_q != '0) ? {1'b0, count_q} - (CREDIT_W+1)'(1) : {1'b0, count_q};
+    assign credit_taken = grant[p] & ~take_res[p];
+    assign if_grant     = crd_q[p] ? {1'b0, count_q} : {1'b0, count_q} + (CREDIT_W+1)'(1);
+    assign if_idle      = (crd_q[p] && count_q != '0) ? {1'b0, count_q} - (CREDIT_W+1)'(1) : {1'b0, count_q};
 
     always_ff @(posedge clk) begin
       if (!rst_both_n) begin
-        count_q <= '0;
-        ok_q    <= 1'b0;
-      end else if (grant[p]) begin
-        count_q <= if_grant[CREDIT_W-1:0];
-        ok_q    <= if_grant < {1'b0, cfg_credit_limit[p]};
+        count_q  <= '0;
+        ok_q     <= 1'b0;
+        ok_pre_q <= 1'b0;
+      end else if (credit_taken) begin
+        count_q  <= if_grant[CREDIT_W-1:0];
+        ok_q     <= if_grant < {1'b0, cfg_credit_limit[p]};
+        ok_pre_q <= if_grant + (CREDIT_W+1)'(1) < {1'b0, cfg_credit_limit[p]};
       end else begin
-        count_q <= if_idle[CREDIT_W-1:0];
-        ok_q    <= if_idle < {1'b0, cfg_credit_limit[p]};
+        count_q  <= if_idle[CREDIT_W-1:0];
+        ok_q     <= if_idle < {1'b0, cfg_credit_limit[p]};
+        ok_pre_q <= if_idle + (CREDIT_W+1)'(1) < {1'b0, cfg_credit_limit[p]};
       end
     end
 
@@ -727,23 +735,24 @@ module cqm_txsel
 
     // Qualify the classes
     // A pending resume keeps the port's other preemptable entries back.
-    logic exp_elig;
+    logic exp_go;
     logic pre_open;
-    logic pre_elig;
+    logic pre_go;
 
-    assign exp_elig    = list_avail[EXP] & gate_exp_open[p];
+    assign exp_go      = list_avail[EXP] & gate_exp_open[p] & ok_q;
     assign pre_open    = gate_pre_open[p] & ~hold_q[p] & ~gate_hold[p];
-    assign pre_elig    = pre_open & (pending_q ? fetched_q : list_avail[PRE]);
-    assign port_req[p] = rst_n & ok_q & (exp_elig | pre_elig);
-    assign take_exp[p] = exp_elig;
-    assign take_res[p] = ~exp_elig & pending_q;
+    assign pre_go      = pre_open & (pending_q ? fetched_q : list_avail[PRE] & ok_pre_q);
+    assign port_req[p] = rst_n & (exp_go | pre_go);
+    assign take_exp[p] = exp_go;
+    assign take_res[p] = ~exp_go & pending_q;
 
+    // Send the bytes sent in place of the launch time of a resumed frame
     always_comb begin
-      if (exp_elig) begin
+      if (exp_go) begin
         cand_desc[p]  = head_desc[EXP];
         cand_index[p] = head_index[EXP];
       end else if (pending_q) begin
-        cand_desc[p]  = res_desc_q;
+        cand_desc[p]  = {res_desc_q[DESC_W-1:TX_LAUNCH_W], (TX_LAUNCH_W-BYTES_W)'(0), bytes_q};
         cand_index[p] = index_q;
       end else begin
         cand_desc[p]  = head_desc[PRE];
@@ -756,7 +765,9 @@ module cqm_txsel
     assign res_grant[p] = grant[p] & take_res[p];
 
     a_credit: assert property (@(posedge clk) disable iff (!rst_n)
-      grant[p] |-> (count_q < $past(cfg_credit_limit[p])));
+      credit_taken |-> (count_q < $past(cfg_credit_limit[p])));
+    a_credit_express: assert property (@(posedge clk) disable iff (!rst_n)
+      (grant[p] & ~take_exp[p] & ~take_res[p]) |-> (5'(count_q) + 5'd1 < 5'($past(cfg_credit_limit[p]))));
   end
 
   // Grant one port in round robin
