@@ -83,7 +83,7 @@ floorplan_STEPS := do-1_synth do-floorplan
 floorplan_PREPARE = mkdir -p $(FLOW_RESULTS) && cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v \
                     && cp $(SDC_FUNC) $(FLOW_RESULTS)/1_2_yosys.sdc
 
-place_HOOKS := $(FLOW_DIR)/scan_stitch.tcl
+place_HOOKS := $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/port_buffers.tcl
 place_AFTER := floorplan
 place_DB    := 3_place
 place_STEPS := do-place

@@ -141,3 +141,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   utl::info FLW 934 "Chain $chain: $length flops."
 }
 utl::info FLW 935 "Stitched $total flops into $chains chains with $lockups lockup latches."
+
+# Buffer the input ports that the placer's port buffering left on logic
+source [file join [file dirname [info script]] port_buffers.tcl]
