@@ -332,7 +332,8 @@ Every field is listed from the most significant bit down.
    * - 28:24
      - Reserved
    * - 23:0
-     - Offset of the gate event from the slot's start, in ns
+     - Offset of the gate event from the slot's start, in ns. The event uses
+       at most 2^S - 64, and the entry reads back as written.
 
 Admission
 =========
@@ -374,7 +375,9 @@ Gate events and release
 =======================
 
 Slot i of a port is governed by its gate control list entry i. The event of
-slot N falls at E = B + offset of entry N, in 64 bits. Let c be the first cycle
+slot N falls at E = B + min(offset of entry N, 2^S - 64), in 64 bits. Every
+event therefore lies inside its slot, and two events of a port are at least
+64 ns apart. Let c be the first cycle
 in which ``tod_ns`` at the pin is at least E, and let k be the first cycle in
 which the value of ``tod_ns`` at the pin in cycle k-3, plus 3, is at least E.
 Because ``tod_ns`` advances at least 3 ns in three cycles, k is c or c+1 and
@@ -508,6 +511,9 @@ The block relies on these rules at the MAC side of each port:
   the meantime, including one granted before the block has applied the
   preempted completion, wait in the MAC queue. Express frames go on.
 * The bytes sent of a preempted completion count from the start of the frame.
+* A core reset clears the resume state, so a frame that the MAC holds
+  preempted at a core reset is never resumed. The MAC drops it and returns
+  its credit.
 
 Completions
 ===========
@@ -645,8 +651,9 @@ saturating at 2^32 - 1 and cleared only by a core reset.
        stores 24.
    * - PORT_CFG
      - 19:16
-     - Credit limit, reset 4. A limit of 0 stops the port's grants, and a
-       limit of 1 lets only express descriptors through.
+     - Credit limit, reset 4. A limit of 0 stops the port's grants and a
+       limit of 1 lets only express descriptors through, except that a
+       resume, which needs no credit, goes at any limit.
    * - PORT_CFG
      - 27:24
      - Guaranteed minimum, reading 0 in revision A

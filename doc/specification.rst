@@ -223,7 +223,8 @@ the cycle in which the event is found due.
 Since d is at most one cycle after the pin reaches E, ``tx_valid`` follows at
 most seven cycles after it, one cycle inside the bound that the interface
 states. The gate control list entry and the next slot's calendar word are read
-ahead and never sit in this series.
+ahead and never sit in this series, because the events of a port are at least
+64 ns apart (see Gate events).
 
 The release waits while a frame admitted for slot N is still between E1 and
 its merge, while the staging of word N is not complete, or while the
@@ -350,7 +351,7 @@ Gate events
 
 An entry of the gate control list holds an express gate bit, a preemptable
 gate bit, a hold bit and a 24-bit offset in ns. The event of slot N has the
-64-bit time E = B + offset. At the event, slot N is closed. Once every frame
+64-bit time E = B + min(offset, 2^S - 64). At the event, slot N is closed. Once every frame
 admitted for slot N has merged and the selector has room for its segments,
 the slot's two lists go to the selector, the entry's gate bits take effect, B
 advances by 2^S and N by one (mod 64). The entry of the new slot N is then
@@ -372,9 +373,16 @@ entry but takes no further event until a release is made. A change of S
 waits for an event that is released at once, with no owed slot, so the old
 schedule runs on while slots are owed.
 
-Events fire in slot order, one at a time per port. An offset of 2^S or more
-puts the event after the slot's own time. That is legal, and the schedule then
-runs behind the time of day.
+Events fire in slot order, one at a time per port. The event uses an offset
+of at most 2^S - 64 ns, so it lies inside its slot and the next event of the
+port follows at least 64 ns later. The entry of the next slot is read only
+once an event has been taken, and its word is staged only after the release.
+With slot 5 at offset 250 and slot 6 at offset 0 under S = 8, the events were
+6 ns apart and an idle port's first descriptor of slot 6 came 9 cycles after
+its event, against the bound of 8 (case C1 of the design review). 64 ns, 60
+cycles, also covers the stage reads of sixteen aligned ports that share four
+banks. The limit is applied as the entry is captured, and the list reads back
+as written.
 
 After a core reset, and at the first event after a change of S that is
 released with no owed slot, a port initializes from the time of day. B is tod with its low S bits cleared (the
@@ -391,8 +399,8 @@ preemptable descriptor is eligible when the preemptable gate is open,
 ``hold_req`` for the port is low and the current entry's hold bit is 0. Within a
 class descriptors go in list order and lists in release order.
 
-Credits are counted per port as outstanding descriptors. A grant adds one and
-each cycle with the port's ``crd_return`` bit high takes one away, never below
+Credits are counted per port as outstanding descriptors. A grant that is not
+a resume adds one and each cycle with the port's ``crd_return`` bit high takes one away, never below
 0. An express descriptor is granted while the count is below the credit limit
 in PORT_CFG, and a new preemptable descriptor only while it is at least two
 below. The last credit is kept for express because preemptable frames held in

@@ -507,6 +507,29 @@ module cqm_gate
     end
   end
 
+  // Limit the offset to 64 ns before the end of the slot. Two events of a
+  // port are then at least 64 ns apart, so the next entry is read and the
+  // next word staged before the next event falls due.
+  localparam int EVENT_GUARD = 64;
+
+  logic [1:0][31:0]             lane_entry;
+  logic [1:0][GCL_OFFSET_W-1:0] lane_cap;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      if (lane_half[b][2]) begin
+        lane_entry[b] = gcl_mrdata[b][63:32];
+      end
+      else begin
+        lane_entry[b] = gcl_mrdata[b][31:0];
+      end
+      lane_cap[b] = (GCL_OFFSET_W'(1 << SHIFT_MIN) << lane_shift[b]) - GCL_OFFSET_W'(EVENT_GUARD);
+      if (lane_entry[b][GCL_OFFSET_W-1:0] > lane_cap[b]) begin
+        lane_entry[b][GCL_OFFSET_W-1:0] = lane_cap[b];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
@@ -523,12 +546,7 @@ module cqm_gate
       if (lane_valid[b][2]) begin
         entry_port[b]  <= lane_port[b][2];
         entry_start[b] <= lane_start[b] + (START_W'(lane_lead[b]) << lane_shift[b]);
-        if (lane_half[b][2]) begin
-          entry_data[b] <= gcl_mrdata[b][63:32];
-        end
-        else begin
-          entry_data[b] <= gcl_mrdata[b][31:0];
-        end
+        entry_data[b]  <= lane_entry[b];
       end
     end
   end
