@@ -9,6 +9,11 @@ and the testbench run (``+test=NAME``) or flow run that covers it. A finding
 stays open until its run has passed. "The first whole run" is the sign-off
 run recorded in the run records (``runs/signoff_full1.rst``).
 
+Rows C1 to C6 come from a second reading of the plan, made without running
+anything. Each case was then written as a directed test in
+``+test=review_mac`` and run on the design as it stood (commit 5dca32e)
+before any fix.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 25 8 30 20 7
@@ -185,4 +190,75 @@ run recorded in the run records (``runs/signoff_full1.rst``).
        that cycle's merge and stage load applied; an empty word is not
        read.
      - ``+test=workload``; its other seeds are not in the committed bench
+     - fixed in the RTL
+   * - C1
+     - S = 8 with slot 5 at offset 250 and slot 6 at offset 0 puts two events
+       of one port 6 ns apart. The entry of slot 6 is read only after slot
+       5's event and its word staged only after the release, so an idle
+       port's first descriptor of slot 6 came 9 to 10 cycles after its event
+       (``review_mac``, case a). No list was lost or reordered, and a frame
+       for slot 69 offered 270 ns into a slot 5 with offset 300 was refused
+       beyond the horizon, because D counts from the unreleased slot's start.
+     - high
+     - The event uses at most 2^S - 64 ns of offset, so every event lies in
+       its slot and the next event of a port is at least 64 ns later. The
+       entry reads back as written.
+     - ``+test=review_mac``, cases a to e
+     - fixed in the RTL
+   * - C2
+     - Preemptable P1 and P2 are granted, the MAC preempts P1 and P2 waits
+       in its queue. One resume state per port and a resume that needed a
+       credit could deadlock: the MAC may not start P2 before P1 is
+       finished, and every credit was held by frames that it kept. The
+       resume of P1 never came (``review_mac`` on commit 5dca32e).
+     - high
+     - The interface states what the MAC must do: a preempted frame keeps
+       its credit, no other preemptable frame of the port starts before it
+       is finished, and grants that cross the preempted completion wait in
+       the MAC. A resume needs no credit and takes none.
+     - ``+test=review_mac``, case C2, and the MAC of every bench run
+     - fixed in the RTL and the interface
+   * - C3
+     - Credit limit 2, preemptable P1 and P2 granted just before
+       ``hold_req`` rises. Both credits stay in the MAC, so an express frame
+       released by the next event cannot be granted and cannot preempt them.
+       P2 was granted with one credit left (``review_mac`` on commit
+       5dca32e).
+     - high
+     - The last credit of a port is kept for express: a new preemptable
+       descriptor is granted only while two credits are free. A limit of 1
+       passes express frames and resumes only.
+     - ``+test=review_mac``, case C3
+     - fixed in the RTL
+   * - C4
+     - Four credits out when ``rst_n`` alone pulses, and the MAC returns
+       three during the reset. Returns that were ignored would leave the
+       count wrong whatever value it restarts from.
+     - high
+     - Already handled. The counts are loaded only while both resets are
+       low, returns are counted through a core reset, and every counted
+       grant shows on ``tx_valid``. The run found a grant shown in cycle
+       r+2 and the count equal to what the MAC held.
+     - ``+test=review_mac``, case C4
+     - passed on commit 5dca32e
+   * - C5
+     - The planned launch-miss compare uses launch time bits that the
+       transmit descriptor carries (18, or 262 us), while a slot lasts up to
+       16.8 ms, so early frames read as late for S above 17. Restoring the
+       stored bits 26:18 in the prefetch entries takes 288 flops.
+     - medium
+     - Not built yet. The specification now defines a miss as an event of
+       a port taken while a frame released by an earlier event is still not
+       granted, which needs no launch time, and lists the tests for
+       revision B.
+     - Tests planned for revision B in the specification
+     - not built yet
+   * - C6
+     - A frame of 1,500 bytes is preempted after 600. The resumed grant
+       carried the handle, the length and the launch time, so the MAC was
+       not told where to restart (``review_mac`` on commit 5dca32e).
+     - medium
+     - A resumed grant carries the stored bytes sent in ``tx_desc`` bits
+       13:0, with bits 17:14 at 0 and the whole length.
+     - ``+test=review_mac``, case C6
      - fixed in the RTL
