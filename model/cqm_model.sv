@@ -866,10 +866,15 @@ package cqm_model_pkg;
       end
       f = frames[by_handle[int'(desc[49:30])]];
 
-      // Fields
+      // Check the fields. A resumed grant carries the bytes sent in place of
+      // the launch time, and the frame's whole length.
       if (desc[71:68] != f.port || desc[67] != f.pre || desc[66:64] != f.tc || desc[63:50] != f.len ||
-          desc[17:0] != f.launch[17:0]) begin
+          (!resume && desc[17:0] != f.launch[17:0])) begin
         mismatch($sformatf("tx_desc 0x%018h does not carry the fields of %s (tc %0d length %0d)", desc, frame_text(f), f.tc, f.len));
+      end
+      if (resume && desc[17:0] != {4'b0, 14'(resume_bytes[p])}) begin
+        mismatch($sformatf("resumed tx_desc 0x%018h of %s carries 0x%05h in bits 17:0, expected %0d bytes sent in 13:0 and 0 in 17:14",
+                           desc, frame_text(f), desc[17:0], resume_bytes[p]));
       end
 
       if (f.reset_lost || f.state == F_DISCARDED) begin
@@ -1074,19 +1079,36 @@ package cqm_model_pkg;
     // decided in cycle c-1, which counted the return at the pin in cycle c-2.
     bit [15:0] ret_hist[$];
 
-    function void credit_cycle(longint c, bit grant, int grant_port, bit [15:0] bits);
+    // An express grant needs the count below the limit, and a new
+    // preemptable grant needs it two below, because the last credit is kept
+    // for express. A resume needs no credit and takes none.
+    int      last_grant_count[16];
+
+    function void credit_cycle(longint c, bit grant, bit [71:0] desc, bit [15:0] bits);
       bit [15:0] r;
       int lim0, lim1;
+      int lim;
+      int need;
+      int grant_port;
+      bit takes;
       bit lim_two;
+      string kind;
       r = (ret_hist.size() >= 2) ? ret_hist[ret_hist.size() - 2] : 16'h0;
+      grant_port = int'(desc[71:68]);
+      takes = !desc[19];
       for (int p = 0; p < 16; p++) begin
         if (grant && grant_port == p) begin
+          last_grant_count[p] = outstanding[p];
           possible(2, p, c - 1, lim0, lim1, lim_two);
-          if (outstanding[p] >= lim0 && outstanding[p] >= lim1 && !(core_in_reset && c - reset_start < RESET_ENTRY_CYCLES)) begin
-            mismatch($sformatf("port %0d granted in cycle %0d with %0d descriptors outstanding, credit limit %0d",
-                               p, c, outstanding[p], lim0 > lim1 ? lim0 : lim1));
+          lim = lim0 > lim1 ? lim0 : lim1;
+          need = desc[67] ? 2 : 1;
+          kind = desc[19] ? "resumed" : (desc[67] ? "preemptable" : "express");
+          if (takes && outstanding[p] + need > lim && !(core_in_reset && c - reset_start < RESET_ENTRY_CYCLES)) begin
+            mismatch($sformatf("port %0d granted %s index %0d in cycle %0d with %0d descriptors outstanding, credit limit %0d%s",
+                               p, kind, desc[29:20], c, outstanding[p], lim, desc[67] ? ", the last credit kept for express" : ""));
           end
-          outstanding[p] = outstanding[p] + 1 - int'(r[p]);
+          if (takes) outstanding[p] = outstanding[p] + 1 - int'(r[p]);
+          else if (r[p] && outstanding[p] > 0) outstanding[p]--;
         end
         else if (r[p] && outstanding[p] > 0) begin
           outstanding[p]--;

@@ -465,7 +465,7 @@ module cqm_tb;
       if (!model.core_in_reset) mac_grant(c, tx_desc);
       if (window_on) win_tx++;
     end
-    model.credit_cycle(c, tx_valid && c > 20, int'(tx_desc[71:68]), crd_return);
+    model.credit_cycle(c, tx_valid && c > 20, tx_desc, crd_return);
     if (free_valid && c > 20) begin
       if (!model.core_in_reset || c - model.reset_start < RESET_ENTRY_CYCLES) model.free_out(c, free_data);
       else model.mismatch($sformatf("free_valid high in cycle %0d during the core reset", c));
