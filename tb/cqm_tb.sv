@@ -161,6 +161,20 @@ module cqm_tb;
   bit           preempted_index[1024];
   bit [15:0]    preempt_open = '0;
   int           force_preempt = -1;
+  int           force_bytes = -1;
+  int           preempt_delay = -1;
+
+  // MAC queue and preemption state per port
+  int           mac_held[16];
+  int           preempt_index[16];
+  bit           preempt_credit[16];
+  longint       resume_end[16];
+  bit [31:0]    wait_cpl[16][$];
+  int           wait_cpl_after[16][$];
+  int           wait_crd_after[16][$];
+  int           wait_handle[16][$];
+  longint       done_at[int];
+  int           overfill_faults = 0;
 
   // Schedules
   int           port_shift[16];
@@ -379,19 +393,87 @@ module cqm_tb;
     enq_at.push_back(c);
   endfunction
 
-  // MAC reaction to a grant
+  // Size of the MAC queue, the larger limit that a grant in cycle c may use
+  function automatic int mac_limit(int p, longint c);
+    int lim0;
+    int lim1;
+    bit two;
+    model.possible(2, p, c - 1, lim0, lim1, two);
+    return lim0 > lim1 ? lim0 : lim1;
+  endfunction
+
+  // Send a done completion, or hold it while the port's completions are held
+  function automatic void mac_done(int p, longint at, bit [31:0] word, int handle);
+    if (cpl_hold[p]) begin
+      held_cpl.push_back(word);
+      held_port.push_back(p);
+      done_at[handle] = -1;
+    end
+    else begin
+      push_cpl(at, word);
+      done_at[handle] = at;
+    end
+  endfunction
+
+  // End a resumed frame in cycle t, then start the frames that waited behind it
+  function automatic void mac_resume_end(int p, longint t);
+    preempt_open[p] = 1'b0;
+    if (preempt_credit[p]) push_credit(p, t);
+    preempt_credit[p] = 1'b0;
+    resume_end[p] = t;
+    while (wait_cpl[p].size() > 0) begin
+      bit [31:0] word;
+      int crd_after;
+      word = wait_cpl[p].pop_front();
+      crd_after = wait_crd_after[p].pop_front();
+      if (crd_after >= 0) push_credit(p, t + crd_after);
+      mac_done(p, t + wait_cpl_after[p].pop_front(), word, wait_handle[p].pop_front());
+    end
+  endfunction
+
+  // A core reset clears the resume state, so a preempted frame is never
+  // resumed. The MAC drops it and returns its credit.
+  function automatic void mac_abandon(longint c);
+    for (int p = 0; p < 16; p++) begin
+      if (!preempt_open[p]) continue;
+      preempted_index[preempt_index[p]] = 1'b0;
+      mac_resume_end(p, c + 1);
+    end
+  endfunction
+
+  // MAC reaction to a grant. Every grant that takes a credit enters the MAC
+  // queue, which holds as many descriptors as the credit limit.
   function automatic void mac_grant(longint c, bit [71:0] d);
     int p;
     int index;
+    int handle;
     bit pre;
     bit resume;
     bit preempt;
+    int crd_after;
+    int cpl_after;
+    longint base;
     bit [31:0] word;
     p = int'(d[71:68]);
     pre = d[67];
     index = int'(d[29:20]);
+    handle = int'(d[49:30]);
     resume = d[19];
-    if (!crd_manual[p]) push_credit(p, c + urand(crd_delay_min, crd_delay_max));
+
+    // Count the queue against the credit limit
+    if (!resume) begin
+      mac_held[p]++;
+      if (!model.core_in_reset && mac_held[p] > mac_limit(p, c) && overfill_faults < 5) begin
+        overfill_faults++;
+        model.mismatch($sformatf("MAC queue of port %0d overfilled: %0d descriptors hold credits, credit limit %0d", p, mac_held[p],
+                                 mac_limit(p, c)));
+      end
+    end
+
+    // Draw the credit delay for every grant, the resume's too, so that the
+    // random numbers of later grants keep their order
+    crd_after = crd_manual[p] ? -1 : urand(crd_delay_min, crd_delay_max);
+
     // One preempted frame at a time per port, as on the wire. The draw is a
     // statement of its own, because a simulator may evaluate it inside && even
     // when an earlier term is false, which moves every later random number.
@@ -400,24 +482,48 @@ module cqm_tb;
       preempt = urand(0, 99) < preempt_pct;
       if (force_preempt == p) preempt = 1'b1;
     end
+    if (resume && preempt_open[p] && preempt_index[p] == index && force_preempt == p) preempt = 1'b1;
+    if (model.core_in_reset) preempt = 1'b0;
     if (preempt) begin
       if (force_preempt == p) force_preempt = -1;
-      preempted_index[index] = 1'b1;
-      preempt_open[p] = 1'b1;
-      push_cpl(c + urand(cpl_delay_min, cpl_delay_max), cpl_word(p, 1, int'(d[63:50]) / 2, d[18], index));
+      if (!resume) begin
+        preempted_index[index] = 1'b1;
+        preempt_index[p] = index;
+        preempt_open[p] = 1'b1;
+        preempt_credit[p] = crd_after >= 0;
+      end
+      else push_cpl(c + urand(2, 6), cpl_word(p, 2, 0, d[18], index));
+      word = cpl_word(p, 1, force_bytes >= 0 ? force_bytes : int'(d[63:50]) / 2, d[18], index);
+      force_bytes = -1;
+      push_cpl(c + (preempt_delay >= 0 ? preempt_delay : urand(cpl_delay_min, cpl_delay_max)), word);
       return;
     end
+
+    // End the resumed frame with its done completion, which also returns
+    // the credit of its first grant
     if (resume) begin
       preempted_index[index] = 1'b0;
-      preempt_open[p] = 1'b0;
       push_cpl(c + urand(2, 6), cpl_word(p, 2, 0, d[18], index));
+      base = c + (cpl_hold[p] ? 0 : urand(cpl_delay_min, cpl_delay_max)) + 8;
+      mac_done(p, base, cpl_word(p, 0, int'(d[63:50]), d[18], index), handle);
+      if (preempt_open[p] && preempt_index[p] == index) mac_resume_end(p, base);
+      return;
     end
+
+    // Hold a preemptable frame while another of its port is preempted
     word = cpl_word(p, 0, int'(d[63:50]), d[18], index);
-    if (cpl_hold[p]) begin
-      held_cpl.push_back(word);
-      held_port.push_back(p);
+    cpl_after = cpl_hold[p] ? 0 : urand(cpl_delay_min, cpl_delay_max);
+    if (pre && preempt_open[p]) begin
+      wait_handle[p].push_back(handle);
+      wait_cpl[p].push_back(word);
+      wait_cpl_after[p].push_back(cpl_after);
+      wait_crd_after[p].push_back(crd_after);
+      done_at[handle] = -1;
+      return;
     end
-    else push_cpl(c + urand(cpl_delay_min, cpl_delay_max) + (resume ? 8 : 0), word);
+    base = (pre && resume_end[p] > c) ? resume_end[p] : c;
+    if (crd_after >= 0) push_credit(p, base + crd_after);
+    mac_done(p, base + cpl_after, word, handle);
   endfunction
 
   // Per-cycle sampling, checking and driving
@@ -462,10 +568,12 @@ module cqm_tb;
       model.transmit(c, tx_desc);
       last_tx_cycle = c;
       tx_since_mark[tx_desc[71:68]]++;
-      if (!model.core_in_reset) mac_grant(c, tx_desc);
+      mac_grant(c, tx_desc);
       if (window_on) win_tx++;
     end
     model.credit_cycle(c, tx_valid && c > 20, tx_desc, crd_return);
+    if (!rst_n && c - model.reset_start == RESET_ENTRY_CYCLES) mac_abandon(c);
+    if (!rst_n && !axi_rst_n) for (int p = 0; p < 16; p++) mac_held[p] = 0;
     if (free_valid && c > 20) begin
       if (!model.core_in_reset || c - model.reset_start < RESET_ENTRY_CYCLES) model.free_out(c, free_data);
       else model.mismatch($sformatf("free_valid high in cycle %0d during the core reset", c));
@@ -548,6 +656,7 @@ module cqm_tb;
       if (crd_q[p].size() > 0 && crd_q[p][0] <= c + 1) begin
         crd_return[p] <= 1'b1;
         void'(crd_q[p].pop_front());
+        if (mac_held[p] > 0) mac_held[p]--;
       end
       else crd_return[p] <= 1'b0;
     end
@@ -2751,6 +2860,10 @@ module cqm_tb;
     for (int p = 0; p < 16; p++) begin
       port_shift[p] = SHIFT_RESET;
       tx_since_mark[p] = 0;
+      mac_held[p] = 0;
+      preempt_index[p] = 0;
+      preempt_credit[p] = 1'b0;
+      resume_end[p] = 0;
       for (int i = 0; i < 64; i++) begin
         gcl_plan[p][i] = '0;
         gcl_value[p][i] = '0;
