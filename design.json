@@ -45,7 +45,8 @@
       "+test=review_release",
       "+test=review_append",
       "+test=review_schedules",
-      "+test=review_hold"
+      "+test=review_hold",
+      "+test=review_mac"
     ]
   },
   "spec": "doc/specification.rst",

@@ -176,6 +176,13 @@ module cqm_tb;
   longint       done_at[int];
   int           overfill_faults = 0;
 
+  // Grants seen by the MAC
+  int           grant_count_at[longint];
+  bit [71:0]    resume_seen[$];
+  longint       resume_seen_at[$];
+  longint       reset_grant_at[$];
+  int           reset_grant_port[$];
+
   // Schedules
   int           port_shift[16];
   bit [31:0]    gcl_plan[16][64];
@@ -572,6 +579,17 @@ module cqm_tb;
       if (window_on) win_tx++;
     end
     model.credit_cycle(c, tx_valid && c > 20, tx_desc, crd_return);
+    if (tx_valid && c > 20) begin
+      grant_count_at[longint'(tx_desc[49:30]) * 2 + longint'(tx_desc[19])] = model.last_grant_count[tx_desc[71:68]];
+      if (tx_desc[19]) begin
+        resume_seen.push_back(tx_desc);
+        resume_seen_at.push_back(c);
+      end
+      if (model.core_in_reset) begin
+        reset_grant_at.push_back(c);
+        reset_grant_port.push_back(int'(tx_desc[71:68]));
+      end
+    end
     if (!rst_n && c - model.reset_start == RESET_ENTRY_CYCLES) mac_abandon(c);
     if (!rst_n && !axi_rst_n) for (int p = 0; p < 16; p++) mac_held[p] = 0;
     if (free_valid && c > 20) begin
@@ -2828,6 +2846,508 @@ module cqm_tb;
     drain(4000);
   endtask
 
+  // Model record of a frame by its buffer handle
+  function automatic cqm_frame frame_by(bit [19:0] handle);
+    if (!model.by_handle.exists(int'(handle))) return null;
+    return model.frames[model.by_handle[int'(handle)]];
+  endfunction
+
+  // First grant of a frame, or -1
+  function automatic longint sent_cycle(bit [19:0] handle);
+    cqm_frame f;
+    f = frame_by(handle);
+    if (f == null || f.sends == 0) return -1;
+    return f.tx_cycle;
+  endfunction
+
+  function automatic int sends_of(bit [19:0] handle);
+    cqm_frame f;
+    f = frame_by(handle);
+    if (f == null) return 0;
+    return f.sends;
+  endfunction
+
+  // Resumed grant of an index on a port from some cycle on, or -1
+  function automatic int resume_of(int p, int index, longint from);
+    foreach (resume_seen[i]) begin
+      if (resume_seen_at[i] >= from && resume_seen[i][71:68] == p && resume_seen[i][29:20] == index) return i;
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_sent(bit [19:0] handle, longint deadline);
+    while (sent_cycle(handle) < 0 && cycle < deadline) wait_cycles(1);
+  endtask
+
+  // Enqueue one frame into a slot, with a set length when above 0
+  task automatic put_frame(int p, bit pre, longint slot, int length, output bit [19:0] handle);
+    bit [79:0] d;
+    handle = next_handle;
+    d = make_desc(p, pre, launch_in(p, slot));
+    if (length > 0) d[71:58] = 14'(length);
+    enqueue_at(cycle + 1, d);
+  endtask
+
+  // Free count, and occupancy and outstanding credits of one port
+  task automatic read_port(int p, output int free, output int occupancy, output int held);
+    bit [31:0] status;
+    bit [31:0] port_status;
+    axi_read(REG_STATUS, status);
+    axi_read(16'h0104 + 16'(p * 16), port_status);
+    free = int'(status[10:0]);
+    occupancy = int'(port_status[10:0]);
+    held = int'(port_status[15:12]);
+  endtask
+
+  // Slot at least margin ns ahead whose event and the next one are clear of
+  // the close events of entries 5 and 6
+  function automatic longint clear_slot(int p, int margin);
+    longint j;
+    j = safe_slot(p, margin) + 1;
+    while (j % 64 >= 3 && j % 64 <= 8) j++;
+    return j;
+  endfunction
+
+  // C2: a preempted frame on port 3 with preemptable frames behind it in
+  // the MAC queue. The resume must go with every credit out.
+  task automatic mac_preempt_queue();
+    int p;
+    longint j;
+    longint deadline;
+    longint t;
+    longint s[3];
+    int free0, occupancy0, held0;
+    int free1, occupancy1, held1;
+    int held;
+    int r;
+    int index;
+    int crossed;
+    longint drops0;
+    bit [19:0] h[3];
+    bit [19:0] express;
+    p = 3;
+    drops0 = model.cpl_drops;
+    read_port(p, free0, occupancy0, held0);
+
+    // Grant P1 to P3 and preempt P1, with its completion 40 cycles later
+    j = clear_slot(p, 200);
+    $display("[%0d] C2: port 3 limit 4, P1 to P3 preemptable in slot %0d, express E in slot %0d", cycle, j, j + 1);
+    for (int n = 0; n < 3; n++) put_frame(p, 1'b1, j, 0, h[n]);
+    put_frame(p, 1'b0, j + 1, 0, express);
+    force_preempt = p;
+    preempt_delay = 40;
+    deadline = cycle + 2000;
+    while (sent_cycle(h[2]) < 0 && cycle < deadline) wait_cycles(1);
+
+    // Hold the resume back with hold_req while E takes the fourth credit
+    hold_next[p] = 1'b1;
+    crd_manual[p] = 1'b1;
+    preempt_delay = -1;
+    for (int n = 0; n < 3; n++) s[n] = sent_cycle(h[n]);
+    if (s[2] < 0) model.mismatch($sformatf("C2: P1 to P3 of port 3 not all granted (cycles %0d %0d %0d)", s[0], s[1], s[2]));
+    index = frame_by(h[0]) == null ? 0 : frame_by(h[0]).index;
+    $display("[%0d] C2: P1 to P3 granted in cycles %0d %0d %0d, P1 preempted, hold_req[3] up", cycle, s[0], s[1], s[2]);
+    wait_sent(express, cycle + 600);
+    if (sent_cycle(express) < 0) model.mismatch("C2: express E of port 3 not granted with three credits out");
+    crd_manual[p] = 1'b0;
+    while (!(model.resume_pending[p] && cycle > model.resume_since[p] + 8) && cycle < deadline) wait_cycles(1);
+    if (model.resume_since[p] < s[2]) model.bench_fault("C2: preempted completion applied before P3 was granted");
+    read_port(p, free1, occupancy1, held);
+    $display("[%0d] C2: E granted in cycle %0d, PORT_STATUS(3) outstanding %0d, MAC holds %0d", cycle, sent_cycle(express), held,
+             mac_held[p]);
+    if (held != 4 || mac_held[p] != 4) model.mismatch($sformatf("C2: port 3 outstanding %0d with the MAC holding %0d, expected 4", held, mac_held[p]));
+
+    // Drop hold_req and expect the resume without a credit
+    hold_next[p] = 1'b0;
+    t = cycle;
+    while (resume_of(p, index, t) < 0 && cycle < t + 80) wait_cycles(1);
+    r = resume_of(p, index, t);
+    if (r < 0) model.mismatch("C2: resume of P1 not granted within 80 cycles of hold_req falling, with 4 of 4 credits out");
+    else begin
+      $display("[%0d] C2: resume of P1 in cycle %0d with %0d credits outstanding", cycle, resume_seen_at[r],
+               grant_count_at[longint'(h[0]) * 2 + 1]);
+      if (grant_count_at[longint'(h[0]) * 2 + 1] != 4) begin
+        model.mismatch($sformatf("C2: resume granted with %0d credits outstanding, expected the limit 4", grant_count_at[longint'(h[0]) * 2 + 1]));
+      end
+    end
+    push_credit(p, cycle + 1);
+    while (resume_of(p, index, t) < 0 && cycle < t + 400) wait_cycles(1);
+    drain(3000);
+    for (int n = 1; n < 3; n++) begin
+      if (!done_at.exists(int'(h[n])) || !done_at.exists(int'(h[0])) || done_at[int'(h[n])] <= done_at[int'(h[0])]) begin
+        model.mismatch($sformatf("C2: P%0d of port 3 completed before the resumed P1 finished", n + 1));
+      end
+    end
+
+    // Send the preempted completion 1 to 6 cycles after P1's grant, so that it meets P2 or P3 in flight
+    crossed = 0;
+    for (int delay = 1; delay <= 6; delay++) begin
+      j = clear_slot(p, 150);
+      for (int n = 0; n < 3; n++) put_frame(p, 1'b1, j, 0, h[n]);
+      force_preempt = p;
+      preempt_delay = delay;
+      deadline = cycle + 1500;
+      while (sent_cycle(h[0]) < 0 && cycle < deadline) wait_cycles(1);
+      preempt_delay = -1;
+      index = frame_by(h[0]) == null ? 0 : frame_by(h[0]).index;
+      s[0] = sent_cycle(h[0]);
+      t = cycle;
+      while ((resume_of(p, index, s[0]) < 0 || sent_cycle(h[2]) < 0) && cycle < t + 300) wait_cycles(1);
+      for (int n = 0; n < 3; n++) s[n] = sent_cycle(h[n]);
+      r = resume_of(p, index, s[0]);
+      if (r < 0 || s[1] < 0 || s[2] < 0) begin
+        model.mismatch($sformatf("C2: round %0d, P2 %0d P3 %0d or the resume of P1 not granted", delay, s[1], s[2]));
+        continue;
+      end
+      t = model.resume_since[p];
+      $display("[%0d] C2: completion in cycle %0d, P1 %0d, P2 %0d, P3 %0d, resume %0d", cycle, t, s[0], s[1], s[2], resume_seen_at[r]);
+      for (int n = 1; n < 3; n++) begin
+        if (s[n] > t && s[n] <= t + 3) begin
+          $display("[%0d] C2: P%0d decided in cycle t+%0d of the preempted completion", cycle, n + 1, s[n] - 1 - t);
+          crossed++;
+        end
+      end
+      drain(2000);
+      for (int n = 1; n < 3; n++) begin
+        if (done_at[int'(h[n])] <= done_at[int'(h[0])]) model.mismatch($sformatf("C2: P%0d completed before the resumed P1 finished", n + 1));
+      end
+    end
+    if (crossed == 0) model.bench_fault("C2: no preemptable grant was decided while the preempted completion was in flight");
+    else $display("[%0d] C2: %0d preemptable grants decided while the preempted completion was in flight", cycle, crossed);
+
+    read_port(p, free1, occupancy1, held1);
+    if (free1 != free0 || occupancy1 != occupancy0 || held1 != held0 || model.cpl_drops != drops0) begin
+      model.mismatch($sformatf("C2: free count %0d to %0d, occupancy %0d to %0d, outstanding %0d to %0d, %0d completions dropped",
+                               free0, free1, occupancy0, occupancy1, held0, held1, model.cpl_drops - drops0));
+    end
+  endtask
+
+  // C3: the last credit of port 11 is kept for express
+  task automatic mac_last_credit();
+    int p;
+    longint j;
+    longint due;
+    bit [19:0] first;
+    bit [19:0] second;
+    bit [19:0] express;
+    p = 11;
+    configure(16'h0800, 8, 2, 1'b1);
+    crd_manual[p] = 1'b1;
+    j = clear_slot(p, 200);
+    $display("[%0d] C3: port 11 limit 2, P1 and P2 in slot %0d, express E in slot %0d, credits held", cycle, j, j + 1);
+    put_frame(p, 1'b1, j, 0, first);
+    put_frame(p, 1'b1, j, 0, second);
+    put_frame(p, 1'b0, j + 1, 0, express);
+    wait_sent(first, cycle + 2000);
+    hold_next[p] = 1'b1;
+    $display("[%0d] C3: P1 granted in cycle %0d, hold_req[11] up", cycle, sent_cycle(first));
+    while (model.due_of(p, j + 1) < 0) wait_cycles(1);
+    due = model.due_pin_of(p, j + 1);
+    wait_sent(express, due + 60);
+    if (sent_cycle(express) < 0) model.mismatch($sformatf("C3: express E of port 11 not granted within 60 cycles of its event in cycle %0d", due));
+    else begin
+      $display("[%0d] C3: E granted %0d cycles after its event at the pin", cycle, sent_cycle(express) - due);
+      if (sent_cycle(express) - due > 8) model.mismatch($sformatf("C3: express E granted %0d cycles after its event, bound 8", sent_cycle(express) - due));
+    end
+
+    // Return one credit and drop hold_req, which leaves P2 no credit it may take
+    push_credit(p, cycle + 1);
+    wait_cycles(4);
+    hold_next[p] = 1'b0;
+    wait_cycles(120);
+    if (sends_of(second) > 0) model.mismatch($sformatf("C3: P2 of port 11 granted in cycle %0d with one credit left", sent_cycle(second)));
+    crd_manual[p] = 1'b0;
+    push_credit(p, cycle + 1);
+    wait_sent(second, cycle + 100);
+    if (sent_cycle(second) < 0) model.mismatch("C3: P2 of port 11 not granted with both credits back");
+    else $display("[%0d] C3: P2 granted in cycle %0d with both credits back", cycle, sent_cycle(second));
+    drain(2000);
+
+    // Let only express through with limit 1
+    configure(16'h0800, 8, 1, 1'b1);
+    j = clear_slot(p, 200);
+    $display("[%0d] C3: port 11 limit 1, preemptable P and express E in slot %0d", cycle, j);
+    put_frame(p, 1'b1, j, 0, first);
+    put_frame(p, 1'b0, j, 0, express);
+    wait_sent(express, cycle + 2000);
+    wait_cycles(150);
+    if (sends_of(first) > 0) model.mismatch($sformatf("C3: preemptable P of port 11 granted in cycle %0d with limit 1", sent_cycle(first)));
+    if (sends_of(express) == 0) model.mismatch("C3: express E of port 11 not granted with limit 1");
+    configure(16'h0800, 8, 4, 1'b1);
+    wait_sent(first, cycle + 200);
+    if (sent_cycle(first) < 0) model.mismatch("C3: preemptable P of port 11 not granted after the limit went to 4");
+    else $display("[%0d] C3: P granted in cycle %0d once the limit is 4", cycle, sent_cycle(first));
+    drain(2000);
+  endtask
+
+  // C6: a frame of 1500 bytes preempted at 600 and again at 1100
+  task automatic mac_resume_bytes();
+    int p;
+    longint j;
+    longint t;
+    int r;
+    int index;
+    int expect_bytes[2];
+    bit [19:0] handle;
+    bit [79:0] d;
+    p = 7;
+    expect_bytes[0] = 600;
+    expect_bytes[1] = 1100;
+    j = clear_slot(p, 200);
+    handle = next_handle;
+    d = make_desc(p, 1'b1, launch_in(p, j));
+    d[71:58] = 14'd1500;
+    if (d[13:0] == 14'd600) d[0] = 1'b1;
+    $display("[%0d] C6: port 7, preemptable frame of 1500 bytes in slot %0d, launch bits 17:0 0x%05h", cycle, j, d[17:0]);
+    enqueue_at(cycle + 1, d);
+    force_preempt = p;
+    force_bytes = 600;
+    preempt_delay = 12;
+    wait_sent(handle, cycle + 2000);
+    if (sent_cycle(handle) < 0) begin
+      model.mismatch("C6: frame of port 7 not granted");
+      return;
+    end
+    index = frame_by(handle).index;
+    force_preempt = p;
+    force_bytes = 1100;
+    t = sent_cycle(handle);
+    for (int n = 0; n < 2; n++) begin
+      while (resume_of(p, index, t + 1) < 0 && cycle < t + 300) wait_cycles(1);
+      r = resume_of(p, index, t + 1);
+      if (r < 0) begin
+        model.mismatch($sformatf("C6: resume %0d of port 7 not granted", n + 1));
+        break;
+      end
+      $display("[%0d] C6: resume %0d in cycle %0d, bits 13:0 %0d, bits 17:14 %0d, length %0d", cycle, n + 1, resume_seen_at[r],
+               resume_seen[r][13:0], resume_seen[r][17:14], resume_seen[r][63:50]);
+      if (resume_seen[r][13:0] != 14'(expect_bytes[n]) || resume_seen[r][17:14] != 4'd0 || resume_seen[r][63:50] != 14'd1500) begin
+        model.mismatch($sformatf("C6: resume %0d carries %0d bytes sent, bits 17:14 %0d and length %0d, expected %0d, 0 and 1500", n + 1,
+                                 resume_seen[r][13:0], resume_seen[r][17:14], resume_seen[r][63:50], expect_bytes[n]));
+      end
+      t = resume_seen_at[r];
+    end
+    force_preempt = -1;
+    force_bytes = -1;
+    preempt_delay = -1;
+    drain(2000);
+  endtask
+
+  // C4: core reset with every credit of port 4 held by the MAC
+  task automatic mac_reset_credits();
+    int p;
+    longint j;
+    longint r;
+    longint r_end;
+    int held;
+    int sent;
+    int expected;
+    int free;
+    int occupancy;
+    bit [19:0] h[5];
+    p = 4;
+    crd_manual[p] = 1'b1;
+    j = clear_slot(p, 200);
+    $display("[%0d] C4: port 4 limit 4, five express frames in slot %0d, credits held", cycle, j);
+    for (int n = 0; n < 5; n++) put_frame(p, 1'b0, j, 0, h[n]);
+    wait_sent(h[3], cycle + 2000);
+    wait_cycles(60);
+    if (sends_of(h[4]) > 0 || mac_held[p] != 4) model.mismatch($sformatf("C4: port 4 sent a fifth frame or the MAC holds %0d", mac_held[p]));
+    while (axi_act.size() > 0 || axi_wait_q.size() > 0 || gcl_writer_busy) wait_cycles(1);
+
+    // Return one credit at the pin in cycle r-1, so that the fifth frame shows in r+2
+    push_credit(p, cycle + 1);
+    wait_cycles(1);
+    rst_next = 1'b0;
+    r = cycle + 1;
+    push_credit(p, r + 1);
+    push_credit(p, r + 5);
+    wait_cycles(9);
+    rst_next = 1'b1;
+    r_end = cycle + 1;
+    push_credit(p, r_end + 3);
+    wait_ready();
+    foreach (reset_grant_at[i]) begin
+      if (reset_grant_at[i] >= r) $display("[%0d] C4: port %0d grant shown in cycle r+%0d", cycle, reset_grant_port[i], reset_grant_at[i] - r);
+    end
+    if (model.reset_start != r) model.bench_fault($sformatf("C4: rst_n low first in cycle %0d, planned %0d", model.reset_start, r));
+    while (crd_q[p].size() > 0) wait_cycles(1);
+    wait_cycles(4);
+    read_port(p, free, occupancy, held);
+    $display("[%0d] C4: after the reset PORT_STATUS(4) outstanding %0d, the MAC holds %0d, the model counts %0d", cycle, held,
+             mac_held[p], model.outstanding[p]);
+    if (held != mac_held[p] || held != model.outstanding[p]) begin
+      model.mismatch($sformatf("C4: PORT_STATUS(4) outstanding %0d after the core reset, the MAC holds %0d", held, mac_held[p]));
+    end
+
+    // Transmit again with the credits that the MAC does not hold
+    set_alpha(3);
+    sync_ports(16'hFFFF, 8, 4, 0, 63, 60);
+    expected = 4 - mac_held[p];
+    j = clear_slot(p, 200);
+    $display("[%0d] C4: five express frames for port 4 in slot %0d, %0d credits free", cycle, j, expected);
+    for (int n = 0; n < 5; n++) put_frame(p, 1'b0, j, 0, h[n]);
+    while (model.due_of(p, j) < 0) wait_cycles(1);
+    wait_cycles(120);
+    sent = 0;
+    for (int n = 0; n < 5; n++) sent += sends_of(h[n]);
+    $display("[%0d] C4: port 4 sent %0d frames, the MAC holds %0d", cycle, sent, mac_held[p]);
+    if (sent != expected) model.mismatch($sformatf("C4: port 4 sent %0d frames after the reset with %0d credits free", sent, expected));
+    crd_manual[p] = 1'b0;
+    for (int n = mac_held[p]; n > 0; n--) push_credit(p, cycle + 1);
+    drain(3000);
+  endtask
+
+  // C1: events of entries 5 and 6 closer than the entry and word reads.
+  // Port 0 has offsets 250 and 0, port 1 the same 20 ns later, and port 2
+  // puts the event of entry 5 at 300 ns, past the end of its slot.
+  task automatic close_events();
+    longint j5;
+    longint j6;
+    longint due;
+    longint latency;
+    longint worst;
+    longint horizon0;
+    longint unsigned target;
+    bit [19:0] lone;
+    bit [19:0] express[4];
+    bit [19:0] preempt[4];
+    bit [19:0] own[3];
+    bit [19:0] probe;
+    bit [19:0] each[16];
+    cqm_frame f;
+
+    j5 = safe_slot(0, 300);
+    while (j5 % 64 != 5) j5++;
+    j6 = j5 + 1;
+    $display("[%0d] C1: slot 5 is slot %0d, its event at %0d, slot 6 event at %0d, time of day %0d", cycle, j5, plan_event(0, j5),
+             plan_event(0, j6), tod_value);
+
+    // Queue frames for (a) on idle port 0 with slot 5 empty, (b) on port 1
+    // in both slots and (d) on port 2 in slot 5
+    put_frame(0, 1'b0, j6, 0, lone);
+    for (int n = 0; n < 4; n++) begin
+      put_frame(1, 1'b0, n < 2 ? j5 : j6, 0, express[n]);
+      put_frame(1, 1'b1, n < 2 ? j5 : j6, 0, preempt[n]);
+    end
+    put_frame(2, 1'b0, j5, 0, own[0]);
+    put_frame(2, 1'b1, j5, 0, own[1]);
+    put_frame(2, 1'b0, j5, 0, own[2]);
+
+    // Offer (d) a frame for slot 69 at 270 ns into slot 5, before its event
+    wait_tod(slot_start(2, j5) + 270);
+    if (model.due_of(2, j5) >= 0) model.bench_fault("C1: event of slot 5 of port 2 already due at 270 ns");
+    horizon0 = model.refuse_count[2];
+    model.strict_mode = 1'b1;
+    probe = next_handle;
+    enqueue_at(cycle + 1, make_desc(2, 1'b0, slot_start(2, j5 + 64) + 40));
+    while (frame_by(probe) == null) wait_cycles(1);
+    model.strict_mode = 1'b0;
+    $display("[%0d] C1 (d): port 2 frame for slot %0d offered at %0d ns into slot %0d", cycle, j5 + 64,
+             tod_value - slot_start(2, j5), j5);
+
+    while (model.due_of(0, j6) < 0) wait_cycles(1);
+    due = model.due_pin_of(0, j6);
+    wait_sent(lone, due + 100);
+    if (sent_cycle(lone) < 0) model.mismatch($sformatf("C1 (a): express frame of port 0 slot 6 not granted within 100 cycles of its event in cycle %0d", due));
+    else begin
+      latency = sent_cycle(lone) - due;
+      $display("FIGURE close_event_latency_cycles %0d", latency);
+      $display("[%0d] C1 (a): port 0, event of slot 6 at the pin in cycle %0d, tx_valid in cycle %0d: %0d cycles, bound 8", cycle, due,
+               sent_cycle(lone), latency);
+      if (latency > 8) model.mismatch($sformatf("C1 (a): idle port 0 granted its slot 6 express frame %0d cycles after the event, bound 8", latency));
+    end
+    drain(3000);
+
+    // Check (b) every frame once and in order within its class
+    for (int n = 0; n < 4; n++) begin
+      if (sends_of(express[n]) != 1 || sends_of(preempt[n]) != 1) begin
+        model.mismatch($sformatf("C1 (b): frame %0d of port 1 sent %0d (express) and %0d (preemptable) times", n, sends_of(express[n]),
+                                 sends_of(preempt[n])));
+      end
+      else if (n > 0 && (sent_cycle(express[n]) <= sent_cycle(express[n - 1]) || sent_cycle(preempt[n]) <= sent_cycle(preempt[n - 1]))) begin
+        model.mismatch($sformatf("C1 (b): frame %0d of port 1 sent out of order (express %0d after %0d, preemptable %0d after %0d)", n,
+                                 sent_cycle(express[n]), sent_cycle(express[n - 1]), sent_cycle(preempt[n]), sent_cycle(preempt[n - 1])));
+      end
+    end
+    $display("[%0d] C1 (b): port 1 express in cycles %0d %0d | %0d %0d, preemptable in %0d %0d | %0d %0d", cycle,
+             sent_cycle(express[0]), sent_cycle(express[1]), sent_cycle(express[2]), sent_cycle(express[3]),
+             sent_cycle(preempt[0]), sent_cycle(preempt[1]), sent_cycle(preempt[2]), sent_cycle(preempt[3]));
+
+    // Check (d) the refusal and the frames of slot 5
+    f = frame_by(probe);
+    if (f.state != F_REFUSED || model.refuse_count[2] != horizon0 + 1) begin
+      model.mismatch($sformatf("C1 (d): %s not refused as beyond the horizon while slot 5 is unreleased", model.frame_text(f)));
+    end
+    else $display("[%0d] C1 (d): frame for slot %0d refused beyond the horizon", cycle, j5 + 64);
+    for (int n = 0; n < 3; n++) begin
+      if (sends_of(own[n]) != 1) model.mismatch($sformatf("C1 (d): frame %0d of port 2 slot 5 sent %0d times", n, sends_of(own[n])));
+    end
+
+    // Run (c) with entries 5 and 6 the same on every port, one calendar cycle on
+    for (int p = 0; p < 16; p++) begin
+      gcl_plan[p][5] = gcl_entry(1'b1, 1'b1, 1'b0, 250);
+      gcl_plan[p][6] = gcl_entry(1'b1, 1'b1, 1'b0, 0);
+    end
+    plan_slots(16'hFFFF, 5, 6);
+    wait_gcl_written();
+    j5 = j5 + 64;
+    j6 = j5 + 1;
+    target = slot_start(0, j5 - 10) + 8;
+    if (tod_value >= target) model.bench_fault("C1 (c): time of day already past the step target");
+    $display("[%0d] C1 (c): step of the time of day from %0d to %0d, 10 slots before slot %0d", cycle, tod_value, target, j5);
+    tod_jump_to = target;
+    tod_jump = 1'b1;
+    wait_cycles(2);
+    for (int p = 0; p < 16; p++) wait_caught_up(p, 4000);
+    for (int p = 0; p < 16; p++) put_frame(p, 1'b0, j6, 0, each[p]);
+    while (model.due_of(15, j6) < 0) wait_cycles(1);
+    wait_cycles(100);
+    worst = -1;
+    for (int p = 0; p < 16; p++) begin
+      due = model.due_pin_of(p, j6);
+      if (sent_cycle(each[p]) < 0) model.mismatch($sformatf("C1 (c): port %0d slot 6 express frame not granted within 100 cycles", p));
+      else begin
+        latency = sent_cycle(each[p]) - due;
+        $display("[%0d] C1 (c): port %0d granted %0d cycles after the event of slot 6 at the pin", cycle, p, latency);
+        if (latency > worst) worst = latency;
+      end
+    end
+    $display("FIGURE close_event_aligned_worst_cycles %0d", worst);
+    drain(3000);
+    for (int p = 0; p < 16; p++) begin
+      if (sends_of(each[p]) != 1) model.mismatch($sformatf("C1 (c): slot 6 frame of port %0d sent %0d times", p, sends_of(each[p])));
+    end
+  endtask
+
+  // Review of the MAC rules, reset credits and close gate events
+  task automatic test_review_mac();
+    plan_open(16'hFFFF, 13);
+    gcl_plan[0][5] = gcl_entry(1'b1, 1'b1, 1'b0, 250);
+    gcl_plan[0][6] = gcl_entry(1'b1, 1'b1, 1'b0, 0);
+    gcl_plan[1][5] = gcl_entry(1'b1, 1'b1, 1'b0, 270);
+    gcl_plan[1][6] = gcl_entry(1'b1, 1'b1, 1'b0, 20);
+    gcl_plan[2][5] = gcl_entry(1'b1, 1'b1, 1'b0, 300);
+    gcl_plan[2][6] = gcl_entry(1'b1, 1'b1, 1'b0, 0);
+    crd_delay_min = 6;
+    crd_delay_max = 16;
+    cpl_delay_min = 10;
+    cpl_delay_max = 30;
+    bring_up(16'hFFFF, 8, 4, 3, 0, 63);
+    mac_preempt_queue();
+    mac_last_credit();
+    mac_resume_bytes();
+    check_counters();
+    check_quiet_state(16'hFFFF);
+    mac_reset_credits();
+    close_events();
+    check_counters();
+    check_quiet_state(16'hFFFF);
+    for (int p = 0; p < 16; p++) begin
+      if (mac_held[p] != 0) model.mismatch($sformatf("port %0d: the MAC still holds %0d credits at the end", p, mac_held[p]));
+    end
+  endtask
+
   // End of the run
   task automatic finish_run();
     finished = 1'b1;
@@ -2921,6 +3441,10 @@ module cqm_tb;
       "review_hold": begin
         watchdog_cycles = 32000;
         test_review_hold();
+      end
+      "review_mac": begin
+        watchdog_cycles = 90000;
+        test_review_mac();
       end
       default: begin
         model.bench_fault($sformatf("unknown test %s", test_name));
