@@ -1093,6 +1093,7 @@ package cqm_model_pkg;
       bit takes;
       bit lim_two;
       string kind;
+      string note;
       r = (ret_hist.size() >= 2) ? ret_hist[ret_hist.size() - 2] : 16'h0;
       grant_port = int'(desc[71:68]);
       takes = !desc[19];
@@ -1102,10 +1103,15 @@ package cqm_model_pkg;
           possible(2, p, c - 1, lim0, lim1, lim_two);
           lim = lim0 > lim1 ? lim0 : lim1;
           need = desc[67] ? 2 : 1;
-          kind = desc[19] ? "resumed" : (desc[67] ? "preemptable" : "express");
+          kind = "express";
+          note = "";
+          if (desc[67]) begin
+            kind = desc[19] ? "resumed" : "preemptable";
+            note = ", the last credit kept for express";
+          end
           if (takes && outstanding[p] + need > lim && !(core_in_reset && c - reset_start < RESET_ENTRY_CYCLES)) begin
             mismatch($sformatf("port %0d granted %s index %0d in cycle %0d with %0d descriptors outstanding, credit limit %0d%s",
-                               p, kind, desc[29:20], c, outstanding[p], lim, desc[67] ? ", the last credit kept for express" : ""));
+                               p, kind, desc[29:20], c, outstanding[p], lim, note));
           end
           if (takes) outstanding[p] = outstanding[p] + 1 - int'(r[p]);
           else if (r[p] && outstanding[p] > 0) outstanding[p]--;

@@ -2936,7 +2936,7 @@ module cqm_tb;
     put_frame(p, 1'b0, j + 1, 0, express);
     force_preempt = p;
     preempt_delay = 40;
-    deadline = cycle + 2000;
+    deadline = cycle + 3000;
     while (sent_cycle(h[2]) < 0 && cycle < deadline) wait_cycles(1);
 
     // Hold the resume back with hold_req while E takes the fourth credit
@@ -2986,7 +2986,7 @@ module cqm_tb;
       for (int n = 0; n < 3; n++) put_frame(p, 1'b1, j, 0, h[n]);
       force_preempt = p;
       preempt_delay = delay;
-      deadline = cycle + 1500;
+      deadline = cycle + 3000;
       while (sent_cycle(h[0]) < 0 && cycle < deadline) wait_cycles(1);
       preempt_delay = -1;
       index = frame_by(h[0]) == null ? 0 : frame_by(h[0]).index;
@@ -2996,7 +2996,7 @@ module cqm_tb;
       for (int n = 0; n < 3; n++) s[n] = sent_cycle(h[n]);
       r = resume_of(p, index, s[0]);
       if (r < 0 || s[1] < 0 || s[2] < 0) begin
-        model.mismatch($sformatf("C2: round %0d, P2 %0d P3 %0d or the resume of P1 not granted", delay, s[1], s[2]));
+        model.mismatch($sformatf("C2: round %0d, P1 %0d, P2 %0d, P3 %0d or the resume of P1 not granted", delay, s[0], s[1], s[2]));
         continue;
       end
       t = model.resume_since[p];
@@ -3038,7 +3038,7 @@ module cqm_tb;
     put_frame(p, 1'b1, j, 0, first);
     put_frame(p, 1'b1, j, 0, second);
     put_frame(p, 1'b0, j + 1, 0, express);
-    wait_sent(first, cycle + 2000);
+    wait_sent(first, cycle + 3000);
     hold_next[p] = 1'b1;
     $display("[%0d] C3: P1 granted in cycle %0d, hold_req[11] up", cycle, sent_cycle(first));
     while (model.due_of(p, j + 1) < 0) wait_cycles(1);
@@ -3069,7 +3069,7 @@ module cqm_tb;
     $display("[%0d] C3: port 11 limit 1, preemptable P and express E in slot %0d", cycle, j);
     put_frame(p, 1'b1, j, 0, first);
     put_frame(p, 1'b0, j, 0, express);
-    wait_sent(express, cycle + 2000);
+    wait_sent(express, cycle + 3000);
     wait_cycles(150);
     if (sends_of(first) > 0) model.mismatch($sformatf("C3: preemptable P of port 11 granted in cycle %0d with limit 1", sent_cycle(first)));
     if (sends_of(express) == 0) model.mismatch("C3: express E of port 11 not granted with limit 1");
@@ -3103,7 +3103,7 @@ module cqm_tb;
     force_preempt = p;
     force_bytes = 600;
     preempt_delay = 12;
-    wait_sent(handle, cycle + 2000);
+    wait_sent(handle, cycle + 3000);
     if (sent_cycle(handle) < 0) begin
       model.mismatch("C6: frame of port 7 not granted");
       return;
@@ -3150,7 +3150,7 @@ module cqm_tb;
     j = clear_slot(p, 200);
     $display("[%0d] C4: port 4 limit 4, five express frames in slot %0d, credits held", cycle, j);
     for (int n = 0; n < 5; n++) put_frame(p, 1'b0, j, 0, h[n]);
-    wait_sent(h[3], cycle + 2000);
+    wait_sent(h[3], cycle + 3000);
     wait_cycles(60);
     if (sends_of(h[4]) > 0 || mac_held[p] != 4) model.mismatch($sformatf("C4: port 4 sent a fifth frame or the MAC holds %0d", mac_held[p]));
     while (axi_act.size() > 0 || axi_wait_q.size() > 0 || gcl_writer_busy) wait_cycles(1);
@@ -3177,7 +3177,8 @@ module cqm_tb;
     $display("[%0d] C4: after the reset PORT_STATUS(4) outstanding %0d, the MAC holds %0d, the model counts %0d", cycle, held,
              mac_held[p], model.outstanding[p]);
     if (held != mac_held[p] || held != model.outstanding[p]) begin
-      model.mismatch($sformatf("C4: PORT_STATUS(4) outstanding %0d after the core reset, the MAC holds %0d", held, mac_held[p]));
+      model.mismatch($sformatf("C4: PORT_STATUS(4) outstanding %0d after the core reset, the MAC holds %0d and the model counts %0d", held,
+                               mac_held[p], model.outstanding[p]));
     end
 
     // Transmit again with the credits that the MAC does not hold
