@@ -27,6 +27,7 @@ package cqm_model_pkg;
   localparam int RESET_ENTRY_CYCLES    = 3;
   localparam int EXPRESS_WAIT          = 64;
   localparam int RESUME_APPLY          = 4;
+  localparam int EVENT_GUARD           = 64;
   localparam longint OPEN_END          = 64'h7FFF_FFFF_FFFF_FFFF;
 
   class cqm_frame;
@@ -275,7 +276,14 @@ package cqm_model_pkg;
       end
       entry = gcl[p][i];
       slot_entry[key(p, slot)] = entry;
-      return (longint'(slot) << shift[p]) + longint'(entry[23:0]);
+      return (longint'(slot) << shift[p]) + event_offset(entry, shift[p]);
+    endfunction
+
+    // Offset that an entry gives its event, at most 64 ns before the slot ends
+    function longint event_offset(bit [31:0] entry, int s);
+      longint limit;
+      limit = (longint'(1) << s) - EVENT_GUARD;
+      return longint'(entry[23:0]) > limit ? limit : longint'(entry[23:0]);
     endfunction
 
     function longint key(int p, longint slot);

@@ -265,7 +265,7 @@ module cqm_tb;
 
   // Event time of a slot by the plan
   function automatic longint unsigned plan_event(int p, longint slot);
-    return (longint'(slot) << port_shift[p]) + longint'(gcl_plan[p][slot % 64][23:0]);
+    return (longint'(slot) << port_shift[p]) + model.event_offset(gcl_plan[p][slot % 64], port_shift[p]);
   endfunction
 
   // First slot of a port whose event lies at least margin ns ahead
@@ -1264,8 +1264,9 @@ module cqm_tb;
     wrap_point = 64'h0000_0140_0000_0000 - 64'd6000;
     plan_open(16'hFFFF, 9);
 
-    // Port 15 runs 300 ns behind its slots, so one event carries across the
-    // 2^38 ns wrap of the launch time
+    // Port 15 holds offsets of 300 ns, past its 256 ns slots. Its events are
+    // limited to 192 ns, the latest allowed, so the last one before the 2^38 ns
+    // wrap of the launch time falls 64 ns ahead of the wrap.
     for (int i = 0; i < 64; i++) gcl_plan[15][i] = gcl_entry(1'b1, 1'b1, 1'b0, 300);
     crd_delay_min = 8;
     crd_delay_max = 24;
