@@ -2287,12 +2287,16 @@ module cqm_tb;
   endtask
 
   // R4: releases onto a transmit list at every stage of its prefetch. The
-  // second release of each pair follows the first by 1 to 12 ns, so that it
-  // meets the tail of the first list in each step from its fetch to its grant.
-  // In half of the rounds a credit limit of 0 holds the tail in the prefetch.
+  // even entries hold 255 ns, which the event limits to 192, so the second
+  // release of each pair follows the first by 64 to 75 ns. The first list
+  // holds 8 to 10 frames at a credit limit of 1, which keeps its tail in the
+  // prefetch about that long, so that the second release meets the tail in
+  // each step from its fetch to its grant. In half of the rounds a credit
+  // limit of 0 holds the tail in the prefetch.
   task automatic test_review_append();
     longint j;
     int gap;
+    bit [19:0] tail;
     for (int i = 0; i < 64; i++) gcl_plan[9][i] = gcl_entry(1'b1, 1'b1, 1'b0, (i % 2 == 0) ? 255 : 0);
     crd_delay_min = 3;
     crd_delay_max = 6;
@@ -2304,19 +2308,24 @@ module cqm_tb;
       if (j % 2 == 1) j++;
       gap = 1 + (round % 12);
       withheld = (round >= 12);
-      first_count = 1 + (round % 3 == 2);
+      first_count = 8 + round % 3;
       gcl_plan[9][(j + 1) % 64] = gcl_entry(1'b1, 1'b1, 1'b0, gap - 1);
       plan_slots(16'h0200, j + 1, j + 1);
       wait_gcl_written();
-      $display("[%0d] R4: slot %0d with %0d frame(s), next release %0d ns later, credit %s", cycle, j, first_count, gap,
-               withheld ? "withheld" : "free");
+      $display("[%0d] R4: slot %0d with %0d frames, next release %0d ns later, credit %s", cycle, j, first_count,
+               plan_event(9, j + 1) - plan_event(9, j), withheld ? "withheld" : "free");
       if (withheld) axi_write(16'h0190, {12'b0, 4'd0, 3'b0, 5'd8, 7'b0, 1'b1});
-      for (int n = 0; n < first_count; n++) enqueue_at(cycle + 1, make_desc(9, 1'b0, launch_in(9, j)));
+      for (int n = 0; n < first_count; n++) begin
+        tail = next_handle;
+        enqueue_at(cycle + 1, make_desc(9, 1'b0, launch_in(9, j)));
+      end
       for (int n = 0; n < 3; n++) enqueue_at(cycle + 1, make_desc(9, 1'b0, launch_in(9, j + 1)));
       while (model.due_of(9, j + 1) < 0) wait_cycles(1);
       wait_cycles(30);
       if (withheld) axi_write(16'h0190, {12'b0, 4'd1, 3'b0, 5'd8, 7'b0, 1'b1});
       wait_cycles(60);
+      if (!withheld) $display("[%0d] R4: tail of slot %0d granted %0d cycles from the event of slot %0d", cycle, j,
+                              sent_cycle(tail) - model.due_of(9, j + 1), j + 1);
     end
     drain(4000);
     check_counters();
@@ -2679,31 +2688,31 @@ module cqm_tb;
     longint word_slot[2];
     longint due_cycle;
     longint last_owed;
-    int delay;
+    longint lead;
     bit [19:0] left_handle[2];
     bit [19:0] owed_handles[$];
     bit [19:0] express_handle;
     bit found;
     cqm_frame f;
 
-    // Owed slots from j on, x taken right after the change, and restart at r
-    j = safe_slot(5, 500) + 1;
-    x = j + 8;
-    r = x + 4;
-
-    // The entries of r and r+1 delay their events by whole slots, so that
-    // the event of r falls 60 ns into a slot R of 1024 ns whose entries R to
+    // The event of r falls 60 ns into a slot R of 1024 ns whose entries R to
     // R+4 are free and whose words R+1 and R+2 lie between r and the horizon.
-    // Entries R to R+4 get an offset of 224 ns, which suits both widths, so
-    // the old schedule may read them too. A restart before the event of r
-    // shows in N while the port waits for that event, and one at the event of
-    // r+1 or later finds the event of R passed, which moves N on.
+    // An event lies inside its own slot, so r is a multiple of 4 and R is r/4.
+    // Where R falls among the words depends on the slot number alone, so the
+    // search moves j on and the run waits until j is the first slot 500 ns
+    // ahead. Entries R to R+4 get an offset of 192 ns, which suits both
+    // widths, so the old schedule may read them too. A restart before the
+    // event of r shows in N while the port waits for that event, and one at
+    // the event of r+1 or later finds the event of R passed, which moves N on.
     found = 1'b0;
-    first = model.next_slot[5];
-    delay = 1;
-    while (!found && delay < 400) begin
-      found = (r + delay) % 4 == 0;
-      restart_slot = (r + delay) / 4;
+    j = safe_slot(5, 500) + 1;
+    lead = j - model.next_slot[5];
+    while (!found && j < model.next_slot[5] + lead + 64) begin
+      first = j - lead;
+      x = j + 8;
+      r = x + 4;
+      found = r % 4 == 0;
+      restart_slot = r / 4;
       for (int k = 0; k < 5; k++) begin
         if (((restart_slot + k - first) % 64 + 64) % 64 <= x + 2 - first || (restart_slot + k) % 64 == r % 64 ||
             (restart_slot + k) % 64 == (r + 1) % 64) found = 1'b0;
@@ -2713,24 +2722,29 @@ module cqm_tb;
         while (word_slot[k] % 64 != (restart_slot + 1 + k) % 64) word_slot[k]++;
         if (word_slot[k] > first + 62) found = 1'b0;
       end
-      if (!found) delay++;
+      if (!found) j++;
     end
     if (!found) model.bench_fault("no restart slot of port 5 fits between the owed slots and the horizon");
+    $display("[%0d] S change with owed slots: waiting %0d slots for port 5 slot %0d", cycle, j - safe_slot(5, 500) - 1, j);
+    while (safe_slot(5, 500) + 1 < j) wait_cycles(1);
+    if (safe_slot(5, 500) + 1 != j || model.next_slot[5] != first) model.bench_fault("port 5 passed the planned first owed slot");
 
-    // Express gate closed at j+4 and x, hold at x+1
+    // Express gate closed at j+4 and x, hold at x+1, and 316 ns from the
+    // event of r-1 to that of r for the owed slots to drain
     gcl_plan[5][(j + 4) % 64] = gcl_entry(1'b0, 1'b1, 1'b0, 60);
     gcl_plan[5][x % 64] = gcl_entry(1'b0, 1'b1, 1'b0, 60);
     gcl_plan[5][(x + 1) % 64] = gcl_entry(1'b1, 1'b1, 1'b1, 60);
-    gcl_plan[5][r % 64] = gcl_entry(1'b1, 1'b1, 1'b0, 60 + 256 * delay);
-    gcl_plan[5][(r + 1) % 64] = gcl_entry(1'b1, 1'b1, 1'b0, 60 + 256 * delay);
-    for (int k = 0; k < 5; k++) gcl_plan[5][(restart_slot + k) % 64] = gcl_entry(1'b1, 1'b1, 1'b0, 224);
+    gcl_plan[5][(r - 1) % 64] = gcl_entry(1'b1, 1'b1, 1'b0, 0);
+    gcl_plan[5][r % 64] = gcl_entry(1'b1, 1'b1, 1'b0, 60);
+    gcl_plan[5][(r + 1) % 64] = gcl_entry(1'b1, 1'b1, 1'b0, 60);
+    for (int k = 0; k < 5; k++) gcl_plan[5][(restart_slot + k) % 64] = gcl_entry(1'b1, 1'b1, 1'b0, 192);
     plan_slots(16'h0020, j, r + 1);
     plan_slots(16'h0020, restart_slot, restart_slot + 4);
     wait_gcl_written();
     if (plan_event(5, r) >> 10 != restart_slot || plan_event(5, r) % 1024 != 60) model.bench_fault("event of the restart slot of port 5 misplaced");
 
-    $display("[%0d] S change with owed slots: port 5 credit 0, frames in slots %0d to %0d, restart at the event of slot %0d, %0d slots late, into slot %0d of 1024 ns",
-             cycle, j, x, r, delay, restart_slot);
+    $display("[%0d] S change with owed slots: port 5 credit 0, frames in slots %0d to %0d, restart at the event of slot %0d, into slot %0d of 1024 ns",
+             cycle, j, x, r, restart_slot);
     axi_write(16'h0150, {12'b0, 4'd0, 3'b0, 5'd8, 7'b0, 1'b1});
     for (longint k = j; k <= x; k++) begin
       for (int m = 0; m < 2; m++) begin
@@ -2802,7 +2816,7 @@ module cqm_tb;
     // With the owed slots released, the port waits for the event of r under
     // the old width: N on r and the gates of entry r-1
     wait_until_cycle(last_owed + 40);
-    if (tod_value + 200 > plan_event(5, r)) begin
+    if (tod_value + 100 > plan_event(5, r)) begin
       model.bench_fault($sformatf("owed frames of port 5 sent until cycle %0d, too close to the event of slot %0d for a restart there", last_owed, r));
     end
     expect_reg(16'h0154, {5'b0, gcl_plan[5][(r - 1) % 64][29], gcl_plan[5][(r - 1) % 64][30], gcl_plan[5][(r - 1) % 64][31], 2'b0, 6'(r % 64), 16'b0},
@@ -3154,6 +3168,7 @@ module cqm_tb;
     wait_sent(h[3], cycle + 3000);
     wait_cycles(60);
     if (sends_of(h[4]) > 0 || mac_held[p] != 4) model.mismatch($sformatf("C4: port 4 sent a fifth frame or the MAC holds %0d", mac_held[p]));
+
     while (axi_act.size() > 0 || axi_wait_q.size() > 0 || gcl_writer_busy) wait_cycles(1);
 
     // Return one credit at the pin in cycle r-1, so that the fifth frame shows in r+2
@@ -3182,6 +3197,7 @@ module cqm_tb;
                                mac_held[p], model.outstanding[p]));
     end
 
+
     // Transmit again with the credits that the MAC does not hold
     set_alpha(3);
     sync_ports(16'hFFFF, 8, 4, 0, 63, 60);
@@ -3200,9 +3216,10 @@ module cqm_tb;
     drain(3000);
   endtask
 
-  // C1: events of entries 5 and 6 closer than the entry and word reads.
-  // Port 0 has offsets 250 and 0, port 1 the same 20 ns later, and port 2
-  // puts the event of entry 5 at 300 ns, past the end of its slot.
+  // C1: events of entries 5 and 6 as close as the limit allows. Port 0 has
+  // offsets 250 and 0, so its events are 64 ns apart, port 1 has 270 and 20,
+  // and port 2 has 300 and 0. Every offset of entry 5 is above the limit of
+  // 192 ns.
   task automatic close_events();
     longint j5;
     longint j6;
@@ -3236,9 +3253,9 @@ module cqm_tb;
     put_frame(2, 1'b1, j5, 0, own[1]);
     put_frame(2, 1'b0, j5, 0, own[2]);
 
-    // Offer (d) a frame for slot 69 at 270 ns into slot 5, before its event
-    wait_tod(slot_start(2, j5) + 270);
-    if (model.due_of(2, j5) >= 0) model.bench_fault("C1: event of slot 5 of port 2 already due at 270 ns");
+    // Offer (d) a frame for slot 69 at 150 ns into slot 5, before its event
+    wait_tod(slot_start(2, j5) + 150);
+    if (model.due_of(2, j5) >= 0) model.bench_fault("C1: event of slot 5 of port 2 already due at 150 ns");
     horizon0 = model.refuse_count[2];
     model.strict_mode = 1'b1;
     probe = next_handle;
