@@ -3337,6 +3337,98 @@ module cqm_tb;
     for (int p = 0; p < 16; p++) begin
       if (sends_of(each[p]) != 1) model.mismatch($sformatf("C1 (c): slot 6 frame of port %0d sent %0d times", p, sends_of(each[p])));
     end
+    event_limit();
+  endtask
+
+  // Offer a frame for a slot in every cycle from 12 ns before its event to
+  // about 12 ns after it. Each must be linked or refused as late exactly as
+  // the event cycle of the model says.
+  task automatic frames_across_event(int p, longint slot, string what);
+    longint unsigned e;
+    e = plan_event(p, slot);
+    while (tod_value + 12 < e) wait_cycles(1);
+    if (tod_value >= e) model.bench_fault($sformatf("%s: event of port %0d slot %0d passed before the frames", what, p, slot));
+    model.strict_mode = 1'b1;
+    for (int n = 0; n < 24; n++) begin
+      enqueue_at(cycle + 1, make_desc(p, 1'(n % 2), slot_start(p, slot) + longint'(n * 5)));
+      wait_cycles(1);
+    end
+    while (enq_q.size() > 0) wait_cycles(1);
+    model.strict_mode = 1'b0;
+    wait_cycles(8);
+    $display("[%0d] %s: port %0d slot %0d, event at %0d ns into the slot due in cycle %0d, frames from cycle %0d to %0d", cycle, what, p,
+             slot, e - slot_start(p, slot), model.due_of(p, slot), cycle - 32, cycle - 8);
+  endtask
+
+  // One express frame on an idle port, granted within 8 cycles of the
+  // event that the model gives
+  task automatic timed_express(int p, longint slot, string what);
+    bit [19:0] h;
+    longint due;
+    put_frame(p, 1'b0, slot, 0, h);
+    while (model.due_of(p, slot) < 0) wait_cycles(1);
+    due = model.due_pin_of(p, slot);
+    wait_sent(h, due + 100);
+    if (sent_cycle(h) < 0) model.mismatch($sformatf("%s: express frame of port %0d slot %0d not granted within 100 cycles of its event in cycle %0d",
+                                                   what, p, slot, due));
+    else begin
+      $display("[%0d] %s: port %0d slot %0d granted %0d cycles after its event at %0d ns into the slot", cycle, what, p, slot,
+               sent_cycle(h) - due, plan_event(p, slot) - slot_start(p, slot));
+      if (sent_cycle(h) - due > 8) model.mismatch($sformatf("%s: express frame of port %0d slot %0d granted %0d cycles after its event, bound 8",
+                                                           what, p, slot, sent_cycle(h) - due));
+    end
+  endtask
+
+  // Read entries of a port back against the values written
+  task automatic expect_entries(int p, longint from_slot, int count, string what);
+    for (int k = 0; k < count; k++) begin
+      int i;
+      i = int'((from_slot + k) % 64);
+      expect_reg(16'h1000 + 16'(p * 256) + 16'(i * 4), gcl_plan[p][i], 32'hFFFF_FFFF, $sformatf("%s GCL(%0d,%0d)", what, p, i));
+    end
+  endtask
+
+  // C1 (e): offsets above the limit. At S 8 port 13 holds 0xFFFFFF and 193
+  // in turn, and every event must fall at 192 ns. Then every port moves to
+  // S 24, where port 2 holds 0xFFFFFF and 2^24 - 63, and both events must
+  // fall at 2^24 - 64. A step of the time of day brings each of them near.
+  task automatic event_limit();
+    int p;
+    longint j;
+    longint first;
+    p = 13;
+    j = clear_slot(p, 1200);
+    for (int k = 0; k < 4; k++) gcl_plan[p][(j + k) % 64] = gcl_entry(1'b1, 1'b1, 1'b0, k % 2 == 0 ? 24'hFF_FFFF : 193);
+    plan_slots(16'(1 << p), j, j + 3);
+    wait_gcl_written();
+    $display("[%0d] C1 (e): port 13 slots %0d to %0d at offsets 0xFFFFFF and 193 in turn", cycle, j, j + 3);
+    expect_entries(p, j, 4, "C1 (e): above the limit at S 8,");
+    timed_express(p, j, "C1 (e)");
+    for (int k = 1; k < 4; k++) frames_across_event(p, j + k, "C1 (e)");
+    drain(3000);
+    for (int k = 0; k < 4; k++) gcl_plan[p][(j + k) % 64] = gcl_entry(1'b1, 1'b1, 1'b0, 20);
+
+    // Every port to S 24, with slots 1 and 2 of port 2 above the limit. The
+    // ports leave S 8 at their next event, ahead of the step, so the model
+    // follows none of them until the step is done.
+    p = 2;
+    gcl_plan[p][1] = gcl_entry(1'b1, 1'b1, 1'b0, 24'hFF_FFFF);
+    gcl_plan[p][2] = gcl_entry(1'b1, 1'b1, 1'b0, 24'hFF_FFC1);
+    for (int q = 0; q < 16; q++) model.tracked[q] = 1'b0;
+    sync_ports(16'hFFFF, 24, 4, 0, 63, 0);
+    first = model.next_slot[p];
+    if (first % 64 != 1) model.bench_fault($sformatf("C1 (e): port 2 at slot %0d after the change to S 24, planned slot 1 of 64", first));
+    expect_entries(p, 1, 2, "C1 (e): above the limit at S 24,");
+    for (int k = 0; k < 2; k++) begin
+      tod_jump_to = plan_event(p, first + k) - 64'd400;
+      $display("[%0d] C1 (e): port 2 slot %0d at S 24, step of the time of day to 400 ns before its event at %0d", cycle, first + k,
+               plan_event(p, first + k));
+      tod_jump = 1'b1;
+      wait_cycles(4);
+      if (k == 0) timed_express(p, first, "C1 (e) at S 24");
+      else frames_across_event(p, first + 1, "C1 (e) at S 24");
+    end
+    drain(3000);
   endtask
 
   // Review of the MAC rules, reset credits and close gate events
