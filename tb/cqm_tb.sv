@@ -3148,6 +3148,49 @@ module cqm_tb;
     drain(2000);
   endtask
 
+  // A resume takes no credit, so it goes at a credit limit of 0 or 1. The
+  // preempted frame of port 7 keeps its credit, and hold_req holds the
+  // resume back until the limit is set.
+  task automatic mac_resume_limit();
+    int p;
+    longint j;
+    longint t;
+    int r;
+    int index;
+    bit [19:0] h;
+    p = 7;
+    for (int limit = 0; limit < 2; limit++) begin
+      j = clear_slot(p, 200);
+      $display("[%0d] resume at limit %0d: port 7, preemptable frame in slot %0d", cycle, limit, j);
+      put_frame(p, 1'b1, j, 0, h);
+      force_preempt = p;
+      preempt_delay = 12;
+      wait_sent(h, cycle + 3000);
+      hold_next[p] = 1'b1;
+      preempt_delay = -1;
+      if (sent_cycle(h) < 0) begin
+        model.mismatch($sformatf("resume at limit %0d: preemptable frame of port 7 not granted", limit));
+        hold_next[p] = 1'b0;
+        continue;
+      end
+      index = frame_by(h).index;
+      while (!(model.resume_pending[p] && cycle > model.resume_since[p] + 8) && cycle < sent_cycle(h) + 200) wait_cycles(1);
+      if (!model.resume_pending[p]) model.bench_fault("resume at limit: preempted completion of port 7 not applied");
+      configure(16'h0080, 8, limit, 1'b1);
+      wait_cycles(4);
+      hold_next[p] = 1'b0;
+      t = cycle;
+      while (resume_of(p, index, t) < 0 && cycle < t + 80) wait_cycles(1);
+      r = resume_of(p, index, t);
+      if (r < 0) model.mismatch($sformatf("port 7 resume of index %0d not granted within 80 cycles of hold_req falling at credit limit %0d", index, limit));
+      else $display("[%0d] resume at limit %0d: granted in cycle %0d with %0d credits outstanding", cycle, limit, resume_seen_at[r],
+                    grant_count_at[longint'(h) * 2 + 1]);
+      wait_cycles(60);
+      configure(16'h0080, 8, 4, 1'b1);
+      drain(2000);
+    end
+  endtask
+
   // C4: core reset with every credit of port 4 held by the MAC
   task automatic mac_reset_credits();
     int p;
@@ -3159,7 +3202,9 @@ module cqm_tb;
     int expected;
     int free;
     int occupancy;
+    int held_index;
     bit [19:0] h[5];
+    bit [19:0] held_frame;
     p = 4;
     crd_manual[p] = 1'b1;
     j = clear_slot(p, 200);
@@ -3169,6 +3214,18 @@ module cqm_tb;
     wait_cycles(60);
     if (sends_of(h[4]) > 0 || mac_held[p] != 4) model.mismatch($sformatf("C4: port 4 sent a fifth frame or the MAC holds %0d", mac_held[p]));
 
+    // Hold a preempted frame of port 3 over the reset, its resume held back
+    j = clear_slot(3, 200);
+    put_frame(3, 1'b1, j, 0, held_frame);
+    force_preempt = 3;
+    preempt_delay = 12;
+    wait_sent(held_frame, cycle + 3000);
+    hold_next[3] = 1'b1;
+    preempt_delay = -1;
+    while (!model.resume_pending[3] && cycle < sent_cycle(held_frame) + 200) wait_cycles(1);
+    if (!model.resume_pending[3] || !preempt_open[3]) model.bench_fault("C4: no preempted frame of port 3 held at the reset");
+    held_index = frame_by(held_frame) == null ? 0 : frame_by(held_frame).index;
+    $display("[%0d] C4: port 3 frame preempted at index %0d, its resume held by hold_req", cycle, held_index);
     while (axi_act.size() > 0 || axi_wait_q.size() > 0 || gcl_writer_busy) wait_cycles(1);
 
     // Return one credit at the pin in cycle r-1, so that the fifth frame shows in r+2
@@ -3197,6 +3254,15 @@ module cqm_tb;
                                mac_held[p], model.outstanding[p]));
     end
 
+    // The reset cleared the resume state, so the MAC dropped the frame of
+    // port 3 and returned its credit, and no resume follows
+    hold_next[3] = 1'b0;
+    read_port(3, free, occupancy, held);
+    $display("[%0d] C4: after the reset PORT_STATUS(3) outstanding %0d, the MAC holds %0d", cycle, held, mac_held[3]);
+    if (held != 0 || mac_held[3] != 0) begin
+      model.mismatch($sformatf("C4: PORT_STATUS(3) outstanding %0d and the MAC holding %0d after the core reset dropped its preempted frame, expected 0",
+                               held, mac_held[3]));
+    end
 
     // Transmit again with the credits that the MAC does not hold
     set_alpha(3);
@@ -3214,6 +3280,7 @@ module cqm_tb;
     crd_manual[p] = 1'b0;
     for (int n = mac_held[p]; n > 0; n--) push_credit(p, cycle + 1);
     drain(3000);
+    if (resume_of(3, held_index, r) >= 0) model.mismatch($sformatf("C4: port 3 resumed index %0d after the core reset", held_index));
   endtask
 
   // C1: events of entries 5 and 6 as close as the limit allows. Port 0 has
@@ -3448,6 +3515,7 @@ module cqm_tb;
     mac_preempt_queue();
     mac_last_credit();
     mac_resume_bytes();
+    mac_resume_limit();
     check_counters();
     check_quiet_state(16'hFFFF);
     mac_reset_credits();
