@@ -161,6 +161,27 @@ module cqm_tb;
   bit           preempted_index[1024];
   bit [15:0]    preempt_open = '0;
   int           force_preempt = -1;
+  int           force_bytes = -1;
+  int           preempt_delay = -1;
+
+  // MAC queue and preemption state per port
+  int           mac_held[16];
+  int           preempt_index[16];
+  bit           preempt_credit[16];
+  longint       resume_end[16];
+  bit [31:0]    wait_cpl[16][$];
+  int           wait_cpl_after[16][$];
+  int           wait_crd_after[16][$];
+  int           wait_handle[16][$];
+  longint       done_at[int];
+  int           overfill_faults = 0;
+
+  // Grants seen by the MAC
+  int           grant_count_at[longint];
+  bit [71:0]    resume_seen[$];
+  longint       resume_seen_at[$];
+  longint       reset_grant_at[$];
+  int           reset_grant_port[$];
 
   // Schedules
   int           port_shift[16];
@@ -244,7 +265,7 @@ module cqm_tb;
 
   // Event time of a slot by the plan
   function automatic longint unsigned plan_event(int p, longint slot);
-    return (longint'(slot) << port_shift[p]) + longint'(gcl_plan[p][slot % 64][23:0]);
+    return (longint'(slot) << port_shift[p]) + model.event_offset(gcl_plan[p][slot % 64], port_shift[p]);
   endfunction
 
   // First slot of a port whose event lies at least margin ns ahead
@@ -379,19 +400,87 @@ module cqm_tb;
     enq_at.push_back(c);
   endfunction
 
-  // MAC reaction to a grant
+  // Size of the MAC queue, the larger limit that a grant in cycle c may use
+  function automatic int mac_limit(int p, longint c);
+    int lim0;
+    int lim1;
+    bit two;
+    model.possible(2, p, c - 1, lim0, lim1, two);
+    return lim0 > lim1 ? lim0 : lim1;
+  endfunction
+
+  // Send a done completion, or hold it while the port's completions are held
+  function automatic void mac_done(int p, longint at, bit [31:0] word, int handle);
+    if (cpl_hold[p]) begin
+      held_cpl.push_back(word);
+      held_port.push_back(p);
+      done_at[handle] = -1;
+    end
+    else begin
+      push_cpl(at, word);
+      done_at[handle] = at;
+    end
+  endfunction
+
+  // End a resumed frame in cycle t, then start the frames that waited behind it
+  function automatic void mac_resume_end(int p, longint t);
+    preempt_open[p] = 1'b0;
+    if (preempt_credit[p]) push_credit(p, t);
+    preempt_credit[p] = 1'b0;
+    resume_end[p] = t;
+    while (wait_cpl[p].size() > 0) begin
+      bit [31:0] word;
+      int crd_after;
+      word = wait_cpl[p].pop_front();
+      crd_after = wait_crd_after[p].pop_front();
+      if (crd_after >= 0) push_credit(p, t + crd_after);
+      mac_done(p, t + wait_cpl_after[p].pop_front(), word, wait_handle[p].pop_front());
+    end
+  endfunction
+
+  // A core reset clears the resume state, so a preempted frame is never
+  // resumed. The MAC drops it and returns its credit.
+  function automatic void mac_abandon(longint c);
+    for (int p = 0; p < 16; p++) begin
+      if (!preempt_open[p]) continue;
+      preempted_index[preempt_index[p]] = 1'b0;
+      mac_resume_end(p, c + 1);
+    end
+  endfunction
+
+  // MAC reaction to a grant. Every grant that takes a credit enters the MAC
+  // queue, which holds as many descriptors as the credit limit.
   function automatic void mac_grant(longint c, bit [71:0] d);
     int p;
     int index;
+    int handle;
     bit pre;
     bit resume;
     bit preempt;
+    int crd_after;
+    int cpl_after;
+    longint base;
     bit [31:0] word;
     p = int'(d[71:68]);
     pre = d[67];
     index = int'(d[29:20]);
+    handle = int'(d[49:30]);
     resume = d[19];
-    if (!crd_manual[p]) push_credit(p, c + urand(crd_delay_min, crd_delay_max));
+
+    // Count the queue against the credit limit
+    if (!resume) begin
+      mac_held[p]++;
+      if (!model.core_in_reset && mac_held[p] > mac_limit(p, c) && overfill_faults < 5) begin
+        overfill_faults++;
+        model.mismatch($sformatf("MAC queue of port %0d overfilled: %0d descriptors hold credits, credit limit %0d", p, mac_held[p],
+                                 mac_limit(p, c)));
+      end
+    end
+
+    // Draw the credit delay for every grant, the resume's too, so that the
+    // random numbers of later grants keep their order
+    crd_after = crd_manual[p] ? -1 : urand(crd_delay_min, crd_delay_max);
+
     // One preempted frame at a time per port, as on the wire. The draw is a
     // statement of its own, because a simulator may evaluate it inside && even
     // when an earlier term is false, which moves every later random number.
@@ -400,24 +489,48 @@ module cqm_tb;
       preempt = urand(0, 99) < preempt_pct;
       if (force_preempt == p) preempt = 1'b1;
     end
+    if (resume && preempt_open[p] && preempt_index[p] == index && force_preempt == p) preempt = 1'b1;
+    if (model.core_in_reset) preempt = 1'b0;
     if (preempt) begin
       if (force_preempt == p) force_preempt = -1;
-      preempted_index[index] = 1'b1;
-      preempt_open[p] = 1'b1;
-      push_cpl(c + urand(cpl_delay_min, cpl_delay_max), cpl_word(p, 1, int'(d[63:50]) / 2, d[18], index));
+      if (!resume) begin
+        preempted_index[index] = 1'b1;
+        preempt_index[p] = index;
+        preempt_open[p] = 1'b1;
+        preempt_credit[p] = crd_after >= 0;
+      end
+      else push_cpl(c + urand(2, 6), cpl_word(p, 2, 0, d[18], index));
+      word = cpl_word(p, 1, force_bytes >= 0 ? force_bytes : int'(d[63:50]) / 2, d[18], index);
+      force_bytes = -1;
+      push_cpl(c + (preempt_delay >= 0 ? preempt_delay : urand(cpl_delay_min, cpl_delay_max)), word);
       return;
     end
+
+    // End the resumed frame with its done completion, which also returns
+    // the credit of its first grant
     if (resume) begin
       preempted_index[index] = 1'b0;
-      preempt_open[p] = 1'b0;
       push_cpl(c + urand(2, 6), cpl_word(p, 2, 0, d[18], index));
+      base = c + (cpl_hold[p] ? 0 : urand(cpl_delay_min, cpl_delay_max)) + 8;
+      mac_done(p, base, cpl_word(p, 0, int'(d[63:50]), d[18], index), handle);
+      if (preempt_open[p] && preempt_index[p] == index) mac_resume_end(p, base);
+      return;
     end
+
+    // Hold a preemptable frame while another of its port is preempted
     word = cpl_word(p, 0, int'(d[63:50]), d[18], index);
-    if (cpl_hold[p]) begin
-      held_cpl.push_back(word);
-      held_port.push_back(p);
+    cpl_after = cpl_hold[p] ? 0 : urand(cpl_delay_min, cpl_delay_max);
+    if (pre && preempt_open[p]) begin
+      wait_handle[p].push_back(handle);
+      wait_cpl[p].push_back(word);
+      wait_cpl_after[p].push_back(cpl_after);
+      wait_crd_after[p].push_back(crd_after);
+      done_at[handle] = -1;
+      return;
     end
-    else push_cpl(c + urand(cpl_delay_min, cpl_delay_max) + (resume ? 8 : 0), word);
+    base = (pre && resume_end[p] > c) ? resume_end[p] : c;
+    if (crd_after >= 0) push_credit(p, base + crd_after);
+    mac_done(p, base + cpl_after, word, handle);
   endfunction
 
   // Per-cycle sampling, checking and driving
@@ -462,10 +575,23 @@ module cqm_tb;
       model.transmit(c, tx_desc);
       last_tx_cycle = c;
       tx_since_mark[tx_desc[71:68]]++;
-      if (!model.core_in_reset) mac_grant(c, tx_desc);
+      mac_grant(c, tx_desc);
       if (window_on) win_tx++;
     end
-    model.credit_cycle(c, tx_valid && c > 20, int'(tx_desc[71:68]), crd_return);
+    model.credit_cycle(c, tx_valid && c > 20, tx_desc, crd_return);
+    if (tx_valid && c > 20) begin
+      grant_count_at[longint'(tx_desc[49:30]) * 2 + longint'(tx_desc[19])] = model.last_grant_count[tx_desc[71:68]];
+      if (tx_desc[19]) begin
+        resume_seen.push_back(tx_desc);
+        resume_seen_at.push_back(c);
+      end
+      if (model.core_in_reset) begin
+        reset_grant_at.push_back(c);
+        reset_grant_port.push_back(int'(tx_desc[71:68]));
+      end
+    end
+    if (!rst_n && c - model.reset_start == RESET_ENTRY_CYCLES) mac_abandon(c);
+    if (!rst_n && !axi_rst_n) for (int p = 0; p < 16; p++) mac_held[p] = 0;
     if (free_valid && c > 20) begin
       if (!model.core_in_reset || c - model.reset_start < RESET_ENTRY_CYCLES) model.free_out(c, free_data);
       else model.mismatch($sformatf("free_valid high in cycle %0d during the core reset", c));
@@ -548,6 +674,7 @@ module cqm_tb;
       if (crd_q[p].size() > 0 && crd_q[p][0] <= c + 1) begin
         crd_return[p] <= 1'b1;
         void'(crd_q[p].pop_front());
+        if (mac_held[p] > 0) mac_held[p]--;
       end
       else crd_return[p] <= 1'b0;
     end
@@ -1137,8 +1264,9 @@ module cqm_tb;
     wrap_point = 64'h0000_0140_0000_0000 - 64'd6000;
     plan_open(16'hFFFF, 9);
 
-    // Port 15 runs 300 ns behind its slots, so one event carries across the
-    // 2^38 ns wrap of the launch time
+    // Port 15 holds offsets of 300 ns, past its 256 ns slots. Its events are
+    // limited to 192 ns, the latest allowed, so the last one before the 2^38 ns
+    // wrap of the launch time falls 64 ns ahead of the wrap.
     for (int i = 0; i < 64; i++) gcl_plan[15][i] = gcl_entry(1'b1, 1'b1, 1'b0, 300);
     crd_delay_min = 8;
     crd_delay_max = 24;
@@ -2159,12 +2287,16 @@ module cqm_tb;
   endtask
 
   // R4: releases onto a transmit list at every stage of its prefetch. The
-  // second release of each pair follows the first by 1 to 12 ns, so that it
-  // meets the tail of the first list in each step from its fetch to its grant.
-  // In half of the rounds a credit limit of 0 holds the tail in the prefetch.
+  // even entries hold 255 ns, which the event limits to 192, so the second
+  // release of each pair follows the first by 64 to 75 ns. The first list
+  // holds 8 to 10 frames at a credit limit of 1, which keeps its tail in the
+  // prefetch about that long, so that the second release meets the tail in
+  // each step from its fetch to its grant. In half of the rounds a credit
+  // limit of 0 holds the tail in the prefetch.
   task automatic test_review_append();
     longint j;
     int gap;
+    bit [19:0] tail;
     for (int i = 0; i < 64; i++) gcl_plan[9][i] = gcl_entry(1'b1, 1'b1, 1'b0, (i % 2 == 0) ? 255 : 0);
     crd_delay_min = 3;
     crd_delay_max = 6;
@@ -2176,19 +2308,24 @@ module cqm_tb;
       if (j % 2 == 1) j++;
       gap = 1 + (round % 12);
       withheld = (round >= 12);
-      first_count = 1 + (round % 3 == 2);
+      first_count = 8 + round % 3;
       gcl_plan[9][(j + 1) % 64] = gcl_entry(1'b1, 1'b1, 1'b0, gap - 1);
       plan_slots(16'h0200, j + 1, j + 1);
       wait_gcl_written();
-      $display("[%0d] R4: slot %0d with %0d frame(s), next release %0d ns later, credit %s", cycle, j, first_count, gap,
-               withheld ? "withheld" : "free");
+      $display("[%0d] R4: slot %0d with %0d frames, next release %0d ns later, credit %s", cycle, j, first_count,
+               plan_event(9, j + 1) - plan_event(9, j), withheld ? "withheld" : "free");
       if (withheld) axi_write(16'h0190, {12'b0, 4'd0, 3'b0, 5'd8, 7'b0, 1'b1});
-      for (int n = 0; n < first_count; n++) enqueue_at(cycle + 1, make_desc(9, 1'b0, launch_in(9, j)));
+      for (int n = 0; n < first_count; n++) begin
+        tail = next_handle;
+        enqueue_at(cycle + 1, make_desc(9, 1'b0, launch_in(9, j)));
+      end
       for (int n = 0; n < 3; n++) enqueue_at(cycle + 1, make_desc(9, 1'b0, launch_in(9, j + 1)));
       while (model.due_of(9, j + 1) < 0) wait_cycles(1);
       wait_cycles(30);
       if (withheld) axi_write(16'h0190, {12'b0, 4'd1, 3'b0, 5'd8, 7'b0, 1'b1});
       wait_cycles(60);
+      if (!withheld) $display("[%0d] R4: tail of slot %0d granted %0d cycles from the event of slot %0d", cycle, j,
+                              sent_cycle(tail) - model.due_of(9, j + 1), j + 1);
     end
     drain(4000);
     check_counters();
@@ -2551,31 +2688,31 @@ module cqm_tb;
     longint word_slot[2];
     longint due_cycle;
     longint last_owed;
-    int delay;
+    longint lead;
     bit [19:0] left_handle[2];
     bit [19:0] owed_handles[$];
     bit [19:0] express_handle;
     bit found;
     cqm_frame f;
 
-    // Owed slots from j on, x taken right after the change, and restart at r
-    j = safe_slot(5, 500) + 1;
-    x = j + 8;
-    r = x + 4;
-
-    // The entries of r and r+1 delay their events by whole slots, so that
-    // the event of r falls 60 ns into a slot R of 1024 ns whose entries R to
+    // The event of r falls 60 ns into a slot R of 1024 ns whose entries R to
     // R+4 are free and whose words R+1 and R+2 lie between r and the horizon.
-    // Entries R to R+4 get an offset of 224 ns, which suits both widths, so
-    // the old schedule may read them too. A restart before the event of r
-    // shows in N while the port waits for that event, and one at the event of
-    // r+1 or later finds the event of R passed, which moves N on.
+    // An event lies inside its own slot, so r is a multiple of 4 and R is r/4.
+    // Where R falls among the words depends on the slot number alone, so the
+    // search moves j on and the run waits until j is the first slot 500 ns
+    // ahead. Entries R to R+4 get an offset of 192 ns, which suits both
+    // widths, so the old schedule may read them too. A restart before the
+    // event of r shows in N while the port waits for that event, and one at
+    // the event of r+1 or later finds the event of R passed, which moves N on.
     found = 1'b0;
-    first = model.next_slot[5];
-    delay = 1;
-    while (!found && delay < 400) begin
-      found = (r + delay) % 4 == 0;
-      restart_slot = (r + delay) / 4;
+    j = safe_slot(5, 500) + 1;
+    lead = j - model.next_slot[5];
+    while (!found && j < model.next_slot[5] + lead + 64) begin
+      first = j - lead;
+      x = j + 8;
+      r = x + 4;
+      found = r % 4 == 0;
+      restart_slot = r / 4;
       for (int k = 0; k < 5; k++) begin
         if (((restart_slot + k - first) % 64 + 64) % 64 <= x + 2 - first || (restart_slot + k) % 64 == r % 64 ||
             (restart_slot + k) % 64 == (r + 1) % 64) found = 1'b0;
@@ -2585,24 +2722,29 @@ module cqm_tb;
         while (word_slot[k] % 64 != (restart_slot + 1 + k) % 64) word_slot[k]++;
         if (word_slot[k] > first + 62) found = 1'b0;
       end
-      if (!found) delay++;
+      if (!found) j++;
     end
     if (!found) model.bench_fault("no restart slot of port 5 fits between the owed slots and the horizon");
+    $display("[%0d] S change with owed slots: waiting %0d slots for port 5 slot %0d", cycle, j - safe_slot(5, 500) - 1, j);
+    while (safe_slot(5, 500) + 1 < j) wait_cycles(1);
+    if (safe_slot(5, 500) + 1 != j || model.next_slot[5] != first) model.bench_fault("port 5 passed the planned first owed slot");
 
-    // Express gate closed at j+4 and x, hold at x+1
+    // Express gate closed at j+4 and x, hold at x+1, and 316 ns from the
+    // event of r-1 to that of r for the owed slots to drain
     gcl_plan[5][(j + 4) % 64] = gcl_entry(1'b0, 1'b1, 1'b0, 60);
     gcl_plan[5][x % 64] = gcl_entry(1'b0, 1'b1, 1'b0, 60);
     gcl_plan[5][(x + 1) % 64] = gcl_entry(1'b1, 1'b1, 1'b1, 60);
-    gcl_plan[5][r % 64] = gcl_entry(1'b1, 1'b1, 1'b0, 60 + 256 * delay);
-    gcl_plan[5][(r + 1) % 64] = gcl_entry(1'b1, 1'b1, 1'b0, 60 + 256 * delay);
-    for (int k = 0; k < 5; k++) gcl_plan[5][(restart_slot + k) % 64] = gcl_entry(1'b1, 1'b1, 1'b0, 224);
+    gcl_plan[5][(r - 1) % 64] = gcl_entry(1'b1, 1'b1, 1'b0, 0);
+    gcl_plan[5][r % 64] = gcl_entry(1'b1, 1'b1, 1'b0, 60);
+    gcl_plan[5][(r + 1) % 64] = gcl_entry(1'b1, 1'b1, 1'b0, 60);
+    for (int k = 0; k < 5; k++) gcl_plan[5][(restart_slot + k) % 64] = gcl_entry(1'b1, 1'b1, 1'b0, 192);
     plan_slots(16'h0020, j, r + 1);
     plan_slots(16'h0020, restart_slot, restart_slot + 4);
     wait_gcl_written();
     if (plan_event(5, r) >> 10 != restart_slot || plan_event(5, r) % 1024 != 60) model.bench_fault("event of the restart slot of port 5 misplaced");
 
-    $display("[%0d] S change with owed slots: port 5 credit 0, frames in slots %0d to %0d, restart at the event of slot %0d, %0d slots late, into slot %0d of 1024 ns",
-             cycle, j, x, r, delay, restart_slot);
+    $display("[%0d] S change with owed slots: port 5 credit 0, frames in slots %0d to %0d, restart at the event of slot %0d, into slot %0d of 1024 ns",
+             cycle, j, x, r, restart_slot);
     axi_write(16'h0150, {12'b0, 4'd0, 3'b0, 5'd8, 7'b0, 1'b1});
     for (longint k = j; k <= x; k++) begin
       for (int m = 0; m < 2; m++) begin
@@ -2674,7 +2816,7 @@ module cqm_tb;
     // With the owed slots released, the port waits for the event of r under
     // the old width: N on r and the gates of entry r-1
     wait_until_cycle(last_owed + 40);
-    if (tod_value + 200 > plan_event(5, r)) begin
+    if (tod_value + 100 > plan_event(5, r)) begin
       model.bench_fault($sformatf("owed frames of port 5 sent until cycle %0d, too close to the event of slot %0d for a restart there", last_owed, r));
     end
     expect_reg(16'h0154, {5'b0, gcl_plan[5][(r - 1) % 64][29], gcl_plan[5][(r - 1) % 64][30], gcl_plan[5][(r - 1) % 64][31], 2'b0, 6'(r % 64), 16'b0},
@@ -2719,6 +2861,672 @@ module cqm_tb;
     drain(4000);
   endtask
 
+  // Model record of a frame by its buffer handle
+  function automatic cqm_frame frame_by(bit [19:0] handle);
+    if (!model.by_handle.exists(int'(handle))) return null;
+    return model.frames[model.by_handle[int'(handle)]];
+  endfunction
+
+  // First grant of a frame, or -1
+  function automatic longint sent_cycle(bit [19:0] handle);
+    cqm_frame f;
+    f = frame_by(handle);
+    if (f == null || f.sends == 0) return -1;
+    return f.tx_cycle;
+  endfunction
+
+  function automatic int sends_of(bit [19:0] handle);
+    cqm_frame f;
+    f = frame_by(handle);
+    if (f == null) return 0;
+    return f.sends;
+  endfunction
+
+  // Resumed grant of an index on a port from some cycle on, or -1
+  function automatic int resume_of(int p, int index, longint from);
+    foreach (resume_seen[i]) begin
+      if (resume_seen_at[i] >= from && resume_seen[i][71:68] == p && resume_seen[i][29:20] == index) return i;
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_sent(bit [19:0] handle, longint deadline);
+    while (sent_cycle(handle) < 0 && cycle < deadline) wait_cycles(1);
+  endtask
+
+  // Enqueue one frame into a slot, with a set length when above 0
+  task automatic put_frame(int p, bit pre, longint slot, int length, output bit [19:0] handle);
+    bit [79:0] d;
+    handle = next_handle;
+    d = make_desc(p, pre, launch_in(p, slot));
+    if (length > 0) d[71:58] = 14'(length);
+    enqueue_at(cycle + 1, d);
+  endtask
+
+  // Free count, and occupancy and outstanding credits of one port
+  task automatic read_port(int p, output int free, output int occupancy, output int held);
+    bit [31:0] status;
+    bit [31:0] port_status;
+    axi_read(REG_STATUS, status);
+    axi_read(16'h0104 + 16'(p * 16), port_status);
+    free = int'(status[10:0]);
+    occupancy = int'(port_status[10:0]);
+    held = int'(port_status[15:12]);
+  endtask
+
+  // Slot at least margin ns ahead whose event and the next one are clear of
+  // the close events of entries 5 and 6
+  function automatic longint clear_slot(int p, int margin);
+    longint j;
+    j = safe_slot(p, margin) + 1;
+    while (j % 64 >= 3 && j % 64 <= 8) j++;
+    return j;
+  endfunction
+
+  // C2: a preempted frame on port 3 with preemptable frames behind it in
+  // the MAC queue. The resume must go with every credit out.
+  task automatic mac_preempt_queue();
+    int p;
+    longint j;
+    longint deadline;
+    longint t;
+    longint s[3];
+    int free0, occupancy0, held0;
+    int free1, occupancy1, held1;
+    int held;
+    int r;
+    int index;
+    int crossed;
+    longint drops0;
+    bit [19:0] h[3];
+    bit [19:0] express;
+    p = 3;
+    drops0 = model.cpl_drops;
+    read_port(p, free0, occupancy0, held0);
+
+    // Grant P1 to P3 and preempt P1, with its completion 40 cycles later
+    j = clear_slot(p, 200);
+    $display("[%0d] C2: port 3 limit 4, P1 to P3 preemptable in slot %0d, express E in slot %0d", cycle, j, j + 1);
+    for (int n = 0; n < 3; n++) put_frame(p, 1'b1, j, 0, h[n]);
+    put_frame(p, 1'b0, j + 1, 0, express);
+    force_preempt = p;
+    preempt_delay = 40;
+    deadline = cycle + 3000;
+    while (sent_cycle(h[2]) < 0 && cycle < deadline) wait_cycles(1);
+
+    // Hold the resume back with hold_req while E takes the fourth credit
+    hold_next[p] = 1'b1;
+    crd_manual[p] = 1'b1;
+    preempt_delay = -1;
+    for (int n = 0; n < 3; n++) s[n] = sent_cycle(h[n]);
+    if (s[2] < 0) model.mismatch($sformatf("C2: P1 to P3 of port 3 not all granted (cycles %0d %0d %0d)", s[0], s[1], s[2]));
+    index = frame_by(h[0]) == null ? 0 : frame_by(h[0]).index;
+    $display("[%0d] C2: P1 to P3 granted in cycles %0d %0d %0d, P1 preempted, hold_req[3] up", cycle, s[0], s[1], s[2]);
+    wait_sent(express, cycle + 600);
+    if (sent_cycle(express) < 0) model.mismatch("C2: express E of port 3 not granted with three credits out");
+    crd_manual[p] = 1'b0;
+    while (!(model.resume_pending[p] && cycle > model.resume_since[p] + 8) && cycle < deadline) wait_cycles(1);
+    if (model.resume_since[p] < s[2]) model.bench_fault("C2: preempted completion applied before P3 was granted");
+    read_port(p, free1, occupancy1, held);
+    $display("[%0d] C2: E granted in cycle %0d, PORT_STATUS(3) outstanding %0d, MAC holds %0d", cycle, sent_cycle(express), held,
+             mac_held[p]);
+    if (held != 4 || mac_held[p] != 4) model.mismatch($sformatf("C2: port 3 outstanding %0d with the MAC holding %0d, expected 4", held, mac_held[p]));
+
+    // Drop hold_req and expect the resume without a credit
+    hold_next[p] = 1'b0;
+    t = cycle;
+    while (resume_of(p, index, t) < 0 && cycle < t + 80) wait_cycles(1);
+    r = resume_of(p, index, t);
+    if (r < 0) model.mismatch("C2: resume of P1 not granted within 80 cycles of hold_req falling, with 4 of 4 credits out");
+    else begin
+      $display("[%0d] C2: resume of P1 in cycle %0d with %0d credits outstanding", cycle, resume_seen_at[r],
+               grant_count_at[longint'(h[0]) * 2 + 1]);
+      if (grant_count_at[longint'(h[0]) * 2 + 1] != 4) begin
+        model.mismatch($sformatf("C2: resume granted with %0d credits outstanding, expected the limit 4", grant_count_at[longint'(h[0]) * 2 + 1]));
+      end
+    end
+    push_credit(p, cycle + 1);
+    while (resume_of(p, index, t) < 0 && cycle < t + 400) wait_cycles(1);
+    drain(3000);
+    for (int n = 1; n < 3; n++) begin
+      if (!done_at.exists(int'(h[n])) || !done_at.exists(int'(h[0])) || done_at[int'(h[n])] <= done_at[int'(h[0])]) begin
+        model.mismatch($sformatf("C2: P%0d of port 3 completed before the resumed P1 finished", n + 1));
+      end
+    end
+
+    // Send the preempted completion 1 to 6 cycles after P1's grant, so that it meets P2 or P3 in flight
+    crossed = 0;
+    for (int delay = 1; delay <= 6; delay++) begin
+      j = clear_slot(p, 150);
+      for (int n = 0; n < 3; n++) put_frame(p, 1'b1, j, 0, h[n]);
+      force_preempt = p;
+      preempt_delay = delay;
+      deadline = cycle + 3000;
+      while (sent_cycle(h[0]) < 0 && cycle < deadline) wait_cycles(1);
+      preempt_delay = -1;
+      index = frame_by(h[0]) == null ? 0 : frame_by(h[0]).index;
+      s[0] = sent_cycle(h[0]);
+      t = cycle;
+      while ((resume_of(p, index, s[0]) < 0 || sent_cycle(h[2]) < 0) && cycle < t + 300) wait_cycles(1);
+      for (int n = 0; n < 3; n++) s[n] = sent_cycle(h[n]);
+      r = resume_of(p, index, s[0]);
+      if (r < 0 || s[1] < 0 || s[2] < 0) begin
+        model.mismatch($sformatf("C2: round %0d, P1 %0d, P2 %0d, P3 %0d or the resume of P1 not granted", delay, s[0], s[1], s[2]));
+        continue;
+      end
+      t = model.resume_since[p];
+      $display("[%0d] C2: completion in cycle %0d, P1 %0d, P2 %0d, P3 %0d, resume %0d", cycle, t, s[0], s[1], s[2], resume_seen_at[r]);
+      for (int n = 1; n < 3; n++) begin
+        if (s[n] > t && s[n] <= t + 3) begin
+          $display("[%0d] C2: P%0d decided in cycle t+%0d of the preempted completion", cycle, n + 1, s[n] - 1 - t);
+          crossed++;
+        end
+      end
+      drain(2000);
+      for (int n = 1; n < 3; n++) begin
+        if (done_at[int'(h[n])] <= done_at[int'(h[0])]) model.mismatch($sformatf("C2: P%0d completed before the resumed P1 finished", n + 1));
+      end
+    end
+    if (crossed == 0) model.bench_fault("C2: no preemptable grant was decided while the preempted completion was in flight");
+    else $display("[%0d] C2: %0d preemptable grants decided while the preempted completion was in flight", cycle, crossed);
+
+    read_port(p, free1, occupancy1, held1);
+    if (free1 != free0 || occupancy1 != occupancy0 || held1 != held0 || model.cpl_drops != drops0) begin
+      model.mismatch($sformatf("C2: free count %0d to %0d, occupancy %0d to %0d, outstanding %0d to %0d, %0d completions dropped",
+                               free0, free1, occupancy0, occupancy1, held0, held1, model.cpl_drops - drops0));
+    end
+  endtask
+
+  // C3: the last credit of port 11 is kept for express
+  task automatic mac_last_credit();
+    int p;
+    longint j;
+    longint due;
+    bit [19:0] first;
+    bit [19:0] second;
+    bit [19:0] express;
+    p = 11;
+    configure(16'h0800, 8, 2, 1'b1);
+    crd_manual[p] = 1'b1;
+    j = clear_slot(p, 200);
+    $display("[%0d] C3: port 11 limit 2, P1 and P2 in slot %0d, express E in slot %0d, credits held", cycle, j, j + 1);
+    put_frame(p, 1'b1, j, 0, first);
+    put_frame(p, 1'b1, j, 0, second);
+    put_frame(p, 1'b0, j + 1, 0, express);
+    wait_sent(first, cycle + 3000);
+    hold_next[p] = 1'b1;
+    $display("[%0d] C3: P1 granted in cycle %0d, hold_req[11] up", cycle, sent_cycle(first));
+    while (model.due_of(p, j + 1) < 0) wait_cycles(1);
+    due = model.due_pin_of(p, j + 1);
+    wait_sent(express, due + 60);
+    if (sent_cycle(express) < 0) model.mismatch($sformatf("C3: express E of port 11 not granted within 60 cycles of its event in cycle %0d", due));
+    else begin
+      $display("[%0d] C3: E granted %0d cycles after its event at the pin", cycle, sent_cycle(express) - due);
+      if (sent_cycle(express) - due > 8) model.mismatch($sformatf("C3: express E granted %0d cycles after its event, bound 8", sent_cycle(express) - due));
+    end
+
+    // Return one credit and drop hold_req, which leaves P2 no credit it may take
+    push_credit(p, cycle + 1);
+    wait_cycles(4);
+    hold_next[p] = 1'b0;
+    wait_cycles(120);
+    if (sends_of(second) > 0) model.mismatch($sformatf("C3: P2 of port 11 granted in cycle %0d with one credit left", sent_cycle(second)));
+    crd_manual[p] = 1'b0;
+    push_credit(p, cycle + 1);
+    wait_sent(second, cycle + 100);
+    if (sent_cycle(second) < 0) model.mismatch("C3: P2 of port 11 not granted with both credits back");
+    else $display("[%0d] C3: P2 granted in cycle %0d with both credits back", cycle, sent_cycle(second));
+    drain(2000);
+
+    // Let only express through with limit 1
+    configure(16'h0800, 8, 1, 1'b1);
+    j = clear_slot(p, 200);
+    $display("[%0d] C3: port 11 limit 1, preemptable P and express E in slot %0d", cycle, j);
+    put_frame(p, 1'b1, j, 0, first);
+    put_frame(p, 1'b0, j, 0, express);
+    wait_sent(express, cycle + 3000);
+    wait_cycles(150);
+    if (sends_of(first) > 0) model.mismatch($sformatf("C3: preemptable P of port 11 granted in cycle %0d with limit 1", sent_cycle(first)));
+    if (sends_of(express) == 0) model.mismatch("C3: express E of port 11 not granted with limit 1");
+    configure(16'h0800, 8, 4, 1'b1);
+    wait_sent(first, cycle + 200);
+    if (sent_cycle(first) < 0) model.mismatch("C3: preemptable P of port 11 not granted after the limit went to 4");
+    else $display("[%0d] C3: P granted in cycle %0d once the limit is 4", cycle, sent_cycle(first));
+    drain(2000);
+  endtask
+
+  // C6: a frame of 1500 bytes preempted at 600 and again at 1100
+  task automatic mac_resume_bytes();
+    int p;
+    longint j;
+    longint t;
+    int r;
+    int index;
+    int expect_bytes[2];
+    bit [19:0] handle;
+    bit [79:0] d;
+    p = 7;
+    expect_bytes[0] = 600;
+    expect_bytes[1] = 1100;
+    j = clear_slot(p, 200);
+    handle = next_handle;
+    d = make_desc(p, 1'b1, launch_in(p, j));
+    d[71:58] = 14'd1500;
+    if (d[13:0] == 14'd600) d[0] = 1'b1;
+    $display("[%0d] C6: port 7, preemptable frame of 1500 bytes in slot %0d, launch bits 17:0 0x%05h", cycle, j, d[17:0]);
+    enqueue_at(cycle + 1, d);
+    force_preempt = p;
+    force_bytes = 600;
+    preempt_delay = 12;
+    wait_sent(handle, cycle + 3000);
+    if (sent_cycle(handle) < 0) begin
+      model.mismatch("C6: frame of port 7 not granted");
+      return;
+    end
+    index = frame_by(handle).index;
+    force_preempt = p;
+    force_bytes = 1100;
+    t = sent_cycle(handle);
+    for (int n = 0; n < 2; n++) begin
+      while (resume_of(p, index, t + 1) < 0 && cycle < t + 300) wait_cycles(1);
+      r = resume_of(p, index, t + 1);
+      if (r < 0) begin
+        model.mismatch($sformatf("C6: resume %0d of port 7 not granted", n + 1));
+        break;
+      end
+      $display("[%0d] C6: resume %0d in cycle %0d, bits 13:0 %0d, bits 17:14 %0d, length %0d", cycle, n + 1, resume_seen_at[r],
+               resume_seen[r][13:0], resume_seen[r][17:14], resume_seen[r][63:50]);
+      if (resume_seen[r][13:0] != 14'(expect_bytes[n]) || resume_seen[r][17:14] != 4'd0 || resume_seen[r][63:50] != 14'd1500) begin
+        model.mismatch($sformatf("C6: resume %0d carries %0d bytes sent, bits 17:14 %0d and length %0d, expected %0d, 0 and 1500", n + 1,
+                                 resume_seen[r][13:0], resume_seen[r][17:14], resume_seen[r][63:50], expect_bytes[n]));
+      end
+      t = resume_seen_at[r];
+    end
+    force_preempt = -1;
+    force_bytes = -1;
+    preempt_delay = -1;
+    drain(2000);
+  endtask
+
+  // A resume takes no credit, so it goes at a credit limit of 0 or 1. The
+  // preempted frame of port 7 keeps its credit, and hold_req holds the
+  // resume back until the limit is set.
+  task automatic mac_resume_limit();
+    int p;
+    longint j;
+    longint t;
+    int r;
+    int index;
+    bit [19:0] h;
+    p = 7;
+    for (int limit = 0; limit < 2; limit++) begin
+      j = clear_slot(p, 200);
+      $display("[%0d] resume at limit %0d: port 7, preemptable frame in slot %0d", cycle, limit, j);
+      put_frame(p, 1'b1, j, 0, h);
+      force_preempt = p;
+      preempt_delay = 12;
+      wait_sent(h, cycle + 3000);
+      hold_next[p] = 1'b1;
+      preempt_delay = -1;
+      if (sent_cycle(h) < 0) begin
+        model.mismatch($sformatf("resume at limit %0d: preemptable frame of port 7 not granted", limit));
+        hold_next[p] = 1'b0;
+        continue;
+      end
+      index = frame_by(h).index;
+      while (!(model.resume_pending[p] && cycle > model.resume_since[p] + 8) && cycle < sent_cycle(h) + 200) wait_cycles(1);
+      if (!model.resume_pending[p]) model.bench_fault("resume at limit: preempted completion of port 7 not applied");
+      configure(16'h0080, 8, limit, 1'b1);
+      wait_cycles(4);
+      hold_next[p] = 1'b0;
+      t = cycle;
+      while (resume_of(p, index, t) < 0 && cycle < t + 80) wait_cycles(1);
+      r = resume_of(p, index, t);
+      if (r < 0) model.mismatch($sformatf("port 7 resume of index %0d not granted within 80 cycles of hold_req falling at credit limit %0d", index, limit));
+      else $display("[%0d] resume at limit %0d: granted in cycle %0d with %0d credits outstanding", cycle, limit, resume_seen_at[r],
+                    grant_count_at[longint'(h) * 2 + 1]);
+      wait_cycles(60);
+      configure(16'h0080, 8, 4, 1'b1);
+      drain(2000);
+    end
+  endtask
+
+  // C4: core reset with every credit of port 4 held by the MAC
+  task automatic mac_reset_credits();
+    int p;
+    longint j;
+    longint r;
+    longint r_end;
+    int held;
+    int sent;
+    int expected;
+    int free;
+    int occupancy;
+    int held_index;
+    bit [19:0] h[5];
+    bit [19:0] held_frame;
+    p = 4;
+    crd_manual[p] = 1'b1;
+    j = clear_slot(p, 200);
+    $display("[%0d] C4: port 4 limit 4, five express frames in slot %0d, credits held", cycle, j);
+    for (int n = 0; n < 5; n++) put_frame(p, 1'b0, j, 0, h[n]);
+    wait_sent(h[3], cycle + 3000);
+    wait_cycles(60);
+    if (sends_of(h[4]) > 0 || mac_held[p] != 4) model.mismatch($sformatf("C4: port 4 sent a fifth frame or the MAC holds %0d", mac_held[p]));
+
+    // Hold a preempted frame of port 3 over the reset, its resume held back
+    j = clear_slot(3, 200);
+    put_frame(3, 1'b1, j, 0, held_frame);
+    force_preempt = 3;
+    preempt_delay = 12;
+    wait_sent(held_frame, cycle + 3000);
+    hold_next[3] = 1'b1;
+    preempt_delay = -1;
+    while (!model.resume_pending[3] && cycle < sent_cycle(held_frame) + 200) wait_cycles(1);
+    if (!model.resume_pending[3] || !preempt_open[3]) model.bench_fault("C4: no preempted frame of port 3 held at the reset");
+    held_index = frame_by(held_frame) == null ? 0 : frame_by(held_frame).index;
+    $display("[%0d] C4: port 3 frame preempted at index %0d, its resume held by hold_req", cycle, held_index);
+    while (axi_act.size() > 0 || axi_wait_q.size() > 0 || gcl_writer_busy) wait_cycles(1);
+
+    // Return one credit at the pin in cycle r-1, so that the fifth frame shows in r+2
+    push_credit(p, cycle + 1);
+    wait_cycles(1);
+    rst_next = 1'b0;
+    r = cycle + 1;
+    push_credit(p, r + 1);
+    push_credit(p, r + 5);
+    wait_cycles(9);
+    rst_next = 1'b1;
+    r_end = cycle + 1;
+    push_credit(p, r_end + 3);
+    wait_ready();
+    foreach (reset_grant_at[i]) begin
+      if (reset_grant_at[i] >= r) $display("[%0d] C4: port %0d grant shown in cycle r+%0d", cycle, reset_grant_port[i], reset_grant_at[i] - r);
+    end
+    if (model.reset_start != r) model.bench_fault($sformatf("C4: rst_n low first in cycle %0d, planned %0d", model.reset_start, r));
+    while (crd_q[p].size() > 0) wait_cycles(1);
+    wait_cycles(4);
+    read_port(p, free, occupancy, held);
+    $display("[%0d] C4: after the reset PORT_STATUS(4) outstanding %0d, the MAC holds %0d, the model counts %0d", cycle, held,
+             mac_held[p], model.outstanding[p]);
+    if (held != mac_held[p] || held != model.outstanding[p]) begin
+      model.mismatch($sformatf("C4: PORT_STATUS(4) outstanding %0d after the core reset, the MAC holds %0d and the model counts %0d", held,
+                               mac_held[p], model.outstanding[p]));
+    end
+
+    // The reset cleared the resume state, so the MAC dropped the frame of
+    // port 3 and returned its credit, and no resume follows
+    hold_next[3] = 1'b0;
+    read_port(3, free, occupancy, held);
+    $display("[%0d] C4: after the reset PORT_STATUS(3) outstanding %0d, the MAC holds %0d", cycle, held, mac_held[3]);
+    if (held != 0 || mac_held[3] != 0) begin
+      model.mismatch($sformatf("C4: PORT_STATUS(3) outstanding %0d and the MAC holding %0d after the core reset dropped its preempted frame, expected 0",
+                               held, mac_held[3]));
+    end
+
+    // Transmit again with the credits that the MAC does not hold
+    set_alpha(3);
+    sync_ports(16'hFFFF, 8, 4, 0, 63, 60);
+    expected = 4 - mac_held[p];
+    j = clear_slot(p, 200);
+    $display("[%0d] C4: five express frames for port 4 in slot %0d, %0d credits free", cycle, j, expected);
+    for (int n = 0; n < 5; n++) put_frame(p, 1'b0, j, 0, h[n]);
+    while (model.due_of(p, j) < 0) wait_cycles(1);
+    wait_cycles(120);
+    sent = 0;
+    for (int n = 0; n < 5; n++) sent += sends_of(h[n]);
+    $display("[%0d] C4: port 4 sent %0d frames, the MAC holds %0d", cycle, sent, mac_held[p]);
+    if (sent != expected) model.mismatch($sformatf("C4: port 4 sent %0d frames after the reset with %0d credits free", sent, expected));
+    crd_manual[p] = 1'b0;
+    for (int n = mac_held[p]; n > 0; n--) push_credit(p, cycle + 1);
+    drain(3000);
+    if (resume_of(3, held_index, r) >= 0) model.mismatch($sformatf("C4: port 3 resumed index %0d after the core reset", held_index));
+  endtask
+
+  // C1: events of entries 5 and 6 as close as the limit allows. Port 0 has
+  // offsets 250 and 0, so its events are 64 ns apart, port 1 has 270 and 20,
+  // and port 2 has 300 and 0. Every offset of entry 5 is above the limit of
+  // 192 ns.
+  task automatic close_events();
+    longint j5;
+    longint j6;
+    longint due;
+    longint latency;
+    longint worst;
+    longint horizon0;
+    longint unsigned target;
+    bit [19:0] lone;
+    bit [19:0] express[4];
+    bit [19:0] preempt[4];
+    bit [19:0] own[3];
+    bit [19:0] probe;
+    bit [19:0] each[16];
+    cqm_frame f;
+
+    j5 = safe_slot(0, 300);
+    while (j5 % 64 != 5) j5++;
+    j6 = j5 + 1;
+    $display("[%0d] C1: slot 5 is slot %0d, its event at %0d, slot 6 event at %0d, time of day %0d", cycle, j5, plan_event(0, j5),
+             plan_event(0, j6), tod_value);
+
+    // Queue frames for (a) on idle port 0 with slot 5 empty, (b) on port 1
+    // in both slots and (d) on port 2 in slot 5
+    put_frame(0, 1'b0, j6, 0, lone);
+    for (int n = 0; n < 4; n++) begin
+      put_frame(1, 1'b0, n < 2 ? j5 : j6, 0, express[n]);
+      put_frame(1, 1'b1, n < 2 ? j5 : j6, 0, preempt[n]);
+    end
+    put_frame(2, 1'b0, j5, 0, own[0]);
+    put_frame(2, 1'b1, j5, 0, own[1]);
+    put_frame(2, 1'b0, j5, 0, own[2]);
+
+    // Offer (d) a frame for slot 69 at 150 ns into slot 5, before its event
+    wait_tod(slot_start(2, j5) + 150);
+    if (model.due_of(2, j5) >= 0) model.bench_fault("C1: event of slot 5 of port 2 already due at 150 ns");
+    horizon0 = model.refuse_count[2];
+    model.strict_mode = 1'b1;
+    probe = next_handle;
+    enqueue_at(cycle + 1, make_desc(2, 1'b0, slot_start(2, j5 + 64) + 40));
+    while (frame_by(probe) == null) wait_cycles(1);
+    model.strict_mode = 1'b0;
+    $display("[%0d] C1 (d): port 2 frame for slot %0d offered at %0d ns into slot %0d", cycle, j5 + 64,
+             tod_value - slot_start(2, j5), j5);
+
+    while (model.due_of(0, j6) < 0) wait_cycles(1);
+    due = model.due_pin_of(0, j6);
+    wait_sent(lone, due + 100);
+    if (sent_cycle(lone) < 0) model.mismatch($sformatf("C1 (a): express frame of port 0 slot 6 not granted within 100 cycles of its event in cycle %0d", due));
+    else begin
+      latency = sent_cycle(lone) - due;
+      $display("FIGURE close_event_latency_cycles %0d", latency);
+      $display("[%0d] C1 (a): port 0, event of slot 6 at the pin in cycle %0d, tx_valid in cycle %0d: %0d cycles, bound 8", cycle, due,
+               sent_cycle(lone), latency);
+      if (latency > 8) model.mismatch($sformatf("C1 (a): idle port 0 granted its slot 6 express frame %0d cycles after the event, bound 8", latency));
+    end
+    drain(3000);
+
+    // Check (b) every frame once and in order within its class
+    for (int n = 0; n < 4; n++) begin
+      if (sends_of(express[n]) != 1 || sends_of(preempt[n]) != 1) begin
+        model.mismatch($sformatf("C1 (b): frame %0d of port 1 sent %0d (express) and %0d (preemptable) times", n, sends_of(express[n]),
+                                 sends_of(preempt[n])));
+      end
+      else if (n > 0 && (sent_cycle(express[n]) <= sent_cycle(express[n - 1]) || sent_cycle(preempt[n]) <= sent_cycle(preempt[n - 1]))) begin
+        model.mismatch($sformatf("C1 (b): frame %0d of port 1 sent out of order (express %0d after %0d, preemptable %0d after %0d)", n,
+                                 sent_cycle(express[n]), sent_cycle(express[n - 1]), sent_cycle(preempt[n]), sent_cycle(preempt[n - 1])));
+      end
+    end
+    $display("[%0d] C1 (b): port 1 express in cycles %0d %0d | %0d %0d, preemptable in %0d %0d | %0d %0d", cycle,
+             sent_cycle(express[0]), sent_cycle(express[1]), sent_cycle(express[2]), sent_cycle(express[3]),
+             sent_cycle(preempt[0]), sent_cycle(preempt[1]), sent_cycle(preempt[2]), sent_cycle(preempt[3]));
+
+    // Check (d) the refusal and the frames of slot 5
+    f = frame_by(probe);
+    if (f.state != F_REFUSED || model.refuse_count[2] != horizon0 + 1) begin
+      model.mismatch($sformatf("C1 (d): %s not refused as beyond the horizon while slot 5 is unreleased", model.frame_text(f)));
+    end
+    else $display("[%0d] C1 (d): frame for slot %0d refused beyond the horizon", cycle, j5 + 64);
+    for (int n = 0; n < 3; n++) begin
+      if (sends_of(own[n]) != 1) model.mismatch($sformatf("C1 (d): frame %0d of port 2 slot 5 sent %0d times", n, sends_of(own[n])));
+    end
+
+    // Run (c) with entries 5 and 6 the same on every port, one calendar cycle on
+    for (int p = 0; p < 16; p++) begin
+      gcl_plan[p][5] = gcl_entry(1'b1, 1'b1, 1'b0, 250);
+      gcl_plan[p][6] = gcl_entry(1'b1, 1'b1, 1'b0, 0);
+    end
+    plan_slots(16'hFFFF, 5, 6);
+    wait_gcl_written();
+    j5 = j5 + 64;
+    j6 = j5 + 1;
+    target = slot_start(0, j5 - 10) + 8;
+    if (tod_value >= target) model.bench_fault("C1 (c): time of day already past the step target");
+    $display("[%0d] C1 (c): step of the time of day from %0d to %0d, 10 slots before slot %0d", cycle, tod_value, target, j5);
+    tod_jump_to = target;
+    tod_jump = 1'b1;
+    wait_cycles(2);
+    for (int p = 0; p < 16; p++) wait_caught_up(p, 4000);
+    for (int p = 0; p < 16; p++) put_frame(p, 1'b0, j6, 0, each[p]);
+    while (model.due_of(15, j6) < 0) wait_cycles(1);
+    wait_cycles(100);
+    worst = -1;
+    for (int p = 0; p < 16; p++) begin
+      due = model.due_pin_of(p, j6);
+      if (sent_cycle(each[p]) < 0) model.mismatch($sformatf("C1 (c): port %0d slot 6 express frame not granted within 100 cycles", p));
+      else begin
+        latency = sent_cycle(each[p]) - due;
+        $display("[%0d] C1 (c): port %0d granted %0d cycles after the event of slot 6 at the pin", cycle, p, latency);
+        if (latency > worst) worst = latency;
+      end
+    end
+    $display("FIGURE close_event_aligned_worst_cycles %0d", worst);
+    drain(3000);
+    for (int p = 0; p < 16; p++) begin
+      if (sends_of(each[p]) != 1) model.mismatch($sformatf("C1 (c): slot 6 frame of port %0d sent %0d times", p, sends_of(each[p])));
+    end
+    event_limit();
+  endtask
+
+  // Offer a frame for a slot in every cycle from 12 ns before its event to
+  // about 12 ns after it. Each must be linked or refused as late exactly as
+  // the event cycle of the model says.
+  task automatic frames_across_event(int p, longint slot, string what);
+    longint unsigned e;
+    e = plan_event(p, slot);
+    while (tod_value + 12 < e) wait_cycles(1);
+    if (tod_value >= e) model.bench_fault($sformatf("%s: event of port %0d slot %0d passed before the frames", what, p, slot));
+    model.strict_mode = 1'b1;
+    for (int n = 0; n < 24; n++) begin
+      enqueue_at(cycle + 1, make_desc(p, 1'(n % 2), slot_start(p, slot) + longint'(n * 5)));
+      wait_cycles(1);
+    end
+    while (enq_q.size() > 0) wait_cycles(1);
+    model.strict_mode = 1'b0;
+    wait_cycles(8);
+    $display("[%0d] %s: port %0d slot %0d, event at %0d ns into the slot due in cycle %0d, frames from cycle %0d to %0d", cycle, what, p,
+             slot, e - slot_start(p, slot), model.due_of(p, slot), cycle - 32, cycle - 8);
+  endtask
+
+  // One express frame on an idle port, granted within 8 cycles of the
+  // event that the model gives
+  task automatic timed_express(int p, longint slot, string what);
+    bit [19:0] h;
+    longint due;
+    put_frame(p, 1'b0, slot, 0, h);
+    while (model.due_of(p, slot) < 0) wait_cycles(1);
+    due = model.due_pin_of(p, slot);
+    wait_sent(h, due + 100);
+    if (sent_cycle(h) < 0) model.mismatch($sformatf("%s: express frame of port %0d slot %0d not granted within 100 cycles of its event in cycle %0d",
+                                                   what, p, slot, due));
+    else begin
+      $display("[%0d] %s: port %0d slot %0d granted %0d cycles after its event at %0d ns into the slot", cycle, what, p, slot,
+               sent_cycle(h) - due, plan_event(p, slot) - slot_start(p, slot));
+      if (sent_cycle(h) - due > 8) model.mismatch($sformatf("%s: express frame of port %0d slot %0d granted %0d cycles after its event, bound 8",
+                                                           what, p, slot, sent_cycle(h) - due));
+    end
+  endtask
+
+  // Read entries of a port back against the values written
+  task automatic expect_entries(int p, longint from_slot, int count, string what);
+    for (int k = 0; k < count; k++) begin
+      int i;
+      i = int'((from_slot + k) % 64);
+      expect_reg(16'h1000 + 16'(p * 256) + 16'(i * 4), gcl_plan[p][i], 32'hFFFF_FFFF, $sformatf("%s GCL(%0d,%0d)", what, p, i));
+    end
+  endtask
+
+  // C1 (e): offsets above the limit. At S 8 port 13 holds 0xFFFFFF and 193
+  // in turn, and every event must fall at 192 ns. Then every port moves to
+  // S 24, where port 2 holds 0xFFFFFF and 2^24 - 63, and both events must
+  // fall at 2^24 - 64. A step of the time of day brings each of them near.
+  task automatic event_limit();
+    int p;
+    longint j;
+    longint first;
+    p = 13;
+    j = clear_slot(p, 1200);
+    for (int k = 0; k < 4; k++) gcl_plan[p][(j + k) % 64] = gcl_entry(1'b1, 1'b1, 1'b0, k % 2 == 0 ? 24'hFF_FFFF : 193);
+    plan_slots(16'(1 << p), j, j + 3);
+    wait_gcl_written();
+    $display("[%0d] C1 (e): port 13 slots %0d to %0d at offsets 0xFFFFFF and 193 in turn", cycle, j, j + 3);
+    expect_entries(p, j, 4, "C1 (e): above the limit at S 8,");
+    timed_express(p, j, "C1 (e)");
+    for (int k = 1; k < 4; k++) frames_across_event(p, j + k, "C1 (e)");
+    drain(3000);
+    for (int k = 0; k < 4; k++) gcl_plan[p][(j + k) % 64] = gcl_entry(1'b1, 1'b1, 1'b0, 20);
+
+    // Every port to S 24, with slots 1 and 2 of port 2 above the limit. The
+    // ports leave S 8 at their next event, ahead of the step, so the model
+    // follows none of them until the step is done.
+    p = 2;
+    gcl_plan[p][1] = gcl_entry(1'b1, 1'b1, 1'b0, 24'hFF_FFFF);
+    gcl_plan[p][2] = gcl_entry(1'b1, 1'b1, 1'b0, 24'hFF_FFC1);
+    for (int q = 0; q < 16; q++) model.tracked[q] = 1'b0;
+    sync_ports(16'hFFFF, 24, 4, 0, 63, 0);
+    first = model.next_slot[p];
+    if (first % 64 != 1) model.bench_fault($sformatf("C1 (e): port 2 at slot %0d after the change to S 24, planned slot 1 of 64", first));
+    expect_entries(p, 1, 2, "C1 (e): above the limit at S 24,");
+    for (int k = 0; k < 2; k++) begin
+      tod_jump_to = plan_event(p, first + k) - 64'd400;
+      $display("[%0d] C1 (e): port 2 slot %0d at S 24, step of the time of day to 400 ns before its event at %0d", cycle, first + k,
+               plan_event(p, first + k));
+      tod_jump = 1'b1;
+      wait_cycles(4);
+      if (k == 0) timed_express(p, first, "C1 (e) at S 24");
+      else frames_across_event(p, first + 1, "C1 (e) at S 24");
+    end
+    drain(3000);
+  endtask
+
+  // Review of the MAC rules, reset credits and close gate events
+  task automatic test_review_mac();
+    plan_open(16'hFFFF, 13);
+    gcl_plan[0][5] = gcl_entry(1'b1, 1'b1, 1'b0, 250);
+    gcl_plan[0][6] = gcl_entry(1'b1, 1'b1, 1'b0, 0);
+    gcl_plan[1][5] = gcl_entry(1'b1, 1'b1, 1'b0, 270);
+    gcl_plan[1][6] = gcl_entry(1'b1, 1'b1, 1'b0, 20);
+    gcl_plan[2][5] = gcl_entry(1'b1, 1'b1, 1'b0, 300);
+    gcl_plan[2][6] = gcl_entry(1'b1, 1'b1, 1'b0, 0);
+    crd_delay_min = 6;
+    crd_delay_max = 16;
+    cpl_delay_min = 10;
+    cpl_delay_max = 30;
+    bring_up(16'hFFFF, 8, 4, 3, 0, 63);
+    mac_preempt_queue();
+    mac_last_credit();
+    mac_resume_bytes();
+    mac_resume_limit();
+    check_counters();
+    check_quiet_state(16'hFFFF);
+    mac_reset_credits();
+    close_events();
+    check_counters();
+    check_quiet_state(16'hFFFF);
+    for (int p = 0; p < 16; p++) begin
+      if (mac_held[p] != 0) model.mismatch($sformatf("port %0d: the MAC still holds %0d credits at the end", p, mac_held[p]));
+    end
+  endtask
+
   // End of the run
   task automatic finish_run();
     finished = 1'b1;
@@ -2751,6 +3559,10 @@ module cqm_tb;
     for (int p = 0; p < 16; p++) begin
       port_shift[p] = SHIFT_RESET;
       tx_since_mark[p] = 0;
+      mac_held[p] = 0;
+      preempt_index[p] = 0;
+      preempt_credit[p] = 1'b0;
+      resume_end[p] = 0;
       for (int i = 0; i < 64; i++) begin
         gcl_plan[p][i] = '0;
         gcl_value[p][i] = '0;
@@ -2808,6 +3620,10 @@ module cqm_tb;
       "review_hold": begin
         watchdog_cycles = 32000;
         test_review_hold();
+      end
+      "review_mac": begin
+        watchdog_cycles = 90000;
+        test_review_mac();
       end
       default: begin
         model.bench_fault($sformatf("unknown test %s", test_name));
