@@ -375,9 +375,11 @@ Gate events and release
 =======================
 
 Slot i of a port is governed by its gate control list entry i. The event of
-slot N falls at E = B + min(offset of entry N, 2^S - 64), in 64 bits. Every
-event therefore lies inside its slot, and two events of a port are at least
-64 ns apart. Let c be the first cycle
+slot N falls at E = B + min(offset of entry N, 2^S - 64), in 64 bits, with
+the S in effect when the entry is read. Every event therefore lies inside its
+slot, and in normal operation two events of a port are at least 64 ns apart.
+After a core reset, a restart for a change of S or a forward step of
+``tod_ns``, an event can be due at once. Let c be the first cycle
 in which ``tod_ns`` at the pin is at least E, and let k be the first cycle in
 which the value of ``tod_ns`` at the pin in cycle k-3, plus 3, is at least E.
 Because ``tod_ns`` advances at least 3 ns in three cycles, k is c or c+1 and
