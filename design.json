@@ -45,8 +45,7 @@
       "+test=review_release",
       "+test=review_append",
       "+test=review_schedules",
-      "+test=review_hold",
-      "+test=review_mac"
+      "+test=review_hold"
     ]
   },
   "spec": "doc/specification.rst",

@@ -10,9 +10,10 @@ stays open until its run has passed. "The first whole run" is the sign-off
 run recorded in the run records (``runs/signoff_full1.rst``).
 
 Rows C1 to C6 come from a second reading of the plan, made without running
-anything. Each case was then written as a directed test in
-``+test=review_mac`` and run on the design as it stood (commit 5dca32e)
-before any fix.
+anything. Each case was then written as a directed test (``review_mac``) and
+run on the design as it stood (commit 5dca32e) before any fix. The sign-off
+takes at most 12 bench runs, so the ``review_hold`` run performs these cases
+after its own, and ``+test=review_mac`` runs them alone.
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +204,7 @@ before any fix.
      - The event uses at most 2^S - 64 ns of offset, so every event lies in
        its slot and the next event of a port is at least 64 ns later. The
        entry reads back as written.
-     - ``+test=review_mac``, cases a to e
+     - ``+test=review_hold``, C1 cases a to e
      - fixed in the RTL
    * - C2
      - Preemptable P1 and P2 are granted, the MAC preempts P1 and P2 waits
@@ -216,7 +217,7 @@ before any fix.
        its credit, no other preemptable frame of the port starts before it
        is finished, and grants that cross the preempted completion wait in
        the MAC. A resume needs no credit and takes none.
-     - ``+test=review_mac``, case C2, and the MAC of every bench run
+     - ``+test=review_hold``, case C2, and the MAC of every bench run
      - fixed in the RTL and the interface
    * - C3
      - Credit limit 2, preemptable P1 and P2 granted just before
@@ -228,7 +229,7 @@ before any fix.
      - The last credit of a port is kept for express: a new preemptable
        descriptor is granted only while two credits are free. A limit of 1
        passes express frames and resumes only.
-     - ``+test=review_mac``, case C3
+     - ``+test=review_hold``, case C3
      - fixed in the RTL
    * - C4
      - Four credits out when ``rst_n`` alone pulses, and the MAC returns
@@ -239,7 +240,7 @@ before any fix.
        low, returns are counted through a core reset, and every counted
        grant shows on ``tx_valid``. The run found a grant shown in cycle
        r+2 and the count equal to what the MAC held.
-     - ``+test=review_mac``, case C4
+     - ``+test=review_hold``, case C4
      - passed on commit 5dca32e
    * - C5
      - The planned launch-miss compare uses launch time bits that the
@@ -260,5 +261,5 @@ before any fix.
      - medium
      - A resumed grant carries the stored bytes sent in ``tx_desc`` bits
        13:0, with bits 17:14 at 0 and the whole length.
-     - ``+test=review_mac``, case C6
+     - ``+test=review_hold``, case C6
      - fixed in the RTL

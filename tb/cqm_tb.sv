@@ -3618,8 +3618,9 @@ module cqm_tb;
         test_review_schedules();
       end
       "review_hold": begin
-        watchdog_cycles = 32000;
+        watchdog_cycles = 122000;
         test_review_hold();
+        test_review_mac();
       end
       "review_mac": begin
         watchdog_cycles = 90000;
