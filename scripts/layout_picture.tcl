@@ -16,14 +16,14 @@ foreach lef [list asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7
 }
 read_def $::env(LAYOUT_DEF)
 
-# Draw the outline and the macros, without wires or the supply grid
+# Draw the cells, the signal and clock wires and the pins, without the supply grid
 gui::show [join [list \
   {gui::set_display_controls "Nets/Power" visible false} \
   {gui::set_display_controls "Nets/Ground" visible false} \
   {gui::set_display_controls "Instances/Physical/*" visible false} \
-  {gui::set_display_controls "Nets/Signal" visible false} \
-  {gui::set_display_controls "Nets/Clock" visible false} \
-  "save_image -width 480 $::env(LAYOUT_PNG)"] "\n"] false
+  {gui::set_display_controls "Nets/Signal" visible true} \
+  {gui::set_display_controls "Nets/Clock" visible true} \
+  "save_image -width 1000 $::env(LAYOUT_PNG)"] "\n"] false
 
 if { ![file exists $::env(LAYOUT_PNG)] } {
   puts stderr "layout_picture: no picture written"
