@@ -1,8 +1,8 @@
 Fourth whole sign-off run
 =========================
 
-The fourth whole ``signoff run signoff/cqm.toml --record`` ran from 17:59 to
-19:05 at 10 threads (signoff 1.6d), with HEAD at commit 79bcbaf, on the
+The fourth whole ``signoff run signoff/cqm.toml --record`` ran from 17:47 to
+18:53 at 10 threads (signoff 1.6d), with HEAD at commit 79bcbaf, on the
 layout of the RTL of commit 1f4b96a. The layout was rebuilt from the
 committed files on an empty ``build/`` (``make finish views THREADS=8``); its
 eco stage read setup 23.0 ps and hold 4.6 ps, the figures of the first build
