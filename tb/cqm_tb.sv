@@ -1350,6 +1350,7 @@ module cqm_tb;
     check_counters();
     check_quiet_state(16'hFFFF);
     change_shift();
+    restart_admission();
   endtask
 
   // Forward step across a time of day at which bit 50 sets, with one express
@@ -1406,6 +1407,69 @@ module cqm_tb;
     drain(3000);
     check_counters();
     latency_sweep();
+  endtask
+
+  // Port 6 back from S 10 to S 8 at the event of slot j, 600 ns into it. The
+  // port releases j and initializes from the time of day into slot 4j+2 of
+  // 256 ns, which starts past every launch time of j. Frames for j decided
+  // from the cycle after the event on, those decided while the port
+  // initializes included, must be refused as late. None is decided before
+  // the event, because a frame still merging would make the release wait and
+  // the change of S with it. The new S moves the decision of a waiting frame
+  // by a cycle, so the frames are not held to their decision cycles.
+  task automatic restart_admission();
+    longint j;
+    longint first;
+    longint unsigned e;
+    bit clash;
+    bit [19:0] handles[$];
+    cqm_frame f;
+    int late;
+    j = safe_slot(6, 400);
+    do begin
+      j++;
+      first = 4 * j + 2;
+      clash = 1'b0;
+      for (longint k = first; k < first + 4; k++) clash |= k % 64 == j % 64;
+    end while (clash);
+    gcl_plan[6][j % 64] = gcl_entry(1'b1, 1'b1, 1'b0, 600);
+    for (longint k = first; k < first + 4; k++) gcl_plan[6][k % 64] = gcl_entry(1'b1, 1'b1, 1'b0, 192);
+    plan_slots(16'h0040, j, j);
+    plan_slots(16'h0040, first, first + 3);
+    wait_gcl_written();
+    if (tod_value >= plan_event(6, j - 1)) model.bench_fault("GCL(6) entry of the restart slot written after it was read");
+    while (model.due_of(6, j - 1) < 0) wait_cycles(1);
+    wait_cycles(20);
+    e = plan_event(6, j);
+    $display("[%0d] port 6 to S 8 before the event of slot %0d at %0d", cycle, j, e);
+    axi_write(16'h0160, {12'b0, 4'd15, 3'b0, 5'd8, 7'b0, 1'b1});
+    if (tod_value >= e) model.bench_fault("PORT_CFG(6) write finished after the event it should precede");
+    model.restart_at(6, j, 8);
+
+    // Offer one frame for slot j per cycle, the first decided a cycle after the event
+    while (tod_value + 3 < e) wait_cycles(1);
+    for (int n = 0; n < 16; n++) begin
+      handles.push_back(next_handle);
+      enqueue_at(cycle + 2 + n, make_desc(6, 1'(n % 2), slot_start(6, j) + longint'(n * 5)));
+    end
+    while (enq_q.size() > 0) wait_cycles(1);
+    wait_cycles(8);
+    port_shift[6] = 8;
+    late = 0;
+    foreach (handles[i]) begin
+      f = model.frames[model.by_handle[int'(handles[i])]];
+      if (f.lo < model.due_of(6, j)) model.bench_fault($sformatf("%s decided in cycle %0d, before the event in cycle %0d", model.frame_text(f), f.lo, model.due_of(6, j)));
+      if (f.state == F_REFUSED) late++;
+      else model.mismatch($sformatf("%s of released slot %0d decided in cycle %0d, %0d cycles after the event, not refused as late",
+                                    model.frame_text(f), j, f.lo, f.lo - model.due_of(6, j)));
+    end
+    $display("[%0d] restart of port 6: %0d of %0d frames for slot %0d refused as late, decided from cycle %0d to %0d after the event", cycle,
+             late, handles.size(), j, model.frames[model.by_handle[int'(handles[0])]].lo - model.due_of(6, j),
+             model.frames[model.by_handle[int'(handles[handles.size() - 1])]].lo - model.due_of(6, j));
+    if (model.first_slot[6] != first) model.bench_fault($sformatf("model restarted port 6 at slot %0d, planned %0d", model.first_slot[6], first));
+    expect_reg(16'h0164, {10'b0, 6'(first % 64), 16'b0}, 32'h003F_0000, "PORT_STATUS(6) next slot after the restart with S 8");
+    drain(3000);
+    check_counters();
   endtask
 
   // Every port in turn with random offsets and gates: an express frame in a
