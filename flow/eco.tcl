@@ -24,14 +24,39 @@ proc report_slacks { label } {
   return [list $setup $hold]
 }
 
+# Review finding R9 keeps 60 ps of setup at the admit decision for the
+# guaranteed-minimum term that a later change ORs into it. Its registers are
+# the port occupancies, the free count, the allocator's next index and the
+# first list update stage. This session alone times every path into them
+# against the clock period less the reserve and 6 ps of margin for routing,
+# so that the setup repair below works on them until the reserve is kept.
+# The sign-off constraints keep the single-cycle check.
+set admit_reserve_ps 66.0
+set admit_pins [get_pins {u_admit.occ*/D u_alloc.free_count*/D u_alloc.alloc_index*/D u_link.e2_*/D}]
+if { [llength $admit_pins] == 0 } {
+  puts "eco: no admit decision register found"
+  exit 1
+}
+set admit_limit [expr {[get_property [get_clocks clk] period] - $admit_reserve_ps}]
+
+proc admit_slack { label } {
+  set paths [find_timing_paths -to $::admit_pins -path_delay max -group_path_count 1]
+  set slack [expr {[[lindex $paths 0] slack] * 1e12 + $::admit_reserve_ps}]
+  puts [format "eco: %s: admit decision setup %.1f ps, %.0f ps wanted" \
+          $label $slack $::admit_reserve_ps]
+  return $slack
+}
+
 read_extracted 5_4_eco_before
 lassign [report_slacks "routed"] setup hold
+set_max_delay $admit_limit -to $admit_pins
+set admit [admit_slack "routed"]
 report_checks -path_delay min -corner fast -group_path_count 10 -format end
 
 # Leave a clean layout untouched
 set hold_margin $::env(CQM_ECO_HOLD_MARGIN)
 set setup_margin $::env(CQM_ECO_SETUP_MARGIN)
-if { $setup >= $setup_margin && $hold >= $hold_margin } {
+if { $setup >= $setup_margin && $hold >= $hold_margin && $admit >= $admit_reserve_ps } {
   puts "eco: no repair needed"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   exit
@@ -44,7 +69,7 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-if { $setup < $setup_margin } {
+if { $setup < $setup_margin || $admit < $admit_reserve_ps } {
   repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,vt_swap" -skip_last_gasp -verbose
 }
 
@@ -99,6 +124,8 @@ global_connect
 check_placement
 
 read_extracted 5_4_eco_after
+admit_slack "after the repair"
+unset_path_exceptions -to $admit_pins
 report_slacks "after the repair"
 report_checks -path_delay min -corner fast -group_path_count 10 -format end
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
