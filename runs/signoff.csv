@@ -13,15 +13,15 @@ cqm,bench_same_list_enqueue_per_cycle,1
 cqm,bench_transmit_per_cycle,1
 cqm,bench_workload_begin_ns,22929
 cqm,bench_workload_end_ns,30788
-cqm,cell_area_um2,13141.1
+cqm,cell_area_um2,13141.4
 cqm,core_area_um2,40147.7
 cqm,die_area_um2,41929.5
 cqm,excepted_endpoints,0
 cqm,exceptions,2
-cqm,hold_slack_ns,0.003182
+cqm,hold_slack_ns,0.003244
 cqm,period_ns,1.0666
-cqm,power_mw,107.475
-cqm,setup_slack_ns,0.030739
+cqm,power_mw,107.476
+cqm,setup_slack_ns,0.033385
 cqm,synth_cells,75674
 cqm,timed_endpoints,69644
-cqm,wire_length_um,775195
+cqm,wire_length_um,775213
