@@ -368,8 +368,9 @@ applied in an earlier cycle.
 
 ``enq_ready`` falls while decisions cannot be taken, which happens when no free
 index is ready although F > 0, or when the calendar bank that a frame needs is
-blocked. Decisions then slip, and their order never changes. Without stalls the
-block takes one frame per cycle.
+blocked. Decisions then slip, and their order never changes. A frame whose
+port takes a new S while the frame waits for its decision is decided one cycle
+later, with the new S. Without stalls the block takes one frame per cycle.
 
 Gate events and release
 =======================
