@@ -121,10 +121,12 @@ after its own, and ``+test=review_mac`` runs them alone.
        the admit decision.
      - Slack at the admit decision in the placed and routed run records
        (``scripts/admit_slack.tcl``)
-     - open: 47.7 ps on the routed layout of commit 5095eca, read with
-       extracted parasitics; the earlier 124.1 ps was read without wire
-       parasitics. Synthesis folds the occupancy select behind the decision
-       into an 11-bit adder.
+     - closed: 93.5 ps on the routed layout of commit 439d7eb, read with
+       extracted parasitics. Synthesis folds the occupancy select behind the
+       decision into an 11-bit adder, which left 47.7 ps on the layout of
+       5095eca and 35.4 ps on that of 1f4b96a. The routed timing ECO now
+       repairs the paths into the decision's registers until the reserve is
+       kept.
    * - R10
      - The macros' pins give 1,796 wrapper flops, not 800, which moves
        utilization to 47% on the first outline.

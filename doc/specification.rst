@@ -286,7 +286,9 @@ The guaranteed-minimum change (see Late changes) adds a second term that
 compares the same selected count with the port's minimum. That compare is
 shorter than the threshold compare and runs beside it, so the change adds a
 single OR at the decision. Revision A keeps at least 60 ps of setup slack at
-the admit decision for it.
+the admit decision for it. The routed timing ECO holds this reserve: it times
+every path into the decision's registers against the period less 66 ps and
+resizes cells on them until they meet.
 
 Late, beyond-horizon and disabled refusals do not depend on the previous
 decision. They take the full cycle beside the loop and join the decision at
@@ -577,10 +579,10 @@ to the west. A mirrored register file left the router spacing errors at its
 pins, because its M4 obstruction stops 0.1 um short of the pin edge, so the
 pair does not face.
 
-The built floorplan has a die of 258.1 x 162.8 um and a core of 254.0 x 158.5
+The built floorplan has a die of 257.8 x 162.6 um and a core of 253.7 x 158.2
 um (aspect 1.60) at 46% starting utilization, sized from the synthesized
 area. The macros stand at these places (lower-left corners, from the routed
-layout of commit 5095eca):
+layout of commit 1f4b96a):
 
 .. list-table::
    :header-rows: 1
@@ -591,16 +593,16 @@ layout of commit 5095eca):
      - Windows
    * - South, y = 2.16
      - Next-pointer 0 R0 (14.05) and 1 R0 (36.41); descriptor store 0 MY
-       (44.77) and 1 R0 (75.49); descriptor store 2 MY (161.19) and 3 R0
-       (191.91); gate control list 0 MY (208.63) and 1 R0 (239.35)
+       (44.77) and 1 R0 (75.49); descriptor store 2 MY (160.92) and 3 R0
+       (191.64); gate control list 0 MY (208.36) and 1 R0 (239.08)
      - Scan pins west of 14; clock and reset pins between 92.2 and 157.9
-   * - North, y = 118.61
+   * - North, y = 118.37
      - Calendar 0 MY (16.05) and 1 R0 (46.77); calendar 2 MY (63.49) and
        3 R0 (94.21)
      - ``free_*`` at the west end, ``tod_ns`` in the middle, AXI4-Lite at
        the east end
 
-The band between the rows is 158.5 - 2 x 42.0 = 74.5 um high and holds the logic
+The band between the rows is 158.2 - 2 x 42.0 = 74.2 um high and holds the logic
 along the data flow. Admission, the free list and the list update are placed at
 the west, next to the enqueue and completion pins and to the calendar banks.
 The gate engine is placed under the ``tod_ns`` window, and the transmit selector
@@ -844,13 +846,15 @@ Status
 
 The RTL was frozen at commit c1fd585, at 71,808 cells. Later commits changed
 it for failing testbench runs and review findings R11, R12 and R14, as the
-freeze requires: 3e6a895, 78b9e14 and 5095eca. The RTL of commit 5095eca
-synthesizes at the slow corner to 75,261 cells, 17,064 flops and 18,406 um2
-with the 12 macros (10,976 um2 of standard cells), with ``PREFETCH_DEPTH`` at
-1. At 46% starting utilization and aspect 1.6 that sets a core of
-254.0 x 158.5 um in a die of 258.1 x 162.8 um. From here on an RTL change
-needs a reason from a report, a review or a failing test, written in its
-commit.
+freeze requires: 3e6a895, 78b9e14 and 5095eca. Cases C1, C2, C3 and C6 of the
+second reading of the plan changed it again in e3211b0 and 1f4b96a. The RTL
+of commit 1f4b96a synthesizes at the slow corner to 75,686 cells, 16,792
+flops and 18,367 um2 with the 12 macros (10,937 um2 of standard cells), with
+``PREFETCH_DEPTH`` at 1. The resumed grant no longer reads the launch time
+bits of the resume descriptor, which removed 288 flops. At 46% starting
+utilization and aspect 1.6 that sets a core of 253.7 x 158.2 um in a die of
+257.8 x 162.6 um. From here on an RTL change needs a reason from a report, a
+review or a failing test, written in its commit.
 
 Figures above that name no run are planning figures. The built figures and
 the runs that made them are in the run records.

@@ -148,5 +148,66 @@ uncertainty; area is standard-cell area.
      - 0
      - 87,134, 13,205 um2
      - ``signoff_full2.rst``
+   * - Second review: resume without a credit, last credit kept for express
+     - e3211b0
+     - Detailed route, GDS; ``--only slack,electrical``, electrical FAIL
+       (``enq_valid`` unbuffered)
+     - +40.2 ps (sign-off)
+     - 0
+     - +5.1 ps (sign-off)
+     - not recorded
+     - not recorded
+     - 75,850 synthesized
+     - ``second_review.rst``
+   * - Event offset limit, port buffers after placement
+     - 1f4b96a
+     - Detailed route, GDS; ``--only slack,electrical`` PASS
+     - +30.7 ps (sign-off), 23.0 ps at the eco stage
+     - 0
+     - +3.2 ps (sign-off), 4.6 ps at the eco stage
+     - 0
+     - 0
+     - 87,438, 13,141 um2
+     - ``second_review.rst``
+   * - Third whole sign-off
+     - da23400, layout 1f4b96a
+     - Stopped after 50 minutes: design FAIL (13 bench runs, at most 12)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``second_review.rst``
+   * - Fourth whole sign-off
+     - 79bcbaf, layout 1f4b96a rebuilt from an empty ``build/``
+     - Whole run, SIGNOFF PASS, recorded
+     - +30.7 ps
+     - 0
+     - +3.2 ps
+     - 0
+     - 0
+     - 87,438, 13,141 um2
+     - ``signoff_full4.rst``
+   * - Routed ECO keeps the admission reserve (R9)
+     - 439d7eb
+     - Detailed route, GDS
+     - +22.8 ps at the eco stage; admit decision 93.5 ps
+     - 0
+     - +4.6 ps at the eco stage
+     - 0
+     - 0
+     - 87,438, 13,141 um2
+     - ``signoff_full5.rst``
+   * - Fifth whole sign-off
+     - 439d7eb
+     - Whole run, SIGNOFF PASS, recorded
+     - +33.4 ps
+     - 0
+     - +3.2 ps
+     - 0
+     - 0
+     - 87,438, 13,141 um2
+     - ``signoff_full5.rst``
 
 The bench's first runs are in ``bench_first.rst``.
