@@ -73,9 +73,14 @@ same seven survivors. Reading the RTL against them gave this, which is
 reasoning and not a proof:
 
 - ``cqm_gate.sv`` line 188, the ``ST_INIT`` term of the slot-closed signal:
-  observable. The idle run now changes a port's S at an event and offers
-  frames of the released slot while the port initializes (commit c3196d3),
-  and a copy of the RTL with this mutant fails it.
+  observable. The idle run now changes port 6 from S 10 to S 8 at an event
+  and offers frames of the released slot while the port initializes (commit
+  c3196d3). A copy of the RTL with the term removed for every port fails it.
+  The mutation check, however, draws the term of port 12 alone (the
+  unrolled compare of ``state[12]``), and a run of lock, design, bench,
+  coverage and mutants on commit 94be6d8 still lists it as a survivor, with
+  27 of 30 and 16 of 20 caught as before. The restart case needs to run on
+  every port to catch it, which is not done.
 - ``cqm_txsel.sv`` line 532, two bits of the resume issue term: only the
   cycles of descriptor-bank reads change. The resume descriptor is read once
   or twice more, and the values and order at the ports stay the same. The
