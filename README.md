@@ -15,51 +15,67 @@ registers are in [doc/interface.rst](doc/interface.rst), the review findings in
 
 ## Status
 
-The design is **not signed off**. The second whole `signoff run` (HEAD at
-commit d2ebfc7, layout of commit 5095eca, recorded in `runs/signoff.csv`)
-passed 27 checks and failed one: mutants, 24 of 30 caught against 26. Bench,
-coverage, gate-level simulation and equivalence of the routed netlist, DRC,
-LVS, power, IR drop, slack in both modes at every corner, clocks, SDC and
-electrical rules all pass. Two bench checks added after it (commits a48d8d7
-and 7b319a0) bring mutants to 26 of 30 and 16 of 20 in a run of lock,
-design, bench, coverage and mutants, so nothing that the command judged is
-open; no whole run has been made since, so no SIGNOFF PASS exists. Three
-targets that the command does not measure are open: idle power, the
-admission reserve of review finding R9, and review finding R13. Every open item stands in
-`signoff/pending` with its figure; `runs/signoff_full2.rst` has the run.
+The design is **signed off**. The fifth whole `signoff run` (HEAD and layout
+at commit 439d7eb, recorded in `runs/signoff.csv`) ended SIGNOFF PASS, with
+28 checks passed and six not applicable; `runs/signoff_full5.rst` has the
+run. The layout is that of the RTL of commit 1f4b96a after the routed timing
+ECO of 439d7eb, and `make finish` rebuilds it from the committed files. The
+fourth whole run, on the same layout before that ECO, passed as well
+(`runs/signoff_full4.rst`). A bench case added after the fifth run (commit
+c3196d3) checks admission while a port initializes after a change of S. It
+restarts port 6 only, while the mutation check draws the survivor at
+`cqm_gate.sv` line 188 on port 12, so a run of lock, design, bench,
+coverage and mutants on commit 94be6d8 passed with the same 27 of 30 and 16
+of 20.
 
-The RTL was frozen at commit c1fd585 and changed since for failing bench runs
-and review findings R11, R12 and R14 (commits 3e6a895, 78b9e14 and 5095eca,
-each with its reason). At commit 5095eca it synthesizes to 75,261 cells and
-12 macros, 10,976 um2 of standard cells, in a core of 254.0 x 158.5 um at
-46% starting utilization. It is about 50% above the planned 50,000 cells;
-`runs/synthesis_first.rst` gives the cause. The guaranteed minimum, the
-launch-miss flag and revision B are not started.
+These items are open, and each stands in `signoff/pending` with its figure:
+
+- Idle power is 82.20% of full load against 16%. Only the transmit
+  selector's 48 clock gates exist; `runs/clock_gating_trial.rst` gives the
+  cause and a trial at 50.1%.
+- Review finding R13: a port whose releases fall 127 slots behind its events
+  can stop at its due entry.
+
+Not in `signoff/pending`, because the mutation check passes: seven mutants
+survive. Reading the RTL (not a proof) shows that four of them change no
+output and two only move the cycles of descriptor-bank reads, which the
+specification does not bound. The `ST_INIT` mutant above is observable, and a restart case on
+every port would catch it. `runs/signoff_full5.rst` lists them.
+
+The RTL was frozen at commit c1fd585 and changed since for failing bench runs,
+review findings R11, R12 and R14 (commits 3e6a895, 78b9e14 and 5095eca) and
+the cases of a second reading of the plan, C1 to C6 (commits e3211b0 and
+1f4b96a, `runs/second_review.rst`). At commit 1f4b96a it synthesizes to
+75,674 standard cells and 12 macros, 10,937 um2 of standard cells, in a core
+of 253.7 x 158.2 um at 46% starting utilization. That is about 50% above the
+planned 50,000 cells; `runs/synthesis_first.rst` gives the cause. The
+guaranteed minimum, the launch-miss flag and revision B are not started; the
+specification holds their rules and planned tests.
 
 ## Targets and results
 
-Figures are from the second whole run (layout of commit 5095eca) unless the
-row names another run.
+Figures are from the fifth whole run (commit 439d7eb) unless the row names
+another run.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Core clock 937.5 MHz, SS 0.63 V 100 C, 5% OCV, 32 ps uncertainty | setup >= 0 | +31.0 ps | whole run, 5095eca |
-| Hold at FF, 8 ps uncertainty | hold >= 0 | +6.3 ps | whole run, 5095eca |
-| AXI4-Lite clock 468.75 MHz, related to the core clock | timed together | met in the same run | whole run, 5095eca |
-| Scan shift at 100 MHz, 16 chains | every chain shifts | 16 chains pass | `make scan-shift`, 5095eca |
-| Port budgets from the mean clock arrival | as the limits | met; port skew 13.3 ps | whole run, 5095eca |
-| Aspect 1.6:1, 46% starting utilization | 1.6, 46% | 1.60, 46%; 52.0% routed | whole run, 5095eca |
-| Routing M1 to M7 | no layer above M7 | M2 to M7 used, 0 router violations | whole run, 5095eca |
-| SLVT share | at most 32% of cells | 4.2% routed (6.8% synthesized) | stage report, 5095eca |
-| Static IR drop per rail | at most 2% | 1.10% | whole run, 5095eca |
-| Idle standard-cell power | at most 16% of full load | **82.05% (missed)**; 50.1% on a trial with inferred clock gates | `make idle-power`, 5095eca; `runs/clock_gating_trial.rst` |
-| Clock trees balanced to one mean | within 30 ps | 7.6 ps at SS, 8.7 ps at FF | `make clock-balance`, 5095eca |
+| Core clock 937.5 MHz, SS 0.63 V 100 C, 5% OCV, 32 ps uncertainty | setup >= 0 | +33.4 ps | whole run, 439d7eb |
+| Hold at FF, 8 ps uncertainty | hold >= 0 | +3.2 ps | whole run, 439d7eb |
+| AXI4-Lite clock 468.75 MHz, related to the core clock | timed together | met in the same run | whole run, 439d7eb |
+| Scan shift at 100 MHz, 16 chains | every chain shifts | 16 chains pass; shift setup +4.69 ns | `make scan-shift` and whole run, 439d7eb |
+| Port budgets from the mean clock arrival | as the limits | met; port skew 16.6 ps | whole run, 439d7eb |
+| Aspect 1.6:1, 46% starting utilization | 1.6, 46% | 1.60, 46%; 52.0% routed | whole run, 439d7eb |
+| Routing M1 to M7 | no layer above M7 | M2 to M7 used, 0 router violations | whole run, 439d7eb |
+| SLVT share | at most 32% of cells | 4.8% routed (8.8% synthesized) | final DEF and `make synth`, 439d7eb |
+| Static IR drop per rail | at most 2% | 0.98% | whole run, 439d7eb |
+| Idle standard-cell power | at most 16% of full load | **82.20% (missed)**; 50.1% on a trial with inferred clock gates | `make idle-power`, 439d7eb; `runs/clock_gating_trial.rst` |
+| Clock trees balanced to one mean | within 30 ps | axi_clk 3.5 ps below clk at SS, 5.2 ps above at FF | `make clock-balance`, 439d7eb |
 | Enqueue and transmit per cycle | 1.0 each | 1.0 and 1.0 | bench workload, whole run |
 | Release of an idle port | at most 8 cycles | 7 cycles | bench, whole run |
-| Admission in one cycle, 60 ps kept for the late change (R9) | 60 ps at the admit decision | **47.7 ps (missed)** | `scripts/admit_slack.tcl`, 5095eca |
-| Size | about 50,000 cells, 12 macros | 75,261 cells, 12 macros | `make synth`, 5095eca |
-| Coverage | 90% of lines and branches | 99.58% and 99.19% | whole run |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 16 of 20 | `--only` run on the bench of 7b319a0; whole run 24 of 30 |
+| Admission in one cycle, 60 ps kept for the late change (R9) | 60 ps at the admit decision | 93.5 ps (35.4 ps before the routed ECO) | `scripts/admit_slack.tcl`, 439d7eb |
+| Size | about 50,000 cells, 12 macros | 75,674 standard cells, 12 macros | `make synth`, 1f4b96a |
+| Coverage | 90% of lines and branches | 99.44% and 98.99% | whole run |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 16 of 20 | whole run, 439d7eb; the same in the `--only` run on 94be6d8 |
 
 ## Building
 
@@ -77,6 +93,6 @@ cache folder; the Makefile creates what it needs.
 | `make views` | Hand-off views in `build/cqm/views/`: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC |
 | `make signoff` | Everything from a clean checkout, then `signoff run signoff/cqm.toml` and the project's own checks |
 | `make checks` | The project's own checks: four-state reset, scan shift, idle power, clock balance |
-| `make eco` | Timing repair on the routed layout: extraction, setup sizing and hold buffers, routing of the touched nets again |
+| `make eco` | Timing repair on the routed layout: extraction, setup sizing and hold buffers, the admission reserve of review finding R9, routing of the touched nets again |
 
 Open items stand in [signoff/pending](signoff/pending) with their figures.
