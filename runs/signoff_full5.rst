@@ -8,7 +8,7 @@ of commit 439d7eb, which keeps review finding R9's admission reserve. The
 ECO resized 54 cells, 49 of them to a faster threshold voltage, and routed
 197 nets again with no router violation. The verdict was **SIGNOFF PASS**,
 28 checks passed and six not applicable. The run took 125 minutes, against
-66 for the fourth, because a bench helper run and the project's own checks
+66 for the fourth, because bench runs and the project's own checks
 ran beside it and the single-threaded timing audit finished last. It wrote
 ``runs/signoff.csv``.
 
