@@ -1333,6 +1333,7 @@ module cqm_tb;
   // Links up, timers running, no frames
   task automatic test_idle();
     longint unsigned boundary;
+    longint unsigned widened;
     longint tx_before;
     boundary = 64'h000C_0000_0000_0000;
     plan_random(16'hFFFF);
@@ -1350,7 +1351,9 @@ module cqm_tb;
     check_counters();
     check_quiet_state(16'hFFFF);
     change_shift();
-    restart_admission();
+    restart_admission(6);
+    widen_slots(12, widened);
+    restart_admission(12);
   endtask
 
   // Forward step across a time of day at which bit 50 sets, with one express
@@ -1367,6 +1370,29 @@ module cqm_tb;
     for (int p = 0; p < 16; p++) wait_caught_up(p, 3000);
   endtask
 
+  // Port p from S 8 to S 10 before an event that falls 200 to 700 ns into a
+  // 1024 ns slot, so the restart slot is known. Returns the restart slot's start.
+  task automatic widen_slots(int p, output longint unsigned b);
+    longint j;
+    bit [15:0] cfg_addr;
+    cfg_addr = 16'h0100 + 16'(16 * p);
+    j = safe_slot(p, 300);
+    while (plan_event(p, j) % 1024 < 200 || plan_event(p, j) % 1024 > 700) j++;
+    while (model.due_of(p, j - 1) < 0) wait_cycles(1);
+    wait_cycles(4);
+    $display("[%0d] port %0d to S 10 before the event of slot %0d at %0d", cycle, p, j, plan_event(p, j));
+    model.tracked[p] = 1'b0;
+    axi_write(cfg_addr, {12'b0, 4'd15, 3'b0, 5'd10, 7'b0, 1'b1});
+    expect_reg(cfg_addr, {12'b0, 4'd15, 3'b0, 5'd10, 7'b0, 1'b1}, 32'hFFFF_FFFF, $sformatf("PORT_CFG(%0d) right after the write", p));
+    expect_reg(cfg_addr + 16'h4, {10'b0, 6'(j % 64), 16'b0}, 32'h003F_0000, $sformatf("PORT_STATUS(%0d) next slot before the change applies", p));
+    if (tod_value >= plan_event(p, j)) model.bench_fault($sformatf("PORT_CFG(%0d) write finished after the event it should precede", p));
+    wait_tod(plan_event(p, j) + 64);
+    b = (plan_event(p, j) >> 10) << 10;
+    port_shift[p] = 10;
+    model.port_sync(p, 10, longint'(b >> 10));
+    wait_cycles(20);
+  endtask
+
   // Change of S on an idle port. Slot N still closes under S 8, then the
   // port restarts from the time of day with S 10. The event of slot N falls
   // inside one 1024 ns slot, so the restart slot is known.
@@ -1375,21 +1401,7 @@ module cqm_tb;
     longint unsigned b;
     longint due_cycle;
     longint base_tx;
-    j = safe_slot(6, 300);
-    while (plan_event(6, j) % 1024 < 200 || plan_event(6, j) % 1024 > 700) j++;
-    while (model.due_of(6, j - 1) < 0) wait_cycles(1);
-    wait_cycles(4);
-    $display("[%0d] port 6 to S 10 before the event of slot %0d at %0d", cycle, j, plan_event(6, j));
-    model.tracked[6] = 1'b0;
-    axi_write(16'h0160, {12'b0, 4'd15, 3'b0, 5'd10, 7'b0, 1'b1});
-    expect_reg(16'h0160, {12'b0, 4'd15, 3'b0, 5'd10, 7'b0, 1'b1}, 32'hFFFF_FFFF, "PORT_CFG(6) right after the write");
-    expect_reg(16'h0164, {10'b0, 6'(j % 64), 16'b0}, 32'h003F_0000, "PORT_STATUS(6) next slot before the change applies");
-    if (tod_value >= plan_event(6, j)) model.bench_fault("PORT_CFG(6) write finished after the event it should precede");
-    wait_tod(plan_event(6, j) + 64);
-    b = (plan_event(6, j) >> 10) << 10;
-    port_shift[6] = 10;
-    model.port_sync(6, 10, longint'(b >> 10));
-    wait_cycles(20);
+    widen_slots(6, b);
 
     // One express frame on the new schedule, timed from its event
     j = safe_slot(6, 300) + 1;
@@ -1409,7 +1421,7 @@ module cqm_tb;
     latency_sweep();
   endtask
 
-  // Port 6 back from S 10 to S 8 at the event of slot j, 600 ns into it. The
+  // Port p back from S 10 to S 8 at the event of slot j, 600 ns into it. The
   // port releases j and initializes from the time of day into slot 4j+2 of
   // 256 ns, which starts past every launch time of j. Frames for j decided
   // from the cycle after the event on, those decided while the port
@@ -1417,7 +1429,7 @@ module cqm_tb;
   // the event, because a frame still merging would make the release wait and
   // the change of S with it. The new S moves the decision of a waiting frame
   // by a cycle, so the frames are not held to their decision cycles.
-  task automatic restart_admission();
+  task automatic restart_admission(int p);
     longint j;
     longint first;
     longint unsigned e;
@@ -1425,49 +1437,51 @@ module cqm_tb;
     bit [19:0] handles[$];
     cqm_frame f;
     int late;
-    j = safe_slot(6, 400);
+    bit [15:0] cfg_addr;
+    cfg_addr = 16'h0100 + 16'(16 * p);
+    j = safe_slot(p, 400);
     do begin
       j++;
       first = 4 * j + 2;
       clash = 1'b0;
       for (longint k = first; k < first + 4; k++) clash |= k % 64 == j % 64;
     end while (clash);
-    gcl_plan[6][j % 64] = gcl_entry(1'b1, 1'b1, 1'b0, 600);
-    for (longint k = first; k < first + 4; k++) gcl_plan[6][k % 64] = gcl_entry(1'b1, 1'b1, 1'b0, 192);
-    plan_slots(16'h0040, j, j);
-    plan_slots(16'h0040, first, first + 3);
+    gcl_plan[p][j % 64] = gcl_entry(1'b1, 1'b1, 1'b0, 600);
+    for (longint k = first; k < first + 4; k++) gcl_plan[p][k % 64] = gcl_entry(1'b1, 1'b1, 1'b0, 192);
+    plan_slots(16'(1) << p, j, j);
+    plan_slots(16'(1) << p, first, first + 3);
     wait_gcl_written();
-    if (tod_value >= plan_event(6, j - 1)) model.bench_fault("GCL(6) entry of the restart slot written after it was read");
-    while (model.due_of(6, j - 1) < 0) wait_cycles(1);
+    if (tod_value >= plan_event(p, j - 1)) model.bench_fault($sformatf("GCL(%0d) entry of the restart slot written after it was read", p));
+    while (model.due_of(p, j - 1) < 0) wait_cycles(1);
     wait_cycles(20);
-    e = plan_event(6, j);
-    $display("[%0d] port 6 to S 8 before the event of slot %0d at %0d", cycle, j, e);
-    axi_write(16'h0160, {12'b0, 4'd15, 3'b0, 5'd8, 7'b0, 1'b1});
-    if (tod_value >= e) model.bench_fault("PORT_CFG(6) write finished after the event it should precede");
-    model.restart_at(6, j, 8);
+    e = plan_event(p, j);
+    $display("[%0d] port %0d to S 8 before the event of slot %0d at %0d", cycle, p, j, e);
+    axi_write(cfg_addr, {12'b0, 4'd15, 3'b0, 5'd8, 7'b0, 1'b1});
+    if (tod_value >= e) model.bench_fault($sformatf("PORT_CFG(%0d) write finished after the event it should precede", p));
+    model.restart_at(p, j, 8);
 
     // Offer one frame for slot j per cycle, the first decided a cycle after the event
     while (tod_value + 3 < e) wait_cycles(1);
     for (int n = 0; n < 16; n++) begin
       handles.push_back(next_handle);
-      enqueue_at(cycle + 2 + n, make_desc(6, 1'(n % 2), slot_start(6, j) + longint'(n * 5)));
+      enqueue_at(cycle + 2 + n, make_desc(p, 1'(n % 2), slot_start(p, j) + longint'(n * 5)));
     end
     while (enq_q.size() > 0) wait_cycles(1);
     wait_cycles(8);
-    port_shift[6] = 8;
+    port_shift[p] = 8;
     late = 0;
     foreach (handles[i]) begin
       f = model.frames[model.by_handle[int'(handles[i])]];
-      if (f.lo < model.due_of(6, j)) model.bench_fault($sformatf("%s decided in cycle %0d, before the event in cycle %0d", model.frame_text(f), f.lo, model.due_of(6, j)));
+      if (f.lo < model.due_of(p, j)) model.bench_fault($sformatf("%s decided in cycle %0d, before the event in cycle %0d", model.frame_text(f), f.lo, model.due_of(p, j)));
       if (f.state == F_REFUSED) late++;
       else model.mismatch($sformatf("%s of released slot %0d decided in cycle %0d, %0d cycles after the event, not refused as late",
-                                    model.frame_text(f), j, f.lo, f.lo - model.due_of(6, j)));
+                                    model.frame_text(f), j, f.lo, f.lo - model.due_of(p, j)));
     end
-    $display("[%0d] restart of port 6: %0d of %0d frames for slot %0d refused as late, decided from cycle %0d to %0d after the event", cycle,
-             late, handles.size(), j, model.frames[model.by_handle[int'(handles[0])]].lo - model.due_of(6, j),
-             model.frames[model.by_handle[int'(handles[handles.size() - 1])]].lo - model.due_of(6, j));
-    if (model.first_slot[6] != first) model.bench_fault($sformatf("model restarted port 6 at slot %0d, planned %0d", model.first_slot[6], first));
-    expect_reg(16'h0164, {10'b0, 6'(first % 64), 16'b0}, 32'h003F_0000, "PORT_STATUS(6) next slot after the restart with S 8");
+    $display("[%0d] restart of port %0d: %0d of %0d frames for slot %0d refused as late, decided from cycle %0d to %0d after the event", cycle,
+             p, late, handles.size(), j, model.frames[model.by_handle[int'(handles[0])]].lo - model.due_of(p, j),
+             model.frames[model.by_handle[int'(handles[handles.size() - 1])]].lo - model.due_of(p, j));
+    if (model.first_slot[p] != first) model.bench_fault($sformatf("model restarted port %0d at slot %0d, planned %0d", p, model.first_slot[p], first));
+    expect_reg(cfg_addr + 16'h4, {10'b0, 6'(first % 64), 16'b0}, 32'h003F_0000, $sformatf("PORT_STATUS(%0d) next slot after the restart with S 8", p));
     drain(3000);
     check_counters();
   endtask
