@@ -209,5 +209,16 @@ uncertainty; area is standard-cell area.
      - 0
      - 87,438, 13,141 um2
      - ``signoff_full5.rst``
+   * - Restart case on ports 6 and 12
+     - 46bc661, layout 439d7eb
+     - ``--only lock,design,bench,coverage,mutants,gatesim``, all pass;
+       mutants 27 of 30 and 17 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``signoff_full5.rst``
 
 The bench's first runs are in ``bench_first.rst``.

@@ -78,9 +78,11 @@ reasoning and not a proof:
   c3196d3). A copy of the RTL with the term removed for every port fails it.
   The mutation check, however, draws the term of port 12 alone (the
   unrolled compare of ``state[12]``), and a run of lock, design, bench,
-  coverage and mutants on commit 94be6d8 still lists it as a survivor, with
-  27 of 30 and 16 of 20 caught as before. The restart case needs to run on
-  every port to catch it, which is not done.
+  coverage and mutants on commit 94be6d8 still listed it as a survivor.
+  Commit 46bc661 runs the case on port 12 as well. A run of lock, design,
+  bench, coverage, mutants and gatesim on that commit catches it in the idle
+  run: 27 of 30 and 17 of 20, and every bench run passed on the
+  synthesized and routed netlists from four starts (gatesim).
 - ``cqm_txsel.sv`` line 532, two bits of the resume issue term: only the
   cycles of descriptor-bank reads change. The resume descriptor is read once
   or twice more, and the values and order at the ports stay the same. The

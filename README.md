@@ -21,12 +21,12 @@ at commit 439d7eb, recorded in `runs/signoff.csv`) ended SIGNOFF PASS, with
 run. The layout is that of the RTL of commit 1f4b96a after the routed timing
 ECO of 439d7eb, and `make finish` rebuilds it from the committed files. The
 fourth whole run, on the same layout before that ECO, passed as well
-(`runs/signoff_full4.rst`). A bench case added after the fifth run (commit
-c3196d3) checks admission while a port initializes after a change of S. It
-restarts port 6 only, while the mutation check draws the survivor at
-`cqm_gate.sv` line 188 on port 12, so a run of lock, design, bench,
-coverage and mutants on commit 94be6d8 passed with the same 27 of 30 and 16
-of 20.
+(`runs/signoff_full4.rst`). Bench cases added after the fifth run (commits
+c3196d3 and 46bc661) check admission while ports 6 and 12 initialize after a
+change of S. They catch the survivor at `cqm_gate.sv` line 188: a run of
+lock, design, bench, coverage, mutants and gatesim on commit 46bc661 passed
+with 27 of 30 and 17 of 20 mutants caught, and every bench run passed on
+the synthesized and routed netlists from four starts (gatesim).
 
 These items are open, and each stands in `signoff/pending` with its figure:
 
@@ -36,11 +36,10 @@ These items are open, and each stands in `signoff/pending` with its figure:
 - Review finding R13: a port whose releases fall 127 slots behind its events
   can stop at its due entry.
 
-Not in `signoff/pending`, because the mutation check passes: seven mutants
+Not in `signoff/pending`, because the mutation check passes: six mutants
 survive. Reading the RTL (not a proof) shows that four of them change no
 output and two only move the cycles of descriptor-bank reads, which the
-specification does not bound. The `ST_INIT` mutant above is observable, and a restart case on
-every port would catch it. `runs/signoff_full5.rst` lists them.
+specification does not bound. `runs/signoff_full5.rst` lists them.
 
 The RTL was frozen at commit c1fd585 and changed since for failing bench runs,
 review findings R11, R12 and R14 (commits 3e6a895, 78b9e14 and 5095eca) and
@@ -75,7 +74,7 @@ another run.
 | Admission in one cycle, 60 ps kept for the late change (R9) | 60 ps at the admit decision | 93.5 ps (35.4 ps before the routed ECO) | `scripts/admit_slack.tcl`, 439d7eb |
 | Size | about 50,000 cells, 12 macros | 75,674 standard cells, 12 macros | `make synth`, 1f4b96a |
 | Coverage | 90% of lines and branches | 99.44% and 98.99% | whole run |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 16 of 20 | whole run, 439d7eb; the same in the `--only` run on 94be6d8 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 17 of 20 (16 of 20 in the whole run) | `--only` run on 46bc661; whole run, 439d7eb |
 
 ## Building
 
