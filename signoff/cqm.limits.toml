@@ -91,3 +91,8 @@ min = 1.0
 [[goal]]
 figure = "bench_max_release_latency_cycles"
 max = 8
+
+# Outline at RTL freeze: 46% starting utilization, aspect 1.6
+[[goal]]
+figure = "die_area_um2"
+max = 41930

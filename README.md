@@ -15,18 +15,24 @@ registers are in [doc/interface.rst](doc/interface.rst), the review findings in
 
 ## Status
 
-The design is **signed off**. The fifth whole `signoff run` (HEAD and layout
-at commit 439d7eb, recorded in `runs/signoff.csv`) ended SIGNOFF PASS, with
-28 checks passed and six not applicable; `runs/signoff_full5.rst` has the
-run. The layout is that of the RTL of commit 1f4b96a after the routed timing
-ECO of 439d7eb, and `make finish` rebuilds it from the committed files. The
-fourth whole run, on the same layout before that ECO, passed as well
-(`runs/signoff_full4.rst`). Bench cases added after the fifth run (commits
-c3196d3 and 46bc661) check admission while ports 6 and 12 initialize after a
-change of S. They catch the survivor at `cqm_gate.sv` line 188: a run of
-lock, design, bench, coverage, mutants and gatesim on commit 46bc661 passed
-with 27 of 30 and 17 of 20 mutants caught, and every bench run passed on
-the synthesized and routed netlists from four starts (gatesim).
+The block is **not signed off**. The fifth whole `signoff run` (HEAD and
+layout at commit 439d7eb, recorded in `runs/signoff.csv`) ended SIGNOFF PASS,
+with 28 checks passed and six not applicable (`runs/signoff_full5.rst`), but
+the specification also asks for every check of the project's own to pass, and
+two items fail: idle power is 82.20% of full load against 16%, and review
+finding R13 can stop a port until a core reset. The layout is that of the RTL
+of commit 1f4b96a after the routed timing ECO of 439d7eb, and `make finish`
+rebuilds it from the committed files. The fourth whole run, on the same layout
+before that ECO, passed as well (`runs/signoff_full4.rst`). Bench cases added
+after the fifth run (commits c3196d3 and 46bc661) check admission while ports
+6 and 12 initialize after a change of S. They catch the survivor at
+`cqm_gate.sv` line 188: a run of lock, design, bench, coverage, mutants and
+gatesim on commit 46bc661 passed with 27 of 30 and 17 of 20 mutants caught,
+and every bench run passed on the synthesized and routed netlists from four
+starts (gatesim).
+
+The locked limits now also hold the outline at RTL freeze as a goal, a die
+of at most 41,930 um2. The built die, 257.8 x 162.6 um, is 41,918 um2.
 
 These items are open, and each stands in `signoff/pending` with its figure:
 
