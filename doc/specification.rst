@@ -660,17 +660,230 @@ acknowledge handshake on levels, timed single-cycle in the faster clock. The
 two trees are balanced to one mean insertion delay, because their difference
 is skew on those paths.
 
-The ``clk`` tree is rooted at the south middle. The clock gates of each unit's
-groups sit directly below the root buffers, because idle standard-cell power
-(links up, timers running, no frames) must stay within 16% of full load. Their
-enables come straight from flops. A gate high in the tree receives its clock
-early by the insertion delay below it, and the enable path loses that time.
-The gate needs about 60 ps of enable setup at the slow corner. In the built
-tree the root buffer drives all 48 gates and the head of the ungated tree, and
-each gated tree is padded to the ungated mean, so a gate receives its clock
-about 305 ps before its registers. The enable path then keeps
-1034.6 - 305 - 60, about 670 ps, which covers a route from a unit's region to
-the root; the routed layout meets these paths.
+The ``clk`` tree is rooted at the south middle. Idle standard-cell power
+(links up, timers running, no frames) must stay within 16% of full load, so
+almost every register is behind a clock gate that is closed in the idle
+window, and those gates sit high in the tree, as described below.
+
+Clock gating
+------------
+
+Each unit has one coarse gate, an instance of ``cqm_clock_gate`` named
+``u_unit_gate`` inside the unit (``u_link.u_unit_gate`` in the flat
+netlist). The coarse gates are the only sinks of the root trunk besides the
+free-running registers. Below a coarse gate sit word gates: the explicit
+gates of the transmit selector (``u_entry_gate`` and ``u_resume_gate``),
+16-bit word gates of the bitmaps, and gates that synthesis infers for
+enables shared by at least 8 bits (``CLOCK_GATING=1``). A flow script finds
+the coarse gates with ``get_cells -hierarchical *u_unit_gate*`` and every
+other gate as an ``ICG`` cell that is not one of them.
+
+.. list-table:: Coarse gates
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Unit
+     - Gate
+     - Clocks
+   * - ``cqm_admit``
+     - ``u_admit.u_unit_gate``
+     - E1, occupancy, refusal path and counters
+   * - ``cqm_alloc``
+     - ``u_alloc.u_unit_gate``
+     - Bitmap, search pipeline, ready queues, free count
+   * - ``cqm_link``
+     - ``u_link.u_unit_gate``
+     - E2 to E4, stage lane, staging, holding and history registers, live
+       bitmap, and the calendar wrappers
+   * - ``cqm_gate``
+     - ``u_gate.u_unit_gate``
+     - Port timers' state, slot starts, gate control list reads, release
+       arbiter, and the gate control list wrappers
+   * - ``cqm_txsel``
+     - ``u_txsel.u_unit_gate``
+     - Segment queues, fetch, prefetch, grant, completions, in-flight bitmap,
+       and the descriptor store and next-pointer wrappers
+   * - ``cqm_regs``
+     - ``u_regs.u_unit_gate``
+     - Register file and command registers on ``clk``
+
+The AXI4-Lite front end on ``axi_clk`` has no coarse gate. Its data
+registers load only with their valid and get inferred gates.
+
+Free-running registers
+~~~~~~~~~~~~~~~~~~~~~~
+
+A register runs free only when it must see every cycle, or when it is the
+source of a wake. The planned set is below. The counts that ``make synth``
+reports per unit replace these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Registers
+     - Bits
+     - Reason
+   * - Enqueue input capture (skid valid, ready, descriptor)
+     - 163
+     - Loads from the pins, whose timing leaves no room for a gate's
+       enable
+   * - Completion, credit and hold capture
+     - 66
+     - As above
+   * - ``tod_ns`` input and compare registers
+     - 128
+     - The time of day moves every cycle
+   * - Timer compares (``due_q``)
+     - 16
+     - One compare per port every cycle
+   * - Valid bits and wake flops of the units
+     - about 60
+     - Sources of the enables
+   * - Request and read flags of the 12 memory wrappers
+     - 26
+     - Hold a unit's gate open until a macro access ends
+   * - Total on ``clk``
+     - about 460
+     -
+
+Wake conditions
+~~~~~~~~~~~~~~~
+
+A coarse gate passes the edge at the end of cycle t when its enable is high
+in cycle t. The enable is a flop of the unit, or an OR of at most four flops
+placed beside the gate, so it is registered one cycle ahead of the edge that
+it lets through. A flop whose value is 1 and which sits behind the gate
+keeps the gate open, so it is cleared by the next edge. Every register
+behind a coarse gate changes only in a cycle in which one of the flops in
+its wake list is set. A register that would change without one (a timer, a
+free-running pointer, a compare of two inputs) is moved to the free set or
+rewritten to load under a valid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Gate
+     - Wake flops, each set in the cycle before the edges it needs
+   * - Admission
+     - Skid valid bits, E1 valid, the refusal flop toward ``free_*``, and
+       the selector's occupancy decrement flop
+   * - Free list
+     - The selector's freed-index flop, admission's E1 valid (a take comes
+       from E1 only), search valid bits and a pending refill of any ready
+       queue
+   * - List update
+     - Admission's E1 valid, E2 to E4 and next-pointer valid bits, stage
+       lane valid bits, any stage request not yet served, holding registers
+       still full, history valid bits, any release strobe, and the calendar
+       wrappers' request and read flags
+   * - Gate engine
+     - ``due_q`` of any port, owed slots, initialisation and entry requests,
+       the slot advance, the gate control list lane and access state, the
+       register file's request, the register file's configuration strobe,
+       and the gate control list wrappers' flags
+   * - Transmit selector
+     - Released segments, fetch stages, pending pointer reads, prefetch
+       entries that hold a descriptor, grants, the completion check stage,
+       credit or hold inputs that differ from their last value, admission's
+       descriptor write, and the descriptor and next-pointer wrappers' flags
+   * - Register file
+     - The AXI4-Lite front end's command request and the pending response
+       or gate control list access
+
+Between units only flops cross, and each crossing flop is in the wake list
+of the unit that reads it. In the idle window every wake flop stays low
+except during the few cycles that each gate event takes: the timer compare,
+the release of an empty slot, the staging of the next word and the read of
+the next gate control list entry. Note that a change of S is seen only
+after the register file's configuration strobe has opened the gate engine,
+in the same cycle as in an ungated design.
+
+Timing of the enable
+~~~~~~~~~~~~~~~~~~~~
+
+A gate high in the tree receives its clock early by the insertion delay
+below it, and its enable path loses that time. In the built tree a gate
+receives its clock about 305 ps before its registers. With the gate's enable
+setup of about 60 ps at the slow corner, the enable path keeps
+1066.6 - 32 - 305 - 60 = 669.6 ps for the flop's clock-to-output, the OR
+and the route to the gate. A route across the whole core (253.7 um) with
+buffers takes about 150 ps, so every enable meets with more than 400 ps to
+spare. Inferred word gates sit at the unit's leaves, where the early arrival
+is that of one leaf buffer level.
+
+Reset and scan
+~~~~~~~~~~~~~~
+
+Every coarse gate is open while its unit's reset is asserted: the enable is
+ORed with the unit's own reset copy, which is a flop of ``cqm_reset_pipe``.
+Because the resets are synchronous, every register behind the gate sees the
+edges of the reset and of the first cycle after it. Word gates below are
+open in reset where their enable includes the reset term, and a register
+whose reset value is loaded behind a closed word gate would keep its old
+value, so every register with a reset has its reset in its enable. The test
+enable of every gate, coarse, explicit or inferred, is ``scan_en``, so every
+gate is open in shift. The floorplan's scan swap joins the inferred gates'
+test enables to ``scan_en``.
+
+Register writes
+~~~~~~~~~~~~~~~
+
+An AXI4-Lite write crosses to the register file on ``clk`` as a command
+request, which opens ``u_regs.u_unit_gate``. The configuration registers
+(CTRL with alpha, the port enables, S and the credit limits) load under that
+gate, and the register file sets a one-cycle configuration strobe in the
+cycle after every write that it applies. The strobe is in the wake list of
+the gate engine, which compares S with its own copy, and of the selector,
+which reads the credit limits. A gate control list access opens the gate
+engine through the register file's request flop (``gcl_req``) and holds it
+open until the acknowledge. Admission reads alpha and the enables only with
+a frame in E1, which opens its own gate.
+
+Power budget
+~~~~~~~~~~~~
+
+16% of the full-load standard-cell power of the trial (17.75 mW, so
+2.84 mW) is shared out as below. The per-register and per-tree figures are
+those of the second trial (``runs/clock_gating_trial.rst``): 3,831
+registers on the ungated clock drew about 4 mW, 1.04 uW each, and the tree
+that served them 3.75 mW, 0.98 uW per register served. A closed gate counts
+as two registers at its clock pin. The logic and burst figure is what the
+trial drew besides those registers and their tree (50.1% of 17.75 mW is
+8.89 mW, less 7.75 mW), taken as unchanged because the same gate events
+run in the idle window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Share
+     - Basis
+     - Budget
+   * - Free-running registers
+     - 460 x 1.04 uW
+     - 0.48 mW
+   * - Always-on tree, to 460 registers and 6 coarse gates
+     - 472 x 0.98 uW
+     - 0.46 mW
+   * - Coarse gates' clock pins
+     - 6 x 2 x 1.04 uW
+     - 0.01 mW
+   * - Timer logic, gate events and gated bursts
+     - trial
+     - 1.14 mW
+   * - Margin
+     -
+     - 0.75 mW
+   * - Total
+     - 16% of 17.75 mW
+     - 2.84 mW
+
+The margin covers the branches below the gate engine's and the list
+update's coarse gates, which open for a few cycles at every gate event (in
+the idle run one event every 15 cycles over 16 ports with S = 8), and the
+``axi_clk`` front end.
 
 The clock pins of the SRAMs are balanced about 40 ps ahead of their wrapper
 registers. The macros need 50 ps of hold, 55 ps with the 10% derate. With the
