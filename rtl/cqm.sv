@@ -132,6 +132,7 @@ module cqm
   logic [NUM_PORTS-1:0]               cfg_enable;
   logic [NUM_PORTS-1:0][SHIFT_W-1:0]  cfg_shift;
   logic [NUM_PORTS-1:0][CREDIT_W-1:0] cfg_credit_limit;
+  logic                               cfg_changed;
 
   // Status and counters
   logic [NUM_PORTS-1:0][COUNT_W-1:0]  occ;
@@ -155,6 +156,16 @@ module cqm
   logic [3:0]          gcl_wstrb;
   logic                gcl_ack;
   logic [31:0]         gcl_rdata;
+
+  // Clocks of the memory wrappers and their accesses in progress
+  logic                link_bank_clk;
+  logic                gate_bank_clk;
+  logic                txsel_bank_clk;
+  logic [3:0]          cal_busy;
+  logic [1:0]          gcl_busy;
+  logic [3:0]          ds_busy;
+  logic [1:0]          np_write_busy;
+  logic [1:0]          np_read_busy;
 
   // Descriptor store banks
   logic [3:0]          ds_req;
@@ -256,6 +267,7 @@ module cqm
   cqm_admit u_admit (
     .clk                  (clk),
     .rst_n                (rst_admit_n),
+    .scan_en              (scan_en),
     .enq_valid            (enq_valid),
     .enq_ready            (enq_ready),
     .enq_desc             (enq_desc),
@@ -299,6 +311,8 @@ module cqm
   cqm_alloc u_alloc (
     .clk         (clk),
     .rst_n       (rst_alloc_n),
+    .scan_en     (scan_en),
+    .e1_valid    (e1_valid),
     .alloc_valid (alloc_valid),
     .alloc_index (alloc_index),
     .alloc_take  (alloc_take),
@@ -311,6 +325,7 @@ module cqm
   cqm_link u_link (
     .clk           (clk),
     .rst_n         (rst_link_n),
+    .scan_en       (scan_en),
     .e1_valid      (e1_valid),
     .e1_port       (e1_port),
     .e1_class      (e1_class),
@@ -343,13 +358,17 @@ module cqm
     .cal_we        (cal_we),
     .cal_addr      (cal_addr),
     .cal_wdata     (cal_wdata),
-    .cal_rdata     (cal_rdata)
+    .cal_rdata     (cal_rdata),
+    .bank_clk      (link_bank_clk),
+    .cal_busy      (cal_busy),
+    .np_write_busy (np_write_busy)
   );
 
   // Gate engine
   cqm_gate u_gate (
     .clk           (clk),
     .rst_n         (rst_gate_n),
+    .scan_en       (scan_en),
     .tod_ns        (tod_ns),
     .s_eff         (s_eff),
     .slot_start    (slot_start),
@@ -365,6 +384,7 @@ module cqm
     .gate_pre_open (gate_pre_open),
     .gate_hold     (gate_hold),
     .cfg_shift     (cfg_shift),
+    .cfg_changed   (cfg_changed),
     .gcl_req       (gcl_req),
     .gcl_we        (gcl_we),
     .gcl_port      (gcl_port),
@@ -378,7 +398,9 @@ module cqm
     .gcl_maddr     (gcl_maddr),
     .gcl_mwdata    (gcl_mwdata),
     .gcl_mrdata    (gcl_mrdata),
-    .n_slot        (n_slot)
+    .n_slot        (n_slot),
+    .bank_clk      (gate_bank_clk),
+    .gcl_busy      (gcl_busy)
   );
 
   // Transmit selector
@@ -397,6 +419,7 @@ module cqm
     .gate_exp_open    (gate_exp_open),
     .gate_pre_open    (gate_pre_open),
     .gate_hold        (gate_hold),
+    .e1_valid         (e1_valid),
     .dwr_valid        (dwr_valid),
     .dwr_index        (dwr_index),
     .dwr_data         (dwr_data),
@@ -414,6 +437,7 @@ module cqm
     .occ_dec_valid    (occ_dec_valid),
     .occ_dec_port     (occ_dec_port),
     .cfg_credit_limit (cfg_credit_limit),
+    .cfg_changed      (cfg_changed),
     .outstanding      (outstanding),
     .resume_pending   (resume_pending),
     .resume_bytes     (resume_bytes),
@@ -426,7 +450,10 @@ module cqm
     .tx_desc          (tx_desc),
     .cpl_valid        (cpl_valid),
     .cpl_ready        (cpl_ready),
-    .cpl_data         (cpl_data)
+    .cpl_data         (cpl_data),
+    .bank_clk         (txsel_bank_clk),
+    .ds_busy          (ds_busy),
+    .np_read_busy     (np_read_busy)
   );
 
   // Registers
@@ -435,6 +462,7 @@ module cqm
     .rst_n                (rst_regs_n),
     .axi_clk              (axi_clk),
     .axi_rst_n            (axi_rst_regs_n),
+    .scan_en              (scan_en),
     .core_ready           (gate_ready),
     .axi_awvalid          (axi_awvalid),
     .axi_awready          (axi_awready),
@@ -457,6 +485,7 @@ module cqm
     .cfg_enable           (cfg_enable),
     .cfg_shift            (cfg_shift),
     .cfg_credit_limit     (cfg_credit_limit),
+    .cfg_changed          (cfg_changed),
     .free_count           (free_count),
     .occ                  (occ),
     .outstanding          (outstanding),
@@ -486,50 +515,56 @@ module cqm
   // Descriptor store, bank = index[1:0]
   for (genvar b = 0; b < 4; b++) begin : g_desc_store
     cqm_sram_256x64 u_desc_store (
-      .clk   (clk),
+      .clk   (txsel_bank_clk),
       .req   (ds_req[b]),
       .we    (ds_we[b]),
       .addr  (ds_addr[b]),
       .wdata (ds_wdata[b]),
-      .rdata (ds_rdata[b])
+      .rdata (ds_rdata[b]),
+      .busy  (ds_busy[b])
     );
   end
 
   // Next pointers, macro = index[9]
   for (genvar m = 0; m < 2; m++) begin : g_next_ptr
     cqm_rf_128x64 u_next_ptr (
-      .clk   (clk),
-      .wen   (np_wen[m]),
-      .waddr (np_waddr[m]),
-      .wdata (np_wdata),
-      .wmask (np_wmask),
-      .ren   (np_ren[m]),
-      .raddr (np_raddr[m]),
-      .rdata (np_rdata[m])
+      .write_clk  (link_bank_clk),
+      .read_clk   (txsel_bank_clk),
+      .wen        (np_wen[m]),
+      .waddr      (np_waddr[m]),
+      .wdata      (np_wdata),
+      .wmask      (np_wmask),
+      .ren        (np_ren[m]),
+      .raddr      (np_raddr[m]),
+      .rdata      (np_rdata[m]),
+      .write_busy (np_write_busy[m]),
+      .read_busy  (np_read_busy[m])
     );
   end
 
   // Calendar banks
   for (genvar b = 0; b < 4; b++) begin : g_calendar
     cqm_sram_256x64 u_calendar (
-      .clk   (clk),
+      .clk   (link_bank_clk),
       .req   (cal_req[b]),
       .we    (cal_we[b]),
       .addr  (cal_addr[b]),
       .wdata (cal_wdata[b]),
-      .rdata (cal_rdata[b])
+      .rdata (cal_rdata[b]),
+      .busy  (cal_busy[b])
     );
   end
 
   // Gate control list, bank = port[0]
   for (genvar b = 0; b < 2; b++) begin : g_gcl
     cqm_sram_256x64 u_gcl (
-      .clk   (clk),
+      .clk   (gate_bank_clk),
       .req   (gcl_mreq[b]),
       .we    (gcl_mwe[b]),
       .addr  (gcl_maddr[b]),
       .wdata (gcl_mwdata[b]),
-      .rdata (gcl_mrdata[b])
+      .rdata (gcl_mrdata[b]),
+      .busy  (gcl_busy[b])
     );
   end
 

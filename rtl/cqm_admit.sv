@@ -5,6 +5,7 @@ module cqm_admit
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
 
   input  logic                                enq_valid,
   output logic                                enq_ready,
@@ -129,6 +130,11 @@ module cqm_admit
       spare_desc <= enq_desc;
     end
   end
+
+  // Unit clock. The skid registers above run on clk, because they load from the pins.
+  logic unit_clk;
+  logic unit_wake;
+  logic reset_tail;
 
   // E0 fields of the head frame
   logic [PORT_W-1:0]     head_port;
@@ -323,7 +329,7 @@ module cqm_admit
   end
 
   // Advance E1
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       e1_valid_q <= 1'b0;
     end else if (e1_load) begin
@@ -331,7 +337,7 @@ module cqm_admit
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       e1_desc    <= '0;
       e1_hot     <= '0;
@@ -367,7 +373,7 @@ module cqm_admit
   end
 
   // Occupancy
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       occ <= '0;
     end else begin
@@ -416,7 +422,7 @@ module cqm_admit
   end
 
   // Refused buffers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       free_valid <= 1'b0;
       free_data  <= '0;
@@ -433,7 +439,7 @@ module cqm_admit
 
   assign free_reason = free_data[31:29];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       cnt_refuse_threshold <= '0;
       cnt_refuse_late      <= '0;
@@ -454,6 +460,21 @@ module cqm_admit
       end
     end
   end
+
+  // Open the unit's clock gate for a frame in the skid or E1, a refusal
+  // leaving, and a completion lowering an occupancy
+  always_ff @(posedge clk) begin
+    reset_tail <= !rst_n;
+  end
+
+  assign unit_wake = !rst_n || reset_tail || head_valid || e1_valid_q || free_valid || occ_dec_valid;
+
+  cqm_clock_gate u_unit_gate (
+    .clk     (clk),
+    .enable  (unit_wake),
+    .scan_en (scan_en),
+    .gclk    (unit_clk)
+  );
 
   // Invariants
   function automatic logic [COUNT_W+3:0] occupancy_total(input logic [NUM_PORTS-1:0][COUNT_W-1:0] counts);

@@ -5,6 +5,8 @@ module cqm_alloc
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
+  input  logic                e1_valid,
 
   output logic                alloc_valid,
   output logic [INDEX_W-1:0]  alloc_index,
@@ -48,11 +50,16 @@ module cqm_alloc
     return position;
   endfunction
 
+  // Unit clock
+  logic               unit_clk;
+  logic               unit_wake;
+  logic               reset_tail;
+
   // Register returned indices
   logic               freed_valid;
   logic [INDEX_W-1:0] freed_index;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       freed_valid <= 1'b0;
     end else begin
@@ -60,7 +67,7 @@ module cqm_alloc
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (free_valid) begin
       freed_index <= free_index;
     end
@@ -73,6 +80,7 @@ module cqm_alloc
   logic [NUM_BANKS-1:0][2:0]                          queue_count;
   logic [NUM_BANKS-1:0]                               queue_pop;
   logic [NUM_BANKS-1:0]                               search_valid;
+  logic [NUM_BANKS-1:0]                               search_launch;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
 
@@ -91,8 +99,9 @@ module cqm_alloc
 
     assign group_pick = lowest_hot(group_any);
     assign launch     = (|group_any) & ({1'b0, queue_count[b]} + {3'b0, search_valid[b]} < 4'(QUEUE_DEPTH));
+    assign search_launch[b] = launch;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (!rst_n) begin
         search_valid[b] <= 1'b0;
       end else begin
@@ -100,7 +109,7 @@ module cqm_alloc
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (launch) begin
         search_group    <= group_pick;
         search_group_id <= encode(group_pick);
@@ -114,7 +123,8 @@ module cqm_alloc
     logic [ROW_W-1:0]   found_row;
     logic [ROWS-1:0]    clear_hot;
     logic [ROWS-1:0]    set_hot;
-    logic               bitmap_enable;
+    logic               freed_here;
+    logic [GROUPS-1:0]  group_enable;
 
     always_comb begin
       group_bits = '0;
@@ -135,28 +145,38 @@ module cqm_alloc
       end
     end
 
+    assign freed_here = freed_valid && freed_index[BANK_W-1:0] == BANK_W'(b);
+
     always_comb begin
       set_hot = '0;
-      if (freed_valid && freed_index[BANK_W-1:0] == BANK_W'(b)) begin
+      if (freed_here) begin
         set_hot[freed_index[INDEX_W-1:BANK_W]] = 1'b1;
       end
     end
 
-    // Bitmap, enabled only while searching or returning
-    assign bitmap_enable = search_valid[b] | (freed_valid & (freed_index[BANK_W-1:0] == BANK_W'(b)));
+    // Bitmap in 16-bit groups, each enabled only while it is searched or takes a returned row
+    always_comb begin
+      for (int g = 0; g < GROUPS; g++) begin
+        group_enable[g] = (search_valid[b] && search_group[g])
+                       || (freed_here && freed_index[INDEX_W-1 -: 4] == 4'(g));
+      end
+    end
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        bitmap[b] <= '1;
-      end else if (bitmap_enable) begin
-        bitmap[b] <= (bitmap[b] & ~clear_hot) | set_hot;
+    always_ff @(posedge unit_clk) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if (!rst_n) begin
+          bitmap[b][g*GROUP_W +: GROUP_W] <= '1;
+        end else if (group_enable[g]) begin
+          bitmap[b][g*GROUP_W +: GROUP_W] <= (bitmap[b][g*GROUP_W +: GROUP_W] & ~clear_hot[g*GROUP_W +: GROUP_W])
+                                           | set_hot[g*GROUP_W +: GROUP_W];
+        end
       end
     end
 
     // Ready queue of rows
     logic [1:0] queue_wr;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (!rst_n) begin
         queue_rd[b]    <= '0;
         queue_wr       <= '0;
@@ -172,7 +192,7 @@ module cqm_alloc
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (found) begin
         queue_row[b][queue_wr] <= found_row;
       end
@@ -214,7 +234,7 @@ module cqm_alloc
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       alloc_valid <= 1'b0;
       alloc_index <= '0;
@@ -235,7 +255,7 @@ module cqm_alloc
   assign count_keep = free_count + COUNT_W'(free_valid);
   assign count_take = free_count - COUNT_W'(!free_valid);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       free_count <= COUNT_W'(NUM_DESC);
     end else if (alloc_take) begin
@@ -244,6 +264,22 @@ module cqm_alloc
       free_count <= count_keep;
     end
   end
+
+  // Open the unit's clock gate while an index returns or is taken, a search
+  // runs or can start, or the allocator holds no index and a queue has one
+  always_ff @(posedge clk) begin
+    reset_tail <= !rst_n;
+  end
+
+  assign unit_wake = !rst_n || reset_tail || free_valid || freed_valid || e1_valid
+                  || search_valid != '0 || search_launch != '0 || (!alloc_valid && pick_valid);
+
+  cqm_clock_gate u_unit_gate (
+    .clk     (clk),
+    .enable  (unit_wake),
+    .scan_en (scan_en),
+    .gclk    (unit_clk)
+  );
 
   // Invariants
   function automatic logic [COUNT_W:0] ones(input logic [ROWS-1:0] bits);

@@ -5,12 +5,14 @@ module cqm_gate
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
 
   // Time of day from the pin
   input  logic [63:0]                        tod_ns,
 
   // Configuration
   input  logic [NUM_PORTS-1:0][SHIFT_W-1:0]  cfg_shift,
+  input  logic                               cfg_changed,
 
   // Admission
   output logic [NUM_PORTS-1:0][SHIFT_W-1:0]  s_eff,
@@ -47,8 +49,14 @@ module cqm_gate
   output logic [1:0]                         gcl_mwe,
   output logic [1:0][7:0]                    gcl_maddr,
   output logic [1:0][63:0]                   gcl_mwdata,
-  input  logic [1:0][63:0]                   gcl_mrdata
+  input  logic [1:0][63:0]                   gcl_mrdata,
+
+  // Clock of the gate control list wrappers
+  output logic                               bank_clk,
+  input  logic [1:0]                         gcl_busy
 );
+
+  logic unit_clk;
 
   // Slot starts are aligned to at least 2^SHIFT_MIN, so their low bits are not stored
   localparam int START_W = 64 - SHIFT_MIN;
@@ -194,7 +202,7 @@ module cqm_gate
   end
 
   // Detect a change of slot width
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       shift_changed[p] <= clamp_shift(cfg_shift[p]) != shift[p];
     end
@@ -217,7 +225,7 @@ module cqm_gate
   assign init_grant     = init_need & ~above_lowest(init_need);
   assign init_slot_bits = (SLOT_W+1)'(tod_cmp >> init2_shift);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       init1_valid <= 1'b0;
       init2_valid <= 1'b0;
@@ -230,7 +238,7 @@ module cqm_gate
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     init1_port  <= encode(init_grant);
     init2_port  <= init1_port;
     init2_shift <= clamp_shift(cfg_shift[init1_port]);
@@ -272,7 +280,7 @@ module cqm_gate
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       adv_valid <= 1'b0;
     end
@@ -282,7 +290,7 @@ module cqm_gate
   end
 
   // Fill the bits below the slot width with ones so that adding one carries into bit S
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rel_go != '0) begin
       adv_port   <= encode(rel_go);
       adv_start  <= rel_start;
@@ -361,7 +369,7 @@ module cqm_gate
 
   // Hold timer reads of the bank from the read to the write back, so that the
   // read-modify-write of a word is atomic
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       axi_state <= AX_IDLE;
     end
@@ -390,7 +398,7 @@ module cqm_gate
 
   assign gcl_ack = axi_state == AX_ACK;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (axi_state == AX_DATA) begin
       gcl_rdata <= axi_old;
     end
@@ -427,7 +435,7 @@ module cqm_gate
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       cand_valid <= '0;
       lane_mask  <= '1;
@@ -444,7 +452,7 @@ module cqm_gate
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     for (int b = 0; b < 2; b++) begin
       if (lane_free[b]) begin
         cand_port[b]  <= grant_port[b];
@@ -468,7 +476,7 @@ module cqm_gate
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       lane_valid <= '0;
     end
@@ -479,7 +487,7 @@ module cqm_gate
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     for (int b = 0; b < 2; b++) begin
       lane_port[b][0] <= cand_port[b];
       lane_half[b][0] <= cand_entry[b][0];
@@ -530,7 +538,7 @@ module cqm_gate
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
     end
@@ -541,7 +549,7 @@ module cqm_gate
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     for (int b = 0; b < 2; b++) begin
       if (lane_valid[b][2]) begin
         entry_port[b]  <= lane_port[b][2];
@@ -605,7 +613,7 @@ module cqm_gate
     rel_grant = rr_pick(rel_candidate, rel_mask);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       rel_go     <= '0;
       rel_direct <= '0;
@@ -636,7 +644,7 @@ module cqm_gate
     ev_grant = rr_pick(ev_candidate, ev_mask);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       ev_go   <= '0;
       ev_mask <= '1;
@@ -650,7 +658,7 @@ module cqm_gate
   end
 
   // Step each port through its slot
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       for (int p = 0; p < NUM_PORTS; p++) begin
         state[p] <= ST_INIT;
@@ -730,7 +738,7 @@ module cqm_gate
   end
 
   // Update the slot width, start and number
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       for (int p = 0; p < NUM_PORTS; p++) begin
         shift[p] <= SHIFT_W'(SHIFT_RESET);
@@ -758,7 +766,7 @@ module cqm_gate
   end
 
   // Load entry N of each port
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int b = 0; b < 2; b++) begin
         if (entry_valid[b] && entry_port[b] == PORT_W'(p)) begin
@@ -772,7 +780,7 @@ module cqm_gate
   end
 
   // Report ready once every port is initialised after reset
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       gate_ready <= 1'b0;
     end
@@ -780,6 +788,32 @@ module cqm_gate
       gate_ready <= 1'b1;
     end
   end
+
+  // Unit clock. Every register but the time of day pipeline and the compares
+  // runs on it, and it opens while any port is due, owes a slot, initialises,
+  // reads its next entry or advances, for a register file access, and after a
+  // configuration write. The reset and the cycle after it are included.
+  logic unit_wake;
+  logic reset_tail;
+
+  always_ff @(posedge clk) begin
+    reset_tail <= !rst_n;
+  end
+
+  assign unit_wake = !rst_n || reset_tail || !gate_ready || due_q != '0 || owed_any != '0
+                  || rel_go != '0 || ev_go != '0 || adv_valid || init_need != '0
+                  || init1_valid || init2_valid || init3_valid || gcl_need != '0
+                  || cand_valid != '0 || lane_valid != '0 || entry_valid != '0
+                  || axi_state != AX_IDLE || gcl_req || cfg_changed || gcl_busy != '0;
+
+  cqm_clock_gate u_unit_gate (
+    .clk     (clk),
+    .enable  (unit_wake),
+    .scan_en (scan_en),
+    .gclk    (unit_clk)
+  );
+
+  assign bank_clk = unit_clk;
 
   // Check the invariants
   a_rel_onehot: assert property (@(posedge clk) disable iff (!rst_n)

@@ -5,6 +5,7 @@ module cqm_link
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
 
   // Admission E1 view
   input  logic                               e1_valid,
@@ -47,7 +48,12 @@ module cqm_link
   output logic [3:0]                         cal_we,
   output logic [3:0][7:0]                    cal_addr,
   output logic [3:0][63:0]                   cal_wdata,
-  input  logic [3:0][63:0]                   cal_rdata
+  input  logic [3:0][63:0]                   cal_rdata,
+
+  // Clock of the calendar wrappers and the next-pointer write port
+  output logic                               bank_clk,
+  input  logic [3:0]                         cal_busy,
+  input  logic [1:0]                         np_write_busy
 );
 
   localparam int WORD_W    = PORT_W + SLOT_W;
@@ -127,6 +133,11 @@ module cqm_link
     end
   endfunction
 
+  // Unit clock
+  logic                              unit_clk;
+  logic                              unit_wake;
+  logic                              reset_tail;
+
   // Op pipeline
   logic                              e2_valid;
   logic                              e3_valid;
@@ -156,7 +167,10 @@ module cqm_link
   logic [3:0][7:0]                   hold_row;
   logic [3:0][63:0]                  hold_data;
 
-  // Word state
+  // Word state, the live bitmap in 16-bit words
+  localparam int LIVE_WORDS = NUM_WORDS / 16;
+
+  logic [LIVE_WORDS-1:0][15:0]       live_word;
   logic [NUM_WORDS-1:0]              live;
   logic [NUM_PORTS-1:0][63:0]        stage_word;
 
@@ -294,7 +308,7 @@ module cqm_link
   end
 
   // Advance E2 to E4
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       e2_valid <= 1'b0;
       e3_valid <= 1'b0;
@@ -309,7 +323,7 @@ module cqm_link
 
   // Note whether each op is for its port's open slot. The slot moves only at
   // a release, which waits for these ops, so the note stays true until the merge.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (e1_go) begin
       e2_op.port  <= e1_port;
       e2_op.cls   <= e1_class;
@@ -378,7 +392,7 @@ module cqm_link
   assign e3_live     = live[e3_word];
   assign e3_to_stage = e3_open && stage_valid_next[e3_op.port];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       e4_sel       <= '0;
       e4_to_stage  <= 1'b0;
@@ -401,7 +415,7 @@ module cqm_link
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (e3_valid) begin
       e4_bank_hot <= 4'd1 << e3_op.bank;
     end
@@ -454,7 +468,7 @@ module cqm_link
   assign e4_to_cal = e4_valid && !e4_to_stage;
 
   // Register the link write
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       np_valid <= 1'b0;
     end
@@ -463,7 +477,7 @@ module cqm_link
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (e4_link) begin
       np_tail  <= e4_list[LIST_TAIL_LSB +: INDEX_W];
       np_index <= e4_op.index;
@@ -489,7 +503,7 @@ module cqm_link
   assign stage_grant  = rr_pick(stage_wanted, pick_mask);
   assign pick_free    = !pick_valid || !sc_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       pick_valid    <= 1'b0;
       pick_mask     <= '1;
@@ -506,7 +520,7 @@ module cqm_link
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (pick_free) begin
       pick_grant <= stage_grant;
     end
@@ -527,7 +541,7 @@ module cqm_link
 
   assign sc_issue = stage_read[sc.bank];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       sc_valid  <= 1'b0;
       sc_urgent <= 1'b0;
@@ -543,7 +557,7 @@ module cqm_link
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!sc_valid) begin
       sc.port <= pick_port;
       sc.slot <= pick_slot;
@@ -553,7 +567,7 @@ module cqm_link
   end
 
   // Advance the stage lane
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       sp2_valid <= 1'b0;
       sp3_valid <= 1'b0;
@@ -566,7 +580,7 @@ module cqm_link
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (sc_valid && sc_issue) begin
       sp2 <= sc;
     end
@@ -580,7 +594,7 @@ module cqm_link
   end
 
   // Select the stage source
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (sp3_valid) begin
       sp4_sel      <= newest_copy(sp3_match, live[sp3_word], 1'b1, 1'b0);
       sp4_hit      <= e3_valid && e3_word == sp3_word;
@@ -617,7 +631,7 @@ module cqm_link
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       if (merge_stage[p]) begin
         stage_word[p] <= e4_merged;
@@ -628,7 +642,7 @@ module cqm_link
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       stage_valid <= '0;
     end
@@ -637,20 +651,35 @@ module cqm_link
     end
   end
 
-  // Update the live bitmap, a stage load wins over a merge
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      live <= '0;
+  // Update the live bitmap one word at a time, a stage load wins over a merge
+  logic [LIVE_WORDS-1:0] live_set;
+  logic [LIVE_WORDS-1:0] live_clear;
+  logic [15:0]           live_set_bit;
+  logic [15:0]           live_clear_bit;
+
+  assign live_set_bit   = 16'd1 << e4_word[3:0];
+  assign live_clear_bit = 16'd1 << sp4_word[3:0];
+
+  always_comb begin
+    for (int w = 0; w < LIVE_WORDS; w++) begin
+      live_set[w]   = e4_to_cal && e4_word[WORD_W-1:4] == (WORD_W-4)'(w);
+      live_clear[w] = sp4_valid && sp4_word[WORD_W-1:4] == (WORD_W-4)'(w);
     end
-    else begin
-      if (e4_to_cal) begin
-        live[e4_word] <= 1'b1;
+  end
+
+  always_ff @(posedge unit_clk) begin
+    for (int w = 0; w < LIVE_WORDS; w++) begin
+      if (!rst_n) begin
+        live_word[w] <= '0;
       end
-      if (sp4_valid) begin
-        live[sp4_word] <= 1'b0;
+      else if (live_set[w] || live_clear[w]) begin
+        live_word[w] <= (live_word[w] | (live_set[w] ? live_set_bit : 16'd0))
+                      & ~(live_clear[w] ? live_clear_bit : 16'd0);
       end
     end
   end
+
+  assign live = live_word;
 
   // Shift the merge history, dropping copies of a word just staged
   logic [HISTORY-1:0] hist_keep;
@@ -662,7 +691,7 @@ module cqm_link
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       hist_valid <= '0;
     end
@@ -674,7 +703,7 @@ module cqm_link
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (e4_to_cal) begin
       hist_word[0] <= e4_word;
       hist_data[0] <= e4_merged;
@@ -688,7 +717,7 @@ module cqm_link
   end
 
   // Fill and drain the holding registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       hold_valid <= '0;
       hold_fresh <= '0;
@@ -699,7 +728,7 @@ module cqm_link
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     for (int b = 0; b < 4; b++) begin
       if (incoming[b]) begin
         hold_row[b]  <= e4_op.row;
@@ -725,6 +754,29 @@ module cqm_link
   assign rel_exp_count = rel_word[LIST_COUNT_LSB +: COUNT_W];
   assign rel_pre_head  = rel_word[LIST_W + LIST_HEAD_LSB +: INDEX_W];
   assign rel_pre_count = rel_word[LIST_W + LIST_COUNT_LSB +: COUNT_W];
+
+  // Open the unit's clock gate in every cycle in which a register below it
+  // can change: an op, a stage read, a stage request, a release, a full
+  // holding register or merge history. The reset and the cycle after it are
+  // included, because some registers take rst_n as data.
+  always_ff @(posedge clk) begin
+    reset_tail <= !rst_n;
+  end
+
+  assign unit_wake = !rst_n || reset_tail
+                  || e1_valid || e2_valid || e3_valid || e4_valid || np_valid
+                  || pick_valid || sc_valid || sc_urgent || sp2_valid || sp3_valid || sp4_valid
+                  || stage_wanted != '0 || stage_pending != '0 || rel_go != '0
+                  || hold_valid != '0 || hist_valid != '0 || cal_busy != '0 || np_write_busy != '0;
+
+  cqm_clock_gate u_unit_gate (
+    .clk     (clk),
+    .enable  (unit_wake),
+    .scan_en (scan_en),
+    .gclk    (unit_clk)
+  );
+
+  assign bank_clk = unit_clk;
 
   a_rel_onehot: assert property (@(posedge clk) disable iff (!rst_n)
     $onehot0(rel_go));

@@ -8,6 +8,7 @@ module cqm_regs
   input  logic                                 rst_n,
   input  logic                                 axi_clk,
   input  logic                                 axi_rst_n,
+  input  logic                                 scan_en,
   input  logic                                 core_ready,
 
   // AXI4-Lite write
@@ -36,6 +37,7 @@ module cqm_regs
   output logic [NUM_PORTS-1:0]                 cfg_enable,
   output logic [NUM_PORTS-1:0][SHIFT_W-1:0]    cfg_shift,
   output logic [NUM_PORTS-1:0][CREDIT_W-1:0]   cfg_credit_limit,
+  output logic                                 cfg_changed,
 
   // Status
   input  logic [COUNT_W-1:0]                   free_count,
@@ -250,6 +252,11 @@ module cqm_regs
 
   // Register file in clk
 
+  logic unit_clk;
+  logic unit_wake;
+  logic reset_tail;
+  logic changed_q;
+
   typedef enum logic [2:0] {
     C_IDLE,
     C_DECODE,
@@ -306,7 +313,7 @@ module cqm_regs
   assign c_start = (core_state == C_IDLE) && req_a && ready_c;
 
   // Sequence one access
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       core_state <= C_IDLE;
       busy_c     <= 1'b0;
@@ -356,7 +363,7 @@ module cqm_regs
   end
 
   // Latch the command and its one-hot selects
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (c_start) begin
       c_we    <= cmd_we_a;
       c_addr  <= cmd_addr_a;
@@ -372,7 +379,7 @@ module cqm_regs
   end
 
   // Decode the address region
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (core_state == C_DECODE) begin
       dec_global <= (c_addr[15:6] == 10'd0) && (c_addr[5:2] < 4'(GLOBAL_WORDS));
       dec_port   <= (c_addr[15:8] == 8'h01) && (c_addr[3:2] != 2'd3);
@@ -381,7 +388,7 @@ module cqm_regs
   end
 
   // Select the global word
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (core_state == C_DECODE) begin
       global_rd_q <= ({32{c_word_sel[WORD_ID]}} & ID_VALUE)
                    | ({32{c_word_sel[WORD_CTRL]}} & {29'd0, alpha_q})
@@ -418,7 +425,7 @@ module cqm_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (core_state == C_DECODE) begin
       port_cfg_rd_q    <= port_cfg_rd;
       port_status_rd_q <= port_status_rd;
@@ -427,7 +434,7 @@ module cqm_regs
   end
 
   // Return read data
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (core_state == C_ACCESS) begin
       if (dec_global) begin
         rdata_c <= global_rd_q;
@@ -451,7 +458,7 @@ module cqm_regs
   end
 
   // Write the control register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       alpha_q <= 3'd0;
     end
@@ -461,7 +468,7 @@ module cqm_regs
   end
 
   // Write the port configuration
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       enable_q <= '0;
       for (int p = 0; p < NUM_PORTS; p++) begin
@@ -495,6 +502,17 @@ module cqm_regs
     return value;
   endfunction
 
+  // Mark the cycle after an applied write, in which new configuration is seen
+  always_ff @(posedge unit_clk) begin
+    if (!rst_n) begin
+      changed_q <= 1'b0;
+    end
+    else begin
+      changed_q <= core_state == C_ACCESS && c_we;
+    end
+  end
+
+  assign cfg_changed      = changed_q;
   assign cfg_alpha        = alpha_q;
   assign cfg_enable       = enable_q;
   assign cfg_shift        = shift_q;
@@ -507,5 +525,19 @@ module cqm_regs
   assign gcl_entry = c_addr[7:2];
   assign gcl_wdata = c_wdata;
   assign gcl_wstrb = c_wstrb;
+
+  // Open the register file's clock gate for a request and until the access ends
+  always_ff @(posedge clk) begin
+    reset_tail <= !rst_n;
+  end
+
+  assign unit_wake = !rst_n || reset_tail || req_a || core_state != C_IDLE;
+
+  cqm_clock_gate u_unit_gate (
+    .clk     (clk),
+    .enable  (unit_wake),
+    .scan_en (scan_en),
+    .gclk    (unit_clk)
+  );
 
 endmodule

@@ -6,7 +6,8 @@ module cqm_sram_256x64 (
   input  logic        we,
   input  logic [7:0]  addr,
   input  logic [63:0] wdata,
-  output logic [63:0] rdata
+  output logic [63:0] rdata,
+  output logic        busy
 );
 
   logic        req_q;
@@ -44,5 +45,8 @@ module cqm_sram_256x64 (
       rdata <= rd_out;
     end
   end
+
+  // Flag an access in progress, which holds the owner's clock gate open
+  assign busy = req_q || read_q;
 
 endmodule

@@ -24,7 +24,8 @@ module cqm_txsel
   input  logic [NUM_PORTS-1:0]               gate_pre_open,
   input  logic [NUM_PORTS-1:0]               gate_hold,
 
-  // Descriptor writes from admission
+  // Descriptor writes from admission, which may come while E1 holds a frame
+  input  logic                               e1_valid,
   input  logic                               dwr_valid,
   input  logic [INDEX_W-1:0]                 dwr_index,
   input  logic [DESC_W-1:0]                  dwr_data,
@@ -50,6 +51,7 @@ module cqm_txsel
 
   // Configuration and status
   input  logic [NUM_PORTS-1:0][CREDIT_W-1:0] cfg_credit_limit,
+  input  logic                               cfg_changed,
   output logic [NUM_PORTS-1:0][CREDIT_W-1:0] outstanding,
   output logic [NUM_PORTS-1:0]               resume_pending,
   output logic [NUM_PORTS-1:0][13:0]         resume_bytes,
@@ -64,7 +66,12 @@ module cqm_txsel
   output logic                               cpl_ready,
   input  logic [31:0]                        cpl_data,
   output logic                               tx_valid,
-  output logic [TX_W-1:0]                    tx_desc
+  output logic [TX_W-1:0]                    tx_desc,
+
+  // Clock of the descriptor store wrappers and the next-pointer read port
+  output logic                               bank_clk,
+  input  logic [3:0]                         ds_busy,
+  input  logic [1:0]                         np_read_busy
 );
 
   // List l is port l/2, class l%2 (0 express, 1 preemptable)
@@ -110,6 +117,12 @@ module cqm_txsel
       end
     end
   endfunction
+
+  // Unit clock, and per-list and per-port views of the state that opens it
+  logic                 unit_clk;
+  logic                 unit_wake;
+  logic [2*NUM_PORTS-1:0] list_busy;
+  logic [NUM_PORTS-1:0] port_busy;
 
   // Register the MAC inputs
 
@@ -210,7 +223,7 @@ module cqm_txsel
     assign push_seg    = rel_hit[l] & ~(take_next & ~queued_q);
     assign queued_next = (queued_q & ~pull) | push_seg;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (!rst_n) begin
         cur_valid_q <= 1'b0;
         chase_q     <= 1'b0;
@@ -229,7 +242,7 @@ module cqm_txsel
     end
 
     // Advance the walk
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (take_next) begin
         if (pull) begin
           ptr_q    <= queue_head_q;
@@ -251,7 +264,7 @@ module cqm_txsel
     // Hold one released segment behind the current one. The gate engine
     // releases a port only while both its class queues are empty, so one
     // entry is enough.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (push_seg) begin
         queue_head_q  <= in_head;
         queue_count_q <= in_count;
@@ -275,7 +288,7 @@ module cqm_txsel
     assign push_entry   = f3_list_hit[l] & ~bypass;
     assign write_pos    = pop_buffered ? cnt_q - CNT_W'(1) : cnt_q;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (!rst_n) begin
         cnt_q   <= '0;
         total_q <= '0;
@@ -285,6 +298,7 @@ module cqm_txsel
       end
     end
 
+    assign list_busy[l]      = cur_valid_q | queued_q | (total_q != '0);
     assign list_fetchable[l] = cur_valid_q & ~chase_q & (total_q < CNT_W'(DEPTH));
     assign list_idle[l]      = ~cur_valid_q & (total_q < CNT_W'(DEPTH));
     assign list_avail[l]     = (cnt_q != '0) | f3_list_hit[l];
@@ -316,7 +330,7 @@ module cqm_txsel
       end
 
       cqm_clock_gate u_entry_gate (
-        .clk     (clk),
+        .clk     (unit_clk),
         .enable  (load),
         .scan_en (scan_en),
         .gclk    (entry_clk)
@@ -346,7 +360,7 @@ module cqm_txsel
 
   // A port takes a release only with both class queues empty, because one
   // release can already be on rel_* when the gate engine samples rel_ready.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       rel_ready[p] <= rst_n & list_queue_empty[2*p] & list_queue_empty[2*p+1];
     end
@@ -450,7 +464,7 @@ module cqm_txsel
   assign issue_below_all    = {issue_below_all[2:0] | issue_ready[2:0], 1'b0};
   assign issue_bank         = (issue_masked != '0) ? issue_masked & ~issue_below_masked : issue_ready & ~issue_below_all;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       issue_mask_q <= '0;
     end else if (issue_ready != '0) begin
@@ -474,7 +488,7 @@ module cqm_txsel
   localparam logic [NUM_LISTS-1:0] EVEN_LISTS = {NUM_PORTS{2'b01}};
 
   for (genvar b = 0; b < 4; b++) begin : g_cand
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (!rst_n) begin
         cand_valid_q[b] <= 1'b0;
         bank_mask_q[b]  <= '0;
@@ -490,7 +504,7 @@ module cqm_txsel
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (load_exp[b]) begin
         cand_onehot_q[b] <= rel_hit & EVEN_LISTS;
         cand_list_q[b]   <= {rel_port, 1'b0};
@@ -534,7 +548,7 @@ module cqm_txsel
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       cand_any_q <= '0;
     end else begin
@@ -598,7 +612,7 @@ module cqm_txsel
   logic [LID_W-1:0]     f2_list;
   logic [INDEX_W-1:0]   f2_index;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       f1_valid    <= 1'b0;
       f2_valid    <= 1'b0;
@@ -612,7 +626,7 @@ module cqm_txsel
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     f1_resume <= fetch_resume;
     f1_chase  <= fetch_chase;
     f1_list   <= fetch_list;
@@ -652,7 +666,7 @@ module cqm_txsel
     assign if_grant     = crd_q[p] ? {1'b0, count_q} : {1'b0, count_q} + (CREDIT_W+1)'(1);
     assign if_idle      = (crd_q[p] && count_q != '0) ? {1'b0, count_q} - (CREDIT_W+1)'(1) : {1'b0, count_q};
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (!rst_both_n) begin
         count_q  <= '0;
         ok_q     <= 1'b0;
@@ -682,7 +696,7 @@ module cqm_txsel
     assign cpl_here   = chk_port == PORT_W'(p);
     assign res_return = f3_res_hit[p];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (!rst_n) begin
         pending_q <= 1'b0;
         fetched_q <= 1'b0;
@@ -713,6 +727,7 @@ module cqm_txsel
       end
     end
 
+    assign port_busy[p]      = pending_q | busy_q | crd_q[p];
     assign resume_pending[p] = pending_q;
     assign resume_index[p]   = index_q;
     assign resume_bytes[p]   = bytes_q;
@@ -723,7 +738,7 @@ module cqm_txsel
     logic [DESC_W-1:0] res_desc_q;
 
     cqm_clock_gate u_resume_gate (
-      .clk     (clk),
+      .clk     (unit_clk),
       .enable  (res_return),
       .scan_en (scan_en),
       .gclk    (res_clk)
@@ -786,7 +801,7 @@ module cqm_txsel
   assign grant              = grant_any_masked ? grant_masked & ~grant_below_masked : port_req & ~grant_below_all;
   assign grant_valid        = port_req != '0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       grant_mask_q <= '0;
     end else if (grant_valid) begin
@@ -817,7 +832,7 @@ module cqm_txsel
   assign grant_port = encode_port(grant);
 
   // Register the transmit descriptor
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       tx_valid <= 1'b0;
     end else begin
@@ -825,7 +840,7 @@ module cqm_txsel
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (grant_valid) begin
       tx_desc[TX_PORT_LSB +: PORT_W]   <= grant_port;
       tx_desc[TX_PRE_BIT]              <= grant_pre;
@@ -847,7 +862,7 @@ module cqm_txsel
     rst_n_d <= rst_n;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_both_n) begin
       generation <= 1'b0;
     end else if (rst_n && !rst_n_d) begin
@@ -863,6 +878,7 @@ module cqm_txsel
   logic [INDEX_W-1:0]   in_index;
   logic                 in_flight;
   logic                 in_live;
+  logic [NUM_DESC/16-1:0][15:0] inflight_word;
   logic [NUM_DESC-1:0]  inflight_q;
 
   always_ff @(posedge clk) begin
@@ -889,7 +905,7 @@ module cqm_txsel
   assign in_flight = inflight_q[in_index] & ~(chk_done & (chk_index == in_index));
   assign in_live   = in_flight & (in_data[CPL_GEN_BIT] == generation);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       chk_done    <= 1'b0;
       chk_preempt <= 1'b0;
@@ -903,7 +919,7 @@ module cqm_txsel
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (in_valid) begin
       chk_port  <= in_data[CPL_PORT_LSB +: PORT_W];
       chk_index <= in_index;
@@ -917,22 +933,40 @@ module cqm_txsel
   assign occ_dec_valid = chk_done;
   assign occ_dec_port  = chk_port;
 
-  // Set in-flight bits from the transmit register, clear them on done
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      inflight_q <= '0;
-    end else begin
-      if (chk_done) begin
-        inflight_q[chk_index] <= 1'b0;
-      end
-      if (tx_valid) begin
-        inflight_q[tx_desc[TX_INDEX_LSB +: INDEX_W]] <= 1'b1;
+  // Set in-flight bits from the transmit register and clear them on done, one
+  // 16-bit word at a time, a set winning over a clear
+  logic [INDEX_W-1:0]       tx_index;
+  logic [NUM_DESC/16-1:0]   inflight_set;
+  logic [NUM_DESC/16-1:0]   inflight_clear;
+  logic [15:0]              inflight_set_bit;
+  logic [15:0]              inflight_clear_bit;
+
+  assign tx_index           = tx_desc[TX_INDEX_LSB +: INDEX_W];
+  assign inflight_set_bit   = 16'd1 << tx_index[3:0];
+  assign inflight_clear_bit = 16'd1 << chk_index[3:0];
+
+  always_comb begin
+    for (int w = 0; w < NUM_DESC / 16; w++) begin
+      inflight_set[w]   = tx_valid && tx_index[INDEX_W-1:4] == (INDEX_W-4)'(w);
+      inflight_clear[w] = chk_done && chk_index[INDEX_W-1:4] == (INDEX_W-4)'(w);
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    for (int w = 0; w < NUM_DESC / 16; w++) begin
+      if (!rst_n) begin
+        inflight_word[w] <= '0;
+      end else if (inflight_set[w] || inflight_clear[w]) begin
+        inflight_word[w] <= (inflight_word[w] & ~(inflight_clear[w] ? inflight_clear_bit : 16'd0))
+                          | (inflight_set[w] ? inflight_set_bit : 16'd0);
       end
     end
   end
 
+  assign inflight_q = inflight_word;
+
   // Count drops and resumes, saturating
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       cnt_cpl_drops   <= '0;
       cnt_cpl_resumed <= '0;
@@ -945,6 +979,25 @@ module cqm_txsel
       end
     end
   end
+
+  // Open the unit's clock gate while a segment, fetch, prefetch entry, grant,
+  // completion, resume, credit return or new credit limit is in work. The
+  // reset and the cycle after it are included, because the generation and
+  // some requests take rst_n as data.
+  assign unit_wake = !rst_n || !rst_n_d || rel_valid || list_busy != '0 || port_busy != '0
+                  || cand_valid_q != '0 || cand_any_q != '0 || f1_valid || f2_valid
+                  || f3_list_hit != '0 || f3_res_hit != '0 || tx_valid || in_valid
+                  || chk_done || chk_preempt || chk_resumed || chk_drop || cfg_changed
+                  || e1_valid || ds_busy != '0 || np_read_busy != '0;
+
+  cqm_clock_gate u_unit_gate (
+    .clk     (clk),
+    .enable  (unit_wake),
+    .scan_en (scan_en),
+    .gclk    (unit_clk)
+  );
+
+  assign bank_clk = unit_clk;
 
   // Check invariants
 
