@@ -14,7 +14,7 @@ SDC_SHIFT := constraints/cqm_shift.sdc
 # Library choice shared by synthesis and layout
 MACROS       := fakeram_256x64 fakeregfile_128x64
 VT_LIST      := RVT LVT SLVT
-CLOCK_GATING ?= 0
+CLOCK_GATING ?= 1
 
 # Synthesis results, which the layout reads
 SYNTH_DIR     := $(BUILD)/synth
