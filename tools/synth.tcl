@@ -35,9 +35,9 @@ foreach vt [lrange $::env(VT_LIST) 1 end] {
     set_dont_use -quiet [list DFF*_ASAP7_75t_$tag DHL*_ASAP7_75t_$tag DLL*_ASAP7_75t_$tag ICG*_ASAP7_75t_$tag]
 }
 
-# Infer clock gates only when asked
+# Infer word gates below the units' own gates, for enables that at least 8 bits share
 if {$::env(SYNTH_CLOCK_GATING)} {
-    set_clock_gating -cells ICGx1_ASAP7_75t_$primary
+    set_clock_gating -cells ICGx1_ASAP7_75t_$primary -min_bits 8
 }
 
 # Freeze the registers as written
