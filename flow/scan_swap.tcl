@@ -86,3 +86,24 @@ foreach bterm [$block getBTerms] {
     remove_dead_drivers $net
   }
 }
+
+# Join the test enable of every clock gate to scan_en, so that every gate is open in shift. Synthesis ties
+# the test enable of the gates it infers low.
+set joined 0
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if { $net eq $scan_enable_net } {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable_net
+  if { $net ne "NULL" } {
+    remove_dead_drivers $net
+  }
+  incr joined
+}
+utl::info FLW 924 "Joined the test enable of $joined clock gates to scan_en."
