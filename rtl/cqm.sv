@@ -267,6 +267,7 @@ module cqm
   cqm_admit u_admit (
     .clk                  (clk),
     .rst_n                (rst_admit_n),
+    .rst_next_n           (rst_entry_n),
     .scan_en              (scan_en),
     .enq_valid            (enq_valid),
     .enq_ready            (enq_ready),
@@ -311,6 +312,7 @@ module cqm
   cqm_alloc u_alloc (
     .clk         (clk),
     .rst_n       (rst_alloc_n),
+    .rst_next_n  (rst_entry_n),
     .scan_en     (scan_en),
     .e1_valid    (e1_valid),
     .alloc_valid (alloc_valid),
@@ -325,6 +327,7 @@ module cqm
   cqm_link u_link (
     .clk           (clk),
     .rst_n         (rst_link_n),
+    .rst_next_n    (rst_entry_n),
     .scan_en       (scan_en),
     .e1_valid      (e1_valid),
     .e1_port       (e1_port),
@@ -368,6 +371,7 @@ module cqm
   cqm_gate u_gate (
     .clk           (clk),
     .rst_n         (rst_gate_n),
+    .rst_next_n    (rst_entry_n),
     .scan_en       (scan_en),
     .tod_ns        (tod_ns),
     .s_eff         (s_eff),
@@ -407,6 +411,7 @@ module cqm
   cqm_txsel u_txsel (
     .clk              (clk),
     .rst_n            (rst_txsel_n),
+    .rst_next_n       (rst_entry_n),
     .rst_both_n       (rst_both_n),
     .scan_en          (scan_en),
     .rel_valid        (rel_valid),
@@ -460,6 +465,7 @@ module cqm
   cqm_regs u_regs (
     .clk                  (clk),
     .rst_n                (rst_regs_n),
+    .rst_next_n           (rst_entry_n),
     .axi_clk              (axi_clk),
     .axi_rst_n            (axi_rst_regs_n),
     .scan_en              (scan_en),

@@ -5,6 +5,7 @@ module cqm_admit
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                rst_next_n,
   input  logic                                scan_en,
 
   input  logic                                enq_valid,
@@ -134,6 +135,7 @@ module cqm_admit
   // Unit clock. The skid registers above run on clk, because they load from the pins.
   logic unit_clk;
   logic unit_wake;
+  logic reset_open;
   logic reset_tail;
 
   // E0 fields of the head frame
@@ -463,11 +465,14 @@ module cqm_admit
 
   // Open the unit's clock gate for a frame in the skid or E1, a refusal
   // leaving, and a completion lowering an occupancy
+  // Copy the reset beside the gate from the reset's own input, so that the
+  // enable does not wait for the reset's buffer tree
   always_ff @(posedge clk) begin
-    reset_tail <= !rst_n;
+    reset_open <= !rst_next_n;
+    reset_tail <= reset_open;
   end
 
-  assign unit_wake = !rst_n || reset_tail || head_valid || e1_valid_q || free_valid || occ_dec_valid;
+  assign unit_wake = reset_open || reset_tail || head_valid || e1_valid_q || free_valid || occ_dec_valid;
 
   cqm_clock_gate u_unit_gate (
     .clk     (clk),

@@ -5,6 +5,7 @@ module cqm_alloc
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                rst_next_n,
   input  logic                scan_en,
   input  logic                e1_valid,
 
@@ -53,6 +54,7 @@ module cqm_alloc
   // Unit clock
   logic               unit_clk;
   logic               unit_wake;
+  logic               reset_open;
   logic               reset_tail;
 
   // Register returned indices
@@ -80,7 +82,7 @@ module cqm_alloc
   logic [NUM_BANKS-1:0][2:0]                          queue_count;
   logic [NUM_BANKS-1:0]                               queue_pop;
   logic [NUM_BANKS-1:0]                               search_valid;
-  logic [NUM_BANKS-1:0]                               search_launch;
+  logic [NUM_BANKS-1:0]                               queue_room;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
 
@@ -99,7 +101,7 @@ module cqm_alloc
 
     assign group_pick = lowest_hot(group_any);
     assign launch     = (|group_any) & ({1'b0, queue_count[b]} + {3'b0, search_valid[b]} < 4'(QUEUE_DEPTH));
-    assign search_launch[b] = launch;
+    assign queue_room[b] = {1'b0, queue_count[b]} + {3'b0, search_valid[b]} < 4'(QUEUE_DEPTH);
 
     always_ff @(posedge unit_clk) begin
       if (!rst_n) begin
@@ -266,13 +268,18 @@ module cqm_alloc
   end
 
   // Open the unit's clock gate while an index returns or is taken, a search
-  // runs or can start, or the allocator holds no index and a queue has one
+  // runs, a ready queue has room, or the allocator holds no index and a queue
+  // has one. Room in a queue stands in for a search that can start, which
+  // would put the bitmap's reduction on the enable.
+  // Copy the reset beside the gate from the reset's own input, so that the
+  // enable does not wait for the reset's buffer tree
   always_ff @(posedge clk) begin
-    reset_tail <= !rst_n;
+    reset_open <= !rst_next_n;
+    reset_tail <= reset_open;
   end
 
-  assign unit_wake = !rst_n || reset_tail || free_valid || freed_valid || e1_valid
-                  || search_valid != '0 || search_launch != '0 || (!alloc_valid && pick_valid);
+  assign unit_wake = reset_open || reset_tail || free_valid || freed_valid || e1_valid
+                  || search_valid != '0 || queue_room != '0 || (!alloc_valid && pick_valid);
 
   cqm_clock_gate u_unit_gate (
     .clk     (clk),

@@ -5,6 +5,7 @@ module cqm_gate
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               rst_next_n,
   input  logic                               scan_en,
 
   // Time of day from the pin
@@ -794,13 +795,17 @@ module cqm_gate
   // reads its next entry or advances, for a register file access, and after a
   // configuration write. The reset and the cycle after it are included.
   logic unit_wake;
+  logic reset_open;
   logic reset_tail;
 
+  // Copy the reset beside the gate from the reset's own input, so that the
+  // enable does not wait for the reset's buffer tree
   always_ff @(posedge clk) begin
-    reset_tail <= !rst_n;
+    reset_open <= !rst_next_n;
+    reset_tail <= reset_open;
   end
 
-  assign unit_wake = !rst_n || reset_tail || !gate_ready || due_q != '0 || owed_any != '0
+  assign unit_wake = reset_open || reset_tail || !gate_ready || due_q != '0 || owed_any != '0
                   || rel_go != '0 || ev_go != '0 || adv_valid || init_need != '0
                   || init1_valid || init2_valid || init3_valid || gcl_need != '0
                   || cand_valid != '0 || lane_valid != '0 || entry_valid != '0

@@ -5,6 +5,7 @@ module cqm_link
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               rst_next_n,
   input  logic                               scan_en,
 
   // Admission E1 view
@@ -136,6 +137,7 @@ module cqm_link
   // Unit clock
   logic                              unit_clk;
   logic                              unit_wake;
+  logic                              reset_open;
   logic                              reset_tail;
 
   // Op pipeline
@@ -759,11 +761,14 @@ module cqm_link
   // can change: an op, a stage read, a stage request, a release, a full
   // holding register or merge history. The reset and the cycle after it are
   // included, because some registers take rst_n as data.
+  // Copy the reset beside the gate from the reset's own input, so that the
+  // enable does not wait for the reset's buffer tree
   always_ff @(posedge clk) begin
-    reset_tail <= !rst_n;
+    reset_open <= !rst_next_n;
+    reset_tail <= reset_open;
   end
 
-  assign unit_wake = !rst_n || reset_tail
+  assign unit_wake = reset_open || reset_tail
                   || e1_valid || e2_valid || e3_valid || e4_valid || np_valid
                   || pick_valid || sc_valid || sc_urgent || sp2_valid || sp3_valid || sp4_valid
                   || stage_wanted != '0 || stage_pending != '0 || rel_go != '0

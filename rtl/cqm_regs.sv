@@ -6,6 +6,7 @@ module cqm_regs
   // Clocks and resets
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 rst_next_n,
   input  logic                                 axi_clk,
   input  logic                                 axi_rst_n,
   input  logic                                 scan_en,
@@ -254,6 +255,7 @@ module cqm_regs
 
   logic unit_clk;
   logic unit_wake;
+  logic reset_open;
   logic reset_tail;
   logic changed_q;
 
@@ -527,11 +529,14 @@ module cqm_regs
   assign gcl_wstrb = c_wstrb;
 
   // Open the register file's clock gate for a request and until the access ends
+  // Copy the reset beside the gate from the reset's own input, so that the
+  // enable does not wait for the reset's buffer tree
   always_ff @(posedge clk) begin
-    reset_tail <= !rst_n;
+    reset_open <= !rst_next_n;
+    reset_tail <= reset_open;
   end
 
-  assign unit_wake = !rst_n || reset_tail || req_a || core_state != C_IDLE;
+  assign unit_wake = reset_open || reset_tail || req_a || core_state != C_IDLE;
 
   cqm_clock_gate u_unit_gate (
     .clk     (clk),

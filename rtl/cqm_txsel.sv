@@ -7,6 +7,7 @@ module cqm_txsel
 ) (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               rst_next_n,
   input  logic                               rst_both_n,
   input  logic                               scan_en,
 
@@ -984,7 +985,17 @@ module cqm_txsel
   // completion, resume, credit return or new credit limit is in work. The
   // reset and the cycle after it are included, because the generation and
   // some requests take rst_n as data.
-  assign unit_wake = !rst_n || !rst_n_d || rel_valid || list_busy != '0 || port_busy != '0
+  // Copy the reset beside the gate from the reset's own input, so that the
+  // enable does not wait for the reset's buffer tree
+  logic reset_open;
+  logic reset_tail;
+
+  always_ff @(posedge clk) begin
+    reset_open <= !rst_next_n;
+    reset_tail <= reset_open;
+  end
+
+  assign unit_wake = reset_open || reset_tail || rel_valid || list_busy != '0 || port_busy != '0
                   || cand_valid_q != '0 || cand_any_q != '0 || f1_valid || f2_valid
                   || f3_list_hit != '0 || f3_res_hit != '0 || tx_valid || in_valid
                   || chk_done || chk_preempt || chk_resumed || chk_drop || cfg_changed
