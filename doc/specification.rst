@@ -669,136 +669,166 @@ Clock gating
 ------------
 
 Each unit has one coarse gate, an instance of ``cqm_clock_gate`` named
-``u_unit_gate`` inside the unit (``u_link.u_unit_gate`` in the flat
-netlist). The coarse gates are the only sinks of the root trunk besides the
-free-running registers. Below a coarse gate sit word gates: the explicit
-gates of the transmit selector (``u_entry_gate`` and ``u_resume_gate``),
-16-bit word gates of the bitmaps, and gates that synthesis infers for
-enables shared by at least 8 bits (``CLOCK_GATING=1``). A flow script finds
-the coarse gates with ``get_cells -hierarchical *u_unit_gate*`` and every
-other gate as an ``ICG`` cell that is not one of them.
+``u_unit_gate`` inside the unit (``u_link.u_unit_gate.u_icg`` in the flat
+netlist). The coarse gates sit directly below the root trunk. Below each one
+sit word gates: the explicit gates of the transmit selector
+(``u_entry_gate`` and ``u_resume_gate``) and the gates that synthesis infers
+for every enable shared by at least 8 bits (``CLOCK_GATING=1``), among them
+one for each 16-bit word of the live, in-flight and free bitmaps. A flow
+script finds the coarse gates with ``get_cells -hierarchical
+*u_unit_gate*`` and the word gates as the other ``ICG`` cells.
 
 .. list-table:: Coarse gates
    :header-rows: 1
-   :widths: 18 22 60
+   :widths: 18 82
 
-   * - Unit
-     - Gate
-     - Clocks
-   * - ``cqm_admit``
-     - ``u_admit.u_unit_gate``
-     - E1, occupancy, refusal path and counters
-   * - ``cqm_alloc``
-     - ``u_alloc.u_unit_gate``
+   * - Gate
+     - Registers behind it
+   * - ``u_admit.u_unit_gate``
+     - E1, occupancy, refusal register and counters
+   * - ``u_alloc.u_unit_gate``
      - Bitmap, search pipeline, ready queues, free count
-   * - ``cqm_link``
-     - ``u_link.u_unit_gate``
+   * - ``u_link.u_unit_gate``
      - E2 to E4, stage lane, staging, holding and history registers, live
-       bitmap, and the calendar wrappers
-   * - ``cqm_gate``
-     - ``u_gate.u_unit_gate``
-     - Port timers' state, slot starts, gate control list reads, release
-       arbiter, and the gate control list wrappers
-   * - ``cqm_txsel``
-     - ``u_txsel.u_unit_gate``
-     - Segment queues, fetch, prefetch, grant, completions, in-flight bitmap,
-       and the descriptor store and next-pointer wrappers
-   * - ``cqm_regs``
-     - ``u_regs.u_unit_gate``
-     - Register file and command registers on ``clk``
+       bitmap, the calendar wrappers and the write port of the next-pointer
+       wrappers
+   * - ``u_gate.u_unit_gate``
+     - Port state, slot starts, initialisation, gate control list reads and
+       accesses, release and event arbiters, the gate control list wrappers
+   * - ``u_txsel.u_unit_gate``
+     - Segment queues, fetch, prefetch, credits, grant, completions,
+       in-flight bitmap, the descriptor store wrappers and the read port of
+       the next-pointer wrappers
+   * - ``u_regs.u_unit_gate``
+     - Register file on ``clk``
 
-The AXI4-Lite front end on ``axi_clk`` has no coarse gate. Its data
-registers load only with their valid and get inferred gates.
+A memory wrapper runs on the clock of the unit that presents its requests,
+and the macro itself takes the same clock. The next-pointer wrapper has a
+write clock from the list update and a read clock from the transmit
+selector.
 
 Free-running registers
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A register runs free only when it must see every cycle, or when it is the
-source of a wake. The planned set is below. The counts that ``make synth``
-reports per unit replace these figures.
+Only registers that load from the pins, must see every cycle, or start a
+wake run free. ``make synth`` counts them by unit. The figures below are
+from the synthesis of commit 8ce5f17.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 20 12 68
 
-   * - Registers
-     - Bits
-     - Reason
-   * - Enqueue input capture (skid valid, ready, descriptor)
-     - 163
-     - Loads from the pins, whose timing leaves no room for a gate's
-       enable
-   * - Completion, credit and hold capture
-     - 66
-     - As above
-   * - ``tod_ns`` input and compare registers
-     - 128
-     - The time of day moves every cycle
-   * - Timer compares (``due_q``)
-     - 16
-     - One compare per port every cycle
-   * - Valid bits and wake flops of the units
-     - about 60
-     - Sources of the enables
-   * - Request and read flags of the 12 memory wrappers
-     - 26
-     - Hold a unit's gate open until a macro access ends
-   * - Total on ``clk``
-     - about 460
-     -
+   * - Unit
+     - Registers
+     - Registers on a clock port
+   * - Admission
+     - 5
+     - Skid valid bits, ``enq_ready``, reset copy and tail of the gate
+   * - Free list
+     - 2
+     - Reset copy and tail of the gate
+   * - List update
+     - 3
+     - Live bit of the next E1 word, reset copy and tail of the gate
+   * - Gate engine
+     - 146
+     - ``tod_ns`` input and compare registers (128), ``due_q`` (16), reset
+       copy and tail of the gate
+   * - Transmit selector
+     - 37
+     - Credit and hold capture (32), completion valid, ``cpl_ready``, reset
+       delay, reset copy and tail of the gate
+   * - Register file
+     - 4 and 62
+     - Ready flags, reset copy and tail of the gate on ``clk``, the
+       AXI4-Lite front end on ``axi_clk``
+   * - Reset pipes
+     - 10
+     - Reset copies, 8 on ``clk`` and 2 on ``axi_clk``
+   * - Total
+     - 269
+     - 205 on ``clk``, 64 on ``axi_clk``
+
+Beside them, 43 gates sit on a clock port: the 6 coarse gates, 20 inferred
+gates of the enqueue skid descriptors and 4 of the completion data, whose
+enables come from the pins, and 13 of the AXI4-Lite front end. The other
+16,537 registers are behind 1,667 gates.
 
 Wake conditions
 ~~~~~~~~~~~~~~~
 
 A coarse gate passes the edge at the end of cycle t when its enable is high
-in cycle t. The enable is a flop of the unit, or an OR of at most four flops
-placed beside the gate, so it is registered one cycle ahead of the edge that
-it lets through. A flop whose value is 1 and which sits behind the gate
-keeps the gate open, so it is cleared by the next edge. Every register
-behind a coarse gate changes only in a cycle in which one of the flops in
-its wake list is set. A register that would change without one (a timer, a
-free-running pointer, a compare of two inputs) is moved to the free set or
-rewritten to load under a valid.
+in cycle t. The enable is an OR of flops of the units, with at most a compare
+or a 16-bit reduction in front of a few of them. A register behind the gate
+changes only in a cycle in which one of its unit's wake terms is set. A flop
+behind the gate whose value is 1 is itself a wake term, so it is cleared by
+the next edge. A register whose value is read only under its valid (the
+initialisation and lane pipelines of the gate engine, the stage lookup of
+the list update) may keep an old value while the gate is closed.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 82
 
    * - Gate
-     - Wake flops, each set in the cycle before the edges it needs
+     - Wake terms
    * - Admission
-     - Skid valid bits, E1 valid, the refusal flop toward ``free_*``, and
-       the selector's occupancy decrement flop
+     - Skid head valid, E1 valid, ``free_valid``, the selector's occupancy
+       decrement
    * - Free list
-     - The selector's freed-index flop, admission's E1 valid (a take comes
-       from E1 only), search valid bits and a pending refill of any ready
-       queue
+     - Returned index at the input and in its register, E1 valid (a take
+       comes from E1 only), search valid, room in a ready queue (a superset
+       of a search that can start, which would put the bitmap's reduction on
+       the enable), no index held while a queue has one
    * - List update
-     - Admission's E1 valid, E2 to E4 and next-pointer valid bits, stage
-       lane valid bits, any stage request not yet served, holding registers
-       still full, history valid bits, any release strobe, and the calendar
-       wrappers' request and read flags
+     - E1 valid, E2 to E4 and next-pointer valid, stage lane valid bits, a
+       stage request not yet picked or pending, a release, full holding
+       registers and merge history, the calendar wrappers' and next-pointer
+       write port's accesses
    * - Gate engine
-     - ``due_q`` of any port, owed slots, initialisation and entry requests,
-       the slot advance, the gate control list lane and access state, the
-       register file's request, the register file's configuration strobe,
-       and the gate control list wrappers' flags
+     - Any ``due_q``, owed slot, release or event strobe, slot advance,
+       initialisation or entry request, gate control list lane or access,
+       ``gate_ready`` low, the register file's ``gcl_req``, the
+       configuration strobe, the gate control list wrappers' accesses
    * - Transmit selector
-     - Released segments, fetch stages, pending pointer reads, prefetch
-       entries that hold a descriptor, grants, the completion check stage,
-       credit or hold inputs that differ from their last value, admission's
-       descriptor write, and the descriptor and next-pointer wrappers' flags
+     - A release, a list with a segment, a queued segment or a prefetch
+       entry, a port with a pending resume, a resume read or a credit
+       return, fetch candidates and stages, ``tx_valid``, the completion
+       stages, E1 valid (admission's descriptor write), the configuration
+       strobe, the descriptor store's and next-pointer read port's accesses
    * - Register file
-     - The AXI4-Lite front end's command request and the pending response
-       or gate control list access
+     - The front end's request, and any core state but idle
 
-Between units only flops cross, and each crossing flop is in the wake list
-of the unit that reads it. In the idle window every wake flop stays low
-except during the few cycles that each gate event takes: the timer compare,
-the release of an empty slot, the staging of the next word and the read of
-the next gate control list entry. Note that a change of S is seen only
-after the register file's configuration strobe has opened the gate engine,
-in the same cycle as in an ungated design.
+Every enable is also high while its unit's reset is asserted and in the
+first cycle after it, because some registers take ``rst_n`` as data (the
+selector's ``rel_ready`` and generation). Each unit registers the input of
+its reset copy again in a free flop beside the gate, which equals the
+inverted reset copy, and delays it once more for the cycle after, so the
+enable never waits for the reset's buffer tree.
+
+In the idle run (``+test=idle``, 2,400 cycles, 16 ports at S = 8, so one
+gate event every 15 cycles on average) the gates were open for these shares
+of the window, counted in the simulator on the RTL of commit 8ce5f17:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Gate
+     - Open cycles
+     - Registers and gates directly behind it
+   * - Gate engine
+     - 818 (34%)
+     - 634 registers, 343 gates
+   * - List update
+     - 779 (32%)
+     - 86 registers, 468 gates
+   * - Transmit selector
+     - 159 (7%)
+     - 519 registers, 589 gates
+   * - Admission, free list, register file
+     - 0
+     - 189, 45 and 246 registers, 43, 160 and 21 gates
 
 Timing of the enable
 ~~~~~~~~~~~~~~~~~~~~
@@ -807,83 +837,119 @@ A gate high in the tree receives its clock early by the insertion delay
 below it, and its enable path loses that time. In the built tree a gate
 receives its clock about 305 ps before its registers. With the gate's enable
 setup of about 60 ps at the slow corner, the enable path keeps
-1066.6 - 32 - 305 - 60 = 669.6 ps for the flop's clock-to-output, the OR
-and the route to the gate. A route across the whole core (253.7 um) with
-buffers takes about 150 ps, so every enable meets with more than 400 ps to
-spare. Inferred word gates sit at the unit's leaves, where the early arrival
-is that of one leaf buffer level.
+1066.6 - 32 - 305 - 60 = 669.6 ps for the flops' clock-to-output, the OR and
+the route to the gate. With ideal clocks and no wires at the slow corner
+(the synthesized netlist of commit 8ce5f17), the enables arrive as below,
+which leaves at least 187 ps for the route from the unit to the trunk. No
+enable reads the admission decision: E1 valid stands in for a take or a
+descriptor write, because the decision arrives late in the cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Gate
+     - Enable arrives
+     - Latest term
+   * - Gate engine
+     - 482 ps
+     - ``init_need`` reduction
+   * - List update
+     - 458 ps
+     - Stage request from the gate engine's port state
+   * - Transmit selector
+     - 454 ps
+     - Release strobe
+   * - Free list
+     - 406 ps
+     - No index held while a queue has one
+   * - Admission
+     - 230 ps
+     - E1 valid
+   * - Register file
+     - 187 ps
+     - Core state of the access
 
 Reset and scan
 ~~~~~~~~~~~~~~
 
-Every coarse gate is open while its unit's reset is asserted: the enable is
-ORed with the unit's own reset copy, which is a flop of ``cqm_reset_pipe``.
-Because the resets are synchronous, every register behind the gate sees the
-edges of the reset and of the first cycle after it. Word gates below are
-open in reset where their enable includes the reset term, and a register
-whose reset value is loaded behind a closed word gate would keep its old
-value, so every register with a reset has its reset in its enable. The test
-enable of every gate, coarse, explicit or inferred, is ``scan_en``, so every
-gate is open in shift. The floorplan's scan swap joins the inferred gates'
-test enables to ``scan_en``.
+Every coarse gate is open while its unit's reset is asserted and in the
+cycle after, as above. The resets are synchronous, so every register behind
+a gate sees the reset's edges. Inferred gates take the reset into their
+enable. The test enable of every gate is ``scan_en``, so every gate is open
+in shift: the coarse and explicit gates take it in the RTL, and the scan
+swap at the floorplan joins the test enables of the inferred gates, which
+synthesis ties low, to ``scan_en`` (1,617 gates at commit f17e2d5).
 
 Register writes
 ~~~~~~~~~~~~~~~
 
-An AXI4-Lite write crosses to the register file on ``clk`` as a command
-request, which opens ``u_regs.u_unit_gate``. The configuration registers
-(CTRL with alpha, the port enables, S and the credit limits) load under that
-gate, and the register file sets a one-cycle configuration strobe in the
-cycle after every write that it applies. The strobe is in the wake list of
-the gate engine, which compares S with its own copy, and of the selector,
-which reads the credit limits. A gate control list access opens the gate
-engine through the register file's request flop (``gcl_req``) and holds it
-open until the acknowledge. Admission reads alpha and the enables only with
-a frame in E1, which opens its own gate.
+An AXI4-Lite access crosses to the register file as the front end's request
+(``req_a``), which opens ``u_regs.u_unit_gate`` until the access ends. The
+configuration registers (alpha, the port enables, S and the credit limits)
+load under that gate. The register file then raises ``cfg_changed`` for one
+cycle, the cycle in which the new values are first seen. It opens the gate
+engine, whose ``shift_changed`` compares S with its own copy, and the
+transmit selector, whose credit compares read the limits. A gate control list
+access opens the gate engine through ``gcl_req`` until the acknowledge.
+Admission reads alpha and the port enables only with a frame in E1, which
+opens its own gate.
 
 Power budget
 ~~~~~~~~~~~~
 
-16% of the full-load standard-cell power of the trial (17.75 mW, so
-2.84 mW) is shared out as below. The per-register and per-tree figures are
-those of the second trial (``runs/clock_gating_trial.rst``): 3,831
-registers on the ungated clock drew about 4 mW, 1.04 uW each, and the tree
-that served them 3.75 mW, 0.98 uW per register served. A closed gate counts
-as two registers at its clock pin. The logic and burst figure is what the
-trial drew besides those registers and their tree (50.1% of 17.75 mW is
-8.89 mW, less 7.75 mW), taken as unchanged because the same gate events
-run in the idle window.
+16% of the full-load standard-cell power of the second trial (17.75 mW) is
+2.84 mW. The figures per register and per register served are those of the
+trial (``runs/clock_gating_trial.rst``): 3,831 registers on the ungated clock
+drew about 4 mW, 1.04 uW each, and the tree that served them 3.75 mW,
+0.98 uW per register served. A closed gate counts as two registers at its
+clock pin, and a register on ``axi_clk`` as half of one. A branch below a
+coarse gate counts its registers and gates for the share of the idle window
+in which its gate is open.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 46 34 20
 
    * - Share
      - Basis
      - Budget
    * - Free-running registers
-     - 460 x 1.04 uW
-     - 0.48 mW
-   * - Always-on tree, to 460 registers and 6 coarse gates
-     - 472 x 0.98 uW
-     - 0.46 mW
-   * - Coarse gates' clock pins
-     - 6 x 2 x 1.04 uW
-     - 0.01 mW
-   * - Timer logic, gate events and gated bursts
-     - trial
-     - 1.14 mW
-   * - Margin
-     -
-     - 0.75 mW
+     - 205 + 64 / 2 = 237 x 1.04 uW
+     - 0.25 mW
+   * - Gates on a clock port
+     - 43 x 2 x 1.04 uW
+     - 0.09 mW
+   * - Always-on tree
+     - 280 sinks x 0.98 uW
+     - 0.27 mW
+   * - Branches at gate events, registers and gate pins
+     - 888 open register equivalents x 1.04 uW
+     - 0.92 mW
+   * - Branches at gate events, tree
+     - 582 open sinks x 0.98 uW
+     - 0.57 mW
+   * - Timer logic and wires
+     - rest
+     - 0.74 mW
    * - Total
      - 16% of 17.75 mW
      - 2.84 mW
 
-The margin covers the branches below the gate engine's and the list
-update's coarse gates, which open for a few cycles at every gate event (in
-the idle run one event every 15 cycles over 16 ports with S = 8), and the
-``axi_clk`` front end.
+The open register equivalents are 0.34 x (634 + 2 x 343) for the gate
+engine, 0.32 x (86 + 2 x 468) for the list update and 0.066 x (519 + 2 x
+589) for the selector. The trial drew 1.14 mW besides its ungated registers
+and tree, which held the timer logic together with the bursts of its gated
+registers, so the 0.74 mW left for the timer logic is the tightest share.
+
+A placement of commit b0ee2ea without a clock tree, read with parasitics
+estimated from placement, gave 2.81 mW in the idle window against 13.09 mW
+at full load, 21.5% (``runs/clock_gating_rtl.rst``). It charges every word
+gate about 0.9 uW, as if it were clocked in every cycle, also in branches
+that are open for 7% of the window, so the 1,671 gates drew 1.6 mW of the
+2.81 mW. Whether that figure holds once the tree is built decides between
+these gates and fewer, wider ones. The layout's ``make idle-power``
+replaces these estimates.
 
 The clock pins of the SRAMs are balanced about 40 ps ahead of their wrapper
 registers. The macros need 50 ps of hold, 55 ps with the 10% derate. With the

@@ -220,5 +220,15 @@ uncertainty; area is standard-cell area.
      -
      -
      - ``signoff_full5.rst``
+   * - Unit clock gates and 16-bit bitmap words
+     - b0ee2ea (placed), 8ce5f17 (synthesized)
+     - Placement; the clock tree stops (FLW-0951)
+     - +3 ps (estimate, 8ce5f17)
+     -
+     -
+     -
+     -
+     - 67,708, 10,365 um2 synthesized
+     - ``clock_gating_rtl.rst``
 
 The bench's first runs are in ``bench_first.rst``.
