@@ -947,9 +947,10 @@ estimated from placement, gave 2.81 mW in the idle window against 13.09 mW
 at full load, 21.5% (``runs/clock_gating_rtl.rst``). It charges every word
 gate about 0.9 uW, as if it were clocked in every cycle, also in branches
 that are open for 7% of the window, so the 1,671 gates drew 1.6 mW of the
-2.81 mW. Whether that figure holds once the tree is built decides between
-these gates and fewer, wider ones. The layout's ``make idle-power``
-replaces these estimates.
+2.81 mW, while a test of two chained gates in the same timer charges a gate
+at that activity 0.021 uW. Whether the gates' figure holds once the tree is
+built decides between these gates and fewer, wider ones. The layout's
+``make idle-power`` replaces these estimates.
 
 The clock pins of the SRAMs are balanced about 40 ps ahead of their wrapper
 registers. The macros need 50 ps of hold, 55 ps with the 10% derate. With the

@@ -75,8 +75,8 @@ Function
      - Commit
      - Result
    * - Sign-off bench (``--only bench``, Verilator)
-     - b0ee2ea
-     - PASS, 16 of 16 items; every figure equals that of the fifth whole
+     - b0ee2ea, 8ce5f17
+     - PASS, 16 of 16 items, on both; every figure equals that of the fifth whole
        run (enqueue and transmit 1.0 per cycle, release latency 7 cycles,
        enqueue rates 1.0, 0.9944 and 0.5133, close event 6 and 22 cycles)
    * - The 12 bench runs in the simulator (Poppy)
@@ -129,7 +129,13 @@ sides. Summed by instance, the idle figure holds 1.6 mW in the 1,671 gates,
 0.52 mW in the gate engine's registers and 0.29 mW in the selector's. Each
 word gate is charged about 0.9 uW, as much as a gate on the free clock, also
 in the selector's branch, whose gated net toggles 318 times in the window
-against 4,801 for ``clk``. The cause of that charge was not found.
+against 4,801 for ``clk``. The annotation reaches those pins (469 pins
+unannotated, all of them ports). A netlist of two chained gates, annotated
+the same way in the same timer, charges the lower gate 0.021 uW at that
+activity and the upper one 0.48 uW at the full clock, so the 0.9 uW per
+word gate in the full design is not explained and probably overstates the
+idle figure by up to 1.4 mW. This has to be settled on the layout with its
+tree.
 
 Not done: the clock tree, routing, ``make idle-power`` on a routed layout,
 the scan shift and the sign-off slack with the new gates.
