@@ -36,9 +36,11 @@ of at most 41,930 um2. The built die, 257.8 x 162.6 um, is 41,918 um2.
 
 These items are open, and each stands in `signoff/pending` with its figure:
 
-- Idle power is 82.20% of full load against 16%. Only the transmit
-  selector's 48 clock gates exist; `runs/clock_gating_trial.rst` gives the
-  cause and a trial at 50.1%.
+- Idle power is 82.20% of full load against 16% on the routed layout of
+  439d7eb. The RTL of commit 8ce5f17 puts each unit behind a clock gate,
+  with 269 registers left on the free clock, but its clock tree is not built
+  yet; a placement without a tree gives 21.48% as an estimate
+  (`runs/clock_gating_rtl.rst`).
 - Review finding R13: a port whose releases fall 127 slots behind its events
   can stop at its due entry.
 
