@@ -102,6 +102,17 @@ Function
      - b0ee2ea
      - 16,799 flops swapped, the test enables of 1,617 gates joined to
        ``scan_en``
+   * - The continuous integration's layout steps: ``make place``,
+       ``make equiv-place``, ``make check-floorplan``, ``signoff run
+       --early`` on the placed DEF
+     - 8ce5f17
+     - ``check_place`` PASS; EQUIVALENT with ``scan_en`` held at 0;
+       check_floorplan PASS (16 chains of 1,050 to 1,051 flops, every one of
+       16,806 scan flops on a chain); early run PASS (lock, placement,
+       exceptions, constrained, sdc; 72,672 timed endpoints)
+   * - Sign-off ``--only design,coverage``
+     - 8ce5f17
+     - PASS; 5 uncovered points, none in the gating logic
 
 Idle power
 ----------
