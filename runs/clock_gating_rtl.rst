@@ -110,9 +110,11 @@ Function
        check_floorplan PASS (16 chains of 1,050 to 1,051 flops, every one of
        16,806 scan flops on a chain); early run PASS (lock, placement,
        exceptions, constrained, sdc; 72,672 timed endpoints)
-   * - Sign-off ``--only design,coverage``
+   * - Sign-off ``--only design,coverage,mutants``
      - 8ce5f17
-     - PASS; 5 uncovered points, none in the gating logic
+     - PASS; 5 uncovered points and 6 surviving mutants, none of them in the
+       gating logic; mutants caught 90% of all and 85% of control (27 of 30
+       and 17 of 20, as on commit 46bc661)
 
 Idle power
 ----------
