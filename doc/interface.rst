@@ -402,8 +402,8 @@ slot stays closed and counts as owed, and the next entry is read and its
 event armed. Owed slots are released in slot order without applying their
 gate bits again. The gates in effect are therefore those of the latest event
 taken, which may be later than the latest slot released. A port takes at most
-127 events ahead of its releases; at that count it keeps applying the due
-entry and takes the next event after a release. A change of S takes effect
+127 events ahead of its releases, and the event taken at that count realigns
+it (see Falling behind and time steps). A change of S takes effect
 at the first event that is released with no owed slot; until then the port
 follows its list with the old S.
 
@@ -416,16 +416,98 @@ The gate control list is an SRAM and is not initialized at power-up. You
 write all 64 entries of a port before you enable it. Until then its timers run
 on whatever the entries hold, and its gates may open with nothing to send.
 
-After a forward step of ``tod_ns`` the passed events of a port are released one
-after another, a few cycles apart, each with its own lists and gate bits.
-After a backward step the port waits until ``tod_ns`` reaches E again, and
-frames with launch times before B are refused as late.
-
 A port initializes after a core reset, and at the first release after a
 change of S that finds no owed slot. Its B becomes the time of day with the low S bits cleared, N
 becomes bits [S+5:S] of the time of day, and entry N is read. The time of day
 used is one that the pin held in the three cycles before. Until the first
 event after a core reset both gates are closed and the hold bit is 0.
+
+Falling behind and time steps
+=============================
+
+A port realigns when it takes an event with 127 slots owed, and when the
+gate control list entry of its timer's slot is read while that slot starts
+2^(S+7) ns (128 slots) or more before the time of day, or more than 2^(S+7) ns
+after it. The time of day here is the pin value that the event compare uses
+(see Gate events and release). When ``tod_ns`` at the pin is lower than in
+the cycle before, every port reads its pending entry again within 64 cycles,
+so a backward step is checked too.
+
+To realign, B moves by a multiple of 2^(S+7) ns, and N, S and the owed count
+keep their values. After an event taken with 127 owed slots, the timer's next
+slot (N again) moves to the latest start not after the start of the slot that
+follows the time of day, which is B + 2^(S+7) when the port is on time. After
+an entry check it moves to the latest start at or before the time of day.
+Every list stays in its word and is released when the new schedule next
+reaches that word, ahead of frames admitted for the word later. No admitted
+frame is refused or dropped by a realignment, and none is sent twice.
+
+While a port realigns slot N is closed, its releases wait and its gates keep
+their state. A decision in that time uses the old B or the new one, and from
+64 cycles after the cause it uses the new one. The port then takes the events
+from its timer's slot up to the time of day, at most 127, at most 32 cycles
+apart when the selector has room. The gates of each event take effect as
+usual. There is no counter or flag of realignments.
+
+The outcomes below hold for one port with its selector free to drain, unless
+stated, and with no other port realigning or catching up at the same time. A
+"catch-up bound" is 32 cycles per event taken plus 64 cycles. "On schedule"
+means that PORT_STATUS shows N as the slot after the one that holds the time
+of day, and the gates of the entry of the slot that holds it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome at the ports and registers
+   * - ``hold_req`` high for more than 127 slots, with a preemptable frame
+       in every slot (the selector holds one preemptable segment and one
+       queued)
+     - The gates follow every entry at its event, as for owed slots. No
+       preemptable descriptor is granted while ``hold_req`` is high, and no
+       slot is released once the selector holds both segments. PORT_STATUS
+       keeps N on the oldest slot not released, and B moves ahead
+       2^(S+7) ns at every 128th event taken without a release. Frames that
+       launch before B are refused as late and frames 64 slots or more after
+       B beyond the horizon. After ``hold_req`` falls, every admitted frame
+       is shown once on ``tx_desc``, in list order per class, and the lists
+       of slots that were passed over go out at the release of their word
+       after the latest move of B. None is returned on ``free_*``. The owed
+       slots are released as the selector drains, and once all are released
+       the port is on schedule.
+   * - A forward step of ``tod_ns`` of more than 64 and fewer than 128
+       slots
+     - No realignment. The passed events are taken in slot order, each
+       releasing its slot. Every frame of a passed slot is sent once, after
+       its slot's event. Each word is released once per passed slot, so a
+       word passed twice is empty at its second release. The port is on
+       schedule within the catch-up bound for the slots passed.
+   * - A forward step of 128 slots or more, 2^20 slots for example
+     - The armed event, if any, is taken, and the next entry read realigns
+       the port.
+       B and the timer move ahead by a multiple of 2^(S+7) ns, to within
+       128 slots of the time of day, and at most 127 events follow. The
+       lists linked before the step are released in slot order at the first
+       release of their word after the move, and each frame is sent once.
+       The port is on schedule within the catch-up bound for 128 events,
+       whatever the size of the step. Frames decided before the move that
+       launch 64 slots or more after the old B are refused beyond the
+       horizon.
+   * - A backward step of ``tod_ns`` that leaves the timer's slot at most
+       128 slots after the time of day
+     - No realignment. The port waits until ``tod_ns`` reaches E again.
+       Gates, N and B stay, no slot is released early, and frames that
+       launch before B are refused as late.
+   * - A backward step that leaves the timer's slot more than 128 slots
+       after the time of day
+     - The port realigns within 64 cycles. B and the timer move back by a
+       multiple of 2^(S+7) ns to the latest timer slot that starts at or
+       before the time of day, and at most 127 events follow at once. The
+       lists linked before the step are released in slot order as their
+       words are reached, before their launch times, and each frame is sent
+       once. The port is on schedule within the catch-up bound for 127
+       events after the realignment.
 
 Transmit
 ========

@@ -370,8 +370,8 @@ next entry is read. Owed slots are released in slot order as soon as the
 selector has room, and their gates are not applied again. Without this, a
 closed gate whose segments filled the selector could never reopen, since the
 entry that reopens it was applied only by a release (review finding R11). The
-owed count has 7 bits; a port with 127 owed slots keeps applying its due
-entry but takes no further event until a release is made. A change of S
+owed count has 7 bits. The event taken at 127 owed slots wraps it to 0 and
+realigns the port (see Realignment), so the timer never stops. A change of S
 waits for an event that is released at once, with no owed slot, so the old
 schedule runs on while slots are owed.
 
@@ -392,6 +392,69 @@ start of the slot that holds the current time), N is tod[S+5:S], and entry N
 is read. After a core reset both gates are closed and hold is 0 until the
 first event. After a change of S the gates of the event released last stay in
 effect until the first event under the new S.
+
+Realignment
+-----------
+
+A port's releases can fall behind its events by more than the owed count
+holds, for example while ``hold_req`` keeps a preemptable segment in the
+selector and every slot holds a preemptable frame. Its timer can also lose the
+time of day when ``tod_ns`` steps. In both cases the port realigns: B moves by
+a whole multiple of 128 slots (2^(S+7) ns), forward or back, while N, the
+epoch bit, S and the owed count keep their values. The timer's slot (N plus
+the owed count) and its start move with B.
+
+Because the move is a multiple of 128 slots, every word keeps its slot number
+and epoch. The staged word stays staged, and the lists in the calendar stay
+where they are. A list that was passed over waits in its word until the
+release pointer next reaches that word, and goes out with that release, ahead
+of the frames admitted for the word afterwards. Every admitted frame is thus
+sent, late after a forward move and early after a backward one, and lists of
+one port still go out in slot order. Admission uses the new B at once, so
+frames that launch before it are refused as late, and the horizon moves with
+it. Any other move would change N or the epoch under the staged word and
+would let a word hold frames of two calendar cycles.
+
+A port realigns in two cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - New position
+   * - An event is taken with 127 slots owed. The count wraps to 0, so the
+       timer's next slot is 128 slots after N.
+     - B moves ahead by the multiple of 128 slots that puts the timer's next
+       slot on the latest start not after the start of the slot that
+       follows the time of day. With the timer on time this is 128 slots.
+       The event's gates take effect as for any event taken.
+   * - An entry is read whose slot (the timer's slot) starts 128 slots or
+       more before the time of day, or more than 128 slots after it.
+     - B moves so that the timer's slot becomes the latest one that starts
+       at or before the time of day. The entry is not armed.
+
+The entry check covers a forward step of ``tod_ns``, because the event that
+was armed falls due at once and the entry of the next slot is then read. A
+backward step leaves the armed event in the future, so the gate engine
+compares each ``tod_ns`` sample with the one before it. When the time has
+gone back, every armed port reads its pending entry again, and the check
+follows within a few cycles. In normal operation the timer's slot starts at
+most one slot after the time of day and never 128 slots before it, so the
+check never fires.
+
+The new B is computed on the initialization path, one port a cycle, from the
+time of day, the port's slot number and epoch, and its owed count. While a
+port realigns, slot N is closed and releases of the port wait. The port then
+reads the entry of its timer's slot and goes on as usual. The events between
+that slot and the time of day, at most 127, are due at once and are taken one
+after another, each at most 32 cycles after the one before when the selector
+has room. The gates keep their state until the first of these events.
+
+The realignment adds a mode to the initialization path, a 56-bit adder on its
+result, a 57-bit subtraction at each of the two entry capture lanes and one
+64-bit compare of the time of day. It adds no cycle to an enqueue or to the
+release of a port that is on time.
 
 Transmit
 ========
@@ -475,12 +538,14 @@ entry of the pending slot N has already been read. A write to any other entry
 applies from its next read. A write to entry N applies one calendar cycle
 later. You can read N from PORT_STATUS before you rewrite a running schedule.
 
-A forward step of ``tod_ns`` makes the passed events due at once. They fire one
-after another, each a few cycles after the last, and release their lists late.
-Recovery takes one event per slot passed, so a large step on a narrow slot
-takes long (a step of 1 s at S = 8 passes about four million slots). A
-backward step holds the port until ``tod_ns`` reaches E again. Its gates stay as
-they are, and frames that launch before B are refused as late.
+A forward step of ``tod_ns`` of fewer than 128 slots makes the passed events
+due at once. They fire one after another, each a few cycles after the last,
+and release their lists late. A step of 128 slots or more realigns the port
+after its armed event, so at most 128 events are taken whatever the size of
+the step. A backward step of at most 128 slots holds the port until
+``tod_ns`` reaches E again. Its gates stay as they are, and frames that launch
+before B are refused as late. A backward step of more than 128 slots
+realigns the port.
 
 Throughput
 ==========
@@ -838,8 +903,10 @@ Limits of the design
   manager is reset with the block.
 * Frames linked before a change of S go out when the new schedule reaches
   their word.
-* A forward step of the time of day is recovered at one event per slot
-  passed.
+* A list that falls behind by more than the owed count holds, or that a step
+  of the time of day passes over, goes out at the next release of its word,
+  up to two calendar cycles late, or early after a backward step of more than
+  128 slots.
 
 Status
 ======
