@@ -445,13 +445,14 @@ frame is refused or dropped by a realignment, and none is sent twice.
 While a port realigns slot N is closed, its releases wait and its gates keep
 their state. A decision in that time uses the old B or the new one, and from
 64 cycles after the cause it uses the new one. The port then takes the events
-from its timer's slot up to the time of day, at most 127, at most 32 cycles
-apart when the selector has room. The gates of each event take effect as
-usual. There is no counter or flag of realignments.
+from its timer's slot up to the time of day, at most 127, one after another,
+and when the selector has room it releases each of their slots within 48
+cycles of the one before. The gates of each event take effect as usual.
+There is no counter or flag of realignments.
 
 The outcomes below hold for one port with its selector free to drain, unless
 stated, and with no other port realigning or catching up at the same time. A
-"catch-up bound" is 32 cycles per event taken plus 64 cycles. "On schedule"
+"catch-up bound" is 48 cycles per slot released plus 64 cycles. "On schedule"
 means that PORT_STATUS shows N as the slot after the one that holds the time
 of day, and the gates of the entry of the slot that holds it.
 
@@ -490,7 +491,7 @@ of day, and the gates of the entry of the slot that holds it.
        128 slots of the time of day, and at most 127 events follow. The
        lists linked before the step are released in slot order at the first
        release of their word after the move, and each frame is sent once.
-       The port is on schedule within the catch-up bound for 128 events,
+       The port is on schedule within the catch-up bound for 128 slots,
        whatever the size of the step. Frames decided before the move that
        launch 64 slots or more after the old B are refused beyond the
        horizon.
@@ -506,8 +507,8 @@ of day, and the gates of the entry of the slot that holds it.
        before the time of day, and at most 127 events follow at once. The
        lists linked before the step are released in slot order as their
        words are reached, before their launch times, and each frame is sent
-       once. The port is on schedule within the catch-up bound for 127
-       events after the realignment.
+       once. The port is on schedule within 64 cycles plus the catch-up
+       bound for 128 slots after the step.
 
 Transmit
 ========

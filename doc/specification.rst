@@ -448,8 +448,10 @@ time of day, the port's slot number and epoch, and its owed count. While a
 port realigns, slot N is closed and releases of the port wait. The port then
 reads the entry of its timer's slot and goes on as usual. The events between
 that slot and the time of day, at most 127, are due at once and are taken one
-after another, each at most 32 cycles after the one before when the selector
-has room. The gates keep their state until the first of these events.
+after another. When the selector has room each of their slots is released
+within 48 cycles of the one before, because every release waits for its
+entry read and for the staging of the next word. The gates keep their state
+until the first of these events.
 
 The realignment adds a mode to the initialization path, a 56-bit adder on its
 result, a 57-bit subtraction at each of the two entry capture lanes and one

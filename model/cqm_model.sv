@@ -99,6 +99,9 @@ package cqm_model_pkg;
     bit [31:0] slot_entry[longint];
     longint  gate_quiet_until[16];
 
+    // Realignments after a step of the time of day, per port
+    int      realign_count[16];
+
     // Event at which a new slot width takes effect, -1 for none
     longint  restart_slot[16];
     int      restart_shift[16];
@@ -320,6 +323,7 @@ package cqm_model_pkg;
         int guard;
         if (!tracked[p]) continue;
         guard = 0;
+        if (c >= 3 && far_from(p, next_slot[p], tod_at(c - 3) + 3) < 0) realign(p, tod_at(c - 3) + 3);
         while (c >= 3 && tod_at(c - 3) + 3 >= next_event[p] && guard < 4096) begin
           longint first;
           first = c;
@@ -332,8 +336,51 @@ package cqm_model_pkg;
             continue;
           end
           next_slot[p]++;
+          if (far_from(p, next_slot[p], tod_at(c - 3) + 3) > 0) realign(p, tod_at(c - 3) + 3);
           next_event[p] = event_time(p, next_slot[p]);
         end
+      end
+    endfunction
+
+    // Whether a slot starts 128 slots or more before the time t (1), more
+    // than 128 slots after it (-1), or neither (0)
+    function int far_from(int p, longint slot, longint unsigned t);
+      longint unsigned start;
+      longint unsigned lap;
+      start = longint'(slot) << shift[p];
+      lap = longint'(1) << (shift[p] + 7);
+      if (t >= start && t - start >= lap) return 1;
+      if (start > t && start - t > lap) return -1;
+      return 0;
+    endfunction
+
+    // Move the timer's slot by whole multiples of 128 to the latest one that
+    // starts at or before t. Every frame that still waits keeps its word and
+    // goes out when the new schedule reaches it, so its old slot says nothing.
+    function void realign(int p, longint unsigned t);
+      longint diff;
+      longint laps;
+      diff = slot_of(p, t) - next_slot[p];
+      laps = diff >= 0 ? diff / 128 : -((-diff + 127) / 128);
+      if (laps < 0) begin
+        seen_slot[p].delete();
+        seen_cycle[p].delete();
+        for (int k = 0; k < 2; k++) begin
+          tx_slot_last[2 * p + k] = -1;
+          tx_slot_at[2 * p + k] = -1;
+        end
+        if (next_slot[p] + laps * 128 < first_slot[p]) first_slot[p] = next_slot[p] + laps * 128;
+      end
+      next_slot[p] = next_slot[p] + laps * 128;
+      next_event[p] = event_time(p, next_slot[p]);
+      realign_count[p]++;
+      for (int k = 0; k < 2; k++) begin
+        foreach (cand[p][k][i]) begin
+          if (frames[cand[p][k][i]].sends == 0) frames[cand[p][k][i]].rescheduled = 1'b1;
+        end
+      end
+      foreach (eval_q[i]) begin
+        if (frames[eval_q[i]].port == p) frames[eval_q[i]].rescheduled = 1'b1;
       end
     endfunction
 
@@ -481,7 +528,7 @@ package cqm_model_pkg;
       sl.delete();
       cl.delete();
       j = next_slot[p];
-      while (j - 1 >= first_slot[p] && has_due(p, j - 1) && may_hold(p, j - 1, d)) j--;
+      while (j - 1 >= first_slot[p] && j > next_slot[p] - 128 && has_due(p, j - 1) && may_hold(p, j - 1, d)) j--;
       for (int n = 0; n < 8; n++) begin
         if (!has_due(p, j) || d < due_of(p, j)) begin
           sl.push_back(j);

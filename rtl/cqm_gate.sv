@@ -57,7 +57,8 @@ module cqm_gate
     ST_INIT,
     ST_ADVANCE,
     ST_FETCH,
-    ST_ARMED
+    ST_ARMED,
+    ST_RESYNC
   } state_t;
 
   // Releases that a port's timer may run ahead of its releases
@@ -154,6 +155,18 @@ module cqm_gate
     tod_cmp <= tod_in + 64'd3;
   end
 
+  // Flag a backward step, seen when tod_cmp already holds the new time
+  logic tod_back;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tod_back <= 1'b0;
+    end
+    else begin
+      tod_back <= !at_least(tod_in + 64'd3, tod_cmp);
+    end
+  end
+
   // Port state. The timer (state, event) follows the gate control list in
   // time and applies each event's gates when it is due. The release pointer
   // (start_hi, slot7) names the next slot to be released and trails the timer
@@ -179,14 +192,17 @@ module cqm_gate
   logic [NUM_PORTS-1:0]                  gcl_need;
   logic [NUM_PORTS-1:0]                  due_q;
   logic [NUM_PORTS-1:0]                  due;
+  logic [NUM_PORTS-1:0]                  resync;
+  logic [NUM_PORTS-1:0]                  resync_ahead;
 
   // Drive the other units
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
+      resync[p]      = state[p] == ST_RESYNC;
       s_eff[p]       = shift[p];
       slot_start[p]  = {start_hi[p][LAUNCH_W-SHIFT_MIN-1:0], SHIFT_MIN'(0)};
       slot_closed[p] = state[p] == ST_INIT || state[p] == ST_ADVANCE || due[p]
-                    || owed_any[p] || radv_here[p];
+                    || owed_any[p] || radv_here[p] || resync[p];
       n_slot7[p]     = slot7[p];
       n_slot[p]      = slot7[p][SLOT_W-1:0];
       stage_req[p]   = state[p] != ST_INIT && !stage_valid[p];
@@ -214,8 +230,22 @@ module cqm_gate
   logic [SLOT_W:0]      init3_slot7;
   logic [SLOT_W:0]      init_slot_bits;
 
+  // A realigning port keeps its width, slot number, epoch and owed count, so B
+  // moves by a signed multiple of 128 slots
+  logic                 init1_resync;
+  logic                 init1_ahead;
+  logic                 init2_resync;
+  logic [SLOT_W:0]      init2_timer7;
+  logic [OWED_W+1:0]    init2_lead;
+  logic                 init3_resync;
+  logic [OWED_W+1:0]    init3_move;
+  logic [SLOT_W:0]      init_back;
+  logic [START_W-1:0]   init_start_new;
+
   assign init_grant     = init_need & ~above_lowest(init_need);
   assign init_slot_bits = (SLOT_W+1)'(tod_cmp >> init2_shift);
+  assign init_back      = init_slot_bits - init2_timer7;
+  assign init_start_new = init3_start + (START_W'($signed(init3_move)) << (init3_shift - SHIFT_W'(SHIFT_MIN)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -231,15 +261,35 @@ module cqm_gate
   end
 
   always_ff @(posedge clk) begin
-    init1_port  <= encode(init_grant);
-    init2_port  <= init1_port;
-    init2_shift <= clamp_shift(cfg_shift[init1_port]);
-    init3_port  <= init2_port;
-    init3_shift <= init2_shift;
+    init1_port   <= encode(init_grant);
+    init1_resync <= (init_grant & resync) != '0;
+    init1_ahead  <= (init_grant & resync_ahead) != '0;
+    init2_port   <= init1_port;
+    init2_resync <= init1_resync;
+    if (init1_resync) begin
+      init2_shift <= shift[init1_port];
+    end
+    else begin
+      init2_shift <= clamp_shift(cfg_shift[init1_port]);
+    end
+    init2_timer7 <= slot7[init1_port] + (SLOT_W+1)'(owed[init1_port]) - (SLOT_W+1)'(init1_ahead);
+    init2_lead   <= (OWED_W+2)'(init1_ahead) - (OWED_W+2)'(owed[init1_port]);
+    init3_port   <= init2_port;
+    init3_shift  <= init2_shift;
+    init3_resync <= init2_resync;
     for (int i = 0; i < START_W; i++) begin
       init3_start[i] <= tod_cmp[i + SHIFT_MIN] && i + SHIFT_MIN >= int'(init2_shift);
     end
     init3_slot7 <= init_slot_bits;
+
+    // Put the timer's slot on the latest start at or before the time of day,
+    // or before the next slot after it when an event wrapped the owed count
+    if (init2_resync) begin
+      init3_move <= init2_lead - (OWED_W+2)'(init_back);
+    end
+    else begin
+      init3_move <= '0;
+    end
   end
 
   // Move the released port's slot start on by 2^S in the next cycle
@@ -495,6 +545,7 @@ module cqm_gate
   logic [1:0][PORT_W-1:0]    entry_port;
   logic [1:0][31:0]          entry_data;
   logic [1:0][START_W-1:0]   entry_start;
+  logic [1:0][SHIFT_W-1:0]   entry_shift;
   logic [1:0][START_W-1:0]   lane_start;
   logic [1:0][OWED_W:0]      lane_lead;
   logic [1:0][SHIFT_W-1:0]   lane_shift;
@@ -546,7 +597,26 @@ module cqm_gate
       if (lane_valid[b][2]) begin
         entry_port[b]  <= lane_port[b][2];
         entry_start[b] <= lane_start[b] + (START_W'(lane_lead[b]) << lane_shift[b]);
+        entry_shift[b] <= lane_shift[b];
         entry_data[b]  <= lane_entry[b];
+      end
+    end
+  end
+
+  // Find an entry whose slot starts 128 slots or more before the time of day,
+  // or more than 128 slots after it. The time is taken in units of 2^SHIFT_MIN
+  // ns, which keeps both bounds exact because the slot start is aligned.
+  logic [1:0][START_W:0]     entry_lag;
+  logic [1:0]                entry_far;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      entry_lag[b] = {1'b0, tod_cmp[63:SHIFT_MIN]} - {1'b0, entry_start[b]};
+      entry_far[b] = 1'b0;
+      for (int i = 0; i < START_W; i++) begin
+        if (i >= int'(entry_shift[b]) + OWED_W) begin
+          entry_far[b] = entry_far[b] | (entry_lag[b][i] ^ entry_lag[b][START_W]);
+        end
       end
     end
   end
@@ -599,7 +669,8 @@ module cqm_gate
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      rel_room[p]      = stage_valid[p] && !drain_busy[p] && rel_ready[p] && !rel_go[p] && !ev_go[p];
+      rel_room[p]      = stage_valid[p] && !drain_busy[p] && rel_ready[p] && !rel_go[p] && !ev_go[p]
+                      && !resync[p];
       rel_candidate[p] = rel_room[p] && (owed_any[p] || due[p]);
     end
     rel_grant = rr_pick(rel_candidate, rel_mask);
@@ -631,7 +702,7 @@ module cqm_gate
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       owed_full[p]    = owed[p] == OWED_W'(OWED_MAX);
-      ev_candidate[p] = due[p] && !(rel_room[p] && !owed_any[p]) && !owed_full[p] && !rel_go[p] && !ev_go[p];
+      ev_candidate[p] = due[p] && !(rel_room[p] && !owed_any[p]) && !rel_go[p] && !ev_go[p];
     end
     ev_grant = rr_pick(ev_candidate, ev_mask);
   end
@@ -658,6 +729,7 @@ module cqm_gate
       init_need     <= '1;
       gcl_need      <= '0;
       owed          <= '0;
+      resync_ahead  <= '0;
       gate_exp_open <= '0;
       gate_pre_open <= '0;
       gate_hold     <= '0;
@@ -672,33 +744,52 @@ module cqm_gate
         end
 
         if (init3_valid && init3_port == PORT_W'(p)) begin
+          state[p]        <= ST_FETCH;
+          gcl_need[p]     <= 1'b1;
+          resync_ahead[p] <= 1'b0;
+          if (!init3_resync) begin
+            owed[p] <= '0;
+          end
+        end
+
+        // Read the pending entry again after a backward step of the time, so
+        // that its slot is checked against the new time
+        if (tod_back && state[p] == ST_ARMED && !due[p] && !ev_go[p] && !(rel_go[p] && rel_direct[p])) begin
           state[p]    <= ST_FETCH;
           gcl_need[p] <= 1'b1;
-          owed[p]     <= '0;
         end
 
+        // Realign instead of arming an entry far from the time of day
         if ((entry_valid[0] && entry_port[0] == PORT_W'(p))
             || (entry_valid[1] && entry_port[1] == PORT_W'(p))) begin
-          state[p] <= ST_ARMED;
-        end
-
-        // A timer stopped by a full owed count still applies its due entry,
-        // so that a gate it opens lets the selector drain
-        if (due[p] && owed_full[p]) begin
-          gate_exp_open[p] <= pend_exp[p];
-          gate_pre_open[p] <= pend_pre[p];
-          gate_hold[p]     <= pend_hold[p];
+          if (entry_far[p % 2]) begin
+            state[p]        <= ST_RESYNC;
+            init_need[p]    <= 1'b1;
+            resync_ahead[p] <= 1'b0;
+          end
+          else begin
+            state[p] <= ST_ARMED;
+          end
         end
 
         // Take the event ahead of its release: apply the entry, count the
         // slot as owed and fetch the next entry. A change of slot width waits
-        // for a direct release, so the old schedule runs on until then.
+        // for a direct release, so the old schedule runs on until then. The
+        // event taken at a full count wraps it to 0, and B then moves on by a
+        // multiple of 128 slots before the next entry is read.
         if (ev_go[p]) begin
           gate_exp_open[p] <= pend_exp[p];
           gate_pre_open[p] <= pend_pre[p];
           gate_hold[p]     <= pend_hold[p];
-          state[p]         <= ST_FETCH;
-          gcl_need[p]      <= 1'b1;
+          if (owed_full[p] && !rel_go[p]) begin
+            state[p]        <= ST_RESYNC;
+            init_need[p]    <= 1'b1;
+            resync_ahead[p] <= 1'b1;
+          end
+          else begin
+            state[p]    <= ST_FETCH;
+            gcl_need[p] <= 1'b1;
+          end
         end
 
         if (rel_go[p]) begin
@@ -742,8 +833,10 @@ module cqm_gate
       for (int p = 0; p < NUM_PORTS; p++) begin
         if (init3_valid && init3_port == PORT_W'(p)) begin
           shift[p]    <= init3_shift;
-          start_hi[p] <= init3_start;
-          slot7[p]    <= init3_slot7;
+          start_hi[p] <= init_start_new;
+          if (!init3_resync) begin
+            slot7[p] <= init3_slot7;
+          end
         end
         else begin
           if (adv_valid && adv_port == PORT_W'(p)) begin
