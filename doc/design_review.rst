@@ -148,8 +148,8 @@ after its own, and ``+test=review_mac`` runs them alone.
        event whose slot cannot be released at once is taken by the timer:
        its gates take effect, the slot is counted as owed and the next entry
        is read. Owed slots are released in order as the selector makes room,
-       so a closed gate reopens at its event while fewer than 127 slots are
-       owed (see R13). A change of S waits for an event released with no
+       so a closed gate reopens at its event (R13 covers releases that fall
+       128 slots behind). A change of S waits for an event released with no
        owed slot, so the old schedule runs on meanwhile; the first version
        stopped the timer after a change of S, which the bench showed could
        stop a port whose last entry closed both gates.
@@ -176,12 +176,21 @@ after its own, and ``+test=review_mac`` runs them alone.
        the gate that holds the selector's queue, nothing drains and the port
        stops until a core reset.
      - medium
-     - Open. The timer is derived from the 7-bit owed count, so it cannot
-       run further ahead; the remedy needs either a wider count with a
-       stored timer slot or segment queues that can be joined, and was not
-       made.
-     - A scratch variant of ``+test=review_hold``; not in the committed bench
-     - open
+     - The port realigns and its timer never stops. The event taken at 127
+       owed slots wraps the count, and an entry whose slot starts 128 slots
+       or more from the time of day is not armed. Both move B by a multiple
+       of 128 slots on the initialization path, keeping N, the epoch, the
+       owed count and every list in its word, so each list goes out at its
+       word's next release. A backward step makes every armed port read its
+       entry again. Synthesis of the gate engine grows from 16,617 to 18,935
+       cells (``make synth`` on commits 57834d1 and cdcb789).
+     - ``+test=review_behind``: ``hold_req`` high for 300 slots with the
+       preemptable gate closed in seven entries of eight, forward steps of
+       100 and 2^20 + 37 slots and backward steps of 50 and 2^20 + 11 slots.
+       A scratch version of the run passed on commit cdcb789, and on the RTL
+       before it left 69 frames unsent after the hold. The committed bench
+       is to carry it.
+     - fixed in the RTL at commit cdcb789
    * - R14
      - Found by the bench (workload with other seeds). E1 read the
        calendar word of a frame even when the word's live bit was clear,

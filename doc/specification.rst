@@ -906,9 +906,8 @@ Limits of the design
 * Frames linked before a change of S go out when the new schedule reaches
   their word.
 * A list that falls behind by more than the owed count holds, or that a step
-  of the time of day passes over, goes out at the next release of its word,
-  up to two calendar cycles late, or early after a backward step of more than
-  128 slots.
+  of the time of day passes over, goes out late at the next release of its
+  word, or early after a backward step of more than 128 slots.
 
 Status
 ======
@@ -923,7 +922,11 @@ flops and 18,367 um2 with the 12 macros (10,937 um2 of standard cells), with
 bits of the resume descriptor, which removed 288 flops. At 46% starting
 utilization and aspect 1.6 that sets a core of 253.7 x 158.2 um in a die of
 257.8 x 162.6 um. From here on an RTL change needs a reason from a report, a
-review or a failing test, written in its commit.
+review or a failing test, written in its commit. Review finding R13 changed
+the gate engine in cdcb789, after which the RTL synthesizes to 77,632 cells,
+16,848 flops and 18,637 um2 with the macros, against 75,686 cells, 16,792
+flops and 18,367 um2 on 57834d1 (``make synth`` on both). The layout has not
+been rebuilt from it.
 
 Figures above that name no run are planning figures. The built figures and
 the runs that made them are in the run records.
