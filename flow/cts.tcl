@@ -32,7 +32,8 @@ proc driver_of { net } {
   return NULL
 }
 
-# List the register and gate clock pins below a net, through buffers and inverters, without the memories
+# List the register and gate clock pins below a net, through buffers and inverters, without the memories and
+# without the register branches beside a gate
 proc tree_sinks { net } {
   set sinks {}
   set pending [list $net]
@@ -43,7 +44,7 @@ proc tree_sinks { net } {
         continue
       }
       set inst [$iterm getInst]
-      if { [[$inst getMaster] isBlock] } {
+      if { [[$inst getMaster] isBlock] || [lsearch -exact [dict values $::clock_branch_cells] [$inst getName]] >= 0 } {
         continue
       }
       if { [is_tree_cell $inst] } {
@@ -75,6 +76,17 @@ proc clock_depth { iterm } {
     set net [[$inst findITerm $input] getNet]
   }
   return $depth
+}
+
+# Name the clock port above a pin
+proc clock_port { iterm } {
+  set net [$iterm getNet]
+  while { [llength [$net getBTerms]] == 0 } {
+    set inst [[driver_of $net] getInst]
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$inst findITerm $input] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
 }
 
 proc refresh_timing {} {
@@ -197,8 +209,54 @@ proc input_registers { inst } {
   return [lsort -unique $registers]
 }
 
+# Find the net that fed a memory clock pin before the tree: the ungated branch, or the registers of its gate
+set free_driver [[$block findInst [lindex $::clock_root_cells 1]] findITerm Y]
+proc source_net { gate } {
+  set block [ord::get_db_block]
+  if { $gate eq "" } {
+    return [[[$block findInst [lindex $::clock_root_cells 1]] findITerm Y] getNet]
+  }
+  if { [dict exists $::clock_branch_cells $gate] } {
+    return [[[$block findInst [dict get $::clock_branch_cells $gate]] findITerm Y] getNet]
+  }
+  return [[[$block findInst $gate] findITerm GCLK] getNet]
+}
+
+# Tell whether a net lies below another through buffers and inverters
+proc below { net source } {
+  while { $net ne $source } {
+    set driver [driver_of $net]
+    if { $driver eq "NULL" || ![is_tree_cell [$driver getInst]] } {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 1
+}
+
+# Find the register leaf net below a source whose driver lies nearest a box
+proc nearest_leaf { box source } {
+  set best NULL
+  set best_distance 0
+  foreach iterm [tree_sinks $source] {
+    if { [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+      continue
+    }
+    set driver [driver_of [$iterm getNet]]
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+    if { $best eq "NULL" || $distance < $best_distance } {
+      set best [$iterm getNet]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # Clock each memory pin through a buffer of its own, fed from two levels above the leaf that clocks most of its input
 # registers, and size the buffer for the advance. The memories need more hold than a register's clock-to-output gives.
+# The buffer stays below the gate that clocked the memory in the netlist. Where that leaf lies elsewhere, the nearest
+# leaf of the memory's own gate serves.
 set advance $::env(CQM_MEMORY_CLOCK_ADVANCE)
 set memories [dict create]
 foreach iterm $::memory_clock_pins {
@@ -212,7 +270,11 @@ foreach iterm $::memory_clock_pins {
     dict incr leaves [[$register getNet] getName]
   }
   set net [$block findNet [lindex [lsort -integer -decreasing -stride 2 -index 1 $leaves] 0]]
-  for {set level 0} {$level < 2} {incr level} {
+  set source [source_net [dict get $::memory_clock_gates "[$inst getName]/[[$iterm getMTerm] getName]"]]
+  if { ![below $net $source] } {
+    set net [nearest_leaf [$iterm getBBox] $source]
+  }
+  for {set level 0} {$level < 2 && $net ne $source} {incr level} {
     set driver [[driver_of $net] getInst]
     if { ![is_tree_cell $driver] } {
       utl::error FLW 951 "The clock above [$inst getName]'s input registers comes from no buffer."
@@ -232,6 +294,67 @@ foreach iterm $::memory_clock_pins {
   dict set memories $name [list $iterm $registers]
 }
 detailed_placement
+
+# Gather the registers of each branch by the pin that drives it: the ungated branch, each gate or the register
+# branch beside it, and the register interface clock. A gate that drives only lower gates has no branch.
+set trees [dict create free $free_driver]
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set name [$inst getName]
+  if { [dict exists $::clock_branch_cells $name] } {
+    dict set trees $name [[$block findInst [dict get $::clock_branch_cells $name]] findITerm Y]
+  } else {
+    dict set trees $name [$inst findITerm GCLK]
+  }
+}
+if { [dict exists $::clock_branch_cells axi_clk] } {
+  dict set trees axi_clk [[$block findInst [dict get $::clock_branch_cells axi_clk]] findITerm Y]
+} else {
+  dict set trees axi_clk [$block findBTerm axi_clk]
+}
+set sinks [dict create]
+dict for {name driver} $trees {
+  set registers {}
+  foreach iterm [tree_sinks [$driver getNet]] {
+    if { ![string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+      lappend registers $iterm
+    }
+  }
+  if { $registers eq {} } {
+    dict unset trees $name
+  } else {
+    dict set sinks $name $registers
+  }
+}
+refresh_timing
+
+# Pad every branch to the latest branch's mean, right after its gate, branch buffer or port. The buffers stay
+# below the gate, so that a closed gate still stops them.
+set target 0.0
+set latest ""
+dict for {name driver} $trees {
+  set mean [mean_arrival [dict get $sinks $name]]
+  if { $mean > $target } {
+    set target $mean
+    set latest $name
+  }
+}
+utl::info FLW 955 [format "Latest branch %s at a mean of %.1f ps, ungated branch at %.1f ps." $latest $target \
+  [mean_arrival [dict get $sinks free]]]
+set entries [dict create]
+dict for {name driver} $trees {
+  if { $name ne $latest } {
+    dict set entries $name [list $driver [dict get $sinks $name] $target]
+  }
+}
+set pads [even_out $entries]
+set padded 0
+dict for {name names} $pads {
+  incr padded [llength $names]
+}
+utl::info FLW 952 [format "Padded %d branches with %d buffers to a mean of %.1f ps." [dict size $pads] $padded $target]
 
 # Try each buffer size on every memory at once and keep the one nearest the advance
 set choices [dict create]
@@ -255,37 +378,6 @@ dict for {name choice} $choices {
 detailed_placement
 refresh_timing
 
-# Gather each tree by the pin that drives it: the ungated branch, every gate's branch and the register interface clock
-set trees [dict create free [[$block findInst [lindex $::clock_root_cells 1]] findITerm Y]]
-foreach inst [$block getInsts] {
-  if { [string match ICG* [[$inst getMaster] getName]] } {
-    dict set trees [$inst getName] [$inst findITerm GCLK]
-  }
-}
-dict set trees axi_clk [$block findBTerm axi_clk]
-set sinks [dict create]
-dict for {name driver} $trees {
-  dict set sinks $name [tree_sinks [$driver getNet]]
-}
-refresh_timing
-
-# Pad every other tree to the ungated branch's mean, right after its gate or port.
-# The buffers stay below the gate, so that a closed gate still stops them.
-set target [mean_arrival [dict get $sinks free]]
-set entries [dict create]
-dict for {name driver} $trees {
-  if { $name ne "free" } {
-    dict set entries $name [list $driver [dict get $sinks $name] $target]
-  }
-}
-set pads [even_out $entries]
-set padded 0
-dict for {name names} $pads {
-  incr padded [llength $names]
-}
-utl::info FLW 952 [format "Padded the gated and register interface trees with %d buffers to a mean of %.1f ps." \
-  $padded $target]
-
 # Report the memory clock advance
 set report [open $::env(REPORTS_DIR)/4_cts_clock.rpt w]
 puts $report "Memory clock pins against their input registers (ps)"
@@ -300,7 +392,7 @@ foreach iterm $::memory_clock_pins {
 
 # Report each tree's insertion delay and the gates' depth
 puts $report "\nTrees by branch, late arrival at the slow corner (ps)"
-puts $report [format "%-56s %6s %6s %8s %8s %8s %5s" branch sinks pads min mean max depth]
+puts $report [format "%-56s %6s %6s %8s %8s %8s %8s %5s" branch sinks pads gate min mean max depth]
 set clocks [dict create clk {} axi_clk {}]
 dict for {name driver} $trees {
   set arrivals {}
@@ -308,17 +400,33 @@ dict for {name driver} $trees {
     lappend arrivals [arrival $iterm]
   }
   set arrivals [lsort -real $arrivals]
+  set gate_arrival -
   if { $name eq "axi_clk" } {
     set depth 0
   } elseif { $name eq "free" } {
     set depth [clock_depth [[$block findInst [lindex $::clock_root_cells 1]] findITerm A]]
   } else {
     set depth [clock_depth [[$block findInst $name] findITerm CLK]]
+    set gate_arrival [format %.1f [arrival [[$block findInst $name] findITerm CLK]]]
   }
   set count [expr {[dict exists $pads $name] ? [llength [dict get $pads $name]] : 0}]
-  puts $report [format "%-56s %6d %6d %8.1f %8.1f %8.1f %5d" $name [llength $arrivals] $count \
+  puts $report [format "%-56s %6d %6d %8s %8.1f %8.1f %8.1f %5d" $name [llength $arrivals] $count $gate_arrival \
     [lindex $arrivals 0] [mean_arrival [dict get $sinks $name]] [lindex $arrivals end] $depth]
-  dict lappend clocks [expr {$name eq "axi_clk" ? "axi_clk" : "clk"}] {*}$arrivals
+  dict lappend clocks [clock_port [lindex [dict get $sinks $name] 0]] {*}$arrivals
+}
+
+# Report the gates' own clock arrival by depth, since a gate's enable path loses the insertion delay below it
+puts $report "\nClock gates by depth, late arrival at the gate's clock pin (ps)"
+set levels [dict create]
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    dict lappend levels [clock_depth [$inst findITerm CLK]] [arrival [$inst findITerm CLK]]
+  }
+}
+foreach depth [lsort -integer [dict keys $levels]] {
+  set arrivals [lsort -real [dict get $levels $depth]]
+  puts $report [format "depth %2d  gates %4d  min %7.1f  mean %7.1f  max %7.1f" $depth [llength $arrivals] \
+    [lindex $arrivals 0] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [lindex $arrivals end]]
 }
 puts $report "\nInsertion delay by clock (ps)"
 dict for {clock arrivals} $clocks {

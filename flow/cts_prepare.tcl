@@ -4,14 +4,23 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_ly [[$block getCoreArea] yMin]
 
-# Take the memories' clock pins off the tree, to hang them ahead of their input registers once it is built
+# Take the memories' clock pins off the tree, to hang them ahead of their input registers once it is built.
+# Each keeps the gate that drove it, or none for the clock port.
 set ::memory_clock_pins {}
+set ::memory_clock_gates [dict create]
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
   }
   foreach iterm [$inst getITerms] {
     if { [lsearch -exact {clk rclk wclk} [[$iterm getMTerm] getName]] >= 0 } {
+      set gate ""
+      foreach driver [[$iterm getNet] getITerms] {
+        if { [$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]] } {
+          set gate [[$driver getInst] getName]
+        }
+      }
+      dict set ::memory_clock_gates "[$inst getName]/[[$iterm getMTerm] getName]" $gate
       $iterm disconnect
       lappend ::memory_clock_pins $iterm
     }
@@ -19,7 +28,7 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 941 "Took [llength $::memory_clock_pins] memory clock pins off the tree."
 
-# Sort the core clock's loads into clock gates and registers
+# Sort the core clock's loads into the coarse clock gates and the ungated registers
 set clock_port [$block findBTerm clk]
 set pin_x [[[lindex [$clock_port getBPins] 0] getBBox] xCenter]
 set gates {}
@@ -33,7 +42,7 @@ foreach iterm [[$clock_port getNet] getITerms] {
   }
 }
 
-# Drive the gates and the ungated branch from one root buffer at the clock pin
+# Drive the coarse gates and the ungated branch from one root buffer at the clock pin
 set root [insert_buffer -net [[$clock_port getNet] getName] -buffer_cell $::env(CQM_CLOCK_ROOT_CELL) \
   -buffer_name clk_root -net_name clk_root \
   -location [list [expr {$pin_x / double($dbu)}] [expr {$core_ly / double($dbu) + 1.0}]]]
@@ -43,7 +52,7 @@ set free [insert_buffer -load_pins $register_pins -buffer_cell $::env(CQM_CLOCK_
 set root [$block findInst [expr {[catch { $root getName } name] ? [get_name $root] : $name}]]
 set free [$block findInst [expr {[catch { $free getName } name] ? [get_name $free] : $name}]]
 
-# Set the gates in rows beside the root, so that each sits right below it
+# Set the coarse gates in rows beside the root, so that each sits right below it
 set index 0
 foreach inst $gates {
   set x [expr {$pin_x + (($index % 12) - 6) * 2.0 * $dbu}]
@@ -51,18 +60,78 @@ foreach inst $gates {
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   incr index
 }
+utl::info FLW 940 "Put [llength $gates] coarse clock gates and the ungated branch below the root buffer."
+
+# Give the registers of a gate that also drives lower gates a branch buffer of their own beside it, so that
+# their padding leaves the lower gates' branches alone
+set ::clock_branch_cells [dict create]
+set all_gates {}
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    lappend all_gates $inst
+  }
+}
+foreach inst $all_gates {
+  set lower 0
+  set pins {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    if { [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+      incr lower
+    } else {
+      lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if { $lower == 0 || $pins eq {} } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set branch [insert_buffer -load_pins $pins -buffer_cell $::env(CQM_CLOCK_BRANCH_CELL) \
+    -buffer_name clk_branch -net_name clk_branch \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 1.08}]]]
+  set branch [$block findInst [expr {[catch { $branch getName } name] ? [get_name $branch] : $name}]]
+  dict set ::clock_branch_cells [$inst getName] [$branch getName]
+}
+
+# Likewise give the register interface clock's registers a branch buffer at its pin when gates share the pin
+set axi_port [$block findBTerm axi_clk]
+set axi_gates 0
+set pins {}
+foreach iterm [[$axi_port getNet] getITerms] {
+  if { [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+    incr axi_gates
+  } else {
+    lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+}
+if { $axi_gates > 0 && $pins ne {} } {
+  set box [[lindex [$axi_port getBPins] 0] getBBox]
+  set branch [insert_buffer -load_pins $pins -buffer_cell $::env(CQM_CLOCK_BRANCH_CELL) \
+    -buffer_name clk_branch -net_name clk_branch \
+    -location [list [expr {[$box xCenter] / double($dbu)}] [expr {$core_ly / double($dbu) + 1.0}]]]
+  set branch [$block findInst [expr {[catch { $branch getName } name] ? [get_name $branch] : $name}]]
+  dict set ::clock_branch_cells axi_clk [$branch getName]
+}
+utl::info FLW 943 "[expr {[llength $all_gates] - [llength $gates]}] clock gates below the coarse ones or on axi_clk,\
+  [dict size $::clock_branch_cells] register branches beside a gate or port."
+
 detailed_placement
 foreach inst [list $root $free {*}$gates] {
   $inst setPlacementStatus FIRM
 }
-utl::info FLW 940 "Put [llength $gates] clock gates and the ungated branch below the root buffer."
 
-# Build a tree below the ungated branch, each gate and the register interface clock, and none above them
+# Build a tree below the ungated branch, each gate, each register branch and the register interface clock,
+# and none above them
 set ::clock_root_cells [list [$root getName] [$free getName]]
 set ::clock_free_net [[[$free findITerm Y] getNet] getName]
 set tree_nets [list $::clock_free_net]
-foreach inst $gates {
+foreach inst $all_gates {
   lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+}
+dict for {gate name} $::clock_branch_cells {
+  lappend tree_nets [[[[$block findInst $name] findITerm Y] getNet] getName]
 }
 lappend tree_nets [[[$block findBTerm axi_clk] getNet] getName]
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets -buf_list $::env(CTS_BUF_LIST) -sink_clustering_enable \
