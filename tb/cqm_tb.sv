@@ -1222,23 +1222,6 @@ module cqm_tb;
     end
   endtask
 
-  // Random offsets within the slot; express open in three entries of four,
-  // preemptable in two of three, and hold set in one of eight
-  task automatic plan_random(bit [15:0] ports);
-    for (int p = 0; p < 16; p++) begin
-      if (!ports[p]) continue;
-      for (int i = 0; i < 64; i++) begin
-        bit express;
-        bit preemptable;
-        bit hold;
-        express = urand(0, 3) != 0;
-        preemptable = urand(0, 2) != 0;
-        hold = urand(0, 7) == 0;
-        gcl_plan[p][i] = gcl_entry(express, preemptable, hold, urand(0, 255));
-      end
-    end
-  endtask
-
   // Enqueue one frame in a given cycle
   task automatic enqueue_at(longint c, bit [79:0] d);
     enq_q.push_back(d);
@@ -1336,7 +1319,10 @@ module cqm_tb;
     longint unsigned widened;
     longint tx_before;
     boundary = 64'h000C_0000_0000_0000;
-    plan_random(16'hFFFF);
+
+    // The workload's schedule, so that the window holds the same gate events
+    plan_open(16'hFFFF, 9);
+    for (int i = 0; i < 64; i++) gcl_plan[15][i] = gcl_entry(1'b1, 1'b1, 1'b0, 300);
     bring_up(16'hFFFF, 8, 15, 0, boundary - 4000, 20);
     plan_ahead(16'hFFFF, 16);
     wait_gcl_written();
