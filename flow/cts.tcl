@@ -209,15 +209,12 @@ proc input_registers { inst } {
   return [lsort -unique $registers]
 }
 
-# Find the net that fed a memory clock pin before the tree: the ungated branch, or the registers of its gate
+# Find the net that fed a memory clock pin before the tree: the ungated branch, or the output of its gate
 set free_driver [[$block findInst [lindex $::clock_root_cells 1]] findITerm Y]
 proc source_net { gate } {
   set block [ord::get_db_block]
   if { $gate eq "" } {
     return [[[$block findInst [lindex $::clock_root_cells 1]] findITerm Y] getNet]
-  }
-  if { [dict exists $::clock_branch_cells $gate] } {
-    return [[[$block findInst [dict get $::clock_branch_cells $gate]] findITerm Y] getNet]
   }
   return [[[$block findInst $gate] findITerm GCLK] getNet]
 }
@@ -234,14 +231,11 @@ proc below { net source } {
   return 1
 }
 
-# Find the register leaf net below a source whose driver lies nearest a box
+# Find the leaf net of a source's own tree whose driver lies nearest a box
 proc nearest_leaf { box source } {
   set best NULL
   set best_distance 0
   foreach iterm [tree_sinks $source] {
-    if { [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
-      continue
-    }
     set driver [driver_of [$iterm getNet]]
     lassign [[$driver getInst] getLocation] x y
     set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
@@ -253,10 +247,11 @@ proc nearest_leaf { box source } {
   return $best
 }
 
-# Clock each memory pin through a buffer of its own, fed from two levels above the leaf that clocks most of its input
-# registers, and size the buffer for the advance. The memories need more hold than a register's clock-to-output gives.
-# The buffer stays below the gate that clocked the memory in the netlist. Where that leaf lies elsewhere, the nearest
-# leaf of the memory's own gate serves.
+# Clock each memory pin through a buffer of its own below the gate that clocked the memory in the netlist. Where
+# the leaf that clocks most of its input registers lies in that gate's own tree, the buffer is fed from two levels
+# above it, as on the ungated branch. Where those registers sit behind lower gates, it is fed from the leaf of the
+# gate's tree nearest the memory, and padded later. The memories need more hold than a register's clock-to-output
+# gives, so each is clocked ahead of its input registers by the advance.
 set advance $::env(CQM_MEMORY_CLOCK_ADVANCE)
 set memories [dict create]
 foreach iterm $::memory_clock_pins {
@@ -271,15 +266,16 @@ foreach iterm $::memory_clock_pins {
   }
   set net [$block findNet [lindex [lsort -integer -decreasing -stride 2 -index 1 $leaves] 0]]
   set source [source_net [dict get $::memory_clock_gates "[$inst getName]/[[$iterm getMTerm] getName]"]]
-  if { ![below $net $source] } {
-    set net [nearest_leaf [$iterm getBBox] $source]
-  }
-  for {set level 0} {$level < 2 && $net ne $source} {incr level} {
-    set driver [[driver_of $net] getInst]
-    if { ![is_tree_cell $driver] } {
-      utl::error FLW 951 "The clock above [$inst getName]'s input registers comes from no buffer."
+  if { [below $net $source] } {
+    for {set level 0} {$level < 2 && $net ne $source} {incr level} {
+      set driver [[driver_of $net] getInst]
+      if { ![is_tree_cell $driver] } {
+        utl::error FLW 951 "The clock above [$inst getName]'s input registers comes from no buffer."
+      }
+      set net [[$driver findITerm A] getNet]
     }
-    set net [[$driver findITerm A] getNet]
+  } else {
+    set net [nearest_leaf [$iterm getBBox] $source]
   }
   set name "clk_memory_[dict size $memories]"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CQM_MEMORY_CLOCK_CELLS) 0]] $name]
@@ -295,9 +291,65 @@ foreach iterm $::memory_clock_pins {
 }
 detailed_placement
 
-# Gather the registers of each branch by the pin that drives it: the ungated branch, each gate or the register
-# branch beside it, and the register interface clock. A gate that drives only lower gates has no branch.
+# List the registers below a net through buffers, branch buffers and gates, without the memories
+proc subtree_registers { net } {
+  set registers {}
+  set pending [list $net]
+  while { $pending ne {} } {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [[$inst getMaster] isBlock] } {
+        continue
+      }
+      if { [is_tree_cell $inst] } {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif { [string match ICG* [[$inst getMaster] getName]] } {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } else {
+        lappend registers $iterm
+      }
+    }
+  }
+  return $registers
+}
+
+# Align the top branches first: the ungated branch, each gate on a clock port with all that lies below it, and
+# axi_clk. Each is padded right after its gate or pin to the latest one's mean.
+set tops [dict create free $free_driver axi_clk [$block findBTerm axi_clk]]
+foreach iterm [[[[$block findInst [lindex $::clock_root_cells 0]] findITerm Y] getNet] getITerms] {
+  if { [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+    dict set tops [[$iterm getInst] getName] [[$iterm getInst] findITerm GCLK]
+  }
+}
+refresh_timing
+set top_sinks [dict create]
+set target 0.0
+dict for {name driver} $tops {
+  dict set top_sinks $name [subtree_registers [$driver getNet]]
+  set mean [mean_arrival [dict get $top_sinks $name]]
+  if { $mean > $target } {
+    set target $mean
+    set latest $name
+  }
+}
+utl::info FLW 955 [format "Latest top branch %s at a mean of %.1f ps." $latest $target]
+set entries [dict create]
+dict for {name driver} $tops {
+  dict set entries $name [list $driver [dict get $top_sinks $name] $target]
+}
+set top_pads [even_out $entries]
+
+# Then pad each group of registers that shares a gate, a branch buffer or a pin, right after it. A group that
+# stays late is left as it is, and the aim is the mean below which nine tenths of the registers lie, so that a few
+# late groups do not raise every other one.
 set trees [dict create free $free_driver]
+if { [dict exists $::clock_branch_cells free] } {
+  dict set trees free [[$block findInst [dict get $::clock_branch_cells free]] findITerm Y]
+}
 foreach inst [$block getInsts] {
   if { ![string match ICG* [[$inst getMaster] getName]] } {
     continue
@@ -315,6 +367,8 @@ if { [dict exists $::clock_branch_cells axi_clk] } {
   dict set trees axi_clk [$block findBTerm axi_clk]
 }
 set sinks [dict create]
+set weighted {}
+set total 0
 dict for {name driver} $trees {
   set registers {}
   foreach iterm [tree_sinks [$driver getNet]] {
@@ -324,37 +378,51 @@ dict for {name driver} $trees {
   }
   if { $registers eq {} } {
     dict unset trees $name
-  } else {
-    dict set sinks $name $registers
+    continue
+  }
+  dict set sinks $name $registers
+  lappend weighted [list [mean_arrival $registers] [llength $registers]]
+  incr total [llength $registers]
+}
+set count 0
+foreach pair [lsort -real -index 0 $weighted] {
+  lassign $pair mean registers
+  incr count $registers
+  if { $count >= 0.9 * $total } {
+    break
   }
 }
-refresh_timing
-
-# Pad every branch to the latest branch's mean, right after its gate, branch buffer or port. The buffers stay
-# below the gate, so that a closed gate still stops them.
-set target 0.0
-set latest ""
-dict for {name driver} $trees {
-  set mean [mean_arrival [dict get $sinks $name]]
-  if { $mean > $target } {
-    set target $mean
-    set latest $name
-  }
-}
-utl::info FLW 955 [format "Latest branch %s at a mean of %.1f ps, ungated branch at %.1f ps." $latest $target \
-  [mean_arrival [dict get $sinks free]]]
+set aim [expr {max($target, $mean)}]
 set entries [dict create]
 dict for {name driver} $trees {
-  if { $name ne $latest } {
-    dict set entries $name [list $driver [dict get $sinks $name] $target]
-  }
+  dict set entries $name [list $driver [dict get $sinks $name] $aim]
 }
 set pads [even_out $entries]
 set padded 0
-dict for {name names} $pads {
+dict for {name names} [dict merge $top_pads $pads] {
   incr padded [llength $names]
 }
-utl::info FLW 952 [format "Padded %d branches with %d buffers to a mean of %.1f ps." [dict size $pads] $padded $target]
+set late 0
+dict for {name driver} $trees {
+  if { [mean_arrival [dict get $sinks $name]] > $aim + 15.0 } {
+    incr late [llength [dict get $sinks $name]]
+  }
+}
+utl::info FLW 952 [format "Padded %d top branches and %d groups with %d buffers to a mean of %.1f ps; %d registers lie\
+  more than 15 ps above it." [dict size $top_pads] [dict size $pads] $padded $aim $late]
+
+# Pad the memory buffers that hang above lower gates to their advance
+set entries [dict create]
+dict for {name memory} $memories {
+  lassign $memory iterm registers
+  dict set entries $name [list [[$block findInst $name] findITerm Y] [list $iterm] [expr {[mean_arrival $registers] - $advance}]]
+}
+set memory_pads [even_out $entries]
+set padded 0
+dict for {name names} $memory_pads {
+  incr padded [llength $names]
+}
+utl::info FLW 956 "Padded [dict size $memory_pads] memory clocks with $padded buffers."
 
 # Try each buffer size on every memory at once and keep the one nearest the advance
 set choices [dict create]
@@ -388,6 +456,15 @@ foreach iterm $::memory_clock_pins {
   set register_arrival [mean_arrival [input_registers $inst]]
   puts $report [format "%-44s %-5s %8.1f %8.1f %8.1f" [$inst getName] [[$iterm getMTerm] getName] \
     $pin_arrival $register_arrival [expr {$register_arrival - $pin_arrival}]]
+}
+
+# Report the top branches
+puts $report "\nTop branches, late arrival at the slow corner (ps)"
+puts $report [format "%-56s %6s %6s %8s" branch sinks pads mean]
+dict for {name driver} $tops {
+  set count [expr {[dict exists $top_pads $name] ? [llength [dict get $top_pads $name]] : 0}]
+  puts $report [format "%-56s %6d %6d %8.1f" $name [llength [dict get $top_sinks $name]] $count \
+    [mean_arrival [dict get $top_sinks $name]]]
 }
 
 # Report each tree's insertion delay and the gates' depth

@@ -28,18 +28,31 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 941 "Took [llength $::memory_clock_pins] memory clock pins off the tree."
 
-# Sort the core clock's loads into the coarse clock gates and the ungated registers
+# Sort the core clock's loads into the coarse clock gates and the ungated branch. Other gates on the clock pin,
+# which synthesis infers for a few registers, hang on the ungated branch like the gates below a coarse gate, since
+# their enables come from the ports and cannot lose a whole tree's insertion delay. Where no gate matches the coarse
+# gates' name, every gate on the pin is a coarse gate.
 set clock_port [$block findBTerm clk]
 set pin_x [[[lindex [$clock_port getBPins] 0] getBBox] xCenter]
 set gates {}
+set port_gates {}
 set register_pins {}
 foreach iterm [[$clock_port getNet] getITerms] {
   set inst [$iterm getInst]
-  if { [string match ICG* [[$inst getMaster] getName]] } {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    lappend register_pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+  } elseif { [string match $::env(CQM_COARSE_GATES) [$inst getName]] } {
     lappend gates $inst
   } else {
-    lappend register_pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    lappend port_gates $inst
   }
+}
+if { $gates eq {} } {
+  set gates $port_gates
+  set port_gates {}
+}
+foreach inst $port_gates {
+  lappend register_pins [sta::find_pin "[$inst getName]/CLK"]
 }
 
 # Drive the coarse gates and the ungated branch from one root buffer at the clock pin
@@ -60,10 +73,24 @@ foreach inst $gates {
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   incr index
 }
-utl::info FLW 940 "Put [llength $gates] coarse clock gates and the ungated branch below the root buffer."
+utl::info FLW 940 "Put [llength $gates] coarse clock gates and the ungated branch below the root buffer,\
+  and [llength $port_gates] other gates on the ungated branch."
 
-# Give the registers of a gate that also drives lower gates a branch buffer of their own beside it, so that
-# their padding leaves the lower gates' branches alone
+# Give the registers of the ungated branch or of a gate that also drive lower gates a branch buffer of their own
+# amid them, so that their padding leaves the lower gates' branches alone. The buffer is a sink of the gate's tree, like the lower
+# gates, and drives a tree of its own.
+proc centre { iterms } {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    set x [expr {$x + $inst_x}]
+    set y [expr {$y + $inst_y}]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {$x / [llength $iterms] / $dbu}] [expr {$y / [llength $iterms] / $dbu}]]
+}
+
 set ::clock_branch_cells [dict create]
 set all_gates {}
 foreach inst [$block getInsts] {
@@ -71,46 +98,47 @@ foreach inst [$block getInsts] {
     lappend all_gates $inst
   }
 }
-foreach inst $all_gates {
+foreach inst [list $free {*}$all_gates] {
   set lower 0
+  set iterms {}
   set pins {}
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+  set output [expr {$inst eq $free ? "Y" : "GCLK"}]
+  foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
     if { ![$iterm isInputSignal] } {
       continue
     }
     if { [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
       incr lower
     } else {
+      lappend iterms $iterm
       lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
   }
   if { $lower == 0 || $pins eq {} } {
     continue
   }
-  lassign [$inst getLocation] x y
   set branch [insert_buffer -load_pins $pins -buffer_cell $::env(CQM_CLOCK_BRANCH_CELL) \
-    -buffer_name clk_branch -net_name clk_branch \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 1.08}]]]
+    -buffer_name clk_branch -net_name clk_branch -location [centre $iterms]]
   set branch [$block findInst [expr {[catch { $branch getName } name] ? [get_name $branch] : $name}]]
-  dict set ::clock_branch_cells [$inst getName] [$branch getName]
+  dict set ::clock_branch_cells [expr {$inst eq $free ? "free" : [$inst getName]}] [$branch getName]
 }
 
-# Likewise give the register interface clock's registers a branch buffer at its pin when gates share the pin
+# Likewise give the register interface clock's registers a branch buffer when gates share its pin
 set axi_port [$block findBTerm axi_clk]
 set axi_gates 0
+set iterms {}
 set pins {}
 foreach iterm [[$axi_port getNet] getITerms] {
   if { [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
     incr axi_gates
   } else {
+    lappend iterms $iterm
     lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   }
 }
 if { $axi_gates > 0 && $pins ne {} } {
-  set box [[lindex [$axi_port getBPins] 0] getBBox]
   set branch [insert_buffer -load_pins $pins -buffer_cell $::env(CQM_CLOCK_BRANCH_CELL) \
-    -buffer_name clk_branch -net_name clk_branch \
-    -location [list [expr {[$box xCenter] / double($dbu)}] [expr {$core_ly / double($dbu) + 1.0}]]]
+    -buffer_name clk_branch -net_name clk_branch -location [centre $iterms]]
   set branch [$block findInst [expr {[catch { $branch getName } name] ? [get_name $branch] : $name}]]
   dict set ::clock_branch_cells axi_clk [$branch getName]
 }
