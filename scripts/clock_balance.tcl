@@ -102,6 +102,112 @@ if { [dict size $gates] > 0 } {
   puts [format "FIGURE clock_gate_insertion%s_ps %.1f" $suffix $gate_mean]
 }
 
+# Report the setup slack at the enables of the gates that drive lower gates and of the others, since a gate's
+# enable path loses the insertion delay below it, and the slack into and out of the memory banks beside them
+# Find the nearest clock gate above a gate, or none
+proc gate_above { inst } {
+  set pin [get_pins -of_objects $inst -filter "lib_pin_name == CLK"]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [get_nets -quiet -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if { $net eq "" || [llength $driver] != 1 } {
+      return ""
+    }
+    set cell [$driver instance]
+    if { [get_property $cell is_clock_gate] } {
+      return [get_full_name $cell]
+    }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+    if { [llength $pin] != 1 } {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc worst_setup { label pins } {
+  global suffix
+  if { [llength $pins] == 0 } {
+    return
+  }
+  set paths [find_timing_paths -to $pins -path_delay max -group_path_count 1 -sort_by_slack]
+  if { [llength $paths] == 0 } {
+    puts "clock_balance: FAIL no timed path to the $label"
+    exit 1
+  }
+  set path [lindex $paths 0]
+  set slack [expr {[$path slack] * 1e12}]
+  puts [format "clock_balance: %-28s %5d pins, worst setup slack %6.1f ps at %s" $label [llength $pins] $slack \
+    [get_full_name [$path pin]]]
+  puts [format "FIGURE setup_slack_%s%s_ps %.1f" [string map {" " _} $label] $suffix $slack]
+}
+
+set enables [dict create]
+set upper [dict create]
+set gate_cells [get_cells -quiet -filter "is_clock_gate" *]
+foreach inst $gate_cells {
+  set parent [gate_above $inst]
+  if { $parent ne "" } {
+    dict set upper $parent 1
+  }
+}
+foreach inst $gate_cells {
+  set level [expr {[dict exists $upper [get_full_name $inst]] ? "upper gate enables" : "leaf gate enables"}]
+  foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+    if { [get_property $pin lib_pin_name] eq "ENA" } {
+      dict lappend enables $level $pin
+    }
+  }
+}
+dict for {level pins} $enables {
+  worst_setup $level $pins
+}
+set bank_inputs {}
+set bank_outputs {}
+foreach inst [get_cells -quiet -filter "is_memory || is_macro" *] {
+  foreach pin [get_pins -of_objects $inst] {
+    if { [get_property $pin is_clock] } {
+      continue
+    }
+    if { [get_property $pin direction] eq "input" } {
+      lappend bank_inputs $pin
+    } else {
+      lappend bank_outputs $pin
+    }
+  }
+}
+worst_setup "bank inputs" $bank_inputs
+set bank_paths [find_timing_paths -through $bank_outputs -path_delay max -group_path_count 1 -sort_by_slack]
+if { [llength $bank_paths] > 0 } {
+  set slack [expr {[[lindex $bank_paths 0] slack] * 1e12}]
+  puts [format "clock_balance: %-28s %5d pins, worst setup slack %6.1f ps at %s" "bank outputs" [llength $bank_outputs] \
+    $slack [get_full_name [[lindex $bank_paths 0] pin]]]
+  puts [format "FIGURE setup_slack_bank_outputs%s_ps %.1f" $suffix $slack]
+}
+
+# Report the worst setup paths between registers with the clock arrival at the launching and capturing pins, to
+# show what the branches below the gates leave them. Port paths are left out, because this session reads the
+# constraints before the tree's mean arrival is known.
+proc clock_arrival_text { pin } {
+  set clock_pin [get_pins -quiet -of_objects [$pin instance] -filter "is_clock"]
+  if { [llength $clock_pin] != 1 } {
+    return -
+  }
+  set time [arrival $clock_pin]
+  return [expr {$time eq "" ? "-" : [format %.1f $time]}]
+}
+
+set worst_paths {}
+foreach path [lrange [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+                       -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] 0 4] {
+  lappend worst_paths [list [expr {[$path slack] * 1e12}] [get_property $path startpoint] [get_property $path endpoint]]
+}
+foreach entry $worst_paths {
+  lassign $entry slack start end
+  puts [format "clock_balance: path slack %6.1f ps, clock %s to %s ps, %s to %s" $slack \
+    [clock_arrival_text $start] [clock_arrival_text $end] [get_full_name $start] [get_full_name $end]]
+}
+
 # Report how far each macro is clocked ahead of its wrapper registers
 set advances {}
 dict for {name entry} $macros {
