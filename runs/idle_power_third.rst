@@ -1,0 +1,186 @@
+Idle power, third attempt: clock tree and measurement
+=====================================================
+
+The RTL of the third attempt (``clock_gating_rtl.rst``) puts each unit behind
+a coarse gate (``u_unit_gate``) and infers word gates below it, so that the
+netlist holds 1,667 clock gates and 269 registers on a clock port. This
+record covers the clock tree built for those gates, the idle power measured
+on the routed layouts, and the same flow on the RTL before the change.
+
+Clock tree
+----------
+
+``flow/cts_prepare.tcl`` sorts the loads of the ``clk`` pin. The root buffer
+drives the units' gates (``CQM_COARSE_GATES``) and the ungated branch
+(``clk_free``). Other gates on the pin, which synthesis infers for the
+enqueue capture registers and a few others, hang on the ungated branch. Where
+no gate matches the name, as in the RTL before the change, every gate on the
+pin sits below the root as before. A gate, the ungated branch or the
+``axi_clk`` pin that drives both lower gates and registers gets a branch
+buffer amid those registers. The tree builder then makes a tree below every
+gate, branch buffer and pin, and none above them.
+
+``flow/cts.tcl`` pads in two steps. First the top branches (the ungated
+branch, ``axi_clk`` and each unit) are padded after their gate or pin to the
+latest one's mean. Then each group of registers that shares a gate, a branch
+buffer or a pin is padded after it, to the mean below which nine tenths of
+the registers lie. A memory stays below the gate that clocked it in the
+netlist. Where its input registers sit behind word gates, its buffer hangs
+on the nearest leaf of the unit gate's own tree and is padded to its
+advance.
+
+The first tree on the new RTL (b0ee2ea) put all 30 gates of the
+``clk`` pin below the root and the branch buffers beside their gates. The
+branch buffers then hung at the leaves of the unit trees, and every group was
+padded to the latest one::
+
+    [INFO FLW-0955] Latest branch u_alloc.u_unit_gate.u_icg at a mean of 585.3 ps, ungated branch at 242.4 ps.
+    [INFO FLW-0952] Padded 1671 branches with 11596 buffers to a mean of 585.3 ps.
+
+With the branch buffers amid their registers and the two padding steps, but
+all 30 gates still below the root, the enqueue capture gates took their
+clock about 420 ps before their registers, which their enables from the
+ports cannot give::
+
+    [INFO LPN-0116] The worst path runs from enq_valid to u_admit.clockgate$_53/ENA, with slack -135.477.
+
+Commit 5feae6e therefore hangs those gates on the ungated branch. On the RTL
+of 8ce5f17 the tree step then reported::
+
+    [INFO FLW-0940] Put 6 coarse clock gates and the ungated branch below the root buffer, and 24 other gates on the ungated branch.
+    [INFO FLW-0952] Padded 7 top branches and 1614 groups with 5011 buffers to a mean of 465.9 ps; 370 registers lie more than 15 ps above it.
+
+Measurement
+-----------
+
+``make idle-power`` now lists, for the workload and the idle run, the
+registers by unit whose clock pin saw an edge in the window, their edges as
+a share of the ``clk`` port's edges, the clock gates that opened, and the
+standard-cell power split into clock gates, tree buffers that run on every
+edge, tree buffers behind a gate, registers and other cells. It fails when
+the ``clk`` port has no edges in the activity, as it fails on the activity
+of another design (``make idle-power-case``).
+
+The idle test ran random gate control lists, while the workload ran open
+gates with a fixed offset for each port. Both run at S = 8, one event every
+256 ns on every port, and the 2,400-cycle idle window held ten events of
+each port, but the two runs did not share a schedule. Commit f1cd7f8 gives
+the idle test the workload's schedule. The idle test passes on the RTL with
+seeds 1, 7 and 23.
+
+Results
+-------
+
+Slack is from the routed timing repair's own session (``5_4_eco.log``, both
+corners, extracted wires), not from sign-off. Clock balance is ``axi_clk``
+less ``clk`` mean insertion at the slow and fast corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Clock gates
+     - Registers on a clock port
+     - Idle share of full load
+     - Clock balance
+     - Insertion mean, slow
+     - Routed setup / hold
+   * - RTL 8fbfece, tree a68b294
+     - 48
+     - 14,120
+     - 82.14%
+     - +4.7 / +11.4 ps
+     - 303.0 ps
+     - +23.8 / +8.6 ps
+   * - RTL b0ee2ea, tree 5feae6e
+     - 1,671
+     - 262
+     - 17.88%
+     - +1.4 / +6.7 ps
+     - 399.2 ps
+     - +36.7 / +6.3 ps
+   * - RTL 8ce5f17, tree 5feae6e (merge 9a5b267)
+     - 1,667
+     - 269
+     - 17.47%
+     - +0.2 / +5.9 ps
+     - 410.6 ps
+     - +35.9 / +9.3 ps
+
+The idle share misses 16% by 1.47 points, 0.26 mW. On the layout of 9a5b267
+the idle run gave::
+
+    power_ratio: 1667 clock gates, 570 of them open at least once in the idle window
+    power_ratio: idle     gates         1667 cells, 0.175 mW
+    power_ratio: idle     registers    16807 cells, 0.851 mW
+    power_ratio: idle     registers 0.851 mW, logic and clock tree 2.177 mW, macros 12.319 mW, standard cells 3.028 mW
+
+The rest is the clock tree. The split by cell class, with tree buffers
+counted as running when their input toggles at least 0.9 times as often as
+the ``clk`` port (half that on ``axi_clk``)::
+
+    power_ratio: idle     running tree    247 cells, 1.557 mW
+    power_ratio: idle     gated tree     7492 cells, 0.222 mW
+    power_ratio: idle     other         61268 cells, 0.223 mW
+
+The unit gates' outputs toggled as follows in the 2,400 clock edges of the
+idle window: gate engine 1,280 edges (53%), list update 1,120 (47%),
+transmit selector 160, admission, free list and register file none. The
+trees below the gate engine's and the list update's gates therefore count
+as running. Of the 1.557 mW, the leaf buffers draw 1.166 mW, mostly 8 to
+15 uW each on the ungated branch's register tree (running at every edge,
+about 20 leaves for its registers spread over the core) and on the gate engine's
+tree (9 uW each). Of the 5,028 pad buffers in the layout, the 27 that run
+draw 35 uW. ``clock_gating_rtl.rst`` gives the gate engine's and
+the list update's gates 34% and 32% open, measured with the random gate
+control lists that the idle test ran before f1cd7f8.
+
+Enable and bank paths
+---------------------
+
+A unit gate takes its clock about 370 ps before its registers, since it sits
+below the root buffer and the padded trees below it reach a mean of 410.6 ps
+(slow corner, extracted). ``make clock-balance`` on the layout of 9a5b267
+reports::
+
+    clock_balance: leaf gate enables             1661 pins, worst setup slack   61.8 ps at u_txsel.clockgate$_429/ENA
+    clock_balance: upper gate enables               6 pins, worst setup slack   89.7 ps at u_alloc.u_unit_gate.u_icg/ENA
+    clock_balance: bank inputs                   1028 pins, worst setup slack  579.1 ps at g_desc_store[3].u_desc_store.u_ram/ce_in
+    clock_balance: bank outputs                   768 pins, worst setup slack  749.8 ps at g_calendar[2].u_calendar.rdata[8]$_DFFE_PP_/D
+    clock_balance: path slack   48.8 ps, clock 427.6 to 414.1 ps, u_admit.e1_hot[15]$_SDFFE_PP0P_/QN to u_txsel.cand_any_q[1]$_SDFF_PP0_/D
+    clock_balance: path slack   55.5 ps, clock 427.6 to 413.5 ps, u_admit.e1_hot[15]$_SDFFE_PP0P_/QN to g_next_ptr[0].u_next_ptr.raddr_q[1]$_DFFE_PP_/D
+
+The tightest register paths run from admission's one-hot port flags to the
+selector and the next-pointer read address. Their launching group lies
+13.5 ps later than the capturing one, and they still keep 48.8 ps. At the
+fast corner every one of these figures is above 480 ps. Before the change
+(layout of 8fbfece with tree a68b294) the 48 selector gates below the root
+kept 88.4 ps at their enables, and the bank inputs and outputs 694.9 and
+714.2 ps. The admission slack script gives 96.0 ps on the layout of
+9a5b267, against the 60 ps reserve. The port registers of ``clk`` lie at
+most 24.9 ps from the clock's mean at the slow corner (10.7 ps before).
+
+The memory clocks lie 43.3 ps ahead of their wrapper registers on average
+at the slow corner, 25.9 to 66.3 ps, against the planned 40 ps. The four
+descriptor store macros hang on the transmit selector's tree above the word
+gates of their registers and came out 54 to 67 ps ahead at the tree step.
+
+Open
+----
+
+* Idle power misses 16% by 1.47 points on the layout of 9a5b267. Half the
+  idle power (1.557 mW) is drawn by tree buffers that run on every edge or
+  below the gate engine's and the list update's gates, which are open for
+  about half of the idle window. Closing those gates sooner after each gate
+  event is an RTL change. Building the ungated branch and the two busy units'
+  trees with fewer, smaller leaf buffers was not tried.
+* The routed slack above comes from the timing repair's session and this
+  project's checks, not from the sign-off's slack check. SIGNOFF
+* The insertion delay rose from 303.0 to 410.6 ps at the slow corner, and
+  the tree took 5,011 pad buffers, most of them below word gates, because a
+  register behind a word gate is reached through two gates and a tree below
+  each.
+* 370 registers sit in groups more than 15 ps above the padding aim, and the
+  ``clk`` port registers spread over 48.3 ps.
+* The scan shift, the four-state check and the equivalence check were not
+  run on these layouts.
