@@ -231,14 +231,14 @@ uncertainty; area is standard-cell area.
      - 67,708, 10,365 um2 synthesized
      - ``clock_gating_rtl.rst``
    * - Tree below nested gates, RTL before the unit gates
-     - 8fbfece RTL, flow a68b294
+     - 8fbfece RTL, flows a68b294 and 5feae6e
      - Detailed route, ECO, GDS
      - +23.8 ps at the eco stage
      - 0
      - +8.6 ps at the eco stage
      - 0
      - 0
-     - not recorded
+     - 87,651, 13,201 um2
      - ``idle_power_third.rst``
    * - Tree for the unit clock gates
      - 9a5b267 (RTL 8ce5f17, flow 5feae6e)
@@ -248,7 +248,7 @@ uncertainty; area is standard-cell area.
      - +9.3 ps at the eco stage
      - 86
      - 0
-     - 67,708 synthesized
+     - 87,481, 13,531 um2
      - ``idle_power_third.rst``
 
 The bench's first runs are in ``bench_first.rst``.

@@ -107,6 +107,13 @@ less ``clk`` mean insertion at the slow and fast corners.
      - 410.6 ps
      - +35.9 / +9.3 ps
 
+On the RTL of 8fbfece, the flow of 5feae6e finds no unit gate, keeps the
+48 selector gates below the root and pads them with 192 buffers to the
+ungated mean of 347.1 ps, as the flow of a68b294 did. Its routed layout
+differs from that of a68b294 by one cell and gives the same setup and hold
+after the timing repair. The idle share and clock balance of that row were
+measured on the layout of a68b294.
+
 The idle share misses 16% by 1.47 points, 0.26 mW. On the layout of 9a5b267
 the idle run gave::
 
@@ -174,12 +181,16 @@ Open
   about half of the idle window. Closing those gates sooner after each gate
   event is an RTL change. Building the ungated branch and the two busy units'
   trees with fewer, smaller leaf buffers was not tried.
-* The routed slack above comes from the timing repair's session and this
-  project's checks, not from the sign-off's slack check. SIGNOFF
+* ``signoff run signoff/cqm.toml --only slack,clocks`` on the layout of
+  9a5b267 wrote its timing reports, whose worst paths in ``func`` are setup
+  +45.1 ps at SS and hold +8.8 ps at FF (``axi_clk``), against +33.4 and
+  +3.2 ps in the fifth whole run. The check itself had not given its verdict when this was written.
 * The insertion delay rose from 303.0 to 410.6 ps at the slow corner, and
   the tree took 5,011 pad buffers, most of them below word gates, because a
   register behind a word gate is reached through two gates and a tree below
-  each.
+  each. Standard-cell area went from 13,201 um2 (layout of 8fbfece's RTL)
+  to 13,531 um2, buffers from 6,918 to 15,319, and global routing ended
+  with an overflow of 86 (none before), which detailed routing cleared.
 * 370 registers sit in groups more than 15 ps above the padding aim, and the
   ``clk`` port registers spread over 48.3 ps.
 * The scan shift, the four-state check and the equivalence check were not
