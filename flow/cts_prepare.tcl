@@ -77,8 +77,8 @@ utl::info FLW 940 "Put [llength $gates] coarse clock gates and the ungated branc
   and [llength $port_gates] other gates on the ungated branch."
 
 # Give the registers of the ungated branch or of a gate that also drive lower gates a branch buffer of their own
-# amid them, so that their padding leaves the lower gates' branches alone. The buffer is a sink of the gate's tree, like the lower
-# gates, and drives a tree of its own.
+# amid them, so that their padding leaves the lower gates' branches alone. The buffer is a sink of the gate's tree,
+# like the lower gates, and drives a tree of its own.
 proc centre { iterms } {
   set x 0.0
   set y 0.0
