@@ -115,6 +115,7 @@ module cqm_tb;
   longint unsigned tod_value;
   int           tod_acc = 0;
   bit           tod_jump = 1'b0;
+  bit           tod_fast = 1'b0;
   longint unsigned tod_jump_to;
 
   // Pins that the sequencer sets for the next cycle
@@ -190,7 +191,6 @@ module cqm_tb;
   bit           gcl_valid[16][64];
   int           gcl_wq_port[$];
   int           gcl_wq_entry[$];
-  bit           gcl_writer_busy = 1'b0;
 
   // AXI master
   longint       axi_cycle = 0;
@@ -641,6 +641,9 @@ module cqm_tb;
       tod_value = tod_jump_to;
       tod_jump = 1'b0;
     end
+    else if (tod_fast) begin
+      tod_value = tod_value + 2;
+    end
     else begin
       tod_acc = tod_acc + 16;
       tod_value = tod_value + longint'(tod_acc / 15);
@@ -1043,20 +1046,37 @@ module cqm_tb;
     end
   endtask
 
-  // Gate control list writer, in order of need
+  // Gate control list writer, in order of need. Up to eight entries go out
+  // as one burst, so that each address and data word waits in the front
+  // end's holding registers while the write before it runs. Waiters look at
+  // the burst's accesses, because the simulator dropped a busy flag that was
+  // set and cleared around the waits of this process.
+  axi_op        gcl_burst[$];
+
+  function automatic bit gcl_writing();
+    if (gcl_wq_port.size() > 0) return 1'b1;
+    foreach (gcl_burst[k]) if (gcl_burst[k].done_clk < 0) return 1'b1;
+    return 1'b0;
+  endfunction
+
   always @(negedge clk) begin
-    if (!gcl_writer_busy && gcl_wq_port.size() > 0 && !finished) begin
+    if (gcl_wq_port.size() > 0 && !finished) begin
+      int g;
       int p;
       int i;
-      gcl_writer_busy = 1'b1;
-      p = gcl_wq_port.pop_front();
-      i = gcl_wq_entry.pop_front();
-      if (!gcl_valid[p][i] || gcl_value[p][i] != gcl_plan[p][i]) begin
-        axi_write(16'h1000 + 16'(p * 256) + 16'(i * 4), gcl_plan[p][i]);
-        gcl_value[p][i] = gcl_plan[p][i];
-        gcl_valid[p][i] = 1'b1;
+      gcl_burst.delete();
+      g = axi_group();
+      while (gcl_wq_port.size() > 0 && gcl_burst.size() < 8) begin
+        p = gcl_wq_port.pop_front();
+        i = gcl_wq_entry.pop_front();
+        if (!gcl_valid[p][i] || gcl_value[p][i] != gcl_plan[p][i]) begin
+          gcl_burst.push_back(axi_new(AXI_WRITE, 16'h1000 + 16'(p * 256) + 16'(i * 4), gcl_plan[p][i], 4'hF, g));
+          gcl_value[p][i] = gcl_plan[p][i];
+          gcl_valid[p][i] = 1'b1;
+        end
       end
-      gcl_writer_busy = 1'b0;
+      foreach (gcl_burst[k]) axi_submit(gcl_burst[k]);
+      foreach (gcl_burst[k]) axi_wait(gcl_burst[k]);
     end
   end
 
@@ -1072,7 +1092,7 @@ module cqm_tb;
   endtask
 
   task automatic wait_gcl_written();
-    while (gcl_wq_port.size() > 0 || gcl_writer_busy) @(negedge clk);
+    while (gcl_writing()) @(negedge clk);
   endtask
 
   // Power-up reset of both domains
@@ -1797,8 +1817,31 @@ module cqm_tb;
       end
     end
     plan_ahead(16'h0008, 70);
+    step_to_queued(16'h0008);
     drain(20000);
     check_counters();
+  endtask
+
+  // Step the time of day to four slots before the latest slot that still
+  // holds a frame of the ports, rather than wait for it to come round. The
+  // step stays well short of the 127 events that a port may owe.
+  task automatic step_to_queued(bit [15:0] ports);
+    longint unsigned target;
+    longint ahead;
+    target = 0;
+    ahead = 0;
+    foreach (model.frames[i]) begin
+      cqm_frame f;
+      f = model.frames[i];
+      if (!ports[f.port] || !(f.state inside {F_ADMITTED, F_PENDING}) || f.sends > 0 || !f.slot_known) continue;
+      if (slot_start(f.port, f.slot - 4) > target) target = slot_start(f.port, f.slot - 4);
+      if (f.slot - model.next_slot[f.port] > ahead) ahead = f.slot - model.next_slot[f.port];
+    end
+    if (target < tod_value + 2048 || ahead > 100) return;
+    $display("[%0d] step of the time of day from %0d to %0d, four slots before the last queued frame", cycle, tod_value, target);
+    tod_jump_to = target;
+    tod_jump = 1'b1;
+    wait_cycles(2);
   endtask
 
   // Every refusal reason, the horizon edges and the exact threshold
@@ -1897,6 +1940,7 @@ module cqm_tb;
     release_held();
     cpl_hold = '0;
     plan_ahead(16'h000E, 63);
+    step_to_queued(16'h000E);
     drain(20000);
     check_counters();
     check_quiet_state(16'h000F);
@@ -2328,18 +2372,21 @@ module cqm_tb;
     plan_open(16'h0138, 15);
     bring_up(16'h0138, 8, 15, 3, 0, 63);
 
-    // R1: one slot used, then idle for two calendar cycles
+    // R1: one slot used, then idle for two calendar cycles. Meanwhile the
+    // time of day advances by 2 ns a cycle, the most that the interface allows.
     j = safe_slot(3, 100) + 1;
     $display("[%0d] R1: port 3 slot %0d (word %0d) used once", cycle, j, j % 64);
     for (int n = 0; n < 6; n++) enqueue_at(cycle + 1, make_desc(3, 1'(n / 3), launch_in(3, j)));
     gen_ports = 16'h0030;
     gen_mode = 1;
     offer = 1'b1;
-    for (int n = 0; n < 140; n++) begin
+    tod_fast = 1'b1;
+    for (int n = 0; model.next_slot[3] <= j + 130; n++) begin
       gen_mode = (n % 4 == 0) ? 1 : 0;
       if (n % 20 == 0) $display("[%0d] R1: slot %0d of port 3", cycle, model.next_slot[3]);
       wait_cycles(240);
     end
+    tod_fast = 1'b0;
     gen_mode = 0;
     $display("[%0d] R1: port 3 past slot %0d twice more", cycle, j + 128);
 
@@ -2804,6 +2851,16 @@ module cqm_tb;
     end
     if (!found) model.bench_fault("no restart slot of port 5 fits between the owed slots and the horizon");
     $display("[%0d] S change with owed slots: waiting %0d slots for port 5 slot %0d", cycle, j - safe_slot(5, 500) - 1, j);
+
+    // Step the time of day to eight slots before the first owed slot rather
+    // than wait for it. Every port catches up on the passed events, which
+    // takes about four slots, and the rest of the way is waited for.
+    if (slot_start(5, first - 8) > tod_value + 1024) begin
+      tod_jump_to = slot_start(5, first - 8);
+      tod_jump = 1'b1;
+      wait_cycles(2);
+      wait_caught_up(5, 3000);
+    end
     while (safe_slot(5, 500) + 1 < j) wait_cycles(1);
     if (safe_slot(5, 500) + 1 != j || model.next_slot[5] != first) model.bench_fault("port 5 passed the planned first owed slot");
 
@@ -3304,7 +3361,7 @@ module cqm_tb;
     if (!model.resume_pending[3] || !preempt_open[3]) model.bench_fault("C4: no preempted frame of port 3 held at the reset");
     held_index = frame_by(held_frame) == null ? 0 : frame_by(held_frame).index;
     $display("[%0d] C4: port 3 frame preempted at index %0d, its resume held by hold_req", cycle, held_index);
-    while (axi_act.size() > 0 || axi_wait_q.size() > 0 || gcl_writer_busy) wait_cycles(1);
+    while (axi_act.size() > 0 || axi_wait_q.size() > 0 || gcl_writing()) wait_cycles(1);
 
     // Return one credit at the pin in cycle r-1, so that the fifth frame shows in r+2
     push_credit(p, cycle + 1);
@@ -3623,6 +3680,130 @@ module cqm_tb;
     end
   endtask
 
+  // Runs, each a process of its own. The simulator compiles a process into
+  // one function, and a single one holding every run took minutes to compile.
+  bit started = 1'b0;
+  bit review_hold_done = 1'b0;
+
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      watchdog_cycles = 34000;
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "idle") begin
+      watchdog_cycles = 50000;
+      test_idle();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "release_latency") begin
+      watchdog_cycles = 17000;
+      test_release_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "same_list") begin
+      watchdog_cycles = 19000;
+      test_same_list();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "refusals") begin
+      watchdog_cycles = 12000;
+      test_refusals();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "axi_gcl") begin
+      watchdog_cycles = 11000;
+      test_axi_gcl();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_core") begin
+      watchdog_cycles = 41000;
+      test_reset_core();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_axi") begin
+      watchdog_cycles = 9000;
+      test_reset_axi();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "review_release") begin
+      watchdog_cycles = 31000;
+      test_review_release();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "review_append") begin
+      watchdog_cycles = 32000;
+      test_review_append();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "review_schedules") begin
+      watchdog_cycles = 49000;
+      test_review_schedules();
+      finish_run();
+    end
+  end
+
+  // The review_hold run goes on with the cases of review_mac
+  initial begin
+    wait (started);
+    if (test_name == "review_hold") begin
+      watchdog_cycles = 70000;
+      test_review_hold();
+      review_hold_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name inside {"review_hold", "review_mac"}) begin
+      if (test_name == "review_mac") watchdog_cycles = 50000;
+      else wait (review_hold_done);
+      test_review_mac();
+      finish_run();
+    end
+  end
+
   // Sequencer
   initial begin
     model = new();
@@ -3650,65 +3831,12 @@ module cqm_tb;
     for (int i = 0; i < 1024; i++) preempted_index[i] = 1'b0;
     tod_value = 64'h0000_0123_4560_0008;
     $display("run %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns);
-    case (test_name)
-      "workload": begin
-        watchdog_cycles = 45000;
-        test_workload();
-      end
-      "idle": begin
-        watchdog_cycles = 60000;
-        test_idle();
-      end
-      "release_latency": begin
-        watchdog_cycles = 20000;
-        test_release_latency();
-      end
-      "same_list": begin
-        watchdog_cycles = 40000;
-        test_same_list();
-      end
-      "refusals": begin
-        watchdog_cycles = 40000;
-        test_refusals();
-      end
-      "axi_gcl": begin
-        watchdog_cycles = 30000;
-        test_axi_gcl();
-      end
-      "reset_core": begin
-        watchdog_cycles = 40000;
-        test_reset_core();
-      end
-      "reset_axi": begin
-        watchdog_cycles = 16000;
-        test_reset_axi();
-      end
-      "review_release": begin
-        watchdog_cycles = 50000;
-        test_review_release();
-      end
-      "review_append": begin
-        watchdog_cycles = 30000;
-        test_review_append();
-      end
-      "review_schedules": begin
-        watchdog_cycles = 60000;
-        test_review_schedules();
-      end
-      "review_hold": begin
-        watchdog_cycles = 122000;
-        test_review_hold();
-        test_review_mac();
-      end
-      "review_mac": begin
-        watchdog_cycles = 90000;
-        test_review_mac();
-      end
-      default: begin
-        model.bench_fault($sformatf("unknown test %s", test_name));
-      end
-    endcase
-    finish_run();
+    if (!(test_name inside {"workload", "idle", "release_latency", "same_list", "refusals", "axi_gcl", "reset_core", "reset_axi",
+                            "review_release", "review_append", "review_schedules", "review_hold", "review_mac"})) begin
+      model.bench_fault($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    started = 1'b1;
   end
 
 endmodule
