@@ -221,4 +221,5 @@ uncertainty; area is standard-cell area.
      -
      - ``signoff_full5.rst``
 
-The bench's first runs are in ``bench_first.rst``.
+The bench's first runs are in ``bench_first.rst``, and the shortening of its
+runs and of its build in ``bench_time.rst``.
