@@ -13,7 +13,9 @@ Rows C1 to C6 come from a second reading of the plan, made without running
 anything. Each case was then written as a directed test (``review_mac``) and
 run on the design as it stood (commit 5dca32e) before any fix. The sign-off
 takes at most 12 bench runs, so the ``review_hold`` run performs these cases
-after its own, and ``+test=review_mac`` runs them alone.
+after its own, and ``+test=review_mac`` runs them alone. For the same reason
+the ``axi_gcl`` run performs the AXI4-Lite reset cases after its own, and
+``+test=reset_axi`` runs them alone.
 
 .. list-table::
    :header-rows: 1
@@ -153,8 +155,9 @@ after its own, and ``+test=review_mac`` runs them alone.
        owed slot, so the old schedule runs on meanwhile; the first version
        stopped the timer after a change of S, which the bench showed could
        stop a port whose last entry closed both gates.
-     - ``+test=review_hold``, with releases 127 slots behind the events,
-       and the change of S with owed slots in ``+test=review_schedules``
+     - ``+test=review_hold``, with releases about 105 slots behind the
+       events, and the change of S with owed slots in
+       ``+test=review_schedules``
      - fixed in the RTL
    * - R12
      - Found by the bench after the first whole run. Refused frames follow

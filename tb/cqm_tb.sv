@@ -1637,7 +1637,7 @@ module cqm_tb;
       wait_cycles(32);
     end while (cycle < start + limit);
     if (data[21:16] != 6'(model.next_slot[p] % 64)) begin
-      model.mismatch($sformatf("port %0d at slot %0d, %0d cycles after a forward step, expected %0d", p, data[21:16], cycle - start,
+      model.mismatch($sformatf("port %0d at slot %0d, %0d cycles after a step of the time of day, expected %0d", p, data[21:16], cycle - start,
                                model.next_slot[p] % 64));
     end
     else $display("[%0d] port %0d caught up at slot %0d", cycle, p, data[21:16]);
@@ -2678,7 +2678,8 @@ module cqm_tb;
   // Releases of port 10 far behind its events. hold_req keeps the
   // preemptable frames of every slot in the selector, so releases wait and
   // the timer takes the events ahead of them, applying their gates. A
-  // forward step of the time of day then runs the timer to 127 owed slots.
+  // forward step of the time of day then runs the timer to about 105 owed
+  // slots, short of the 127 at which the port realigns (see review_behind).
   task automatic owed_backlog();
     longint j;
     longint last;
@@ -2688,7 +2689,6 @@ module cqm_tb;
     longint horizon0;
     bit [19:0] express_handle;
     bit [19:0] probe[4];
-    bit [31:0] stop_entry;
     cqm_frame f;
 
     // Express gate closed for slots j to j+2 and again for j+4
@@ -2738,24 +2738,16 @@ module cqm_tb;
     $display("[%0d] owed: port 10 released up to slot %0d, events taken up to slot %0d", cycle, n - 1, model.next_slot[10] - 1);
     if (n >= model.next_slot[10] - 1) model.bench_fault("port 10 owes no slot, so the backlog is not built");
 
-    // Entry N+63 is the one that the timer applies, and does not take, at
-    // the full count of 127. Its neighbours close the express gate.
-    gcl_plan[10][(n + 62) % 64] = gcl_entry(1'b0, 1'b1, 1'b0, 20);
-    gcl_plan[10][(n + 63) % 64] = gcl_entry(1'b1, 1'b1, 1'b0, 20);
-    gcl_plan[10][(n + 64) % 64] = gcl_entry(1'b0, 1'b1, 1'b0, 20);
-    plan_slots(16'h0400, n + 62, n + 64);
-    wait_gcl_written();
-
-    // Step 160 slots, which makes far more than 127 events due at once
-    $display("[%0d] owed: step of 160 slots with slot %0d owed", cycle, n);
-    tod_jump_to = tod_value + 160 * 256;
+    // Step 100 slots, which makes 100 events due at once
+    $display("[%0d] owed: step of 100 slots with slot %0d owed", cycle, n);
+    tod_jump_to = tod_value + 100 * 256;
     tod_jump = 1'b1;
     wait_cycles(4000);
-    stop_entry = gcl_plan[10][(n + 63) % 64];
-    expect_reg(16'h01A4, {10'b0, 6'(n % 64), 16'b0}, 32'h003F_0000, "PORT_STATUS(10) next slot at 127 owed slots");
-    expect_gates(10, stop_entry, "PORT_STATUS(10) gates at 127 owed slots, the entry of slot N+127");
+    wait_between_events(10);
+    expect_reg(16'h01A4, {10'b0, 6'(n % 64), 16'b0}, 32'h003F_0000, "PORT_STATUS(10) next slot with about 105 owed slots");
+    expect_gates(10, gcl_plan[10][(model.next_slot[10] - 1) % 64], "PORT_STATUS(10) gates of the latest event with about 105 owed slots");
 
-    // Frames while 127 slots are owed: slot N is closed, N+1 and N+63 are
+    // Frames while the slots are owed: slot N is closed, N+1 and N+63 are
     // linked, N+64 is beyond the horizon
     late0 = model.refuse_count[1];
     horizon0 = model.refuse_count[2];
@@ -2766,7 +2758,7 @@ module cqm_tb;
     enqueue_at(cycle + 1, make_desc(10, 1'b1, launch_in(10, n + 64)));
     wait_cycles(600);
     if (model.refuse_count[1] != late0 + 1 || model.refuse_count[2] != horizon0 + 1) begin
-      model.mismatch($sformatf("frames for slots N to N+64 of port 10 at 127 owed slots gave %0d late and %0d horizon refusals, expected 1 each",
+      model.mismatch($sformatf("frames for slots N to N+64 of port 10 with owed slots gave %0d late and %0d horizon refusals, expected 1 each",
                                model.refuse_count[1] - late0, model.refuse_count[2] - horizon0));
     end
     for (int k = 1; k < 3; k++) begin
@@ -2775,9 +2767,10 @@ module cqm_tb;
       end
     end
 
-    // No event is taken without a release, so N and the gates stay
-    expect_reg(16'h01A4, {10'b0, 6'(n % 64), 16'b0}, 32'h003F_0000, "PORT_STATUS(10) next slot later at 127 owed slots");
-    expect_gates(10, stop_entry, "PORT_STATUS(10) gates later at 127 owed slots");
+    // N stays on the oldest owed slot while the gates follow the events
+    wait_between_events(10);
+    expect_reg(16'h01A4, {10'b0, 6'(n % 64), 16'b0}, 32'h003F_0000, "PORT_STATUS(10) next slot later with owed slots");
+    expect_gates(10, gcl_plan[10][(model.next_slot[10] - 1) % 64], "PORT_STATUS(10) gates of the latest event later with owed slots");
 
     // Everything drains in slot order once hold_req falls, and the timer
     // and the releases catch up with the time of day
@@ -2995,6 +2988,165 @@ module cqm_tb;
     end
     drain(4000);
   endtask
+
+  // R13 on port 9 alone: releases that fall more than 127 slots behind the
+  // events, then steps of the time of day of 100 slots, of more than 2^20
+  // slots and back by 1000 slots. The entries open the express gate in even
+  // slots only, so the gates show which event was taken last. The other
+  // ports move to S 24, so that none of them catches up on a step.
+  task automatic test_review_behind();
+    int p;
+    bit [19:0] held[$];
+    p = 9;
+    for (int i = 0; i < 64; i++) gcl_plan[p][i] = gcl_entry(1'(i % 2 == 0), 1'b1, 1'b0, 20);
+    bring_up(16'h0200, 8, 15, 3, 0, 63);
+    $display("[%0d] other ports to S 24", cycle);
+    for (int q = 0; q < 16; q++) begin
+      if (q == p) continue;
+      port_shift[q] = 24;
+      axi_write(16'h0100 + 16'(q * 16), {12'b0, 4'd15, 3'b0, 5'd24, 7'b0, 1'b0});
+    end
+    wait_cycles(300);
+
+    behind_hold(p, held);
+    behind_step(p, 100, "forward step of 100 slots");
+    check_sent_once_in_order(held, "frames held across more than 127 owed slots");
+    behind_step(p, (64'd1 << 20) + 300, "forward step of 2^20 + 300 slots");
+    behind_step(p, -1000, "backward step of 1000 slots");
+    check_counters();
+    check_quiet_state(16'h0200);
+  endtask
+
+  // hold_req high with a preemptable frame in every slot of the horizon. The
+  // selector takes the first slots and the later ones are owed, until the
+  // event taken with 127 owed moves B on by 128 slots. A step of 96 slots
+  // shortens the wait, and the events past the 127th are taken as the time
+  // of day runs at 2 ns a cycle. The held frames stay in their words, so the
+  // model follows them as rescheduled and the bench checks their order.
+  task automatic behind_hold(int p, output bit [19:0] held[$]);
+    longint first;
+    longint last;
+    longint n;
+    longint k;
+    cqm_frame f;
+    held.delete();
+    hold_next[p] = 1'b1;
+    wait_cycles(4);
+    first = safe_slot(p, 100);
+    last = model.next_slot[p] + 62;
+    $display("[%0d] hold: hold_req[%0d] high, a preemptable frame in each slot from %0d to %0d", cycle, p, first, last);
+    for (k = first; k <= last; k++) begin
+      bit [19:0] h;
+      put_frame(p, 1'b1, k, 0, h);
+      held.push_back(h);
+    end
+    while (enq_q.size() > 0) wait_cycles(1);
+    while (model.due_of(p, first + 3) < 0) wait_cycles(1);
+    wait_between_events(p);
+    read_next_slot(p, first, first + 4, n);
+    $display("[%0d] hold: port %0d released up to slot %0d, events taken up to slot %0d", cycle, p, n - 1, model.next_slot[p] - 1);
+    if (n >= model.next_slot[p]) model.bench_fault($sformatf("hold: port %0d owes no slot", p));
+    foreach (held[i]) begin
+      f = frame_by(held[i]);
+      if (f != null && f.slot_known && f.slot >= n) f.rescheduled = 1'b1;
+    end
+
+    // Step 96 slots, then run the time of day to two events past the 128th owed slot
+    tod_jump_to = tod_value + 96 * 256;
+    tod_jump = 1'b1;
+    wait_cycles(2);
+    tod_fast = 1'b1;
+    while (model.next_slot[p] <= n + 129) wait_cycles(1);
+    for (int e = 0; e < 2; e++) begin
+      k = model.next_slot[p];
+      while (model.due_of(p, k) < 0) wait_cycles(1);
+      wait_between_events(p);
+      expect_gates(p, gcl_plan[p][k % 64], $sformatf("PORT_STATUS(%0d) gates at the event of slot %0d, %0d slots past the oldest owed slot %0d",
+                                                  p, k, k - n, n));
+    end
+    expect_reg(16'h0104 + 16'(p * 16), {10'b0, 6'(n % 64), 16'b0}, 32'h003F_0000,
+               $sformatf("PORT_STATUS(%0d) next slot on the oldest slot not released while hold_req is high", p));
+    tod_fast = 1'b0;
+
+    // Owed slots drain once hold_req falls, and the port is on schedule
+    $display("[%0d] hold: hold_req[%0d] low with events taken up to slot %0d", cycle, p, model.next_slot[p] - 1);
+    hold_next[p] = 1'b0;
+    wait_caught_up(p, 2000);
+    expect_on_schedule(p, "after the hold");
+  endtask
+
+  // N and the gates of PORT_STATUS follow the model at two events in a row.
+  // N has only six bits, so a port still catching up can match it once.
+  task automatic expect_on_schedule(int p, string what);
+    bit [31:0] entry;
+    longint k;
+    for (int e = 0; e < 2; e++) begin
+      k = model.next_slot[p];
+      if (e > 0) while (model.due_of(p, k) < 0) wait_cycles(1);
+      wait_between_events(p);
+      entry = gcl_plan[p][(model.next_slot[p] - 1) % 64];
+      expect_reg(16'h0104 + 16'(p * 16), {5'b0, entry[29], entry[30], entry[31], 2'b0, 6'(model.next_slot[p] % 64), 16'b0}, 32'h073F_0000,
+                 $sformatf("PORT_STATUS(%0d) on schedule %s (N %0d and the gates of entry %0d)", p, what, model.next_slot[p] % 64,
+                           (model.next_slot[p] - 1) % 64));
+    end
+  endtask
+
+  // Frames in the next six slots, then a step of the time of day. A step of
+  // 128 slots or more realigns the port, which moves its lists by whole
+  // multiples of 128 slots, so the model follows the port afresh from the
+  // time of day and takes the frames as rescheduled. The port must be on
+  // schedule within 32 cycles for each event that it takes plus 64, and 64
+  // more for a realignment backwards.
+  task automatic behind_step(int p, longint slots, string what);
+    bit [19:0] handles[$];
+    bit realign;
+    longint base;
+    longint events;
+    int bound;
+    realign = slots >= 128 || slots <= -128;
+    base = model.next_slot[p];
+    for (int k = 1; k <= 6; k++) begin
+      bit [19:0] h;
+      put_frame(p, 1'(k % 2), base + k, 0, h);
+      handles.push_back(h);
+    end
+    while (enq_q.size() > 0) wait_cycles(1);
+    wait_cycles(8);
+    if (realign) begin
+      foreach (handles[i]) if (frame_by(handles[i]) != null) frame_by(handles[i]).rescheduled = 1'b1;
+      model.tracked[p] = 1'b0;
+    end
+    $display("[%0d] %s with frames in slots %0d to %0d of port %0d", cycle, what, base + 1, base + 6, p);
+    tod_jump_to = tod_value + 64'(slots * 256);
+    tod_jump = 1'b1;
+    wait_cycles(4);
+    if (realign) model.port_sync(p, 8, longint'(tod_value >> 8));
+    events = realign ? 128 : slots;
+    bound = int'(32 * events + 64) + (slots < 0 ? 64 : 0);
+    wait_caught_up(p, bound + 96);
+    expect_on_schedule(p, {"after the ", what});
+    drain(3000);
+    check_sent_once_in_order(handles, what);
+  endtask
+
+  // Each frame sent once, and within its class in the order queued
+  function automatic void check_sent_once_in_order(bit [19:0] handles[$], string what);
+    longint last[2];
+    last[0] = -1;
+    last[1] = -1;
+    foreach (handles[i]) begin
+      cqm_frame f;
+      f = frame_by(handles[i]);
+      if (f == null || f.state == F_REFUSED) model.mismatch($sformatf("%s: frame %0d of %0d not admitted", what, i, handles.size()));
+      else if (f.sends != 1) model.mismatch($sformatf("%s: %s sent %0d times", what, model.frame_text(f), f.sends));
+      else if (f.tx_cycle < last[f.pre]) begin
+        model.mismatch($sformatf("%s: %s sent in cycle %0d, before a frame queued ahead of it in its class (cycle %0d)", what,
+                                 model.frame_text(f), f.tx_cycle, last[f.pre]));
+      end
+      else last[f.pre] = f.tx_cycle;
+    end
+    $display("[%0d] %s: %0d frames checked", cycle, what, handles.size());
+  endfunction
 
   // Model record of a frame by its buffer handle
   function automatic cqm_frame frame_by(bit [19:0] handle);
@@ -3684,6 +3836,7 @@ module cqm_tb;
   // one function, and a single one holding every run took minutes to compile.
   bit started = 1'b0;
   bit review_hold_done = 1'b0;
+  bit axi_gcl_done = 1'b0;
 
   initial begin
     wait (started);
@@ -3730,12 +3883,13 @@ module cqm_tb;
     end
   end
 
+  // The axi_gcl run goes on with the AXI4-Lite reset of reset_axi
   initial begin
     wait (started);
     if (test_name == "axi_gcl") begin
-      watchdog_cycles = 11000;
+      watchdog_cycles = 19000;
       test_axi_gcl();
-      finish_run();
+      axi_gcl_done = 1'b1;
     end
   end
 
@@ -3750,9 +3904,19 @@ module cqm_tb;
 
   initial begin
     wait (started);
-    if (test_name == "reset_axi") begin
-      watchdog_cycles = 9000;
+    if (test_name inside {"axi_gcl", "reset_axi"}) begin
+      if (test_name == "reset_axi") watchdog_cycles = 9000;
+      else wait (axi_gcl_done);
       test_reset_axi();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "review_behind") begin
+      watchdog_cycles = 16000;
+      test_review_behind();
       finish_run();
     end
   end
@@ -3832,7 +3996,7 @@ module cqm_tb;
     tod_value = 64'h0000_0123_4560_0008;
     $display("run %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns);
     if (!(test_name inside {"workload", "idle", "release_latency", "same_list", "refusals", "axi_gcl", "reset_core", "reset_axi",
-                            "review_release", "review_append", "review_schedules", "review_hold", "review_mac"})) begin
+                            "review_release", "review_append", "review_schedules", "review_hold", "review_mac", "review_behind"})) begin
       model.bench_fault($sformatf("unknown test %s", test_name));
       finish_run();
     end
