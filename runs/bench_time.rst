@@ -153,6 +153,15 @@ jobs, so they vary by about 0.2 s.
      - 99.44% and 98.99%
      - 99.44% and 98.99%
 
+The mutation check (``signoff run --only mutants -j 3`` on commit bacd9fa)
+passed in 640 s and caught 27 of 30 and 17 of 20, as on commit 46bc661. The
+six survivors are the ones listed in ``signoff_full5.rst`` (``cqm_rf_128x64.sv``
+line 26, ``cqm_txsel.sv`` lines 532 and 575, ``cqm_gate.sv`` line 311). Its
+build of the mutated design and the bench took about two minutes, where the
+fifth whole run's took 28::
+
+  PASS  mutants      2 of 2 items passed, 640 s
+
 Not checked
 -----------
 
