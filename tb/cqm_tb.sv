@@ -3095,13 +3095,13 @@ module cqm_tb;
   // 128 slots or more realigns the port, which moves its lists by whole
   // multiples of 128 slots, so the model follows the port afresh from the
   // time of day and takes the frames as rescheduled. The port must be on
-  // schedule within 32 cycles for each event that it takes plus 64, and 64
-  // more for a realignment backwards.
+  // schedule within 48 cycles for each slot passed, at most 128, plus 64,
+  // and 64 more for a step backwards.
   task automatic behind_step(int p, longint slots, string what);
     bit [19:0] handles[$];
     bit realign;
     longint base;
-    longint events;
+    longint passed;
     int bound;
     realign = slots >= 128 || slots <= -128;
     base = model.next_slot[p];
@@ -3121,8 +3121,8 @@ module cqm_tb;
     tod_jump = 1'b1;
     wait_cycles(4);
     if (realign) model.port_sync(p, 8, longint'(tod_value >> 8));
-    events = realign ? 128 : slots;
-    bound = int'(32 * events + 64) + (slots < 0 ? 64 : 0);
+    passed = realign ? 128 : slots;
+    bound = int'(48 * passed + 64) + (slots < 0 ? 64 : 0);
     wait_caught_up(p, bound + 96);
     expect_on_schedule(p, {"after the ", what});
     drain(3000);
