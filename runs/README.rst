@@ -222,4 +222,5 @@ uncertainty; area is standard-cell area.
      - ``signoff_full5.rst``
 
 The bench's first runs are in ``bench_first.rst``, and the shortening of its
-runs and of its build in ``bench_time.rst``.
+runs and of its build in ``bench_time.rst``. The run for review finding R13
+is recorded in ``review_behind.rst``.
