@@ -1824,7 +1824,7 @@ module cqm_tb;
 
   // Step the time of day to four slots before the latest slot that still
   // holds a frame of the ports, rather than wait for it to come round. The
-  // step stays well short of the 127 events that a port may owe.
+  // step stays well short of the 128 slots at which a port realigns.
   task automatic step_to_queued(bit [15:0] ports);
     longint unsigned target;
     longint ahead;
