@@ -2996,6 +2996,7 @@ module cqm_tb;
   // ports move to S 24, so that none of them catches up on a step.
   task automatic test_review_behind();
     int p;
+    longint x;
     bit [19:0] held[$];
     p = 9;
     for (int i = 0; i < 64; i++) gcl_plan[p][i] = gcl_entry(1'(i % 2 == 0), 1'b1, 1'b0, 20);
@@ -3009,10 +3010,24 @@ module cqm_tb;
     wait_cycles(300);
 
     behind_hold(p, held);
-    behind_step(p, 100, "forward step of 100 slots");
+    behind_step(p, 100, 0, "forward step to slot N + 100");
     check_sent_once_in_order(held, "frames held across more than 127 owed slots");
-    behind_step(p, (64'd1 << 20) + 300, "forward step of 2^20 + 300 slots");
-    behind_step(p, -1000, "backward step of 1000 slots");
+
+    // The realignment takes the timer's slot to the latest start at or
+    // before the time of day. Slot N + 2^20 + x, with bit 6 of the slot
+    // number set, leaves x - 1 events to take, so a frame 6 slots past them
+    // waits for its word. Slot N + 2^20 + 128 leaves 127, one short of the
+    // next lap, and every word is released. While no x from 8 to 57 sets
+    // bit 6, the run waits for N to move on.
+    x = 58;
+    while (x > 57) begin
+      x = 8;
+      while (x <= 57 && ((model.next_slot[p] + x) & 64) == 0) x++;
+      if (x > 57) wait_cycles(16);
+    end
+    behind_step(p, (64'd1 << 20) + x, x + 6, $sformatf("forward step to slot N + 2^20 + %0d", x));
+    behind_step(p, (64'd1 << 20) + 128, 62, "forward step to slot N + 2^20 + 128");
+    behind_step(p, -1000, 0, "backward step to slot N - 1000");
     check_counters();
     check_quiet_state(16'h0200);
   endtask
@@ -3091,15 +3106,20 @@ module cqm_tb;
     end
   endtask
 
-  // Frames in the next six slots, then a step of the time of day. A step of
-  // 128 slots or more realigns the port, which moves its lists by whole
-  // multiples of 128 slots, so the model follows the port afresh from the
-  // time of day and takes the frames as rescheduled. The port must be on
-  // schedule within 48 cycles for each slot passed, at most 128, plus 64,
-  // and 64 more for a step backwards.
-  task automatic behind_step(int p, longint slots, string what);
+  // Frames in the next six slots, then a step of the time of day to 100 ns
+  // into a slot some way from N. A step of 128 slots or more realigns the
+  // port, which moves its lists by whole multiples of 128 slots, so the model
+  // follows the port afresh from the time of day and takes the frames as
+  // rescheduled. The port must be on schedule within 48 cycles for each slot
+  // passed, at most 128, plus 64, and 64 more for a step backwards. By then
+  // every frame of a passed word must be sent. One more frame, in slot
+  // N + extra, must be sent by then too if its word was passed, and must
+  // still wait for its word if not.
+  task automatic behind_step(int p, longint slots, int extra, string what);
     bit [19:0] handles[$];
+    bit [19:0] extra_handle;
     bit realign;
+    bit extra_passed;
     longint base;
     longint passed;
     int bound;
@@ -3110,14 +3130,17 @@ module cqm_tb;
       put_frame(p, 1'(k % 2), base + k, 0, h);
       handles.push_back(h);
     end
+    if (extra > 0) put_frame(p, 1'b1, base + extra, 0, extra_handle);
     while (enq_q.size() > 0) wait_cycles(1);
     wait_cycles(8);
     if (realign) begin
       foreach (handles[i]) if (frame_by(handles[i]) != null) frame_by(handles[i]).rescheduled = 1'b1;
+      if (extra > 0 && frame_by(extra_handle) != null) frame_by(extra_handle).rescheduled = 1'b1;
       model.tracked[p] = 1'b0;
     end
-    $display("[%0d] %s with frames in slots %0d to %0d of port %0d", cycle, what, base + 1, base + 6, p);
-    tod_jump_to = tod_value + 64'(slots * 256);
+    $display("[%0d] %s with frames in slots %0d to %0d%s of port %0d", cycle, what, base + 1, base + 6,
+             extra > 0 ? $sformatf(" and %0d", base + extra) : "", p);
+    tod_jump_to = slot_start(p, base + slots) + 100;
     tod_jump = 1'b1;
     wait_cycles(4);
     if (realign) model.port_sync(p, 8, longint'(tod_value >> 8));
@@ -3125,6 +3148,22 @@ module cqm_tb;
     bound = int'(48 * passed + 64) + (slots < 0 ? 64 : 0);
     wait_caught_up(p, bound + 96);
     expect_on_schedule(p, {"after the ", what});
+
+    // Frames of the passed words are out, a frame of a word not passed waits
+    foreach (handles[i]) begin
+      if (sent_cycle(handles[i]) < 0) model.mismatch($sformatf("%s: frame for slot N+%0d not sent once the port is on schedule", what, i + 1));
+    end
+    if (extra > 0) begin
+      extra_passed = (slots - 1) % 128 >= extra;
+      if (extra_passed && sent_cycle(extra_handle) < 0) begin
+        model.mismatch($sformatf("%s: frame for slot N+%0d, whose word was passed, not sent once the port is on schedule", what, extra));
+      end
+      if (!extra_passed && sent_cycle(extra_handle) >= 0) begin
+        model.mismatch($sformatf("%s: frame for slot N+%0d sent in cycle %0d, before the schedule reached its word", what, extra,
+                                 sent_cycle(extra_handle)));
+      end
+      handles.push_back(extra_handle);
+    end
     drain(3000);
     check_sent_once_in_order(handles, what);
   endtask
@@ -3915,7 +3954,7 @@ module cqm_tb;
   initial begin
     wait (started);
     if (test_name == "review_behind") begin
-      watchdog_cycles = 16000;
+      watchdog_cycles = 17000;
       test_review_behind();
       finish_run();
     end
