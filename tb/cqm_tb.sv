@@ -3027,7 +3027,7 @@ module cqm_tb;
     end
     behind_step(p, (64'd1 << 20) + x, x + 6, $sformatf("forward step to slot N + 2^20 + %0d", x));
     behind_step(p, (64'd1 << 20) + 128, 62, "forward step to slot N + 2^20 + 128");
-    behind_step(p, -1000, 0, "backward step to slot N - 1000");
+    behind_step(p, -1004, 0, "backward step to slot N - 1004");
     check_counters();
     check_quiet_state(16'h0200);
   endtask
