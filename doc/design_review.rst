@@ -13,7 +13,9 @@ Rows C1 to C6 come from a second reading of the plan, made without running
 anything. Each case was then written as a directed test (``review_mac``) and
 run on the design as it stood (commit 5dca32e) before any fix. The sign-off
 takes at most 12 bench runs, so the ``review_hold`` run performs these cases
-after its own, and ``+test=review_mac`` runs them alone.
+after its own, and ``+test=review_mac`` runs them alone. For the same reason
+the ``axi_gcl`` run performs the AXI4-Lite reset cases after its own, and
+``+test=reset_axi`` runs them alone.
 
 .. list-table::
    :header-rows: 1
@@ -153,8 +155,9 @@ after its own, and ``+test=review_mac`` runs them alone.
        owed slot, so the old schedule runs on meanwhile; the first version
        stopped the timer after a change of S, which the bench showed could
        stop a port whose last entry closed both gates.
-     - ``+test=review_hold``, with releases 127 slots behind the events,
-       and the change of S with owed slots in ``+test=review_schedules``
+     - ``+test=review_hold``, with releases about 105 slots behind the
+       events, and the change of S with owed slots in
+       ``+test=review_schedules``
      - fixed in the RTL
    * - R12
      - Found by the bench after the first whole run. Refused frames follow
@@ -184,12 +187,11 @@ after its own, and ``+test=review_mac`` runs them alone.
        word's next release. A backward step makes every armed port read its
        entry again. Synthesis of the gate engine grows from 16,617 to 18,935
        cells (``make synth`` on commits 57834d1 and cdcb789).
-     - ``+test=review_behind``: ``hold_req`` high for 300 slots with the
-       preemptable gate closed in seven entries of eight, forward steps of
-       100 and 2^20 + 37 slots and backward steps of 50 and 2^20 + 11 slots.
-       A scratch version of the run passed on commit cdcb789, and on the RTL
-       before it left 69 frames unsent after the hold. The committed bench
-       is to carry it.
+     - ``+test=review_behind``: ``hold_req`` high with a preemptable frame
+       in every slot until two events past the 128th owed slot, then steps
+       of the time of day to slots N + 100, N + 2^20 + x (x from 8 to 57),
+       N + 2^20 + 128 and N - 1004. It fails on the RTL before commit
+       cdcb789 and passes with it (``runs/review_behind.rst``).
      - fixed in the RTL at commit cdcb789
    * - R14
      - Found by the bench (workload with other seeds). E1 read the

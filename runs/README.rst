@@ -251,4 +251,6 @@ uncertainty; area is standard-cell area.
      - 87,481, 13,531 um2
      - ``idle_power_third.rst``
 
-The bench's first runs are in ``bench_first.rst``.
+The bench's first runs are in ``bench_first.rst``, and the shortening of its
+runs and of its build in ``bench_time.rst``. The run for review finding R13
+is recorded in ``review_behind.rst``.

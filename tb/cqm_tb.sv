@@ -115,6 +115,7 @@ module cqm_tb;
   longint unsigned tod_value;
   int           tod_acc = 0;
   bit           tod_jump = 1'b0;
+  bit           tod_fast = 1'b0;
   longint unsigned tod_jump_to;
 
   // Pins that the sequencer sets for the next cycle
@@ -190,7 +191,6 @@ module cqm_tb;
   bit           gcl_valid[16][64];
   int           gcl_wq_port[$];
   int           gcl_wq_entry[$];
-  bit           gcl_writer_busy = 1'b0;
 
   // AXI master
   longint       axi_cycle = 0;
@@ -641,6 +641,9 @@ module cqm_tb;
       tod_value = tod_jump_to;
       tod_jump = 1'b0;
     end
+    else if (tod_fast) begin
+      tod_value = tod_value + 2;
+    end
     else begin
       tod_acc = tod_acc + 16;
       tod_value = tod_value + longint'(tod_acc / 15);
@@ -1043,20 +1046,37 @@ module cqm_tb;
     end
   endtask
 
-  // Gate control list writer, in order of need
+  // Gate control list writer, in order of need. Up to eight entries go out
+  // as one burst, so that each address and data word waits in the front
+  // end's holding registers while the write before it runs. Waiters look at
+  // the burst's accesses, because the simulator dropped a busy flag that was
+  // set and cleared around the waits of this process.
+  axi_op        gcl_burst[$];
+
+  function automatic bit gcl_writing();
+    if (gcl_wq_port.size() > 0) return 1'b1;
+    foreach (gcl_burst[k]) if (gcl_burst[k].done_clk < 0) return 1'b1;
+    return 1'b0;
+  endfunction
+
   always @(negedge clk) begin
-    if (!gcl_writer_busy && gcl_wq_port.size() > 0 && !finished) begin
+    if (gcl_wq_port.size() > 0 && !finished) begin
+      int g;
       int p;
       int i;
-      gcl_writer_busy = 1'b1;
-      p = gcl_wq_port.pop_front();
-      i = gcl_wq_entry.pop_front();
-      if (!gcl_valid[p][i] || gcl_value[p][i] != gcl_plan[p][i]) begin
-        axi_write(16'h1000 + 16'(p * 256) + 16'(i * 4), gcl_plan[p][i]);
-        gcl_value[p][i] = gcl_plan[p][i];
-        gcl_valid[p][i] = 1'b1;
+      gcl_burst.delete();
+      g = axi_group();
+      while (gcl_wq_port.size() > 0 && gcl_burst.size() < 8) begin
+        p = gcl_wq_port.pop_front();
+        i = gcl_wq_entry.pop_front();
+        if (!gcl_valid[p][i] || gcl_value[p][i] != gcl_plan[p][i]) begin
+          gcl_burst.push_back(axi_new(AXI_WRITE, 16'h1000 + 16'(p * 256) + 16'(i * 4), gcl_plan[p][i], 4'hF, g));
+          gcl_value[p][i] = gcl_plan[p][i];
+          gcl_valid[p][i] = 1'b1;
+        end
       end
-      gcl_writer_busy = 1'b0;
+      foreach (gcl_burst[k]) axi_submit(gcl_burst[k]);
+      foreach (gcl_burst[k]) axi_wait(gcl_burst[k]);
     end
   end
 
@@ -1072,7 +1092,7 @@ module cqm_tb;
   endtask
 
   task automatic wait_gcl_written();
-    while (gcl_wq_port.size() > 0 || gcl_writer_busy) @(negedge clk);
+    while (gcl_writing()) @(negedge clk);
   endtask
 
   // Power-up reset of both domains
@@ -1603,7 +1623,7 @@ module cqm_tb;
       wait_cycles(32);
     end while (cycle < start + limit);
     if (data[21:16] != 6'(model.next_slot[p] % 64)) begin
-      model.mismatch($sformatf("port %0d at slot %0d, %0d cycles after a forward step, expected %0d", p, data[21:16], cycle - start,
+      model.mismatch($sformatf("port %0d at slot %0d, %0d cycles after a step of the time of day, expected %0d", p, data[21:16], cycle - start,
                                model.next_slot[p] % 64));
     end
     else $display("[%0d] port %0d caught up at slot %0d", cycle, p, data[21:16]);
@@ -1783,8 +1803,31 @@ module cqm_tb;
       end
     end
     plan_ahead(16'h0008, 70);
+    step_to_queued(16'h0008);
     drain(20000);
     check_counters();
+  endtask
+
+  // Step the time of day to four slots before the latest slot that still
+  // holds a frame of the ports, rather than wait for it to come round. The
+  // step stays well short of the 128 slots at which a port realigns.
+  task automatic step_to_queued(bit [15:0] ports);
+    longint unsigned target;
+    longint ahead;
+    target = 0;
+    ahead = 0;
+    foreach (model.frames[i]) begin
+      cqm_frame f;
+      f = model.frames[i];
+      if (!ports[f.port] || !(f.state inside {F_ADMITTED, F_PENDING}) || f.sends > 0 || !f.slot_known) continue;
+      if (slot_start(f.port, f.slot - 4) > target) target = slot_start(f.port, f.slot - 4);
+      if (f.slot - model.next_slot[f.port] > ahead) ahead = f.slot - model.next_slot[f.port];
+    end
+    if (target < tod_value + 2048 || ahead > 100) return;
+    $display("[%0d] step of the time of day from %0d to %0d, four slots before the last queued frame", cycle, tod_value, target);
+    tod_jump_to = target;
+    tod_jump = 1'b1;
+    wait_cycles(2);
   endtask
 
   // Every refusal reason, the horizon edges and the exact threshold
@@ -1883,6 +1926,7 @@ module cqm_tb;
     release_held();
     cpl_hold = '0;
     plan_ahead(16'h000E, 63);
+    step_to_queued(16'h000E);
     drain(20000);
     check_counters();
     check_quiet_state(16'h000F);
@@ -2314,18 +2358,21 @@ module cqm_tb;
     plan_open(16'h0138, 15);
     bring_up(16'h0138, 8, 15, 3, 0, 63);
 
-    // R1: one slot used, then idle for two calendar cycles
+    // R1: one slot used, then idle for two calendar cycles. Meanwhile the
+    // time of day advances by 2 ns a cycle, the most that the interface allows.
     j = safe_slot(3, 100) + 1;
     $display("[%0d] R1: port 3 slot %0d (word %0d) used once", cycle, j, j % 64);
     for (int n = 0; n < 6; n++) enqueue_at(cycle + 1, make_desc(3, 1'(n / 3), launch_in(3, j)));
     gen_ports = 16'h0030;
     gen_mode = 1;
     offer = 1'b1;
-    for (int n = 0; n < 140; n++) begin
+    tod_fast = 1'b1;
+    for (int n = 0; model.next_slot[3] <= j + 130; n++) begin
       gen_mode = (n % 4 == 0) ? 1 : 0;
       if (n % 20 == 0) $display("[%0d] R1: slot %0d of port 3", cycle, model.next_slot[3]);
       wait_cycles(240);
     end
+    tod_fast = 1'b0;
     gen_mode = 0;
     $display("[%0d] R1: port 3 past slot %0d twice more", cycle, j + 128);
 
@@ -2617,7 +2664,8 @@ module cqm_tb;
   // Releases of port 10 far behind its events. hold_req keeps the
   // preemptable frames of every slot in the selector, so releases wait and
   // the timer takes the events ahead of them, applying their gates. A
-  // forward step of the time of day then runs the timer to 127 owed slots.
+  // forward step of the time of day then runs the timer to about 105 owed
+  // slots, short of the 127 at which the port realigns (see review_behind).
   task automatic owed_backlog();
     longint j;
     longint last;
@@ -2627,7 +2675,6 @@ module cqm_tb;
     longint horizon0;
     bit [19:0] express_handle;
     bit [19:0] probe[4];
-    bit [31:0] stop_entry;
     cqm_frame f;
 
     // Express gate closed for slots j to j+2 and again for j+4
@@ -2677,24 +2724,16 @@ module cqm_tb;
     $display("[%0d] owed: port 10 released up to slot %0d, events taken up to slot %0d", cycle, n - 1, model.next_slot[10] - 1);
     if (n >= model.next_slot[10] - 1) model.bench_fault("port 10 owes no slot, so the backlog is not built");
 
-    // Entry N+63 is the one that the timer applies, and does not take, at
-    // the full count of 127. Its neighbours close the express gate.
-    gcl_plan[10][(n + 62) % 64] = gcl_entry(1'b0, 1'b1, 1'b0, 20);
-    gcl_plan[10][(n + 63) % 64] = gcl_entry(1'b1, 1'b1, 1'b0, 20);
-    gcl_plan[10][(n + 64) % 64] = gcl_entry(1'b0, 1'b1, 1'b0, 20);
-    plan_slots(16'h0400, n + 62, n + 64);
-    wait_gcl_written();
-
-    // Step 160 slots, which makes far more than 127 events due at once
-    $display("[%0d] owed: step of 160 slots with slot %0d owed", cycle, n);
-    tod_jump_to = tod_value + 160 * 256;
+    // Step 100 slots, which makes 100 events due at once
+    $display("[%0d] owed: step of 100 slots with slot %0d owed", cycle, n);
+    tod_jump_to = tod_value + 100 * 256;
     tod_jump = 1'b1;
     wait_cycles(4000);
-    stop_entry = gcl_plan[10][(n + 63) % 64];
-    expect_reg(16'h01A4, {10'b0, 6'(n % 64), 16'b0}, 32'h003F_0000, "PORT_STATUS(10) next slot at 127 owed slots");
-    expect_gates(10, stop_entry, "PORT_STATUS(10) gates at 127 owed slots, the entry of slot N+127");
+    wait_between_events(10);
+    expect_reg(16'h01A4, {10'b0, 6'(n % 64), 16'b0}, 32'h003F_0000, "PORT_STATUS(10) next slot with about 105 owed slots");
+    expect_gates(10, gcl_plan[10][(model.next_slot[10] - 1) % 64], "PORT_STATUS(10) gates of the latest event with about 105 owed slots");
 
-    // Frames while 127 slots are owed: slot N is closed, N+1 and N+63 are
+    // Frames while the slots are owed: slot N is closed, N+1 and N+63 are
     // linked, N+64 is beyond the horizon
     late0 = model.refuse_count[1];
     horizon0 = model.refuse_count[2];
@@ -2705,7 +2744,7 @@ module cqm_tb;
     enqueue_at(cycle + 1, make_desc(10, 1'b1, launch_in(10, n + 64)));
     wait_cycles(600);
     if (model.refuse_count[1] != late0 + 1 || model.refuse_count[2] != horizon0 + 1) begin
-      model.mismatch($sformatf("frames for slots N to N+64 of port 10 at 127 owed slots gave %0d late and %0d horizon refusals, expected 1 each",
+      model.mismatch($sformatf("frames for slots N to N+64 of port 10 with owed slots gave %0d late and %0d horizon refusals, expected 1 each",
                                model.refuse_count[1] - late0, model.refuse_count[2] - horizon0));
     end
     for (int k = 1; k < 3; k++) begin
@@ -2714,9 +2753,10 @@ module cqm_tb;
       end
     end
 
-    // No event is taken without a release, so N and the gates stay
-    expect_reg(16'h01A4, {10'b0, 6'(n % 64), 16'b0}, 32'h003F_0000, "PORT_STATUS(10) next slot later at 127 owed slots");
-    expect_gates(10, stop_entry, "PORT_STATUS(10) gates later at 127 owed slots");
+    // N stays on the oldest owed slot while the gates follow the events
+    wait_between_events(10);
+    expect_reg(16'h01A4, {10'b0, 6'(n % 64), 16'b0}, 32'h003F_0000, "PORT_STATUS(10) next slot later with owed slots");
+    expect_gates(10, gcl_plan[10][(model.next_slot[10] - 1) % 64], "PORT_STATUS(10) gates of the latest event later with owed slots");
 
     // Everything drains in slot order once hold_req falls, and the timer
     // and the releases catch up with the time of day
@@ -2790,6 +2830,16 @@ module cqm_tb;
     end
     if (!found) model.bench_fault("no restart slot of port 5 fits between the owed slots and the horizon");
     $display("[%0d] S change with owed slots: waiting %0d slots for port 5 slot %0d", cycle, j - safe_slot(5, 500) - 1, j);
+
+    // Step the time of day to eight slots before the first owed slot rather
+    // than wait for it. Every port catches up on the passed events, which
+    // takes about four slots, and the rest of the way is waited for.
+    if (slot_start(5, first - 8) > tod_value + 1024) begin
+      tod_jump_to = slot_start(5, first - 8);
+      tod_jump = 1'b1;
+      wait_cycles(2);
+      wait_caught_up(5, 3000);
+    end
     while (safe_slot(5, 500) + 1 < j) wait_cycles(1);
     if (safe_slot(5, 500) + 1 != j || model.next_slot[5] != first) model.bench_fault("port 5 passed the planned first owed slot");
 
@@ -2924,6 +2974,204 @@ module cqm_tb;
     end
     drain(4000);
   endtask
+
+  // R13 on port 9 alone: releases that fall more than 127 slots behind the
+  // events, then steps of the time of day of 100 slots, of more than 2^20
+  // slots and back by 1000 slots. The entries open the express gate in even
+  // slots only, so the gates show which event was taken last. The other
+  // ports move to S 24, so that none of them catches up on a step.
+  task automatic test_review_behind();
+    int p;
+    longint x;
+    bit [19:0] held[$];
+    p = 9;
+    for (int i = 0; i < 64; i++) gcl_plan[p][i] = gcl_entry(1'(i % 2 == 0), 1'b1, 1'b0, 20);
+    bring_up(16'h0200, 8, 15, 3, 0, 63);
+    $display("[%0d] other ports to S 24", cycle);
+    for (int q = 0; q < 16; q++) begin
+      if (q == p) continue;
+      port_shift[q] = 24;
+      axi_write(16'h0100 + 16'(q * 16), {12'b0, 4'd15, 3'b0, 5'd24, 7'b0, 1'b0});
+    end
+    wait_cycles(300);
+
+    behind_hold(p, held);
+    behind_step(p, 100, 0, "forward step to slot N + 100");
+    check_sent_once_in_order(held, "frames held across more than 127 owed slots");
+
+    // The realignment takes the timer's slot to the latest start at or
+    // before the time of day. Slot N + 2^20 + x, with bit 6 of the slot
+    // number set, leaves x - 1 events to take, so a frame 6 slots past them
+    // waits for its word. Slot N + 2^20 + 128 leaves 127, one short of the
+    // next lap, and every word is released. While no x from 8 to 57 sets
+    // bit 6, the run waits for N to move on.
+    x = 58;
+    while (x > 57) begin
+      x = 8;
+      while (x <= 57 && ((model.next_slot[p] + x) & 64) == 0) x++;
+      if (x > 57) wait_cycles(16);
+    end
+    behind_step(p, (64'd1 << 20) + x, x + 6, $sformatf("forward step to slot N + 2^20 + %0d", x));
+    behind_step(p, (64'd1 << 20) + 128, 62, "forward step to slot N + 2^20 + 128");
+    behind_step(p, -1004, 0, "backward step to slot N - 1004");
+    check_counters();
+    check_quiet_state(16'h0200);
+  endtask
+
+  // hold_req high with a preemptable frame in every slot of the horizon. The
+  // selector takes the first slots and the later ones are owed, until the
+  // event taken with 127 owed moves B on by 128 slots. A step of 96 slots
+  // shortens the wait, and the events past the 127th are taken as the time
+  // of day runs at 2 ns a cycle. The held frames stay in their words, so the
+  // model follows them as rescheduled and the bench checks their order.
+  task automatic behind_hold(int p, output bit [19:0] held[$]);
+    longint first;
+    longint last;
+    longint n;
+    longint k;
+    cqm_frame f;
+    held.delete();
+    hold_next[p] = 1'b1;
+    wait_cycles(4);
+    first = safe_slot(p, 100);
+    last = model.next_slot[p] + 62;
+    $display("[%0d] hold: hold_req[%0d] high, a preemptable frame in each slot from %0d to %0d", cycle, p, first, last);
+    for (k = first; k <= last; k++) begin
+      bit [19:0] h;
+      put_frame(p, 1'b1, k, 0, h);
+      held.push_back(h);
+    end
+    while (enq_q.size() > 0) wait_cycles(1);
+    while (model.due_of(p, first + 3) < 0) wait_cycles(1);
+    wait_between_events(p);
+    read_next_slot(p, first, first + 4, n);
+    $display("[%0d] hold: port %0d released up to slot %0d, events taken up to slot %0d", cycle, p, n - 1, model.next_slot[p] - 1);
+    if (n >= model.next_slot[p]) model.bench_fault($sformatf("hold: port %0d owes no slot", p));
+    foreach (held[i]) begin
+      f = frame_by(held[i]);
+      if (f != null && f.slot_known && f.slot >= n) f.rescheduled = 1'b1;
+    end
+
+    // Step 96 slots, then run the time of day to two events past the 128th owed slot
+    tod_jump_to = tod_value + 96 * 256;
+    tod_jump = 1'b1;
+    wait_cycles(2);
+    tod_fast = 1'b1;
+    while (model.next_slot[p] <= n + 129) wait_cycles(1);
+    for (int e = 0; e < 2; e++) begin
+      k = model.next_slot[p];
+      while (model.due_of(p, k) < 0) wait_cycles(1);
+      wait_between_events(p);
+      expect_gates(p, gcl_plan[p][k % 64], $sformatf("PORT_STATUS(%0d) gates at the event of slot %0d, %0d slots past the oldest owed slot %0d",
+                                                  p, k, k - n, n));
+    end
+    expect_reg(16'h0104 + 16'(p * 16), {10'b0, 6'(n % 64), 16'b0}, 32'h003F_0000,
+               $sformatf("PORT_STATUS(%0d) next slot on the oldest slot not released while hold_req is high", p));
+    tod_fast = 1'b0;
+
+    // Owed slots drain once hold_req falls, and the port is on schedule
+    $display("[%0d] hold: hold_req[%0d] low with events taken up to slot %0d", cycle, p, model.next_slot[p] - 1);
+    hold_next[p] = 1'b0;
+    wait_caught_up(p, 2000);
+    expect_on_schedule(p, "after the hold");
+  endtask
+
+  // N and the gates of PORT_STATUS follow the model at two events in a row.
+  // N has only six bits, so a port still catching up can match it once.
+  task automatic expect_on_schedule(int p, string what);
+    bit [31:0] entry;
+    longint k;
+    for (int e = 0; e < 2; e++) begin
+      k = model.next_slot[p];
+      if (e > 0) while (model.due_of(p, k) < 0) wait_cycles(1);
+      wait_between_events(p);
+      entry = gcl_plan[p][(model.next_slot[p] - 1) % 64];
+      expect_reg(16'h0104 + 16'(p * 16), {5'b0, entry[29], entry[30], entry[31], 2'b0, 6'(model.next_slot[p] % 64), 16'b0}, 32'h073F_0000,
+                 $sformatf("PORT_STATUS(%0d) on schedule %s (N %0d and the gates of entry %0d)", p, what, model.next_slot[p] % 64,
+                           (model.next_slot[p] - 1) % 64));
+    end
+  endtask
+
+  // Frames in the next six slots, then a step of the time of day to 100 ns
+  // into a slot some way from N. A step of 128 slots or more realigns the
+  // port, which moves its lists by whole multiples of 128 slots, so the model
+  // follows the port afresh from the time of day and takes the frames as
+  // rescheduled. The port must be on schedule within 48 cycles for each slot
+  // passed, at most 128, plus 64, and 64 more for a step backwards. By then
+  // every frame of a passed word must be sent. One more frame, in slot
+  // N + extra, must be sent by then too if its word was passed, and must
+  // still wait for its word if not.
+  task automatic behind_step(int p, longint slots, int extra, string what);
+    bit [19:0] handles[$];
+    bit [19:0] extra_handle;
+    bit realign;
+    bit extra_passed;
+    longint base;
+    longint passed;
+    int bound;
+    realign = slots >= 128 || slots <= -128;
+    base = model.next_slot[p];
+    for (int k = 1; k <= 6; k++) begin
+      bit [19:0] h;
+      put_frame(p, 1'(k % 2), base + k, 0, h);
+      handles.push_back(h);
+    end
+    if (extra > 0) put_frame(p, 1'b1, base + extra, 0, extra_handle);
+    while (enq_q.size() > 0) wait_cycles(1);
+    wait_cycles(8);
+    if (realign) begin
+      foreach (handles[i]) if (frame_by(handles[i]) != null) frame_by(handles[i]).rescheduled = 1'b1;
+      if (extra > 0 && frame_by(extra_handle) != null) frame_by(extra_handle).rescheduled = 1'b1;
+      model.tracked[p] = 1'b0;
+    end
+    $display("[%0d] %s with frames in slots %0d to %0d%s of port %0d", cycle, what, base + 1, base + 6,
+             extra > 0 ? $sformatf(" and %0d", base + extra) : "", p);
+    tod_jump_to = slot_start(p, base + slots) + 100;
+    tod_jump = 1'b1;
+    wait_cycles(4);
+    if (realign) model.port_sync(p, 8, longint'(tod_value >> 8));
+    passed = realign ? 128 : slots;
+    bound = int'(48 * passed + 64) + (slots < 0 ? 64 : 0);
+    wait_caught_up(p, bound + 96);
+    expect_on_schedule(p, {"after the ", what});
+
+    // Frames of the passed words are out, a frame of a word not passed waits
+    foreach (handles[i]) begin
+      if (sent_cycle(handles[i]) < 0) model.mismatch($sformatf("%s: frame for slot N+%0d not sent once the port is on schedule", what, i + 1));
+    end
+    if (extra > 0) begin
+      extra_passed = (slots - 1) % 128 >= extra;
+      if (extra_passed && sent_cycle(extra_handle) < 0) begin
+        model.mismatch($sformatf("%s: frame for slot N+%0d, whose word was passed, not sent once the port is on schedule", what, extra));
+      end
+      if (!extra_passed && sent_cycle(extra_handle) >= 0) begin
+        model.mismatch($sformatf("%s: frame for slot N+%0d sent in cycle %0d, before the schedule reached its word", what, extra,
+                                 sent_cycle(extra_handle)));
+      end
+      handles.push_back(extra_handle);
+    end
+    drain(3000);
+    check_sent_once_in_order(handles, what);
+  endtask
+
+  // Each frame sent once, and within its class in the order queued
+  function automatic void check_sent_once_in_order(bit [19:0] handles[$], string what);
+    longint last[2];
+    last[0] = -1;
+    last[1] = -1;
+    foreach (handles[i]) begin
+      cqm_frame f;
+      f = frame_by(handles[i]);
+      if (f == null || f.state == F_REFUSED) model.mismatch($sformatf("%s: frame %0d of %0d not admitted", what, i, handles.size()));
+      else if (f.sends != 1) model.mismatch($sformatf("%s: %s sent %0d times", what, model.frame_text(f), f.sends));
+      else if (f.tx_cycle < last[f.pre]) begin
+        model.mismatch($sformatf("%s: %s sent in cycle %0d, before a frame queued ahead of it in its class (cycle %0d)", what,
+                                 model.frame_text(f), f.tx_cycle, last[f.pre]));
+      end
+      else last[f.pre] = f.tx_cycle;
+    end
+    $display("[%0d] %s: %0d frames checked", cycle, what, handles.size());
+  endfunction
 
   // Model record of a frame by its buffer handle
   function automatic cqm_frame frame_by(bit [19:0] handle);
@@ -3290,7 +3538,7 @@ module cqm_tb;
     if (!model.resume_pending[3] || !preempt_open[3]) model.bench_fault("C4: no preempted frame of port 3 held at the reset");
     held_index = frame_by(held_frame) == null ? 0 : frame_by(held_frame).index;
     $display("[%0d] C4: port 3 frame preempted at index %0d, its resume held by hold_req", cycle, held_index);
-    while (axi_act.size() > 0 || axi_wait_q.size() > 0 || gcl_writer_busy) wait_cycles(1);
+    while (axi_act.size() > 0 || axi_wait_q.size() > 0 || gcl_writing()) wait_cycles(1);
 
     // Return one credit at the pin in cycle r-1, so that the fifth frame shows in r+2
     push_credit(p, cycle + 1);
@@ -3609,6 +3857,142 @@ module cqm_tb;
     end
   endtask
 
+  // Runs, each a process of its own. The simulator compiles a process into
+  // one function, and a single one holding every run took minutes to compile.
+  bit started = 1'b0;
+  bit review_hold_done = 1'b0;
+  bit axi_gcl_done = 1'b0;
+
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      watchdog_cycles = 34000;
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "idle") begin
+      watchdog_cycles = 50000;
+      test_idle();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "release_latency") begin
+      watchdog_cycles = 17000;
+      test_release_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "same_list") begin
+      watchdog_cycles = 19000;
+      test_same_list();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "refusals") begin
+      watchdog_cycles = 12000;
+      test_refusals();
+      finish_run();
+    end
+  end
+
+  // The axi_gcl run goes on with the AXI4-Lite reset of reset_axi
+  initial begin
+    wait (started);
+    if (test_name == "axi_gcl") begin
+      watchdog_cycles = 19000;
+      test_axi_gcl();
+      axi_gcl_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_core") begin
+      watchdog_cycles = 41000;
+      test_reset_core();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name inside {"axi_gcl", "reset_axi"}) begin
+      if (test_name == "reset_axi") watchdog_cycles = 9000;
+      else wait (axi_gcl_done);
+      test_reset_axi();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "review_behind") begin
+      watchdog_cycles = 17000;
+      test_review_behind();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "review_release") begin
+      watchdog_cycles = 31000;
+      test_review_release();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "review_append") begin
+      watchdog_cycles = 32000;
+      test_review_append();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "review_schedules") begin
+      watchdog_cycles = 49000;
+      test_review_schedules();
+      finish_run();
+    end
+  end
+
+  // The review_hold run goes on with the cases of review_mac
+  initial begin
+    wait (started);
+    if (test_name == "review_hold") begin
+      watchdog_cycles = 70000;
+      test_review_hold();
+      review_hold_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name inside {"review_hold", "review_mac"}) begin
+      if (test_name == "review_mac") watchdog_cycles = 50000;
+      else wait (review_hold_done);
+      test_review_mac();
+      finish_run();
+    end
+  end
+
   // Sequencer
   initial begin
     model = new();
@@ -3636,65 +4020,12 @@ module cqm_tb;
     for (int i = 0; i < 1024; i++) preempted_index[i] = 1'b0;
     tod_value = 64'h0000_0123_4560_0008;
     $display("run %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns);
-    case (test_name)
-      "workload": begin
-        watchdog_cycles = 45000;
-        test_workload();
-      end
-      "idle": begin
-        watchdog_cycles = 60000;
-        test_idle();
-      end
-      "release_latency": begin
-        watchdog_cycles = 20000;
-        test_release_latency();
-      end
-      "same_list": begin
-        watchdog_cycles = 40000;
-        test_same_list();
-      end
-      "refusals": begin
-        watchdog_cycles = 40000;
-        test_refusals();
-      end
-      "axi_gcl": begin
-        watchdog_cycles = 30000;
-        test_axi_gcl();
-      end
-      "reset_core": begin
-        watchdog_cycles = 40000;
-        test_reset_core();
-      end
-      "reset_axi": begin
-        watchdog_cycles = 16000;
-        test_reset_axi();
-      end
-      "review_release": begin
-        watchdog_cycles = 50000;
-        test_review_release();
-      end
-      "review_append": begin
-        watchdog_cycles = 30000;
-        test_review_append();
-      end
-      "review_schedules": begin
-        watchdog_cycles = 60000;
-        test_review_schedules();
-      end
-      "review_hold": begin
-        watchdog_cycles = 122000;
-        test_review_hold();
-        test_review_mac();
-      end
-      "review_mac": begin
-        watchdog_cycles = 90000;
-        test_review_mac();
-      end
-      default: begin
-        model.bench_fault($sformatf("unknown test %s", test_name));
-      end
-    endcase
-    finish_run();
+    if (!(test_name inside {"workload", "idle", "release_latency", "same_list", "refusals", "axi_gcl", "reset_core", "reset_axi",
+                            "review_release", "review_append", "review_schedules", "review_hold", "review_mac", "review_behind"})) begin
+      model.bench_fault($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    started = 1'b1;
   end
 
 endmodule
