@@ -17,6 +17,12 @@ after its own, and ``+test=review_mac`` runs them alone. For the same reason
 the ``axi_gcl`` run performs the AXI4-Lite reset cases after its own, and
 ``+test=reset_axi`` runs them alone.
 
+Rows G1 to G5 come from a review of the clock gating plan (commit d4392de),
+made against the requirements and the plan's Clocking section alone, without
+running anything. The RTL of commits b0ee2ea and 8ce5f17 was written at the
+same time, so the table says for each row what the built design does and
+which run shows it.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 25 8 30 20 7
@@ -276,3 +282,72 @@ the ``axi_gcl`` run performs the AXI4-Lite reset cases after its own, and
        13:0, with bits 17:14 at 0 and the whole length.
      - ``+test=review_hold``, case C6
      - fixed in the RTL
+   * - G1
+     - The selector's gate has been closed since cycle 1,002 when port 4's
+       completion arrives at cycle 1,462. A completion held for one cycle by
+       the free-running capture, and a second credit return in the cycle
+       after a first, would be lost if only a change of the credit inputs
+       woke the selector.
+     - high
+     - The selector's enable takes the completion capture's valid
+       (``in_valid``) and every captured credit return (``crd_q``) directly,
+       so the gate is open in the cycle that each is applied. Only
+       ``hold_req`` is compared with its last value.
+     - ``+test=reset_core`` (completions 40 to 120 cycles and credits 30 to
+       90 cycles after their grant) and ``+test=review_schedules`` (credits
+       40 to 60 cycles after), on the gated RTL
+     - fixed in the RTL (b0ee2ea)
+   * - G2
+     - The reset copy beside a gate is a flop that is high through the last
+       reset cycle R, so the edge at the end of R + 1 passes only if a wake
+       flop is set, and work that starts right after reset (free list refill,
+       port initialization) could wait at a closed gate.
+     - high
+     - Each unit copies the reset beside its gate from the reset pipe's
+       input, so the copy is high in exactly the reset cycles, and a second
+       flop holds the gate open for the cycle after them. The AXI4-Lite
+       handshake across a reset of one domain alone was already specified
+       in the interface.
+     - ``+test=reset_core``, ``+test=axi_gcl`` (AXI4-Lite reset alone), and
+       the four-state reset check on the RTL and the layout
+     - fixed in the RTL (8ce5f17)
+   * - G3
+     - Paths from free-running registers to gated ones (skid to E1, MAC
+       captures to the selector, time of day to the timers) split at the
+       root, and OCV on about 150 ps of separate clock path at FF is about
+       15 ps that path pessimism removal cannot cancel, against the routed
+       hold of +3.2 ps.
+     - high
+     - The flow's hold repair covers these crossings at both corners, and
+       the unit trees are padded to one mean with the free branch and
+       ``axi_clk``. The routed layout of the gated RTL is timed at FF with
+       its OCV.
+     - Routed hold at FF in the whole sign-off run of the gated layout
+       (``runs/idle_power_third.rst`` for the layout runs before it)
+     - fixed in the flow; see the whole run
+   * - G4
+     - With inferred gates, per-port occupancy and the free count would load
+       under a gate whose enable comes from the admit decision, which needs
+       about 60 ps of setup plus a leaf level, more than the 60 ps that the
+       decision keeps for the late change.
+     - high
+     - The occupancy and free count registers carry no enable of their own,
+       so synthesis gives them no inferred gate. They sit only behind their
+       unit gates, whose enables come from flops. In the synthesized netlist
+       of commit 8ce5f17 the 187 occupancy and 11 free count registers are
+       clocked by ``u_admit.u_unit_gate`` and ``u_alloc.u_unit_gate`` alone.
+     - ``scripts/admit_slack.tcl`` on the routed layout (96.0 ps on the
+       layout of 9a5b267)
+     - closed by reading the netlist and the admit slack run
+   * - G5
+     - A launch-miss flag set by hardware behind the register file's gate
+       would not load while AXI4-Lite is idle, and a later read would return
+       0.
+     - medium
+     - The flag of revision B lives in a unit whose gate is open in the
+       cycle of the miss, or its event flop is in the register file's wake
+       terms. A write of one to clear in the same cycle as a new miss leaves
+       the flag set.
+     - Tests planned for revision B (a miss with AXI4-Lite idle for 100
+       cycles, then a read)
+     - for revision B
