@@ -856,7 +856,8 @@ the list update) may keep an old value while the gate is closed.
      - Any ``due_q``, owed slot, release or event strobe, slot advance,
        initialisation or entry request, gate control list lane or access,
        ``gate_ready`` low, the register file's ``gcl_req``, the
-       configuration strobe, the gate control list wrappers' accesses
+       configuration strobe, the gate control list wrappers' accesses, and
+       a backward step of the time of day (review finding R13)
    * - Transmit selector
      - A release, a list with a segment, a queued segment or a prefetch
        entry, a port with a pending resume, a resume read or a credit
