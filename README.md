@@ -15,49 +15,42 @@ registers are in [doc/interface.rst](doc/interface.rst), the review findings in
 
 ## Status
 
-The block is **not signed off**. The fifth whole `signoff run` (HEAD and
-layout at commit 439d7eb, recorded in `runs/signoff.csv`) ended SIGNOFF PASS,
-with 28 checks passed and six not applicable (`runs/signoff_full5.rst`), but
-the specification also asks for every check of the project's own to pass, and
-two items fail: idle power is 82.20% of full load against 16%, and review
-finding R13 can stop a port until a core reset. The layout is that of the RTL
-of commit 1f4b96a after the routed timing ECO of 439d7eb, and `make finish`
-rebuilds it from the committed files. The fourth whole run, on the same layout
-before that ECO, passed as well (`runs/signoff_full4.rst`). Bench cases added
-after the fifth run (commits c3196d3 and 46bc661) check admission while ports
-6 and 12 initialize after a change of S. They catch the survivor at
-`cqm_gate.sv` line 188: a run of lock, design, bench, coverage, mutants and
-gatesim on commit 46bc661 passed with 27 of 30 and 17 of 20 mutants caught,
-and every bench run passed on the synthesized and routed netlists from four
-starts (gatesim).
+The block is **not signed off**. The RTL changed after the last whole
+`signoff run`, and the layout of the changed RTL has not yet had one:
 
-The locked limits now also hold the outline at RTL freeze as a goal, a die
-of at most 41,930 um2. The built die, 257.8 x 162.6 um, is 41,918 um2.
+- Each unit now sits behind a clock gate directly below the root of the
+  clock tree, the bitmaps are 16-bit words with word enables, and 270
+  registers run on the free clock (`runs/clock_gating_rtl.rst`). On its
+  routed layout (commit 9a5b267) idle power is 17.47% of full load against
+  16%, and the clock tree balance, the admission reserve and routed timing
+  are met (`runs/idle_power_third.rst`). Idle power stays in
+  `signoff/pending`.
+- Review finding R13 is fixed: a port whose releases fall 128 slots behind
+  its events, or whose time of day steps by 128 slots or more, realigns its
+  base time by whole multiples of 128 slots instead of stopping (commit
+  cdcb789). The committed run `+test=review_behind` fails on the RTL before
+  the fix and passes after it (`runs/review_behind.rst`).
+- The bench runs in 73 s instead of 826 s in the sign-off's bench check,
+  with every case and check kept (`runs/bench_time.rst`).
 
-These items are open, and each stands in `signoff/pending` with its figure:
+The last whole run, the fifth (HEAD and layout at commit 439d7eb, recorded in
+`runs/signoff.csv`), ended SIGNOFF PASS with 28 checks passed and six not
+applicable (`runs/signoff_full5.rst`), on the RTL before these changes, with
+idle power at 82.20% and R13 open. The figures in the table below are from
+that run unless a row names another.
 
-- Idle power is 82.20% of full load against 16% on the routed layout of
-  439d7eb. The RTL of commit 8ce5f17 puts each unit behind a clock gate,
-  with 269 registers left on the free clock, but its clock tree is not built
-  yet; a placement without a tree gives 21.48% as an estimate
-  (`runs/clock_gating_rtl.rst`).
-- Review finding R13: a port whose releases fall 127 slots behind its events
-  can stop at its due entry.
+The locked limits also hold the outline at RTL freeze as a goal, a die of at
+most 41,930 um2. The die is 257.8 x 162.6 um, 41,918 um2, and the gated RTL
+keeps 46% starting utilization in it: it synthesizes to 67,901 standard
+cells and 12 macros, down from 75,674.
 
 Not in `signoff/pending`, because the mutation check passes: six mutants
-survive. Reading the RTL (not a proof) shows that four of them change no
-output and two only move the cycles of descriptor-bank reads, which the
-specification does not bound. `runs/signoff_full5.rst` lists them.
+survived the fifth run. Reading the RTL (not a proof) shows that four of them
+change no output and two only move the cycles of descriptor-bank reads, which
+the specification does not bound. `runs/signoff_full5.rst` lists them.
 
-The RTL was frozen at commit c1fd585 and changed since for failing bench runs,
-review findings R11, R12 and R14 (commits 3e6a895, 78b9e14 and 5095eca) and
-the cases of a second reading of the plan, C1 to C6 (commits e3211b0 and
-1f4b96a, `runs/second_review.rst`). At commit 1f4b96a it synthesizes to
-75,674 standard cells and 12 macros, 10,937 um2 of standard cells, in a core
-of 253.7 x 158.2 um at 46% starting utilization. That is about 50% above the
-planned 50,000 cells; `runs/synthesis_first.rst` gives the cause. The
-guaranteed minimum, the launch-miss flag and revision B are not started; the
-specification holds their rules and planned tests.
+The guaranteed minimum and the launch-miss flag are revision B's two ECOs;
+the specification holds their rules and planned tests.
 
 ## Targets and results
 
