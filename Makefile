@@ -242,7 +242,7 @@ include scripts/checks.mk
 # Sign-off: the whole layout, the hand-off views, the command and the project's own checks
 .PHONY: signoff
 signoff: $(FINAL_DEF) $(FINAL_GDS) views
-	signoff run signoff/$(DESIGN).toml -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) checks checks-cases
 	LAYOUT_DEF=$(FINAL_DEF) openroad -no_init -threads 4 -exit scripts/admit_slack.tcl
 

@@ -91,7 +91,7 @@ cache folder; the Makefile creates what it needs.
 | `make synth` | Synthesis into `build/cqm/synth/`, with cell counts by unit |
 | `make finish` | Layout to `build/cqm/final.def` and `final.gds`; each stage is redone only when its inputs change |
 | `make views` | Hand-off views in `build/cqm/views/`: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC |
-| `make signoff` | Everything from a clean checkout, then `signoff run signoff/cqm.toml` and the project's own checks |
+| `make signoff` | Everything from a clean checkout, then `signoff run signoff/cqm.toml` and the project's own checks; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make checks` | The project's own checks: four-state reset, scan shift, idle power, clock balance |
 | `make eco` | Timing repair on the routed layout: extraction, setup sizing and hold buffers, the admission reserve of review finding R9, routing of the touched nets again |
 
