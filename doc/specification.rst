@@ -902,13 +902,15 @@ Timing of the enable
 ~~~~~~~~~~~~~~~~~~~~
 
 A gate high in the tree receives its clock early by the insertion delay
-below it, and its enable path loses that time. In the built tree a gate
-receives its clock about 305 ps before its registers. With the gate's enable
-setup of about 60 ps at the slow corner, the enable path keeps
-1066.6 - 32 - 305 - 60 = 669.6 ps for the flops' clock-to-output, the OR and
-the route to the gate. With ideal clocks and no wires at the slow corner
-(the synthesized netlist of commit 8ce5f17), the enables arrive as below,
-which leaves at least 187 ps for the route from the unit to the trunk. No
+below it, and its enable path loses that time. In the built tree a unit
+gate receives its clock about 370 ps before its registers (layout of commit
+9a5b267, slow corner, extracted wires). With the gate's enable setup of about
+60 ps at the slow corner, the enable path keeps 1066.6 - 32 - 370 - 60 =
+604.6 ps for the flops' clock-to-output, the OR and the route to the gate.
+With ideal clocks and no wires at the slow corner (the synthesized netlist of
+commit 8ce5f17), the enables arrive as below, which leaves at least 122 ps
+for the route from the unit to the trunk. On that routed layout the unit
+gates' enables kept 89.7 ps of setup slack. No
 enable reads the admission decision: E1 valid stands in for a take or a
 descriptor write, because the decision arrives late in the cycle.
 
