@@ -910,9 +910,9 @@ gate receives its clock about 370 ps before its registers (layout of commit
 With ideal clocks and no wires at the slow corner (the synthesized netlist of
 commit 8ce5f17), the enables arrive as below, which leaves at least 122 ps
 for the route from the unit to the trunk. On that routed layout the unit
-gates' enables kept 89.7 ps of setup slack. No
-enable reads the admission decision: E1 valid stands in for a take or a
-descriptor write, because the decision arrives late in the cycle.
+gates' enables kept 89.7 ps of setup slack. No enable reads the admission
+decision: E1 valid stands in for a take or a descriptor write, because the
+decision arrives late in the cycle.
 
 .. list-table::
    :header-rows: 1
