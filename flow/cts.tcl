@@ -317,6 +317,102 @@ proc subtree_registers { net } {
   return $registers
 }
 
+# Size down the tree buffers that run in idle, on the ungated branch and below the busiest unit gates. The tree
+# builder sizes every leaf for a slew well under the limit, and these buffers draw power on every edge. Each takes
+# the smallest cell that keeps the slew at its loads within CQM_RUNNING_TREE_SLEW, leaves first.
+proc running_tree_cells { net } {
+  set cells {}
+  set pending [list $net]
+  while { $pending ne {} } {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isOutputSignal] || ![is_tree_cell $inst] } {
+        continue
+      }
+      if { [string match clkbuf* [$inst getName]] } {
+        set cells [linsert $cells 0 $inst]
+      }
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+  return $cells
+}
+
+proc load_slew { inst } {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      set worst [expr {max($worst, [get_property [clock_pin $iterm] slew_max])}]
+    }
+  }
+  return $worst
+}
+
+refresh_timing
+set slew_limit $::env(CQM_RUNNING_TREE_SLEW)
+set running_nets [list [[$free_driver getNet] getName]]
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    foreach pattern $::env(CQM_BUSY_GATES) {
+      if { [string match $pattern [$inst getName]] } {
+        lappend running_nets [[[$inst findITerm GCLK] getNet] getName]
+      }
+    }
+  }
+}
+set sizes {}
+foreach cell $::env(CQM_RUNNING_TREE_CELLS) {
+  lappend sizes [[ord::get_db] findMaster $cell]
+}
+set running_cells {}
+foreach name $running_nets {
+  lappend running_cells {*}[running_tree_cells [$block findNet $name]]
+}
+set resized 0
+foreach inst $running_cells {
+  set original [$inst getMaster]
+  if { [lsearch -exact $sizes $original] < 0 } {
+    continue
+  }
+  foreach master $sizes {
+    if { $master eq $original } {
+      break
+    }
+    $inst swapMaster $master
+    if { [load_slew $inst] <= $slew_limit } {
+      incr resized
+      break
+    }
+    $inst swapMaster $original
+  }
+}
+
+# Size up again where a smaller driver above pushed a slew over the limit
+for {set round 0} {$round < 3} {incr round} {
+  set raised 0
+  foreach inst $running_cells {
+    if { [load_slew $inst] <= $slew_limit } {
+      continue
+    }
+    set index [lsearch -exact $sizes [$inst getMaster]]
+    if { $index >= 0 && $index < [llength $sizes] - 1 } {
+      $inst swapMaster [lindex $sizes [expr {$index + 1}]]
+      incr raised
+    }
+  }
+  if { $raised == 0 } {
+    break
+  }
+}
+set worst 0.0
+foreach inst $running_cells {
+  set worst [expr {max($worst, [load_slew $inst])}]
+}
+detailed_placement
+utl::info FLW 957 [format "Sized down %d of %d tree buffers that run in idle; worst slew at their loads %.1f ps." \
+  $resized [llength $running_cells] $worst]
+
 # Align the top branches first: the ungated branch, each gate on a clock port with all that lies below it, and
 # axi_clk. Each is padded right after its gate or pin to the latest one's mean.
 set tops [dict create free $free_driver axi_clk [$block findBTerm axi_clk]]
