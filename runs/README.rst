@@ -250,5 +250,25 @@ uncertainty; area is standard-cell area.
      - 0
      - 87,481, 13,531 um2
      - ``idle_power_third.rst``
+   * - Tree for the unit clock gates, RTL with the R13 realignment
+     - f419549 (RTL b4f40c3)
+     - Detailed route, ECO, GDS
+     - +22.2 ps at the eco stage
+     - 0
+     - +10.2 ps at the eco stage
+     - 7
+     - 0
+     - 86,015, 13,480 um2
+     - ``idle_power_third.rst``
+   * - Tree buffers that run in idle sized to 48 ps
+     - da62ad7 (RTL b4f40c3)
+     - Detailed route, ECO, GDS
+     - +19.9 ps at the eco stage
+     - 0
+     - +9.0 ps at the eco stage
+     - 13
+     - 0
+     - 86,237, 13,482 um2
+     - ``idle_power_third.rst``
 
 The bench's first runs are in ``bench_first.rst``.

@@ -106,6 +106,20 @@ less ``clk`` mean insertion at the slow and fast corners.
      - +0.2 / +5.9 ps
      - 410.6 ps
      - +35.9 / +9.3 ps
+   * - RTL b4f40c3, tree f419549
+     - 1,665
+     - 270
+     - 18.12%
+     - -3.0 / +9.4 ps
+     - 394.5 ps
+     - +22.2 / +10.2 ps
+   * - RTL b4f40c3, tree da62ad7
+     - 1,665
+     - 270
+     - 17.15%
+     - -7.6 / +4.7 ps
+     - 396.2 ps
+     - +19.9 / +9.0 ps
 
 On the RTL of 8fbfece, the flow of 5feae6e finds no unit gate, keeps the
 48 selector gates below the root and pads them with 192 buffers to the
@@ -142,6 +156,63 @@ draw 35 uW. ``clock_gating_rtl.rst`` gives the gate engine's and
 the list update's gates 34% and 32% open, measured with the random gate
 control lists that the idle test ran before f1cd7f8.
 
+Running tree buffers
+--------------------
+
+The tree builder aims its leaves at a slew of 37.5 ps at the slow corner and
+gives them BUFx12 or BUFx8 cells. After the tree step of 9a5b267 the three
+trees that run in idle (the ungated branch and the trees below the gate
+engine's and the list update's unit gates) had 103 BUFx12 and 47 BUFx8
+leaves, the BUFx12 leaves at a mean slew of 30.8 ps (slow corner, placement
+estimate). A one-off probe of the idle run on that layout showed a BUFx12
+leaf on the ungated branch drawing 10.4 uW, about half of it inside the
+cell::
+
+    probe: clkbuf_leaf_9_clk_branch7633   BUFx12_ASAP7_75t_L   toggles  4800 total    10.4 uW switching     5.0 uW fanout 19
+
+Commit da62ad7 therefore sizes each buffer of those trees, leaves first, to
+the smallest of BUFx4, BUFx6f, BUFx8 and BUFx12 that keeps the slew at its
+loads within 48 ps at the slow corner, before the padding. The other trees,
+which are gated in idle and run at full load, keep the builder's cells,
+since shrinking them would lower the full-load figure and raise the share.
+The tree step reported::
+
+    [INFO FLW-0957] Sized down 165 of 190 tree buffers that run in idle; worst slew at their loads 60.2 ps.
+    [INFO FLW-0952] Padded 5 top branches and 1611 groups with 4557 buffers to a mean of 453.6 ps; 0 registers lie more than 15 ps above it.
+
+The 60.2 ps comes from buffers that were already above 48 ps before the
+sizing, or that the three rounds of sizing up did not bring back.
+On the routed layout at the typical corner, with extracted wires, no tree
+buffer output is above 42.8 ps. The worst clock pin is a memory's
+(``g_desc_store[2].u_desc_store.u_ram/clk``, 76.1 ps), which its own memory
+clock buffer drives and the sizing leaves alone. Whether sign-off's clock
+check passes it was not run.
+
+The idle run on the routed layout gave::
+
+    power_ratio: idle     running tree    246 cells, 1.357 mW
+    power_ratio: idle     registers 0.876 mW, logic and clock tree 1.969 mW, macros 12.319 mW, standard cells 2.845 mW
+    FIGURE power_cells_workload_mw 16.585
+    FIGURE idle_power_ratio_pct 17.15
+
+The layout of f419549, on the same RTL with the flow before the sizing,
+gave 18.12% (running tree 1.584 mW, idle 3.072 mW, full load 16.954 mW), so
+the sizing took 0.227 mW off the idle figure, 0.97 points. The realignment of
+review finding R13 (RTL b4f40c3) moved the share from 17.47% on the layout
+of 9a5b267 to 18.12% with the same tree flow, which was not traced further.
+
+The gate engine's and the list update's gates were traced cycle by cycle in
+the idle test on the RTL of b4f40c3, to look for a wake term that holds a
+gate open while none of its registers can load. None was found. The
+workload's schedule puts the events of the 16 ports 8 cycles apart, and each
+event keeps the gate engine busy for 8 cycles: the due compare,
+the release grant, the advance, the list read request, two cycles of the
+read, the lane and the entry. The list update takes 7 cycles for each
+release, one for each stage of its staging pipeline. In every open cycle at
+least one of the wake terms is a valid stage, so the gate engine is open
+1,280 and the list update 1,120 of the 2,400 edges, and no RTL change was
+made.
+
 Enable and bank paths
 ---------------------
 
@@ -175,12 +246,24 @@ gates of their registers and came out 54 to 67 ps ahead at the tree step.
 Open
 ----
 
-* Idle power misses 16% by 1.47 points on the layout of 9a5b267. Half the
-  idle power (1.557 mW) is drawn by tree buffers that run on every edge or
-  below the gate engine's and the list update's gates, which are open for
-  about half of the idle window. Closing those gates sooner after each gate
-  event is an RTL change. Building the ungated branch and the two busy units'
-  trees with fewer, smaller leaf buffers was not tried.
+* Idle power misses 16% by 1.15 points (17.15%) on the layout of da62ad7.
+  The running tree still draws 1.357 mW, now mostly the switching of the
+  leaf nets (register clock pins and their wires), which neither smaller
+  buffers nor fewer leaves remove. Fewer, larger sink clusters on those trees
+  alone, which needs a separate run of the tree builder, were not tried.
+  Below 16% the idle window needs fewer open cycles of the gate engine and
+  the list update, which their pipelines use in full.
+* On the layout of da62ad7 the admission slack script gives 91.9 ps (PASS
+  against 60 ps), and the worst leaf gate enable keeps 72.7 ps. The
+  tightest register paths now lie in the gate engine, from
+  ``u_gate.adv_port[1]`` to ``u_gate.entry_start[52]`` with 33.4 ps. The
+  ``clk`` port registers lie at most 20.0 ps from the clock's mean at the
+  slow corner.
+* The floorplan and placement of da62ad7's layout ran with the flow
+  settings before the sizing variables, which only the tree step reads, and
+  their comment was worded afresh before the commit. Sign-off's slack and
+  clock checks, the scan shift, the four-state check and the equivalence
+  check were not run on the layouts of f419549 and da62ad7.
 * ``signoff run signoff/cqm.toml --only slack,clocks`` on the layout of
   9a5b267 wrote its timing reports, whose worst paths in ``func`` are setup
   +45.1 ps at SS and hold +8.8 ps at FF (``axi_clk``), against +33.4 and
