@@ -241,10 +241,13 @@ include scripts/checks.mk
 
 # Sign-off: the whole layout, the hand-off views, the command and the project's own checks
 .PHONY: signoff
+# Every part runs even when one before it fails, and the target fails if any part did
 signoff: $(FINAL_DEF) $(FINAL_GDS) views
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS)
-	$(MAKE) checks checks-cases
-	LAYOUT_DEF=$(FINAL_DEF) openroad -no_init -threads 4 -exit scripts/admit_slack.tcl
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k checks checks-cases || status=1; \
+	LAYOUT_DEF=$(FINAL_DEF) openroad -no_init -threads 4 -exit scripts/admit_slack.tcl || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)
