@@ -239,6 +239,9 @@ runtimes:
 -include $(FLOW_DIR)/targets.mk
 include scripts/checks.mk
 
+# Late changes on the routed layout of revision A
+include eco/eco1/rules.mk
+
 # Sign-off: the whole layout, the hand-off views, the command and the project's own checks
 .PHONY: signoff
 signoff: $(FINAL_DEF) $(FINAL_GDS) views
