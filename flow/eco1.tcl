@@ -1,0 +1,698 @@
+# Guaranteed minimum on the routed layout of revision A
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_revision_a.odb 5_4_revision_a.sdc
+source $::env(LAYER_PARASITICS_FILE)
+source $::env(FASTROUTE_TCL)
+set_propagated_clock [all_clocks]
+set db [ord::get_db]
+set block [ord::get_db_block]
+set limit 300
+
+proc fail { message } {
+  puts "eco1: FAIL $message"
+  exit 1
+}
+
+# Extract the routed wires and read them for each corner
+proc read_extracted { name } {
+  set spef $::env(RESULTS_DIR)/$name.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Index the registers by their RTL name, without the escapes and the suffix that synthesis adds
+proc register_name { inst } {
+  return [string map {\\ {}} [lindex [split [$inst getName] $] 0]]
+}
+
+set registers [dict create]
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] || [string match DFF* [[$inst getMaster] getName]] } {
+    dict set registers [register_name $inst] $inst
+  }
+}
+puts "eco1: [dict size $registers] registers"
+
+proc register { name } {
+  if { ![dict exists $::registers $name] } {
+    fail "no register $name"
+  }
+  return [dict get $::registers $name]
+}
+
+# The flops have only QN, so a register's inverted value is its QN net. Its
+# true value is taken from an inverter that QN already drives, or from a new one.
+proc register_net { name polarity } {
+  set qn [[[register $name] findITerm QN] getNet]
+  if { $polarity eq "inverted" } {
+    return $qn
+  }
+  foreach iterm [$qn getITerms] {
+    set load [$iterm getInst]
+    if { [string match INV* [[$load getMaster] getName]] && [[$iterm getMTerm] getName] eq "A" } {
+      return [[$load findITerm Y] getNet]
+    }
+  }
+  return [gate INVx2_ASAP7_75t_R "${name}_true" [list A $qn]]
+}
+
+# Add a cell and its output net, which is returned. The cell is placed at the
+# mean of the cells that it connects to and legalized later.
+set added {}
+set touched [dict create]
+proc gate { master name connections {net ""} } {
+  set name [string map {[ _ ] _ \\ {}} $name]
+  set cell [$::db findMaster $master]
+  if { $cell eq "NULL" } {
+    fail "no cell $master"
+  }
+  set inst [odb::dbInst_create $::block $cell "eco1_$name"]
+  if { $inst eq "NULL" } {
+    fail "cannot add eco1_$name"
+  }
+  foreach {pin input} $connections {
+    [$inst findITerm $pin] connect $input
+    dict set ::touched [$input getName] 1
+  }
+  if { $net eq "" } {
+    set net [odb::dbNet_create $::block "eco1_$name"]
+  }
+  [$inst findITerm Y] connect $net
+  dict set ::touched [$net getName] 1
+  lappend ::added $inst
+  return $net
+}
+
+# Delete a cell whose output has no load any more, and the cells behind it that only it read
+set removed {}
+proc sweep { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1 } {
+      return
+    }
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$iterm isInputSignal] } {
+      lappend inputs $net
+      dict set ::touched [$net getName] 1
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      set net [$iterm getNet]
+      $iterm disconnect
+      if { [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  lappend ::removed "[$inst getName] [[$inst getMaster] getName]"
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    set driver [net_driver $net]
+    if { $driver ne "" && ![is_register $driver] } {
+      sweep $driver
+    }
+  }
+}
+
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc is_register { inst } {
+  set master [$inst getMaster]
+  return [expr {[$master getType] ne "CORE" || [regexp {^(SDF|DFF|DLL|DHL|ICG)} [$master getName]]}]
+}
+
+# Registers and ports that a net depends on, by RTL name without the bit
+set supports [dict create]
+proc support { net } {
+  if { [dict exists $::supports $net] } {
+    return [dict get $::supports $net]
+  }
+  set driver [net_driver $net]
+  if { $driver eq "" } {
+    set result [list "port [$net getName]"]
+  } elseif { [is_register $driver] } {
+    set result [list [regsub {\[[0-9]+\]$} [register_name $driver] ""]]
+  } else {
+    set result {}
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        lappend result {*}[support [$iterm getNet]]
+      }
+    }
+    set result [lsort -unique $result]
+  }
+  dict set ::supports $net $result
+  return $result
+}
+
+# Value of a net for given register contents, from the cells' Liberty functions
+proc evaluate { net values } {
+  set driver [net_driver $net]
+  if { [is_register $driver] } {
+    set name [register_name $driver]
+    regexp {^(.*)\[([0-9]+)\]$} $name -> group bit
+    return [expr {!(([dict get $values $group] >> $bit) & 1)}]
+  }
+  set output ""
+  foreach iterm [$driver getITerms] {
+    if { [$iterm getNet] eq $net && [$iterm isOutputSignal] } {
+      set output [[$iterm getMTerm] getName]
+    } elseif { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+      set pin([[$iterm getMTerm] getName]) [evaluate [$iterm getNet] $values]
+    }
+  }
+  set master [[$driver getMaster] getName]
+  set function [get_property [lindex [get_lib_pins $master/$output] 0] function]
+  set function [string map {* " && " + " || "} $function]
+  regsub -all {([A-Za-z_][A-Za-z0-9_]*)} $function {$pin(\1)} function
+  return [expr $function]
+}
+
+# Slack at the touched endpoints
+proc endpoint_slack { label pins } {
+  set paths [find_timing_paths -to $pins -path_delay max -group_path_count 1]
+  set setup [expr {[llength $paths] ? [[lindex $paths 0] slack] * 1e12 : "nan"}]
+  set paths [find_timing_paths -to $pins -path_delay min -group_path_count 1]
+  set hold [expr {[llength $paths] ? [[lindex $paths 0] slack] * 1e12 : "nan"}]
+  puts [format "eco1: %-24s setup %7.1f ps, hold %6.1f ps (%d endpoints)" $label $setup $hold [llength $pins]]
+}
+
+proc report_endpoints { stage } {
+  puts "eco1: slack $stage"
+  endpoint_slack "admit decision" [get_pins {u_admit.occ*/D u_alloc.free_count*/D u_alloc.alloc_index*/D u_link.e2_*/D}]
+  endpoint_slack "refusal" [get_pins {u_admit.free_valid*/D u_admit.free_data*/D}]
+  endpoint_slack "port_cfg read" [get_pins {u_regs.port_cfg_rd_q*/D}]
+  set new [get_pins -quiet {u_regs.minimum_q*/D}]
+  if { [llength $new] } {
+    endpoint_slack "minimum registers" $new
+  }
+  puts [format "eco1: %-24s setup %7.1f ps, hold %6.1f ps" "whole design" \
+          [worst_slack -max] [worst_slack -min]]
+}
+
+read_extracted 5_4_eco1_before
+report_endpoints "before the change"
+
+# Record the cells, their sizes and places
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Find the threshold compare. It is the one net in the cone of the refusal
+# register that depends on the selected occupancy, the free count and alpha
+# alone, and the guaranteed-minimum term is ORed into it.
+set compare_support [list u_admit.e1_occ u_alloc.free_count u_regs.alpha_q]
+set refusal_d [[register u_admit.free_valid] findITerm D]
+set pending [list [$refusal_d getNet]]
+set visited [dict create]
+set compares {}
+while { [llength $pending] } {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  if { [dict exists $visited $net] } {
+    continue
+  }
+  dict set visited $net 1
+  set depends [support $net]
+  if { $depends eq $compare_support } {
+    lappend compares $net
+    continue
+  }
+  set driver [net_driver $net]
+  if { $driver eq "" || [is_register $driver] } {
+    continue
+  }
+  foreach iterm [$driver getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+      lappend pending [$iterm getNet]
+    }
+  }
+}
+if { [llength $compares] != 1 } {
+  fail "expected one threshold compare net, found [llength $compares]"
+}
+set compare [lindex $compares 0]
+
+# Tell its polarity from two cases: an empty port with the pool free, and a
+# busy port with none free
+set empty [evaluate $compare {u_admit.e1_occ 0 u_alloc.free_count 1024 u_regs.alpha_q 0}]
+set full [evaluate $compare {u_admit.e1_occ 5 u_alloc.free_count 0 u_regs.alpha_q 0}]
+if { $empty == $full } {
+  fail "net [$compare getName] does not follow the threshold"
+}
+set compare_high [expr {$empty == 1}]
+puts "eco1: threshold compare is net [$compare getName], [expr {$compare_high ? {high} : {low}}] below the threshold"
+
+# Register file: write logic. C_DECODE is 1 and C_ACCESS is 2 in the core
+# state encoding.
+set state0 [register_net u_regs.core_state\[0\] true]
+set state0_n [register_net u_regs.core_state\[0\] inverted]
+set state1 [register_net u_regs.core_state\[1\] true]
+set state1_n [register_net u_regs.core_state\[1\] inverted]
+set state2_n [register_net u_regs.core_state\[2\] inverted]
+set reset [register_net u_rst_regs.stage_q inverted]
+set reset_n [register_net u_rst_regs.stage_q true]
+
+set decode [gate AND3x1_ASAP7_75t_R u_regs.decode [list A $state2_n B $state1_n C $state0]]
+set decode_n [gate NAND3x1_ASAP7_75t_R u_regs.decode_n [list A $state2_n B $state1_n C $state0]]
+set strobe [gate NOR3x1_ASAP7_75t_R u_regs.minimum_strobe [list \
+  A [register_net u_regs.c_we inverted] \
+  B [register_net u_regs.dec_port inverted] \
+  C [register_net u_regs.c_wstrb\[3\] inverted]]]
+set access [gate AND5x1_ASAP7_75t_R u_regs.minimum_access [list \
+  A $state2_n B $state1 C $state0_n \
+  D [register_net u_regs.c_addr\[3\] inverted] \
+  E [register_net u_regs.c_addr\[2\] inverted]]]
+set write_n [gate NAND2x1_ASAP7_75t_R u_regs.minimum_write_n [list A $access B $strobe]]
+
+# Data bits, forced to 0 in reset
+for {set bit 0} {$bit < 4} {incr bit} {
+  set data_n($bit) [gate OR2x2_ASAP7_75t_R u_regs.minimum_data_n_$bit [list \
+    A [register_net u_regs.c_wdata\[[expr {24 + $bit}]\] inverted] B $reset]]
+}
+
+# Minimum registers. They are placed beside the E1 port registers, because
+# the selection of the minimum is in the one-cycle admission loop, and they
+# join their clock leaf and scan chain once they are legalized.
+set first_placed [dict create]
+set minimum_flops {}
+for {set port 0} {$port < 16} {incr port} {
+  set select_n($port) [register_net u_regs.c_port_sel\[$port\] inverted]
+  set load_n [gate OA21x2_ASAP7_75t_R u_regs.minimum_load_n_$port [list A1 $write_n A2 $select_n($port) B $reset_n]]
+  set load [gate INVx1_ASAP7_75t_R u_regs.minimum_load_$port [list A $load_n]]
+  for {set bit 0} {$bit < 4} {incr bit} {
+    set index [expr {4 * $port + $bit}]
+    set name "u_regs.minimum_q\\\[$index\\\]\$_SDFFE_PP0P_"
+    set flop [odb::dbInst_create $block [$db findMaster SDFHx1_ASAP7_75t_R] $name]
+    lappend added $flop
+    lappend minimum_flops $flop
+    set minimum_n($port,$bit) [odb::dbNet_create $block "eco1_u_regs.minimum_q_n_$index"]
+    [$flop findITerm QN] connect $minimum_n($port,$bit)
+    lassign [[register u_admit.e1_hot\[$port\]] getLocation] x y
+    $flop setLocation $x $y
+    $flop setPlacementStatus PLACED
+    dict set first_placed $flop 1
+    [$flop findITerm D] connect [gate AOI22x1_ASAP7_75t_R u_regs.minimum_next_$index [list \
+      A1 $load A2 $data_n($bit) B1 $load_n B2 $minimum_n($port,$bit)]]
+  }
+}
+
+# Read path of PORT_CFG bits 27:24, in place of the constant 0
+proc select_low { name selects_n values_n flavour } {
+  set terms {}
+  for {set group 0} {$group < 5} {incr group} {
+    set pins {}
+    foreach pin {A1 A2 B1 B2 C1 C2} port [list [expr {3 * $group}] [expr {3 * $group}] \
+        [expr {3 * $group + 1}] [expr {3 * $group + 1}] [expr {3 * $group + 2}] [expr {3 * $group + 2}]] \
+        source {select value select value select value} {
+      lappend pins $pin [expr {$source eq "select" ? [lindex $selects_n $port] : [lindex $values_n $port]}]
+    }
+    lappend terms [gate OA222x2_ASAP7_75t_$flavour ${name}_$group $pins]
+  }
+  set last [gate OA211x2_ASAP7_75t_$flavour ${name}_5 [list A1 [lindex $selects_n 15] A2 [lindex $values_n 15] \
+    B [lindex $terms 3] C [lindex $terms 4]]]
+  return [gate AND4x1_ASAP7_75t_$flavour ${name}_6 [list A [lindex $terms 0] B [lindex $terms 1] C [lindex $terms 2] D $last]]
+}
+
+# The E1 port registers start the admission loop, so the selection reads
+# them through buffers of its own.
+set selects_n {}
+set hots_n {}
+for {set port 0} {$port < 16} {incr port} {
+  lappend selects_n $select_n($port)
+  lappend hots_n [gate BUFx2_ASAP7_75t_SL u_admit.e1_hot_copy_$port [list \
+    A [register_net u_admit.e1_hot\[$port\] inverted]]]
+}
+for {set bit 0} {$bit < 4} {incr bit} {
+  set values_n {}
+  for {set port 0} {$port < 16} {incr port} {
+    lappend values_n $minimum_n($port,$bit)
+  }
+  set read_n [select_low u_regs.minimum_read_n_$bit $selects_n $values_n R]
+  set target [register u_regs.port_cfg_rd_q\[[expr {24 + $bit}]\]]
+  set next [$target findITerm D]
+  set old [net_driver [$next getNet]]
+  $next disconnect
+  if { $old ne "" && ![is_register $old] } {
+    sweep $old
+  }
+  $next connect [gate AOI22x1_ASAP7_75t_R u_regs.port_cfg_next_[expr {24 + $bit}] [list \
+    A1 $decode A2 $read_n B1 $decode_n B2 [[$target findITerm QN] getNet]]]
+
+  # Minimum of the E1 port, inverted
+  set selected_n($bit) [select_low u_admit.minimum_sel_n_$bit $hots_n $values_n SL]
+}
+
+# Selected occupancy below the minimum, which is the carry out of
+# minimum + ~occupancy over the low four bits, with the upper bits clear. The
+# chain runs on inverted carries, so that the inverted minimum needs no inverter.
+for {set bit 0} {$bit < 11} {incr bit} {
+  set occupancy($bit) [register_net u_admit.e1_occ\[$bit\] true]
+  set occupancy_n($bit) [register_net u_admit.e1_occ\[$bit\] inverted]
+  set free_n($bit) [register_net u_alloc.free_count\[$bit\] inverted]
+}
+set carry_n [gate OR2x2_ASAP7_75t_SL u_admit.minimum_carry_n_1 [list A $selected_n(0) B $occupancy(0)]]
+for {set bit 1} {$bit < 4} {incr bit} {
+  set carry_n [gate MAJx2_ASAP7_75t_SL u_admit.minimum_carry_n_[expr {$bit + 1}] [list \
+    A $selected_n($bit) B $occupancy($bit) C $carry_n]]
+}
+set upper_clear [gate AND4x1_ASAP7_75t_SL u_admit.occupancy_upper_clear [list \
+  A $occupancy_n(10) B $occupancy_n(9) C $occupancy_n(8) D $occupancy_n(7)]]
+
+# More than 32 free
+set free_high_clear [gate AND5x1_ASAP7_75t_SL u_admit.free_high_clear [list \
+  A $free_n(10) B $free_n(9) C $free_n(8) D $free_n(7) E $free_n(6)]]
+set free_low_clear [gate AND5x1_ASAP7_75t_SL u_admit.free_low_clear [list \
+  A $free_n(4) B $free_n(3) C $free_n(2) D $free_n(1) E $free_n(0)]]
+set reserve_kept [gate OAI21x1_ASAP7_75t_SL u_admit.reserve_kept [list \
+  A1 $free_n(5) A2 $free_low_clear B $free_high_clear]]
+set middle_clear [gate AND4x1_ASAP7_75t_SL u_admit.occupancy_middle_clear [list \
+  A $occupancy_n(6) B $occupancy_n(5) C $occupancy_n(4) D $reserve_kept]]
+set allowed_n [gate NAND2x1_ASAP7_75t_SL u_admit.minimum_allowed_n [list A $upper_clear B $middle_clear]]
+
+# OR the term into the compare. Where an inverter drives the compare, an
+# OAI21 takes its place, so the loop gains no stage.
+set driver [net_driver $compare]
+set driver_master [[$driver getMaster] getName]
+if { $compare_high && [regexp {^INVx[0-9]+(_ASAP7_75t_.*)$} $driver_master -> flavour] } {
+  set inverted [[$driver findITerm A] getNet]
+  [$driver findITerm Y] disconnect
+  gate OAI21x1$flavour u_admit.below_threshold_or_minimum [list A1 $carry_n A2 $allowed_n B $inverted] $compare
+  sweep $driver
+} else {
+  set loads {}
+  foreach iterm [$compare getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { $compare_high } {
+    set below_minimum [gate NOR2x1_ASAP7_75t_SL u_admit.below_minimum [list A $carry_n B $allowed_n]]
+    set joined [gate OR2x2_ASAP7_75t_SL u_admit.below_threshold_or_minimum [list A $compare B $below_minimum]]
+  } else {
+    set below_minimum_n [gate OR2x2_ASAP7_75t_SL u_admit.below_minimum_n [list A $carry_n B $allowed_n]]
+    set joined [gate AND2x2_ASAP7_75t_SL u_admit.below_threshold_or_minimum [list A $compare B $below_minimum_n]]
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $joined
+  }
+  dict set touched [$compare getName] 1
+}
+puts "eco1: [llength $added] cells added, [llength $removed] removed by the change"
+
+# Place each new cell at the mean of what it connects to, a few rounds so
+# that cells between new cells follow, then legalize them alone
+set placed $first_placed
+for {set round 0} {$round < 4} {incr round} {
+  foreach inst $added {
+    if { [dict exists $first_placed $inst] } {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > 24 } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if { $neighbour eq $inst } {
+          continue
+        }
+        if { [lsearch -exact $added $neighbour] >= 0 && ![dict exists $placed $neighbour] } {
+          continue
+        }
+        lassign [$neighbour getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    if { $count > 0 } {
+      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      $inst setPlacementStatus PLACED
+      dict set placed $inst 1
+    }
+  }
+}
+if { [dict size $placed] != [llength $added] } {
+  fail "[expr {[llength $added] - [dict size $placed]}] new cells have no placed neighbour"
+}
+
+proc legalize_new { } {
+  foreach inst [$::block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $::before [$inst getName]]
+         && [lindex [dict get $::before [$inst getName]] 0] eq [[$inst getMaster] getName] } {
+      $inst setPlacementStatus FIRM
+    }
+  }
+  detailed_placement
+  foreach inst [$::block getInsts] {
+    if { [$inst getPlacementStatus] eq "FIRM" } {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement
+}
+
+# Drop the wires of every net on a new, resized or moved cell and route them again
+proc route_changes { label } {
+  set changed [dict create]
+  foreach name [dict keys $::touched] {
+    set net [$::block findNet $name]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set changed $name $net
+    }
+  }
+  foreach inst [$::block getInsts] {
+    if { [[$inst getMaster] getType] ne "CORE" } {
+      continue
+    }
+    set name [$inst getName]
+    if { [dict exists $::before $name]
+         && [dict get $::before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $changed {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco1: $label: [dict size $changed] nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco1_drc.rpt -verbose 1
+}
+
+# A register is ungated when its clock comes from clk through buffers alone
+proc ungated { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  while { $net ne "NULL" } {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq "clk"}]
+    }
+    set driver [net_driver $net]
+    if { $driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]] } {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Join each minimum register to the clock leaf and scan enable of an ungated
+# clk register within 15 um, the one whose leaf has the fewest sinks, so that
+# no leaf of the admission loop gets late. The register is put ahead of that
+# register in its scan chain.
+proc join_leaf_and_chain { flop } {
+  lassign [$flop getLocation] x y
+  set reach [expr {15 * [$::block getDbUnitsPerMicron]}]
+  set best ""
+  set best_sinks 0
+  set best_distance 0
+  dict for {name inst} $::registers {
+    if { ![string match SDFH* [[$inst getMaster] getName]] } {
+      continue
+    }
+    lassign [$inst getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if { $distance > $reach } {
+      continue
+    }
+    set sinks [llength [[[$inst findITerm CLK] getNet] getITerms]]
+    if { ($best eq "" || $sinks < $best_sinks || ($sinks == $best_sinks && $distance < $best_distance))
+         && [ungated $inst] } {
+      set best $inst
+      set best_sinks $sinks
+      set best_distance $distance
+    }
+  }
+  if { $best eq "" } {
+    fail "no ungated register near [$flop getName]"
+  }
+  set scan_in [$best findITerm SI]
+  foreach pin {CLK SE} {
+    [$flop findITerm $pin] connect [[$best findITerm $pin] getNet]
+    dict set ::touched [[[$best findITerm $pin] getNet] getName] 1
+  }
+  dict set ::touched [[$scan_in getNet] getName] 1
+  [$flop findITerm SI] connect [$scan_in getNet]
+  $scan_in disconnect
+  $scan_in connect [[$flop findITerm QN] getNet]
+  return [$best getName]
+}
+
+# Take out the fill and decap cells, and note them so that those away from
+# the changed cells can be put back as they were
+set fill {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] eq "CORE_SPACER" } {
+    lassign [$inst getLocation] x y
+    lappend fill [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient]]
+  }
+}
+remove_fillers
+global_route -start_incremental
+legalize_new
+set joins {}
+foreach flop $minimum_flops {
+  set register [join_leaf_and_chain $flop]
+  lappend joins "joined [$flop getName] $register [[[$flop findITerm CLK] getNet] getName]"
+  puts "eco1: [$flop getName] joins the leaf and chain of $register"
+}
+route_changes "the change"
+read_extracted 5_4_eco1_routed
+report_endpoints "after the change"
+report_checks -path_delay max -format end -group_path_count 5
+report_checks -path_delay max -to [get_pins {u_admit.occ*/D u_alloc.free_count*/D u_alloc.alloc_index*/D u_link.e2_*/D}] -format full_clock_expanded -fields {cap fanout} -digits 1
+
+# Repair on the extracted delays where the change left a miss
+set setup_margin $::env(CQM_ECO_SETUP_MARGIN)
+set hold_margin $::env(CQM_ECO_HOLD_MARGIN)
+if { [worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin } {
+  global_route -start_incremental
+  if { [worst_slack -max] < $setup_margin } {
+    repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,vt_swap" -skip_last_gasp
+  }
+  if { [worst_slack -min] < $hold_margin } {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+  }
+  legalize_new
+  route_changes "the repair"
+  read_extracted 5_4_eco1_repaired
+  report_endpoints "after the repair"
+}
+
+# Put back the fill that no changed cell overlaps, and fill the rest anew
+set spans [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [[$inst getMaster] getType] ne "CORE" || ([dict exists $before $name]
+       && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]) } {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set restored 0
+foreach entry $fill {
+  lassign $entry name master x y orient
+  set width [[$db findMaster $master] getWidth]
+  set clear 1
+  if { [dict exists $spans $y] } {
+    foreach span [dict get $spans $y] {
+      if { $x < [lindex $span 1] && $x + $width > [lindex $span 0] } {
+        set clear 0
+        break
+      }
+    }
+  }
+  if { $clear } {
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+}
+puts "eco1: [llength $fill] fill and decap cells taken out, $restored put back as they were"
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Count what changed, with fill and decap cells, which have no signal pin, apart
+proc physical { master_name } {
+  foreach mterm [[$::db findMaster $master_name] getMTerms] {
+    if { [$mterm getSigType] in {SIGNAL CLOCK} } {
+      return 0
+    }
+  }
+  return 1
+}
+
+set counts [dict create added 0 removed 0 resized 0 moved 0 fill_added 0 fill_removed 0 fill_replaced 0]
+set changes {}
+set now [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  set fill [physical $master]
+  dict set now $name 1
+  if { ![dict exists $before $name] } {
+    set change [expr {$fill ? "fill_added" : "added"}]
+  } elseif { [lindex [dict get $before $name] 0] ne $master } {
+    set change [expr {$fill ? "fill_replaced" : "resized"}]
+  } elseif { [lindex [dict get $before $name] 1] ne [$inst getLocation] } {
+    set change moved
+  } else {
+    continue
+  }
+  dict incr counts $change
+  lappend changes "$change $name $master"
+}
+dict for {name value} $before {
+  if { ![dict exists $now $name] } {
+    set change [expr {[physical [lindex $value 0]] ? "fill_removed" : "removed"}]
+    dict incr counts $change
+    lappend changes "$change $name [lindex $value 0]"
+  }
+}
+set report [open $::env(REPORTS_DIR)/5_4_eco1_cells.txt w]
+dict for {figure value} $counts {
+  puts $report "# $figure $value"
+  puts "eco1: cells $figure: $value"
+}
+puts $report [join [concat $changes $joins] "\n"]
+close $report
+if { [dict get $counts added] + [dict get $counts moved] > $limit } {
+  fail "[dict get $counts added] added and [dict get $counts moved] moved cells are over the $limit allowed"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+puts "eco1: wrote $::env(RESULTS_DIR)/5_route.odb"
