@@ -13,10 +13,15 @@ ECO1_FLOW_MAKE  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   SYNTH_NETLIST_FILES=$(CURDIR)/$(ECO1_SYNTH)
 ECO1_DEF       := $(ECO1_BUILD)/final.def
 ECO1_GDS       := $(ECO1_BUILD)/final.gds
+ECO1_LAYOUT_DIR := $(ECO1_BUILD)/layout
+ECO1_NETLIST   := $(ECO1_LAYOUT_DIR)/$(DESIGN).v
+ECO1_NO_SCAN   := $(ECO1_LAYOUT_DIR)/$(DESIGN)_no_scan.v
+ECO1_REFERENCE := $(ECO1_LAYOUT_DIR)/ref.v
+ECO1_EQUIV_DIR := $(ECO1_BUILD)/equiv_layout
 
-.PHONY: eco1 eco1-sources eco1-synth eco1-layout
+.PHONY: eco1 eco1-sources eco1-synth eco1-layout eco1-equiv eco1-equiv-case
 
-eco1: eco1-sources eco1-synth eco1-layout
+eco1: eco1-sources eco1-synth eco1-layout eco1-equiv
 
 # Apply the patches to copies of the frozen sources
 eco1-sources: $(ECO1_STAMPS)/sources.done
@@ -64,6 +69,19 @@ $(ECO1_DEF): $(ECO1_STAMPS)/finish.done
 
 $(ECO1_GDS): $(ECO1_STAMPS)/finish.done
 	cp $(ECO1_RESULTS)/6_final.gds $@
+
+# Netlists of the changed layout, one of them without the scan outputs
+$(ECO1_NETLIST) $(ECO1_NO_SCAN) &: $(ECO1_STAMPS)/finish.done scripts/placed_netlist.tcl
+	@mkdir -p $(ECO1_LAYOUT_DIR)
+	$(ECO1_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/placed_netlist.tcl RUN_LOG_NAME_STEM=eco1_netlist \
+	  NETLIST_STAGE=6_final NETLIST_OUT=$(CURDIR)/$(ECO1_NETLIST) NETLIST_NO_SCAN=$(CURDIR)/$(ECO1_NO_SCAN) \
+	  > $(ECO1_LAYOUT_DIR)/netlist.log 2>&1 || { tail -20 $(ECO1_LAYOUT_DIR)/netlist.log; exit 1; }
+	grep '^placed_netlist:' $(ECO1_LAYOUT_DIR)/netlist.log
+
+# Equivalence of the changed layout and the patched RTL
+eco1-equiv: $(ECO1_EQUIV_DIR)/pass
+
+include tools/eco1.mk
 
 # Revision A's routed database, from its own flow when it is missing
 $(FLOW_RESULTS)/5_route.odb:
