@@ -79,7 +79,7 @@ proc gate { master name connections {net ""} } {
     dict set ::touched [$input getName] 1
   }
   if { $net eq "" } {
-    set net [odb::dbNet_create $::block "eco1_$name"]
+    set net [odb::dbNet_create $::block "eco1_${name}_out"]
   }
   [$inst findITerm Y] connect $net
   dict set ::touched [$net getName] 1
