@@ -239,8 +239,11 @@ runtimes:
 -include $(FLOW_DIR)/targets.mk
 include scripts/checks.mk
 
-# Late changes on the routed layout of revision A
+# Late changes on the routed layout of revision A, left out where a change
+# builds its own copy of the design through this file
+ifndef ECO_COPY
 include eco/eco1/rules.mk
+endif
 
 # Sign-off: the whole layout, the hand-off views, the command and the project's own checks
 .PHONY: signoff

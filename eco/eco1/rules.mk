@@ -40,7 +40,7 @@ $(ECO1_STAMPS)/sources.done: $(RTL_FILES) model/cqm_model.sv tb/cqm_tb.sv $(wild
 eco1-synth: $(ECO1_SYNTH)
 
 $(ECO1_SYNTH): $(ECO1_STAMPS)/sources.done
-	$(MAKE) --no-print-directory BUILD=$(ECO1_BUILD) RTL_FILES="$(ECO1_RTL_FILES)" $(ECO1_SYNTH)
+	$(MAKE) --no-print-directory ECO_COPY=1 BUILD=$(ECO1_BUILD) RTL_FILES="$(ECO1_RTL_FILES)" $(ECO1_SYNTH)
 
 # Change the routed layout of revision A and finish it
 eco1-layout: $(ECO1_DEF) $(ECO1_GDS)
