@@ -363,9 +363,11 @@ for {set bit 0} {$bit < 4} {incr bit} {
 # minimum + ~occupancy over the low four bits, with the upper bits clear. The
 # chain runs on inverted carries, so that the inverted minimum needs no inverter.
 for {set bit 0} {$bit < 11} {incr bit} {
-  set occupancy($bit) [register_net u_admit.e1_occ\[$bit\] true]
   set occupancy_n($bit) [register_net u_admit.e1_occ\[$bit\] inverted]
   set free_n($bit) [register_net u_alloc.free_count\[$bit\] inverted]
+}
+for {set bit 0} {$bit < 4} {incr bit} {
+  set occupancy($bit) [register_net u_admit.e1_occ\[$bit\] true]
 }
 set carry_n [gate OR2x2_ASAP7_75t_SL u_admit.minimum_carry_n_1 [list A $selected_n(0) B $occupancy(0)]]
 for {set bit 1} {$bit < 4} {incr bit} {
