@@ -86,3 +86,12 @@ include tools/eco1.mk
 # Revision A's routed database, from its own flow when it is missing
 $(FLOW_RESULTS)/5_route.odb:
 	$(MAKE) --no-print-directory eco
+
+# Scan shift through every chain of the changed layout, and the check's case with a wrong chain table
+.PHONY: eco1-checks eco1-signoff
+eco1-checks: $(ECO1_DEF)
+	$(MAKE) --no-print-directory scan-shift scan-shift-case CHECKS_DEF=$(ECO1_DEF) CHECKS_DIR=$(ECO1_BUILD)/checks
+
+# Sign-off of revision B's first change
+eco1-signoff: eco1 eco1-checks
+	signoff run signoff/$(DESIGN)_eco1.toml -j $(THREADS)
