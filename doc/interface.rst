@@ -366,6 +366,12 @@ CTRL field. T is F shifted left by k when k >= 0 and F shifted right by -k
 seen by a decision include every earlier decision and every done completion
 applied in an earlier cycle.
 
+Revision B adds a guaranteed minimum M[p], PORT_CFG(p) bits 27:24. A linkable
+frame that fails the threshold is still admitted when occ[p] < M[p] and
+F > 32, so that at least 32 descriptors stay free after it. With M[p] = 0 the
+rule is that of revision A. A frame that fails both is refused for the
+threshold.
+
 ``enq_ready`` falls while decisions cannot be taken, which happens when no free
 index is ready although F > 0, or when the calendar bank that a frame needs is
 blocked. Decisions then slip, and their order never changes. A frame whose
@@ -659,7 +665,8 @@ saturating at 2^32 - 1 and cleared only by a core reset.
        resume, which needs no credit, goes at any limit.
    * - PORT_CFG
      - 27:24
-     - Guaranteed minimum, reading 0 in revision A
+     - Guaranteed minimum M, reset 0. Revision A has no minimum, and these
+       bits read 0 there.
    * - PORT_STATUS
      - 10:0
      - Occupancy

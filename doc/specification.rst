@@ -815,6 +815,36 @@ write multiplexers, the read path, a 16-way selection of the minimum, the
 compare and the OR), close to the 300 limit. The launch-miss flag is
 estimated at about 120.
 
+Guaranteed minimum (ECO 1)
+--------------------------
+
+The RTL, reference model and testbench changes are patches in ``eco/eco1``,
+which ``make eco1`` applies to copies under ``build/eco1`` and synthesizes,
+so ``make`` still builds revision A. The layout change is
+``flow/eco1.tcl``, which runs on revision A's routed database and finds every
+object by query and register name:
+
+* The threshold compare is the one net in the cone of ``u_admit.free_valid``
+  whose support is exactly the selected occupancy, the free count and alpha.
+  Its polarity is read from the cells' Liberty functions. The inverter that
+  drives it gives its place to an OAI21, which ORs in the minimum term, so
+  the admission loop gains no stage.
+* The 64 minimum registers are scan flops placed beside the E1 port
+  registers, because the 16-way selection of the minimum is in the one-cycle
+  loop. The plan above puts them on the register file's leaf clock gate, but revision A
+  has no clock gate there and its chains are balanced to one flop, so each
+  register joins the leaf and scan chain of an ungated clk register within
+  15 um, the one with the fewest sinks, and goes ahead of it in its chain.
+* The write path decodes the core state, the strobe of byte 3 and the port
+  select. The read path replaces the constant 0 of ``port_cfg_rd_q[27:24]``.
+* The E1 port registers feed the selection through buffers of their own,
+  because a first trial that loaded them directly slowed the loop.
+
+Selection, compare and the reserve test use SLVT cells. The change adds 259
+cells and removes 5, with no cell resized or moved, against the estimate of
+270 and the limit of 300. ``runs/eco1.rst`` has the counts, the slack at the
+touched endpoints and the checks.
+
 Estimates
 =========
 
