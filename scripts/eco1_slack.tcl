@@ -41,4 +41,3 @@ if { [llength $term] } {
   puts [format "eco1_slack: %-22s setup %7.1f ps" "through the minimum" [expr {[[lindex $paths 0] slack] * 1e12}]]
   report_checks -through $term -path_delay max -format full -digits 1
 }
-puts [format "eco1_slack: %-22s setup %7.1f ps hold %7.1f ps" "whole design" [worst_slack -max] [worst_slack -min]]
