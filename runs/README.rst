@@ -220,5 +220,17 @@ uncertainty; area is standard-cell area.
      -
      -
      - ``signoff_full5.rst``
+   * - ECO 1, guaranteed minimum, on the layout of 439d7eb
+     - 56e47f6
+     - Routed ECO, GDS; ``--only`` runs of lock, design, bench, frozen,
+       placement, goals, equiv, rtl, structure, timing but sdc, constrained
+       and exceptions, routing, grid, macros, crossings, drc, lvs: all pass
+     - +25.9 ps (sign-off), 16.1 ps at the eco stage
+     - 0
+     - +3.3 ps (sign-off)
+     - 0
+     - 0
+     - 87,692 placed, 13,189 um2; 259 cells added, 5 removed
+     - ``eco1.rst``
 
 The bench's first runs are in ``bench_first.rst``.

@@ -54,8 +54,10 @@ the cases of a second reading of the plan, C1 to C6 (commits e3211b0 and
 75,674 standard cells and 12 macros, 10,937 um2 of standard cells, in a core
 of 253.7 x 158.2 um at 46% starting utilization. That is about 50% above the
 planned 50,000 cells; `runs/synthesis_first.rst` gives the cause. The
-guaranteed minimum, the launch-miss flag and revision B are not started; the
-specification holds their rules and planned tests.
+guaranteed minimum is built as ECO 1 on the routed layout of 439d7eb: 259
+cells added and 5 removed, and the sign-off checks run on it so far pass
+(`runs/eco1.rst`). The launch-miss flag is not started; the specification
+holds its rule and planned tests.
 
 ## Targets and results
 
@@ -99,5 +101,8 @@ cache folder; the Makefile creates what it needs.
 | `make signoff` | Everything from a clean checkout, then `signoff run signoff/cqm.toml` and the project's own checks |
 | `make checks` | The project's own checks: four-state reset, scan shift, idle power, clock balance |
 | `make eco` | Timing repair on the routed layout: extraction, setup sizing and hold buffers, the admission reserve of review finding R9, routing of the touched nets again |
+| `make eco1` | ECO 1, the guaranteed minimum: patches from `eco/eco1` applied to copies in `build/eco1`, their synthesis, `flow/eco1.tcl` on revision A's routed database, the finished layout and its equivalence to the patched RTL |
+| `make eco1-checks` | Scan shift through every chain of the ECO 1 layout |
+| `make eco1-signoff` | `make eco1`, its checks and `signoff run signoff/cqm_eco1.toml` |
 
 Open items stand in [signoff/pending](signoff/pending) with their figures.
