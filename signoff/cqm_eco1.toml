@@ -30,7 +30,11 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["_10737_", "u_regs._2085_", "u_regs._2086_", "u_regs._3020_", "u_regs._3021_", "u_regs.minimum_q*"]
 reason = "the guaranteed-minimum ECO removes the threshold compare's inverter (_10737_) and the four gates that tied PORT_CFG bits 27:24 low (u_regs._2085_, _2086_, _3020_, _3021_), and adds the 64 minimum registers (u_regs.minimum_q*) as new sinks of existing clk leaves"
 
-# The change adds or moves at most 300 instances
+# The change adds or moves at most 300 instances. Its new registers are
+# u_regs.minimum_q[0] to [63], each on the clk leaf and ahead of an ungated
+# register within 15 um of it in that register's chain: registers of
+# u_gate.shift, u_gate.start_hi, u_regs.shift_q, u_admit.e1_base and others,
+# in chains 10, 11, 12 and 13 (5_4_eco1_cells.txt lists each pair).
 [[goal]]
 figure = "eco_instances"
 value = "cells_added + cells_moved"
