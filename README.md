@@ -49,8 +49,11 @@ survived the fifth run. Reading the RTL (not a proof) shows that four of them
 change no output and two only move the cycles of descriptor-bank reads, which
 the specification does not bound. `runs/signoff_full5.rst` lists them.
 
-The guaranteed minimum and the launch-miss flag are revision B's two ECOs;
-the specification holds their rules and planned tests.
+The guaranteed minimum and the launch-miss flag are revision B's two ECOs.
+The guaranteed minimum was built as ECO 1 on the routed layout of the earlier
+revision A (commit 439d7eb): 259 cells added and 5 removed, and the sign-off
+checks run on it so far pass (`runs/eco1.rst`). It has not yet been applied
+to the gated revision A.
 
 ## Targets and results
 
@@ -92,6 +95,9 @@ cache folder; the Makefile creates what it needs.
 | `make finish` | Layout to `build/cqm/final.def` and `final.gds`; each stage is redone only when its inputs change |
 | `make views` | Hand-off views in `build/cqm/views/`: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC |
 | `make signoff` | Everything from a clean checkout, then `signoff run signoff/cqm.toml` and the project's own checks; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
+| `make eco1` | ECO 1, the guaranteed minimum: patches from `eco/eco1` applied to copies in `build/eco1`, their synthesis, `flow/eco1.tcl` on revision A's routed database, the finished layout and its equivalence to the patched RTL |
+| `make eco1-checks` | Scan shift through every chain of the ECO 1 layout |
+| `make eco1-signoff` | `make eco1`, its checks and `signoff run signoff/cqm_eco1.toml` |
 | `make checks` | The project's own checks: four-state reset, scan shift, idle power, clock balance |
 | `make eco` | Timing repair on the routed layout: extraction, setup sizing and hold buffers, the admission reserve of review finding R9, routing of the touched nets again |
 
