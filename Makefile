@@ -248,3 +248,6 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) views
 
 clean:
 	rm -rf $(BUILD)
+
+# Changes after netlist freeze
+-include eco/eco2/eco2.mk

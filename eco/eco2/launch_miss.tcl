@@ -1,0 +1,400 @@
+# Launch-miss flag on the routed layout
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco2_start.odb 5_eco2_start.sdc
+source $::env(FASTROUTE_TCL)
+set_propagated_clock [all_clocks]
+set db [ord::get_db]
+set block [ord::get_db_block]
+set ports 16
+
+proc fail { message } {
+  puts "launch_miss: FAIL $message"
+  exit 1
+}
+
+# Extract the routed wires and read them for each corner
+proc read_extracted { name } {
+  set spef $::env(RESULTS_DIR)/$name.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Index the registers by the names that synthesis gave them, without the cell suffix and the escapes
+set registers [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [string match {SDFH*} [[$inst getMaster] getName]] } {
+    dict set registers [string map {\\ {}} [lindex [split $name {$}] 0]] $inst
+  }
+}
+puts "launch_miss: [dict size $registers] registers"
+
+proc register { name } {
+  if { ![dict exists $::registers $name] } {
+    fail "no register $name"
+  }
+  return [dict get $::registers $name]
+}
+
+proc register_pin { name pin } {
+  set iterm [[register $name] findITerm $pin]
+  return [$iterm getNet]
+}
+
+# Inverted outputs of the registers that the change reads
+proc qn { name } {
+  return [register_pin $name QN]
+}
+
+# Record every cell, for the count of changes
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Registers whose outputs the change reads, and the read register bits whose inputs it changes
+set sources {u_rst_regs.stage_q u_regs.c_we u_regs.dec_global}
+for {set p 0} {$p < $ports} {incr p} {
+  foreach name {ev_go rel_go rel_direct} {
+    lappend sources "u_gate.$name\[$p\]"
+  }
+  foreach list [list [expr {2 * $p}] [expr {2 * $p + 1}]] {
+    foreach name {cur_valid_q queued_q total_q} {
+      lappend sources "u_txsel.g_list\[$list\].$name"
+    }
+  }
+  lappend sources "u_txsel.g_port\[$p\].pending_q"
+}
+foreach name {core_state\[0\] core_state\[1\] core_state\[2\] c_addr\[2\] c_addr\[3\] c_addr\[4\] c_addr\[5\]
+              c_wstrb\[0\] c_wdata\[4\]} {
+  lappend sources "u_regs.$name"
+}
+set source_pins {}
+foreach name $sources {
+  lappend source_pins [get_pins -of_objects [get_cells [[register $name] getName]] -filter "direction == output"]
+}
+set read_pins {}
+foreach bit {0 1 2 3 4} {
+  lappend read_pins [get_pins "[[register "u_regs.global_rd_q\[$bit\]"] getName]/D"]
+}
+
+# Report the whole block and the paths that the change touches
+proc worst { args } {
+  set paths [find_timing_paths {*}$args -group_path_count 1]
+  if { [llength $paths] == 0 } {
+    return "none"
+  }
+  return [format "%.1f ps" [expr {[[lindex $paths 0] slack] * 1e12}]]
+}
+proc report_touched { label } {
+  puts [format "launch_miss: %s: worst setup %.1f ps, worst hold %.1f ps" $label [worst_slack -max] [worst_slack -min]]
+  puts "launch_miss: $label: setup through the source registers [worst -through $::source_pins -path_delay max],\
+        hold [worst -through $::source_pins -path_delay min]"
+  puts "launch_miss: $label: setup at LAUNCH_MISS read bits [worst -to $::read_pins -path_delay max],\
+        hold [worst -to $::read_pins -path_delay min]"
+}
+
+# Time the layout as it stands
+read_extracted 5_eco2_before
+report_touched "before"
+report_checks -to $read_pins -path_delay max -group_path_count 5 -format end
+
+remove_fillers
+global_route -start_incremental
+
+# New cells are named after the change, new nets after their driver
+set added {}
+set changed_nets [dict create]
+
+proc new_net { name } {
+  set net [odb::dbNet_create $::block $name]
+  if { $net eq "NULL" } {
+    fail "cannot make net $name"
+  }
+  return $net
+}
+
+proc connect { inst pin net } {
+  set iterm [$inst findITerm $pin]
+  if { $iterm eq "NULL" } {
+    fail "[$inst getName] has no pin $pin"
+  }
+  $iterm connect $net
+  dict set ::changed_nets [$net getName] $net
+}
+
+# Add one cell, its output on a new net, and place it amid the cells that drive its inputs, or at the
+# register file when asked
+proc cell { master name inputs { at_registers 0 } } {
+  set lib_cell [$::db findMaster $master]
+  if { $lib_cell eq "NULL" } {
+    fail "no cell $master"
+  }
+  set inst [odb::dbInst_create $::block $lib_cell "u_regs.eco2_$name"]
+  set x 0
+  set y 0
+  set count 0
+  foreach {pin net} $inputs {
+    connect $inst $pin $net
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        lassign [[$iterm getInst] getLocation] ix iy
+        incr x $ix
+        incr y $iy
+        incr count
+      }
+    }
+  }
+  if { $at_registers } {
+    $inst setLocation {*}$::register_file
+  } elseif { $count > 0 } {
+    $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+  }
+  $inst setPlacementStatus PLACED
+  lappend ::added $inst
+  set net [new_net "u_regs.eco2_$name"]
+  connect $inst Y $net
+  return $net
+}
+
+# Logic that feeds the new registers stands beside the register file's read register
+set neighbour [register "u_regs.global_rd_q\[4\]"]
+set register_file [$neighbour getLocation]
+
+# Miss of each port: an event taken while the selector holds a descriptor of the port
+for {set p 0} {$p < $ports} {incr p} {
+  set express "u_txsel.g_list\[[expr {2 * $p}]\]"
+  set preempt "u_txsel.g_list\[[expr {2 * $p + 1}]\]"
+  set event_n [cell OA21x2_ASAP7_75t_R event_n_$p [list \
+    A1 [qn "u_gate.rel_go\[$p\]"] A2 [qn "u_gate.rel_direct\[$p\]"] B [qn "u_gate.ev_go\[$p\]"]]]
+  set empty_a [cell AND4x1_ASAP7_75t_R empty_a_$p [list \
+    A [qn $express.cur_valid_q] B [qn $express.queued_q] C [qn $express.total_q] D [qn $preempt.cur_valid_q]]]
+  set empty_b [cell AND3x1_ASAP7_75t_R empty_b_$p [list \
+    A [qn $preempt.queued_q] B [qn $preempt.total_q] C [qn "u_txsel.g_port\[$p\].pending_q"]]]
+  set miss($p) [cell AOI21x1_ASAP7_75t_R miss_$p [list A1 $empty_a A2 $empty_b B $event_n]]
+}
+
+# Lowest missing port in each group of four: any, and the two low bits of the number
+for {set g 0} {$g < 4} {incr g} {
+  set m0 $miss([expr {4 * $g}])
+  set m1 $miss([expr {4 * $g + 1}])
+  set m2 $miss([expr {4 * $g + 2}])
+  set m3 $miss([expr {4 * $g + 3}])
+  set group_any($g) [cell OR4x1_ASAP7_75t_R group_any_$g [list A $m0 B $m1 C $m2 D $m3]]
+  set group_bit(1,$g) [cell NOR2x1_ASAP7_75t_R group_bit1_$g [list A $m0 B $m1]]
+  set m2_n [cell INVx1_ASAP7_75t_R group_m2_n_$g [list A $m2]]
+  set only2 [cell NOR2x1_ASAP7_75t_R group_only2_$g [list A $m1 B $m2_n]]
+  set group_bit(0,$g) [cell NOR2x1_ASAP7_75t_R group_bit0_$g [list A $m0 B $only2]]
+}
+
+# Lowest group, which gives the high bits, and a 4:1 selection of the low bits
+set any [cell OR4x2_ASAP7_75t_R any [list A $group_any(0) B $group_any(1) C $group_any(2) D $group_any(3)]]
+set lowest(3) [cell NOR2x2_ASAP7_75t_R lowest_3 [list A $group_any(0) B $group_any(1)]]
+set any2_n [cell INVx1_ASAP7_75t_R any2_n [list A $group_any(2)]]
+set only_group2 [cell NOR2x1_ASAP7_75t_R only_group2 [list A $group_any(1) B $any2_n]]
+set lowest(2) [cell NOR2x2_ASAP7_75t_R lowest_2 [list A $group_any(0) B $only_group2]]
+set lowest2_n [cell INVx1_ASAP7_75t_R lowest_2_n [list A $lowest(2)]]
+set lowest3_n [cell INVx1_ASAP7_75t_R lowest_3_n [list A $lowest(3)]]
+foreach bit {0 1} {
+  set upper [cell AO22x1_ASAP7_75t_R upper_$bit [list \
+    A1 $lowest(2) A2 $group_bit($bit,3) B1 $lowest2_n B2 $group_bit($bit,2)]]
+  set lower [cell AO22x1_ASAP7_75t_R lower_$bit [list \
+    A1 $lowest(2) A2 $group_bit($bit,1) B1 $lowest2_n B2 $group_bit($bit,0)]]
+  set lowest($bit) [cell AO22x2_ASAP7_75t_R lowest_$bit [list A1 $lowest(3) A2 $upper B1 $lowest3_n B2 $lower]]
+}
+
+# Decode the LAUNCH_MISS word from the latched address, and a write that clears the flag
+set core_state_0 [qn "u_regs.core_state\[0\]"]
+set core_state_1 [qn "u_regs.core_state\[1\]"]
+set core_state_2 [qn "u_regs.core_state\[2\]"]
+set write_global [cell NOR3x1_ASAP7_75t_R write_global [list \
+  A $core_state_1 B [qn u_regs.c_we] C [qn u_regs.dec_global]] 1]
+set address_low [cell NOR2x1_ASAP7_75t_R address_low [list A [qn "u_regs.c_addr\[2\]"] B [qn "u_regs.c_addr\[3\]"]] 1]
+set write_one [cell NOR2x1_ASAP7_75t_R write_one [list A [qn "u_regs.c_wstrb\[0\]"] B [qn "u_regs.c_wdata\[4\]"]] 1]
+set word [cell AND3x1_ASAP7_75t_R word [list A $address_low B [qn "u_regs.c_addr\[4\]"] C [qn "u_regs.c_addr\[5\]"]] 1]
+set clear [cell AND5x1_ASAP7_75t_R clear [list A $write_global B $write_one C $word D $core_state_0 E $core_state_2] 1]
+
+# Add the flag and port registers on the register file's leaf clock and in its scan chain
+set clock [[$neighbour findITerm CLK] getNet]
+set scan_enable [[$neighbour findITerm SE] getNet]
+set scan_net [[$neighbour findITerm QN] getNet]
+set scan_next {}
+foreach iterm [$scan_net getITerms] {
+  if { [[$iterm getMTerm] getName] eq "SI" } {
+    lappend scan_next $iterm
+  }
+}
+if { [llength $scan_next] != 1 } {
+  fail "[$neighbour getName] drives [llength $scan_next] scan inputs"
+}
+set scan_next [lindex $scan_next 0]
+$scan_next disconnect
+lassign [$neighbour getLocation] neighbour_x neighbour_y
+set flag_register "u_regs.miss_flag_q"
+set port_registers {}
+for {set bit 0} {$bit < 4} {incr bit} {
+  lappend port_registers "u_regs.miss_port_q\[$bit\]"
+}
+set flops {}
+foreach name [concat $port_registers [list $flag_register]] {
+  set flop [odb::dbInst_create $block [$db findMaster SDFHx1_ASAP7_75t_R] \
+              "[string map {\[ \\\[ \] \\\]} $name]\$_SDFFE_PP0P_"]
+  $flop setLocation $neighbour_x $neighbour_y
+  $flop setPlacementStatus PLACED
+  lappend added $flop
+  lappend flops $flop
+  connect $flop CLK $clock
+  connect $flop SE $scan_enable
+  connect $flop SI $scan_net
+  set scan_net [new_net "[string map {\[ _ \] {}} $name]_qn"]
+  connect $flop QN $scan_net
+  dict set registers $name $flop
+}
+$scan_next connect $scan_net
+dict set changed_nets [$scan_net getName] $scan_net
+puts "launch_miss: chain [$neighbour getName] -> [llength $flops] new registers -> [[$scan_next getInst] getName]"
+
+# Set the flag on a miss, keep it until a clearing write, and let a miss in that cycle win
+set reset_n [qn u_rst_regs.stage_q]
+set flag_n [qn $flag_register]
+set keep [cell NOR2x1_ASAP7_75t_R keep [list A $flag_n B $clear] 1]
+set flag_next_n [cell NOR2x1_ASAP7_75t_R flag_next_n [list A $any B $keep] 1]
+set flag_d [cell NOR2x1_ASAP7_75t_R flag_d [list A $reset_n B $flag_next_n] 1]
+connect [register $flag_register] D $flag_d
+
+# Load the port number when the flag is set, clear it with the flag, hold it otherwise
+set any_n [cell INVx1_ASAP7_75t_R any_n [list A $any] 1]
+set load [cell NOR2x1_ASAP7_75t_R load [list A $any_n B $keep] 1]
+set change [cell OR2x2_ASAP7_75t_R change [list A $load B $clear] 1]
+for {set bit 0} {$bit < 4} {incr bit} {
+  set name [lindex $port_registers $bit]
+  set held [cell NOR2x1_ASAP7_75t_R port_held_$bit [list A $change B [qn $name]] 1]
+  set next_n [cell AOI21x1_ASAP7_75t_R port_next_n_$bit [list A1 $load A2 $lowest($bit) B $held] 1]
+  set port_d [cell NOR2x1_ASAP7_75t_R port_d_$bit [list A $reset_n B $next_n] 1]
+  connect [register $name] D $port_d
+}
+
+# OR the word into bits 4:0 of the global read register while it loads in the decode cycle
+set decode_word_n [cell NAND3x1_ASAP7_75t_R decode_word_n [list A $core_state_1 B $core_state_2 C $word] 1]
+set read_n [cell OR2x2_ASAP7_75t_R read_n [list A $core_state_0 B $decode_word_n] 1]
+set values [concat $port_registers [list $flag_register]]
+for {set bit 0} {$bit < 5} {incr bit} {
+  set read_register [register "u_regs.global_rd_q\[$bit\]"]
+  set d_pin [$read_register findITerm D]
+  set old_d [$d_pin getNet]
+  $d_pin disconnect
+  set value [cell NOR2x1_ASAP7_75t_R read_value_$bit [list A $read_n B [qn [lindex $values $bit]]] 1]
+  set read_d [cell OR2x2_ASAP7_75t_R read_d_$bit [list A $old_d B $value] 1]
+  connect $read_register D $read_d
+}
+puts "launch_miss: added [llength $added] cells"
+
+# Legalize the new cells with every other cell held in place
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]] } {
+    $inst setPlacementStatus FIRM
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "FIRM" } {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Repair slew, load and timing on the new nets, then legalize what the repair added or resized
+repair_design
+repair_timing -setup -setup_margin $::env(CQM_ECO_SETUP_MARGIN) -sequence "sizeup,swap,buffer" -skip_last_gasp
+
+# Leave hold alone unless the change broke it, because the repair pads every narrow endpoint of the block
+if { [worst_slack -min] < 0 } {
+  repair_timing -hold -hold_margin 0 -setup_margin 0
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+       && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
+    $inst setPlacementStatus FIRM
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "FIRM" } {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+
+# Count the changes, leaving out the fill and decap cells that give way to new cells
+set counts [dict create added 0 removed 0 resized 0 moved 0]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if { [string match FILLER_* $name] } {
+    continue
+  }
+  if { ![dict exists $before $name] } {
+    dict incr counts added
+    continue
+  }
+  lassign [dict get $before $name] old_master old_location
+  if { $old_master ne $master } {
+    dict incr counts resized
+  } elseif { $old_location ne [$inst getLocation] } {
+    dict incr counts moved
+  } else {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+dict for {name value} $before {
+  if { ![string match FILLER_* $name] && [$block findInst $name] eq "NULL" } {
+    dict incr counts removed
+  }
+}
+dict for {kind count} $counts {
+  puts "launch_miss: $count cells $kind"
+}
+
+# Route every net whose pins changed
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "launch_miss: [dict size $changed_nets] nets to route"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco2_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Time the changed layout
+read_extracted 5_eco2_after
+report_touched "after"
+set new_pins [get_pins -of_objects [get_cells {u_regs.miss_*}] -filter "direction == input"]
+puts "launch_miss: after: setup at the new registers [worst -to $new_pins -path_delay max],\
+      hold [worst -to $new_pins -path_delay min]"
+report_checks -to $read_pins -path_delay max -group_path_count 5 -format end
+report_checks -to $new_pins -path_delay max -group_path_count 5 -format end
+report_checks -to $new_pins -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -group_path_count 5 -format end
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
