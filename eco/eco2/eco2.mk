@@ -78,8 +78,37 @@ eco2-equiv: $(ECO2_NO_SCAN) $(ECO2_BUILD)/synth/$(DESIGN).v
 	$(MAKE) --no-print-directory -o $(ECO2_NO_SCAN) -o $(ECO2_BUILD)/synth/$(DESIGN).v $(ECO2_BUILD)/equiv_place/pass \
 	  ECO2_INNER=1 BUILD=$(ECO2_BUILD) PLACED_DIR=$(ECO2_BUILD)/layout RTL_FILES="$(ECO2_RTL)" THREADS=$(THREADS)
 
+# Show that the proof fails for the start layout, which lacks the flag, against the same RTL
+ECO2_START_NO_SCAN := $(ECO2_BUILD)/start/$(DESIGN)_no_scan.v
+
+$(ECO2_START_NO_SCAN): $(ECO2_START) scripts/placed_netlist.tcl
+	@mkdir -p $(@D) $(ECO2_RESULTS)
+	cp $(ECO2_START) $(ECO2_RESULTS)/5_eco2_start.odb
+	$(ECO2_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/placed_netlist.tcl RUN_LOG_NAME_STEM=eco2_start_netlist \
+	  NETLIST_STAGE=5_eco2_start NETLIST_OUT=$(CURDIR)/$(@D)/$(DESIGN).v NETLIST_NO_SCAN=$(CURDIR)/$@ \
+	  > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
+
+eco2-equiv-case: $(ECO2_START_NO_SCAN) $(ECO2_BUILD)/synth/$(DESIGN).v
+	rm -rf $(ECO2_BUILD)/equiv_case
+	if $(MAKE) --no-print-directory -o $(ECO2_START_NO_SCAN) -o $(ECO2_BUILD)/synth/$(DESIGN).v \
+	     $(ECO2_BUILD)/equiv_case/pass EQUIV_PLACE_DIR=$(ECO2_BUILD)/equiv_case ECO2_INNER=1 BUILD=$(ECO2_BUILD) \
+	     PLACED_DIR=$(ECO2_BUILD)/start RTL_FILES="$(ECO2_RTL)" THREADS=$(THREADS); then \
+	  echo "eco2-equiv-case: the start layout was proved equal to the changed RTL"; exit 1; \
+	fi
+	grep -q 'NOT EQUIVALENT' $(ECO2_BUILD)/equiv_case/stdout.txt
+
 # Shift through all 16 chains of the changed layout
 eco2-scan: $(ECO2_DEF)
 	$(MAKE) --no-print-directory scan-shift ECO2_INNER=1 CHECKS_DIR=$(ECO2_BUILD)/checks CHECKS_DEF=$(ECO2_DEF) CHECK_THREADS=$(THREADS)
+
+# Hold the new registers to the register file's leaf clock and scan chain
+ECO2_CHECK = openroad -no_init -threads $(THREADS) -exit $(ECO2_DIR)/check_registers.tcl
+
+eco2-check: $(ECO2_DEF)
+	CHECK_DEF=$(ECO2_DEF) $(ECO2_CHECK) 2>&1 | grep '^check_registers:'; test $${PIPESTATUS[0]} -eq 0
+
+# Show that the check fails on the start layout, which has none of them, with exit code 1 and no other
+eco2-check-case:
+	CHECK_DEF=$(ECO2_START_DEF) $(ECO2_CHECK) 2>&1 | grep '^check_registers:'; test $${PIPESTATUS[0]} -eq 1
 
 endif

@@ -47,7 +47,14 @@ proc register_pin { name pin } {
 
 # Inverted outputs of the registers that the change reads
 proc qn { name } {
-  return [register_pin $name QN]
+  if { ![dict exists $::tight $name] } {
+    return [register_pin $name QN]
+  }
+  if { ![dict exists $::taps $name] } {
+    set tap_name "tap_[string map {. _ \[ _ \] {}} $name]"
+    dict set ::taps $name [cell $::tap_buffer $tap_name [list A [register_pin $name QN]]]
+  }
+  return [dict get $::taps $name]
 }
 
 # Record every cell, for the count of changes
@@ -103,6 +110,21 @@ read_extracted 5_eco2_before
 report_touched "before"
 report_checks -to $read_pins -path_delay max -group_path_count 5 -format end
 
+# Registers on paths with little setup slack feed the new logic through a buffer beside them, so that
+# the wire to the new logic adds no load to those paths
+set tap_buffer BUFx2_ASAP7_75t_R
+set tap_below_ps 100.0
+set tight [dict create]
+set taps [dict create]
+foreach name $sources {
+  set slack [worst -through [get_pins "[[register $name] getName]/QN"] -path_delay max]
+  if { $slack ne "none" && [lindex $slack 0] < $tap_below_ps } {
+    dict set tight $name $slack
+  }
+}
+puts "launch_miss: [dict size $tight] of [llength $sources] registers that the change reads have under\
+      $tap_below_ps ps of setup slack and get a buffer of their own"
+
 remove_fillers
 global_route -start_incremental
 
@@ -156,7 +178,7 @@ proc cell { master name inputs { at_registers 0 } } {
   }
   $inst setPlacementStatus PLACED
   lappend ::added $inst
-  set net [new_net "u_regs.eco2_$name"]
+  set net [new_net "u_regs.eco2_net_$name"]
   connect $inst Y $net
   return $net
 }
@@ -306,13 +328,22 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Repair slew, load and timing on the new nets, then legalize what the repair added or resized
+# Repair slew, load and timing on the new cells and nets alone. Every cell of the start is held, so that
+# none is resized and moved.
+foreach inst [$block getInsts] {
+  if { [dict exists $before [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
 repair_design
 repair_timing -setup -setup_margin $::env(CQM_ECO_SETUP_MARGIN) -sequence "sizeup,swap,buffer" -skip_last_gasp
 
 # Leave hold alone unless the change broke it, because the repair pads every narrow endpoint of the block
 if { [worst_slack -min] < 0 } {
   repair_timing -hold -hold_margin 0 -setup_margin 0
+}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -344,9 +375,11 @@ foreach inst [$block getInsts] {
   lassign [dict get $before $name] old_master old_location
   if { $old_master ne $master } {
     dict incr counts resized
-  } elseif { $old_location ne [$inst getLocation] } {
+  }
+  if { $old_location ne [$inst getLocation] } {
     dict incr counts moved
-  } else {
+  }
+  if { $old_master eq $master && $old_location eq [$inst getLocation] } {
     continue
   }
   foreach iterm [$inst getITerms] {

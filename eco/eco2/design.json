@@ -1,0 +1,58 @@
+{
+  "top": "cqm",
+  "files": [
+    "build/eco2/src/rtl/cqm_pkg.sv",
+    "build/eco2/src/rtl/cqm_clock_gate.sv",
+    "build/eco2/src/rtl/cqm_reset_pipe.sv",
+    "build/eco2/src/rtl/cqm_sram_256x64.sv",
+    "build/eco2/src/rtl/cqm_rf_128x64.sv",
+    "build/eco2/src/rtl/cqm_admit.sv",
+    "build/eco2/src/rtl/cqm_alloc.sv",
+    "build/eco2/src/rtl/cqm_link.sv",
+    "build/eco2/src/rtl/cqm_gate.sv",
+    "build/eco2/src/rtl/cqm_txsel.sv",
+    "build/eco2/src/rtl/cqm_regs.sv",
+    "build/eco2/src/rtl/cqm.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0666, "target_ns": 1.0666},
+    {"port": "axi_clk", "period_ns": 2.1332, "target_ns": 2.1332}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": true}],
+  "bench": {
+    "top": "cqm_tb",
+    "files": [
+      "tb/models/fakeram_256x64.v",
+      "tb/models/fakeregfile_128x64.v",
+      "build/eco2/src/model/cqm_model.sv",
+      "build/eco2/src/tb/cqm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 15,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=release_latency",
+      "+test=same_list",
+      "+test=refusals",
+      "+test=axi_gcl",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=review_release",
+      "+test=review_append",
+      "+test=review_schedules",
+      "+test=review_hold"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco2/src/model/cqm_model.sv",
+  "macros": ["fakeram_256x64", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/cqm_func.sdc"]},
+  "goal": {"figure": "bench_enqueue_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

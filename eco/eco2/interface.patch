@@ -1,0 +1,66 @@
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -549,6 +549,25 @@
+ The port field of a completion must name the port of its grant. The block
+ does not check it.
+ 
++Launch misses
++=============
++
++A port misses a launch when one of its gate events is taken while a
++descriptor that an earlier event of the port released has not yet been
++granted. The descriptor may wait in the port's transmit lists, in its
++prefetch entry or as its resume state. An event that is released at once is
++taken in the cycle after it falls due, and one whose release has to wait is
++taken when it is counted as owed (see Gate events and release). The descriptors
++of an owed slot count from their release on. No launch time is compared, so a
++frame that is granted before the next event of its port never misses,
++however far its launch time lies after its release.
++
++The first miss sets LAUNCH_MISS bit 4 at the end of the cycle in which its
++event is taken, and bits 3:0 record the port. Later misses change neither
++field. You clear the register by writing 1 to bit 4 with byte 0 strobed, and
++bits 3:0 then read 0 as well. A write of 0 to bit 4 changes nothing. A core
++reset clears the register, and an AXI4-Lite reset alone leaves it as it is.
++
+ Registers
+ =========
+ 
+@@ -579,8 +598,8 @@
+      - live
+    * - 0x000C
+      - LAUNCH_MISS
+-     - RO
+-     - 0, reserved for revision B
++     - RW1C
++     - 0
+    * - 0x0010
+      - REFUSE_THRESHOLD
+      - RO
+@@ -643,8 +662,11 @@
+      - 16
+      - Core ready
+    * - LAUNCH_MISS
+-     - 4, 3:0
+-     - Flag and port, reading 0 in revision A
++     - 4
++     - Flag, set by the first launch miss and cleared by a write of 1
++   * - LAUNCH_MISS
++     - 3:0
++     - Port of the launch miss that set the flag
+    * - PORT_CFG
+      - 0
+      - Enable, reset 0
+@@ -840,6 +862,12 @@
+    * - Two ports due in one cycle
+      - They are released in different cycles, round robin. Which goes first is
+        free.
++   * - Launch misses of two ports in one cycle
++     - The lower port number is recorded in LAUNCH_MISS.
++   * - A launch miss in the cycle in which a write that clears LAUNCH_MISS is
++       applied
++     - The flag stays set and records the port of that miss. A miss in an
++       earlier cycle is cleared by the write.
+    * - Core reset in mid-transfer
+      - As under Resets. Transfers taken up to cycle r+2 are lost.
+        Completions and credits for earlier grants may still arrive after the
