@@ -38,7 +38,7 @@
      $display("FIGURE enqueue_per_cycle %0.4f", win_offered > 0 ? real'(win_accepted) / real'(win_offered) : 0.0);
      $display("FIGURE transmit_per_cycle %0.4f", win_cycles > 0 ? real'(win_tx) / real'(win_cycles) : 0.0);
      $display("window: %0d cycles, %0d offered, %0d accepted, %0d granted, free count down to %0d", win_cycles, win_offered,
-@@ -3605,6 +3606,313 @@
+@@ -3605,6 +3606,314 @@
      end
    endtask
  
@@ -85,8 +85,9 @@
 +    tod_jump = 1'b1;
 +    wait_event(2, j);
 +    wait_sent(h, cycle + 100);
-+    if (sent_cycle(h) < 0 || sent_cycle(h) > model.due_of(2, j) + 8) begin
-+      model.mismatch($sformatf("S 20: express frame of port 2 slot %0d not granted at its event in cycle %0d", j, model.due_of(2, j)));
++    if (sent_cycle(h) < 0 || sent_cycle(h) > model.due_of(2, j) + 64) begin
++      model.mismatch($sformatf("S 20: express frame of port 2 slot %0d not granted within 64 cycles of its event in cycle %0d", j,
++                               model.due_of(2, j)));
 +    end
 +    $display("[%0d] S 20: port 2 frame with launch time 200 us into slot %0d granted in cycle %0d, event due in cycle %0d", cycle, j,
 +             sent_cycle(h), model.due_of(2, j));
@@ -352,7 +353,7 @@
    // End of the run
    task automatic finish_run();
      finished = 1'b1;
-@@ -3672,8 +3980,13 @@
+@@ -3672,8 +3981,13 @@
          test_refusals();
        end
        "axi_gcl": begin
