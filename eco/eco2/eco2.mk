@@ -14,7 +14,7 @@ ECO2_START    ?= $(FLOW_RESULTS)/6_final.odb
 ECO2_PATCHES := $(sort $(wildcard $(ECO2_DIR)/*.patch))
 ECO2_RTL     := $(addprefix $(ECO2_SRC)/,$(RTL_FILES))
 
-.PHONY: eco2-src eco2-synth eco2-start eco2-layout eco2-equiv eco2-scan eco2-check eco2-check-case eco2-lint
+.PHONY: eco2-src eco2-synth eco2-layout eco2-equiv eco2-equiv-case eco2-scan eco2-check eco2-check-case
 
 # Copy the sources and apply the patches
 eco2-src: $(ECO2_SRC)/.done
@@ -78,24 +78,22 @@ eco2-equiv: $(ECO2_NO_SCAN) $(ECO2_BUILD)/synth/$(DESIGN).v
 	$(MAKE) --no-print-directory -o $(ECO2_NO_SCAN) -o $(ECO2_BUILD)/synth/$(DESIGN).v $(ECO2_BUILD)/equiv_place/pass \
 	  ECO2_INNER=1 BUILD=$(ECO2_BUILD) PLACED_DIR=$(ECO2_BUILD)/layout RTL_FILES="$(ECO2_RTL)" THREADS=$(THREADS)
 
-# Show that the proof fails for the start layout, which lacks the flag, against the same RTL
-ECO2_START_NO_SCAN := $(ECO2_BUILD)/start/$(DESIGN)_no_scan.v
+# Show that the proof fails on the changed layout's netlist with one cell of the port selection inverted. The
+# checker must have reported, so that a crash does not count as the expected failure.
+ECO2_CASE_NO_SCAN := $(ECO2_BUILD)/equiv_case_netlist/$(DESIGN)_no_scan.v
 
-$(ECO2_START_NO_SCAN): $(ECO2_START) scripts/placed_netlist.tcl
-	@mkdir -p $(@D) $(ECO2_RESULTS)
-	cp $(ECO2_START) $(ECO2_RESULTS)/5_eco2_start.odb
-	$(ECO2_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/placed_netlist.tcl RUN_LOG_NAME_STEM=eco2_start_netlist \
-	  NETLIST_STAGE=5_eco2_start NETLIST_OUT=$(CURDIR)/$(@D)/$(DESIGN).v NETLIST_NO_SCAN=$(CURDIR)/$@ \
-	  > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
-
-eco2-equiv-case: $(ECO2_START_NO_SCAN) $(ECO2_BUILD)/synth/$(DESIGN).v
+eco2-equiv-case: $(ECO2_NO_SCAN) $(ECO2_BUILD)/synth/$(DESIGN).v tests/cases/launch_miss_netlist_fault.sed
+	@mkdir -p $(dir $(ECO2_CASE_NO_SCAN))
+	sed -f tests/cases/launch_miss_netlist_fault.sed $(ECO2_NO_SCAN) > $(ECO2_CASE_NO_SCAN)
+	test "$$(diff $(ECO2_NO_SCAN) $(ECO2_CASE_NO_SCAN) | grep -c '^>')" -eq 1
 	rm -rf $(ECO2_BUILD)/equiv_case
-	if $(MAKE) --no-print-directory -o $(ECO2_START_NO_SCAN) -o $(ECO2_BUILD)/synth/$(DESIGN).v \
+	if $(MAKE) --no-print-directory -o $(ECO2_CASE_NO_SCAN) -o $(ECO2_BUILD)/synth/$(DESIGN).v \
 	     $(ECO2_BUILD)/equiv_case/pass EQUIV_PLACE_DIR=$(ECO2_BUILD)/equiv_case ECO2_INNER=1 BUILD=$(ECO2_BUILD) \
-	     PLACED_DIR=$(ECO2_BUILD)/start RTL_FILES="$(ECO2_RTL)" THREADS=$(THREADS); then \
-	  echo "eco2-equiv-case: the start layout was proved equal to the changed RTL"; exit 1; \
+	     PLACED_DIR=$(ECO2_BUILD)/equiv_case_netlist RTL_FILES="$(ECO2_RTL)" THREADS=$(THREADS); then \
+	  echo "eco2-equiv-case: the faulty netlist was proved equal to the changed RTL"; exit 1; \
 	fi
-	grep -q 'NOT EQUIVALENT' $(ECO2_BUILD)/equiv_case/stdout.txt
+	test -s $(ECO2_BUILD)/equiv_case/report.json
+	test ! -e $(ECO2_BUILD)/equiv_case/pass
 
 # Shift through all 16 chains of the changed layout
 eco2-scan: $(ECO2_DEF)
@@ -110,5 +108,14 @@ eco2-check: $(ECO2_DEF)
 # Show that the check fails on the start layout, which has none of them, with exit code 1 and no other
 eco2-check-case:
 	CHECK_DEF=$(ECO2_START_DEF) $(ECO2_CHECK) 2>&1 | grep '^check_registers:'; test $${PIPESTATUS[0]} -eq 1
+
+# Sign-off of revision B: the command on the changed layout and the change's own checks
+.PHONY: eco2-signoff eco2-checks eco2-checks-cases
+eco2-checks: eco2-equiv eco2-scan eco2-check
+eco2-checks-cases: eco2-equiv-case eco2-check-case
+
+eco2-signoff: eco2-src eco2-synth eco2-layout
+	signoff run signoff/cqm_revb.toml -j $(THREADS) -D start=$(ECO2_START_DEF)
+	$(MAKE) --no-print-directory eco2-checks eco2-checks-cases
 
 endif
