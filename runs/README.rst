@@ -220,5 +220,15 @@ uncertainty; area is standard-cell area.
      -
      -
      - ``signoff_full5.rst``
+   * - Launch-miss flag, ECO on the layout of 439d7eb (revision B trial)
+     - c39b72c
+     - ECO, GDS; ``--only frozen``, ``--only timing``
+     - +33.4 ps
+     - 0
+     - +3.2 ps
+     -
+     - 0
+     - 211 cells added, none resized or moved
+     - ``eco2.rst``
 
 The bench's first runs are in ``bench_first.rst``.
