@@ -9,7 +9,10 @@ layout does not exist yet, so every run below starts from revision A's routed
 layout of commit 439d7eb (the fifth whole sign-off run), which
 ``ECO2_START`` names by default. The RTL, bench, model and interface changes
 are the patches in ``eco/eco2/``, which ``make eco2-src`` applies to a copy in
-``build/eco2/src``.
+``build/eco2/src``. Once the guaranteed-minimum change has its own sources and
+routed layout, ``ECO2_BASE_SRC``, ``ECO2_START`` and ``ECO2_START_DEF`` name
+them, and ``-D start=`` gives sign-off the same start. The RTL patch applies
+with offsets alone on top of that change's RTL patch.
 
 The script finds the registers that the change reads by their synthesis names,
 adds the miss logic of each port beside the gate engine and selector
@@ -178,6 +181,26 @@ Checks
    * - Frozen ports, pins, outline, placement and clock tree
      - ``signoff run signoff/cqm_revb.toml --only frozen``
      - PASS, 7 of 7 items
+   * - The command's equivalence (with the patched RTL synthesized), RTL
+       match, structure and crossings
+     - ``--only equiv,rtl,structure,crossings``
+     - PASS on all four. The RTL match rests on 20,000 random cycles for 90
+       of 51,738 compare points (next-pointer write data), as on revision A
+   * - Placement, macros, grid, routing
+     - ``--only placement,macros,grid,routing,antenna``
+     - PASS on all four, antenna not applicable (the kit has no antenna
+       rules). 87,649 cells placed, 13,162 um2, 52.08% utilization, no router
+       violation
+   * - DRC and LVS
+     - ``--only drc,lvs``
+     - PASS. The deck ran on 89 of the die's 442 windows and found no
+       violation beyond the 42,390 markers of rules that stock blocks break
+   * - Frozen table and goals
+     - ``--only frozen,goals``
+     - The change's own goal passes (211 cells added or moved, at most 300).
+       The four locked goals fail in this run for want of their figures,
+       which come from the bench and the routing check (``die_area_um2`` =
+       41,929 there, at most 41,930)
 
 Bench
 -----
