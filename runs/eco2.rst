@@ -245,11 +245,27 @@ also reads the flag set after its grant pause and held resumes.
 
 The write in the cycle of a miss rests on the bench's count of five cycles
 from the acceptance of a write to its application. A probe of
-``u_regs.miss_clear`` and ``u_regs.miss`` in a scratch copy of the bench (not
-committed) showed the clear and the miss of port 12 in the same cycles
+``u_regs.miss_clear`` and ``u_regs.miss`` in a scratch copy of the bench, run
+in the simulator and not committed, showed the clear and the miss of port 12 in the same cycles
 (41,391 and 41,631 of that run), and the miss of ports 5 and 10 in one cycle
 (0x0420 in cycle 42,756). The ``launch_miss`` run fails on revision A's RTL
 (17 mismatches, the first ``register 0x000c after misses on ports 3 and 12
 reads 0x00000000, expected 0x00000013``) and on the RTL with
 ``tests/cases/launch_miss_clear_wins.patch`` (2 mismatches, both for a write
 applied in the cycle of the miss).
+
+Open
+----
+
+* The change has run only on revision A's routed layout. It must run again
+  on the guaranteed-minimum change's layout once that exists, with the
+  sign-off start moved to it.
+* The sign-off checks clocks, sdc, constrained and exceptions were stopped
+  before they reported, and lock, coverage, mutants, gatesim, size, power,
+  ir, rebuilt, levels, faults and record were not run on revision B. No
+  whole run was made.
+* In the simulator the scratch probe reported admission mismatches (frames
+  refused beyond the horizon) before the launch-miss cases. Revision A's
+  unchanged bench shows the same there (31 mismatches in
+  ``release_latency``), so it is not the change's. The sign-off bench runs in
+  Verilator, where every run passes.
