@@ -222,7 +222,8 @@ uncertainty; area is standard-cell area.
      - ``signoff_full5.rst``
    * - Launch-miss flag, ECO on the layout of 439d7eb (revision B trial)
      - c39b72c
-     - ECO, GDS; ``--only frozen``, ``--only timing``
+     - ECO, GDS; frozen, slack, electrical, equiv, rtl, routing, drc, lvs
+       and bench pass in ``--only`` runs
      - +33.4 ps
      - 0
      - +3.2 ps

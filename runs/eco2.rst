@@ -149,7 +149,10 @@ nets are now named ``u_regs.eco2_net_*``.
 In the bench, the S = 20 case first required the grant within 8 cycles of the
 event. In the ``axi_gcl`` run the frame went 16 cycles after it, which is
 still a grant at once against a slot of 2^20 ns, and the case now allows 64
-cycles.
+cycles. The first sign-off bench run still failed on that case
+(``run/test=axi_gcl`` with the old message), because ``build/eco2/src`` had
+not been made again after the patch changed. ``make eco2-src`` renews it
+whenever a patch changes.
 
 Checks
 ------
@@ -195,6 +198,11 @@ Checks
      - ``--only drc,lvs``
      - PASS. The deck ran on 89 of the die's 442 windows and found no
        violation beyond the 42,390 markers of rules that stock blocks break
+   * - Design description and bench (12 runs, the launch-miss cases in
+       ``axi_gcl``)
+     - ``--only design,bench``
+     - PASS, 16 of 16 items. One enqueue and one grant per cycle in the
+       workload window, as on revision A
    * - Frozen table and goals
      - ``--only frozen,goals``
      - The change's own goal passes (211 cells added or moved, at most 300).
@@ -262,8 +270,9 @@ Open
   sign-off start moved to it.
 * The sign-off checks clocks, sdc, constrained and exceptions were stopped
   before they reported, and lock, coverage, mutants, gatesim, size, power,
-  ir, rebuilt, levels, faults and record were not run on revision B. No
-  whole run was made.
+  ir, rebuilt, levels, faults and record were not run on revision B. The
+  locked goals were not judged in one run with the figures that they need.
+  No whole run was made.
 * In the simulator the scratch probe reported admission mismatches (frames
   refused beyond the horizon) before the launch-miss cases. Revision A's
   unchanged bench shows the same there (31 mismatches in
