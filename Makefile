@@ -257,3 +257,6 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) views
 
 clean:
 	rm -rf $(BUILD)
+
+# Changes after netlist freeze
+-include eco/eco2/eco2.mk

@@ -282,6 +282,17 @@ uncertainty; area is standard-cell area.
      - 0
      - 87,692 placed, 13,189 um2; 259 cells added, 5 removed
      - ``eco1.rst``
+   * - Launch-miss flag, ECO on the layout of 439d7eb (revision B trial)
+     - c39b72c
+     - ECO, GDS; frozen, slack, electrical, equiv, rtl, routing, drc, lvs
+       and bench pass in ``--only`` runs
+     - +33.4 ps
+     - 0
+     - +3.2 ps
+     -
+     - 0
+     - 211 cells added, none resized or moved
+     - ``eco2.rst``
 
 The bench's first runs are in ``bench_first.rst``, and the shortening of its
 runs and of its build in ``bench_time.rst``. The run for review finding R13
