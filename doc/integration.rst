@@ -75,6 +75,15 @@ drop limit is 2% of the supply for each rail in total. The block's own share of
 that drop, measured at its M7 pins, is in the run records; the chip's grid
 must stay within the rest.
 
+The block gates its own clock. Each unit sits behind a clock gate directly
+below the root of the ``clk`` tree, and 270 registers run on the free clock,
+so the block draws much less with links up and no frames than under load.
+The figures of the last whole run are in the README and in the run records.
+They are estimates in one respect: the SRAM macros have only typical-corner
+views, so their power (about 62 mW of the about 70 mW in the workload window at
+the typical corner) and their timing at the slow and fast corners come from
+those views with a derate, not from characterized corners.
+
 Scan
 ----
 
@@ -99,5 +108,37 @@ Set the credit limit of each port to the depth of the MAC's descriptor queue
 for that port, at most 15.
 
 ``tod_ns`` must advance by 1 or 2 ns in every ``clk`` cycle in normal
-operation. A step in either direction is allowed; the block specification
-says what the timers do.
+operation. A step in either direction is allowed. A port whose time of day
+steps by 128 slots or more, or whose releases fall 128 slots behind its
+events, moves its base time by whole multiples of 128 slots and keeps every
+admitted frame; the interface specification, section Falling behind and time
+steps, gives the outcome of each case.
+
+Revisions
+---------
+
+Revision A is the layout that this page describes. Revision B adds two
+changes as ECOs on the routed database of revision A, without moving the
+macros, pins, power grid or clock tree, so its outline, pins, clocks, port
+budgets and supplies are those of revision A. Its register map differs in two
+places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Revision A
+     - Revision B
+   * - PORT_CFG(p) bits 27:24
+     - Reserved, read 0
+     - Guaranteed minimum of port p: a frame is admitted above the threshold
+       while the port holds fewer descriptors than this and more than 32 are
+       free, so that at least 32 stay free after it
+   * - LAUNCH_MISS (0x000C)
+     - Read-only 0
+     - Bit 4 is set by the first launch miss and cleared by writing 1, bits
+       3:0 hold that miss's port
+
+The ECO scripts and their trial layouts are in the run records. Revision B
+has not been signed off on the gated revision A, so only revision A's views
+are delivered today.
