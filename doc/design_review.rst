@@ -198,7 +198,7 @@ which run shows it.
        of the time of day to slots N + 100, N + 2^20 + x (x from 8 to 57),
        N + 2^20 + 128 and N - 1004. It fails on the RTL before commit
        cdcb789 and passes with it (``runs/review_behind.rst``).
-     - fixed in the RTL at commit cdcb789
+     - fixed in the RTL at commit cdcb789, passed in the seventh whole run
    * - R14
      - Found by the bench (workload with other seeds). E1 read the
        calendar word of a frame even when the word's live bit was clear,
@@ -296,7 +296,7 @@ which run shows it.
      - ``+test=reset_core`` (completions 40 to 120 cycles and credits 30 to
        90 cycles after their grant) and ``+test=review_schedules`` (credits
        40 to 60 cycles after), on the gated RTL
-     - fixed in the RTL (b0ee2ea)
+     - fixed in the RTL (b0ee2ea), passed in the seventh whole run
    * - G2
      - The reset copy beside a gate is a flop that is high through the last
        reset cycle R, so the edge at the end of R + 1 passes only if a wake
@@ -310,7 +310,7 @@ which run shows it.
        in the interface.
      - ``+test=reset_core``, ``+test=axi_gcl`` (AXI4-Lite reset alone), and
        the four-state reset check on the RTL and the layout
-     - fixed in the RTL (8ce5f17)
+     - fixed in the RTL (8ce5f17), passed in the seventh whole run
    * - G3
      - Paths from free-running registers to gated ones (skid to E1, MAC
        captures to the selector, time of day to the timers) split at the
@@ -322,9 +322,9 @@ which run shows it.
        the unit trees are padded to one mean with the free branch and
        ``axi_clk``. The routed layout of the gated RTL is timed at FF with
        its OCV.
-     - Routed hold at FF in the whole sign-off run of the gated layout
-       (``runs/idle_power_third.rst`` for the layout runs before it)
-     - fixed in the flow; see the whole run
+     - Routed hold at FF in the seventh whole run, +8.4 ps (layout of
+       commit acf0df0, ``runs/signoff_full6.rst``)
+     - closed, passed in the seventh whole run
    * - G4
      - With inferred gates, per-port occupancy and the free count would load
        under a gate whose enable comes from the admit decision, which needs

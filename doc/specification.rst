@@ -646,10 +646,11 @@ to the west. A mirrored register file left the router spacing errors at its
 pins, because its M4 obstruction stops 0.1 um short of the pin edge, so the
 pair does not face.
 
-The built floorplan has a die of 257.8 x 162.6 um and a core of 253.7 x 158.2
-um (aspect 1.60) at 46% starting utilization, sized from the synthesized
-area. The macros stand at these places (lower-left corners, from the routed
-layout of commit 1f4b96a):
+The built floorplan has a die of 254.6 x 160.6 um (40,887 um2) and a core of
+250.5 x 156.3 um (aspect 1.60) at 46% starting utilization, sized from the
+synthesized area of the gated RTL. The macros stand at these places
+(lower-left corners, from the routed layout of the seventh whole run, commit
+acf0df0):
 
 .. list-table::
    :header-rows: 1
@@ -660,16 +661,16 @@ layout of commit 1f4b96a):
      - Windows
    * - South, y = 2.16
      - Next-pointer 0 R0 (14.05) and 1 R0 (36.41); descriptor store 0 MY
-       (44.77) and 1 R0 (75.49); descriptor store 2 MY (160.92) and 3 R0
-       (191.64); gate control list 0 MY (208.36) and 1 R0 (239.08)
+       (44.77) and 1 R0 (75.49); descriptor store 2 MY (157.68) and 3 R0
+       (188.40); gate control list 0 MY (205.12) and 1 R0 (235.84)
      - Scan pins west of 14; clock and reset pins between 92.2 and 157.9
-   * - North, y = 118.37
+   * - North, y = 116.45
      - Calendar 0 MY (16.05) and 1 R0 (46.77); calendar 2 MY (63.49) and
        3 R0 (94.21)
      - ``free_*`` at the west end, ``tod_ns`` in the middle, AXI4-Lite at
        the east end
 
-The band between the rows is 158.2 - 2 x 42.0 = 74.2 um high and holds the logic
+The band between the rows is 156.3 - 2 x 42.0 = 72.3 um high and holds the logic
 along the data flow. Admission, the free list and the list update are placed at
 the west, next to the enqueue and completion pins and to the calendar banks.
 The gate engine is placed under the ``tod_ns`` window, and the transmit selector

@@ -293,6 +293,28 @@ uncertainty; area is standard-cell area.
      - 0
      - 211 cells added, none resized or moved
      - ``eco2.rst``
+   * - Sixth whole sign-off, ``make signoff`` from a fresh clone
+     - 5a63741
+     - Whole run, SIGNOFF PASS (lock not applicable); idle power 18.12%,
+       missed; the later checks not run
+     - +29.1 ps
+     - 0
+     - +9.4 ps
+     - 0
+     - 0
+     - 67,901 synthesized, 13,480 um2
+     - ``signoff_full6.rst``
+   * - Seventh whole sign-off, ``make signoff`` from a fresh clone
+     - acf0df0
+     - Whole run, SIGNOFF PASS, recorded; idle power 17.16%, missed; other
+       own checks pass
+     - +31.3 ps
+     - 0
+     - +8.4 ps
+     - 0
+     - 0
+     - 67,901 synthesized, 13,482 um2
+     - ``signoff_full6.rst``
 
 The bench's first runs are in ``bench_first.rst``, and the shortening of its
 runs and of its build in ``bench_time.rst``. The run for review finding R13

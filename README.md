@@ -15,70 +15,79 @@ registers are in [doc/interface.rst](doc/interface.rst), the review findings in
 
 ## Status
 
-The block is **not signed off**. The RTL changed after the last whole
-`signoff run`, and the layout of the changed RTL has not yet had one:
+The block is **not signed off**, because idle power misses its target.
+The seventh whole run, `make signoff` from a fresh clone with an empty
+`build/` (HEAD at commit acf0df0, recorded in `runs/signoff.csv`), ended
+SIGNOFF PASS with 28 checks passed and six not applicable
+(`runs/signoff_full6.rst`). Of the project's own checks in the same run, the
+four-state reset on the RTL, the synthesized and the routed netlists, scan
+shift through all 16 chains, the clock balance and the admission reserve
+passed, and idle power failed at 17.16% of full load against 16%. The
+layout picture above is that run's layout.
 
-- Each unit now sits behind a clock gate directly below the root of the
-  clock tree, the bitmaps are 16-bit words with word enables, and 270
-  registers run on the free clock (`runs/clock_gating_rtl.rst`). On its
-  routed layout (commit 9a5b267) idle power is 17.47% of full load against
-  16%, and the clock tree balance, the admission reserve and routed timing
-  are met (`runs/idle_power_third.rst`). Idle power stays in
-  `signoff/pending`.
+- Each unit sits behind a clock gate directly below the root of the clock
+  tree, the bitmaps are 16-bit words with word enables, and 270 registers run
+  on the free clock (`runs/clock_gating_rtl.rst`). This third attempt took
+  idle power from 82.20% to 17.16%. The rest is clock tree buffers that run
+  on every edge, and the gates of the gate engine and the list update, which
+  each gate event opens for 7 to 8 cycles (`runs/idle_power_third.rst`).
+  Idle power stays in `signoff/pending`.
 - Review finding R13 is fixed: a port whose releases fall 128 slots behind
-  its events, or whose time of day steps by 128 slots or more, realigns its
-  base time by whole multiples of 128 slots instead of stopping (commit
-  cdcb789). The committed run `+test=review_behind` fails on the RTL before
-  the fix and passes after it (`runs/review_behind.rst`).
-- The bench runs in 73 s instead of 826 s in the sign-off's bench check,
-  with every case and check kept (`runs/bench_time.rst`).
+  its events, or whose time of day steps by 128 slots or more, moves its base
+  time by whole multiples of 128 slots instead of stopping (commit cdcb789).
+  The committed run `+test=review_behind` fails on the RTL before the fix and
+  passes after it (`runs/review_behind.rst`).
+- The bench builds and runs in 73 s instead of 826 s in the sign-off's bench
+  check, with every case and check kept (`runs/bench_time.rst`), and CI took
+  7 min 54 s from a fresh clone of commit 8afe5af.
 
-The last whole run, the fifth (HEAD and layout at commit 439d7eb, recorded in
-`runs/signoff.csv`), ended SIGNOFF PASS with 28 checks passed and six not
-applicable (`runs/signoff_full5.rst`), on the RTL before these changes, with
-idle power at 82.20% and R13 open. The figures in the table below are from
-that run unless a row names another.
+The locked limits hold the outline at RTL freeze as a goal, a die of at most
+41,930 um2. The gated RTL synthesizes to 67,901 standard cells and 12 macros
+(75,674 before), and at 46% starting utilization its die is 254.6 x 160.6 um,
+40,887 um2.
 
-The locked limits also hold the outline at RTL freeze as a goal, a die of at
-most 41,930 um2. The die is 257.8 x 162.6 um, 41,918 um2, and the gated RTL
-keeps 46% starting utilization in it: it synthesizes to 67,901 standard
-cells and 12 macros, down from 75,674.
+Five mutants survived the seventh run, two of them in the realignment and the
+slot advance of the gate engine; `runs/signoff_full6.rst` lists them. The
+mutation check passes with 27 of 30 and 17 of 20 caught. The bench passes in
+the simulator that the sign-off command uses. The team's own simulator, which
+the idle power check uses for its two runs, failed `review_schedules` on the
+RTL of commit 8fbfece and `release_latency` on that of 439d7eb; the cause is
+not yet traced.
 
-Not in `signoff/pending`, because the mutation check passes: six mutants
-survived the fifth run. Reading the RTL (not a proof) shows that four of them
-change no output and two only move the cycles of descriptor-bank reads, which
-the specification does not bound. `runs/signoff_full5.rst` lists them.
-
-The guaranteed minimum and the launch-miss flag are revision B's two ECOs.
-The guaranteed minimum was built as ECO 1 on the routed layout of the earlier
-revision A (commit 439d7eb): 259 cells added and 5 removed, and the sign-off
-checks run on it so far pass (`runs/eco1.rst`). It has not yet been applied
-to the gated revision A.
+Revision B's two ECOs, the guaranteed minimum and the launch-miss flag, are
+written as patches in `eco/` and scripts on the routed database
+(`runs/eco1.rst`, `runs/eco2.rst`). Each was tried on the routed layout of
+the earlier revision A (commit 439d7eb), within 300 instances, proved
+equivalent to its patched RTL, with scan shift and the `--only` sign-off
+checks listed in its record passing. Neither has been applied to the gated
+revision A or had a whole run, and ECO 2 has not been applied after ECO 1.
 
 ## Targets and results
 
-Figures are from the fifth whole run (commit 439d7eb) unless the row names
-another run.
+Figures are from the seventh whole run, `make signoff` from a fresh clone
+(HEAD and layout at commit acf0df0), unless the row names another run.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Core clock 937.5 MHz, SS 0.63 V 100 C, 5% OCV, 32 ps uncertainty | setup >= 0 | +33.4 ps | whole run, 439d7eb |
-| Hold at FF, 8 ps uncertainty | hold >= 0 | +3.2 ps | whole run, 439d7eb |
-| AXI4-Lite clock 468.75 MHz, related to the core clock | timed together | met in the same run | whole run, 439d7eb |
-| Scan shift at 100 MHz, 16 chains | every chain shifts | 16 chains pass; shift setup +4.69 ns | `make scan-shift` and whole run, 439d7eb |
-| Port budgets from the mean clock arrival | as the limits | met; port skew 16.6 ps | whole run, 439d7eb |
-| Aspect 1.6:1, 46% starting utilization | 1.6, 46% | 1.60, 46%; 52.0% routed | whole run, 439d7eb |
-| Routing M1 to M7 | no layer above M7 | M2 to M7 used, 0 router violations | whole run, 439d7eb |
-| SLVT share | at most 32% of cells | 4.8% routed (8.8% synthesized) | final DEF and `make synth`, 439d7eb |
-| Static IR drop per rail | at most 2% | 0.98% | whole run, 439d7eb |
-| Idle standard-cell power | at most 16% of full load | **82.20% (missed)**; 50.1% on a trial with inferred clock gates | `make idle-power`, 439d7eb; `runs/clock_gating_trial.rst` |
-| Clock trees balanced to one mean | within 30 ps | axi_clk 3.5 ps below clk at SS, 5.2 ps above at FF | `make clock-balance`, 439d7eb |
+| Core clock 937.5 MHz, SS 0.63 V 100 C, 5% OCV, 32 ps uncertainty | setup >= 0 | +31.3 ps | whole run, acf0df0 |
+| Hold at FF, 8 ps uncertainty | hold >= 0 | +8.4 ps | whole run, acf0df0 |
+| AXI4-Lite clock 468.75 MHz, related to the core clock | timed together | met in the same run | whole run, acf0df0 |
+| Scan shift at 100 MHz, 16 chains | every chain shifts | 16 chains pass; shift setup +4.74 ns | `make scan-shift` and whole run, acf0df0 |
+| Port budgets from the mean clock arrival | as the limits | met; port skew 20.9 ps | whole run, acf0df0 |
+| Outline at RTL freeze | die at most 41,930 um2 | 40,887 um2 (254.6 x 160.6 um) | whole run, acf0df0 |
+| Aspect 1.6:1, 46% starting utilization | 1.6, 46% | 1.60, 46%; 54.2% routed | whole run, acf0df0 |
+| Routing M1 to M7 | no layer above M7 | M2 to M7 used, 0 router violations | whole run, acf0df0 |
+| SLVT share | at most 32% of cells | 10.4% routed (8.8% synthesized) | final DEF and `make synth`, acf0df0 |
+| Static IR drop per rail | at most 2% | 0.62% | whole run, acf0df0 |
+| Idle standard-cell power | at most 16% of full load | **17.16% (missed)**; 82.20% before the unit clock gates | `make idle-power`, acf0df0; 439d7eb |
+| Clock trees balanced to one mean | within 30 ps | axi_clk 7.6 ps below clk at SS, 4.7 ps above at FF | `make clock-balance`, acf0df0 |
 | Enqueue and transmit per cycle | 1.0 each | 1.0 and 1.0 | bench workload, whole run |
 | Release of an idle port | at most 8 cycles | 7 cycles | bench, whole run |
-| Admission in one cycle, 60 ps kept for the late change (R9) | 60 ps at the admit decision | 93.5 ps (35.4 ps before the routed ECO) | `scripts/admit_slack.tcl`, 439d7eb |
-| Size | about 50,000 cells, 12 macros | 75,674 standard cells, 12 macros | `make synth`, 1f4b96a |
-| Coverage | 90% of lines and branches | 99.44% and 98.99% | whole run |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 17 of 20 (16 of 20 in the whole run) | `--only` run on 46bc661; whole run, 439d7eb |
+| Admission in one cycle, 60 ps kept for the late change (R9) | 60 ps at the admit decision | 91.9 ps (79.5 ps at the routed ECO stage) | `scripts/admit_slack.tcl`, acf0df0 |
+| A port that falls 128 slots behind or steps its time of day (R13) | follows its schedule again, every frame sent | passes | `+test=review_behind`, whole run |
+| Size | about 50,000 cells, 12 macros | 67,901 standard cells, 12 macros | `make synth`, acf0df0 |
+| Coverage | 90% of lines and branches | 99.47% and 99.01% | whole run |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 17 of 20 | whole run |
 
 ## Building
 
@@ -98,6 +107,9 @@ cache folder; the Makefile creates what it needs.
 | `make eco1` | ECO 1, the guaranteed minimum: patches from `eco/eco1` applied to copies in `build/eco1`, their synthesis, `flow/eco1.tcl` on revision A's routed database, the finished layout and its equivalence to the patched RTL |
 | `make eco1-checks` | Scan shift through every chain of the ECO 1 layout |
 | `make eco1-signoff` | `make eco1`, its checks and `signoff run signoff/cqm_eco1.toml` |
+| `make eco2-layout` | ECO 2, the launch-miss flag: patches from `eco/eco2` applied to copies in `build/eco2`, and `eco/eco2/launch_miss.tcl` on the routed database named by `ECO2_START` |
+| `make eco2-checks` | Equivalence of the ECO 2 layout to its patched RTL, scan shift, and the place of its new registers |
+| `make eco2-signoff` | `make eco2-layout`, its checks and `signoff run signoff/cqm_revb.toml` |
 | `make checks` | The project's own checks: four-state reset, scan shift, idle power, clock balance |
 | `make eco` | Timing repair on the routed layout: extraction, setup sizing and hold buffers, the admission reserve of review finding R9, routing of the touched nets again |
 
