@@ -83,7 +83,7 @@ Figures are from the seventh whole run, `make signoff` from a fresh clone
 | Clock trees balanced to one mean | within 30 ps | axi_clk 7.6 ps below clk at SS, 4.7 ps above at FF | `make clock-balance`, acf0df0 |
 | Enqueue and transmit per cycle | 1.0 each | 1.0 and 1.0 | bench workload, whole run |
 | Release of an idle port | at most 8 cycles | 7 cycles | bench, whole run |
-| Admission in one cycle, 60 ps kept for the late change (R9) | 60 ps at the admit decision | 91.9 ps (79.5 ps at the routed ECO stage) | `scripts/admit_slack.tcl`, acf0df0 |
+| Admission in one cycle, 60 ps kept for the late change (R9) | 60 ps at the admit decision | 91.9 ps (27.4 ps before the routed ECO, 74.4 ps after it in its own timing) | `scripts/admit_slack.tcl`, acf0df0 |
 | A port that falls 128 slots behind or steps its time of day (R13) | follows its schedule again, every frame sent | passes | `+test=review_behind`, whole run |
 | Size | about 50,000 cells, 12 macros | 67,901 standard cells, 12 macros | `make synth`, acf0df0 |
 | Coverage | 90% of lines and branches | 99.47% and 99.01% | whole run |
