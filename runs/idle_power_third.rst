@@ -243,6 +243,17 @@ at the slow corner, 25.9 to 66.3 ps, against the planned 40 ps. The four
 descriptor store macros hang on the transmit selector's tree above the word
 gates of their registers and came out 54 to 67 ps ahead at the tree step.
 
+Whole run
+---------
+
+The seventh whole run rebuilt this flow from a fresh clone (commit acf0df0,
+``signoff_full6.rst``) and measured 17.16% in its own ``make idle-power``,
+with the sign-off command passing and every other check of the project's
+own passing on that layout: scan shift through the 16 chains, the
+four-state check on the routed netlist, the clock balance (-7.6 and +4.7 ps)
+and the admission reserve (91.9 ps). That is the third attempt's best
+figure, and the row stays in ``signoff/pending``.
+
 Open
 ----
 
