@@ -39,7 +39,7 @@ layout picture above is that run's layout.
   passes after it (`runs/review_behind.rst`).
 - The bench builds and runs in 73 s instead of 826 s in the sign-off's bench
   check, with every case and check kept (`runs/bench_time.rst`), and CI took
-  7 min 54 s from a fresh clone of commit 8afe5af.
+  6 min 30 s from a fresh clone of commit bf94171, with an empty `HOME`.
 
 The locked limits hold the outline at RTL freeze as a goal, a die of at most
 41,930 um2. The gated RTL synthesizes to 67,901 standard cells and 12 macros
