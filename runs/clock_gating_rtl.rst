@@ -79,13 +79,13 @@ Function
      - PASS, 16 of 16 items, on both; every figure equals that of the fifth whole
        run (enqueue and transmit 1.0 per cycle, release latency 7 cycles,
        enqueue rates 1.0, 0.9944 and 0.5133, close event 6 and 22 cycles)
-   * - The 12 bench runs in the simulator (Poppy)
+   * - The 12 bench runs in the project's simulator
      - b0ee2ea, 8ce5f17
      - Logs equal, line for line, to those of 8fbfece. ``review_schedules``
        fails in this simulator on both (BENCH FAULT, port 5 passed the
        planned first owed slot), as it did before; the sign-off bench passes
        it.
-   * - Bench runs on the synthesized netlist (Poppy)
+   * - Bench runs on the synthesized netlist, in the project's simulator
      - b0ee2ea
      - ``release_latency``, ``idle`` and ``workload`` pass with the same
        figures
