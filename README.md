@@ -49,10 +49,10 @@ The locked limits hold the outline at RTL freeze as a goal, a die of at most
 Five mutants survived the seventh run, two of them in the realignment and the
 slot advance of the gate engine; `runs/signoff_full6.rst` lists them. The
 mutation check passes with 27 of 30 and 17 of 20 caught. The bench passes in
-the simulator that the sign-off command uses. The project's own simulator (see `tools/`), which
-the idle power check uses for its two runs, failed `review_schedules` on the
-RTL of commit 8fbfece and `release_latency` on that of 439d7eb; the cause is
-not yet traced.
+the simulator that the sign-off command uses. The project's own simulator
+(see `tools/`), which the idle power check uses for its two runs, failed
+`review_schedules` on the RTL of commit 8fbfece and `release_latency` on that
+of 439d7eb; the cause is not yet traced.
 
 Revision B's two ECOs, the guaranteed minimum and the launch-miss flag, are
 written as patches in `eco/` and scripts on the routed database
