@@ -246,3 +246,16 @@ Not run or open
 * The specification planned the new registers on the register file's leaf
   clock gate and a chain left about 70 flops short. Revision A has neither,
   so chain 12 is now 36 flops longer than the others.
+
+Carry-over to the gated revision A
+----------------------------------
+
+Revision A changed after this trial: each unit now sits behind its own clock
+gate, and the gate engine realigns a port that falls 128 slots behind
+(seventh whole run, commit acf0df0). A dry run of the patches on the sources
+of commit b736c9d applies the RTL and model patches with line offsets only,
+and fails one hunk of the bench patch, whose context the shortening of the
+bench's runs changed. The script has not been run on the gated layout. There,
+the new registers must sit on a clock that is open in every cycle in which
+they are written or set (review finding G5), so the leaf that this trial
+chose has to be chosen again.

@@ -278,3 +278,16 @@ Open
   unchanged bench shows the same there (31 mismatches in
   ``release_latency``), so it is not the change's. The sign-off bench runs in
   Verilator, where every run passes.
+
+Carry-over to the gated revision A
+----------------------------------
+
+Revision A changed after this trial: each unit now sits behind its own clock
+gate, and the gate engine realigns a port that falls 128 slots behind
+(seventh whole run, commit acf0df0). A dry run of the patches on the sources
+of commit b736c9d applies the RTL and model patches with line offsets only,
+and fails one hunk of the bench patch, whose context the shortening of the
+bench's runs changed. The script has not been run on the gated layout. There,
+the new registers must sit on a clock that is open in every cycle in which
+they are written or set (review finding G5), so the leaf that this trial
+chose has to be chosen again.
