@@ -133,7 +133,8 @@ proc net_driver { net } {
 
 proc is_register { inst } {
   set master [$inst getMaster]
-  return [expr {[$master getType] ne "CORE" || [regexp {^(SDF|DFF|DLL|DHL|ICG)} [$master getName]]}]
+  return [expr {([$master getType] ne "CORE" && ![string match TIE* [$master getName]])
+                || [regexp {^(SDF|DFF|DLL|DHL|ICG)} [$master getName]]}]
 }
 
 # Registers and ports that a net depends on, by RTL name without the bit
@@ -214,14 +215,19 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Find the threshold compare. It is the one net in the cone of the refusal
-# register that depends on the selected occupancy, the free count and alpha
-# alone, and the guaranteed-minimum term is ORed into it.
-set compare_support [list u_admit.e1_occ u_alloc.free_count u_regs.alpha_q]
+# Find the threshold decision. Synthesis merges the threshold compare with
+# the selected port's enable, so the decision is the one net in the cone of
+# the refusal register whose support is the selected occupancy, the free
+# count, alpha, the E1 port and the port enables, and whose loads all depend
+# on more. The selected port's enable is a net of that cone whose support is
+# the E1 port and the port enables alone.
+set decision_support [list u_admit.e1_hot u_admit.e1_occ u_alloc.free_count u_regs.alpha_q u_regs.enable_q]
+set enable_support [list u_admit.e1_hot u_regs.enable_q]
 set refusal_d [[register u_admit.free_valid] findITerm D]
 set pending [list [$refusal_d getNet]]
 set visited [dict create]
-set compares {}
+set decisions {}
+set enables {}
 while { [llength $pending] } {
   set net [lindex $pending end]
   set pending [lrange $pending 0 end-1]
@@ -229,14 +235,30 @@ while { [llength $pending] } {
     continue
   }
   dict set visited $net 1
-  set depends [support $net]
-  if { $depends eq $compare_support } {
-    lappend compares $net
-    continue
-  }
   set driver [net_driver $net]
   if { $driver eq "" || [is_register $driver] } {
     continue
+  }
+  set depends [support $net]
+  if { $depends eq $enable_support } {
+    lappend enables $net
+    continue
+  }
+  if { $depends eq $decision_support } {
+    set inner 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] || [is_register [$iterm getInst]] } {
+        continue
+      }
+      foreach other [[$iterm getInst] getITerms] {
+        if { [$other isOutputSignal] && [$other getNet] ne "NULL" && [support [$other getNet]] eq $decision_support } {
+          set inner 1
+        }
+      }
+    }
+    if { !$inner } {
+      lappend decisions $net
+    }
   }
   foreach iterm [$driver getITerms] {
     if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
@@ -244,20 +266,42 @@ while { [llength $pending] } {
     }
   }
 }
-if { [llength $compares] != 1 } {
-  fail "expected one threshold compare net, found [llength $compares]"
+if { [llength $decisions] != 1 } {
+  fail "expected one threshold decision net, found [llength $decisions]"
 }
-set compare [lindex $compares 0]
+set decision [lindex $decisions 0]
 
-# Tell its polarity from two cases: an empty port with the pool free, and a
-# busy port with none free
-set empty [evaluate $compare {u_admit.e1_occ 0 u_alloc.free_count 1024 u_regs.alpha_q 0}]
-set full [evaluate $compare {u_admit.e1_occ 5 u_alloc.free_count 0 u_regs.alpha_q 0}]
-if { $empty == $full } {
-  fail "net [$compare getName] does not follow the threshold"
+# Tell its polarity from three cases on port 0: enabled, empty and the pool
+# free; enabled, busy and none free; disabled
+proc case_values { enabled occupancy free } {
+  return [dict create u_admit.e1_hot 1 u_admit.e1_occ $occupancy u_alloc.free_count $free u_regs.alpha_q 0 \
+            u_regs.enable_q [expr {$enabled ? 0xffff : 0xfffe}]]
 }
-set compare_high [expr {$empty == 1}]
-puts "eco1: threshold compare is net [$compare getName], [expr {$compare_high ? {high} : {low}}] below the threshold"
+set passing [evaluate $decision [case_values 1 0 1024]]
+set over [evaluate $decision [case_values 1 5 0]]
+set disabled [evaluate $decision [case_values 0 0 1024]]
+if { $over != $disabled || $passing == $over } {
+  fail "net [$decision getName] does not follow the threshold and the enable ($passing $over $disabled)"
+}
+set decision_refuses [expr {$passing == 0}]
+puts "eco1: threshold decision is net [$decision getName], high when the frame\
+      [expr {$decision_refuses ? {is refused} : {passes}}]"
+
+# The selected enable, and its polarity
+set enable_net ""
+foreach net $enables {
+  set on [evaluate $net [dict create u_admit.e1_hot 1 u_regs.enable_q 0xffff]]
+  set off [evaluate $net [dict create u_admit.e1_hot 1 u_regs.enable_q 0xfffe]]
+  if { $on != $off } {
+    set enable_net $net
+    set enable_high $on
+    break
+  }
+}
+if { $enable_net eq "" } {
+  fail "no net of the selected port's enable in the decision's cone"
+}
+puts "eco1: selected enable is net [$enable_net getName], [expr {$enable_high ? {high} : {low}}] when enabled"
 
 # Register file: write logic. C_DECODE is 1 and C_ACCESS is 2 in the core
 # state encoding.
@@ -287,11 +331,82 @@ for {set bit 0} {$bit < 4} {incr bit} {
     A [register_net u_regs.c_wdata\[[expr {24 + $bit}]\] inverted] B $reset]]
 }
 
-# Minimum registers. They are placed beside the E1 port registers, because
-# the selection of the minimum is in the one-cycle admission loop, and they
-# join their clock leaf and scan chain once they are legalized.
+# A register is on the register file's clock gate when its clock comes from
+# that gate's output through buffers and inverters alone
+set register_file_gate "u_regs.u_unit_gate.u_icg"
+if { [$block findInst $register_file_gate] eq "NULL" } {
+  fail "no register file clock gate $register_file_gate"
+}
+proc on_register_file_gate { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  while { $net ne "NULL" } {
+    set driver [net_driver $net]
+    if { $driver eq "" } {
+      return 0
+    }
+    if { [$driver getName] eq $::register_file_gate } {
+      return 1
+    }
+    if { ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]] } {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Join each minimum register to the clock leaf and scan enable of a register
+# that hangs on the register file's clock gate with no other gate between.
+# That gate is open during reset and in every cycle of an access, so the
+# register loads both its reset value and each write. The register is the
+# one nearest to the E1 port register of the minimum's port whose leaf has
+# taken fewer than leaf_room new sinks, so that the new registers spread over
+# the leaves and none gets late. The new register is put ahead of it in its
+# scan chain and placed beside it, so that its clock wire stays short.
+set leaf_room 8
+set leaf_added [dict create]
+proc join_leaf_and_chain { flop x y } {
+  set best ""
+  set best_distance 0
+  dict for {name inst} $::registers {
+    if { ![string match SDFH* [[$inst getMaster] getName]] || [string match u_regs.minimum_q* $name] } {
+      continue
+    }
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if { [dict exists $::leaf_added $leaf] && [dict get $::leaf_added $leaf] >= $::leaf_room } {
+      continue
+    }
+    lassign [$inst getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if { ($best eq "" || $distance < $best_distance) && [on_register_file_gate $inst] } {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if { $best eq "" } {
+    fail "no register on the register file's clock gate with room on its leaf for [$flop getName]"
+  }
+  dict incr ::leaf_added [[[$best findITerm CLK] getNet] getName]
+  set scan_in [$best findITerm SI]
+  foreach pin {CLK SE} {
+    [$flop findITerm $pin] connect [[$best findITerm $pin] getNet]
+    dict set ::touched [[[$best findITerm $pin] getNet] getName] 1
+  }
+  dict set ::touched [[$scan_in getNet] getName] 1
+  [$flop findITerm SI] connect [$scan_in getNet]
+  $scan_in disconnect
+  $scan_in connect [[$flop findITerm QN] getNet]
+  lassign [$best getLocation] best_x best_y
+  $flop setLocation $best_x $best_y
+  $flop setPlacementStatus PLACED
+  return $best
+}
+
+# Minimum registers, each on a leaf of the register file's clock gate and
+# placed beside the register whose leaf and chain it joins
 set first_placed [dict create]
 set minimum_flops {}
+set joins {}
 for {set port 0} {$port < 16} {incr port} {
   set select_n($port) [register_net u_regs.c_port_sel\[$port\] inverted]
   set load_n [gate OA21x2_ASAP7_75t_R u_regs.minimum_load_n_$port [list A1 $write_n A2 $select_n($port) B $reset_n]]
@@ -305,8 +420,9 @@ for {set port 0} {$port < 16} {incr port} {
     set minimum_n($port,$bit) [odb::dbNet_create $block "eco1_u_regs.minimum_q_n_$index"]
     [$flop findITerm QN] connect $minimum_n($port,$bit)
     lassign [[register u_admit.e1_hot\[$port\]] getLocation] x y
-    $flop setLocation $x $y
-    $flop setPlacementStatus PLACED
+    set partner [join_leaf_and_chain $flop $x $y]
+    lappend joins "joined [$flop getName] [$partner getName] [[[$flop findITerm CLK] getNet] getName]"
+    puts "eco1: [$flop getName] joins the leaf and chain of [$partner getName]"
     dict set first_placed $flop 1
     [$flop findITerm D] connect [gate AOI22x1_ASAP7_75t_R u_regs.minimum_next_$index [list \
       A1 $load A2 $data_n($bit) B1 $load_n B2 $minimum_n($port,$bit)]]
@@ -388,34 +504,63 @@ set middle_clear [gate AND4x1_ASAP7_75t_SL u_admit.occupancy_middle_clear [list 
   A $occupancy_n(6) B $occupancy_n(5) C $occupancy_n(4) D $reserve_kept]]
 set allowed_n [gate NAND2x1_ASAP7_75t_SL u_admit.minimum_allowed_n [list A $upper_clear B $middle_clear]]
 
-# OR the term into the compare. Where an inverter drives the compare, an
-# OAI21 takes its place, so the loop gains no stage.
-set driver [net_driver $compare]
+# Join the term to the decision: a frame of an enabled port passes below the
+# threshold or below the minimum. Where an AO21 drives a refusing decision,
+# an AO32 takes its place, (A1 A2 + B) (disabled + not below the minimum), so
+# the loop gains no stage.
+if { $enable_high } {
+  set disabled_net [gate INVx1_ASAP7_75t_SL u_admit.port_disabled [list A $enable_net]]
+} else {
+  set disabled_net $enable_net
+}
+set driver [net_driver $decision]
 set driver_master [[$driver getMaster] getName]
-if { $compare_high && [regexp {^INVx[0-9]+(_ASAP7_75t_.*)$} $driver_master -> flavour] } {
-  set inverted [[$driver findITerm A] getNet]
-  [$driver findITerm Y] disconnect
-  gate OAI21x1$flavour u_admit.below_threshold_or_minimum [list A1 $carry_n A2 $allowed_n B $inverted] $compare
-  sweep $driver
+if { $decision_refuses } {
+  set keep_refusal [gate OR3x1_ASAP7_75t_SL u_admit.disabled_or_not_below_minimum [list \
+    A $disabled_net B $carry_n C $allowed_n]]
+  if { [regexp {^AO21x[0-9]+(_ASAP7_75t_.*)$} $driver_master -> flavour] } {
+    set inputs [dict create]
+    foreach pin {A1 A2 B} {
+      dict set inputs $pin [[$driver findITerm $pin] getNet]
+    }
+    foreach iterm [$driver getITerms] {
+      if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
+        $iterm disconnect
+      }
+    }
+    lappend removed "[$driver getName] $driver_master"
+    odb::dbInst_destroy $driver
+    gate AO32x2$flavour u_admit.threshold_or_minimum [list A1 [dict get $inputs A1] A2 [dict get $inputs A2] \
+      A3 $keep_refusal B1 [dict get $inputs B] B2 $keep_refusal] $decision
+  } else {
+    set loads {}
+    foreach iterm [$decision getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    set joined [gate AND2x2_ASAP7_75t_SL u_admit.threshold_or_minimum [list A $decision B $keep_refusal]]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $joined
+    }
+    dict set touched [$decision getName] 1
+  }
 } else {
   set loads {}
-  foreach iterm [$compare getITerms] {
+  foreach iterm [$decision getITerms] {
     if { [$iterm isInputSignal] } {
       lappend loads $iterm
     }
   }
-  if { $compare_high } {
-    set below_minimum [gate NOR2x1_ASAP7_75t_SL u_admit.below_minimum [list A $carry_n B $allowed_n]]
-    set joined [gate OR2x2_ASAP7_75t_SL u_admit.below_threshold_or_minimum [list A $compare B $below_minimum]]
-  } else {
-    set below_minimum_n [gate OR2x2_ASAP7_75t_SL u_admit.below_minimum_n [list A $carry_n B $allowed_n]]
-    set joined [gate AND2x2_ASAP7_75t_SL u_admit.below_threshold_or_minimum [list A $compare B $below_minimum_n]]
-  }
+  set below_minimum [gate NOR3x1_ASAP7_75t_SL u_admit.enabled_and_below_minimum [list \
+    A $disabled_net B $carry_n C $allowed_n]]
+  set joined [gate OR2x2_ASAP7_75t_SL u_admit.threshold_or_minimum [list A $decision B $below_minimum]]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $joined
   }
-  dict set touched [$compare getName] 1
+  dict set touched [$decision getName] 1
 }
 puts "eco1: [llength $added] cells added, [llength $removed] removed by the change"
 
@@ -512,64 +657,6 @@ proc route_changes { label } {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco1_drc.rpt -verbose 1
 }
 
-# A register is ungated when its clock comes from clk through buffers alone
-proc ungated { inst } {
-  set net [[$inst findITerm CLK] getNet]
-  while { $net ne "NULL" } {
-    foreach bterm [$net getBTerms] {
-      return [expr {[$bterm getName] eq "clk"}]
-    }
-    set driver [net_driver $net]
-    if { $driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]] } {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 0
-}
-
-# Join each minimum register to the clock leaf and scan enable of an ungated
-# clk register within 15 um, the one whose leaf has the fewest sinks, so that
-# no leaf of the admission loop gets late. The register is put ahead of that
-# register in its scan chain.
-proc join_leaf_and_chain { flop } {
-  lassign [$flop getLocation] x y
-  set reach [expr {15 * [$::block getDbUnitsPerMicron]}]
-  set best ""
-  set best_sinks 0
-  set best_distance 0
-  dict for {name inst} $::registers {
-    if { ![string match SDFH* [[$inst getMaster] getName]] } {
-      continue
-    }
-    lassign [$inst getLocation] other_x other_y
-    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if { $distance > $reach } {
-      continue
-    }
-    set sinks [llength [[[$inst findITerm CLK] getNet] getITerms]]
-    if { ($best eq "" || $sinks < $best_sinks || ($sinks == $best_sinks && $distance < $best_distance))
-         && [ungated $inst] } {
-      set best $inst
-      set best_sinks $sinks
-      set best_distance $distance
-    }
-  }
-  if { $best eq "" } {
-    fail "no ungated register near [$flop getName]"
-  }
-  set scan_in [$best findITerm SI]
-  foreach pin {CLK SE} {
-    [$flop findITerm $pin] connect [[$best findITerm $pin] getNet]
-    dict set ::touched [[[$best findITerm $pin] getNet] getName] 1
-  }
-  dict set ::touched [[$scan_in getNet] getName] 1
-  [$flop findITerm SI] connect [$scan_in getNet]
-  $scan_in disconnect
-  $scan_in connect [[$flop findITerm QN] getNet]
-  return [$best getName]
-}
-
 # Take out the fill and decap cells, and note them so that those away from
 # the changed cells can be put back as they were
 set fill {}
@@ -582,12 +669,6 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 legalize_new
-set joins {}
-foreach flop $minimum_flops {
-  set register [join_leaf_and_chain $flop]
-  lappend joins "joined [$flop getName] $register [[[$flop findITerm CLK] getNet] getName]"
-  puts "eco1: [$flop getName] joins the leaf and chain of $register"
-}
 route_changes "the change"
 read_extracted 5_4_eco1_routed
 report_endpoints "after the change"
@@ -670,6 +751,11 @@ foreach inst [$block getInsts] {
     set change [expr {$fill ? "fill_added" : "added"}]
   } elseif { [lindex [dict get $before $name] 0] ne $master } {
     set change [expr {$fill ? "fill_replaced" : "resized"}]
+    # A resized cell that legalization moved counts as moved as well
+    if { !$fill && [lindex [dict get $before $name] 1] ne [$inst getLocation] } {
+      dict incr counts moved
+      lappend changes "moved $name $master"
+    }
   } elseif { [lindex [dict get $before $name] 1] ne [$inst getLocation] } {
     set change moved
   } else {

@@ -35,7 +35,7 @@ group_slack "PORT_CFG read" [get_pins {u_regs.port_cfg_rd_q*/D}]
 group_slack "minimum registers" [get_pins -quiet {u_regs.minimum_q*/D}]
 
 # Show the worst path through the minimum term, where there is one
-set term [get_pins -quiet eco1_u_admit.below_threshold_or_minimum/Y]
+set term [get_pins -quiet eco1_u_admit.threshold_or_minimum/Y]
 if { [llength $term] } {
   set paths [find_timing_paths -through $term -path_delay max -group_path_count 1]
   puts [format "eco1_slack: %-22s setup %7.1f ps" "through the minimum" [expr {[[lindex $paths 0] slack] * 1e12}]]

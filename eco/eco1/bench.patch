@@ -1,13 +1,18 @@
+diff --git a/tb/cqm_tb.sv b/tb/cqm_tb.sv
+index 30728d2..9a5e917 100644
 --- a/tb/cqm_tb.sv
 +++ b/tb/cqm_tb.sv
-@@ -2067,5 +2067,5 @@
+@@ -2096,7 +2096,7 @@ module cqm_tb;
+     axi_write(REG_CTRL, 32'h0000_0005);
      expect_reg(REG_CTRL, 32'h5);
      axi_write(16'h0130, 32'hFFFF_FFFF);
 -    expect_reg(16'h0130, 32'h000F_1801);
 +    expect_reg(16'h0130, 32'h0F0F_1801);
      axi_write(16'h0130, 32'h0000_0300);
      expect_reg(16'h0130, 32'h0000_0800);
-@@ -3606,4 +3606,173 @@
+     axi_write(16'h0130, 32'h0000_1400);
+@@ -3839,6 +3839,175 @@ module cqm_tb;
+     end
    endtask
  
 +  // Held completions of a port
@@ -181,16 +186,30 @@
 +
    // End of the run
    task automatic finish_run();
-@@ -3669,6 +3838,11 @@
-       end
-       "refusals": begin
--        watchdog_cycles = 40000;
-+        watchdog_cycles = 160000;
-         test_refusals();
-+        test_minimum();
-+      end
-+      "minimum": begin
-+        watchdog_cycles = 120000;
-+        test_minimum();
-       end
-       "axi_gcl": begin
+     finished = 1'b1;
+@@ -3902,8 +4071,14 @@ module cqm_tb;
+   initial begin
+     wait (started);
+     if (test_name == "refusals") begin
+-      watchdog_cycles = 12000;
++      watchdog_cycles = 132000;
+       test_refusals();
++      test_minimum();
++      finish_run();
++    end
++    if (test_name == "minimum") begin
++      watchdog_cycles = 120000;
++      test_minimum();
+       finish_run();
+     end
+   end
+@@ -4021,7 +4196,8 @@ module cqm_tb;
+     tod_value = 64'h0000_0123_4560_0008;
+     $display("run %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns);
+     if (!(test_name inside {"workload", "idle", "release_latency", "same_list", "refusals", "axi_gcl", "reset_core", "reset_axi",
+-                            "review_release", "review_append", "review_schedules", "review_hold", "review_mac", "review_behind"})) begin
++                            "review_release", "review_append", "review_schedules", "review_hold", "review_mac", "review_behind",
++                            "minimum"})) begin
+       model.bench_fault($sformatf("unknown test %s", test_name));
+       finish_run();
+     end

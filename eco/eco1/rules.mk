@@ -95,3 +95,16 @@ eco1-checks: $(ECO1_DEF)
 # Sign-off of revision B's first change
 eco1-signoff: eco1 eco1-checks
 	signoff run signoff/$(DESIGN)_eco1.toml -j $(THREADS)
+
+# Slack at the endpoints that the change touches, before and after it, setup at the slow corner and hold at
+# the fast corner, on extracted wires
+.PHONY: eco1-slack
+eco1-slack: $(FINAL_DEF) $(ECO1_DEF)
+	@mkdir -p $(ECO1_BUILD)/slack
+	for layout in revision_a:$(FINAL_DEF) eco1:$(ECO1_DEF); do \
+	  for corner in slow fast; do \
+	    LAYOUT_DEF=$${layout#*:} CORNER=$$corner openroad -no_init -threads $(CHECK_THREADS) -exit scripts/eco1_slack.tcl \
+	      > $(ECO1_BUILD)/slack/$${layout%%:*}_$$corner.log 2>&1 || exit 1; \
+	    grep '^eco1_slack:' $(ECO1_BUILD)/slack/$${layout%%:*}_$$corner.log | sed "s/^/$${layout%%:*} $$corner: /"; \
+	  done; \
+	done
