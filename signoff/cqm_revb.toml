@@ -8,10 +8,10 @@ patience = 3
 # axi_clk is clk divided by two outside the block, with aligned rising edges
 related_clocks = [["clk", "axi_clk"]]
 
-# Routed layout that the launch-miss change starts from: revision A's, until the
-# guaranteed-minimum change has its own (-D start=...)
+# Routed layout that the launch-miss change starts from: that of the
+# guaranteed-minimum change (ECO 1)
 [vars]
-start = "build/cqm/final.def"
+start = "build/eco1/final.def"
 
 [files]
 synth = "build/eco2/synth/cqm.v"
@@ -65,13 +65,14 @@ names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "cp
 reason = "registers are 32-bit words, so the byte offset is not decoded; cpl_data[10] is a reserved field"
 
 # The change keeps the ports, pins, outline and clock tree of the start, and
-# moves none of its cells. The five new registers (u_regs.miss_*) are new sinks
-# of the register file's leaf clock net.
+# moves none of its cells. The five flag and port registers (u_gate.miss_*)
+# are new sinks of a leaf of the gate engine's clock gate, and the registered
+# clear (u_regs.miss_clear_q) of a leaf of the register file's clock gate.
 [frozen]
 start = "$start"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs.miss_*"]
-reason = "the new flag and port registers are added sinks of the register file's leaf clock"
+except = ["u_gate.miss_*", "u_regs.miss_clear_q*"]
+reason = "the launch-miss flag and port registers are added sinks of a leaf of the gate engine's clock gate, and the registered clear one of a leaf of the register file's clock gate"
 
 # Each change after netlist freeze adds or moves at most 300 instances
 [[goal]]

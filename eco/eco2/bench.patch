@@ -1,6 +1,8 @@
+diff --git a/model/cqm_model.sv b/model/cqm_model.sv
+index 584b66a..58dc5f6 100644
 --- a/model/cqm_model.sv
 +++ b/model/cqm_model.sv
-@@ -1168,6 +1168,27 @@
+@@ -1224,6 +1224,27 @@ package cqm_model_pkg;
      endfunction
  
      // Work left before the run can end
@@ -28,9 +30,11 @@
      function int open_work();
        int n;
        n = eval_q.size() + unresolved_q.size();
+diff --git a/tb/cqm_tb.sv b/tb/cqm_tb.sv
+index 9a5e917..6304758 100644
 --- a/tb/cqm_tb.sv
 +++ b/tb/cqm_tb.sv
-@@ -1314,6 +1314,7 @@
+@@ -1317,6 +1317,7 @@ module cqm_tb;
      $display("[%0d] steady window closes, drain", cycle);
      gen_mode = 0;
      drain(8000);
@@ -38,8 +42,8 @@
      $display("FIGURE enqueue_per_cycle %0.4f", win_offered > 0 ? real'(win_accepted) / real'(win_offered) : 0.0);
      $display("FIGURE transmit_per_cycle %0.4f", win_cycles > 0 ? real'(win_tx) / real'(win_cycles) : 0.0);
      $display("window: %0d cycles, %0d offered, %0d accepted, %0d granted, free count down to %0d", win_cycles, win_offered,
-@@ -3605,6 +3606,314 @@
-     end
+@@ -4008,6 +4009,318 @@ module cqm_tb;
+     check_quiet_state(16'hFFFF);
    endtask
  
 +  // Launch-miss flag
@@ -49,6 +53,10 @@
 +  // the next axi_clk edge, reaches the register file in c+3, and is decoded
 +  // in c+4 and applied in c+5.
 +  localparam int WRITE_APPLY = 5;
++
++  // The gate engine holds the launch-miss flag and clears it in the cycle
++  // after the register file applies the clearing write
++  localparam int MISS_CLEAR_APPLY = WRITE_APPLY + 1;
 +
 +  function automatic bit [31:0] miss_word(int p);
 +    return 32'h10 | 32'(p);
@@ -154,7 +162,7 @@
 +
 +  // Misses on ports 3 and 12 in turn, port 3 recorded until the flag is
 +  // cleared, then the next miss of port 12. Port 3 holds from its event at
-+  // 20 ns into each slot, port 12 from its event at 140 ns.
++  // 20 ns into each slot, port 12 from its event at 141 ns.
 +  task automatic miss_in_turn();
 +    longint j;
 +    longint k;
@@ -211,11 +219,11 @@
 +
 +      // Offer the write so that it applies about aim cycles after the event is taken
 +      take = predict_due(plan_event(12, pending_slot(12))) + 1;
-+      while (cycle < take - WRITE_APPLY - 3 + aim) @(negedge clk);
++      while (cycle < take - MISS_CLEAR_APPLY - 3 + aim) @(negedge clk);
 +      op = axi_new(AXI_WRITE, REG_LAUNCH_MISS, 32'h10, 4'hF, axi_group());
 +      axi_submit(op);
 +      axi_wait(op);
-+      apply = op.accept_clk + WRITE_APPLY;
++      apply = op.accept_clk + MISS_CLEAR_APPLY;
 +      take = model.due_of(12, pending_slot(12) - 1) + 1;
 +      delta = int'(apply - take);
 +      axi_read(REG_LAUNCH_MISS, value);
@@ -333,12 +341,12 @@
 +    miss_wide_slot();
 +    miss_workload();
 +
-+    // S = 8; ports 3 and 12 take their events at 20 and 140 ns into each
++    // S = 8; ports 3 and 12 take their events at 20 and 141 ns into each
 +    // slot, ports 5 and 10 together at 60 ns
 +    for (int i = 0; i < 64; i++) begin
 +      for (int p = 0; p < 16; p++) gcl_plan[p][i] = gcl_entry(1'b1, 1'b1, 1'b0, 100);
 +      gcl_plan[3][i] = gcl_entry(1'b1, 1'b1, 1'b0, 20);
-+      gcl_plan[12][i] = gcl_entry(1'b1, 1'b1, 1'b0, 140);
++      gcl_plan[12][i] = gcl_entry(1'b1, 1'b1, 1'b0, 141);
 +      gcl_plan[5][i] = gcl_entry(1'b1, 1'b1, 1'b0, 60);
 +      gcl_plan[10][i] = gcl_entry(1'b1, 1'b1, 1'b0, 60);
 +    end
@@ -353,18 +361,30 @@
    // End of the run
    task automatic finish_run();
      finished = 1'b1;
-@@ -3672,8 +3981,13 @@
-         test_refusals();
-       end
-       "axi_gcl": begin
--        watchdog_cycles = 30000;
-+        watchdog_cycles = 90000;
-         test_axi_gcl();
-+        test_launch_miss();
-+      end
-+      "launch_miss": begin
-+        watchdog_cycles = 60000;
-+        test_launch_miss();
-       end
-       "reset_core": begin
-         watchdog_cycles = 40000;
+@@ -4087,10 +4400,16 @@ module cqm_tb;
+   initial begin
+     wait (started);
+     if (test_name == "axi_gcl") begin
+-      watchdog_cycles = 19000;
++      watchdog_cycles = 79000;
+       test_axi_gcl();
++      test_launch_miss();
+       axi_gcl_done = 1'b1;
+     end
++    if (test_name == "launch_miss") begin
++      watchdog_cycles = 60000;
++      test_launch_miss();
++      finish_run();
++    end
+   end
+ 
+   initial begin
+@@ -4197,7 +4516,7 @@ module cqm_tb;
+     $display("run %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns);
+     if (!(test_name inside {"workload", "idle", "release_latency", "same_list", "refusals", "axi_gcl", "reset_core", "reset_axi",
+                             "review_release", "review_append", "review_schedules", "review_hold", "review_mac", "review_behind",
+-                            "minimum"})) begin
++                            "minimum", "launch_miss"})) begin
+       model.bench_fault($sformatf("unknown test %s", test_name));
+       finish_run();
+     end

@@ -38,13 +38,15 @@ proc others { net inst pin } {
   return $found
 }
 
-# Each new register is a scan flop on a leaf clock net of the register file, between two of its
-# registers in a chain
-set names [list {u_regs.miss_flag_q$_SDFFE_PP0P_}]
+# Each new register is a scan flop on a leaf clock net of its unit's clock gate, between two registers
+# of that unit in a chain: the flag and port in the gate engine, the registered clear in the register file
+set gates [dict create {u_gate.miss_flag_q$_SDFFE_PP0P_} u_gate {u_regs.miss_clear_q$_SDFFE_PP0P_} u_regs]
 for {set bit 0} {$bit < 4} {incr bit} {
-  lappend names "u_regs.miss_port_q\\\[$bit\\\]\$_SDFFE_PP0P_"
+  dict set gates "u_gate.miss_port_q\\\[$bit\\\]\$_SDFFE_PP0P_" u_gate
 }
+set names [dict keys $gates]
 foreach name $names {
+  set unit [dict get $gates $name]
   set inst [$block findInst $name]
   if { $inst eq "NULL" } {
     fail "no register $name"
@@ -55,25 +57,58 @@ foreach name $names {
     continue
   }
 
-  # Clock: the net reaches registers of the register file that the change did not add
+  # Clock: the net reaches registers of the unit that the change did not add
   set clock [[$inst findITerm CLK] getNet]
   set peers 0
   foreach peer [others $clock $inst CLK] {
-    if { [string match u_regs.* [$peer getName]] && ![string match u_regs.miss_* [$peer getName]] } {
+    if { [string match $unit.* [$peer getName]] && ![string match $unit.miss_* [$peer getName]] } {
       incr peers
     }
   }
   if { $peers == 0 } {
-    fail "$name is clocked by [$clock getName], which clocks no other register of the register file"
+    fail "$name is clocked by [$clock getName], which clocks no other register of $unit"
   }
 
-  # Scan: the input comes from a flop's output and the output feeds one scan input
+  # The clock comes from the unit's own clock gate through buffers and inverters alone, with no gate
+  # of an enable between, since the registers load in cycles that no such enable opens
+  set net $clock
+  set gate ""
+  while { $net ne "NULL" && $gate eq "" } {
+    set up ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set up [$iterm getInst]
+      }
+    }
+    if { $up eq "" } {
+      break
+    }
+    if { [regexp {^(BUF|INV|CKINV)} [[$up getMaster] getName]] } {
+      set net [[$up findITerm A] getNet]
+    } else {
+      set gate $up
+    }
+  }
+  if { $gate eq "" || [$gate getName] ne "$unit.u_unit_gate.u_icg" } {
+    fail "$name is clocked through [expr {$gate eq {} ? {no gate} : [$gate getName]}], not the clock gate\
+          $unit.u_unit_gate.u_icg alone"
+  }
+
+  # Scan: the input comes from a flop's output, through the buffers that hold repair puts on a chain,
+  # and the output feeds one scan input
   set scan_in [[$inst findITerm SI] getNet]
   set driver ""
-  foreach iterm [$scan_in getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set driver [$iterm getInst]
+  while { $scan_in ne "NULL" } {
+    set driver ""
+    foreach iterm [$scan_in getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
     }
+    if { $driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]] } {
+      break
+    }
+    set scan_in [[$driver findITerm A] getNet]
   }
   set next [others [[$inst findITerm QN] getNet] $inst SI]
   if { $driver eq "" || ![string match SDFH* [[$driver getMaster] getName]] || [llength $next] != 1 } {
@@ -81,10 +116,10 @@ foreach name $names {
     continue
   }
   set scan_enable [[$inst findITerm SE] getNet]
-  if { $scan_enable ne [[$driver findITerm SE] getNet] && $scan_enable ne [[lindex $next 0] findITerm SE] } {
+  if { $scan_enable ne [[$driver findITerm SE] getNet] && $scan_enable ne [[[lindex $next 0] findITerm SE] getNet] } {
     fail "$name takes its scan enable from [$scan_enable getName], unlike its neighbours in the chain"
   }
-  puts "check_registers: $name on [$clock getName] with $peers register file registers, chained from\
+  puts "check_registers: $name on [$clock getName] with $peers other registers of $unit, chained from\
         [$driver getName] to [[lindex $next 0] getName]"
 }
 
@@ -92,4 +127,4 @@ if { $failures > 0 } {
   puts "check_registers: FAIL $failures faults"
   exit 1
 }
-puts "check_registers: PASS [llength $names] registers on the register file's leaf clocks and in its scan chain"
+puts "check_registers: PASS [llength $names] registers on leaves of their units' clock gates and in scan chains"

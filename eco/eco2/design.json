@@ -41,7 +41,7 @@
       "+test=refusals",
       "+test=axi_gcl",
       "+test=reset_core",
-      "+test=reset_axi",
+      "+test=review_behind",
       "+test=review_release",
       "+test=review_append",
       "+test=review_schedules",

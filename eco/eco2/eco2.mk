@@ -7,9 +7,11 @@ ECO2_DIR   := eco/eco2
 ECO2_BUILD := build/eco2
 ECO2_SRC   := $(ECO2_BUILD)/src
 
-# Sources and routed database of the revision that the change starts from
-ECO2_BASE_SRC ?= .
-ECO2_START    ?= $(FLOW_RESULTS)/6_final.odb
+# Sources and routed database of the revision that the change starts from:
+# those of the guaranteed-minimum change (ECO 1), which the stamp builds
+ECO2_BASE_SRC   ?= $(ECO1_BUILD)
+ECO2_BASE_STAMP ?= $(ECO1_STAMPS)/sources.done
+ECO2_START      ?= $(ECO1_RESULTS)/6_final.odb
 
 ECO2_PATCHES := $(sort $(wildcard $(ECO2_DIR)/*.patch))
 ECO2_RTL     := $(addprefix $(ECO2_SRC)/,$(RTL_FILES))
@@ -19,11 +21,11 @@ ECO2_RTL     := $(addprefix $(ECO2_SRC)/,$(RTL_FILES))
 # Copy the sources and apply the patches
 eco2-src: $(ECO2_SRC)/.done
 
-$(ECO2_SRC)/.done: $(ECO2_PATCHES) $(wildcard $(ECO2_BASE_SRC)/rtl/*.sv $(ECO2_BASE_SRC)/model/*.sv $(ECO2_BASE_SRC)/tb/*.sv)
+$(ECO2_SRC)/.done: $(ECO2_PATCHES) $(ECO2_BASE_STAMP) doc/interface.rst
 	rm -rf $(ECO2_SRC)
 	mkdir -p $(ECO2_SRC)/doc
 	cp -r $(ECO2_BASE_SRC)/rtl $(ECO2_BASE_SRC)/model $(ECO2_BASE_SRC)/tb $(ECO2_SRC)/
-	cp $(ECO2_BASE_SRC)/doc/interface.rst $(ECO2_SRC)/doc/
+	cp doc/interface.rst $(ECO2_SRC)/doc/
 	for patch in $(ECO2_PATCHES); do \
 	  echo "eco2: applying $$patch"; \
 	  patch -d $(ECO2_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
@@ -38,7 +40,10 @@ eco2-synth: $(ECO2_SRC)/.done
 
 # Routed database of the previous revision, with its constraints and DEF
 ECO2_START_SDC ?= $(basename $(ECO2_START)).sdc
-ECO2_START_DEF ?= $(FINAL_DEF)
+ECO2_START_DEF ?= $(ECO1_DEF)
+
+# ECO 1's finish writes its routed database and constraints
+$(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.sdc: $(ECO1_STAMPS)/finish.done
 
 # Change the routed layout in a flow variant of its own, then finish it as the stock flow does
 ECO2_FLOW_MAKE = $(FLOW_MAKE) FLOW_VARIANT=eco2

@@ -1,6 +1,8 @@
+diff --git a/doc/interface.rst b/doc/interface.rst
+index 347ef9d..59253f5 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -549,6 +549,25 @@
+@@ -638,6 +638,28 @@ after a core reset, as given under Resets. One completion is taken per cycle.
  The port field of a completion must name the port of its grant. The block
  does not check it.
  
@@ -20,13 +22,16 @@
 +The first miss sets LAUNCH_MISS bit 4 at the end of the cycle in which its
 +event is taken, and bits 3:0 record the port. Later misses change neither
 +field. You clear the register by writing 1 to bit 4 with byte 0 strobed, and
-+bits 3:0 then read 0 as well. A write of 0 to bit 4 changes nothing. A core
-+reset clears the register, and an AXI4-Lite reset alone leaves it as it is.
++bits 3:0 then read 0 as well. The clear takes effect at the end of the cycle
++after the core applies the write, the cycle in which a configuration write
++is first seen. A write of 0 to bit 4
++changes nothing. A core reset clears the register, and an AXI4-Lite reset
++alone leaves it as it is.
 +
  Registers
  =========
  
-@@ -579,8 +598,8 @@
+@@ -668,8 +690,8 @@ ignore writes. Reserved fields read 0 and ignore writes. Every response is OKAY
       - live
     * - 0x000C
       - LAUNCH_MISS
@@ -37,7 +42,7 @@
     * - 0x0010
       - REFUSE_THRESHOLD
       - RO
-@@ -643,8 +662,11 @@
+@@ -732,8 +754,11 @@ saturating at 2^32 - 1 and cleared only by a core reset.
       - 16
       - Core ready
     * - LAUNCH_MISS
@@ -51,14 +56,14 @@
     * - PORT_CFG
       - 0
       - Enable, reset 0
-@@ -840,6 +862,12 @@
+@@ -930,6 +955,12 @@ Where requests meet
     * - Two ports due in one cycle
       - They are released in different cycles, round robin. Which goes first is
         free.
 +   * - Launch misses of two ports in one cycle
 +     - The lower port number is recorded in LAUNCH_MISS.
-+   * - A launch miss in the cycle in which a write that clears LAUNCH_MISS is
-+       applied
++   * - A launch miss in the cycle in which a write that clears LAUNCH_MISS
++       takes effect
 +     - The flag stays set and records the port of that miss. A miss in an
 +       earlier cycle is cleared by the write.
     * - Core reset in mid-transfer

@@ -64,7 +64,7 @@ foreach inst [$block getInsts] {
 }
 
 # Registers whose outputs the change reads, and the read register bits whose inputs it changes
-set sources {u_rst_regs.stage_q u_regs.c_we u_regs.dec_global}
+set sources {u_rst_regs.stage_q u_rst_gate.stage_q u_regs.c_we u_regs.dec_global}
 for {set p 0} {$p < $ports} {incr p} {
   foreach name {ev_go rel_go rel_direct} {
     lappend sources "u_gate.$name\[$p\]"
@@ -156,7 +156,7 @@ proc cell { master name inputs { at_registers 0 } } {
   if { $lib_cell eq "NULL" } {
     fail "no cell $master"
   }
-  set inst [odb::dbInst_create $::block $lib_cell "u_regs.eco2_$name"]
+  set inst [odb::dbInst_create $::block $lib_cell "eco2_$name"]
   set x 0
   set y 0
   set count 0
@@ -178,7 +178,7 @@ proc cell { master name inputs { at_registers 0 } } {
   }
   $inst setPlacementStatus PLACED
   lappend ::added $inst
-  set net [new_net "u_regs.eco2_net_$name"]
+  set net [new_net "eco2_net_$name"]
   connect $inst Y $net
   return $net
 }
@@ -191,13 +191,13 @@ set register_file [$neighbour getLocation]
 for {set p 0} {$p < $ports} {incr p} {
   set express "u_txsel.g_list\[[expr {2 * $p}]\]"
   set preempt "u_txsel.g_list\[[expr {2 * $p + 1}]\]"
-  set event_n [cell OA21x2_ASAP7_75t_R event_n_$p [list \
+  set event_n [cell OA21x2_ASAP7_75t_SL event_n_$p [list \
     A1 [qn "u_gate.rel_go\[$p\]"] A2 [qn "u_gate.rel_direct\[$p\]"] B [qn "u_gate.ev_go\[$p\]"]]]
-  set empty_a [cell AND4x1_ASAP7_75t_R empty_a_$p [list \
+  set empty_a [cell AND4x1_ASAP7_75t_SL empty_a_$p [list \
     A [qn $express.cur_valid_q] B [qn $express.queued_q] C [qn $express.total_q] D [qn $preempt.cur_valid_q]]]
-  set empty_b [cell AND3x1_ASAP7_75t_R empty_b_$p [list \
+  set empty_b [cell AND3x1_ASAP7_75t_SL empty_b_$p [list \
     A [qn $preempt.queued_q] B [qn $preempt.total_q] C [qn "u_txsel.g_port\[$p\].pending_q"]]]
-  set miss($p) [cell AOI21x1_ASAP7_75t_R miss_$p [list A1 $empty_a A2 $empty_b B $event_n]]
+  set miss($p) [cell AOI21x1_ASAP7_75t_SL miss_$p [list A1 $empty_a A2 $empty_b B $event_n]]
 }
 
 # Lowest missing port in each group of four: any, and the two low bits of the number
@@ -206,27 +206,27 @@ for {set g 0} {$g < 4} {incr g} {
   set m1 $miss([expr {4 * $g + 1}])
   set m2 $miss([expr {4 * $g + 2}])
   set m3 $miss([expr {4 * $g + 3}])
-  set group_any($g) [cell OR4x1_ASAP7_75t_R group_any_$g [list A $m0 B $m1 C $m2 D $m3]]
-  set group_bit(1,$g) [cell NOR2x1_ASAP7_75t_R group_bit1_$g [list A $m0 B $m1]]
-  set m2_n [cell INVx1_ASAP7_75t_R group_m2_n_$g [list A $m2]]
-  set only2 [cell NOR2x1_ASAP7_75t_R group_only2_$g [list A $m1 B $m2_n]]
-  set group_bit(0,$g) [cell NOR2x1_ASAP7_75t_R group_bit0_$g [list A $m0 B $only2]]
+  set group_any($g) [cell OR4x1_ASAP7_75t_SL group_any_$g [list A $m0 B $m1 C $m2 D $m3]]
+  set group_bit(1,$g) [cell NOR2x1_ASAP7_75t_SL group_bit1_$g [list A $m0 B $m1]]
+  set m2_n [cell INVx1_ASAP7_75t_SL group_m2_n_$g [list A $m2]]
+  set only2 [cell NOR2x1_ASAP7_75t_SL group_only2_$g [list A $m1 B $m2_n]]
+  set group_bit(0,$g) [cell NOR2x1_ASAP7_75t_SL group_bit0_$g [list A $m0 B $only2]]
 }
 
 # Lowest group, which gives the high bits, and a 4:1 selection of the low bits
-set any [cell OR4x2_ASAP7_75t_R any [list A $group_any(0) B $group_any(1) C $group_any(2) D $group_any(3)]]
-set lowest(3) [cell NOR2x2_ASAP7_75t_R lowest_3 [list A $group_any(0) B $group_any(1)]]
-set any2_n [cell INVx1_ASAP7_75t_R any2_n [list A $group_any(2)]]
-set only_group2 [cell NOR2x1_ASAP7_75t_R only_group2 [list A $group_any(1) B $any2_n]]
-set lowest(2) [cell NOR2x2_ASAP7_75t_R lowest_2 [list A $group_any(0) B $only_group2]]
-set lowest2_n [cell INVx1_ASAP7_75t_R lowest_2_n [list A $lowest(2)]]
-set lowest3_n [cell INVx1_ASAP7_75t_R lowest_3_n [list A $lowest(3)]]
+set any [cell OR4x2_ASAP7_75t_SL any [list A $group_any(0) B $group_any(1) C $group_any(2) D $group_any(3)]]
+set lowest(3) [cell NOR2x2_ASAP7_75t_SL lowest_3 [list A $group_any(0) B $group_any(1)]]
+set any2_n [cell INVx1_ASAP7_75t_SL any2_n [list A $group_any(2)]]
+set only_group2 [cell NOR2x1_ASAP7_75t_SL only_group2 [list A $group_any(1) B $any2_n]]
+set lowest(2) [cell NOR2x2_ASAP7_75t_SL lowest_2 [list A $group_any(0) B $only_group2]]
+set lowest2_n [cell INVx1_ASAP7_75t_SL lowest_2_n [list A $lowest(2)]]
+set lowest3_n [cell INVx1_ASAP7_75t_SL lowest_3_n [list A $lowest(3)]]
 foreach bit {0 1} {
-  set upper [cell AO22x1_ASAP7_75t_R upper_$bit [list \
+  set upper [cell AO22x1_ASAP7_75t_SL upper_$bit [list \
     A1 $lowest(2) A2 $group_bit($bit,3) B1 $lowest2_n B2 $group_bit($bit,2)]]
-  set lower [cell AO22x1_ASAP7_75t_R lower_$bit [list \
+  set lower [cell AO22x1_ASAP7_75t_SL lower_$bit [list \
     A1 $lowest(2) A2 $group_bit($bit,1) B1 $lowest2_n B2 $group_bit($bit,0)]]
-  set lowest($bit) [cell AO22x2_ASAP7_75t_R lowest_$bit [list A1 $lowest(3) A2 $upper B1 $lowest3_n B2 $lower]]
+  set lowest($bit) [cell AO22x2_ASAP7_75t_SL lowest_$bit [list A1 $lowest(3) A2 $upper B1 $lowest3_n B2 $lower]]
 }
 
 # Decode the LAUNCH_MISS word from the latched address, and a write that clears the flag
@@ -240,63 +240,124 @@ set write_one [cell NOR2x1_ASAP7_75t_R write_one [list A [qn "u_regs.c_wstrb\[0\
 set word [cell AND3x1_ASAP7_75t_R word [list A $address_low B [qn "u_regs.c_addr\[4\]"] C [qn "u_regs.c_addr\[5\]"]] 1]
 set clear [cell AND5x1_ASAP7_75t_R clear [list A $write_global B $write_one C $word D $core_state_0 E $core_state_2] 1]
 
-# Add the flag and port registers on the register file's leaf clock and in its scan chain
-set clock [[$neighbour findITerm CLK] getNet]
-set scan_enable [[$neighbour findITerm SE] getNet]
-set scan_net [[$neighbour findITerm QN] getNet]
-set scan_next {}
-foreach iterm [$scan_net getITerms] {
-  if { [[$iterm getMTerm] getName] eq "SI" } {
-    lappend scan_next $iterm
+# A register hangs on a unit's clock gate when its clock comes from that
+# gate's output through buffers and inverters alone
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
   }
+  return ""
 }
-if { [llength $scan_next] != 1 } {
-  fail "[$neighbour getName] drives [llength $scan_next] scan inputs"
+proc on_gate { inst gate } {
+  set net [[$inst findITerm CLK] getNet]
+  while { $net ne "NULL" } {
+    set driver [net_driver $net]
+    if { $driver eq "" } {
+      return 0
+    }
+    if { $driver eq $gate } {
+      return 1
+    }
+    if { ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]] } {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
 }
-set scan_next [lindex $scan_next 0]
-$scan_next disconnect
-lassign [$neighbour getLocation] neighbour_x neighbour_y
-set flag_register "u_regs.miss_flag_q"
+
+# The register on a unit's clock gate nearest to a place
+proc leaf_register { gate_name x y } {
+  set gate [$::block findInst $gate_name]
+  if { $gate eq "NULL" } {
+    fail "no clock gate $gate_name"
+  }
+  set best ""
+  set best_distance 0
+  dict for {name inst} $::registers {
+    lassign [$inst getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if { ($best eq "" || $distance < $best_distance) && [on_gate $inst $gate] } {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if { $best eq "" } {
+    fail "no register on the clock gate $gate_name"
+  }
+  puts "launch_miss: [$best getName] on $gate_name is\
+        [format %.1f [expr {$best_distance / double([$::block getDbUnitsPerMicron])}]] um from the place asked"
+  return $best
+}
+
+# Add scan flops on the leaf clock of a register, ahead of it in its scan chain, and place them beside it
+proc add_registers { names partner } {
+  set clock [[$partner findITerm CLK] getNet]
+  set scan_enable [[$partner findITerm SE] getNet]
+  set scan_in [$partner findITerm SI]
+  set scan_net [$scan_in getNet]
+  $scan_in disconnect
+  lassign [$partner getLocation] x y
+  foreach name $names {
+    set flop [odb::dbInst_create $::block [$::db findMaster SDFHx1_ASAP7_75t_R] \
+                "[string map {\[ \\\[ \] \\\]} $name]\$_SDFFE_PP0P_"]
+    $flop setLocation $x $y
+    $flop setPlacementStatus PLACED
+    lappend ::added $flop
+    connect $flop CLK $clock
+    connect $flop SE $scan_enable
+    connect $flop SI $scan_net
+    set scan_net [new_net "[string map {. _ \[ _ \] {}} $name]_qn"]
+    connect $flop QN $scan_net
+    dict set ::registers $name $flop
+  }
+  $scan_in connect $scan_net
+  dict set ::changed_nets [$scan_net getName] $scan_net
+  puts "launch_miss: [llength $names] new registers on [$clock getName], ahead of [$partner getName] in its chain"
+}
+
+# The flag and port registers live in the gate engine, on a leaf of its own
+# clock gate beside the event strobes. That gate is open in every cycle in
+# which an event is taken (rel_go or ev_go set) and in the cycle of the
+# registered clear, which comes with cfg_changed. The clear register lives in
+# the register file, on a leaf of its clock gate beside the core state.
+set flag_register "u_gate.miss_flag_q"
 set port_registers {}
 for {set bit 0} {$bit < 4} {incr bit} {
-  lappend port_registers "u_regs.miss_port_q\[$bit\]"
+  lappend port_registers "u_gate.miss_port_q\[$bit\]"
 }
-set flops {}
-foreach name [concat $port_registers [list $flag_register]] {
-  set flop [odb::dbInst_create $block [$db findMaster SDFHx1_ASAP7_75t_R] \
-              "[string map {\[ \\\[ \] \\\]} $name]\$_SDFFE_PP0P_"]
-  $flop setLocation $neighbour_x $neighbour_y
-  $flop setPlacementStatus PLACED
-  lappend added $flop
-  lappend flops $flop
-  connect $flop CLK $clock
-  connect $flop SE $scan_enable
-  connect $flop SI $scan_net
-  set scan_net [new_net "[string map {\[ _ \] {}} $name]_qn"]
-  connect $flop QN $scan_net
-  dict set registers $name $flop
-}
-$scan_next connect $scan_net
-dict set changed_nets [$scan_net getName] $scan_net
-puts "launch_miss: chain [$neighbour getName] -> [llength $flops] new registers -> [[$scan_next getInst] getName]"
+set clear_register "u_regs.miss_clear_q"
+lassign [[register "u_gate.ev_go\[0\]"] getLocation] event_x event_y
+add_registers [concat $port_registers [list $flag_register]] \
+  [leaf_register u_gate.u_unit_gate.u_icg $event_x $event_y]
+lassign [[register "u_regs.core_state\[0\]"] getLocation] state_x state_y
+add_registers [list $clear_register] [leaf_register u_regs.u_unit_gate.u_icg $state_x $state_y]
 
-# Set the flag on a miss, keep it until a clearing write, and let a miss in that cycle win
-set reset_n [qn u_rst_regs.stage_q]
+# Register the clearing write, cleared in reset
+set regs_reset [qn u_rst_regs.stage_q]
+set clear_n [cell INVx1_ASAP7_75t_R clear_n [list A $clear] 1]
+connect [register $clear_register] D [cell NOR2x1_ASAP7_75t_R clear_d [list A $regs_reset B $clear_n] 1]
+set clear_q [cell INVx2_ASAP7_75t_R clear_q [list A [qn $clear_register]]]
+
+# Set the flag on a miss, keep it until the clear, and let a miss in that cycle win
+set gate_reset [qn u_rst_gate.stage_q]
 set flag_n [qn $flag_register]
-set keep [cell NOR2x1_ASAP7_75t_R keep [list A $flag_n B $clear] 1]
-set flag_next_n [cell NOR2x1_ASAP7_75t_R flag_next_n [list A $any B $keep] 1]
-set flag_d [cell NOR2x1_ASAP7_75t_R flag_d [list A $reset_n B $flag_next_n] 1]
+set keep [cell NOR2x1_ASAP7_75t_SL keep [list A $flag_n B $clear_q]]
+set flag_next_n [cell NOR2x1_ASAP7_75t_SL flag_next_n [list A $any B $keep]]
+set flag_d [cell NOR2x1_ASAP7_75t_SL flag_d [list A $gate_reset B $flag_next_n]]
 connect [register $flag_register] D $flag_d
 
 # Load the port number when the flag is set, clear it with the flag, hold it otherwise
-set any_n [cell INVx1_ASAP7_75t_R any_n [list A $any] 1]
-set load [cell NOR2x1_ASAP7_75t_R load [list A $any_n B $keep] 1]
-set change [cell OR2x2_ASAP7_75t_R change [list A $load B $clear] 1]
+set any_n [cell INVx1_ASAP7_75t_SL any_n [list A $any]]
+set load [cell NOR2x1_ASAP7_75t_SL load [list A $any_n B $keep]]
+set change [cell OR2x2_ASAP7_75t_SL change [list A $load B $clear_q]]
 for {set bit 0} {$bit < 4} {incr bit} {
   set name [lindex $port_registers $bit]
-  set held [cell NOR2x1_ASAP7_75t_R port_held_$bit [list A $change B [qn $name]] 1]
-  set next_n [cell AOI21x1_ASAP7_75t_R port_next_n_$bit [list A1 $load A2 $lowest($bit) B $held] 1]
-  set port_d [cell NOR2x1_ASAP7_75t_R port_d_$bit [list A $reset_n B $next_n] 1]
+  set held [cell NOR2x1_ASAP7_75t_SL port_held_$bit [list A $change B [qn $name]]]
+  set next_n [cell AOI21x1_ASAP7_75t_SL port_next_n_$bit [list A1 $load A2 $lowest($bit) B $held]]
+  set port_d [cell NOR2x1_ASAP7_75t_SL port_d_$bit [list A $gate_reset B $next_n]]
   connect [register $name] D $port_d
 }
 
@@ -423,7 +484,7 @@ check_placement
 # Time the changed layout
 read_extracted 5_eco2_after
 report_touched "after"
-set new_pins [get_pins -of_objects [get_cells {u_regs.miss_*}] -filter "direction == input"]
+set new_pins [get_pins -of_objects [get_cells {u_gate.miss_* u_regs.miss_*}] -filter "direction == input"]
 puts "launch_miss: after: setup at the new registers [worst -to $new_pins -path_delay max],\
       hold [worst -to $new_pins -path_delay min]"
 report_checks -to $read_pins -path_delay max -group_path_count 5 -format end
