@@ -195,31 +195,36 @@ $(FINAL_GDS): $(STAMPS)/finish.done
 	cp $(FLOW_RESULTS)/6_final.gds $@
 
 # Hand-off views: GDS, abstract, a timing model for each corner written in a session of its own, netlist,
-# parasitics and constraints
-VIEWS        := $(BUILD)/views
+# parasitics and constraints. views_rule NAME, FLOW_MAKE, RESULTS, GDS, OUT, STAMP, DEPENDENCIES
 VIEW_CORNERS := slow typical fast
 
-.PHONY: views
-views: $(STAMPS)/views.done
-
-$(STAMPS)/views.done: $(STAMPS)/finish.done $(FINAL_GDS) $(FLOW_DIR)/views.tcl
-	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)
-	grep -v set_driving_cell $(FLOW_RESULTS)/6_final.sdc > $(FLOW_RESULTS)/6_final_views.sdc
+define views_rule
+$(6): $(7) $(FLOW_DIR)/views.tcl
+	rm -rf $(5)
+	mkdir -p $(5)
+	grep -v set_driving_cell $(3)/6_final.sdc > $(3)/6_final_views.sdc
 	for corner in $(VIEW_CORNERS); do \
-	  echo "views: $$corner"; \
-	  $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/$(FLOW_DIR)/views.tcl CORNERS=$$corner \
-	    CQM_VIEWS_DIR=$(CURDIR)/$(VIEWS) CQM_VIEWS_SDC=6_final_views.sdc > $(VIEWS)/$$corner.log 2>&1 \
-	    || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
-	  test -s $(VIEWS)/$(DESIGN)_$$corner.lib || { echo "views: no $$corner model"; exit 1; }; \
+	  echo "views $(1): $$$$corner"; \
+	  $(2) run RUN_SCRIPT=$(CURDIR)/$(FLOW_DIR)/views.tcl CORNERS=$$$$corner \
+	    CQM_VIEWS_DIR=$(CURDIR)/$(5) CQM_VIEWS_SDC=6_final_views.sdc > $(5)/$$$$corner.log 2>&1 \
+	    || { tail -20 $(5)/$$$$corner.log; exit 1; }; \
+	  test -s $(5)/$(DESIGN)_$$$$corner.lib || { echo "views $(1): no $$$$corner model"; exit 1; }; \
 	done
-	test -s $(VIEWS)/$(DESIGN).lef
-	cp $(FINAL_GDS) $(VIEWS)/$(DESIGN).gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
-	cp $(FLOW_RESULTS)/6_final.sdc $(VIEWS)/$(DESIGN).sdc
-	touch $@
-	@ls -l $(VIEWS)
+	test -s $(5)/$(DESIGN).lef
+	cp $(4) $(5)/$(DESIGN).gds
+	cp $(3)/6_final.v $(5)/$(DESIGN).v
+	cp $(3)/6_final.spef $(5)/$(DESIGN).spef
+	cp $(3)/6_final.sdc $(5)/$(DESIGN).sdc
+	touch $(6)
+	@ls -l $(5)
+endef
+
+# Revision A
+VIEWS := $(BUILD)/views
+$(eval $(call views_rule,A,$(FLOW_MAKE),$(FLOW_RESULTS),$(FINAL_GDS),$(VIEWS),$(STAMPS)/views.done,$(STAMPS)/finish.done $(FINAL_GDS)))
+
+.PHONY: views views-a
+views-a: $(STAMPS)/views.done
 
 # Summarize a stage: slack by corner, area, utilization, clocks, overflow, router violations and runtimes
 REPORT_DIR := $(BUILD)/reports
@@ -245,18 +250,15 @@ ifndef ECO_COPY
 include eco/eco1/rules.mk
 endif
 
-# Sign-off: the whole layout, the hand-off views, the command and the project's own checks
-.PHONY: signoff
-# Every part runs even when one before it fails, and the target fails if any part did
-signoff: $(FINAL_DEF) $(FINAL_GDS) views
-	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k checks checks-cases || status=1; \
-	LAYOUT_DEF=$(FINAL_DEF) openroad -no_init -threads 4 -exit scripts/admit_slack.tcl || status=1; \
-	exit $$status
-
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) build/eco1 build/eco2
 
 # Changes after netlist freeze
 -include eco/eco2/eco2.mk
+
+# Sign-off of revisions A and B, and the hand-off views of both
+ifndef ECO_COPY
+ifndef ECO2_INNER
+include signoff.mk
+endif
+endif
