@@ -370,7 +370,10 @@ for {set bit 0} {$bit < 5} {incr bit} {
   set d_pin [$read_register findITerm D]
   set old_d [$d_pin getNet]
   $d_pin disconnect
-  set value [cell NOR2x1_ASAP7_75t_R read_value_$bit [list A $read_n B [qn [lindex $values $bit]]] 1]
+  # The gate engine's registers reach the read register over some 80 um, so
+  # a buffer beside each drives that wire and keeps the flop's own load short
+  set far [cell BUFx4_ASAP7_75t_R read_buffer_$bit [list A [qn [lindex $values $bit]]]]
+  set value [cell NOR2x1_ASAP7_75t_R read_value_$bit [list A $read_n B $far] 1]
   set read_d [cell OR2x2_ASAP7_75t_R read_d_$bit [list A $old_d B $value] 1]
   connect $read_register D $read_d
 }
