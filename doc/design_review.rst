@@ -347,7 +347,11 @@ which run shows it.
      - The flag of revision B lives in a unit whose gate is open in the
        cycle of the miss, or its event flop is in the register file's wake
        terms. A write of one to clear in the same cycle as a new miss leaves
-       the flag set.
-     - Tests planned for revision B (a miss with AXI4-Lite idle for 100
-       cycles, then a read)
-     - for revision B
+       the flag set. Built: the flag and port registers sit in the gate
+       engine, whose gate is open whenever an event is taken, and the clear
+       is registered in the register file and applied in the next cycle,
+       which ``cfg_changed`` opens in the gate engine too.
+     - Revision B's ``axi_gcl`` run: port 9 misses while AXI4-Lite has been
+       idle for some 200 cycles and the flag reads port 9 after it; a clear
+       applied in the cycle of port 12's miss leaves port 12 recorded
+     - closed in revision B by its bench run

@@ -1161,6 +1161,9 @@ per frame.
 
 New flops join the register file's leaf clock gate and an existing scan
 chain, so that gate and one chain are left short by about 70 flops. The
+launch-miss flag's registers join the gate engine's gate instead, which is
+open when a miss is taken (review finding G5), and only its registered clear
+joins the register file's. The
 guaranteed minimum is estimated at about 270 instances (64 flops with their
 write multiplexers, the read path, a 16-way selection of the minimum, the
 compare and the OR), close to the 300 limit. The launch-miss flag is
@@ -1175,26 +1178,46 @@ so ``make`` still builds revision A. The layout change is
 ``flow/eco1.tcl``, which runs on revision A's routed database and finds every
 object by query and register name:
 
-* The threshold compare is the one net in the cone of ``u_admit.free_valid``
-  whose support is exactly the selected occupancy, the free count and alpha.
-  Its polarity is read from the cells' Liberty functions. The inverter that
-  drives it gives its place to an OAI21, which ORs in the minimum term, so
-  the admission loop gains no stage.
-* The 64 minimum registers are scan flops placed beside the E1 port
-  registers, because the 16-way selection of the minimum is in the one-cycle
-  loop. The plan above puts them on the register file's leaf clock gate, but revision A
-  has no clock gate there and its chains are balanced to one flop, so each
-  register joins the leaf and scan chain of an ungated clk register within
-  15 um, the one with the fewest sinks, and goes ahead of it in its chain.
+* Synthesis merges the threshold compare with the selected port's enable.
+  The decision is the one net in the cone of ``u_admit.free_valid`` whose
+  support is exactly the E1 port, the selected occupancy, the free count,
+  alpha and the port enables, and whose loads all depend on more; the
+  selected enable is the net of that cone whose support is the E1 port and
+  the enables alone. Their polarities are read from the cells' Liberty
+  functions. Where an AO21 drives the decision, an AO32 takes its place and
+  joins the minimum term, so the admission loop gains no stage.
+* The 64 minimum registers are scan flops on leaves of the register file's
+  clock gate, which is open during reset and in every cycle of an access.
+  Each joins the leaf and chain of the register on that gate nearest to its
+  port's E1 register whose leaf has taken fewer than eight new sinks, goes
+  ahead of it in its chain and is placed beside it.
 * The write path decodes the core state, the strobe of byte 3 and the port
   select. The read path replaces the constant 0 of ``port_cfg_rd_q[27:24]``.
 * The E1 port registers feed the selection through buffers of their own,
-  because a first trial that loaded them directly slowed the loop.
+  because a trial that loaded them directly slowed the loop.
+* Where the change leaves a setup miss on the extracted wires, the script
+  repairs it by sizing and legalizes only the new and resized cells.
 
-Selection, compare and the reserve test use SLVT cells. The change adds 259
-cells and removes 5, with no cell resized or moved, against the estimate of
-270 and the limit of 300. ``runs/eco1.rst`` has the counts, the slack at the
-touched endpoints and the checks.
+Selection, compare and the reserve test use SLVT cells. On the layout of
+revision A the change adds 262 cells, removes 5, resizes 100 and moves 5,
+against the estimate of 270 and the limit of 300 added or moved.
+``runs/eco1.rst`` has the counts, the slack at the touched endpoints and the
+checks.
+
+Launch-miss flag (ECO 2)
+------------------------
+
+The patches in ``eco/eco2`` start from ECO 1's sources, and
+``eco/eco2/launch_miss.tcl`` runs on ECO 1's routed database. The flag and
+port registers live in the gate engine, where every event is taken: its
+clock gate is open in each cycle in which an event is taken. A write of 1 to
+LAUNCH_MISS bit 4 is registered in the register file and clears the flag in
+the next cycle, in which ``cfg_changed`` also opens the gate engine's clock.
+A first form that kept the flag in the register file and opened that unit's
+gate on a miss missed setup at the gate's enable by 158 ps. The miss of each
+port is ``(ev_go | rel_go & rel_direct) & port_holding``, a selection of the
+lowest port follows, and the read path ORs the register into bits 4:0 of
+the global read register. ``runs/eco2.rst`` has the counts and checks.
 
 Estimates
 =========
