@@ -117,11 +117,13 @@ steps, gives the outcome of each case.
 Revisions
 ---------
 
-Revision A is the layout that this page describes. Revision B adds two
-changes as ECOs on the routed database of revision A, without moving the
-macros, pins, power grid or clock tree, so its outline, pins, clocks, port
-budgets and supplies are those of revision A. Its register map differs in two
-places:
+Two revisions are delivered, each with its own views (``make views`` builds
+both: ``build/cqm/views`` for revision A and ``build/eco2/views`` for
+revision B). Revision B is revision A with two changes made as ECOs on the
+routed database, the guaranteed minimum (ECO 1) and then the launch-miss flag
+(ECO 2). Neither moves a macro, pin, power strap or clock tree buffer, so
+both revisions have the same outline (254.6 x 160.6 um), pins and pin order,
+clocks, port budgets and supply pins; the sections above hold for both.
 
 .. list-table::
    :header-rows: 1
@@ -131,14 +133,58 @@ places:
      - Revision B
    * - PORT_CFG(p) bits 27:24
      - Reserved, read 0
-     - Guaranteed minimum of port p: a frame is admitted above the threshold
-       while the port holds fewer descriptors than this and more than 32 are
-       free, so that at least 32 stay free after it
+     - Guaranteed minimum of port p, reset 0: a frame is admitted above the
+       threshold while the port holds fewer descriptors than this and more
+       than 32 are free, so that at least 32 stay free after it
    * - LAUNCH_MISS (0x000C)
      - Read-only 0
-     - Bit 4 is set by the first launch miss and cleared by writing 1, bits
-       3:0 hold that miss's port
+     - Bit 4 is set by the first launch miss and cleared by writing 1 to it
+       with byte 0 strobed; bits 3:0 hold that miss's port, the lowest
+       number when several ports miss in one cycle. The clear takes effect in
+       the cycle after the core applies the write; a miss in that cycle sets
+       the flag again. A core reset clears it, an AXI4-Lite reset alone
+       leaves it.
 
-The ECO scripts and their trial layouts are in the run records. Revision B
-has not been signed off on the gated revision A, so only revision A's views
-are delivered today.
+Software written for revision A runs on revision B unchanged: a minimum of 0,
+the reset value, admits nothing more, and LAUNCH_MISS only gains bits.
+
+The release run (``runs/signoff_release.rst``) gives these figures for the two
+revisions. Power is at the typical corner in the bench's workload window; the
+idle figure is the project's own check, standard-cell power with links up and
+no frames against full load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A
+     - Revision B
+   * - Setup slack, slow corner / hold slack, fast corner
+     - +31.3 ps / +8.4 ps
+     - +29.7 ps / +8.1 ps
+   * - Power in the workload window, of it the SRAM macros
+     - 69.8 mW (62.4 mW) in the seventh whole run
+     - 69.8 mW (62.4 mW) for ECO 1 in the release run
+   * - Idle standard-cell power against full load (target at most 16%)
+     - 17.16%, missed
+     - 17.17%, missed
+   * - Block's own static IR drop, worst rail
+     - 0.62% (4.36 mV)
+     - 0.62% (4.36 mV)
+   * - ``axi_clk`` insertion less ``clk``'s, slow / fast corner
+     - -7.6 / +4.7 ps
+     - -7.9 ps at the slow corner
+   * - Standard cells placed
+     - 86,237
+     - 86,701
+
+Each revision's sign-off left the same items as estimates: both SRAM macros
+have a typical Liberty view only, so paths that touch them carry a 10%
+derate at the slow and fast corners, and their power (about 62 mW of the
+workload window's total), hold at their pins and their share of the IR drop
+come from that view, not from characterized corners. Activity for power
+comes from a run without cell delays, so glitch power is left out. Neither
+revision is signed off: idle power misses its target on both (the rest is
+clock tree buffers that run on every edge), and the project's own
+equivalence check gives no answer on revision B's netlist, whose
+equivalence the sign-off command's check does show.

@@ -315,6 +315,39 @@ uncertainty; area is standard-cell area.
      - 0
      - 67,901 synthesized, 13,482 um2
      - ``signoff_full6.rst``
+   * - ECO 1 on the gated revision A, ``make eco1``
+     - 08465f2
+     - Routed ECO, proved equivalent; whole run of ``cqm_eco1.toml``
+       failed ``frozen`` (five moved cells not yet listed) and ``record``
+     - +29.0 ps
+     - 0
+     - +8.3 ps
+     -
+     - 0
+     - 262 added, 5 removed, 100 resized, 5 moved
+     - ``eco1.rst``
+   * - ECO 2 on ECO 1, ``make eco2-layout``
+     - d307e5c
+     - Routed ECO; the command's equivalence passes, the project's gives
+       no answer
+     - +29.7 ps
+     - 0
+     - +8.1 ps
+     -
+     - 0
+     - 211 added, none removed, resized or moved
+     - ``eco2.rst``
+   * - Release run, ``make signoff`` from a fresh clone, three
+       configurations side by side
+     - 47abf46 (revision B's configuration again at d307e5c)
+     - Whole runs of three configurations: ECO 1 SIGNOFF PASS; revision A 23 checks and revision B 27 checks passed, none failed, the rest not ended when recorded; idle power missed on all three
+     - +31.3 ps
+     - 0
+     - +8.4 ps
+     - 0
+     - 0
+     - 67,901 synthesized (revision A)
+     - ``signoff_release.rst``
 
 The bench's first runs are in ``bench_first.rst``, and the shortening of its
 runs and of its build in ``bench_time.rst``. The run for review finding R13

@@ -158,7 +158,9 @@ Checks
      - pass; chains 9 and 10 hold 1,086 flops, the others 1,053 or 1,054
    * - Idle power on ECO 1
      - 17.15% of full load, against 16%: fails, as on revision A
-   * - Whole sign-off run, ``signoff/cqm_eco1.toml``
+   * - ECO 1's configuration in the release run (``runs/signoff_release.rst``)
+     - PASS cqm_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record; ``frozen`` passes with the moved cells listed
+   * - First whole sign-off run, ``signoff/cqm_eco1.toml``
      - ``frozen`` failed on the first try with the five moved cells, which
        the first form of the configuration did not list; every other check
        that had ended by then passed (lock, design, size, placement,

@@ -4,7 +4,9 @@
 switch. It admits frame descriptors by a dynamic threshold, links them onto
 per-port calendar lists by launch time and releases them on each port's gate
 schedule, one enqueue and one transmit descriptor per cycle at 937.5 MHz. It
-is one flat block in ASAP7 with 12 SRAM macros.
+is one flat block in ASAP7 with 12 SRAM macros, delivered in two revisions:
+A, and B, which adds the guaranteed minimum (ECO 1) and the launch-miss flag
+(ECO 2) as changes to A's routed database.
 
 ![Routed layout](doc/layout.png)
 
@@ -15,79 +17,95 @@ registers are in [doc/interface.rst](doc/interface.rst), the review findings in
 
 ## Status
 
-The block is **not signed off**, because idle power misses its target.
-The seventh whole run, `make signoff` from a fresh clone with an empty
-`build/` (HEAD at commit acf0df0, recorded in `runs/signoff.csv`), ended
-SIGNOFF PASS with 28 checks passed and six not applicable
-(`runs/signoff_full6.rst`). Of the project's own checks in the same run, the
-four-state reset on the RTL, the synthesized and the routed netlists, scan
-shift through all 16 chains, the clock balance and the admission reserve
-passed, and idle power failed at 17.16% of full load against 16%. The
-layout picture above is that run's layout.
+Neither revision is **signed off**: idle power misses its target on both, and
+the project's own equivalence check gives no answer on revision B's netlist.
+Release 1.0 (tag `v1.0`, this commit) is made from the routed databases of the release
+run below, under the rule for a target that three attempts have missed.
 
-- Each unit sits behind a clock gate directly below the root of the clock
-  tree, the bitmaps are 16-bit words with word enables, and 270 registers run
-  on the free clock (`runs/clock_gating_rtl.rst`). This third attempt took
-  idle power from 82.20% to 17.16%. The rest is clock tree buffers that run
-  on every edge, and the gates of the gate engine and the list update, which
-  each gate event opens for 7 to 8 cycles (`runs/idle_power_third.rst`).
-  Idle power stays in `signoff/pending`.
-- Review finding R13 is fixed: a port whose releases fall 128 slots behind
-  its events, or whose time of day steps by 128 slots or more, moves its base
-  time by whole multiples of 128 slots instead of stopping (commit cdcb789).
-  The committed run `+test=review_behind` fails on the RTL before the fix and
-  passes after it (`runs/review_behind.rst`).
-- The bench builds and runs in 73 s instead of 826 s in the sign-off's bench
-  check, with every case and check kept (`runs/bench_time.rst`), and CI took
-  6 min 30 s from a fresh clone of commit bf94171, with an empty `HOME`.
+The release run is `make signoff THREADS=8 SIGNOFF_THREADS=3 CHECK_THREADS=2
+SIGNOFF_ARGS=--record` from a fresh clone of commit 47abf46 with an empty
+`build/` (signoff 1.6d). It rebuilt revision A, ECO 1 on A's routed
+database and ECO 2 on ECO 1's, and the views of A and B, in 20 minutes, then
+ran the three sign-off configurations side by side with each revision's own
+checks (`runs/signoff_release.rst`, figures in `runs/signoff.csv`). Revision
+B's configuration failed `electrical` there (0.332 ns slew on a new read
+wire), which commit d307e5c mends with five buffers, and ECO 1's was stopped
+by the kernel for want of memory; both configurations ran again, B in a clone
+of d307e5c with the release build's A and ECO 1 copied in, and ECO 1 in the
+release clone.
 
-The locked limits hold the outline at RTL freeze as a goal, a die of at most
-41,930 um2. The gated RTL synthesizes to 67,901 standard cells and 12 macros
-(75,674 before), and at 46% starting utilization its die is 254.6 x 160.6 um,
-40,887 um2.
+| Configuration | Sign-off command | Own checks |
+|---|---|---|
+| Revision A, `signoff/cqm.toml` | 23 passed, none failed; not ended when this was written: clocks, sdc, constrained, exceptions, goals, record | four-state reset (RTL, synthesis, layout), scan shift, clock balance and the admission reserve (91.9 ps) pass; idle power fails at 17.16%; every failure case fails as it must |
+| ECO 1, `signoff/cqm_eco1.toml` | PASS cqm_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record | four-state reset, scan shift, clock balance and equivalence to the patched RTL pass; idle power fails at 17.15% |
+| Revision B, `signoff/cqm_revb.toml` | 27 passed, none failed; not ended when this was written: mutants, goals, record | four-state reset, scan shift, clock balance and the new registers' check pass; idle power fails at 17.17%; equivalence to the patched RTL gives no answer |
 
-Five mutants survived the seventh run, two of them in the realignment and the
-slot advance of the gate engine; `runs/signoff_full6.rst` lists them. The
-mutation check passes with 27 of 30 and 17 of 20 caught. The bench passes in
-the simulator that the sign-off command uses. The project's own simulator
-(see `tools/`), which the idle power check uses for its two runs, failed
-`review_schedules` on the RTL of commit 8fbfece and `release_latency` on that
-of 439d7eb; the cause is not yet traced.
+Closed:
 
-Revision B's two ECOs, the guaranteed minimum and the launch-miss flag, are
-written as patches in `eco/` and scripts on the routed database
-(`runs/eco1.rst`, `runs/eco2.rst`). Each was tried on the routed layout of
-the earlier revision A (commit 439d7eb), within 300 instances, proved
-equivalent to its patched RTL, with scan shift and the `--only` sign-off
-checks listed in its record passing. Neither has been applied to the gated
-revision A or had a whole run, and ECO 2 has not been applied after ECO 1.
+- Both ECOs are scripts on the routed database of the revision before, with
+  their RTL, model and bench changes as patches in `eco/`, so `make` still
+  builds revision A. ECO 1 (guaranteed minimum) adds 262 cells and moves 5
+  (with 5 removed and 100 resized by its repair); ECO 2 (launch-miss flag)
+  adds 211; both are within 300. Macros, pins, grid and clock tree stay
+  fixed, which the sign-off's `frozen` check shows for each.
+- The new registers join existing leaf clock gates and scan chains: ECO 1's
+  64 on leaves of the register file's gate, ECO 2's flag on the gate engine's,
+  which is open whenever an event is taken (review finding G5). Scan shift
+  passes through all 16 chains on each netlist.
+- The bench covers both changes with directed runs (`runs/eco1.rst`,
+  `runs/eco2.rst`), every test of the specification's table for revision B
+  among them, and passes on each revision's RTL in the sign-off.
+- `make views` builds GDS, LEF, Liberty for three corners (each in a session
+  of its own), netlist, SPEF and SDC for revision A and for revision B.
+
+Open:
+
+- **Idle power**, 17.16% of full load on A and 17.17% on B against 16%
+  (`signoff/pending`). Three attempts took it from 82.20% to 17.16%; the rest
+  is clock tree buffers that run on every edge, and the gates of the gate
+  engine and the list update, which each gate event opens for 7 to 8 cycles
+  (`runs/idle_power_third.rst`).
+- **ECO 2's equivalence by the project's check** (`make eco2-equiv`) ends with
+  no answer in six attempts, up to 3,000 s and 8 threads, with the resets
+  named, and against the patched RTL's synthesized netlist. The sign-off
+  command's equivalence check passes on the same netlist, and ECO 1's netlist
+  is proved by the project's check (`runs/eco2.rst`).
+- Six mutants survive on revision A (27 of 30 and 17 of 20 caught), two of
+  them in the gate engine's realignment and slot advance; the release run's
+  log lists them.
+- The project's own simulator, which the idle power check uses, failed
+  `review_schedules` and `release_latency` on older RTL; not traced.
+- The design is 67,901 synthesized cells against the planned 50,000.
 
 ## Targets and results
 
-Figures are from the seventh whole run, `make signoff` from a fresh clone
-(HEAD and layout at commit acf0df0), unless the row names another run.
+Revision A and revision B side by side, from the release run unless the row
+names another run. Revision B's figures are those of its configuration
+`signoff/cqm_revb.toml` on ECO 2's layout.
 
-| Target | Specification | Measured | Run and commit |
-|---|---|---|---|
-| Core clock 937.5 MHz, SS 0.63 V 100 C, 5% OCV, 32 ps uncertainty | setup >= 0 | +31.3 ps | whole run, acf0df0 |
-| Hold at FF, 8 ps uncertainty | hold >= 0 | +8.4 ps | whole run, acf0df0 |
-| AXI4-Lite clock 468.75 MHz, related to the core clock | timed together | met in the same run | whole run, acf0df0 |
-| Scan shift at 100 MHz, 16 chains | every chain shifts | 16 chains pass; shift setup +4.74 ns | `make scan-shift` and whole run, acf0df0 |
-| Port budgets from the mean clock arrival | as the limits | met; port skew 20.9 ps | whole run, acf0df0 |
-| Outline at RTL freeze | die at most 41,930 um2 | 40,887 um2 (254.6 x 160.6 um) | whole run, acf0df0 |
-| Aspect 1.6:1, 46% starting utilization | 1.6, 46% | 1.60, 46%; 54.2% routed | whole run, acf0df0 |
-| Routing M1 to M7 | no layer above M7 | M2 to M7 used, 0 router violations | whole run, acf0df0 |
-| SLVT share | at most 32% of cells | 10.4% routed (8.8% synthesized) | final DEF and `make synth`, acf0df0 |
-| Static IR drop per rail | at most 2% | 0.62% | whole run, acf0df0 |
-| Idle standard-cell power | at most 16% of full load | **17.16% (missed)**; 82.20% before the unit clock gates | `make idle-power`, acf0df0; 439d7eb |
-| Clock trees balanced to one mean | within 30 ps | axi_clk 7.6 ps below clk at SS, 4.7 ps above at FF | `make clock-balance`, acf0df0 |
-| Enqueue and transmit per cycle | 1.0 each | 1.0 and 1.0 | bench workload, whole run |
-| Release of an idle port | at most 8 cycles | 7 cycles | bench, whole run |
-| Admission in one cycle, 60 ps kept for the late change (R9) | 60 ps at the admit decision | 91.9 ps (27.4 ps before the routed ECO, 74.4 ps after it in its own timing) | `scripts/admit_slack.tcl`, acf0df0 |
-| A port that falls 128 slots behind or steps its time of day (R13) | follows its schedule again, every frame sent | passes | `+test=review_behind`, whole run |
-| Size | about 50,000 cells, 12 macros | 67,901 standard cells, 12 macros | `make synth`, acf0df0 |
-| Coverage | 90% of lines and branches | 99.47% and 99.01% | whole run |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 17 of 20 | whole run |
+| Target | Specification | Revision A | Revision B | Run |
+|---|---|---|---|---|
+| Core clock 937.5 MHz, SS 0.63 V 100 C, 5% OCV, 32 ps uncertainty | setup >= 0 | +31.3 ps (TT +224.2, FF +283.5) | +29.7 ps (TT +224.4, FF +284.3) | sign-off `slack` |
+| Hold at FF, 8 ps uncertainty | hold >= 0 | +8.4 ps (SS +29.0, TT +17.3) | +8.1 ps (SS +28.4, TT +17.2) | sign-off `slack` |
+| AXI4-Lite clock 468.75 MHz, related to the core clock | timed together | met | met | sign-off `slack`, `crossings` |
+| Scan shift at 100 MHz, 16 chains | every chain shifts | 16 chains pass; shift setup +4.74 ns | 16 chains pass; shift setup +4.74 ns | own `scan-shift`, sign-off `slack` |
+| Port budgets from the mean clock arrival | as the limits | port skew within the limits | port skew within the limits | sign-off `clocks` |
+| Outline at RTL freeze | die at most 41,930 um2 | 40,887 um2 (254.6 x 160.6 um) | the same outline | sign-off `goals`, `frozen` |
+| Routing M1 to M7 | no layer above M7 | 0 router violations, DRC clean | 0 router violations, DRC clean | sign-off `routing`, `drc` |
+| SLVT share | at most 32% of cells | 4.8% of placed cells | 5.0% | final DEFs, cells other than fill, decap and taps |
+| Static IR drop per rail | at most 2% | 0.62% (4.36 mV) | 0.62% (4.36 mV) | sign-off `ir` |
+| Idle standard-cell power | at most 16% of full load | **17.16% (missed)** | **17.17% (missed)**; ECO 1 17.15% | own `idle-power` |
+| Clock trees balanced to one mean | within 30 ps | axi_clk -7.6 ps (SS), +4.7 ps (FF) | -7.9 ps (SS) | own `clock-balance` |
+| Four-state reset | no X after reset | RTL, synthesis and layout pass | RTL, synthesis and layout pass | own `xcheck` |
+| Enqueue and transmit per cycle | 1.0 each | 1.0 and 1.0 | 1.0 and 1.0 | bench workload |
+| Release of an idle port | at most 8 cycles | 7 cycles | 7 cycles | bench |
+| Admission in one cycle, 60 ps kept for ECO 1 (R9) | 60 ps at the admit decision | 91.9 ps | ECO 1 uses 40.6 ps of it; 51.3 ps left | `scripts/admit_slack.tcl`, `make eco1-slack` |
+| ECO instances | at most 300 added or moved each | | ECO 1: 267 (262 added, 5 moved; 5 removed, 100 resized); ECO 2: 211 added | scripts' counts, sign-off `frozen`, `goals` |
+| ECO registers on existing clock gates and chains | new flops join leaf gates and chains | | ECO 1: 64 on the register file's gate, chains 9 and 10; ECO 2: 5 on the gate engine's, 1 on the register file's, chains of `u_gate.ev_go[0]` and `u_regs.core_state[0]` | `make eco2-check`, `runs/eco1.rst` |
+| Equivalence to RTL | proved | the command's `equiv` | ECO 1: proved by `make eco1-equiv` and the command; ECO 2: the command's `equiv` passes, **`make eco2-equiv` gives no answer** | sign-off `equiv`, own |
+| Size | about 50,000 cells, 12 macros | 67,901 synthesized, 86,237 placed | 86,701 placed | sign-off `size` |
+| Coverage | 90% of lines and branches | passes | passes; ECO 1 99.47% and 99.02% | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 17 of 20 | not ended in its run (ECO 1, same RTL but the flag: 27 of 30 and 17 of 20) | sign-off `mutants` |
 
 ## Building
 
@@ -101,16 +119,14 @@ cache folder; the Makefile creates what it needs.
 |---|---|
 | `bash .ci/run` | The test command: lock, design, bench, coverage and mutants, the flow through global placement, equivalence of the placed netlist, the early sign-off run and the floorplan check |
 | `make synth` | Synthesis into `build/cqm/synth/`, with cell counts by unit |
-| `make finish` | Layout to `build/cqm/final.def` and `final.gds`; each stage is redone only when its inputs change |
-| `make views` | Hand-off views in `build/cqm/views/`: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC |
-| `make signoff` | Everything from a clean checkout, then `signoff run signoff/cqm.toml` and the project's own checks; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
-| `make eco1` | ECO 1, the guaranteed minimum: patches from `eco/eco1` applied to copies in `build/eco1`, their synthesis, `flow/eco1.tcl` on revision A's routed database, the finished layout and its equivalence to the patched RTL |
-| `make eco1-checks` | Scan shift through every chain of the ECO 1 layout |
-| `make eco1-signoff` | `make eco1`, its checks and `signoff run signoff/cqm_eco1.toml` |
-| `make eco2-layout` | ECO 2, the launch-miss flag: patches from `eco/eco2` applied to copies in `build/eco2`, and `eco/eco2/launch_miss.tcl` on the routed database named by `ECO2_START` |
-| `make eco2-checks` | Equivalence of the ECO 2 layout to its patched RTL, scan shift, and the place of its new registers |
-| `make eco2-signoff` | `make eco2-layout`, its checks and `signoff run signoff/cqm_revb.toml` |
-| `make checks` | The project's own checks: four-state reset, scan shift, idle power, clock balance |
-| `make eco` | Timing repair on the routed layout: extraction, setup sizing and hold buffers, the admission reserve of review finding R9, routing of the touched nets again |
+| `make finish` | Revision A's layout to `build/cqm/final.def` and `final.gds`; each stage is redone only when its inputs change |
+| `make eco1` | ECO 1, the guaranteed minimum: the patches in `eco/eco1` applied to copies in `build/eco1`, their synthesis, `flow/eco1.tcl` on revision A's routed database, the finished layout and its equivalence to the patched RTL |
+| `make eco2-layout` | ECO 2, the launch-miss flag: the patches in `eco/eco2` applied to a copy of ECO 1's sources in `build/eco2/src`, and `eco/eco2/launch_miss.tcl` on ECO 1's routed database; the layout lands in `build/eco2/layout/` |
+| `make views` | Hand-off views of revision A in `build/cqm/views/` and of revision B in `build/eco2/views/`: GDS, LEF, Liberty for each corner (each written in a session of its own), netlist, SPEF, SDC |
+| `make signoff` | Everything from a clean checkout, then `signoff run` on `signoff/cqm.toml`, `cqm_eco1.toml` and `cqm_revb.toml` side by side, and each revision's own checks (`own-checks-a`, `own-checks-eco1`, `own-checks-b`); logs in `build/signoff_logs/`; `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
+| `make checks` | Revision A's own checks: four-state reset, scan shift, idle power, clock balance |
+| `make eco1-slack` | Slack at the endpoints that ECO 1 touches, before and after it |
+| `make eco2-check` | ECO 2's new registers on leaves of their units' clock gates and in scan chains |
+| `make eco` | Timing repair on revision A's routed layout: extraction, setup sizing and hold buffers, the admission reserve of review finding R9, routing of the touched nets again |
 
 Open items stand in [signoff/pending](signoff/pending) with their figures.
