@@ -1,13 +1,18 @@
 # Sign-off of revision A, of its first change (ECO 1) and of revision B (ECO 2 on ECO 1)
 #
 # make signoff builds the three layouts and the hand-off views of revisions A and B, runs the sign-off
-# command on the three configurations side by side, and runs the project's own checks on each: four-state
+# command on the three configurations, two at a time, and runs the project's own checks on each: four-state
 # reset, scan shift, idle power and clock balance, the equivalence of each change's netlist with its patched
 # RTL, the placement of the new registers, the admission reserve of revision A, and the cases that show
 # each check failing on a bad input. Every part runs even when one before it fails, and the target fails if
 # any part did. Each part's log is in build/signoff_logs.
 
 SIGNOFF_THREADS ?= 4
+SIGNOFF_CONFIGS := $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_revb
+
+# Three sign-off runs side by side need more than this machine's 47 GB, and the kernel stopped one of them.
+# Each holds about 9 GB besides its tools, so at most two run at once and the third takes the first free slot.
+SIGNOFF_JOBS ?= 2
 SIGNOFF_LOGS    := build/signoff_logs
 MODEL_FILES     := tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v
 
@@ -56,16 +61,14 @@ own-checks: own-checks-a own-checks-eco1 own-checks-b
 signoff: signoff-inputs
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; pids=""; \
-	for config in $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_revb; do \
-	  signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$config.log 2>&1 & \
-	  pids="$$pids $$!"; \
-	done; \
 	for part in a eco1 b; do \
 	  $(MAKE) --no-print-directory own-checks-$$part > $(SIGNOFF_LOGS)/own_checks_$$part.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
+	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_JOBS) -I {} sh -c \
+	  'signoff run signoff/{}.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/{}.log 2>&1' || status=1; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for config in $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_revb; do \
+	for config in $(SIGNOFF_CONFIGS); do \
 	  echo "signoff $$config: $$(tail -1 $(SIGNOFF_LOGS)/$$config.log)"; \
 	done; \
 	for part in a eco1 b; do \

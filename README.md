@@ -123,7 +123,7 @@ cache folder; the Makefile creates what it needs.
 | `make eco1` | ECO 1, the guaranteed minimum: the patches in `eco/eco1` applied to copies in `build/eco1`, their synthesis, `flow/eco1.tcl` on revision A's routed database, the finished layout and its equivalence to the patched RTL |
 | `make eco2-layout` | ECO 2, the launch-miss flag: the patches in `eco/eco2` applied to a copy of ECO 1's sources in `build/eco2/src`, and `eco/eco2/launch_miss.tcl` on ECO 1's routed database; the layout lands in `build/eco2/layout/` |
 | `make views` | Hand-off views of revision A in `build/cqm/views/` and of revision B in `build/eco2/views/`: GDS, LEF, Liberty for each corner (each written in a session of its own), netlist, SPEF, SDC |
-| `make signoff` | Everything from a clean checkout, then `signoff run` on `signoff/cqm.toml`, `cqm_eco1.toml` and `cqm_revb.toml` side by side, and each revision's own checks (`own-checks-a`, `own-checks-eco1`, `own-checks-b`); logs in `build/signoff_logs/`; `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
+| `make signoff` | Everything from a clean checkout, then `signoff run` on `signoff/cqm.toml`, `cqm_eco1.toml` and `cqm_revb.toml`, two at a time (`SIGNOFF_JOBS`), beside each revision's own checks (`own-checks-a`, `own-checks-eco1`, `own-checks-b`); logs in `build/signoff_logs/`; `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
 | `make checks` | Revision A's own checks: four-state reset, scan shift, idle power, clock balance |
 | `make eco1-slack` | Slack at the endpoints that ECO 1 touches, before and after it |
 | `make eco2-check` | ECO 2's new registers on leaves of their units' clock gates and in scan chains |
