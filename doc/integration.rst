@@ -148,7 +148,7 @@ clocks, port budgets and supply pins; the sections above hold for both.
 Software written for revision A runs on revision B unchanged: a minimum of 0,
 the reset value, admits nothing more, and LAUNCH_MISS only gains bits.
 
-The release run (``runs/signoff_release.rst``) gives these figures for the two
+The release run (``runs/signoff_release2.rst``) gives these figures for the two
 revisions. Power is at the typical corner in the bench's workload window; the
 idle figure is the project's own check, standard-cell power with links up and
 no frames against full load.
@@ -163,8 +163,8 @@ no frames against full load.
      - +31.3 ps / +8.4 ps
      - +29.7 ps / +8.1 ps
    * - Power in the workload window, of it the SRAM macros
-     - 69.8 mW (62.4 mW) in the seventh whole run
-     - 69.8 mW (62.4 mW) for ECO 1 in the release run
+     - 69.8 mW (62.4 mW)
+     - 69.8 mW (62.4 mW)
    * - Idle standard-cell power against full load (target at most 16%)
      - 17.16%, missed
      - 17.17%, missed
@@ -173,7 +173,7 @@ no frames against full load.
      - 0.62% (4.36 mV)
    * - ``axi_clk`` insertion less ``clk``'s, slow / fast corner
      - -7.6 / +4.7 ps
-     - -7.9 ps at the slow corner
+     - -7.9 / +4.6 ps
    * - Standard cells placed
      - 86,237
      - 86,701

@@ -348,6 +348,19 @@ uncertainty; area is standard-cell area.
      - 0
      - 67,901 synthesized (revision A)
      - ``signoff_release.rst``
+   * - Second release run, ``make signoff`` from a fresh clone, two
+       configurations at a time
+     - a759ac8 (revision B's configuration in the queue of 8845504)
+     - Whole runs of three configurations, all SIGNOFF PASS, recorded;
+       idle power missed on all three, ECO 2's own equivalence check
+       without an answer
+     - +31.3 ps (B +29.7 ps)
+     - 0
+     - +8.4 ps (B +8.1 ps)
+     - 0
+     - 0
+     - 67,901 synthesized (revision A)
+     - ``signoff_release2.rst``
 
 The bench's first runs are in ``bench_first.rst``, and the shortening of its
 runs and of its build in ``bench_time.rst``. The run for review finding R13

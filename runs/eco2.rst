@@ -166,7 +166,7 @@ What failed on the way
   and register by register against that netlist, where the lockup latch of
   chain 15 and the clock gates that the tree builder merged have no partner.
   The release run's own checks made a sixth attempt at 900 s with the same
-  outcome. The sign-off command's ``equiv`` passes on the same netlist, and
+  outcome, and the second release run's a seventh (900 s, one thread). The sign-off command's ``equiv`` passes on the same netlist, and
   the same project check proves ECO 1's netlist. The case netlist with one
   inverted gate (``make eco2-equiv-case``) also gives no answer, so that
   case shows nothing while the check cannot prove the good netlist.

@@ -19,29 +19,31 @@ registers are in [doc/interface.rst](doc/interface.rst), the review findings in
 
 Neither revision is **signed off**: idle power misses its target on both, and
 the project's own equivalence check gives no answer on revision B's netlist.
-Release 1.0 (tag `v1.0`, this commit) is made from the routed databases of the release
-run below, under the rule for a target that three attempts have missed.
+Release 1.0 (tag `v1.0`, this commit) is made from the routed databases of the
+release run below, under the rule for a target that three attempts have
+missed.
 
-The release run is `make signoff THREADS=8 SIGNOFF_THREADS=3 CHECK_THREADS=2
-SIGNOFF_ARGS=--record` from a fresh clone of commit 47abf46 with an empty
-`build/` (signoff 1.6d). It rebuilt revision A, ECO 1 on A's routed
-database and ECO 2 on ECO 1's, and the views of A and B, in 20 minutes, then
-ran the three sign-off configurations side by side with each revision's own
-checks (`runs/signoff_release.rst`, figures in `runs/signoff.csv`). Revision
-B's configuration failed `electrical` there (0.332 ns slew on a new read
-wire), which commit d307e5c mends with five buffers, and ECO 1's was stopped
-by the kernel for want of memory; both configurations ran again, B in a clone
-of d307e5c with the release build's A and ECO 1 copied in, and ECO 1 in the
-release clone.
+The release run is `make signoff THREADS=8 SIGNOFF_THREADS=4 CHECK_THREADS=1
+SIGNOFF_ARGS=--record` from a fresh clone of commit a759ac8 with an empty
+`build/` (signoff 1.6d), on 2026-12-21 (`runs/signoff_release2.rst`, figures
+in `runs/signoff.csv`). It built revision A, ECO 1 on A's routed database,
+ECO 2 on ECO 1's, and the views of A and B in 15 minutes, then ran the sign-off
+configurations and each revision's own checks. Three configurations side by
+side filled the machine's memory and the kernel stopped revision B's, so
+commit 8845504 runs two at a time; B's configuration then ran in the same
+clone when ECO 1's ended, as the queue now starts it. CI passed on a fresh
+clone of 8845504.
 
 | Configuration | Sign-off command | Own checks |
 |---|---|---|
-| Revision A, `signoff/cqm.toml` | 23 passed, none failed; not ended when this was written: clocks, sdc, constrained, exceptions, goals, record | four-state reset (RTL, synthesis, layout), scan shift, clock balance and the admission reserve (91.9 ps) pass; idle power fails at 17.16%; every failure case fails as it must |
+| Revision A, `signoff/cqm.toml` | PASS cqm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record | four-state reset (RTL, synthesis, layout), scan shift, clock balance and the admission reserve (91.9 ps) pass; idle power fails at 17.16%; every failure case fails as it must |
 | ECO 1, `signoff/cqm_eco1.toml` | PASS cqm_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record | four-state reset, scan shift, clock balance and equivalence to the patched RTL pass; idle power fails at 17.15% |
-| Revision B, `signoff/cqm_revb.toml` | 27 passed, none failed; not ended when this was written: mutants, goals, record | four-state reset, scan shift, clock balance and the new registers' check pass; idle power fails at 17.17%; equivalence to the patched RTL gives no answer |
+| Revision B, `signoff/cqm_revb.toml` | PASS cqm_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record | four-state reset, scan shift, clock balance and the new registers' check pass; idle power fails at 17.17%; equivalence to the patched RTL gives no answer |
 
 Closed:
 
+- The sign-off command passes on all three configurations in the release
+  run: revision A, ECO 1 and revision B, each with its figures recorded.
 - Both ECOs are scripts on the routed database of the revision before, with
   their RTL, model and bench changes as patches in `eco/`, so `make` still
   builds revision A. ECO 1 (guaranteed minimum) adds 262 cells and moves 5
@@ -66,8 +68,9 @@ Open:
   engine and the list update, which each gate event opens for 7 to 8 cycles
   (`runs/idle_power_third.rst`).
 - **ECO 2's equivalence by the project's check** (`make eco2-equiv`) ends with
-  no answer in six attempts, up to 3,000 s and 8 threads, with the resets
-  named, and against the patched RTL's synthesized netlist. The sign-off
+  no answer in every attempt, up to 3,000 s and 8 threads, with the resets
+  named, against the patched RTL's synthesized netlist, and in both release
+  runs. The sign-off
   command's equivalence check passes on the same netlist, and ECO 1's netlist
   is proved by the project's check (`runs/eco2.rst`).
 - Six mutants survive on revision A (27 of 30 and 17 of 20 caught), two of
@@ -95,7 +98,7 @@ names another run. Revision B's figures are those of its configuration
 | SLVT share | at most 32% of cells | 4.8% of placed cells | 5.0% | final DEFs, cells other than fill, decap and taps |
 | Static IR drop per rail | at most 2% | 0.62% (4.36 mV) | 0.62% (4.36 mV) | sign-off `ir` |
 | Idle standard-cell power | at most 16% of full load | **17.16% (missed)** | **17.17% (missed)**; ECO 1 17.15% | own `idle-power` |
-| Clock trees balanced to one mean | within 30 ps | axi_clk -7.6 ps (SS), +4.7 ps (FF) | -7.9 ps (SS) | own `clock-balance` |
+| Clock trees balanced to one mean | within 30 ps | axi_clk -7.6 ps (SS), +4.7 ps (FF) | -7.9 ps (SS), +4.6 ps (FF) | own `clock-balance` |
 | Four-state reset | no X after reset | RTL, synthesis and layout pass | RTL, synthesis and layout pass | own `xcheck` |
 | Enqueue and transmit per cycle | 1.0 each | 1.0 and 1.0 | 1.0 and 1.0 | bench workload |
 | Release of an idle port | at most 8 cycles | 7 cycles | 7 cycles | bench |
@@ -104,8 +107,8 @@ names another run. Revision B's figures are those of its configuration
 | ECO registers on existing clock gates and chains | new flops join leaf gates and chains | | ECO 1: 64 on the register file's gate, chains 9 and 10; ECO 2: 5 on the gate engine's, 1 on the register file's, chains of `u_gate.ev_go[0]` and `u_regs.core_state[0]` | `make eco2-check`, `runs/eco1.rst` |
 | Equivalence to RTL | proved | the command's `equiv` | ECO 1: proved by `make eco1-equiv` and the command; ECO 2: the command's `equiv` passes, **`make eco2-equiv` gives no answer** | sign-off `equiv`, own |
 | Size | about 50,000 cells, 12 macros | 67,901 synthesized, 86,237 placed | 86,701 placed | sign-off `size` |
-| Coverage | 90% of lines and branches | passes | passes; ECO 1 99.47% and 99.02% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 17 of 20 | not ended in its run (ECO 1, same RTL but the flag: 27 of 30 and 17 of 20) | sign-off `mutants` |
+| Coverage | 90% of lines and branches | passes | 99.48% and 99.04%; ECO 1 99.47% and 99.02% | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 17 of 20 | 27 of 30 and 17 of 20, the same six survivors; ECO 1 the same | sign-off `mutants` |
 
 ## Building
 
