@@ -119,3 +119,7 @@ the patches.
 
 CI (``bash .ci/run`` with an empty ``HOME``) passed on a fresh clone of
 commit 8845504 in 14 minutes.
+
+The tag ``v1.0`` first named commit a759ac8, which recorded the first release
+run with revision A's and B's runs not ended. It now names the commit that
+records this run, whose README gives its figures.
