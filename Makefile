@@ -255,6 +255,7 @@ clean:
 
 # Changes after netlist freeze
 -include eco/eco2/eco2.mk
+include eco/eco2/seq_equiv.mk
 
 # Sign-off of revisions A and B, and the hand-off views of both
 ifndef ECO_COPY

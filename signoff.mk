@@ -45,7 +45,8 @@ own-checks-eco1:
 	exit $$status
 
 # Own checks of revision B on its patched sources and layout, its equivalence, the new registers' clock and
-# chain, and the cases of both
+# chain, and the cases of both. The equivalence runs twice: the team's check, which gives no answer on this
+# netlist, and the open tools' check that stands in for it
 own-checks-b:
 	status=0; \
 	$(MAKE) --no-print-directory -k -o $(ECO2_DEF) -o $(ECO2_BUILD)/synth/$(DESIGN).v checks ECO_COPY=1 ECO2_INNER=1 \
@@ -54,6 +55,7 @@ own-checks-b:
 	  || status=1; \
 	$(MAKE) --no-print-directory -k eco2-equiv eco2-check eco2-equiv-case eco2-check-case THREADS=$(CHECK_THREADS) \
 	  || status=1; \
+	$(MAKE) --no-print-directory -k eco2-seq-equiv eco2-seq-equiv-case || status=1; \
 	exit $$status
 
 own-checks: own-checks-a own-checks-eco1 own-checks-b
