@@ -170,6 +170,21 @@ What failed on the way
   the same project check proves ECO 1's netlist. The case netlist with one
   inverted gate (``make eco2-equiv-case``) also gives no answer, so that
   case shows nothing while the check cannot prove the good netlist.
+* Since that check was seen to fail, an equivalence check with the open
+  tools stands in for it (``make eco2-seq-equiv``, ``scripts/seq_equiv.sh``).
+  It builds one model of each side, turns clock gates into register enables,
+  steps on the core clock with ``axi_clk`` as a free enable (the real clock,
+  half the rate and aligned, is one of the patterns covered), compares the
+  SRAMs at their pins at each of their clock edges, pairs every register bit
+  by name and proves each pair's next state and every output equal. A
+  register without a partner, a time-out or an unread answer is a failure.
+  On revision B's netlist it paired 17,974 register bits and proved them
+  equivalent in 804 s (about 0.5 GB) after 6 minutes of model building. On
+  the case netlist with one inverted port-selection gate it found the
+  difference at ``u_gate.miss_port_q[3]`` in 88 s (``make
+  eco2-seq-equiv-case``). The check proves equality from any state in which
+  paired registers agree, which is stronger than equality from reset; it was
+  run after the second release run, not inside it.
 * The bench's new clear-timing case was seen to fail on a copy of revision
   B's RTL in which a clear wins over a miss in its cycle
   (``tests/cases/launch_miss_clear_wins.patch``, ``+test=launch_miss``):

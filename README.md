@@ -18,7 +18,8 @@ registers are in [doc/interface.rst](doc/interface.rst), the review findings in
 ## Status
 
 Neither revision is **signed off**: idle power misses its target on both, and
-the project's own equivalence check gives no answer on revision B's netlist.
+the team's equivalence check gives no answer on revision B's netlist (the open
+tools' check that stands in for it proves that netlist).
 Release 1.0 (tag `v1.0`, this commit) is made from the routed databases of the
 release run below, under the rule for a target that three attempts have
 missed.
@@ -67,12 +68,14 @@ Open:
   is clock tree buffers that run on every edge, and the gates of the gate
   engine and the list update, which each gate event opens for 7 to 8 cycles
   (`runs/idle_power_third.rst`).
-- **ECO 2's equivalence by the project's check** (`make eco2-equiv`) ends with
+- **ECO 2's equivalence by the team's check** (`make eco2-equiv`) ends with
   no answer in every attempt, up to 3,000 s and 8 threads, with the resets
   named, against the patched RTL's synthesized netlist, and in both release
-  runs. The sign-off
-  command's equivalence check passes on the same netlist, and ECO 1's netlist
-  is proved by the project's check (`runs/eco2.rst`).
+  runs. The open tools' check that stands in for it (`make eco2-seq-equiv`)
+  proves revision B's netlist equal to its patched RTL, with every register
+  paired, and finds the faulty case different; it ran after the release run,
+  and `own-checks-b` now runs it. The sign-off command's equivalence check
+  passes on the same netlist (`runs/eco2.rst`).
 - Six mutants survive on revision A (27 of 30 and 17 of 20 caught), two of
   them in the gate engine's realignment and slot advance; the release run's
   log lists them.
@@ -105,7 +108,7 @@ names another run. Revision B's figures are those of its configuration
 | Admission in one cycle, 60 ps kept for ECO 1 (R9) | 60 ps at the admit decision | 91.9 ps | ECO 1 uses 40.6 ps of it; 51.3 ps left | `scripts/admit_slack.tcl`, `make eco1-slack` |
 | ECO instances | at most 300 added or moved each | | ECO 1: 267 (262 added, 5 moved; 5 removed, 100 resized); ECO 2: 211 added | scripts' counts, sign-off `frozen`, `goals` |
 | ECO registers on existing clock gates and chains | new flops join leaf gates and chains | | ECO 1: 64 on the register file's gate, chains 9 and 10; ECO 2: 5 on the gate engine's, 1 on the register file's, chains of `u_gate.ev_go[0]` and `u_regs.core_state[0]` | `make eco2-check`, `runs/eco1.rst` |
-| Equivalence to RTL | proved | the command's `equiv` | ECO 1: proved by `make eco1-equiv` and the command; ECO 2: the command's `equiv` passes, **`make eco2-equiv` gives no answer** | sign-off `equiv`, own |
+| Equivalence to RTL | proved | the command's `equiv` | ECO 1: proved by `make eco1-equiv` and the command; ECO 2: the command's `equiv` and `make eco2-seq-equiv` pass, **`make eco2-equiv` gives no answer** | sign-off `equiv`, own |
 | Size | about 50,000 cells, 12 macros | 67,901 synthesized, 86,237 placed | 86,701 placed | sign-off `size` |
 | Coverage | 90% of lines and branches | passes | 99.48% and 99.04%; ECO 1 99.47% and 99.02% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 17 of 20 | 27 of 30 and 17 of 20, the same six survivors; ECO 1 the same | sign-off `mutants` |
@@ -129,6 +132,7 @@ cache folder; the Makefile creates what it needs.
 | `make signoff` | Everything from a clean checkout, then `signoff run` on `signoff/cqm.toml`, `cqm_eco1.toml` and `cqm_revb.toml`, two at a time (`SIGNOFF_JOBS`), beside each revision's own checks (`own-checks-a`, `own-checks-eco1`, `own-checks-b`); logs in `build/signoff_logs/`; `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
 | `make checks` | Revision A's own checks: four-state reset, scan shift, idle power, clock balance |
 | `make eco1-slack` | Slack at the endpoints that ECO 1 touches, before and after it |
+| `make eco2-seq-equiv` | Revision B's routed netlist against its patched RTL with the open tools, every register paired by name; `eco2-seq-equiv-case` shows it failing on a netlist with one inverted gate |
 | `make eco2-check` | ECO 2's new registers on leaves of their units' clock gates and in scan chains |
 | `make eco` | Timing repair on revision A's routed layout: extraction, setup sizing and hold buffers, the admission reserve of review finding R9, routing of the touched nets again |
 
