@@ -182,7 +182,9 @@ What failed on the way
   equivalent in 804 s (about 0.5 GB) after 6 minutes of model building. On
   the case netlist with one inverted port-selection gate it found the
   difference at ``u_gate.miss_port_q[3]`` in 88 s (``make
-  eco2-seq-equiv-case``). The check proves equality from any state in which
+  eco2-seq-equiv-case``). On ECO 1's netlist, which the team's check
+  proves, it paired 17,968 register bits and proved them equivalent in
+  741 s (``make eco1-seq-equiv``). The check proves equality from any state in which
   paired registers agree, which is stronger than equality from reset; it was
   run after the second release run, not inside it.
 * The bench's new clear-timing case was seen to fail on a copy of revision
