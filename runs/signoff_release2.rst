@@ -117,8 +117,8 @@ and ``cqm_txsel.sv`` 590 and 547 (twice) in control logic. Revision B's run
 found the same six in its patched sources, whose line numbers are shifted by
 the patches.
 
-CI (``bash .ci/run`` with an empty ``HOME``) passed on a fresh clone of
-commit 8845504 in 14 minutes.
+CI (``bash .ci/run`` with an empty ``HOME``) passed on fresh clones of
+commit 8845504 (14 minutes) and of commit 3b81c65 (13 minutes).
 
 The tag ``v1.0`` first named commit a759ac8, which recorded the first release
 run with revision A's and B's runs not ended. It now names the commit that

@@ -33,7 +33,7 @@ configurations and each revision's own checks. Three configurations side by
 side filled the machine's memory and the kernel stopped revision B's, so
 commit 8845504 runs two at a time; B's configuration then ran in the same
 clone when ECO 1's ended, as the queue now starts it. CI passed on a fresh
-clone of 8845504.
+clone of 3b81c65, with an empty `HOME`.
 
 | Configuration | Sign-off command | Own checks |
 |---|---|---|
