@@ -179,12 +179,12 @@ What failed on the way
   by name and proves each pair's next state and every output equal. A
   register without a partner, a time-out or an unread answer is a failure.
   On revision B's netlist it paired 17,974 register bits and proved them
-  equivalent in 804 s (about 0.5 GB) after 6 minutes of model building. On
+  equivalent in 852 s (about 0.5 GB) after 6 minutes of model building. On
   the case netlist with one inverted port-selection gate it found the
-  difference at ``u_gate.miss_port_q[3]`` in 88 s (``make
+  difference at ``u_gate.miss_port_q[3]`` in 94 s (``make
   eco2-seq-equiv-case``). On ECO 1's netlist, which the team's check
   proves, it paired 17,968 register bits and proved them equivalent in
-  741 s (``make eco1-seq-equiv``). The check proves equality from any state in which
+  825 s (``make eco1-seq-equiv``). These figures are from the corrected form of the check: the first committed form's structural assertions matched nothing and its AXI4-Lite enable map was never applied, so its results (804 s, 88 s, 741 s) do not count. The check proves equality from any state in which
   paired registers agree, which is stronger than equality from reset; it was
   run after the second release run, not inside it.
 * The bench's new clear-timing case was seen to fail on a copy of revision

@@ -61,12 +61,15 @@ run_step() {
   shift
   (
     ulimit -v "$memory_limit"
-    timeout "$time_limit" /usr/bin/time -f "%e %M" -o "$out/$name.usage" "$@"
+    /usr/bin/time -f "%e %M" -o "$out/$name.usage" timeout "$time_limit" "$@"
   ) > "$out/$name.log" 2>&1
   local status=$?
   if [ -s "$out/$name.usage" ]; then
     read -r seconds kilobytes < <(tail -1 "$out/$name.usage")
     echo "seq_equiv: $name took ${seconds} s, peak $((kilobytes / 1024)) MB, exit $status"
+  fi
+  if [ $status -eq 124 ]; then
+    echo "seq_equiv: $name timed out after $time_limit s"
   fi
   return $status
 }
@@ -101,12 +104,16 @@ test $status -eq 0 || fail "registers could not be paired"
 echo "seq_equiv: proving, at most $time_limit s"
 run_step prove yosys-abc -c "cec -v $out/rtl_paired.aig $out/netlist_paired.aig"
 status=$?
-grep -E "equivalent|EQUIVALENT|UNDECIDED|[Oo]utput" "$out"/prove.log | head -20
+grep -E "equivalent|EQUIVALENT|UNDECIDED|^Verification|^Output" "$out"/prove.log | cut -c1-200 | head -20
 if [ $status -eq 124 ]; then
   fail "the proof timed out after $time_limit s"
 elif [ $status -ne 0 ]; then
   fail "the prover stopped with exit $status"
 elif grep -q "NOT EQUIVALENT" "$out"/prove.log; then
+  # Name what differs. The prover calls a register's next state after the
+  # register, with _in appended.
+  sed -n 's/^Verification failed for at least [0-9]* outputs: *//p' "$out"/prove.log | tr ' ' '\n' | grep . | \
+    sed -e 's/^\(.*\)_in$/seq_equiv: differs at the next state of register \1/' -e t -e 's/^/seq_equiv: differs at output /'
   echo "seq_equiv: DIFFERENT: the netlist does not match the RTL"
   exit 1
 elif grep -q "^Networks are equivalent" "$out"/prove.log; then

@@ -23,7 +23,7 @@ yosys proc
 yosys flatten -noscopeinfo
 
 # Stop on any cell that has no model
-yosys select -assert-none {t:* t:$* %d}
+yosys select -assert-none {*}{t:* t:$* %d}
 
 # Cut the macros: read data in, sampled pins out
 yosys expose -input w:*.u_ram.rd_out w:*.u_rf.rdata_out
@@ -47,18 +47,24 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 }
 
 # Check that every register is on clk or axi_clk and no latch is left
-yosys select -assert-none {t:$dff t:$dffe %u w:clk w:axi_clk %u %co1:+[CLK] %d}
-yosys select -assert-none {t:$dff t:$dffe %u r:CLK_POLARITY=0 %i}
-yosys select -assert-none {t:$*latch* t:$_DLATCH* %u}
-yosys select -assert-none {t:$*ff* t:$_*DFF* t:$_*FF* %u t:$dff t:$dffe %u %d}
+yosys select -assert-none {*}{t:$dff t:$dffe %u w:clk w:axi_clk %u %co1:+[CLK] %d}
+yosys select -assert-none {*}{t:$dff t:$dffe %u r:CLK_POLARITY<1 %i}
+yosys select -assert-none {*}{t:$*latch* t:$_DLATCH* %u}
+yosys select -assert-none {*}{t:$*ff* t:$_*DFF* %u t:$_*FF* %u t:$dff %d t:$dffe %d}
 yosys dffunmap
 
-# Step on the core clock, with the AXI4-Lite clock as an enable
-yosys techmap -map $::env(SEQ_EQUIV_TICK) {w:axi_clk %co1:+[CLK] t:$dff %i}
+# Step on the core clock, with the AXI4-Lite clock as an enable. A register
+# paired with one of the other clock then differs, so the proof also holds each
+# pair to one clock, and equal next states on each clock make the designs agree
+# for any waveform of the two clocks.
+yosys techmap -map $::env(SEQ_EQUIV_TICK) {*}{w:axi_clk %co1:+[CLK] t:$dff %i}
+yosys select -assert-none {*}{t:$dff w:clk %co1:+[CLK] %d}
 yosys formalff -clk2ff
-yosys select -assert-none {w:clk %co1 w:clk %d}
+yosys select -assert-none {*}{w:clk %co t:* %i}
 
-# Start every register at zero and write the AIG
+# Start every register at zero and write the AIG. The resets stay free inputs
+# and need no prefix: the proof holds from any state in which the paired
+# registers agree, and zero on both sides is one.
 yosys setundef -init -zero
 yosys setundef -zero
 yosys techmap
@@ -68,7 +74,7 @@ yosys opt_clean
 
 # Name each bit by its declared index, which the netlist's flop names use
 yosys splitnets
-yosys select -assert-none {t:* t:$_AND_ t:$_NOT_ t:$_FF_ %u %d}
+yosys select -assert-none {*}{t:* t:$_AND_ %d t:$_NOT_ %d t:$_FF_ %d}
 yosys stat
 yosys write_aiger -zinit -symbols $out
 puts "seq_equiv: wrote $out"

@@ -78,7 +78,9 @@ for entry in rtl_symbols:
     for key in entry[1]:
         rtl_names.setdefault(key, []).append(tag)
 
-# Keep a pair only where each side has one latch of that name and no other name
+# Keep a pair only where each side has one latch of that name and no other
+# name. The names only choose the pairs: a wrong pair can make the proof fail
+# but never pass, since the proof holds for whatever pairs it is given.
 problems = []
 for side, symbols in (('rtl', rtl_symbols), ('netlist', netlist_symbols)):
     for entry in symbols:

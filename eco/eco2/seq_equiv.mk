@@ -1,5 +1,8 @@
 # Sequential equivalence with the open tools
 
+# The inner calls of revision B's rules leave these out, as they leave out eco2.mk
+ifndef ECO2_INNER
+
 SEQ_EQUIV            := scripts/seq_equiv.sh
 SEQ_EQUIV_TIME_LIMIT ?= 3600
 SEQ_EQUIV_RUN         = LIBERTY="$(CELL_LIBS)" SEQ_EQUIV_TIME_LIMIT=$(SEQ_EQUIV_TIME_LIMIT) bash $(SEQ_EQUIV)
@@ -30,3 +33,5 @@ eco2-seq-equiv-case:
 	$(SEQ_EQUIV_RUN) $(ECO2_BUILD)/seq_equiv_case $(ECO2_SEQ_CASE_NETLIST) $(ECO2_RTL); status=$$?; \
 	if [ $$status -ne 1 ]; then echo "eco2-seq-equiv-case: expected exit 1 (a difference), got $$status"; exit 1; fi
 	@echo "eco2-seq-equiv-case: the check found the inverted gate"
+
+endif
