@@ -59,7 +59,7 @@ the block's registers:
      - North, west end
      - 530 ps out
    * - AXI4-Lite and ``axi_rst_n``
-     - North, east end
+     - North, east end (AXI4-Lite), south (``axi_rst_n``)
      - 1,070 ps in and out, on ``axi_clk``
    * - Scan
      - South, west end

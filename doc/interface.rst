@@ -333,7 +333,7 @@ Every field is listed from the most significant bit down.
      - Reserved
    * - 23:0
      - Offset of the gate event from the slot's start, in ns. The event uses
-       at most 2^S - 64, and the entry reads back as written.
+       at most 2^S - 64, and the offset reads back as written.
 
 Admission
 =========
@@ -389,7 +389,7 @@ After a core reset, a restart for a change of S or a forward step of
 ``tod_ns``, an event can be due at once. Let c be the first cycle
 in which ``tod_ns`` at the pin is at least E, and let k be the first cycle in
 which the value of ``tod_ns`` at the pin in cycle k-3, plus 3, is at least E.
-Because ``tod_ns`` advances at least 3 ns in three cycles, k is c or c+1 and
+Because ``tod_ns`` advances by 1 or 2 ns a cycle, k is c, c+1 or c+2, and
 never earlier than c. The event is due in cycle k, with the gate control list
 entry of slot N read before it. Slot N is closed from cycle k until its
 release, so decisions in cycle k-1 or earlier see slot N open and decisions
@@ -416,7 +416,8 @@ follows its list with the old S.
 For an idle port, ``tx_valid`` shows the slot's first express descriptor no
 later than cycle c+8 when all of these hold: the express gate of entry N is
 open, the port has credit, no frame for slot N is in the pipeline, and no
-other port or list contends.
+other port or list contends, counting an admitted frame's descriptor write to
+the bank of that descriptor.
 
 The gate control list is an SRAM and is not initialized at power-up. You
 write all 64 entries of a port before you enable it. Until then its timers run
@@ -473,9 +474,10 @@ of day, and the gates of the entry of the slot that holds it.
        queued)
      - The gates follow every entry at its event, as for owed slots. No
        preemptable descriptor is granted while ``hold_req`` is high, and no
-       slot is released once the selector holds both segments. PORT_STATUS
-       keeps N on the oldest slot not released, and B moves ahead
-       2^(S+7) ns at every 128th event taken without a release. Frames that
+       slot is released once the selector holds both segments. How many
+       slots are released before that is free, and PORT_STATUS shows it by
+       keeping N on the oldest slot not released. B moves ahead 2^(S+7) ns
+       at every 128th event taken without a release. Frames that
        launch before B are refused as late and frames 64 slots or more after
        B beyond the horizon. After ``hold_req`` falls, every admitted frame
        is shown once on ``tx_desc``, in list order per class, and the lists
@@ -521,11 +523,12 @@ Transmit
 
 A grant is made for at most one port per cycle and shows as ``tx_valid`` with
 ``tx_desc``. The port is chosen round robin over the ports that have an
-eligible descriptor and credit. Within a port express goes first. An express
-descriptor is eligible while the express gate is open. A preemptable
-descriptor is eligible while the preemptable gate is open, ``hold_req`` for the
-port is low and the entry's hold bit is 0. Within a class descriptors go out
-in list order, and lists in release order.
+eligible descriptor and credit. Within a port express goes first among the
+descriptors that the selector has fetched. An express descriptor is eligible
+while the express gate is open. A preemptable descriptor is eligible while the
+preemptable gate is open, ``hold_req`` for the port is low and the entry's hold
+bit is 0. Within a class descriptors go out in list order, and lists in
+release order.
 
 Every grant carries the generation bit. The in-flight bitmap marks the index
 from its grant until a done completion for it is applied.
@@ -801,7 +804,8 @@ Writes honour ``axi_wstrb`` byte by byte.
 A write is applied in the core before its response is given. A read returns
 the value of one ``clk`` cycle between its acceptance and its response. Outside
 resets, a register access is answered within 16 ``axi_clk`` cycles of its
-acceptance, and a gate control list access within 32.
+acceptance, or of the host taking the previous response if that is later, and
+a gate control list access within 32.
 
 A write to a gate control list entry is a read-modify-write of the 64-bit word
 that holds the entry and its pair, made by the gate engine between its own

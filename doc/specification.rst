@@ -189,8 +189,9 @@ Gate events). The ``tod_ns`` input register, the registered distribution stage
 and the registered compare delay the time by three cycles, so each timer
 compares the delayed time plus 3 ns, the least the time can advance in three
 cycles. The event is then found due in the cycle in which ``tod_ns`` at the pin
-first reaches E, or in the cycle after, and never earlier. The slot closes for
-admission in that same cycle, because the compare result comes from a flop.
+first reaches E or in one of the two cycles after, and never earlier. The slot
+closes for admission in that same cycle, because the compare result comes from
+a flop.
 
 The release of an idle port, in the worst case, runs as follows, where d is
 the cycle in which the event is found due.
@@ -220,11 +221,11 @@ the cycle in which the event is found due.
    * - d+6
      - ``tx_valid`` is high with the descriptor.
 
-Since d is at most one cycle after the pin reaches E, ``tx_valid`` follows at
-most seven cycles after it, one cycle inside the bound that the interface
-states. The gate control list entry and the next slot's calendar word are read
-ahead and never sit in this series, because the events of a port are at least
-64 ns apart (see Gate events).
+Since d is at most two cycles after the pin reaches E, ``tx_valid`` follows at
+most eight cycles after it, within the bound that the interface states. The
+gate control list entry and the next slot's calendar word are read ahead and
+never sit in this series, because the events of a port are at least 64 ns
+apart (see Gate events).
 
 The release waits while a frame admitted for slot N is still between E1 and
 its merge, while the staging of word N is not complete, or while the
@@ -246,9 +247,10 @@ preemptable entries are prefetched apart, so preemptable entries held by a
 closed gate or by ``hold_req`` never keep an express frame out.
 
 The grant picks one port per cycle, round robin over the ports that have an
-eligible descriptor and credit. Within a port express goes first. The grant
-is decided from registered inputs and counters, and ``tx_desc`` is registered
-at the east edge, so ``tx_valid`` follows the decision by one cycle.
+eligible descriptor and credit. Within a port express goes first among the
+descriptors that the selector has fetched. The grant is decided from
+registered inputs and counters, and ``tx_desc`` is registered at the east
+edge, so ``tx_valid`` follows the decision by one cycle.
 
 Completions
 -----------
@@ -383,8 +385,8 @@ With slot 5 at offset 250 and slot 6 at offset 0 under S = 8, the events were
 6 ns apart and an idle port's first descriptor of slot 6 came 9 cycles after
 its event, against the bound of 8 (case C1 of the design review). 64 ns, 60
 cycles, also covers the stage reads of sixteen aligned ports that share four
-banks. The limit is applied as the entry is captured, and the list reads back
-as written.
+banks. The limit is applied as the entry is captured, and the offset reads
+back as written.
 
 After a core reset, and at the first event after a change of S that is
 released with no owed slot, a port initializes from the time of day. B is tod with its low S bits cleared (the
@@ -711,8 +713,9 @@ Power grid
 The grid uses M1 and M2 rails on the cell rows, M5 and M6 straps, and M7
 straps that are the block's supply pins. Nothing is routed above M7. The
 macros join the grid through M5 straps over their M4 supply pins. Static IR
-drop must stay within 2% of 0.63 V, 12.6 mV, on each rail. The block is one
-level, so the whole limit is its own. The macros draw 4 mW each for the ten
+drop must stay within 2% of 0.63 V, 12.6 mV, on each rail. The block's drop,
+measured at its M7 pins, and the chip grid's drop add, and together they must
+stay within this limit. The macros draw 4 mW each for the ten
 ``fakeram_256x64`` and 3 mW each for the two ``fakeregfile_128x64``, 46 mW or
 73 mA in all. The strap pitch is set from the first static IR run.
 

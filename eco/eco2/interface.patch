@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 347ef9d..59253f5 100644
+index 6937346..0332aa2 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -638,6 +638,28 @@ after a core reset, as given under Resets. One completion is taken per cycle.
+@@ -641,6 +641,28 @@ after a core reset, as given under Resets. One completion is taken per cycle.
  The port field of a completion must name the port of its grant. The block
  does not check it.
  
@@ -31,7 +31,7 @@ index 347ef9d..59253f5 100644
  Registers
  =========
  
-@@ -668,8 +690,8 @@ ignore writes. Reserved fields read 0 and ignore writes. Every response is OKAY
+@@ -671,8 +693,8 @@ ignore writes. Reserved fields read 0 and ignore writes. Every response is OKAY
       - live
     * - 0x000C
       - LAUNCH_MISS
@@ -42,7 +42,7 @@ index 347ef9d..59253f5 100644
     * - 0x0010
       - REFUSE_THRESHOLD
       - RO
-@@ -732,8 +754,11 @@ saturating at 2^32 - 1 and cleared only by a core reset.
+@@ -735,8 +757,11 @@ saturating at 2^32 - 1 and cleared only by a core reset.
       - 16
       - Core ready
     * - LAUNCH_MISS
@@ -56,12 +56,12 @@ index 347ef9d..59253f5 100644
     * - PORT_CFG
       - 0
       - Enable, reset 0
-@@ -930,6 +955,12 @@ Where requests meet
+@@ -934,6 +959,12 @@ Where requests meet
     * - Two ports due in one cycle
       - They are released in different cycles, round robin. Which goes first is
         free.
-+   * - Launch misses of two ports in one cycle
-+     - The lower port number is recorded in LAUNCH_MISS.
++   * - Launch misses of ports whose events fall due in one cycle
++     - The lowest of their port numbers is recorded in LAUNCH_MISS.
 +   * - A launch miss in the cycle in which a write that clears LAUNCH_MISS
 +       takes effect
 +     - The flag stays set and records the port of that miss. A miss in an

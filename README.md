@@ -104,7 +104,7 @@ names another run. Revision B's figures are those of its configuration
 | Clock trees balanced to one mean | within 30 ps | axi_clk -7.6 ps (SS), +4.7 ps (FF) | -7.9 ps (SS), +4.6 ps (FF) | own `clock-balance` |
 | Four-state reset | no X after reset | RTL, synthesis and layout pass | RTL, synthesis and layout pass | own `xcheck` |
 | Enqueue and transmit per cycle | 1.0 each | 1.0 and 1.0 | 1.0 and 1.0 | bench workload |
-| Release of an idle port | at most 8 cycles | 7 cycles | 7 cycles | bench |
+| Release of an idle port | at most 8 cycles | 7 cycles with `tod_ns` advancing 16 ns in 15 cycles; at most 8 at 2 ns a cycle, from the event rule, not measured | the same | bench workload; interface, Gate events and release |
 | Admission in one cycle, 60 ps kept for ECO 1 (R9) | 60 ps at the admit decision | 91.9 ps | ECO 1 uses 40.6 ps of it; 51.3 ps left | `scripts/admit_slack.tcl`, `make eco1-slack` |
 | ECO instances | at most 300 added or moved each | | ECO 1: 267 (262 added, 5 moved; 5 removed, 100 resized); ECO 2: 211 added | scripts' counts, sign-off `frozen`, `goals` |
 | ECO registers on existing clock gates and chains | new flops join leaf gates and chains | | ECO 1: 64 on the register file's gate, chains 9 and 10; ECO 2: 5 on the gate engine's, 1 on the register file's, chains of `u_gate.ev_go[0]` and `u_regs.core_state[0]` | `make eco2-check`, `runs/eco1.rst` |
