@@ -345,8 +345,10 @@ The window's edges behave as follows.
 
 A one-bit epoch repeats every second calendar cycle, so it cannot mark a
 released list as stale. Every release therefore leaves its word empty, by
-clearing the word's live bit when it is staged. Within the horizon a word only
-ever holds frames of one calendar cycle. The epoch lets the link unit tell an
+clearing the word's live bit when it is staged. A word holds only the frames
+linked to it since it was last staged, and they go out together when it is
+next staged and released. They belong to one calendar cycle unless S changed
+or the port realigned in between. The epoch lets the link unit tell an
 enqueue for the staged slot N from one for the same slot number a calendar
 cycle later, which goes into the emptied word.
 
