@@ -395,23 +395,26 @@ entry of slot N read before it. Slot N is closed from cycle k until its
 release, so decisions in cycle k-1 or earlier see slot N open and decisions
 from cycle k on see it closed.
 
-At the release the slot's two lists are appended to the port's transmit lists,
-the entry's gate bits take effect, B advances by 2^S and N by one (mod 64). The
-release waits until every frame admitted for slot N has been linked, until
-the slot's word has been staged, and until the selector has room for the
-segments. At most one port is released per cycle, and events of one port are
-released in slot order.
+The entry's gate bits take effect in cycle k+2 on every port whose event is
+due in cycle k, whether or not the release waits. A due event stays due
+until it is released or counted as owed, even if ``tod_ns`` steps back. At
+the release the slot's two lists are appended to the port's transmit lists,
+B advances by 2^S and N by one (mod 64). The release waits until every frame
+admitted for slot N has been linked, until the slot's word has been staged,
+and until the selector has room for the segments. At most one port is
+released per cycle, round robin, and events of one port are released in slot
+order.
 
-When the release of a due event has to wait, the event is still taken on
-time: its gate bits take effect at most two cycles after it falls due, the
-slot stays closed and counts as owed, and the next entry is read and its
-event armed. Owed slots are released in slot order without applying their
-gate bits again. The gates in effect are therefore those of the latest event
-taken, which may be later than the latest slot released. A port takes at most
-127 events ahead of its releases, and the event taken at that count realigns
-it (see Falling behind and time steps). A change of S takes effect
-at the first event that is released with no owed slot; until then the port
-follows its list with the old S.
+When the release of a due event waits for anything but the releases of other
+ports, the event is counted as owed, one port a cycle: the slot stays closed,
+and the next entry is read and its event armed. Owed slots are released in
+slot order without applying their gate bits again. The gates in effect are
+therefore those of the latest event that fell due, which may be later than
+the latest slot released. A port takes at most 127 events ahead of its
+releases, and the event taken at that count realigns it (see Falling behind
+and time steps). A change of S takes effect at the first release of an event
+with no owed slot, which may wait for the releases of other ports. Until then
+the port follows its list with the old S.
 
 For an idle port, ``tx_valid`` shows the slot's first express descriptor no
 later than cycle c+8 when all of these hold: the express gate of entry N is
@@ -932,8 +935,8 @@ Where requests meet
      - A preemptable grant of the port shown in that cycle (t) or the next
        (t+1) goes out. None is shown from cycle t+2 on.
    * - Two ports due in one cycle
-     - They are released in different cycles, round robin. Which goes first is
-       free.
+     - Their gate bits take effect together, two cycles later. They are
+       released in different cycles, round robin. Which goes first is free.
    * - Core reset in mid-transfer
      - As under Resets. Transfers taken up to cycle r+2 are lost.
        Completions and credits for earlier grants may still arrive after the

@@ -357,27 +357,33 @@ Gate events
 
 An entry of the gate control list holds an express gate bit, a preemptable
 gate bit, a hold bit and a 24-bit offset in ns. The event of slot N has the
-64-bit time E = B + min(offset, 2^S - 64). At the event, slot N is closed. Once every frame
+64-bit time E = B + min(offset, 2^S - 64). At the event, slot N is closed,
+and two cycles later the entry's gate bits take effect. Once every frame
 admitted for slot N has merged and the selector has room for its segments,
-the slot's two lists go to the selector, the entry's gate bits take effect, B
-advances by 2^S and N by one (mod 64). The entry of the new slot N is then
+the slot's two lists go to the selector, B advances by 2^S and N by one
+(mod 64). The entry of the new slot N is then
 read and its event time computed, long before that event falls due.
 
-The gates follow the list in time even when a release has to wait. Each port
-keeps a timer apart from the release pointer (B and N above), as a count of
-owed slots: the timer's slot is N plus the count and starts at B plus the
-count times 2^S, so only the count is stored. A due event that cannot be released at once,
-because the selector's segment queue for the port is full, the word is not yet
-staged or a merge is pending, is taken by the timer: its gate bits take
-effect, the slot is counted as owed, the timer's slot start advances and the
-next entry is read. Owed slots are released in slot order as soon as the
+The gates follow the list in time even when a release has to wait. Every
+port's armed entry keeps its gate bits beside the event time, and the gate
+engine applies them in the cycle after the event falls due, on all ports at
+once, while releases go one port a cycle. An event once due stays due until
+it is released or taken, so a backward step of ``tod_ns`` cannot reopen a
+slot whose release is under way. Each port keeps a timer apart from the
+release pointer (B and N above), as a count of owed slots: the timer's slot
+is N plus the count and starts at B plus the count times 2^S, so only the
+count is stored. A due event that cannot be released at once, because the
+selector's segment queue for the port is full, the word is not yet staged or
+a merge is pending, is taken by the timer, one port a cycle: the slot is
+counted as owed, the timer's slot start advances and the next entry is
+read. Owed slots are released in slot order as soon as the
 selector has room, and their gates are not applied again. Without this, a
 closed gate whose segments filled the selector could never reopen, since the
 entry that reopens it was applied only by a release (review finding R11). The
 owed count has 7 bits. The event taken at 127 owed slots wraps it to 0 and
 realigns the port (see Realignment), so the timer never stops. A change of S
-waits for an event that is released at once, with no owed slot, so the old
-schedule runs on while slots are owed.
+waits for a release with no owed slot, which may wait for the releases of
+other ports, so the old schedule runs on while slots are owed.
 
 Events fire in slot order, one at a time per port. The event uses an offset
 of at most 2^S - 64 ns, so it lies inside its slot and the next event of the
@@ -531,8 +537,8 @@ The port enable (PORT_CFG) gates admission only. A disabled port refuses new
 frames, and its timers, releases and transmission go on, so its queued frames
 still go out.
 
-A change of S takes effect at the port's next event that is released at once
-with no owed slot. The port releases slot N under the old width and then
+A change of S takes effect at the port's next release of an event with no
+owed slot. The port releases slot N under the old width and then
 initializes from the time of day with the new width. Events taken while slots
 are owed keep the old width. Frames already linked stay in their words and go out when the new
 schedule reaches each word, which can be earlier or later than their launch

@@ -155,7 +155,7 @@ module cqm_gate
   // and the compare itself is registered, so a due seen in cycle c compares
   // the pin value of cycle c-3. tod_ns advances at least 3 ns in three cycles
   // of 1.0667 ns, so a due event is never early at the pin in normal
-  // operation, and is late by at most one cycle.
+  // operation, and is late by at most two cycles.
   logic [63:0] tod_in;
   logic [63:0] tod_cmp;
 
@@ -201,6 +201,8 @@ module cqm_gate
   logic [NUM_PORTS-1:0]                  gcl_need;
   logic [NUM_PORTS-1:0]                  due_q;
   logic [NUM_PORTS-1:0]                  due;
+  logic [NUM_PORTS-1:0]                  due_seen;
+  logic [NUM_PORTS-1:0]                  ev_take;
   logic [NUM_PORTS-1:0]                  resync;
   logic [NUM_PORTS-1:0]                  resync_ahead;
 
@@ -649,14 +651,16 @@ module cqm_gate
   end
 
   // Compare each armed event with the time of day. The registered compare
-  // lets a port be released in the cycle its event is seen due.
+  // lets a port be released in the cycle its event is seen due. A due event
+  // stays due until it is taken or released, so that a backward step of the
+  // time cannot reopen its slot while the release is under way.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       due_q <= '0;
     end
     else begin
       for (int p = 0; p < NUM_PORTS; p++) begin
-        due_q[p] <= state[p] == ST_ARMED && at_least(tod_cmp, event_time[p]);
+        due_q[p] <= state[p] == ST_ARMED && (due_q[p] || at_least(tod_cmp, event_time[p]));
       end
     end
   end
@@ -664,6 +668,19 @@ module cqm_gate
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       due[p] = state[p] == ST_ARMED && due_q[p];
+    end
+  end
+
+  // Take every event in the cycle after it falls due, on all ports at once,
+  // whatever its release waits for
+  always_ff @(posedge unit_clk) begin
+    if (!rst_n) begin
+      due_seen <= '0;
+      ev_take  <= '0;
+    end
+    else begin
+      due_seen <= due;
+      ev_take  <= due & ~due_seen;
     end
   end
 
@@ -700,9 +717,9 @@ module cqm_gate
     end
   end
 
-  // Take a due event that cannot be released at once, one a cycle, so that
-  // its gates take effect on time and the timer moves on to the next entry.
-  // The release of its slot follows once the selector has room.
+  // Count a due event that cannot be released at once as owed, one a cycle,
+  // so that the timer moves on to the next entry. The release of its slot
+  // follows once the selector has room.
   logic [NUM_PORTS-1:0] ev_candidate;
   logic [NUM_PORTS-1:0] ev_grant;
   logic [NUM_PORTS-1:0] ev_mask;
@@ -781,15 +798,19 @@ module cqm_gate
           end
         end
 
-        // Take the event ahead of its release: apply the entry, count the
-        // slot as owed and fetch the next entry. A change of slot width waits
-        // for a direct release, so the old schedule runs on until then. The
-        // event taken at a full count wraps it to 0, and B then moves on by a
-        // multiple of 128 slots before the next entry is read.
-        if (ev_go[p]) begin
+        // Apply the entry's gates two cycles after its event falls due
+        if (ev_take[p]) begin
           gate_exp_open[p] <= pend_exp[p];
           gate_pre_open[p] <= pend_pre[p];
           gate_hold[p]     <= pend_hold[p];
+        end
+
+        // Count the slot as owed ahead of its release and fetch the next
+        // entry. A change of slot width waits for a direct release, so the
+        // old schedule runs on until then. The event counted at a full count
+        // wraps it to 0, and B then moves on by a multiple of 128 slots
+        // before the next entry is read.
+        if (ev_go[p]) begin
           if (owed_full[p] && !rel_go[p]) begin
             state[p]        <= ST_RESYNC;
             init_need[p]    <= 1'b1;
@@ -803,10 +824,7 @@ module cqm_gate
 
         if (rel_go[p]) begin
           if (rel_direct[p]) begin
-            // Apply the entry at the release, then fetch the next one
-            gate_exp_open[p] <= pend_exp[p];
-            gate_pre_open[p] <= pend_pre[p];
-            gate_hold[p]     <= pend_hold[p];
+            // Fetch the next entry, or restart at a new slot width
             if (shift_changed[p]) begin
               state[p]     <= ST_INIT;
               init_need[p] <= 1'b1;
@@ -900,7 +918,7 @@ module cqm_gate
   end
 
   assign unit_wake = reset_open || reset_tail || !gate_ready || due_q != '0 || owed_any != '0
-                  || rel_go != '0 || ev_go != '0 || adv_valid || init_need != '0
+                  || ev_take != '0 || rel_go != '0 || ev_go != '0 || adv_valid || init_need != '0
                   || init1_valid || init2_valid || init3_valid || gcl_need != '0
                   || cand_valid != '0 || lane_valid != '0 || entry_valid != '0
                   || axi_state != AX_IDLE || gcl_req || cfg_changed || gcl_busy != '0
@@ -927,6 +945,10 @@ module cqm_gate
 
   a_take_once: assert property (@(posedge clk) disable iff (!rst_n)
     (ev_go & rel_go & rel_direct) == '0);
+
+  // Gates are applied before the timer leaves the event
+  a_take_armed: assert property (@(posedge clk) disable iff (!rst_n)
+    (ev_take & ~due) == '0);
 
   // Owed slots never outlive a re-initialisation
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_owed_check

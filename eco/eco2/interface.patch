@@ -12,12 +12,12 @@ index 6937346..0332aa2 100644
 +A port misses a launch when one of its gate events is taken while a
 +descriptor that an earlier event of the port released has not yet been
 +granted. The descriptor may wait in the port's transmit lists, in its
-+prefetch entry or as its resume state. An event that is released at once is
-+taken in the cycle after it falls due, and one whose release has to wait is
-+taken when it is counted as owed (see Gate events and release). The descriptors
-+of an owed slot count from their release on. No launch time is compared, so a
-+frame that is granted before the next event of its port never misses,
-+however far its launch time lies after its release.
++prefetch entry or as its resume state. Every event is taken in the cycle
++after it falls due, whether or not its release waits (see Gate events and
++release), so the events of ports that fall due together are taken together.
++The descriptors of an owed slot count from their release on. No launch time
++is compared, so a frame that is granted before the next event of its port
++never misses, however far its launch time lies after its release.
 +
 +The first miss sets LAUNCH_MISS bit 4 at the end of the cycle in which its
 +event is taken, and bits 3:0 record the port. Later misses change neither
@@ -58,8 +58,8 @@ index 6937346..0332aa2 100644
       - Enable, reset 0
 @@ -934,6 +959,12 @@ Where requests meet
     * - Two ports due in one cycle
-      - They are released in different cycles, round robin. Which goes first is
-        free.
+      - Their gate bits take effect together, two cycles later. They are
+        released in different cycles, round robin. Which goes first is free.
 +   * - Launch misses of ports whose events fall due in one cycle
 +     - The lowest of their port numbers is recorded in LAUNCH_MISS.
 +   * - A launch miss in the cycle in which a write that clears LAUNCH_MISS

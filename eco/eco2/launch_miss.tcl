@@ -66,9 +66,7 @@ foreach inst [$block getInsts] {
 # Registers whose outputs the change reads, and the read register bits whose inputs it changes
 set sources {u_rst_regs.stage_q u_rst_gate.stage_q u_regs.c_we u_regs.dec_global}
 for {set p 0} {$p < $ports} {incr p} {
-  foreach name {ev_go rel_go rel_direct} {
-    lappend sources "u_gate.$name\[$p\]"
-  }
+  lappend sources "u_gate.ev_take\[$p\]"
   foreach list [list [expr {2 * $p}] [expr {2 * $p + 1}]] {
     foreach name {cur_valid_q queued_q total_q} {
       lappend sources "u_txsel.g_list\[$list\].$name"
@@ -191,8 +189,7 @@ set register_file [$neighbour getLocation]
 for {set p 0} {$p < $ports} {incr p} {
   set express "u_txsel.g_list\[[expr {2 * $p}]\]"
   set preempt "u_txsel.g_list\[[expr {2 * $p + 1}]\]"
-  set event_n [cell OA21x2_ASAP7_75t_SL event_n_$p [list \
-    A1 [qn "u_gate.rel_go\[$p\]"] A2 [qn "u_gate.rel_direct\[$p\]"] B [qn "u_gate.ev_go\[$p\]"]]]
+  set event_n [qn "u_gate.ev_take\[$p\]"]
   set empty_a [cell AND4x1_ASAP7_75t_SL empty_a_$p [list \
     A [qn $express.cur_valid_q] B [qn $express.queued_q] C [qn $express.total_q] D [qn $preempt.cur_valid_q]]]
   set empty_b [cell AND3x1_ASAP7_75t_SL empty_b_$p [list \
@@ -320,7 +317,7 @@ proc add_registers { names partner } {
 
 # The flag and port registers live in the gate engine, on a leaf of its own
 # clock gate beside the event strobes. That gate is open in every cycle in
-# which an event is taken (rel_go or ev_go set) and in the cycle of the
+# which an event is taken (ev_take set) and in the cycle of the
 # registered clear, which comes with cfg_changed. The clear register lives in
 # the register file, on a leaf of its clock gate beside the core state.
 set flag_register "u_gate.miss_flag_q"
@@ -329,7 +326,7 @@ for {set bit 0} {$bit < 4} {incr bit} {
   lappend port_registers "u_gate.miss_port_q\[$bit\]"
 }
 set clear_register "u_regs.miss_clear_q"
-lassign [[register "u_gate.ev_go\[0\]"] getLocation] event_x event_y
+lassign [[register "u_gate.ev_take\[0\]"] getLocation] event_x event_y
 add_registers [concat $port_registers [list $flag_register]] \
   [leaf_register u_gate.u_unit_gate.u_icg $event_x $event_y]
 lassign [[register "u_regs.core_state\[0\]"] getLocation] state_x state_y

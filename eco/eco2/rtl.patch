@@ -50,7 +50,7 @@ index 0085558..00b5b6d 100644
      .resume_index         (resume_index),
      .cnt_refuse_threshold (cnt_refuse_threshold),
 diff --git a/rtl/cqm_gate.sv b/rtl/cqm_gate.sv
-index 54c0329..a9d2f98 100644
+index 8d78cc0..7e9f3ee 100644
 --- a/rtl/cqm_gate.sv
 +++ b/rtl/cqm_gate.sv
 @@ -30,6 +30,7 @@ module cqm_gate
@@ -71,14 +71,14 @@ index 54c0329..a9d2f98 100644
    output logic [31:0]                        gcl_rdata,
  
    // Gate control list banks
-@@ -729,6 +733,47 @@ module cqm_gate
+@@ -746,6 +750,47 @@ module cqm_gate
      end
    end
  
 +  // Launch-miss flag: the first port that takes an event while the
 +  // selector still holds a frame of that port. It lives here, where every
 +  // event is taken: the engine's clock gate is open in each cycle in which
-+  // rel_go or ev_go is set, and in the cycle of miss_clear, which comes with
++  // ev_take is set, and in the cycle of miss_clear, which comes with
 +  // cfg_changed. A miss in the cycle of the clear sets the flag again.
 +  logic [NUM_PORTS-1:0] event_taken;
 +  logic [NUM_PORTS-1:0] miss;
@@ -86,7 +86,7 @@ index 54c0329..a9d2f98 100644
 +  logic                 miss_flag_q;
 +  logic [PORT_W-1:0]    miss_port_q;
 +
-+  assign event_taken = ev_go | (rel_go & rel_direct);
++  assign event_taken = ev_take;
 +  assign miss        = event_taken & port_holding;
 +
 +  always_comb begin
@@ -120,7 +120,7 @@ index 54c0329..a9d2f98 100644
    always_ff @(posedge unit_clk) begin
      if (!rst_n) begin
 diff --git a/rtl/cqm_regs.sv b/rtl/cqm_regs.sv
-index 2ba1368..7e3e18a 100644
+index 5ae1324..5d2b7bf 100644
 --- a/rtl/cqm_regs.sv
 +++ b/rtl/cqm_regs.sv
 @@ -50,6 +50,9 @@ module cqm_regs
@@ -144,7 +144,7 @@ index 2ba1368..7e3e18a 100644
    // Hold off until the core has left reset for two cycles
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -391,13 +398,17 @@ module cqm_regs
+@@ -399,13 +406,17 @@ module cqm_regs
      end
    end
  
@@ -163,7 +163,7 @@ index 2ba1368..7e3e18a 100644
                     | ({32{c_word_sel[WORD_REFUSE_THR]}} & cnt_refuse_threshold)
                     | ({32{c_word_sel[WORD_REFUSE_LATE]}} & cnt_refuse_late)
                     | ({32{c_word_sel[WORD_REFUSE_HOR]}} & cnt_refuse_horizon)
-@@ -499,6 +510,20 @@ module cqm_regs
+@@ -507,6 +518,20 @@ module cqm_regs
      end
    end
  
