@@ -361,6 +361,14 @@ module cqm_regs
           core_state <= C_IDLE;
         end
       endcase
+
+      // Drop the acknowledge while the reset's entry register is low. Held a
+      // cycle longer, it could be taken by the front end at the edge at which
+      // the reset copy clears the registers, so the request stays up instead
+      // and the access runs again after the reset.
+      if (!rst_next_n) begin
+        ack_c <= 1'b0;
+      end
     end
   end
 

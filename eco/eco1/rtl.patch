@@ -70,7 +70,7 @@ index 4ec2b8e..0db4d43 100644
    assign refuse     = decide & ~admit_ok;
    assign e1_load    = ~e1_valid_q | decide;
 diff --git a/rtl/cqm_regs.sv b/rtl/cqm_regs.sv
-index bb9bb8a..2ba1368 100644
+index 9248095..5ae1324 100644
 --- a/rtl/cqm_regs.sv
 +++ b/rtl/cqm_regs.sv
 @@ -36,6 +36,7 @@ module cqm_regs
@@ -89,7 +89,7 @@ index bb9bb8a..2ba1368 100644
  
    // Reserved entry bits read as zero whatever the array holds
    localparam logic [31:0] GCL_READ_MASK = 32'hE0FF_FFFF;
-@@ -408,7 +410,7 @@ module cqm_regs
+@@ -416,7 +418,7 @@ module cqm_regs
    // Assemble the port words
    always_comb begin
      for (int p = 0; p < NUM_PORTS; p++) begin
@@ -98,7 +98,7 @@ index bb9bb8a..2ba1368 100644
        port_status_word[p] = {4'd0, resume_pending[p], gate_hold[p], gate_pre_open[p], gate_exp_open[p],
                               2'd0, n_slot[p], outstanding[p], 1'b0, occ[p]};
        port_resume_word[p] = {6'd0, resume_index[p], 2'd0, resume_bytes[p]};
-@@ -477,6 +479,7 @@ module cqm_regs
+@@ -485,6 +487,7 @@ module cqm_regs
          shift_q[p]  <= SHIFT_W'(SHIFT_RESET);
          credit_q[p] <= CREDIT_W'(CREDIT_RESET);
        end
@@ -106,7 +106,7 @@ index bb9bb8a..2ba1368 100644
      end
      else if (core_state == C_ACCESS && c_we && dec_port && c_addr[3:2] == 2'd0) begin
        for (int p = 0; p < NUM_PORTS; p++) begin
-@@ -489,6 +492,9 @@ module cqm_regs
+@@ -497,6 +500,9 @@ module cqm_regs
          if (c_port_sel[p] && c_wstrb[2]) begin
            credit_q[p] <= c_wdata[19:16];
          end
@@ -116,7 +116,7 @@ index bb9bb8a..2ba1368 100644
        end
      end
    end
-@@ -519,6 +525,7 @@ module cqm_regs
+@@ -527,6 +533,7 @@ module cqm_regs
    assign cfg_enable       = enable_q;
    assign cfg_shift        = shift_q;
    assign cfg_credit_limit = credit_q;
