@@ -792,8 +792,15 @@ module cqm_link
   a_rel_no_merge: assert property (@(posedge clk) disable iff (!rst_n)
     (rel_go & merge_stage) == '0);
 
+  // Every frame merges within the 64 slots from its port's N. Within one
+  // numbering its list's epoch bit then equals its own, and a list of the
+  // other epoch is one linked under an earlier slot width. An op decided
+  // before its port was renumbered merges up to three cycles later, so an op
+  // whose port's N moved by more than one since its decision is skipped.
   a_merge_epoch: assert property (@(posedge clk) disable iff (!rst_n)
-    e4_link |-> e4_list[LIST_EPOCH_BIT] == e4_op.slot7[SLOT_W]);
+    e4_valid
+      && (SLOT_W+1)'(n_slot7[e4_op.port] - $past(n_slot7[e1_port], 3)) <= (SLOT_W+1)'(1)
+      |-> (SLOT_W+1)'(e4_op.slot7 - n_slot7[e4_op.port]) < (SLOT_W+1)'(NUM_SLOTS));
 
   a_hold_overflow: assert property (@(posedge clk) disable iff (!rst_n)
     (hold_valid & incoming & ~drain_now) == '0);
