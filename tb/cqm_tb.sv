@@ -116,6 +116,7 @@ module cqm_tb;
   int           tod_acc = 0;
   bit           tod_jump = 1'b0;
   bit           tod_fast = 1'b0;
+  bit           tod_slow = 1'b0;
   longint unsigned tod_jump_to;
 
   // Pins that the sequencer sets for the next cycle
@@ -644,6 +645,9 @@ module cqm_tb;
     else if (tod_fast) begin
       tod_value = tod_value + 2;
     end
+    else if (tod_slow) begin
+      tod_value = tod_value + 1;
+    end
     else begin
       tod_acc = tod_acc + 16;
       tod_value = tod_value + longint'(tod_acc / 15);
@@ -926,8 +930,12 @@ module cqm_tb;
     end
     else begin
       // Readies while their holding registers are free, once the front end
-      // has come up after a core reset
-      if (rst_n && core_ready_at < 0 && (axi_awready || axi_wready || axi_arready)) core_ready_at = cycle;
+      // has come up after a core reset. After a reset shorter than the
+      // readies' fall time they are still high when rst_n rises, so they
+      // count only from cycle r+7 on.
+      if (rst_n && core_ready_at < 0 && cycle >= model.reset_start + AXI_READY_FALL && (axi_awready || axi_wready || axi_arready)) begin
+        core_ready_at = cycle;
+      end
       if (axi_since_reset >= 4 && rst_n && core_ready_at >= 0 && cycle >= core_ready_at + 2 && axi_ready_faults < 3) begin
         if ((!axi_awready && !axi_held(0)) || (!axi_wready && !axi_held(1)) || (!axi_arready && !axi_held(2))) begin
           axi_ready_faults++;
@@ -2348,6 +2356,612 @@ module cqm_tb;
     gen_mode = 0;
     plan_ahead(16'h000F, 30);
     drain(6000);
+    check_counters();
+  endtask
+
+  // Register writes answered around a short core reset. Each write is taken
+  // a few cycles before rst_n is first low in cycle r. Because a write is
+  // taken at an axi_clk edge, the lead from that edge to r also sets whether
+  // an axi_clk edge starts cycle r, so the odd and even leads give the two
+  // phases of the reset against axi_clk. A write is answered in the first
+  // cycle in which axi_bvalid is high at the pin.
+  int           reset_write_seen[int];
+  int           reset_write_cleared[int];
+  int           reset_write_in_reset[int];
+  int           reset_write_edge[int];
+  bit           reset_write_watch = 1'b0;
+  longint       reset_write_bvalid_at = -1;
+
+  // First cycle in which axi_bvalid is high at the pin. The bench's AXI4-Lite
+  // master sees it only at axi_clk edges, a cycle late in one phase.
+  always @(negedge clk) begin
+    if (reset_write_watch && axi_bvalid && reset_write_bvalid_at < 0) reset_write_bvalid_at = cycle;
+  end
+
+  task automatic reset_write_case(bit [15:0] addr, bit [31:0] value, bit [31:0] reset_value, int lead, int low, string name);
+    axi_op op;
+    longint r;
+    int at;
+    bit [31:0] data;
+    string phase;
+
+    // Take the write while nothing else is outstanding
+    while (axi_act.size() > 0 || axi_wait_q.size() > 0) @(negedge clk);
+    wait_cycles(urand(0, 3));
+    axi_time_check = 1'b0;
+    op = axi_new(AXI_WRITE, addr, value, 4'hF, axi_group());
+    reset_write_bvalid_at = -1;
+    reset_write_watch = 1'b1;
+    axi_submit(op);
+    while (op.accept_clk < 0) @(negedge clk);
+
+    // Hold rst_n low from cycle r for the given number of cycles
+    r = op.accept_clk + lead;
+    if (cycle > r - 1) model.bench_fault($sformatf("%s write taken in cycle %0d, too late for rst_n low in cycle %0d", name, op.accept_clk, r));
+    wait_until_cycle(r - 1);
+    rst_next = 1'b0;
+    wait_until_cycle(r + low - 1);
+    rst_next = 1'b1;
+    wait_ready();
+    axi_wait(op);
+    reset_write_watch = 1'b0;
+    if (model.reset_start != r) model.bench_fault($sformatf("rst_n low first in cycle %0d, planned %0d", model.reset_start, r));
+    if (op.resp_clk < 0 || reset_write_bvalid_at < 0) begin
+      model.mismatch($sformatf("%s write taken in cycle %0d never answered over the core reset from cycle %0d", name, op.accept_clk, r));
+      return;
+    end
+    axi_time_check = 1'b1;
+    axi_read(addr, data);
+
+    // Tally the response against r, then check the value read back
+    at = int'(reset_write_bvalid_at - r);
+    if (!reset_write_seen.exists(at)) begin
+      reset_write_seen[at] = 0;
+      reset_write_cleared[at] = 0;
+      reset_write_in_reset[at] = 0;
+      reset_write_edge[at] = 0;
+    end
+    reset_write_seen[at]++;
+    if (lead % 2 == 1) reset_write_edge[at]++;
+    if (reset_write_bvalid_at >= r && reset_write_bvalid_at < model.reset_end) reset_write_in_reset[at]++;
+    if (data == value) return;
+    if (data == reset_value) reset_write_cleared[at]++;
+    if (data == reset_value && at < RESET_ENTRY_CYCLES) return;
+    phase = lead % 2 == 1 ? "an axi_clk edge starting r" : "no axi_clk edge starting r";
+    model.mismatch($sformatf("%s reads 0x%08h after a write of 0x%08h taken in cycle r-%0d and answered in cycle r%s%0d, rst_n low %0d cycles from r = %0d, %s",
+                             name, data, value, lead, at < 0 ? "-" : "+", at < 0 ? -at : at, low, r, phase));
+  endtask
+
+  // Writes of CTRL, then of PORT_CFG, over every lead from 2 to 11 cycles and
+  // every reset length from 2 to 6 cycles
+  task automatic test_reset_core_write();
+    int n;
+    int k;
+    int p;
+    int cleared;
+    int earliest;
+    int latest;
+    bit [31:0] value;
+    string what;
+    power_up(64'h0000_0123_4560_0008 + (longint'(seed % 64) << 12));
+    n = 0;
+    for (int target = 0; target < 2; target++) begin
+      reset_write_seen.delete();
+      reset_write_cleared.delete();
+      reset_write_in_reset.delete();
+      reset_write_edge.delete();
+      what = target == 0 ? "CTRL" : "PORT_CFG";
+      $display("[%0d] %s writes over core resets", cycle, what);
+      for (int low = 2; low <= 6; low++) begin
+        for (int lead = 2; lead <= 11; lead++) begin
+          k = n % 7 + 1;
+          p = n % 16;
+          n++;
+          if (target == 0) reset_write_case(REG_CTRL, 32'(k), 32'h0, lead, low, "CTRL");
+          else begin
+            value = {12'b0, 4'(k), 3'b0, 5'(16 + k), 7'b0, 1'b1};
+            reset_write_case(16'h0100 + 16'(p * 16), value, PORT_CFG_RESET, lead, low, $sformatf("PORT_CFG(%0d)", p));
+          end
+        end
+      end
+
+      // Responses per cycle relative to r
+      cleared = 0;
+      earliest = 1000;
+      latest = -1000;
+      foreach (reset_write_seen[at]) begin
+        $display("[%0d] %s write answered in cycle r%s%0d: %0d writes (%0d with an axi_clk edge starting r), %0d answered during the reset, %0d read the reset value",
+                 cycle, what, at < 0 ? "-" : "+", at < 0 ? -at : at, reset_write_seen[at],
+                 reset_write_edge[at], reset_write_in_reset[at], reset_write_cleared[at]);
+        if (at >= RESET_ENTRY_CYCLES) cleared += reset_write_cleared[at];
+        if (at < earliest) earliest = at;
+        if (at > latest) latest = at;
+      end
+      if (earliest >= RESET_ENTRY_CYCLES || latest < RESET_ENTRY_CYCLES) model.bench_fault("no responses on both sides of cycle r+3");
+      $display("[%0d] %s: %0d writes answered from cycle r+3 on were lost", cycle, what, cleared);
+    end
+  endtask
+
+  // Frame source of slot_width_change. Each cycle offers a frame with the
+  // given chance, for a port of the set that is not paused, 2 to 63 slots
+  // ahead of the slot that holds the time of day.
+  int           width_load_pct = 0;
+  bit [15:0]    width_ports = '0;
+  bit [15:0]    width_paused = '0;
+  int           width_moved = 0;
+
+  always @(negedge clk) begin
+    if (width_load_pct > 0 && !finished && urand(0, 99) < width_load_pct) begin
+      int p;
+      int tries;
+      p = urand(0, 15);
+      tries = 0;
+      while ((!width_ports[p] || width_paused[p]) && tries < 16) begin
+        p = (p + 1) % 16;
+        tries++;
+      end
+      if (tries < 16) begin
+        enqueue_at(cycle + 1, make_desc(p, 1'(urand(0, 99) < 25), launch_in(p, longint'(tod_value >> port_shift[p]) + urand(2, 63))));
+      end
+    end
+  end
+
+  // Frames of port p queued and not yet sent
+  function automatic int width_queued(int p);
+    int n;
+    n = 0;
+    foreach (model.frames[i]) begin
+      if (model.frames[i].port == p && model.frames[i].state inside {F_ADMITTED, F_PENDING} && model.frames[i].sends == 0 &&
+          !model.frames[i].reset_lost) n++;
+    end
+    return n;
+  endfunction
+
+  // Follow port p through its restart at the event of slot j. The port's
+  // frames are held back from 150 ns before the event until 40 cycles after
+  // it, because a frame decided while the port restarts may take either S,
+  // which the model cannot follow. Frames linked under the old S that wait in
+  // their words are moved to the slot of the new schedule that reaches their
+  // word, and the model then checks them against that slot's event. Frames of
+  // slot j itself are released under the old S and are only held to list order.
+  task automatic width_restart(int p, longint j, int s_new);
+    longint k;
+    longint first;
+    int moved;
+    int released;
+    cqm_frame f;
+    while (tod_value + 150 < plan_event(p, j)) wait_cycles(1);
+    width_paused[p] = 1'b1;
+    while (model.due_of(p, j) < 0) wait_cycles(1);
+    k = model.due_of(p, j);
+    first = model.first_slot[p];
+    port_shift[p] = s_new;
+    moved = 0;
+    released = 0;
+    foreach (model.frames[i]) begin
+      f = model.frames[i];
+      if (f.port != p || f.sends > 0 || !(f.state inside {F_ADMITTED, F_PENDING}) || f.reset_lost || !f.slot_known || f.rescheduled) continue;
+      if (f.slot <= j) begin
+        f.rescheduled = 1'b1;
+        released++;
+      end
+      else begin
+        f.slot = first + ((f.slot - first) % 64 + 64) % 64;
+        moved++;
+      end
+    end
+    width_moved += moved;
+    $display("[%0d] port %0d restarted with S %0d at the event of slot %0d in cycle %0d, next slot %0d: %0d frames released under the old S, %0d moved to the new schedule",
+             cycle, p, s_new, j, k, first, released, moved);
+    wait_until_cycle(k + 40);
+    foreach (model.frames[i]) begin
+      f = model.frames[i];
+      if (f.port == p && f.lo >= k - 4 && f.lo <= k + 40) model.bench_fault($sformatf("%s decided in cycle %0d, while port %0d restarts", model.frame_text(f), f.lo, p));
+    end
+    width_paused[p] = 1'b0;
+    wait_between_events(p);
+    expect_reg(16'h0104 + 16'(p * 16), {10'b0, 6'(model.next_slot[p] % 64), 16'b0}, 32'h003F_0000,
+               $sformatf("PORT_STATUS(%0d) next slot after the restart with S %0d", p, s_new));
+  endtask
+
+  // Change the slot width of a running port. The write follows the event of
+  // slot j-1, so the event of j is the restart. That event must lie at least
+  // 64 ns inside a slot of the new width, so that the restart slot does not
+  // depend on the cycle in which the port initializes.
+  task automatic width_change(int p, int s_new);
+    longint j;
+    longint unsigned pos;
+    int queued;
+    j = safe_slot(p, 300);
+    do begin
+      pos = plan_event(p, j) % (64'd1 << s_new);
+      if (pos < 64 || pos > (64'd1 << s_new) - 64) j++;
+    end while (pos < 64 || pos > (64'd1 << s_new) - 64);
+    while (j > model.first_slot[p] && (model.due_of(p, j - 1) < 0 || cycle < model.due_of(p, j - 1) + 16)) wait_cycles(1);
+    queued = width_queued(p);
+    if (queued == 0) model.bench_fault($sformatf("no frame of port %0d queued at the change of S", p));
+    $display("[%0d] PORT_CFG(%0d) to S %0d with %0d frames queued, restart at the event of slot %0d", cycle, p, s_new, queued, j);
+    model.restart_at(p, j, s_new);
+    axi_write(16'h0100 + 16'(p * 16), {12'b0, 4'd15, 3'b0, 5'(s_new), 7'b0, 1'b1});
+    if (tod_value + 150 >= plan_event(p, j)) model.bench_fault($sformatf("PORT_CFG(%0d) write finished too close to the event of slot %0d", p, j));
+    width_restart(p, j, s_new);
+  endtask
+
+  // Changes of S while frames are queued. Port 3 goes through S 10, 9, 8, 11
+  // and 8 beside port 12 at S 8, at 20% load. Then after a core reset both
+  // ports take enable and S 8 or 9 in one write while frames arrive at 60%
+  // load, so frames are linked under the reset S of 12 first. The entries'
+  // offset of 2148 ns puts each restart event 100 ns into a slot of the new
+  // width, and the two ports' reset-width events 1024 ns apart.
+  task automatic test_slot_width_change();
+    int shifts[5] = '{10, 9, 8, 11, 8};
+    longint slot12;
+    for (int i = 0; i < 64; i++) begin
+      gcl_plan[3][i] = gcl_entry(1'b1, 1'b1, 1'b0, 2148);
+      gcl_plan[12][i] = gcl_entry(1'b1, 1'b1, 1'b0, 3172);
+    end
+    crd_delay_min = 8;
+    crd_delay_max = 24;
+    bring_up(16'h1008, 8, 15, 3, 0, 63);
+    width_ports = 16'h1008;
+    width_load_pct = 20;
+    wait_cycles(800);
+    foreach (shifts[n]) begin
+      width_change(3, shifts[n]);
+      wait_cycles(600);
+    end
+    width_load_pct = 0;
+    step_to_queued(16'h1008);
+    drain(12000);
+    check_counters();
+    $display("[%0d] %0d frames moved to a new schedule on port 3", cycle, width_moved);
+
+    // Core reset a quarter into a slot of 4096 ns, then enable and S in one write
+    while (tod_value % 4096 < 900 || tod_value % 4096 > 1000) wait_cycles(1);
+    $display("[%0d] core reset", cycle);
+    rst_next = 1'b0;
+    wait_cycles(8);
+    rst_next = 1'b1;
+    wait_ready();
+    slot12 = longint'(tod_value >> 12);
+    for (int p = 0; p < 16; p++) port_shift[p] = SHIFT_RESET;
+    model.port_sync(3, SHIFT_RESET, slot12);
+    model.port_sync(12, SHIFT_RESET, slot12);
+    width_moved = 0;
+    width_load_pct = 60;
+    wait_cycles(20);
+    model.restart_at(3, slot12, 8);
+    model.restart_at(12, slot12, 9);
+    $display("[%0d] PORT_CFG(3) to enable and S 8 and PORT_CFG(12) to enable and S 9 at 60%% load, events of slot %0d of 4096 ns ahead",
+             cycle, slot12);
+    axi_write(16'h0130, {12'b0, 4'd15, 3'b0, 5'd8, 7'b0, 1'b1});
+    axi_write(16'h01C0, {12'b0, 4'd15, 3'b0, 5'd9, 7'b0, 1'b1});
+    if (tod_value + 150 >= plan_event(3, slot12)) model.bench_fault("PORT_CFG(3) write finished too close to the event of the reset width");
+    width_restart(3, slot12, 8);
+    width_restart(12, slot12, 9);
+    wait_cycles(600);
+    width_load_pct = 0;
+    step_to_queued(16'h1008);
+    drain(12000);
+    $display("[%0d] %0d frames linked under S 12 moved to a new schedule", cycle, width_moved);
+    check_counters();
+    check_quiet_state(16'h1008);
+  endtask
+
+  // Gate events of every port due together, and a time step at an event.
+  // The pin values of tod_ns are kept per cycle, so that the runs find each
+  // event's due cycle k from the pins themselves.
+  bit           tod_record = 1'b0;
+  longint unsigned tod_pin[longint];
+  int           refuse_reason[int];
+  longint       refuse_cycle[int];
+  bit           together_on = 1'b0;
+  longint       together_first;
+  longint       together_latest;
+  longint       together_due[longint];
+  longint       together_last_grant[16][2];
+  int           together_grants[2];
+  int           together_closed[2];
+  int           together_express_first = 0;
+  int           together_idle = 0;
+
+  // Record the pins, and check every grant while the run is on
+  always @(posedge clk) begin
+    longint c;
+    c = cycle;
+    if (tod_record) begin
+      tod_pin[c] = tod_ns;
+      if (free_valid) begin
+        refuse_reason[int'(free_data[19:0])] = int'(free_data[31:29]);
+        refuse_cycle[int'(free_data[19:0])] = c;
+      end
+    end
+    if (together_on) together_cycle(c);
+  end
+
+  // Latest event of the run due in cycle d or earlier
+  function automatic longint together_event_at(longint d);
+    longint n;
+    n = together_latest;
+    while (n >= together_first && together_due[n] > d) n--;
+    return n;
+  endfunction
+
+  function automatic bit gate_open(bit [31:0] entry, bit pre);
+    return pre ? (entry[30] && !entry[29]) : entry[31];
+  endfunction
+
+  // Gates of one class for a decision in cycle d. The gates of an event due
+  // in cycle k take effect in cycle k+2 at the latest, so from k to k+1
+  // either entry may hold. Returns 1 open, 0 closed, -1 before the run.
+  function automatic int together_gate(int p, bit pre, longint d, output longint older, output longint newer);
+    bit open_old;
+    bit open_new;
+    older = together_event_at(d - 2);
+    newer = together_event_at(d);
+    if (older < together_first) return -1;
+    open_old = gate_open(gcl_plan[p][older % 64], pre);
+    open_new = gate_open(gcl_plan[p][newer % 64], pre);
+    if (open_old && open_new) return 1;
+    if (!open_old && !open_new) return 0;
+    return 2;
+  endfunction
+
+  // Oldest frame of a port and class not yet sent whose slot was seen
+  // released at least EXPRESS_WAIT cycles before cycle d, so that the
+  // selector has fetched it
+  function automatic int fetched_frame(int p, bit pre, longint d);
+    for (int i = 0; i < model.cand[p][int'(pre)].size(); i++) begin
+      cqm_frame g;
+      longint t;
+      g = model.frames[model.cand[p][int'(pre)][i]];
+      if (g.sends > 0 || !g.slot_known || g.rescheduled) continue;
+      if (g.state != F_ADMITTED && !(g.state == F_PENDING && g.evaluated && g.mask == (1 << OUT_ADMIT))) continue;
+      t = model.released_at(p, g.slot);
+      if (t >= 0 && t + EXPRESS_WAIT <= d) return g.id;
+    end
+    return -1;
+  endfunction
+
+  function automatic void together_cycle(longint c);
+    longint unsigned t;
+    longint d;
+    longint older;
+    longint newer;
+    int p;
+    int id;
+    bit pre;
+
+    // Events that fall due in this cycle: the pin value of cycle c-3, plus 3,
+    // has reached the event time
+    if (!tod_pin.exists(c - 3)) return;
+    t = tod_pin[c - 3] + 3;
+    while (plan_event(0, together_latest + 1) <= t) begin
+      together_latest++;
+      together_due[together_latest] = c;
+    end
+
+    // A grant shown in cycle c was decided in cycle c-1
+    d = c - 1;
+    if (tx_valid) begin
+      p = int'(tx_desc[71:68]);
+      pre = tx_desc[67];
+      case (together_gate(p, pre, d, older, newer))
+        -1: return;
+        0: begin
+          together_closed[pre]++;
+          model.mismatch($sformatf("port %0d granted %s index %0d in cycle %0d, %0d cycles after the event of slot %0d (due in cycle %0d) closed its gate",
+                                   p, pre ? "preemptable" : "express", tx_desc[29:20], d, d - together_due[older], older, together_due[older]));
+        end
+        default: ;
+      endcase
+      together_grants[pre]++;
+      together_last_grant[p][pre] = d;
+
+      // Express goes first once its gate is open. A port that sent express in
+      // the last EXPRESS_WAIT cycles may still be fetching, so it is left out.
+      if (pre && together_gate(p, 1'b0, d, older, newer) == 1 && together_last_grant[p][0] + EXPRESS_WAIT <= d) begin
+        id = fetched_frame(p, 1'b0, d);
+        if (id >= 0) begin
+          together_express_first++;
+          model.mismatch($sformatf("port %0d granted preemptable index %0d in cycle %0d, %0d cycles after the event of slot %0d (due in cycle %0d) opened its express gate, while %s waits",
+                                   p, tx_desc[29:20], d, d - together_due[older], older, together_due[older], model.frame_text(model.frames[id])));
+        end
+      end
+      return;
+    end
+
+    // No grant decided: no port may hold a fetched descriptor with its gate
+    // open and its credit free. A port that sent from the class in the last
+    // EXPRESS_WAIT cycles may still be fetching, so it is left out.
+    for (p = 0; p < 16; p++) begin
+      for (int cls = 0; cls < 2; cls++) begin
+        if (together_gate(p, 1'(cls), d, older, newer) != 1) continue;
+        if (together_last_grant[p][cls] + EXPRESS_WAIT > d || hold_req[p]) continue;
+        if (model.outstanding[p] + 2 + cls > model.credit_limit[p]) continue;
+        id = fetched_frame(p, 1'(cls), d);
+        if (id < 0) continue;
+        together_idle++;
+        if (together_idle <= 5) begin
+          model.mismatch($sformatf("no grant decided in cycle %0d, %0d cycles after the event of slot %0d (due in cycle %0d), while %s waits with its gate open",
+                                   d, d - together_due[older], older, together_due[older], model.frame_text(model.frames[id])));
+        end
+        return;
+      end
+    end
+  endfunction
+
+  // All 16 ports at S 8 on one list, both gates open in even slots,
+  // express alone in slots with i mod 4 = 1 and preemptable alone in those
+  // with i mod 4 = 3. Every event falls due in the same cycle k on every
+  // port. In each round the frames of both classes for the slot after next
+  // are offered on every port, about as many as the transmit side drains in
+  // a slot. A slot before a gate closes gets more frames of that class, so
+  // that the class is still queued at the event.
+  task automatic test_gate_events_together();
+    longint first;
+    longint n;
+    int rounds;
+    int express_count[4] = '{3, 7, 11, 7};
+    int preemptable_count[4] = '{11, 7, 3, 7};
+    int m;
+    rounds = 10;
+    for (int p = 0; p < 16; p++) begin
+      for (int i = 0; i < 64; i++) gcl_plan[p][i] = gcl_entry(i % 2 == 0 || i % 4 == 1, i % 2 == 0 || i % 4 == 3, 1'b0, 100);
+    end
+    crd_delay_min = 8;
+    crd_delay_max = 24;
+    cpl_delay_min = 8;
+    cpl_delay_max = 24;
+    preempt_pct = 0;
+    bring_up(16'hFFFF, 8, 15, 3, 0, 63);
+
+    // Check from the next event on
+    first = model.next_slot[0];
+    together_first = first;
+    together_latest = first - 1;
+    for (int p = 0; p < 16; p++) begin
+      together_last_grant[p][0] = -1000;
+      together_last_grant[p][1] = -1000;
+    end
+    together_grants = '{0, 0};
+    together_closed = '{0, 0};
+    tod_record = 1'b1;
+    together_on = 1'b1;
+    $display("[%0d] %0d rounds from slot %0d, 14 frames per port and slot", cycle, rounds, first);
+
+    // Offer the frames of slot n + 2 once the event of slot n is due
+    for (int r = 0; r < rounds; r++) begin
+      n = first - 1 + r;
+      if (r > 0) while (together_latest < n) wait_cycles(1);
+      m = int'((n + 2) % 4);
+      for (int f = 0; f < 11; f++) begin
+        for (int p = 0; p < 16; p++) begin
+          if (f < express_count[m]) enqueue_at(cycle + 1, make_desc(p, 1'b0, launch_in(p, n + 2)));
+          if (f < preemptable_count[m]) enqueue_at(cycle + 1, make_desc(p, 1'b1, launch_in(p, n + 2)));
+        end
+      end
+      $display("[%0d] round %0d: slot %0d due, %0d frames offered for slot %0d, grants of a closed class so far %0d express and %0d preemptable",
+               cycle, r, n, 16 * (express_count[m] + preemptable_count[m]), n + 2, together_closed[0], together_closed[1]);
+    end
+    drain(6000);
+    together_on = 1'b0;
+    $display("[%0d] events of slots %0d to %0d checked, %0d express and %0d preemptable grants", cycle, first, together_latest,
+             together_grants[0], together_grants[1]);
+    $display("[%0d] grants of a closed class: %0d express, %0d preemptable; express passed over %0d times, idle with a port eligible %0d times",
+             cycle, together_closed[0], together_closed[1], together_express_first, together_idle);
+    if (together_latest < first + rounds) model.bench_fault($sformatf("only the events up to slot %0d fell due", together_latest));
+    check_counters();
+  endtask
+
+  // One port at S 9 with light express traffic, tod_ns at 1 ns a
+  // cycle, and a step of tod_ns back by two slots whose first pin value
+  // falls some cycles before the event of slot N is due. Frames for slot N
+  // arrive all along.
+  task automatic tod_step_case(int p, int back);
+    longint n;
+    longint unsigned e;
+    longint planned;
+    longint step_cycle;
+    longint k;
+    longint first_next;
+    longint start;
+    longint last_sent;
+    int linked;
+    int late;
+    bit [19:0] h;
+    bit [19:0] slot_frames[$];
+    bit [19:0] later_frames[$];
+
+    n = safe_slot(p, 300);
+    e = plan_event(p, n);
+    for (int i = 0; i < 2; i++) begin
+      put_frame(p, 1'b0, n + 1, 0, h);
+      later_frames.push_back(h);
+    end
+    while (tod_value + 40 < e) wait_cycles(1);
+
+    // At 1 ns a cycle the pin value of this cycle, plus the cycles to go,
+    // reaches E in cycle k
+    start = cycle;
+    planned = cycle + longint'(e - tod_value);
+    step_cycle = planned - back;
+    model.strict_mode = 1'b1;
+    while (cycle < step_cycle + 60 || tod_value < e + 60) begin
+      if (cycle % (cycle < step_cycle + 60 ? 4 : 16) == 0) begin
+        put_frame(p, 1'b0, n, 0, h);
+        slot_frames.push_back(h);
+      end
+      if (cycle == step_cycle - 1) begin
+        tod_jump_to = tod_value + 1 - 1024;
+        tod_jump = 1'b1;
+      end
+      wait_cycles(1);
+    end
+    model.strict_mode = 1'b0;
+
+    // Wait for the release of slot n + 1
+    while (tod_value < plan_event(p, n + 1) + 80) wait_cycles(1);
+    foreach (later_frames[i]) wait_sent(later_frames[i], cycle + 100);
+
+    // Due cycle of the event from the pins
+    k = start;
+    while (k < cycle && !(tod_pin.exists(k - 3) && tod_pin[k - 3] + 3 >= e)) k++;
+    if (tod_pin[step_cycle] + 1023 != tod_pin[step_cycle - 1]) model.bench_fault($sformatf("no step of tod_ns in cycle %0d", step_cycle));
+    first_next = -1;
+    foreach (later_frames[i]) begin
+      if (sent_cycle(later_frames[i]) >= 0 && (first_next < 0 || sent_cycle(later_frames[i]) < first_next)) first_next = sent_cycle(later_frames[i]);
+    end
+    if (first_next < 0) model.mismatch($sformatf("port %0d slot %0d not released by cycle %0d", p, n + 1, cycle));
+
+    // Frames for slot n: linked up to cycle k-1 and sent with the slot,
+    // refused as late from cycle k on
+    linked = 0;
+    late = 0;
+    last_sent = -1;
+    foreach (slot_frames[i]) begin
+      cqm_frame f;
+      longint decided;
+      f = frame_by(slot_frames[i]);
+      if (refuse_reason.exists(int'(slot_frames[i]))) begin
+        decided = refuse_cycle[int'(slot_frames[i])] - 1;
+        if (refuse_reason[int'(slot_frames[i])] == 1 && decided >= k) late++;
+        else model.mismatch($sformatf("%s refused for reason %0d, decided in cycle %0d with the event of slot %0d due in cycle %0d",
+                                      model.frame_text(f), refuse_reason[int'(slot_frames[i])], decided, n, k));
+      end
+      else if (f.t_in + DECIDE_AFTER_TRANSFER >= k) begin
+        model.mismatch($sformatf("%s decided in cycle %0d or later, with the event of slot %0d due in cycle %0d, and not refused as late%s",
+                                 model.frame_text(f), f.t_in + DECIDE_AFTER_TRANSFER, n, k,
+                                 sent_cycle(slot_frames[i]) >= 0 ? $sformatf(" (sent in cycle %0d)", sent_cycle(slot_frames[i])) : ""));
+      end
+      else if (sent_cycle(slot_frames[i]) < 0) begin
+        model.mismatch($sformatf("%s admitted for slot %0d and not sent by cycle %0d, after slot %0d went out", model.frame_text(f), n, cycle, n + 1));
+      end
+      else begin
+        linked++;
+        if (sent_cycle(slot_frames[i]) > last_sent) last_sent = sent_cycle(slot_frames[i]);
+        if (sent_cycle(slot_frames[i]) <= k) model.mismatch($sformatf("%s sent in cycle %0d, before its event in cycle %0d", model.frame_text(f), sent_cycle(slot_frames[i]), k));
+      end
+    end
+    if (first_next >= 0 && last_sent > first_next) begin
+      model.mismatch($sformatf("port %0d sent a frame of slot %0d in cycle %0d, after slot %0d began in cycle %0d", p, n, last_sent, n + 1, first_next));
+    end
+    if (linked == 0 || late == 0) model.bench_fault($sformatf("slot %0d: %0d frames linked and %0d refused as late, both expected", n, linked, late));
+    $display("[%0d] step back 1024 ns in cycle k-%0d: slot %0d due in cycle %0d, %0d frames sent with it, %0d refused as late, last in cycle %0d",
+             cycle, back, n, k, linked, late, last_sent);
+  endtask
+
+  task automatic test_tod_step_due();
+    int p;
+    int backs[6] = '{2, 1, 3, 4, 5, 6};
+    p = 6;
+    for (int i = 0; i < 64; i++) gcl_plan[p][i] = gcl_entry(1'b1, 1'b1, 1'b0, 200);
+    preempt_pct = 0;
+    tod_slow = 1'b1;
+    bring_up(16'h0040, 9, 15, 3, 0, 63);
+    tod_record = 1'b1;
+    foreach (backs[i]) tod_step_case(p, backs[i]);
+    drain(2000);
     check_counters();
   endtask
 
@@ -3993,6 +4607,42 @@ module cqm_tb;
     end
   end
 
+  initial begin
+    wait (started);
+    if (test_name == "reset_core_write") begin
+      watchdog_cycles = 7000;
+      test_reset_core_write();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "slot_width_change") begin
+      watchdog_cycles = 26000;
+      test_slot_width_change();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "gate_events_together") begin
+      watchdog_cycles = 25000;
+      test_gate_events_together();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "tod_step_due") begin
+      watchdog_cycles = 18000;
+      test_tod_step_due();
+      finish_run();
+    end
+  end
+
   // Sequencer
   initial begin
     model = new();
@@ -4021,7 +4671,9 @@ module cqm_tb;
     tod_value = 64'h0000_0123_4560_0008;
     $display("run %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns);
     if (!(test_name inside {"workload", "idle", "release_latency", "same_list", "refusals", "axi_gcl", "reset_core", "reset_axi",
-                            "review_release", "review_append", "review_schedules", "review_hold", "review_mac", "review_behind"})) begin
+                            "review_release", "review_append", "review_schedules", "review_hold", "review_mac", "review_behind",
+                            "reset_core_write", "slot_width_change",
+                            "gate_events_together", "tod_step_due"})) begin
       model.bench_fault($sformatf("unknown test %s", test_name));
       finish_run();
     end

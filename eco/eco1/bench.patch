@@ -1,8 +1,7 @@
 diff --git a/tb/cqm_tb.sv b/tb/cqm_tb.sv
-index 30728d2..9a5e917 100644
 --- a/tb/cqm_tb.sv
 +++ b/tb/cqm_tb.sv
-@@ -2096,7 +2096,7 @@ module cqm_tb;
+@@ -2104,7 +2104,7 @@
      axi_write(REG_CTRL, 32'h0000_0005);
      expect_reg(REG_CTRL, 32'h5);
      axi_write(16'h0130, 32'hFFFF_FFFF);
@@ -11,7 +10,7 @@ index 30728d2..9a5e917 100644
      axi_write(16'h0130, 32'h0000_0300);
      expect_reg(16'h0130, 32'h0000_0800);
      axi_write(16'h0130, 32'h0000_1400);
-@@ -3839,6 +3839,175 @@ module cqm_tb;
+@@ -4453,6 +4453,175 @@
      end
    endtask
  
@@ -187,7 +186,7 @@ index 30728d2..9a5e917 100644
    // End of the run
    task automatic finish_run();
      finished = 1'b1;
-@@ -3902,8 +4071,14 @@ module cqm_tb;
+@@ -4516,8 +4685,14 @@
    initial begin
      wait (started);
      if (test_name == "refusals") begin
@@ -203,12 +202,12 @@ index 30728d2..9a5e917 100644
        finish_run();
      end
    end
-@@ -4021,7 +4196,8 @@ module cqm_tb;
-     tod_value = 64'h0000_0123_4560_0008;
-     $display("run %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns);
+@@ -4673,7 +4848,8 @@
      if (!(test_name inside {"workload", "idle", "release_latency", "same_list", "refusals", "axi_gcl", "reset_core", "reset_axi",
--                            "review_release", "review_append", "review_schedules", "review_hold", "review_mac", "review_behind"})) begin
-+                            "review_release", "review_append", "review_schedules", "review_hold", "review_mac", "review_behind",
+                             "review_release", "review_append", "review_schedules", "review_hold", "review_mac", "review_behind",
+                             "reset_core_write", "slot_width_change",
+-                            "gate_events_together", "tod_step_due"})) begin
++                            "gate_events_together", "tod_step_due",
 +                            "minimum"})) begin
        model.bench_fault($sformatf("unknown test %s", test_name));
        finish_run();

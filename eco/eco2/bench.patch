@@ -1,8 +1,7 @@
 diff --git a/model/cqm_model.sv b/model/cqm_model.sv
-index 584b66a..58dc5f6 100644
 --- a/model/cqm_model.sv
 +++ b/model/cqm_model.sv
-@@ -1224,6 +1224,27 @@ package cqm_model_pkg;
+@@ -1224,6 +1224,27 @@
      endfunction
  
      // Work left before the run can end
@@ -31,10 +30,9 @@ index 584b66a..58dc5f6 100644
        int n;
        n = eval_q.size() + unresolved_q.size();
 diff --git a/tb/cqm_tb.sv b/tb/cqm_tb.sv
-index 9a5e917..6304758 100644
 --- a/tb/cqm_tb.sv
 +++ b/tb/cqm_tb.sv
-@@ -1317,6 +1317,7 @@ module cqm_tb;
+@@ -1325,6 +1325,7 @@
      $display("[%0d] steady window closes, drain", cycle);
      gen_mode = 0;
      drain(8000);
@@ -42,7 +40,7 @@ index 9a5e917..6304758 100644
      $display("FIGURE enqueue_per_cycle %0.4f", win_offered > 0 ? real'(win_accepted) / real'(win_offered) : 0.0);
      $display("FIGURE transmit_per_cycle %0.4f", win_cycles > 0 ? real'(win_tx) / real'(win_cycles) : 0.0);
      $display("window: %0d cycles, %0d offered, %0d accepted, %0d granted, free count down to %0d", win_cycles, win_offered,
-@@ -4008,6 +4009,318 @@ module cqm_tb;
+@@ -4622,6 +4623,318 @@
      check_quiet_state(16'hFFFF);
    endtask
  
@@ -361,7 +359,7 @@ index 9a5e917..6304758 100644
    // End of the run
    task automatic finish_run();
      finished = 1'b1;
-@@ -4087,10 +4400,16 @@ module cqm_tb;
+@@ -4701,10 +5014,16 @@
    initial begin
      wait (started);
      if (test_name == "axi_gcl") begin
@@ -379,10 +377,10 @@ index 9a5e917..6304758 100644
    end
  
    initial begin
-@@ -4197,7 +4516,7 @@ module cqm_tb;
-     $display("run %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns);
-     if (!(test_name inside {"workload", "idle", "release_latency", "same_list", "refusals", "axi_gcl", "reset_core", "reset_axi",
+@@ -4849,7 +5168,7 @@
                              "review_release", "review_append", "review_schedules", "review_hold", "review_mac", "review_behind",
+                             "reset_core_write", "slot_width_change",
+                             "gate_events_together", "tod_step_due",
 -                            "minimum"})) begin
 +                            "minimum", "launch_miss"})) begin
        model.bench_fault($sformatf("unknown test %s", test_name));
