@@ -104,7 +104,7 @@ route_DB    := 5_3_fillcell
 route_STEPS := do-5_2_route do-5_3_fillcell
 
 # The timing ECO writes the routed database that the stock finish reads
-eco_HOOKS := $(FLOW_DIR)/eco.tcl
+eco_HOOKS := $(FLOW_DIR)/eco.tcl scripts/admit_loads.tcl
 eco_AFTER := route
 eco_DB    := 5_route
 eco_STEPS := run RUN_SCRIPT=$(CURDIR)/$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco do-5_route.sdc

@@ -28,11 +28,18 @@ views: views-a views-b
 # What the three configurations read: each layout, each patched source tree and its synthesis
 signoff-inputs: $(FINAL_DEF) $(FINAL_GDS) views eco1-sources eco1-synth eco1-layout eco2-src eco2-synth eco2-layout
 
-# Own checks of revision A, with the failure cases and the admission reserve that revision A keeps for ECO 1
+# Own checks of revision A, with the failure cases and the admission reserve that revision A keeps for ECO 1.
+# The reserve's case raises the reserve above any slack, so the check must fail on it with exit code 1.
 own-checks-a:
 	status=0; \
 	$(MAKE) --no-print-directory -k checks checks-cases CHECK_THREADS=$(CHECK_THREADS) || status=1; \
 	LAYOUT_DEF=$(FINAL_DEF) openroad -no_init -threads $(CHECK_THREADS) -exit scripts/admit_slack.tcl || status=1; \
+	env $$(cat tests/cases/admit_reserve_above_slack.env) LAYOUT_DEF=$(FINAL_DEF) \
+	  openroad -no_init -threads $(CHECK_THREADS) -exit scripts/admit_slack.tcl > $(STAGE_LOGS)/admit_slack_case.log 2>&1; \
+	case_status=$$?; \
+	grep '^admit_slack: FAIL' $(STAGE_LOGS)/admit_slack_case.log; \
+	{ test $$case_status -eq 1 && grep -q '^admit_slack: FAIL .* below the .* reserve' $(STAGE_LOGS)/admit_slack_case.log; } \
+	  || { echo "admit_slack case: exit $$case_status, expected 1 below the reserve"; status=1; }; \
 	exit $$status
 
 # Own checks of ECO 1 on its patched sources and layout, its equivalence and the equivalence's case

@@ -127,14 +127,15 @@ which run shows it.
      - The loop selects the count and then compares it with the shifted free
        count, so the change adds one OR. Revision A keeps at least 60 ps at
        the admit decision.
-     - Slack at the admit decision in the placed and routed run records
-       (``scripts/admit_slack.tcl``)
-     - closed: 93.5 ps on the routed layout of commit 439d7eb, read with
-       extracted parasitics. Synthesis folds the occupancy select behind the
-       decision into an 11-bit adder, which left 47.7 ps on the layout of
-       5095eca and 35.4 ps on that of 1f4b96a. The routed timing ECO now
-       repairs the paths into the decision's registers until the reserve is
-       kept.
+     - Slack at every load of the admit decision in the placed and routed
+       run records (``scripts/admit_slack.tcl``)
+     - closed: 93.8 ps over the 1,678 register inputs and clock gate
+       enables that the decision loads, read with extracted parasitics after
+       the routed timing ECO had repaired them on the routed layout of commit
+       957c62d. Synthesis folds the occupancy select behind the decision into
+       an 11-bit adder, which left 47.7 ps on the layout of 5095eca and
+       35.4 ps on that of 1f4b96a. The routed timing ECO repairs every path
+       into these loads until the reserve is kept.
    * - R10
      - The macros' pins give 1,796 wrapper flops, not 800, which moves
        utilization to 47% on the first outline.
@@ -173,8 +174,10 @@ which run shows it.
        descriptor waited 560 cycles (cycle 21472 of ``+test=refusals``).
      - high
      - Only an admitted frame reserves its descriptor store bank. The admit
-       decision now reaches the fetch engine's bank choice, which R9's
-       slack figure at the admit decision covers.
+       decision now reaches the fetch engine's bank choice, and through it
+       the transmit selector's candidate, list and fetch registers and the
+       descriptor store and next-pointer requests. R9's figure and the routed
+       timing ECO cover these loads.
      - ``+test=refusals``
      - fixed in the RTL
    * - R13
@@ -222,7 +225,7 @@ which run shows it.
      - high
      - The event uses at most 2^S - 64 ns of offset, so every event lies in
        its slot and the next event of a port is at least 64 ns later. The
-       entry reads back as written.
+       offset reads back as written.
      - ``+test=review_hold``, C1 cases a to e
      - fixed in the RTL
    * - C2

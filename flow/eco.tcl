@@ -25,18 +25,21 @@ proc report_slacks { label } {
 }
 
 # Review finding R9 keeps 60 ps of setup at the admit decision for the
-# guaranteed-minimum term that a later change ORs into it. Its registers are
-# the port occupancies, the free count, the allocator's next index and the
-# first list update stage. This session alone times every path into them
-# against the clock period less the reserve and 6 ps of margin for routing,
-# so that the setup repair below works on them until the reserve is kept.
-# The sign-off constraints keep the single-cycle check.
+# guaranteed-minimum term that a later change ORs into it. This session alone
+# times every path into the decision's loads against the clock period less the
+# reserve and 6 ps of margin for routing, so that the setup repair below works
+# on them until the reserve is kept. The sign-off constraints keep the
+# single-cycle check.
 set admit_reserve_ps 66.0
-set admit_pins [get_pins {u_admit.occ*/D u_alloc.free_count*/D u_alloc.alloc_index*/D u_link.e2_*/D}]
+
+# Find the decision's loads
+source [file join [file dirname [info script]] .. scripts admit_loads.tcl]
+set admit_pins [admit_load_pins [admit_loads]]
 if { [llength $admit_pins] == 0 } {
-  puts "eco: no admit decision register found"
+  puts "eco: no admit decision load found"
   exit 1
 }
+puts "eco: [llength $admit_pins] endpoints load the admit decision"
 set admit_limit [expr {[get_property [get_clocks clk] period] - $admit_reserve_ps}]
 
 proc admit_slack { label } {

@@ -185,6 +185,7 @@ proc evaluate { net values } {
 }
 
 # Slack at the touched endpoints
+source [file join [file dirname [info script]] .. scripts admit_loads.tcl]
 proc endpoint_slack { label pins } {
   set paths [find_timing_paths -to $pins -path_delay max -group_path_count 1]
   set setup [expr {[llength $paths] ? [[lindex $paths 0] slack] * 1e12 : "nan"}]
@@ -195,7 +196,7 @@ proc endpoint_slack { label pins } {
 
 proc report_endpoints { stage } {
   puts "eco1: slack $stage"
-  endpoint_slack "admit decision" [get_pins {u_admit.occ*/D u_alloc.free_count*/D u_alloc.alloc_index*/D u_link.e2_*/D}]
+  endpoint_slack "admit decision" [admit_load_pins [admit_loads]]
   endpoint_slack "refusal" [get_pins {u_admit.free_valid*/D u_admit.free_data*/D}]
   endpoint_slack "port_cfg read" [get_pins {u_regs.port_cfg_rd_q*/D}]
   set new [get_pins -quiet {u_regs.minimum_q*/D}]

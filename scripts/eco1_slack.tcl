@@ -29,7 +29,8 @@ proc group_slack { label pins } {
   puts "$line ([llength $pins] endpoints)"
 }
 
-group_slack "admit decision" [get_pins {u_admit.occ*/D u_alloc.free_count*/D u_alloc.alloc_index*/D u_link.e2_*/D}]
+source $root/scripts/admit_loads.tcl
+group_slack "admit decision" [admit_load_pins [admit_loads]]
 group_slack "refusal" [get_pins {u_admit.free_valid*/D u_admit.free_data*/D}]
 group_slack "PORT_CFG read" [get_pins {u_regs.port_cfg_rd_q*/D}]
 group_slack "minimum registers" [get_pins -quiet {u_regs.minimum_q*/D}]

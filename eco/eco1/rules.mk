@@ -45,7 +45,7 @@ $(ECO1_SYNTH): $(ECO1_STAMPS)/sources.done
 # Change the routed layout of revision A and finish it
 eco1-layout: $(ECO1_DEF) $(ECO1_GDS)
 
-$(ECO1_STAMPS)/layout.done: $(FLOW_RESULTS)/5_route.odb $(FLOW_DIR)/eco1.tcl $(FLOW_DIR)/config.mk \
+$(ECO1_STAMPS)/layout.done: $(FLOW_RESULTS)/5_route.odb $(FLOW_DIR)/eco1.tcl scripts/admit_loads.tcl $(FLOW_DIR)/config.mk \
                             $(FLOW_DIR)/parasitics.tcl $(FLOW_DIR)/route.tcl
 	@mkdir -p $(ECO1_RESULTS) $(ECO1_STAMPS)
 	rm -f $(ECO1_RESULTS)/5_route.odb $(ECO1_RESULTS)/6_*
