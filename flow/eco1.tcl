@@ -267,6 +267,43 @@ while { [llength $pending] } {
     }
   }
 }
+
+# Synthesis may split the decision into terms that one AND gate joins. Join
+# them into one net ahead of that gate, so that the term is added once.
+if { [llength $decisions] == 2 || [llength $decisions] == 3 } {
+  set joiner ""
+  set joiner_pins {}
+  set connections {}
+  foreach net $decisions pin [lrange {A B C} 0 [expr {[llength $decisions] - 1}]] {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    if { [llength $loads] != 1 } {
+      fail "decision term [$net getName] has [llength $loads] loads, not one"
+    }
+    set inst [[lindex $loads 0] getInst]
+    if { $joiner eq "" } {
+      set joiner $inst
+    } elseif { $inst ne $joiner } {
+      fail "decision terms [$net getName] and [[lindex $decisions 0] getName] feed different cells"
+    }
+    lappend joiner_pins [lindex $loads 0]
+    lappend connections $pin $net
+  }
+  if { ![regexp {^AND[234]x} [[$joiner getMaster] getName]] } {
+    fail "decision terms meet in [[$joiner getMaster] getName], not in an AND gate"
+  }
+  set terms [gate AND[llength $decisions]x2_ASAP7_75t_SL u_admit.threshold_terms $connections]
+  foreach iterm $joiner_pins {
+    $iterm disconnect
+    $iterm connect $terms
+  }
+  puts "eco1: [llength $decisions] decision terms meet in [$joiner getName], joined ahead of it"
+  set decisions [list $terms]
+}
 if { [llength $decisions] != 1 } {
   fail "expected one threshold decision net, found [llength $decisions]"
 }
