@@ -4495,11 +4495,13 @@ module cqm_tb;
     end
   end
 
+  // The release_latency run goes on with gate events of sixteen ports due together
   initial begin
     wait (started);
     if (test_name == "release_latency") begin
-      watchdog_cycles = 17000;
+      watchdog_cycles = 42000;
       test_release_latency();
+      test_gate_events_together();
       finish_run();
     end
   end
@@ -4532,11 +4534,13 @@ module cqm_tb;
     end
   end
 
+  // The reset_core run goes on with register writes answered around short core resets
   initial begin
     wait (started);
     if (test_name == "reset_core") begin
-      watchdog_cycles = 41000;
+      watchdog_cycles = 48000;
       test_reset_core();
+      test_reset_core_write();
       finish_run();
     end
   end
@@ -4551,11 +4555,13 @@ module cqm_tb;
     end
   end
 
+  // The review_behind run goes on with backward steps of the time of day just before an event
   initial begin
     wait (started);
     if (test_name == "review_behind") begin
-      watchdog_cycles = 17000;
+      watchdog_cycles = 35000;
       test_review_behind();
+      test_tod_step_due();
       finish_run();
     end
   end
@@ -4569,11 +4575,13 @@ module cqm_tb;
     end
   end
 
+  // The review_append run goes on with changes of S with frames queued
   initial begin
     wait (started);
     if (test_name == "review_append") begin
-      watchdog_cycles = 32000;
+      watchdog_cycles = 58000;
       test_review_append();
+      test_slot_width_change();
       finish_run();
     end
   end

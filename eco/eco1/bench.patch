@@ -186,7 +186,7 @@ diff --git a/tb/cqm_tb.sv b/tb/cqm_tb.sv
    // End of the run
    task automatic finish_run();
      finished = 1'b1;
-@@ -4516,8 +4685,14 @@
+@@ -4518,8 +4687,14 @@
    initial begin
      wait (started);
      if (test_name == "refusals") begin
@@ -202,7 +202,7 @@ diff --git a/tb/cqm_tb.sv b/tb/cqm_tb.sv
        finish_run();
      end
    end
-@@ -4673,7 +4848,8 @@
+@@ -4681,7 +4856,8 @@
      if (!(test_name inside {"workload", "idle", "release_latency", "same_list", "refusals", "axi_gcl", "reset_core", "reset_axi",
                              "review_release", "review_append", "review_schedules", "review_hold", "review_mac", "review_behind",
                              "reset_core_write", "slot_width_change",

@@ -359,7 +359,7 @@ diff --git a/tb/cqm_tb.sv b/tb/cqm_tb.sv
    // End of the run
    task automatic finish_run();
      finished = 1'b1;
-@@ -4701,10 +5014,16 @@
+@@ -4703,10 +5016,16 @@
    initial begin
      wait (started);
      if (test_name == "axi_gcl") begin
@@ -376,8 +376,8 @@ diff --git a/tb/cqm_tb.sv b/tb/cqm_tb.sv
 +    end
    end
  
-   initial begin
-@@ -4849,7 +5168,7 @@
+   // The reset_core run goes on with register writes answered around short core resets
+@@ -4857,7 +5176,7 @@
                              "review_release", "review_append", "review_schedules", "review_hold", "review_mac", "review_behind",
                              "reset_core_write", "slot_width_change",
                              "gate_events_together", "tod_step_due",

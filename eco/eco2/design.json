@@ -45,11 +45,7 @@
       "+test=review_release",
       "+test=review_append",
       "+test=review_schedules",
-      "+test=review_hold",
-      "+test=gate_events_together",
-      "+test=tod_step_due",
-      "+test=reset_core_write",
-      "+test=slot_width_change"
+      "+test=review_hold"
     ]
   },
   "spec": "doc/specification.rst",
