@@ -217,15 +217,24 @@ foreach inst [$block getInsts] {
 }
 
 # Find the threshold decision. Synthesis merges the threshold compare with
-# the selected port's enable, so the decision is the one net in the cone of
-# the refusal register whose support is the selected occupancy, the free
-# count, alpha, the E1 port and the port enables, and whose loads all depend
-# on more. The selected port's enable is a net of that cone whose support is
-# the E1 port and the port enables alone.
+# the selected port's enable, so the decision is a net whose support is the
+# selected occupancy, the free count, alpha, the E1 port and the port
+# enables, and whose loads all depend on more. Timing repair can copy it, so
+# every such net in the cones of the decision's loads is taken. The selected
+# port's enable is a net of those cones whose support is the E1 port and the
+# port enables alone.
 set decision_support [list u_admit.e1_hot u_admit.e1_occ u_alloc.free_count u_regs.alpha_q u_regs.enable_q]
 set enable_support [list u_admit.e1_hot u_regs.enable_q]
-set refusal_d [[register u_admit.free_valid] findITerm D]
-set pending [list [$refusal_d getNet]]
+set pending {}
+foreach pin [admit_load_pins [admit_loads]] {
+  set iterm [$block findITerm [get_full_name $pin]]
+  if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
+    lappend pending [$iterm getNet]
+  }
+}
+if { [llength $pending] == 0 } {
+  fail "no load of the admit decision found"
+}
 set visited [dict create]
 set decisions {}
 set enables {}
@@ -268,46 +277,49 @@ while { [llength $pending] } {
   }
 }
 
-# Synthesis may split the decision into terms that one AND gate joins. Join
-# them into one net ahead of that gate, so that the term is added once.
-if { [llength $decisions] == 2 || [llength $decisions] == 3 } {
-  set joiner ""
-  set joiner_pins {}
+# Synthesis may split a decision into terms that one AND gate joins. Join
+# each such group into one net ahead of that gate, so that the term is added
+# once to each copy of the decision.
+set meeting [dict create]
+foreach net $decisions {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength $loads] == 1 && [regexp {^AND[234]x} [[[[lindex $loads 0] getInst] getMaster] getName]] } {
+    dict lappend meeting [[[lindex $loads 0] getInst] getName] [list $net [lindex $loads 0]]
+  } else {
+    dict lappend meeting [$net getName] [list $net ""]
+  }
+}
+set decisions {}
+set group_index 0
+dict for {place terms} $meeting {
+  if { [llength $terms] == 1 } {
+    lappend decisions [lindex $terms 0 0]
+    continue
+  }
+  if { [llength $terms] > 3 } {
+    fail "[llength $terms] decision terms meet in $place"
+  }
   set connections {}
-  foreach net $decisions pin [lrange {A B C} 0 [expr {[llength $decisions] - 1}]] {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] } {
-        lappend loads $iterm
-      }
-    }
-    if { [llength $loads] != 1 } {
-      fail "decision term [$net getName] has [llength $loads] loads, not one"
-    }
-    set inst [[lindex $loads 0] getInst]
-    if { $joiner eq "" } {
-      set joiner $inst
-    } elseif { $inst ne $joiner } {
-      fail "decision terms [$net getName] and [[lindex $decisions 0] getName] feed different cells"
-    }
-    lappend joiner_pins [lindex $loads 0]
-    lappend connections $pin $net
+  foreach term $terms pin [lrange {A B C} 0 [expr {[llength $terms] - 1}]] {
+    lappend connections $pin [lindex $term 0]
   }
-  if { ![regexp {^AND[234]x} [[$joiner getMaster] getName]] } {
-    fail "decision terms meet in [[$joiner getMaster] getName], not in an AND gate"
+  set joined [gate AND[llength $terms]x2_ASAP7_75t_SL u_admit.threshold_terms_$group_index $connections]
+  foreach term $terms {
+    [lindex $term 1] disconnect
+    [lindex $term 1] connect $joined
   }
-  set terms [gate AND[llength $decisions]x2_ASAP7_75t_SL u_admit.threshold_terms $connections]
-  foreach iterm $joiner_pins {
-    $iterm disconnect
-    $iterm connect $terms
-  }
-  puts "eco1: [llength $decisions] decision terms meet in [$joiner getName], joined ahead of it"
-  set decisions [list $terms]
+  puts "eco1: [llength $terms] decision terms meet in $place, joined ahead of it"
+  lappend decisions $joined
+  incr group_index
 }
-if { [llength $decisions] != 1 } {
-  fail "expected one threshold decision net, found [llength $decisions]"
+if { [llength $decisions] == 0 } {
+  fail "no threshold decision net found"
 }
-set decision [lindex $decisions 0]
 
 # Tell its polarity from three cases on port 0: enabled, empty and the pool
 # free; enabled, busy and none free; disabled
@@ -315,15 +327,18 @@ proc case_values { enabled occupancy free } {
   return [dict create u_admit.e1_hot 1 u_admit.e1_occ $occupancy u_alloc.free_count $free u_regs.alpha_q 0 \
             u_regs.enable_q [expr {$enabled ? 0xffff : 0xfffe}]]
 }
-set passing [evaluate $decision [case_values 1 0 1024]]
-set over [evaluate $decision [case_values 1 5 0]]
-set disabled [evaluate $decision [case_values 0 0 1024]]
-if { $over != $disabled || $passing == $over } {
-  fail "net [$decision getName] does not follow the threshold and the enable ($passing $over $disabled)"
+set polarities [dict create]
+foreach decision $decisions {
+  set passing [evaluate $decision [case_values 1 0 1024]]
+  set over [evaluate $decision [case_values 1 5 0]]
+  set disabled [evaluate $decision [case_values 0 0 1024]]
+  if { $over != $disabled || $passing == $over } {
+    fail "net [$decision getName] does not follow the threshold and the enable ($passing $over $disabled)"
+  }
+  dict set polarities $decision [expr {$passing == 0}]
+  puts "eco1: threshold decision is net [$decision getName], high when the frame\
+        [expr {$passing == 0 ? {is refused} : {passes}}]"
 }
-set decision_refuses [expr {$passing == 0}]
-puts "eco1: threshold decision is net [$decision getName], high when the frame\
-      [expr {$decision_refuses ? {is refused} : {passes}}]"
 
 # The selected enable, and its polarity
 set enable_net ""
@@ -542,8 +557,8 @@ set middle_clear [gate AND4x1_ASAP7_75t_SL u_admit.occupancy_middle_clear [list 
   A $occupancy_n(6) B $occupancy_n(5) C $occupancy_n(4) D $reserve_kept]]
 set allowed_n [gate NAND2x1_ASAP7_75t_SL u_admit.minimum_allowed_n [list A $upper_clear B $middle_clear]]
 
-# Join the term to the decision: a frame of an enabled port passes below the
-# threshold or below the minimum. Where an AO21 drives a refusing decision,
+# Join the term to each copy of the decision: a frame of an enabled port
+# passes below the threshold or below the minimum. Where an AO21 drives a refusing decision,
 # an AO32 takes its place, (A1 A2 + B) (disabled + not below the minimum), so
 # the loop gains no stage.
 if { $enable_high } {
@@ -551,49 +566,49 @@ if { $enable_high } {
 } else {
   set disabled_net $enable_net
 }
-set driver [net_driver $decision]
-set driver_master [[$driver getMaster] getName]
-if { $decision_refuses } {
-  set keep_refusal [gate OR3x1_ASAP7_75t_SL u_admit.disabled_or_not_below_minimum [list \
-    A $disabled_net B $carry_n C $allowed_n]]
-  if { [regexp {^AO21x[0-9]+(_ASAP7_75t_.*)$} $driver_master -> flavour] } {
-    set inputs [dict create]
-    foreach pin {A1 A2 B} {
-      dict set inputs $pin [[$driver findITerm $pin] getNet]
-    }
-    foreach iterm [$driver getITerms] {
-      if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
-        $iterm disconnect
-      }
-    }
-    lappend removed "[$driver getName] $driver_master"
-    odb::dbInst_destroy $driver
-    gate AO32x2$flavour u_admit.threshold_or_minimum [list A1 [dict get $inputs A1] A2 [dict get $inputs A2] \
-      A3 $keep_refusal B1 [dict get $inputs B] B2 $keep_refusal] $decision
-  } else {
-    set loads {}
-    foreach iterm [$decision getITerms] {
-      if { [$iterm isInputSignal] } {
-        lappend loads $iterm
-      }
-    }
-    set joined [gate AND2x2_ASAP7_75t_SL u_admit.threshold_or_minimum [list A $decision B $keep_refusal]]
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $joined
-    }
-    dict set touched [$decision getName] 1
-  }
-} else {
+set keep_refusal ""
+set below_minimum ""
+set join_index 0
+foreach decision $decisions {
+  set suffix [expr {$join_index ? "_$join_index" : ""}]
+  incr join_index
+  set driver [net_driver $decision]
+  set driver_master [[$driver getMaster] getName]
   set loads {}
   foreach iterm [$decision getITerms] {
     if { [$iterm isInputSignal] } {
       lappend loads $iterm
     }
   }
-  set below_minimum [gate NOR3x1_ASAP7_75t_SL u_admit.enabled_and_below_minimum [list \
-    A $disabled_net B $carry_n C $allowed_n]]
-  set joined [gate OR2x2_ASAP7_75t_SL u_admit.threshold_or_minimum [list A $decision B $below_minimum]]
+  if { [dict get $polarities $decision] } {
+    if { $keep_refusal eq "" } {
+      set keep_refusal [gate OR3x1_ASAP7_75t_SL u_admit.disabled_or_not_below_minimum [list \
+        A $disabled_net B $carry_n C $allowed_n]]
+    }
+    if { [regexp {^AO21x[0-9]+(_ASAP7_75t_.*)$} $driver_master -> flavour] } {
+      set inputs [dict create]
+      foreach pin {A1 A2 B} {
+        dict set inputs $pin [[$driver findITerm $pin] getNet]
+      }
+      foreach iterm [$driver getITerms] {
+        if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
+          $iterm disconnect
+        }
+      }
+      lappend removed "[$driver getName] $driver_master"
+      odb::dbInst_destroy $driver
+      gate AO32x2$flavour u_admit.threshold_or_minimum$suffix [list A1 [dict get $inputs A1] \
+        A2 [dict get $inputs A2] A3 $keep_refusal B1 [dict get $inputs B] B2 $keep_refusal] $decision
+      continue
+    }
+    set joined [gate AND2x2_ASAP7_75t_SL u_admit.threshold_or_minimum$suffix [list A $decision B $keep_refusal]]
+  } else {
+    if { $below_minimum eq "" } {
+      set below_minimum [gate NOR3x1_ASAP7_75t_SL u_admit.enabled_and_below_minimum [list \
+        A $disabled_net B $carry_n C $allowed_n]]
+    }
+    set joined [gate OR2x2_ASAP7_75t_SL u_admit.threshold_or_minimum$suffix [list A $decision B $below_minimum]]
+  }
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $joined

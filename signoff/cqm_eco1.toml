@@ -21,21 +21,20 @@ gds = "build/eco1/final.gds"
 # pin shapes and order, outline, placement and clock tree. The exceptions
 # are the cells that the change itself removes and the 64 minimum registers,
 # which join existing leaves of the register file's clock gate as new sinks.
-# The removed cells are the AO21 that drove the threshold decision, whose
-# place an AO32 takes to join the minimum term, and the four tie cells that
-# held port_cfg_rd_q[27:24] at 0.
+# The removed cells are the four tie cells that held port_cfg_rd_q[27:24]
+# at 0.
 [frozen]
 start = "build/cqm/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_09185_", "u_regs.port_cfg_rd_q*_7641", "u_regs.port_cfg_rd_q*_7642", "u_regs.port_cfg_rd_q*_7644",
-          "u_regs.port_cfg_rd_q*_7646", "u_regs.minimum_q*", "u_admit.e1_hot*", "rebuffer21053"]
-reason = "the guaranteed-minimum ECO removes the AO21 that drove the threshold decision (_09185_) and the four tie cells that held PORT_CFG bits 27:24 low (u_regs.port_cfg_rd_q[24..27] ties 7641, 7642, 7644, 7646), adds the 64 minimum registers (u_regs.minimum_q*) as new sinks of existing leaves of the register file's clock gate, and its timing repair resizes four E1 port registers (u_admit.e1_hot[5], [7], [10], [13]) and a buffer (rebuffer21053), which legalization moves by less than 1 um; the script counts these five as moved"
+except = ["u_regs.port_cfg_rd_q*_7144", "u_regs.port_cfg_rd_q*_7145", "u_regs.port_cfg_rd_q*_7152",
+          "u_regs.port_cfg_rd_q*_7155", "u_regs.minimum_q*"]
+reason = "the guaranteed-minimum ECO removes the four tie cells that held PORT_CFG bits 27:24 low (u_regs.port_cfg_rd_q[24..27] ties 7144, 7145, 7152, 7155) and adds the 64 minimum registers (u_regs.minimum_q*) as new sinks of existing leaves of the register file's clock gate"
 
 # The change adds or moves at most 300 instances. Its new registers are
 # u_regs.minimum_q[0] to [63], each on a leaf of the register file's clock
 # gate (u_regs.u_unit_gate) and ahead of a register of that leaf in its
-# chain: 32 registers of u_regs.shift_q, 24 of u_regs.credit_q and 8 of
-# u_regs.enable_q (5_4_eco1_cells.txt lists each pair).
+# chain: 44 registers of u_regs.shift_q, 12 of u_regs.credit_q and 8 of
+# u_regs.c_port_sel (5_4_eco1_cells.txt lists each pair).
 [[goal]]
 figure = "eco_instances"
 value = "cells_added + cells_moved"
