@@ -335,17 +335,34 @@ foreach decision $decisions {
   if { $over != $disabled || $passing == $over } {
     fail "net [$decision getName] does not follow the threshold and the enable ($passing $over $disabled)"
   }
+  for {set port 1} {$port < 16} {incr port} {
+    set port_values [dict create u_admit.e1_hot [expr {1 << $port}] u_admit.e1_occ 0 u_alloc.free_count 1024 \
+                       u_regs.alpha_q 0 u_regs.enable_q 0xffff]
+    if { [evaluate $decision $port_values] != $passing } {
+      fail "net [$decision getName] does not pass an empty port $port"
+    }
+  }
   dict set polarities $decision [expr {$passing == 0}]
   puts "eco1: threshold decision is net [$decision getName], high when the frame\
         [expr {$passing == 0 ? {is refused} : {passes}}]"
 }
 
-# The selected enable, and its polarity
+# The selected enable, and its polarity. Repair can split the enable's
+# select into partial copies, so a net must follow the enable of every port.
 set enable_net ""
 foreach net $enables {
   set on [evaluate $net [dict create u_admit.e1_hot 1 u_regs.enable_q 0xffff]]
-  set off [evaluate $net [dict create u_admit.e1_hot 1 u_regs.enable_q 0xfffe]]
-  if { $on != $off } {
+  set whole 1
+  for {set port 0} {$port < 16} {incr port} {
+    set hot [expr {1 << $port}]
+    set port_on [evaluate $net [dict create u_admit.e1_hot $hot u_regs.enable_q 0xffff]]
+    set port_off [evaluate $net [dict create u_admit.e1_hot $hot u_regs.enable_q [expr {0xffff ^ $hot}]]]
+    if { $port_on != $on || $port_off == $on } {
+      set whole 0
+      break
+    }
+  }
+  if { $whole } {
     set enable_net $net
     set enable_high $on
     break
