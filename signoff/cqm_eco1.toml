@@ -22,15 +22,13 @@ gds = "build/eco1/final.gds"
 # are the cells that the change itself removes and the 64 minimum registers,
 # which join existing leaves of the register file's clock gate as new sinks.
 # The removed cells are the four tie cells that held port_cfg_rd_q[27:24]
-# at 0. The change's timing repair resizes six cells on the paths into the
-# decision, which stay in place.
+# at 0.
 [frozen]
 start = "build/cqm/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_regs.port_cfg_rd_q*_7144", "u_regs.port_cfg_rd_q*_7145", "u_regs.port_cfg_rd_q*_7152",
-          "u_regs.port_cfg_rd_q*_7155", "u_regs.minimum_q*", "_08163_", "_08164_", "u_admit._3907_",
-          "u_admit.e1_hot*", "remap23809"]
-reason = "the guaranteed-minimum ECO removes the four tie cells that held PORT_CFG bits 27:24 low (u_regs.port_cfg_rd_q[24..27] ties 7144, 7145, 7152, 7155), adds the 64 minimum registers (u_regs.minimum_q*) as new sinks of existing leaves of the register file's clock gate, and its timing repair resizes two E1 port registers (u_admit.e1_hot[5] and [6]), an adder (u_admit._3907_), the AND4 and inverter that join the threshold terms (_08163_, _08164_) and a remapped inverter (remap23809) in place"
+          "u_regs.port_cfg_rd_q*_7155", "u_regs.minimum_q*"]
+reason = "the guaranteed-minimum ECO removes the four tie cells that held PORT_CFG bits 27:24 low (u_regs.port_cfg_rd_q[24..27] ties 7144, 7145, 7152, 7155) and adds the 64 minimum registers (u_regs.minimum_q*) as new sinks of existing leaves of the register file's clock gate; the six cells that its timing repair resizes keep their places, which the check does not count as changes"
 
 # The change adds or moves at most 300 instances. Its new registers are
 # u_regs.minimum_q[0] to [63], each on a leaf of the register file's clock
