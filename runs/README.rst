@@ -361,6 +361,20 @@ uncertainty; area is standard-cell area.
      - 0
      - 67,901 synthesized (revision A)
      - ``signoff_release2.rst``
+   * - Third release run, after the gate event, reset-write, merge check
+       and admission reserve repairs
+     - b4d967e for the inputs, ebed0fe for revision A's configuration,
+       98697ac for ECO 1's and revision B's
+     - Whole runs of three configurations, recorded: revision A SIGNOFF
+       PASS, ECO 1 SIGNOFF FAIL (one clock gate's name in ``equiv``),
+       revision B SIGNOFF PASS; idle power missed on all three
+     - +39.0 ps (B +22.6 ps)
+     - 0
+     - +7.2 ps (B +7.2 ps)
+     - 0
+     - 0
+     - 67,654 synthesized (revision A)
+     - ``signoff_release3.rst``
 
 The bench's first runs are in ``bench_first.rst``, and the shortening of its
 runs and of its build in ``bench_time.rst``. The run for review finding R13
