@@ -1190,13 +1190,16 @@ so ``make`` still builds revision A. The layout change is
 object by query and register name:
 
 * Synthesis merges the threshold compare with the selected port's enable.
-  The decision is the one net in the cone of ``u_admit.free_valid`` whose
-  support is exactly the E1 port, the selected occupancy, the free count,
-  alpha and the port enables, and whose loads all depend on more; the
-  selected enable is the net of that cone whose support is the E1 port and
-  the enables alone. Their polarities are read from the cells' Liberty
-  functions. Where an AO21 drives the decision, an AO32 takes its place and
-  joins the minimum term, so the admission loop gains no stage.
+  A decision is a net in the cones of the decision's loads whose support is
+  exactly the E1 port, the selected occupancy, the free count, alpha and
+  the port enables, and whose loads all depend on more. Timing repair can
+  copy it, and synthesis can split it into terms that one AND gate joins:
+  such terms are joined ahead of that gate, and every copy takes the term.
+  The selected enable is a net of those cones whose support is the E1 port
+  and the enables alone and that follows the enable of every port. Their
+  polarities are read from the cells' Liberty functions. Where an AO21
+  drives a refusing decision, an AO32 takes its place and joins the minimum
+  term, so the admission loop gains no stage.
 * The 64 minimum registers are scan flops on leaves of the register file's
   clock gate, which is open during reset and in every cycle of an access.
   Each joins the leaf and chain of the register on that gate nearest to its
@@ -1210,10 +1213,10 @@ object by query and register name:
   repairs it by sizing and legalizes only the new and resized cells.
 
 Selection, compare and the reserve test use SLVT cells. On the layout of
-revision A the change adds 262 cells, removes 5, resizes 100 and moves 5,
+revision A the change adds 262 cells, removes 4 and resizes 6 in place,
 against the estimate of 270 and the limit of 300 added or moved.
-``runs/eco1.rst`` has the counts, the slack at the touched endpoints and the
-checks.
+``runs/signoff_release3.rst`` has the counts and checks, and
+``runs/eco1.rst`` the first application of the change.
 
 Launch-miss flag (ECO 2)
 ------------------------
@@ -1226,7 +1229,7 @@ LAUNCH_MISS bit 4 is registered in the register file and clears the flag in
 the next cycle, in which ``cfg_changed`` also opens the gate engine's clock.
 A first form that kept the flag in the register file and opened that unit's
 gate on a miss missed setup at the gate's enable by 158 ps. The miss of each
-port is ``(ev_go | rel_go & rel_direct) & port_holding``, a selection of the
+port is ``ev_take & port_holding``, a selection of the
 lowest port follows, and the read path ORs the register into bits 4:0 of
 the global read register. ``runs/eco2.rst`` has the counts and checks.
 

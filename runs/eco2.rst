@@ -1,6 +1,11 @@
 ECO 2: launch-miss flag on the routed layout
 ============================================
 
+The third release run (``signoff_release3.rst``) applies the change again
+on the layout of b4d967e, where a miss is dated by ``ev_take``. This record
+is of its first application, when it was dated by ``ev_go`` and
+``rel_go & rel_direct``.
+
 Revision B's second change adds the write-one-to-clear flag that records the
 first port that misses a launch: a gate event of the port taken while a frame
 released by an earlier event is still not granted. ``make eco2-src`` applies
