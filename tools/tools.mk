@@ -14,7 +14,7 @@ CELL_LIBS  := $(foreach vt,$(VT_LIST),$(foreach family,AO INVBUF OA SEQ SIMPLE,$
 MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 
 # Synthesize
-$(SYNTH_NETLIST): tools/synth.tcl tools/tools.mk tools/unit_counts.awk $(RTL_FILES) $(SDC_FUNC)
+$(SYNTH_NETLIST): tools/synth.tcl tools/tools.mk tools/clock_gate_names.py tools/unit_counts.awk $(RTL_FILES) $(SDC_FUNC)
 	@test -n "$(CELL_LIBS)" || { echo "no slow-corner Liberty under $(LIB_DIR)"; exit 1; }
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
@@ -24,6 +24,8 @@ $(SYNTH_NETLIST): tools/synth.tcl tools/tools.mk tools/unit_counts.awk $(RTL_FIL
 	$(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
+	python3 tools/clock_gate_names.py $(SYNTH_NETLIST) $(SYNTH_DIR)/registers.tsv $(SYNTH_DIR)/clock_gates.tsv \
+	  || { rm -f $(SYNTH_NETLIST); exit 1; }
 	awk -f tools/unit_counts.awk $(SYNTH_DIR)/cells.txt $(SYNTH_NETLIST) > $(SYNTH_DIR)/units.txt
 	cat $(SYNTH_DIR)/units.txt
 
@@ -48,3 +50,14 @@ $(EQUIV_PLACE_DIR)/pass: $(PLACED_NO_SCAN) $(PLACED_REFERENCE) $(SYNTH_NETLIST) 
 	LIBERTY="$(CELL_LIBS) $(MACRO_LIBS)" REFERENCE=$(notdir $(PLACED_DIR))/$(notdir $(PLACED_REFERENCE)) \
 	bash tools/eqcheck.sh $(BUILD) $(notdir $(PLACED_DIR))/$(notdir $(PLACED_NO_SCAN)) $(notdir $(EQUIV_PLACE_DIR)) \
 	  tools/eqcheck_place.yaml.in
+
+# Show that the renaming stops on a clock gate that drives no register
+.PHONY: clock-gate-names-case
+clock-gate-names-case: tools/clock_gate_names.py tests/cases/clock_gate_names_fault.v tests/cases/clock_gate_names_fault.tsv
+	@mkdir -p build/cases
+	cp tests/cases/clock_gate_names_fault.v tests/cases/clock_gate_names_fault.tsv build/cases/
+	python3 tools/clock_gate_names.py build/cases/clock_gate_names_fault.v build/cases/clock_gate_names_fault.tsv \
+	  build/cases/clock_gates.tsv > build/cases/clock_gate_names.log 2>&1; \
+	status=$$?; cat build/cases/clock_gate_names.log; \
+	test $$status -eq 1 && grep -q 'clockgate\$$_2 drives no register' build/cases/clock_gate_names.log \
+	  || { echo "clock-gate-names-case: exit $$status, expected 1 on the gate without registers"; exit 1; }
