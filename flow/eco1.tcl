@@ -691,6 +691,27 @@ proc legalize_new { } {
   check_placement
 }
 
+# Put back cells of revision A that a repair resized and legalization then
+# moved, because the change must keep every start cell in its place. The
+# repair leaves them alone afterwards.
+proc revert_moved { } {
+  set count 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $::before $name] } {
+      continue
+    }
+    lassign [dict get $::before $name] master location
+    if { [[$inst getMaster] getName] ne $master && [$inst getLocation] ne $location } {
+      $inst swapMaster [$::db findMaster $master]
+      $inst setLocation {*}$location
+      $inst setDoNotTouch 1
+      incr count
+    }
+  }
+  return $count
+}
+
 # Drop the wires of every net on a new, resized or moved cell and route them again
 proc route_changes { label } {
   set changed [dict create]
@@ -750,13 +771,21 @@ set setup_margin $::env(CQM_ECO_SETUP_MARGIN)
 set hold_margin $::env(CQM_ECO_HOLD_MARGIN)
 if { [worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin } {
   global_route -start_incremental
-  if { [worst_slack -max] < $setup_margin } {
-    repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,vt_swap" -skip_last_gasp
+  for {set round 1} {$round <= 3} {incr round} {
+    if { [worst_slack -max] < $setup_margin } {
+      repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,vt_swap" -skip_last_gasp
+    }
+    if { [worst_slack -min] < $hold_margin } {
+      repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+    }
+    legalize_new
+    set reverted [revert_moved]
+    if { $reverted == 0 } {
+      break
+    }
+    puts "eco1: repair round $round: $reverted resized cells moved, put back and kept from the next round"
+    legalize_new
   }
-  if { [worst_slack -min] < $hold_margin } {
-    repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-  }
-  legalize_new
   route_changes "the repair"
   read_extracted 5_4_eco1_repaired
   report_endpoints "after the repair"

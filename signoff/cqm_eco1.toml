@@ -22,13 +22,14 @@ gds = "build/eco1/final.gds"
 # are the cells that the change itself removes and the 64 minimum registers,
 # which join existing leaves of the register file's clock gate as new sinks.
 # The removed cells are the four tie cells that held port_cfg_rd_q[27:24]
-# at 0.
+# at 0. The layout names a tie cell after the register that it drives and a
+# number, so the patterns match the register's bit and not the number.
 [frozen]
 start = "build/cqm/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs.port_cfg_rd_q*_7144", "u_regs.port_cfg_rd_q*_7145", "u_regs.port_cfg_rd_q*_7152",
-          "u_regs.port_cfg_rd_q*_7155", "u_regs.minimum_q*"]
-reason = "the guaranteed-minimum ECO removes the four tie cells that held PORT_CFG bits 27:24 low (u_regs.port_cfg_rd_q[24..27] ties 7144, 7145, 7152, 7155) and adds the 64 minimum registers (u_regs.minimum_q*) as new sinks of existing leaves of the register file's clock gate; the six cells that its timing repair resizes keep their places, which the check does not count as changes"
+except = ["u_regs.port_cfg_rd_q*24*_DFFE_PP__*", "u_regs.port_cfg_rd_q*25*_DFFE_PP__*",
+          "u_regs.port_cfg_rd_q*26*_DFFE_PP__*", "u_regs.port_cfg_rd_q*27*_DFFE_PP__*", "u_regs.minimum_q*"]
+reason = "the guaranteed-minimum ECO removes the four tie cells that held PORT_CFG bits 27:24 low (named after u_regs.port_cfg_rd_q[24..27] by the layout, with a number that each layout draws anew) and adds the 64 minimum registers (u_regs.minimum_q*) as new sinks of existing leaves of the register file's clock gate; the cells that its timing repair resizes keep their places, which the check does not count as changes"
 
 # The change adds or moves at most 300 instances. Its new registers are
 # u_regs.minimum_q[0] to [63], each on a leaf of the register file's clock
