@@ -206,10 +206,10 @@ the cycle in which the event is found due.
      - The timer finds the event due. The release arbiter picks one port.
    * - d+1
      - The release is registered. The link unit moves the staged word into
-       its release register and the slot's gate bits take effect.
+       its release register, and the slot's gate bits are loaded.
    * - d+2
-     - The selector loads the segments and presents the read of the first
-       express descriptor to its bank. The read of its next pointer is
+     - The slot's gate bits take effect. The selector loads the segments and
+       presents the read of the first express descriptor to its bank. The read of its next pointer is
        presented in the same cycle.
    * - d+3
      - The descriptor macro is accessed.
