@@ -372,11 +372,15 @@ F > 32, so that at least 32 descriptors stay free after it. With M[p] = 0 the
 rule is that of revision A. A frame that fails both is refused for the
 threshold.
 
-``enq_ready`` falls while decisions cannot be taken, which happens when no free
-index is ready although F > 0, or when the calendar bank that a frame needs is
-blocked. Decisions then slip, and their order never changes. A frame whose
-port takes a new S while the frame waits for its decision is decided one cycle
-later, with the new S. Without stalls the block takes one frame per cycle.
+A decision slips while its frame waits for the calendar bank that it needs,
+for a free index that F already counts, or for a new S of its port, and the
+order of decisions never changes. A frame that is refused waits in the same
+way. The calendar bank holds a decision for at most 4 cycles, a free index for
+at most 4 and a new S for one, and together they hold it for at most 12
+cycles. A frame whose port takes a new S while it waits is decided with the
+new S. ``enq_ready`` is low exactly while two frames wait behind the frame
+being decided, so it stays high through a slip until both have arrived.
+Without stalls the block takes one frame per cycle.
 
 Gate events and release
 =======================
@@ -527,7 +531,17 @@ Transmit
 A grant is made for at most one port per cycle and shows as ``tx_valid`` with
 ``tx_desc``. The port is chosen round robin over the ports that have an
 eligible descriptor and credit. Within a port express goes first among the
-descriptors that the selector has fetched. An express descriptor is eligible
+descriptors that the selector has fetched. The selector holds one fetched
+descriptor for each list and fetches the next one after a grant, so a port's
+next express descriptor can be granted 5 cycles after the previous express
+grant at the earliest. The first express descriptor of a new segment can be
+granted 4 cycles after the release reaches the selector. The port's fetched
+preemptable descriptors can be granted in between. The lists share one
+descriptor read per cycle, and each other list that waits for the same
+descriptor bank, or is released into it meanwhile, delays the read by up to 4
+cycles. An enqueue whose descriptor is written to that bank delays it by up to
+3 more cycles, so while enqueues continue there is no bound on how long the
+port's preemptable descriptors can go ahead. An express descriptor is eligible
 while the express gate is open. A preemptable descriptor is eligible while the
 preemptable gate is open, ``hold_req`` for the port is low and the entry's hold
 bit is 0. Within a class descriptors go out in list order, and lists in

@@ -248,7 +248,9 @@ closed gate or by ``hold_req`` never keep an express frame out.
 
 The grant picks one port per cycle, round robin over the ports that have an
 eligible descriptor and credit. Within a port express goes first among the
-descriptors that the selector has fetched. The grant is decided from
+descriptors that the selector has fetched, one for each list, and the next
+one is fetched after a grant. The interface, Transmit, gives how long that
+fetch can take. The grant is decided from
 registered inputs and counters, and ``tx_desc`` is registered at the east
 edge, so ``tx_valid`` follows the decision by one cycle.
 

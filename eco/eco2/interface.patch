@@ -1,8 +1,7 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 6937346..0332aa2 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -641,6 +641,28 @@ after a core reset, as given under Resets. One completion is taken per cycle.
+@@ -658,6 +658,28 @@
  The port field of a completion must name the port of its grant. The block
  does not check it.
  
@@ -31,7 +30,7 @@ index 6937346..0332aa2 100644
  Registers
  =========
  
-@@ -671,8 +693,8 @@ ignore writes. Reserved fields read 0 and ignore writes. Every response is OKAY
+@@ -688,8 +710,8 @@
       - live
     * - 0x000C
       - LAUNCH_MISS
@@ -42,7 +41,7 @@ index 6937346..0332aa2 100644
     * - 0x0010
       - REFUSE_THRESHOLD
       - RO
-@@ -735,8 +757,11 @@ saturating at 2^32 - 1 and cleared only by a core reset.
+@@ -752,8 +774,11 @@
       - 16
       - Core ready
     * - LAUNCH_MISS
@@ -56,7 +55,7 @@ index 6937346..0332aa2 100644
     * - PORT_CFG
       - 0
       - Enable, reset 0
-@@ -934,6 +959,12 @@ Where requests meet
+@@ -951,6 +976,12 @@
     * - Two ports due in one cycle
       - Their gate bits take effect together, two cycles later. They are
         released in different cycles, round robin. Which goes first is free.
