@@ -212,8 +212,10 @@ report_endpoints "before the change"
 
 # Record the cells, their sizes and places
 set before [dict create]
+set orient_before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set orient_before [$inst getName] [$inst getOrient]
 }
 
 # Find the threshold decision. Synthesis merges the threshold compare with
@@ -435,6 +437,7 @@ proc on_register_file_gate { inst } {
 # scan chain and placed beside it, so that its clock wire stays short.
 set leaf_room 8
 set leaf_added [dict create]
+set scan_enable_buffers [dict create]
 proc join_leaf_and_chain { flop x y } {
   set best ""
   set best_distance 0
@@ -458,10 +461,19 @@ proc join_leaf_and_chain { flop x y } {
   }
   dict incr ::leaf_added [[[$best findITerm CLK] getNet] getName]
   set scan_in [$best findITerm SI]
-  foreach pin {CLK SE} {
-    [$flop findITerm $pin] connect [[$best findITerm $pin] getNet]
-    dict set ::touched [[[$best findITerm $pin] getNet] getName] 1
+  [$flop findITerm CLK] connect [[$best findITerm CLK] getNet]
+  dict set ::touched [[[$best findITerm CLK] getNet] getName] 1
+
+  # Take the scan enable through a buffer of its own on the partner's net,
+  # because a leaf of the scan enable tree that drives over 200 pins has no
+  # slew left for 16 more
+  set scan_enable [[$best findITerm SE] getNet]
+  if { ![dict exists $::scan_enable_buffers [$scan_enable getName]] } {
+    set buffer [gate BUFx4_ASAP7_75t_R u_regs.minimum_scan_enable_[dict size $::scan_enable_buffers] \
+      [list A $scan_enable]]
+    dict set ::scan_enable_buffers [$scan_enable getName] $buffer
   }
+  [$flop findITerm SE] connect [dict get $::scan_enable_buffers [$scan_enable getName]]
   dict set ::touched [[$scan_in getNet] getName] 1
   [$flop findITerm SI] connect [$scan_in getNet]
   $scan_in disconnect
@@ -704,6 +716,7 @@ proc revert_moved { } {
     lassign [dict get $::before $name] master location
     if { [[$inst getMaster] getName] ne $master && [$inst getLocation] ne $location } {
       $inst swapMaster [$::db findMaster $master]
+      $inst setOrient [dict get $::orient_before $name]
       $inst setLocation {*}$location
       $inst setDoNotTouch 1
       incr count
