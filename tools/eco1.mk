@@ -14,11 +14,13 @@ $(ECO1_EQUIV_DIR)/pass: $(ECO1_NO_SCAN) $(ECO1_REFERENCE) $(ECO1_SYNTH) tools/eq
 	bash tools/eqcheck.sh $(ECO1_BUILD) $(notdir $(ECO1_LAYOUT_DIR))/$(notdir $(ECO1_NO_SCAN)) \
 	  $(notdir $(ECO1_EQUIV_DIR)) tools/eqcheck_place.yaml.in
 
-# Show that the check fails against the RTL of revision A, which has no minimum
+# Show that the check finds a difference (exit 1, not 2 for no answer) against the RTL of revision A,
+# which has no minimum
 eco1-equiv-case: $(ECO1_NO_SCAN) $(PLACED_REFERENCE)
 	cp $(PLACED_REFERENCE) $(ECO1_LAYOUT_DIR)/ref_revision_a.v
 	cp $(PLACED_REFERENCE).boxes $(ECO1_LAYOUT_DIR)/ref_revision_a.v.boxes
 	EQUIV_TOOL=$(EQUIV_TOOL) THREADS=$(THREADS) WALL_S=$(EQUIV_PLACE_WALL_S) DESIGN=$(DESIGN) \
 	LIBERTY="$(CELL_LIBS) $(MACRO_LIBS)" REFERENCE=$(notdir $(ECO1_LAYOUT_DIR))/ref_revision_a.v \
 	bash tools/eqcheck.sh $(ECO1_BUILD) $(notdir $(ECO1_LAYOUT_DIR))/$(notdir $(ECO1_NO_SCAN)) \
-	  equiv_case tools/eqcheck_place.yaml.in; test $$? -eq 1
+	  equiv_case tools/eqcheck_place.yaml.in; \
+	status=$$?; test $$status -eq 1 || { echo "eco1-equiv-case: exit $$status, expected 1 for a difference"; exit 1; }

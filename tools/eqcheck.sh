@@ -22,14 +22,15 @@ sed -e "s|@NETLIST@|$netlist|" -e "s|@REFERENCE@|$reference|g" -e "s|@DESIGN@|$D
     -e "s|@LIBERTY@|${liberty%, }|" -e "s|@THREADS@|$THREADS|" -e "s|@WALL_S@|$WALL_S|" -e "s|@OUT@|$out|g" \
     "$template" > "$out/job.yaml"
 
-# Only exit 0 is a proof; 2 is no answer, which can hide a real difference
+# Only exit 0 is a proof. The checker's code is passed on, so that a case can
+# tell a difference (1) from no answer (2), which can hide a real difference.
 echo "checking $netlist against $reference with $THREADS threads, at most $WALL_S s"
 status=0
 timeout $((WALL_S + 600)) "$EQUIV_TOOL" --config "$out/job.yaml" > "$out/stdout.txt" 2>&1 || status=$?
 tail -20 "$out/stdout.txt"
 if [ "$status" -ne 0 ]; then
     echo "equivalence check failed with exit $status"
-    exit 1
+    exit "$status"
 fi
 touch "$out/pass"
 echo "equivalence check passed"
