@@ -150,6 +150,76 @@ foreach inst [list $root $free {*}$gates] {
   $inst setPlacementStatus FIRM
 }
 
+# Set each lower clock gate of a port register at the mean place of its registers. The placer puts such a gate
+# near its enable logic, and a gate far from its registers took three buffer levels to reach port registers on
+# the die's far side, 66 ps behind the clock's mean against a port budget of 53 ps. Gate enables have hundreds of
+# ps to spare, so the longer enable wire costs nothing.
+proc is_register { inst } {
+  return [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]
+}
+proc port_registers { } {
+  set found [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if { [$bterm getSigType] ne "SIGNAL" || [regexp {^(clk|axi_clk|scan_en|scan_in.*|scan_out.*)$} [$bterm getName]]
+         || [$bterm getNet] eq "NULL" } {
+      continue
+    }
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set queue [list [$bterm getNet]]
+    set seen [dict create]
+    while { [llength $queue] > 0 } {
+      set queue [lassign $queue net]
+      if { [dict exists $seen [$net getName]] } {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if { $forward == [$iterm isOutputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        if { [is_register $inst] } {
+          dict set found [$inst getName] $inst
+        } elseif { ![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]] } {
+          foreach next [$inst getITerms] {
+            if { $forward == [$next isOutputSignal] && [$next getNet] ne "NULL" && ![[$next getNet] isSpecial] } {
+              lappend queue [$next getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+set port_gates [dict create]
+foreach inst [port_registers] {
+  foreach driver [[[$inst findITerm CLK] getNet] getITerms] {
+    set gate [$driver getInst]
+    if { [$driver isOutputSignal] && [string match ICG* [[$gate getMaster] getName]]
+         && ![string match $::env(CQM_COARSE_GATES) [$gate getName]] } {
+      dict set port_gates [$gate getName] $gate
+    }
+  }
+}
+dict for {name gate} $port_gates {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if { [$iterm isInputSignal] && [is_register [$iterm getInst]] } {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if { $count > 0 } {
+    $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  }
+}
+utl::info FLW 944 "Set [dict size $port_gates] clock gates of port registers at the mean place of their registers."
+
 # Build a tree below the ungated branch, each gate, each register branch and the register interface clock,
 # and none above them
 set ::clock_root_cells [list [$root getName] [$free getName]]
