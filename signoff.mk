@@ -42,8 +42,10 @@ own-checks-a:
 	  || { echo "admit_slack case: exit $$case_status, expected 1 below the reserve"; status=1; }; \
 	exit $$status
 
-# Own checks of ECO 1 on its patched sources and layout, its equivalence and the equivalence's case
+# Own checks of ECO 1 on its patched sources and layout, its equivalence and the equivalence's case. The inner make
+# takes the layout as given (-o), so it would keep the netlists and activity of an older layout: the checks start anew.
 own-checks-eco1:
+	rm -rf $(ECO1_BUILD)/checks
 	status=0; \
 	$(MAKE) --no-print-directory -k -o $(ECO1_DEF) -o $(ECO1_SYNTH) checks ECO_COPY=1 ECO2_INNER=1 \
 	  BUILD=$(ECO1_BUILD) CHECKS_DIR=$(ECO1_BUILD)/checks CHECKS_DEF=$(ECO1_DEF) CHECK_THREADS=$(CHECK_THREADS) \
@@ -55,6 +57,7 @@ own-checks-eco1:
 # chain, and the cases of both. The equivalence runs twice: the team's check, which gives no answer on this
 # netlist, and the open tools' check that stands in for it
 own-checks-b:
+	rm -rf $(ECO2_BUILD)/checks
 	status=0; \
 	$(MAKE) --no-print-directory -k -o $(ECO2_DEF) -o $(ECO2_BUILD)/synth/$(DESIGN).v checks ECO_COPY=1 ECO2_INNER=1 \
 	  BUILD=$(ECO2_BUILD) CHECKS_DIR=$(ECO2_BUILD)/checks CHECKS_DEF=$(ECO2_DEF) CHECK_THREADS=$(CHECK_THREADS) \
