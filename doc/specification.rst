@@ -757,7 +757,13 @@ sit word gates: the explicit gates of the transmit selector
 for every enable shared by at least 8 bits (``CLOCK_GATING=1``), among them
 one for each 16-bit word of the live, in-flight and free bitmaps. A flow
 script finds the coarse gates with ``get_cells -hierarchical
-*u_unit_gate*`` and the word gates as the other ``ICG`` cells.
+*u_unit_gate*`` and the word gates as the other ``ICG`` cells. An inferred
+gate is named after the first register behind it
+(``u_txsel.clockgate_inflight_word_712`` gates ``inflight_word[719:712]``),
+so the same gate has the same name in the syntheses of revision A and of
+each ECO. Before the tree is built, each word gate that clocks a port
+register is set at the mean place of its registers, so that the port
+registers stay within their clock budget.
 
 .. list-table:: Coarse gates
    :header-rows: 1
@@ -1206,18 +1212,22 @@ object by query and register name:
   clock gate, which is open during reset and in every cycle of an access.
   Each joins the leaf and chain of the register on that gate nearest to its
   port's E1 register whose leaf has taken fewer than eight new sinks, goes
-  ahead of it in its chain and is placed beside it.
+  ahead of it in its chain and is placed beside it. Its scan enable comes
+  from a buffer on that register's scan enable net, one buffer for each such
+  net, because a leaf of the scan enable tree can drive over 200 pins.
 * The write path decodes the core state, the strobe of byte 3 and the port
   select. The read path replaces the constant 0 of ``port_cfg_rd_q[27:24]``.
 * The E1 port registers feed the selection through buffers of their own,
   because a trial that loaded them directly slowed the loop.
 * Where the change leaves a setup miss on the extracted wires, the script
-  repairs it by sizing and legalizes only the new and resized cells.
+  repairs it by sizing and legalizes only the new and resized cells. A cell
+  of revision A that legalization moves after a resize is put back at its
+  size and place, and the next of at most three rounds leaves it alone.
 
 Selection, compare and the reserve test use SLVT cells. On the layout of
-revision A the change adds 262 cells, removes 4 and resizes 6 in place,
+revision A the change adds 271 cells, removes 4 and resizes 12 in place,
 against the estimate of 270 and the limit of 300 added or moved.
-``runs/signoff_release3.rst`` has the counts and checks, and
+``runs/signoff_release4.rst`` has the counts and checks, and
 ``runs/eco1.rst`` the first application of the change.
 
 Launch-miss flag (ECO 2)
