@@ -375,6 +375,19 @@ uncertainty; area is standard-cell area.
      - 0
      - 67,654 synthesized (revision A)
      - ``signoff_release3.rst``
+   * - Fourth release run, after the renaming of inferred clock gates
+     - 692466a for the layouts and the three configurations, 635c8d9 for
+       the own checks of ECO 1 and revision B
+     - Whole runs of three configurations, recorded: revision A, ECO 1 and
+       revision B SIGNOFF PASS; idle power missed on all three, ECO 1's
+       equivalence case and ECO 2's own equivalence check without an answer
+     - +27.0 ps (B +26.9 ps)
+     - 0
+     - +6.7 ps (B +7.0 ps)
+     - 0
+     - 0
+     - 67,654 synthesized (revision A)
+     - ``signoff_release4.rst``
 
 The bench's first runs are in ``bench_first.rst``, and the shortening of its
 runs and of its build in ``bench_time.rst``. The run for review finding R13

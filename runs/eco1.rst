@@ -1,9 +1,10 @@
 ECO 1: guaranteed minimum on the routed layout
 ==============================================
 
-The third release run (``signoff_release3.rst``) applies the change again,
-with the script's search for every copy of the decision, on the layout of
-b4d967e. This record is of its first application.
+The fourth release run (``signoff_release4.rst``) applies the change again,
+with the script's search for every copy of the decision, the scan enable
+buffers and the repair that keeps cells in place, on the layout of 692466a.
+This record is of its first application.
 
 Revision B's first change admits a frame above the threshold while its port
 holds fewer descriptors than a 4-bit minimum per port (PORT_CFG bits 27:24)

@@ -1,8 +1,8 @@
 ECO 2: launch-miss flag on the routed layout
 ============================================
 
-The third release run (``signoff_release3.rst``) applies the change again
-on the layout of b4d967e, where a miss is dated by ``ev_take``. This record
+The fourth release run (``signoff_release4.rst``) applies the change again
+on ECO 1's layout of that run, where a miss is dated by ``ev_take``. This record
 is of its first application, when it was dated by ``ev_go`` and
 ``rel_go & rel_direct``.
 

@@ -17,34 +17,43 @@ registers are in [doc/interface.rst](doc/interface.rst), the review findings in
 
 ## Status
 
-Neither revision is **signed off**. The configurations of revision A and
-revision B pass the sign-off command, and both miss idle power. The team's
-equivalence check gives no answer on revision B's netlist, which the open
-tools' check proves. ECO 1's configuration, the step between them, fails
-the command's equivalence check on one inferred clock gate whose name
-means different gates in two syntheses.
+Revision A, ECO 1 and revision B pass the sign-off command in the fourth
+release run, and all three miss idle power, so neither revision is **signed
+off**. The team's equivalence check gives no answer on revision B's netlist,
+which the open tools' check proves, and ECO 1's equivalence case gives no
+answer where it should report a difference.
 Release 1.0 (tag `v1.0`) was made from the routed databases of the second
-release run, before the repairs below.
+release run, before the repairs of the third.
 
-The third release run (`runs/signoff_release3.rst`, figures in
-`runs/signoff.csv`) follows the repair of four defects of revision A's RTL
-and of the admission reserve check, on 2026-12-22 with signoff 1.6d. Its
-inputs were built by `make signoff-inputs THREADS=8` in a fresh clone of
-b4d967e with an empty `build/`; the clone then took the later commits to
-ECO 1's script and the bench, and make redid only ECO 1, ECO 2 and revision
-B's views. Revision A's configuration ran at ebed0fe, ECO 1's and revision
-B's at 98697ac, each with `signoff run -j 3 --record`, beside each
-revision's own checks. CI (`bash .ci/run` with an empty `HOME`) passed on
-a fresh clone of 98697ac in 6 minutes.
+The fourth release run (`runs/signoff_release4.rst`, figures in
+`runs/signoff.csv`) follows the renaming of inferred clock gates, on
+2026-12-23 with signoff 1.6d. Revision A was synthesized and laid out again
+at 692466a with `make signoff-inputs THREADS=8`, ECO 1 and ECO 2 were
+applied again, and the three configurations ran side by side with
+`signoff run -j 3 --record`, beside each revision's own checks (`make
+own-checks-a`, `own-checks-eco1` at 635c8d9, `own-checks-b` at 635c8d9).
+Later commits change only documents, run records and pending rows. CI
+(`bash .ci/run` with an empty `HOME`) passed on a fresh clone of 8289163
+in 6 minutes.
 
 | Configuration | Sign-off command | Own checks |
 |---|---|---|
-| Revision A, `signoff/cqm.toml` | PASS cqm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record | four-state reset (RTL, synthesis, layout), scan shift, clock balance and the admission reserve (88.5 ps over all 1,678 loads of the decision) pass; idle power fails at 17.09%; every failure case fails as it must |
-| ECO 1, `signoff/cqm_eco1.toml` | FAIL cqm_eco1: 28 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults, record | four-state reset, scan shift, clock balance and equivalence to the patched RTL (`make eco1-equiv`, EQUIVALENT) pass; idle power fails at 17.09%; the equivalence case (the netlist against revision A's RTL) ends with no answer instead of a difference |
-| Revision B, `signoff/cqm_revb.toml` | PASS cqm_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record | four-state reset, scan shift, clock balance, the new registers' check and the open tools' equivalence (`make eco2-seq-equiv`, 18,006 register bits paired; its inverted-gate case is found different) pass; idle power fails at 17.11%; the team's equivalence check gives no answer |
+| Revision A, `signoff/cqm.toml` | PASS cqm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record | four-state reset (RTL, synthesis, layout), scan shift, clock balance and the admission reserve (89.7 ps over all 1,678 loads of the decision) pass; idle power fails at 17.53%; every failure case fails as it must |
+| ECO 1, `signoff/cqm_eco1.toml` | PASS cqm_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record | four-state reset, scan shift, clock balance and equivalence to the patched RTL (`make eco1-equiv`, EQUIVALENT) pass; idle power fails at 17.52%; the equivalence case (the netlist against revision A's RTL) ends with no answer instead of a difference |
+| Revision B, `signoff/cqm_revb.toml` | PASS cqm_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record | four-state reset, scan shift, clock balance, the new registers' check and the open tools' equivalence (`make eco2-seq-equiv`, 18,006 register bits paired; its inverted-gate case is found different) pass; idle power fails at 17.55%; the team's equivalence check gives no answer |
 
 Closed:
 
+- Inferred clock gates are named after the first register behind them
+  (`tools/clock_gate_names.py`), so a gate has the same name in the
+  syntheses of revision A, ECO 1 and ECO 2, and the sign-off command's
+  equivalence check of ECO 1 passes. On the third release run's netlists
+  463 of the 1,663 gates that revision A and ECO 1 share had a name that
+  the other synthesis gave to other registers, and none has now.
+- The clock gates of port registers are set at the mean place of their
+  registers before the tree is built, which keeps the port registers within
+  their clock budget (revision A's first layout with the new names missed
+  it by 13 ps).
 - Gate bits of every port whose event falls due take effect two cycles
   later, all ports at once, and a due event stays due through a backward
   step of `tod_ns` until it is released or counted as owed.
@@ -52,48 +61,48 @@ Closed:
   carried out after the reset, for every register that the reset clears.
 - `a_merge_epoch` checks that every frame merges within its port's
   64-slot window, which holds after a change of S.
+- Each of those repairs has a bench case that fails on the RTL before it
+  and passes after it, run inside an existing bench run
+  (`runs/signoff_release3.rst`).
 - The admission reserve is measured and repaired at all 1,678 register
-  inputs and clock gate enables that the admit decision loads: 88.5 ps on
-  revision A, of which ECO 1 uses 57.4 ps.
-- Each repair has a bench case that fails on the RTL before it and passes
-  after it, run inside an existing bench run (`runs/signoff_release3.rst`).
+  inputs and clock gate enables that the admit decision loads: 89.7 ps on
+  revision A, of which ECO 1 uses 52.7 ps.
 - Both ECOs are scripts on the routed database of the revision before, with
   their RTL, model and bench changes as patches in `eco/`, so `make` still
-  builds revision A. ECO 1 (guaranteed minimum) adds 262 cells, removes 4
-  and resizes 6 in place; ECO 2 (launch-miss flag) adds 153, 6 of them
-  registers. Macros, pins,
-  grid and clock tree stay fixed, which the sign-off's `frozen` check shows
-  for each. No ECO or metal-change script was retired by the new layout.
+  builds revision A. ECO 1 (guaranteed minimum) adds 271 cells, removes 4
+  and resizes 21 in place; ECO 2 (launch-miss flag) adds 173, 6 of them
+  registers. Macros, pins, grid and clock tree stay fixed, which the
+  sign-off's `frozen` check shows for each. No ECO or metal-change script
+  was retired by the new layout.
 - The new registers join existing leaf clock gates and scan chains: ECO 1's
-  64 on leaves of the register file's gate, ECO 2's flag on the gate engine's,
-  which is open whenever an event is taken (review finding G5). Scan shift
-  passes through all 16 chains on each netlist.
+  64 on leaves of the register file's gate, with their scan enable through
+  7 buffers of their own, and ECO 2's flag on the gate engine's, which is
+  open whenever an event is taken (review finding G5). Scan shift passes
+  through all 16 chains on each netlist.
 - `make views` builds GDS, LEF, Liberty for three corners (each in a session
   of its own), netlist, SPEF and SDC for revision A and for revision B.
 
 Open:
 
-- **Idle power**, 17.09% of full load on A and 17.11% on B against 16%
-  (`signoff/pending`). Three attempts took it from 82.20% to 17.16%; the rest
-  is clock tree buffers that run on every edge, and the gates of the gate
-  engine and the list update, which each gate event opens for 7 to 8 cycles
-  (`runs/idle_power_third.rst`).
-- **ECO 1's equivalence in the sign-off command** fails on one register,
-  `u_txsel.clockgate$_186`: in revision A's synthesis, whose names the
-  routed ECO netlist keeps, that inferred clock gate gates
-  `inflight_word[719:712]`, and in ECO 1's own synthesis a gate of the same
-  name gates `inflight_word[143:136]`. Every other register pairs and
-  passes, and the team's check proves the netlist equal to the patched RTL
-  with registers matched by function. Inferred clock gates need names that
-  stay the same from one synthesis to the next (`signoff/pending`).
+- **Idle power**, 17.53% of full load on A, 17.52% on ECO 1 and 17.55% on B
+  against 16% (`signoff/pending`). Three attempts took it from 82.20% to
+  17.16%; the rest is clock tree buffers that run on every edge, and the
+  gates of the gate engine and the list update, which each gate event opens
+  for 7 to 8 cycles (`runs/idle_power_third.rst`). The layouts of this run
+  read 0.4 points more than those of the third release run.
+- **ECO 1's equivalence case** (`make eco1-equiv-case`, ECO 1's netlist
+  against revision A's RTL) ends with no answer (exit 2) instead of a
+  difference: the checker finds no relation between the registers, and its
+  runs reach no port where the change shows. Three further attempts (no
+  hints, the resets named, registers paired by name) gave no answer either
+  (`signoff/pending`). `tools/eqcheck.sh` had turned this into exit 1, which
+  the case took for a difference, until b0bd19a.
 - **ECO 2's equivalence by the team's check** (`make eco2-equiv`) ends with
   no answer in every attempt. The open tools' check that stands in for it
-  (`make eco2-seq-equiv`) proves revision B's netlist equal to its patched RTL in this run, with all 18,006 register bits paired, and finds the inverted-gate case different, and the sign-off command's
-  equivalence check passes on the same netlist (`runs/eco2.rst`).
-- **ECO 1's equivalence case** (`make eco1-equiv-case`, ECO 1's netlist
-  against revision A's RTL) ended with no answer (exit 2) in this run
-  instead of the difference that its rule expects, so the case was not seen
-  to fail as a difference here.
+  (`make eco2-seq-equiv`) proves revision B's netlist equal to its patched
+  RTL in this run, with all 18,006 register bits paired, and finds the
+  inverted-gate case different, and the sign-off command's equivalence check
+  passes on the same netlist (`runs/eco2.rst`).
 - Six mutants survive on revision A (27 of 30 and 17 of 20 caught), two of
   them in the gate engine's realignment and slot advance; the run record
   lists them.
@@ -103,32 +112,32 @@ Open:
 
 ## Targets and results
 
-Revision A and revision B side by side, from the third release run unless
-the row names another run. Revision B's figures are those of its
-configuration `signoff/cqm_revb.toml` on ECO 2's layout.
+Revision A and revision B side by side, from the fourth release run.
+Revision B's figures are those of its configuration `signoff/cqm_revb.toml`
+on ECO 2's layout.
 
 | Target | Specification | Revision A | Revision B | Run |
 |---|---|---|---|---|
-| Core clock 937.5 MHz, SS 0.63 V 100 C, 5% OCV, 32 ps uncertainty | setup >= 0 | +39.0 ps (TT +212.7, FF +279.2) | +22.6 ps (TT +212.4, FF +279.3) | sign-off `slack` |
-| Hold at FF, 8 ps uncertainty | hold >= 0 | +7.2 ps (SS +27.4, TT +12.9) | +7.2 ps (SS +27.4, TT +12.9) | sign-off `slack` |
+| Core clock 937.5 MHz, SS 0.63 V 100 C, 5% OCV, 32 ps uncertainty | setup >= 0 | +27.0 ps (TT +231.4, FF +292.8) | +26.9 ps (TT +231.4, FF +292.8) | sign-off `slack` |
+| Hold at FF, 8 ps uncertainty | hold >= 0 | +6.7 ps (SS +18.2, TT +12.0) | +7.0 ps (SS +18.5, TT +12.4) | sign-off `slack` |
 | AXI4-Lite clock 468.75 MHz, related to the core clock | timed together | met | met | sign-off `slack`, `crossings` |
 | Scan shift at 100 MHz, 16 chains | every chain shifts | 16 chains pass; shift setup +4.73 ns | 16 chains pass; shift setup +4.73 ns | own `scan-shift`, sign-off `slack` |
-| Port budgets from the mean clock arrival | as the limits | port skew within the limits | port skew within the limits | sign-off `clocks` |
+| Port budgets from the mean clock arrival | as the limits | port skew within the limits; clk port registers at most 42.8 ps from the mean at SS (own check) | port skew within the limits | sign-off `clocks`, own `clock-balance` |
 | Outline at RTL freeze | die at most 41,930 um2 | 40,901 um2 (254.6 x 160.6 um) | the same outline | sign-off `goals`, `frozen` |
 | Routing M1 to M7 | no layer above M7 | 0 router violations, DRC clean | 0 router violations, DRC clean | sign-off `routing`, `drc` |
-| SLVT share | at most 32% of cells | 4.8% of placed cells | 4.9% | final DEFs, cells other than fill, decap and taps |
+| SLVT share | at most 32% of cells | 2.9% of placed cells | 3.1% | final DEFs, cells other than fill, decap and taps |
 | Static IR drop per rail | at most 2% | 0.62% (4.35 mV) | 0.62% (4.35 mV) | sign-off `ir` |
-| Idle standard-cell power | at most 16% of full load | **17.09% (missed)** | **17.11% (missed)**; ECO 1 17.09% | own `idle-power` |
-| Clock trees balanced to one mean | within 30 ps | axi_clk +13.0 ps (SS), +7.3 ps (FF) | +12.9 ps (SS), +7.2 ps (FF) | own `clock-balance` |
+| Idle standard-cell power | at most 16% of full load | **17.53% (missed)** | **17.55% (missed)**; ECO 1 17.52% | own `idle-power` |
+| Clock trees balanced to one mean | within 30 ps | axi_clk +1.0 ps (SS), +3.2 ps (FF) | +1.0 ps (SS), +3.2 ps (FF) | own `clock-balance` |
 | Four-state reset | no X after reset | RTL, synthesis and layout pass | RTL, synthesis and layout pass | own `xcheck` |
 | Enqueue and transmit per cycle | 1.0 each | 1.0 and 1.0 | 1.0 and 1.0 | bench workload |
 | Release of an idle port | at most 8 cycles | 7 cycles with `tod_ns` advancing 16 ns in 15 cycles; at most 8 at 2 ns a cycle, from the event rule, not measured | the same | bench workload; interface, Gate events and release |
 | Gate bits of ports due together | in effect two cycles after the event | no grant of a closed class from k+2 on, 16 ports, 10 rounds | the same | bench `release_latency` |
-| Admission in one cycle, 60 ps kept for ECO 1 (R9) | 60 ps at every load of the admit decision | 88.5 ps over 1,678 loads | ECO 1 uses 57.4 ps of it; 31.1 ps left | `scripts/admit_slack.tcl`, `make eco1-slack` |
-| ECO instances | at most 300 added or moved each | | ECO 1: 262 added, none moved (4 removed, 6 resized in place); ECO 2: 153 added | scripts' counts, sign-off `frozen`, `goals` |
+| Admission in one cycle, 60 ps kept for ECO 1 (R9) | 60 ps at every load of the admit decision | 89.7 ps over 1,678 loads | ECO 1 uses 52.7 ps of it; 37.0 ps left | `scripts/admit_slack.tcl`, `make eco1-slack` |
+| ECO instances | at most 300 added or moved each | | ECO 1: 271 added, none moved (4 removed, 21 resized in place); ECO 2: 173 added | scripts' counts, sign-off `frozen`, `goals` |
 | ECO registers on existing clock gates and chains | new flops join leaf gates and chains | | ECO 1: 64 on the register file's gate; ECO 2: 5 on the gate engine's, 1 on the register file's, chains of `u_gate.ev_take[0]` and `u_regs.core_state[0]` | `make eco2-check`, `5_4_eco1_cells.txt` |
-| Equivalence to RTL | proved | the command's `equiv` | ECO 1: `make eco1-equiv` proves it, **the command's `equiv` fails on one clock gate's name**; ECO 2: the command's `equiv` and `make eco2-seq-equiv` pass, **`make eco2-equiv` gives no answer** | sign-off `equiv`, own |
-| Size | about 50,000 cells, 12 macros | 67,654 synthesized, 86,392 placed | 86,803 placed | sign-off `size` |
+| Equivalence to RTL | proved | the command's `equiv` | ECO 1: the command's `equiv` and `make eco1-equiv` pass, **its case gives no answer instead of a difference**; ECO 2: the command's `equiv` and `make eco2-seq-equiv` pass, **`make eco2-equiv` gives no answer** | sign-off `equiv`, own |
+| Size | about 50,000 cells, 12 macros | 67,654 synthesized, 85,617 placed | 86,057 placed | sign-off `size` |
 | Coverage | 90% of lines and branches | 99.47% and 99.03% | 99.48% and 99.05%; ECO 1 99.47% and 99.03% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 17 of 20 | 27 of 30 and 17 of 20, the same six survivors; ECO 1 the same | sign-off `mutants` |
 
