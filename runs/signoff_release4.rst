@@ -65,9 +65,10 @@ and three further changes followed from it:
   shift. Each scan enable net that the new registers join now feeds one
   BUFx4 of their own, 7 buffers in all (4333ed5).
 
-``tools/eqcheck.sh`` turned every failure of the checker into exit 1, so ECO
-1's equivalence case, which asks for exit 1, also passed on no answer. The
-script now passes the checker's code on (b0bd19a).
+The equivalence script in ``tools/`` turned every failure of the checker
+into exit 1, so ECO 1's equivalence case, which asks for exit 1, also
+passed on no answer. The script now passes the checker's code on
+(b0bd19a).
 
 Layouts
 -------

@@ -95,7 +95,7 @@ Open:
   difference: the checker finds no relation between the registers, and its
   runs reach no port where the change shows. Three further attempts (no
   hints, the resets named, registers paired by name) gave no answer either
-  (`signoff/pending`). `tools/eqcheck.sh` had turned this into exit 1, which
+  (`signoff/pending`). The equivalence script in `tools/` had turned this into exit 1, which
   the case took for a difference, until b0bd19a.
 - **ECO 2's equivalence by the team's check** (`make eco2-equiv`) ends with
   no answer in every attempt. The open tools' check that stands in for it
