@@ -208,10 +208,12 @@ A's RTL, ended with no answer (exit 2, 13,727 registers without a partner,
 no run reaching a port where the netlists differ) and not with a
 difference, so it failed its own rule. Three more attempts outside the
 make rules, on copies of the inputs, gave no answer either: without the
-synthesis hints (900 s), with the resets named (900 s, and 1,080 s of a
-2,400 s budget, stopped to leave memory to the sign-off runs), and with
-registers paired by name, which left 34,683 registers unpaired against the
-word-level reference. Every own-check step that failed is listed here: idle
+synthesis hints (900 s), with the resets named (900 s, and after the
+sign-off runs at 8 threads with a 2,400 s budget, whose search for a
+relation used it up at 1,726 s), and with registers paired by name, which
+left 34,683 registers unpaired against the word-level reference. With the
+resets named, ``make eco1-equiv``'s own job on the good netlist still
+passed, in under a minute. Every own-check step that failed is listed here: idle
 power on all three revisions, the team's equivalence check and its case on
 revision B, and ECO 1's equivalence case.
 
