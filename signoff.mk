@@ -42,7 +42,8 @@ own-checks-a:
 	  || { echo "admit_slack case: exit $$case_status, expected 1 below the reserve"; status=1; }; \
 	exit $$status
 
-# Own checks of ECO 1 on its patched sources and layout, its equivalence and the equivalence's case. The inner make
+# Own checks of ECO 1 on its patched sources and layout, its equivalence and the equivalence's case, by the team's
+# check and by the open tools', whose case stands in for the team's where that gives no answer. The inner make
 # takes the layout as given (-o), so it would keep the netlists and activity of an older layout: the checks start anew.
 own-checks-eco1:
 	rm -rf $(ECO1_BUILD)/checks
@@ -51,6 +52,7 @@ own-checks-eco1:
 	  BUILD=$(ECO1_BUILD) CHECKS_DIR=$(ECO1_BUILD)/checks CHECKS_DEF=$(ECO1_DEF) CHECK_THREADS=$(CHECK_THREADS) \
 	  RTL_FILES="$(ECO1_RTL_FILES)" BENCH_FILES="$(MODEL_FILES) $(ECO1_BENCH)" || status=1; \
 	$(MAKE) --no-print-directory -k eco1-equiv eco1-equiv-case THREADS=$(CHECK_THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k eco1-seq-equiv eco1-seq-equiv-case || status=1; \
 	exit $$status
 
 # Own checks of revision B on its patched sources and layout, its equivalence, the new registers' clock and

@@ -15,8 +15,11 @@ time_limit=${SEQ_EQUIV_TIME_LIMIT:-3600}
 memory_limit=${SEQ_EQUIV_MEMORY_KB:-12000000}
 
 # Exit 0 is a proof and 1 a difference that the prover found. Anything else
-# exits 2: a missing input, a crash, a time-out, a register without a partner
-# or an answer that the script cannot read.
+# exits 2: a missing input, a crash, a time-out, a register name that stands
+# for more than one register, or an answer that the script cannot read. A
+# register that only one side has is cut into a free input (see
+# seq_equiv_pairs.py): the proof holds for any value of it, and where an
+# output or a paired next state reads it the prover finds a difference.
 fail() {
   echo "seq_equiv: NO ANSWER: $*"
   exit 2
@@ -91,7 +94,7 @@ for side in rtl netlist; do
     awk '{print $3 " inputs, " $4 " registers, " $5 " outputs, " $6 " AND gates"}')"
 done
 
-# Pair the registers by name
+# Pair the registers by name, and cut those without a partner into free inputs
 run_step pairs python3 "$scripts"/seq_equiv_pairs.py "$out"/rtl.aig "$out"/netlist.aig \
   "$out"/rtl_paired.aig "$out"/netlist_paired.aig
 status=$?
@@ -99,8 +102,8 @@ grep '^seq_equiv_pairs:' "$out"/pairs.log
 test $status -eq 0 || fail "registers could not be paired"
 
 # Prove each register pair's next state and each output equal, given equal
-# register pairs. This is the induction step; the base case holds because both
-# sides start at zero.
+# register pairs and any value of the free inputs. This is the induction step;
+# the base case holds because both sides start at zero.
 echo "seq_equiv: proving, at most $time_limit s"
 run_step prove yosys-abc -c "cec -v $out/rtl_paired.aig $out/netlist_paired.aig"
 status=$?
@@ -113,7 +116,7 @@ elif grep -q "NOT EQUIVALENT" "$out"/prove.log; then
   # Name what differs. The prover calls a register's next state after the
   # register, with _in appended.
   sed -n 's/^Verification failed for at least [0-9]* outputs: *//p' "$out"/prove.log | tr ' ' '\n' | grep . | \
-    sed -e 's/^\(.*\)_in$/seq_equiv: differs at the next state of register \1/' -e t -e 's/^/seq_equiv: differs at output /'
+    grep -v '^\.\.\.$' | sed -e 's/^\(.*\)_in$/seq_equiv: differs at the next state of register \1/' -e t -e 's/^/seq_equiv: differs at output /'
   echo "seq_equiv: DIFFERENT: the netlist does not match the RTL"
   exit 1
 elif grep -q "^Networks are equivalent" "$out"/prove.log; then
