@@ -380,7 +380,9 @@ uncertainty; area is standard-cell area.
        the own checks of ECO 1 and revision B
      - Whole runs of three configurations, recorded: revision A, ECO 1 and
        revision B SIGNOFF PASS; idle power missed on all three, ECO 1's
-       equivalence case and ECO 2's own equivalence check without an answer
+       equivalence case and ECO 2's own equivalence check without an answer;
+       after the run, at ad72411, the open tools' case of ECO 1 reports the
+       difference
      - +27.0 ps (B +26.9 ps)
      - 0
      - +6.7 ps (B +7.0 ps)

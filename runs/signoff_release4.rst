@@ -223,3 +223,62 @@ The layout picture (``doc/layout.png``) is drawn by
 CI (``bash .ci/run`` with an empty ``HOME``) passed on a fresh clone of
 8289163 in 5 minutes 50 seconds, 9 steps passed, none failed, among them
 the clock gate renaming on a netlist with a fault.
+
+ECO 1's equivalence case after the run
+--------------------------------------
+
+ECO 1's equivalence case asks for a difference between ECO 1's routed
+netlist and revision A's RTL, and the team's checker gave no answer. Four
+more attempts were made on copies of this run's inputs, at 4 threads with a
+1,800 s budget each, all outside the make rules, and all ended with no
+answer (exit 2): with the AXI4-Lite write and read addresses held at port
+0's PORT_CFG word and all write strobes set, so that the checker's runs
+would write and read the word that ECO 1 widens (no run reached a port,
+200 s); the same with the resets named (the search for a relation used the
+budget up at 1,289 s); the same with the checker's search budget set to
+120 s, which did not shorten that search (1,306 s); and the resets named
+alone, with that search budget (1,308 s). With these, eight attempts besides the case's own runs have
+given no answer, and the case stays open in ``signoff/pending``.
+
+The open tools' check now stands in for it (commit ad72411). It paired
+registers by name and stopped on any register without a partner; such a
+register is now cut into a free input of its side, with an unused input of
+the same name on the other side, so a pass still proves the netlist equal
+for any value of it, and a register that an output or a paired next state
+reads shows as a difference. Both runs below are on this run's ECO 1
+layout (``build/eco1/layout/cqm_no_scan.v``, layout of 692466a), with the
+scripts of ad72411:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make eco1-seq-equiv-case``: the netlist against revision A's RTL
+     - DIFFERENT (exit 1), as the case asks: 17,936 register bits paired,
+       the 64 bits of ``u_regs.minimum_q`` without a partner and cut; the
+       prover reports the next state of ``u_regs.port_cfg_rd_q[24]`` to
+       ``[26]``, the new field of the configuration word, different (80 s
+       of proof, models 44 s and 168 s)
+   * - ``make eco1-seq-equiv``: the netlist against the patched RTL
+     - EQUIVALENT (exit 0): all 18,000 register bits paired, none cut;
+       469 s of proof, models 53 s and 177 s
+   * - ``make eco2-seq-equiv-case``: revision B's inverted-gate netlist
+     - DIFFERENT (exit 1) at ``u_gate.miss_port_q[3]``, as before the change
+       (all 18,006 register bits paired)
+   * - ``make seq-equiv-pairs-case`` (three small designs in
+       ``tests/cases``)
+     - a register without a partner that the output reads differs at
+       ``y``; an unread one passes
+
+A difference of this check is a compare point that differs while the
+paired registers agree, as in a combinational equivalence check of a
+netlist: here the configuration read differs once the minimum register
+holds a value that revision A cannot store. It is not a trace from reset.
+No check that the team's checker makes was replaced: ``make
+eco1-equiv-case`` still runs in ``own-checks-eco1`` and still fails its
+rule, beside the two open-tool targets.
+
+CI (``bash .ci/run`` with an empty ``HOME``) passed on a fresh clone of
+ad72411 in 6 minutes 42 seconds, 10 steps passed, none failed, among them
+the register pairing on the three small designs.

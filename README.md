@@ -21,7 +21,8 @@ Revision A, ECO 1 and revision B pass the sign-off command in the fourth
 release run, and all three miss idle power, so neither revision is **signed
 off**. The team's equivalence check gives no answer on revision B's netlist,
 which the open tools' check proves, and ECO 1's equivalence case gives no
-answer where it should report a difference.
+answer where it should report a difference; the open tools' check reports
+that difference and stands in for it.
 Release 1.0 (tag `v1.0`) was made from the routed databases of the second
 release run, before the repairs of the third.
 
@@ -32,14 +33,17 @@ at 692466a with `make signoff-inputs THREADS=8`, ECO 1 and ECO 2 were
 applied again, and the three configurations ran side by side with
 `signoff run -j 3 --record`, beside each revision's own checks (`make
 own-checks-a`, `own-checks-eco1` at 635c8d9, `own-checks-b` at 635c8d9).
-Later commits change only documents, run records and pending rows. CI
-(`bash .ci/run` with an empty `HOME`) passed on a fresh clone of 8289163
-in 6 minutes.
+Of later commits, only ad72411 changes more than documents, run records
+and pending rows: the open tools' equivalence check cuts registers without
+a partner into free inputs, and ECO 1's own checks and CI run it too; its
+ECO 1 runs on this run's layout are recorded after the run. CI (`bash
+.ci/run` with an empty `HOME`) passed on a fresh clone of ad72411 in 7
+minutes, 10 steps.
 
 | Configuration | Sign-off command | Own checks |
 |---|---|---|
 | Revision A, `signoff/cqm.toml` | PASS cqm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record | four-state reset (RTL, synthesis, layout), scan shift, clock balance and the admission reserve (89.7 ps over all 1,678 loads of the decision) pass; idle power fails at 17.53%; every failure case fails as it must |
-| ECO 1, `signoff/cqm_eco1.toml` | PASS cqm_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record | four-state reset, scan shift, clock balance and equivalence to the patched RTL (`make eco1-equiv`, EQUIVALENT) pass; idle power fails at 17.52%; the equivalence case (the netlist against revision A's RTL) ends with no answer instead of a difference |
+| ECO 1, `signoff/cqm_eco1.toml` | PASS cqm_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record | four-state reset, scan shift, clock balance and equivalence to the patched RTL (`make eco1-equiv`, EQUIVALENT) pass; idle power fails at 17.52%; the equivalence case (the netlist against revision A's RTL) ends with no answer instead of a difference, and the open tools' case (`make eco1-seq-equiv-case`, after the run at ad72411) reports it different at the configuration word's new field |
 | Revision B, `signoff/cqm_revb.toml` | PASS cqm_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record | four-state reset, scan shift, clock balance, the new registers' check and the open tools' equivalence (`make eco2-seq-equiv`, 18,006 register bits paired; its inverted-gate case is found different) pass; idle power fails at 17.55%; the team's equivalence check gives no answer |
 
 Closed:
@@ -93,10 +97,17 @@ Open:
 - **ECO 1's equivalence case** (`make eco1-equiv-case`, ECO 1's netlist
   against revision A's RTL) ends with no answer (exit 2) instead of a
   difference: the checker finds no relation between the registers, and its
-  runs reach no port where the change shows. Three further attempts (no
-  hints, the resets named, registers paired by name) gave no answer either
-  (`signoff/pending`). The equivalence script in `tools/` had turned this into exit 1, which
-  the case took for a difference, until b0bd19a.
+  runs reach no port where the change shows. Eight attempts besides the
+  case's own runs (no hints, the resets named, registers paired by name,
+  the AXI4-Lite addresses held at the widened word) gave no answer either
+  (`signoff/pending`). The open tools' check stands in: `make
+  eco1-seq-equiv-case` cuts the 64 minimum register bits, which revision A
+  lacks, into free inputs and reports the next state of
+  `u_regs.port_cfg_rd_q[24]` to `[26]` different, and `make eco1-seq-equiv`
+  proves the netlist equal to the patched RTL (`runs/signoff_release4.rst`,
+  after the run, at ad72411). The equivalence script in `tools/` had turned
+  the team's no answer into exit 1, which the case took for a difference,
+  until b0bd19a.
 - **ECO 2's equivalence by the team's check** (`make eco2-equiv`) ends with
   no answer in every attempt. The open tools' check that stands in for it
   (`make eco2-seq-equiv`) proves revision B's netlist equal to its patched
@@ -136,7 +147,7 @@ on ECO 2's layout.
 | Admission in one cycle, 60 ps kept for ECO 1 (R9) | 60 ps at every load of the admit decision | 89.7 ps over 1,678 loads | ECO 1 uses 52.7 ps of it; 37.0 ps left | `scripts/admit_slack.tcl`, `make eco1-slack` |
 | ECO instances | at most 300 added or moved each | | ECO 1: 271 added, none moved (4 removed, 21 resized in place); ECO 2: 173 added | scripts' counts, sign-off `frozen`, `goals` |
 | ECO registers on existing clock gates and chains | new flops join leaf gates and chains | | ECO 1: 64 on the register file's gate; ECO 2: 5 on the gate engine's, 1 on the register file's, chains of `u_gate.ev_take[0]` and `u_regs.core_state[0]` | `make eco2-check`, `5_4_eco1_cells.txt` |
-| Equivalence to RTL | proved | the command's `equiv` | ECO 1: the command's `equiv` and `make eco1-equiv` pass, **its case gives no answer instead of a difference**; ECO 2: the command's `equiv` and `make eco2-seq-equiv` pass, **`make eco2-equiv` gives no answer** | sign-off `equiv`, own |
+| Equivalence to RTL | proved | the command's `equiv` | ECO 1: the command's `equiv`, `make eco1-equiv` and `make eco1-seq-equiv` pass, **its case gives no answer instead of a difference**, and the open tools' case finds the difference; ECO 2: the command's `equiv` and `make eco2-seq-equiv` pass, **`make eco2-equiv` gives no answer** | sign-off `equiv`, own |
 | Size | about 50,000 cells, 12 macros | 67,654 synthesized, 85,617 placed | 86,057 placed | sign-off `size` |
 | Coverage | 90% of lines and branches | 99.47% and 99.03% | 99.48% and 99.05%; ECO 1 99.47% and 99.03% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 17 of 20 | 27 of 30 and 17 of 20, the same six survivors; ECO 1 the same | sign-off `mutants` |
@@ -160,7 +171,8 @@ cache folder; the Makefile creates what it needs.
 | `make signoff` | Everything from a clean checkout, then `signoff run` on `signoff/cqm.toml`, `cqm_eco1.toml` and `cqm_revb.toml`, two at a time (`SIGNOFF_JOBS`), beside each revision's own checks (`own-checks-a`, `own-checks-eco1`, `own-checks-b`); logs in `build/signoff_logs/`; `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
 | `make checks` | Revision A's own checks: four-state reset, scan shift, idle power, clock balance |
 | `make eco1-slack` | Slack at the endpoints that ECO 1 touches, before and after it |
-| `make eco2-seq-equiv` | Revision B's routed netlist against its patched RTL with the open tools, every register paired by name; `eco2-seq-equiv-case` shows it failing on a netlist with one inverted gate |
+| `make eco2-seq-equiv` | Revision B's routed netlist against its patched RTL with the open tools, registers paired by name and those without a partner cut into free inputs; `eco2-seq-equiv-case` shows it failing on a netlist with one inverted gate |
+| `make eco1-seq-equiv` | The same check on ECO 1's routed netlist against its patched RTL; `eco1-seq-equiv-case` shows it failing against revision A's RTL, at the configuration word's new field; `seq-equiv-pairs-case` runs its register pairing on three small designs |
 | `make eco2-check` | ECO 2's new registers on leaves of their units' clock gates and in scan chains |
 | `make eco` | Timing repair on revision A's routed layout: extraction, setup sizing and hold buffers, the admission reserve of review finding R9, routing of the touched nets again |
 
