@@ -1978,6 +1978,28 @@ module cqm_tb;
     check_counters();
   endtask
 
+  // Port 2 alone realigns after a forward step to slot N + 2^20 + 128. Its
+  // timer's slot N + 1 is then one slot after the time of day's slot, modulo
+  // 128. The new timer's slot must be 127 slots back, so that every word is
+  // passed and released, and not the one after the time of day's slot. The
+  // other ports move to S 24 first, so that none of them realigns.
+  task automatic test_realign_edge();
+    $display("[%0d] realign edge: ports other than 2 to S 24", cycle);
+    for (int q = 0; q < 16; q++) begin
+      if (q == 2) continue;
+      model.tracked[q] = 1'b0;
+      port_shift[q] = 24;
+      axi_write(16'h0100 + 16'(q * 16), {12'b0, 4'(model.credit_limit[q]), 3'b0, 5'd24, 7'b0, model.enable[q]});
+    end
+    wait_cycles(300);
+
+    // Step well clear of an event, so that the armed entry is that of slot N
+    wait_between_events(2);
+    behind_step(2, (64'd1 << 20) + 128, 62, "forward step of port 2 to slot N + 2^20 + 128");
+    check_counters();
+    check_quiet_state(16'h0004);
+  endtask
+
   // Wait for every access of a group
   task automatic axi_wait_all(axi_op ops[$]);
     foreach (ops[i]) axi_wait(ops[i]);
@@ -4475,6 +4497,7 @@ module cqm_tb;
   // one function, and a single one holding every run took minutes to compile.
   bit started = 1'b0;
   bit review_hold_done = 1'b0;
+  bit refusals_done = 1'b0;
   bit axi_gcl_done = 1'b0;
 
   initial begin
@@ -4515,11 +4538,26 @@ module cqm_tb;
     end
   end
 
+  // The refusals run goes on with the realignment of port 2 at the edge of a lap
   initial begin
     wait (started);
     if (test_name == "refusals") begin
-      watchdog_cycles = 12000;
+      watchdog_cycles = 16000;
       test_refusals();
+      refusals_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name inside {"refusals", "realign_edge"}) begin
+      if (test_name == "realign_edge") begin
+        watchdog_cycles = 7000;
+        for (int i = 0; i < 64; i++) gcl_plan[2][i] = gcl_entry(1'b1, 1'b1, 1'b0, 54);
+        bring_up(16'h0004, 8, 15, -4, 0, 63);
+      end
+      else wait (refusals_done);
+      test_realign_edge();
       finish_run();
     end
   end
@@ -4681,7 +4719,7 @@ module cqm_tb;
     if (!(test_name inside {"workload", "idle", "release_latency", "same_list", "refusals", "axi_gcl", "reset_core", "reset_axi",
                             "review_release", "review_append", "review_schedules", "review_hold", "review_mac", "review_behind",
                             "reset_core_write", "slot_width_change",
-                            "gate_events_together", "tod_step_due"})) begin
+                            "gate_events_together", "tod_step_due", "realign_edge"})) begin
       model.bench_fault($sformatf("unknown test %s", test_name));
       finish_run();
     end
