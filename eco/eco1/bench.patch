@@ -1,7 +1,7 @@
 diff --git a/tb/cqm_tb.sv b/tb/cqm_tb.sv
 --- a/tb/cqm_tb.sv
 +++ b/tb/cqm_tb.sv
-@@ -2104,7 +2104,7 @@
+@@ -2126,7 +2126,7 @@
      axi_write(REG_CTRL, 32'h0000_0005);
      expect_reg(REG_CTRL, 32'h5);
      axi_write(16'h0130, 32'hFFFF_FFFF);
@@ -10,7 +10,7 @@ diff --git a/tb/cqm_tb.sv b/tb/cqm_tb.sv
      axi_write(16'h0130, 32'h0000_0300);
      expect_reg(16'h0130, 32'h0000_0800);
      axi_write(16'h0130, 32'h0000_1400);
-@@ -4453,6 +4453,175 @@
+@@ -4475,6 +4475,175 @@
      end
    endtask
  
@@ -186,29 +186,31 @@ diff --git a/tb/cqm_tb.sv b/tb/cqm_tb.sv
    // End of the run
    task automatic finish_run();
      finished = 1'b1;
-@@ -4518,8 +4687,14 @@
+@@ -4542,10 +4711,16 @@
    initial begin
      wait (started);
      if (test_name == "refusals") begin
--      watchdog_cycles = 12000;
-+      watchdog_cycles = 132000;
+-      watchdog_cycles = 16000;
++      watchdog_cycles = 140000;
        test_refusals();
 +      test_minimum();
-+      finish_run();
-+    end
+       refusals_done = 1'b1;
+     end
 +    if (test_name == "minimum") begin
 +      watchdog_cycles = 120000;
 +      test_minimum();
-       finish_run();
-     end
++      finish_run();
++    end
    end
-@@ -4681,7 +4856,8 @@
+ 
+   initial begin
+@@ -4719,7 +4894,8 @@
      if (!(test_name inside {"workload", "idle", "release_latency", "same_list", "refusals", "axi_gcl", "reset_core", "reset_axi",
                              "review_release", "review_append", "review_schedules", "review_hold", "review_mac", "review_behind",
                              "reset_core_write", "slot_width_change",
--                            "gate_events_together", "tod_step_due"})) begin
+-                            "gate_events_together", "tod_step_due", "realign_edge"})) begin
 +                            "gate_events_together", "tod_step_due",
-+                            "minimum"})) begin
++                            "minimum", "realign_edge"})) begin
        model.bench_fault($sformatf("unknown test %s", test_name));
        finish_run();
      end

@@ -40,7 +40,7 @@ diff --git a/tb/cqm_tb.sv b/tb/cqm_tb.sv
      $display("FIGURE enqueue_per_cycle %0.4f", win_offered > 0 ? real'(win_accepted) / real'(win_offered) : 0.0);
      $display("FIGURE transmit_per_cycle %0.4f", win_cycles > 0 ? real'(win_tx) / real'(win_cycles) : 0.0);
      $display("window: %0d cycles, %0d offered, %0d accepted, %0d granted, free count down to %0d", win_cycles, win_offered,
-@@ -4622,6 +4623,318 @@
+@@ -4644,6 +4645,318 @@
      check_quiet_state(16'hFFFF);
    endtask
  
@@ -359,7 +359,7 @@ diff --git a/tb/cqm_tb.sv b/tb/cqm_tb.sv
    // End of the run
    task automatic finish_run();
      finished = 1'b1;
-@@ -4703,10 +5016,16 @@
+@@ -4741,10 +5054,16 @@
    initial begin
      wait (started);
      if (test_name == "axi_gcl") begin
@@ -377,11 +377,11 @@ diff --git a/tb/cqm_tb.sv b/tb/cqm_tb.sv
    end
  
    // The reset_core run goes on with register writes answered around short core resets
-@@ -4857,7 +5176,7 @@
+@@ -4895,7 +5214,7 @@
                              "review_release", "review_append", "review_schedules", "review_hold", "review_mac", "review_behind",
                              "reset_core_write", "slot_width_change",
                              "gate_events_together", "tod_step_due",
--                            "minimum"})) begin
+-                            "minimum", "realign_edge"})) begin
 +                            "minimum", "launch_miss"})) begin
        model.bench_fault($sformatf("unknown test %s", test_name));
        finish_run();
