@@ -391,6 +391,8 @@ uncertainty; area is standard-cell area.
      - 67,654 synthesized (revision A)
      - ``signoff_release4.rst``
 
-The bench's first runs are in ``bench_first.rst``, and the shortening of its
+The survivors of the fourth release run's mutation check, the step that now
+catches one of them and the reasons why the other five stay are in
+``mutant_survivors.rst``. The bench's first runs are in ``bench_first.rst``, and the shortening of its
 runs and of its build in ``bench_time.rst``. The run for review finding R13
 is recorded in ``review_behind.rst``.

@@ -33,12 +33,15 @@ at 692466a with `make signoff-inputs THREADS=8`, ECO 1 and ECO 2 were
 applied again, and the three configurations ran side by side with
 `signoff run -j 3 --record`, beside each revision's own checks (`make
 own-checks-a`, `own-checks-eco1` at 635c8d9, `own-checks-b` at 635c8d9).
-Of later commits, only ad72411 changes more than documents, run records
-and pending rows: the open tools' equivalence check cuts registers without
-a partner into free inputs, and ECO 1's own checks and CI run it too; its
-ECO 1 runs on this run's layout are recorded after the run. CI (`bash
-.ci/run` with an empty `HOME`) passed on a fresh clone of ad72411 in 7
-minutes, 10 steps.
+Later commits change the layouts' inputs nowhere. ad72411 lets the open
+tools' equivalence check cut registers without a partner into free inputs,
+and ECO 1's own checks and CI run it too; its ECO 1 runs on this run's
+layout are recorded after the run. caff4ef and 5e5c6ba add a bench step
+that catches one more mutant, and the sign-off command's bench, coverage
+and mutation checks were run again on 5e5c6ba for all three configurations
+(`runs/mutant_survivors.rst`). The rest change documents, run records and
+pending rows. CI (`bash .ci/run` with an empty `HOME`) passed on a fresh
+clone of ad72411 in 7 minutes, 10 steps.
 
 | Configuration | Sign-off command | Own checks |
 |---|---|---|
@@ -114,9 +117,12 @@ Open:
   RTL in this run, with all 18,006 register bits paired, and finds the
   inverted-gate case different, and the sign-off command's equivalence check
   passes on the same netlist (`runs/eco2.rst`).
-- Six mutants survive on revision A (27 of 30 and 17 of 20 caught), two of
-  them in the gate engine's realignment and slot advance; the run record
-  lists them.
+- Five mutants survive on every configuration (28 of 30 and 17 of 20
+  caught, on 5e5c6ba). A realignment step at the edge of a lap now catches
+  the sixth; of the five, one is a redundant term of the slot advance, two
+  only add next-pointer reads, and two only change when a resume's
+  descriptor is fetched, which the specification does not bound
+  (`runs/mutant_survivors.rst`).
 - The project's own simulator, which the idle power check uses, failed
   `review_schedules` and `release_latency` on older RTL; not traced.
 - The design is 67,654 synthesized cells against the planned 50,000.
@@ -150,7 +156,7 @@ on ECO 2's layout.
 | Equivalence to RTL | proved | the command's `equiv` | ECO 1: the command's `equiv`, `make eco1-equiv` and `make eco1-seq-equiv` pass, **its case gives no answer instead of a difference**, and the open tools' case finds the difference; ECO 2: the command's `equiv` and `make eco2-seq-equiv` pass, **`make eco2-equiv` gives no answer** | sign-off `equiv`, own |
 | Size | about 50,000 cells, 12 macros | 67,654 synthesized, 85,617 placed | 86,057 placed | sign-off `size` |
 | Coverage | 90% of lines and branches | 99.47% and 99.03% | 99.48% and 99.05%; ECO 1 99.47% and 99.03% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 17 of 20 | 27 of 30 and 17 of 20, the same six survivors; ECO 1 the same | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 17 of 20 (on 5e5c6ba) | 28 of 30 and 17 of 20, the same five survivors; ECO 1 the same | sign-off `mutants` |
 
 ## Building
 
