@@ -40,7 +40,7 @@ proc others { net inst pin } {
 
 # Each new register is a scan flop on a leaf clock net of its unit's clock gate, between two registers
 # of that unit in a chain: the flag and port in the gate engine, the registered clear in the register file
-set gates [dict create {u_gate.miss_flag_q$_SDFFE_PP0P_} u_gate {u_regs.miss_clear_q$_SDFFE_PP0P_} u_regs]
+set gates [dict create {u_gate.miss_flag_q$_SDFFE_PP0P_} u_gate {u_regs.miss_clear_q$_SDFF_PP0_} u_regs]
 for {set bit 0} {$bit < 4} {incr bit} {
   dict set gates "u_gate.miss_port_q\\\[$bit\\\]\$_SDFFE_PP0P_" u_gate
 }

@@ -290,7 +290,7 @@ proc leaf_register { gate_name x y } {
 }
 
 # Add scan flops on the leaf clock of a register, ahead of it in its scan chain, and place them beside it
-proc add_registers { names partner } {
+proc add_registers { names suffix partner } {
   set clock [[$partner findITerm CLK] getNet]
   set scan_enable [[$partner findITerm SE] getNet]
   set scan_in [$partner findITerm SI]
@@ -299,7 +299,7 @@ proc add_registers { names partner } {
   lassign [$partner getLocation] x y
   foreach name $names {
     set flop [odb::dbInst_create $::block [$::db findMaster SDFHx1_ASAP7_75t_R] \
-                "[string map {\[ \\\[ \] \\\]} $name]\$_SDFFE_PP0P_"]
+                "[string map {\[ \\\[ \] \\\]} $name]$suffix"]
     $flop setLocation $x $y
     $flop setPlacementStatus PLACED
     lappend ::added $flop
@@ -315,6 +315,11 @@ proc add_registers { names partner } {
   puts "launch_miss: [llength $names] new registers on [$clock getName], ahead of [$partner getName] in its chain"
 }
 
+# Each register takes the suffix that synthesis gives it for its reset and
+# enable, since the equivalence check pairs registers by their whole name: the
+# flag and port registers hold their value unless loaded, and the clear
+# register loads in every cycle of its clock.
+#
 # The flag and port registers live in the gate engine, on a leaf of its own
 # clock gate beside the event strobes. That gate is open in every cycle in
 # which an event is taken (ev_take set) and in the cycle of the
@@ -327,10 +332,10 @@ for {set bit 0} {$bit < 4} {incr bit} {
 }
 set clear_register "u_regs.miss_clear_q"
 lassign [[register "u_gate.ev_take\[0\]"] getLocation] event_x event_y
-add_registers [concat $port_registers [list $flag_register]] \
+add_registers [concat $port_registers [list $flag_register]] {$_SDFFE_PP0P_} \
   [leaf_register u_gate.u_unit_gate.u_icg $event_x $event_y]
 lassign [[register "u_regs.core_state\[0\]"] getLocation] state_x state_y
-add_registers [list $clear_register] [leaf_register u_regs.u_unit_gate.u_icg $state_x $state_y]
+add_registers [list $clear_register] {$_SDFF_PP0_} [leaf_register u_regs.u_unit_gate.u_icg $state_x $state_y]
 
 # Register the clearing write, cleared in reset
 set regs_reset [qn u_rst_regs.stage_q]
