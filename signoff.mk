@@ -56,8 +56,8 @@ own-checks-eco1:
 	exit $$status
 
 # Own checks of revision B on its patched sources and layout, its equivalence, the new registers' clock and
-# chain, and the cases of both. The equivalence runs twice: the team's check, which gives no answer on this
-# netlist, and the open tools' check that stands in for it
+# chain, and the cases of both. The equivalence runs twice, by the team's check and by the open tools', whose case
+# stands in for the team's, which gives no answer on the case netlist
 own-checks-b:
 	rm -rf $(ECO2_BUILD)/checks
 	status=0; \

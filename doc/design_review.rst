@@ -132,7 +132,8 @@ which run shows it.
      - closed: 89.7 ps over the 1,678 register inputs and clock gate
        enables that the decision loads, read with extracted parasitics on
        the routed layout of commit 692466a in the fourth release run
-       (``runs/signoff_release4.rst``), whose timing ECO repaired those
+       (``runs/signoff_release4.rst``), built again with the same figure
+       in the fifth (``runs/signoff_release5.rst``), whose timing ECO repaired those
        paths from 22.1 ps in its own extraction. Synthesis folds the occupancy select behind the decision into
        an 11-bit adder, which left 47.7 ps on the layout of 5095eca and
        35.4 ps on that of 1f4b96a. The routed timing ECO repairs every path

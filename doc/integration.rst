@@ -185,6 +185,4 @@ workload window's total), hold at their pins and their share of the IR drop
 come from that view, not from characterized corners. Activity for power
 comes from a run without cell delays, so glitch power is left out. Neither
 revision is signed off: idle power misses its target on both (the rest is
-clock tree buffers that run on every edge), and the project's own
-equivalence check gives no answer on revision B's netlist, whose
-equivalence the sign-off command's check does show.
+clock tree buffers that run on every edge).

@@ -390,6 +390,21 @@ uncertainty; area is standard-cell area.
      - 0
      - 67,654 synthesized (revision A)
      - ``signoff_release4.rst``
+   * - Fifth release run, ECO 2's clear register named as synthesis names
+       it, every input built again on a new machine
+     - 906fd9f for the layouts, the three configurations and the own checks
+     - Whole runs of three configurations, recorded: revision A, ECO 1 and
+       revision B SIGNOFF PASS; revision A's and ECO 1's recorded figures
+       the same as the fourth run's; the team's check proves ECO 2; idle
+       power missed on all three, and both ECOs' equivalence cases without
+       an answer from the team's check
+     - +27.0 ps (B +26.9 ps)
+     - 0
+     - +6.7 ps (B +7.0 ps)
+     - 0
+     - 0
+     - 67,654 synthesized (revision A)
+     - ``signoff_release5.rst``
 
 The survivors of the fourth release run's mutation check, the step that now
 catches one of them and the reasons why the other five stay are in

@@ -175,6 +175,15 @@ What failed on the way
   the same project check proves ECO 1's netlist. The case netlist with one
   inverted gate (``make eco2-equiv-case``) also gives no answer, so that
   case shows nothing while the check cannot prove the good netlist.
+  The cause was the change's own register name: the script added all six
+  new registers with the suffix of an enabled flop with synchronous reset,
+  but the clear register loads in every cycle of its clock, and synthesis
+  names it ``u_regs.miss_clear_q$_SDFF_PP0_``. The check pairs registers by
+  the whole name, so that register had no partner. With the name corrected
+  (commit 906fd9f) the check proved revision B's netlist in about a minute,
+  and in 64 s at 2 threads in the fifth release run's own checks
+  (``runs/signoff_release5.rst``). The inverted-gate case still ends with
+  no answer (781 s), not with a difference.
 * Since that check was seen to fail, an equivalence check with the open
   tools stands in for it (``make eco2-seq-equiv``, ``scripts/seq_equiv.sh``).
   It builds one model of each side, turns clock gates into register enables,
@@ -201,6 +210,7 @@ What failed on the way
 Not run or open
 ---------------
 
-* ``make eco2-equiv`` stays open (``signoff/pending``, row ``eco2_equiv``).
+* ``make eco2-equiv-case`` ends with no answer (exit 2) where a difference
+  is due; the open tools' case (``make eco2-seq-equiv-case``) reports it.
 * The estimate of about 120 instances left out the buffers on tight
   registers; the change adds 211.

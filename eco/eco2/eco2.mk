@@ -84,7 +84,8 @@ eco2-equiv: $(ECO2_NO_SCAN) $(ECO2_BUILD)/synth/$(DESIGN).v
 	  ECO2_INNER=1 BUILD=$(ECO2_BUILD) PLACED_DIR=$(ECO2_BUILD)/layout RTL_FILES="$(ECO2_RTL)" THREADS=$(THREADS)
 
 # Show that the proof fails on the changed layout's netlist with one cell of the port selection inverted. The
-# checker must have reported, so that a crash does not count as the expected failure.
+# checker must have reported, so that a crash does not count as the expected failure. It ends this case with no
+# answer rather than a difference, so any report without a proof counts; eco2-seq-equiv-case finds the difference.
 ECO2_CASE_NO_SCAN := $(ECO2_BUILD)/equiv_case_netlist/$(DESIGN)_no_scan.v
 
 eco2-equiv-case: $(ECO2_NO_SCAN) $(ECO2_BUILD)/synth/$(DESIGN).v tests/cases/launch_miss_netlist_fault.sed

@@ -17,37 +17,32 @@ registers are in [doc/interface.rst](doc/interface.rst), the review findings in
 
 ## Status
 
-Revision A, ECO 1 and revision B pass the sign-off command in the fourth
+Revision A, ECO 1 and revision B pass the sign-off command in the fifth
 release run, and all three miss idle power, so neither revision is **signed
-off**. The team's equivalence check gives no answer on revision B's netlist,
-which the open tools' check proves, and ECO 1's equivalence case gives no
-answer where it should report a difference; the open tools' check reports
-that difference and stands in for it.
+off**. The team's equivalence check proves both ECOs' netlists, but it ends
+both ECOs' failure cases with no answer where a difference is due; the open
+tools' check reports both differences and stands in for those cases.
 Release 1.0 (tag `v1.0`) was made from the routed databases of the second
 release run, before the repairs of the third.
 
-The fourth release run (`runs/signoff_release4.rst`, figures in
-`runs/signoff.csv`) follows the renaming of inferred clock gates, on
-2026-12-23 with signoff 1.6d. Revision A was synthesized and laid out again
-at 692466a with `make signoff-inputs THREADS=8`, ECO 1 and ECO 2 were
-applied again, and the three configurations ran side by side with
-`signoff run -j 3 --record`, beside each revision's own checks (`make
-own-checks-a`, `own-checks-eco1` at 635c8d9, `own-checks-b` at 635c8d9).
-Later commits change the layouts' inputs nowhere. ad72411 lets the open
-tools' equivalence check cut registers without a partner into free inputs,
-and ECO 1's own checks and CI run it too; its ECO 1 runs on this run's
-layout are recorded after the run. caff4ef and 5e5c6ba add a bench step
-that catches one more mutant, and the sign-off command's bench, coverage
-and mutation checks were run again on 5e5c6ba for all three configurations
-(`runs/mutant_survivors.rst`). The rest change documents, run records and
-pending rows. CI (`bash .ci/run` with an empty `HOME`) passed on a fresh
-clone of ad72411 in 7 minutes, 10 steps.
+The fifth release run (`runs/signoff_release5.rst`, figures in
+`runs/signoff.csv`) follows the naming of ECO 2's clear register as
+synthesis names it (906fd9f), on 2026-12-23 with signoff 1.6d, on a new
+machine from an empty `build/`. `make signoff-inputs THREADS=8` built every
+layout at 906fd9f in 16 minutes, and the three configurations ran with
+`signoff run --record` beside each revision's own checks (`make
+own-checks-a`, `own-checks-eco1`, `own-checks-b`). The figures that the
+sign-off command wrote to `runs/signoff.csv` are those of the fourth release
+run, digit for digit, for all three, and the layout picture drawn again is
+the same file. Later commits change
+documents, run records and pending rows only. CI (`bash .ci/run` with an
+empty `HOME`) @CI@.
 
 | Configuration | Sign-off command | Own checks |
 |---|---|---|
 | Revision A, `signoff/cqm.toml` | PASS cqm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record | four-state reset (RTL, synthesis, layout), scan shift, clock balance and the admission reserve (89.7 ps over all 1,678 loads of the decision) pass; idle power fails at 17.53%; every failure case fails as it must |
-| ECO 1, `signoff/cqm_eco1.toml` | PASS cqm_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record | four-state reset, scan shift, clock balance and equivalence to the patched RTL (`make eco1-equiv`, EQUIVALENT) pass; idle power fails at 17.52%; the equivalence case (the netlist against revision A's RTL) ends with no answer instead of a difference, and the open tools' case (`make eco1-seq-equiv-case`, after the run at ad72411) reports it different at the configuration word's new field |
-| Revision B, `signoff/cqm_revb.toml` | PASS cqm_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record | four-state reset, scan shift, clock balance, the new registers' check and the open tools' equivalence (`make eco2-seq-equiv`, 18,006 register bits paired; its inverted-gate case is found different) pass; idle power fails at 17.55%; the team's equivalence check gives no answer |
+| ECO 1, `signoff/cqm_eco1.toml` | PASS cqm_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record | four-state reset, scan shift, clock balance and equivalence to the patched RTL (`make eco1-equiv`, EQUIVALENT, and the open tools' `make eco1-seq-equiv`) pass; idle power fails at 17.52%; the team's equivalence case (the netlist against revision A's RTL) ends with no answer instead of a difference, and the open tools' case (`make eco1-seq-equiv-case`) reports it different at the configuration word's new field |
+| Revision B, `signoff/cqm_revb.toml` | PASS cqm_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record | four-state reset, scan shift, clock balance, the new registers' check and equivalence to the patched RTL (`make eco2-equiv`, EQUIVALENT, and `make eco2-seq-equiv`, 18,006 register bits paired) pass; idle power fails at 17.55%; the team's inverted-gate case ends with no answer, and the open tools' case finds it different |
 
 Closed:
 
@@ -57,6 +52,10 @@ Closed:
   equivalence check of ECO 1 passes. On the third release run's netlists
   463 of the 1,663 gates that revision A and ECO 1 share had a name that
   the other synthesis gave to other registers, and none has now.
+- ECO 2's script gives each new register the name that synthesis gives it,
+  the registered clear (`u_regs.miss_clear_q$_SDFF_PP0_`) included, so the
+  team's equivalence check (`make eco2-equiv`) proves revision B's routed
+  netlist equal to its patched RTL.
 - The clock gates of port registers are set at the mean place of their
   registers before the tree is built, which keeps the port registers within
   their clock budget (revision A's first layout with the new names missed
@@ -95,30 +94,25 @@ Open:
   against 16% (`signoff/pending`). Three attempts took it from 82.20% to
   17.16%; the rest is clock tree buffers that run on every edge, and the
   gates of the gate engine and the list update, which each gate event opens
-  for 7 to 8 cycles (`runs/idle_power_third.rst`). The layouts of this run
-  read 0.4 points more than those of the third release run.
-- **ECO 1's equivalence case** (`make eco1-equiv-case`, ECO 1's netlist
-  against revision A's RTL) ends with no answer (exit 2) instead of a
-  difference: the checker finds no relation between the registers, and its
-  runs reach no port where the change shows. Eight attempts besides the
-  case's own runs (no hints, the resets named, registers paired by name,
-  the AXI4-Lite addresses held at the widened word) gave no answer either
-  (`signoff/pending`). The open tools' check stands in: `make
+  for 7 to 8 cycles (`runs/idle_power_third.rst`). The layouts since the
+  fourth release run read 0.4 points more than those of the third.
+- **The ECOs' equivalence cases with the team's check** end with no answer
+  (exit 2) instead of a difference. In ECO 1's case (`make
+  eco1-equiv-case`, ECO 1's netlist against revision A's RTL) the checker
+  finds no relation between the registers, and its runs reach no port
+  where the change shows; ten attempts besides the case's own runs (no
+  hints, revision A's hints, the resets named, registers paired by name,
+  the AXI4-Lite addresses held at the widened word, both designs from
+  reset) gave no answer either. ECO 2's case (`make eco2-equiv-case`, one
+  inverted gate) also ends with no answer, which that case accepts as its
+  failure (`signoff/pending`). The open tools' cases stand in: `make
   eco1-seq-equiv-case` cuts the 64 minimum register bits, which revision A
   lacks, into free inputs and reports the next state of
-  `u_regs.port_cfg_rd_q[24]` to `[26]` different, and `make eco1-seq-equiv`
-  proves the netlist equal to the patched RTL (`runs/signoff_release4.rst`,
-  after the run, at ad72411). The equivalence script in `tools/` had turned
-  the team's no answer into exit 1, which the case took for a difference,
-  until b0bd19a.
-- **ECO 2's equivalence by the team's check** (`make eco2-equiv`) ends with
-  no answer in every attempt. The open tools' check that stands in for it
-  (`make eco2-seq-equiv`) proves revision B's netlist equal to its patched
-  RTL in this run, with all 18,006 register bits paired, and finds the
-  inverted-gate case different, and the sign-off command's equivalence check
-  passes on the same netlist (`runs/eco2.rst`).
+  `u_regs.port_cfg_rd_q[24]` to `[26]` different, and `make
+  eco2-seq-equiv-case` reports `u_gate.miss_port_q[3]` different
+  (`runs/signoff_release5.rst`).
 - Five mutants survive on every configuration (28 of 30 and 17 of 20
-  caught, on 5e5c6ba). A realignment step at the edge of a lap now catches
+  caught in the fifth release run). A realignment step at the edge of a lap now catches
   the sixth; of the five, one is a redundant term of the slot advance, two
   only add next-pointer reads, and two only change when a resume's
   descriptor is fetched, which the specification does not bound
@@ -129,7 +123,7 @@ Open:
 
 ## Targets and results
 
-Revision A and revision B side by side, from the fourth release run.
+Revision A and revision B side by side, from the fifth release run.
 Revision B's figures are those of its configuration `signoff/cqm_revb.toml`
 on ECO 2's layout.
 
@@ -153,10 +147,10 @@ on ECO 2's layout.
 | Admission in one cycle, 60 ps kept for ECO 1 (R9) | 60 ps at every load of the admit decision | 89.7 ps over 1,678 loads | ECO 1 uses 52.7 ps of it; 37.0 ps left | `scripts/admit_slack.tcl`, `make eco1-slack` |
 | ECO instances | at most 300 added or moved each | | ECO 1: 271 added, none moved (4 removed, 21 resized in place); ECO 2: 173 added | scripts' counts, sign-off `frozen`, `goals` |
 | ECO registers on existing clock gates and chains | new flops join leaf gates and chains | | ECO 1: 64 on the register file's gate; ECO 2: 5 on the gate engine's, 1 on the register file's, chains of `u_gate.ev_take[0]` and `u_regs.core_state[0]` | `make eco2-check`, `5_4_eco1_cells.txt` |
-| Equivalence to RTL | proved | the command's `equiv` | ECO 1: the command's `equiv`, `make eco1-equiv` and `make eco1-seq-equiv` pass, **its case gives no answer instead of a difference**, and the open tools' case finds the difference; ECO 2: the command's `equiv` and `make eco2-seq-equiv` pass, **`make eco2-equiv` gives no answer** | sign-off `equiv`, own |
+| Equivalence to RTL | proved | the command's `equiv` | ECO 1: the command's `equiv`, `make eco1-equiv` and `make eco1-seq-equiv` pass; ECO 2: the command's `equiv`, `make eco2-equiv` and `make eco2-seq-equiv` pass; **the team's check ends both failure cases with no answer instead of a difference**, and the open tools' cases find both differences | sign-off `equiv`, own |
 | Size | about 50,000 cells, 12 macros | 67,654 synthesized, 85,617 placed | 86,057 placed | sign-off `size` |
 | Coverage | 90% of lines and branches | 99.47% and 99.03% | 99.48% and 99.05%; ECO 1 99.47% and 99.03% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 17 of 20 (on 5e5c6ba) | 28 of 30 and 17 of 20, the same five survivors; ECO 1 the same | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 17 of 20 | 28 of 30 and 17 of 20, the same five survivors; ECO 1 the same | sign-off `mutants` |
 
 ## Building
 
