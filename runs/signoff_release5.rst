@@ -140,3 +140,6 @@ With ECO 2's inverted-gate case also ending with no answer, the checker has
 reported neither of the two real faults in this design as a difference.
 Both failure cases stay in ``signoff/pending``; the open tools' cases report
 both differences (table above) and stand in for them.
+
+CI (``bash .ci/run`` with an empty ``HOME``) passed on a fresh clone of
+c1da9e1 in 10 minutes 3 seconds, 10 steps passed, none failed.

@@ -36,7 +36,7 @@ sign-off command wrote to `runs/signoff.csv` are those of the fourth release
 run, digit for digit, for all three, and the layout picture drawn again is
 the same file. Later commits change
 documents, run records and pending rows only. CI (`bash .ci/run` with an
-empty `HOME`) @CI@.
+empty `HOME`) passed on a fresh clone of c1da9e1 in 10 minutes, 10 steps.
 
 | Configuration | Sign-off command | Own checks |
 |---|---|---|
