@@ -73,12 +73,14 @@ export CQM_MEMORY_CLOCK_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_
                                 BUFx8_ASAP7_75t_L
 export CQM_MEMORY_CLOCK_ADVANCE = 40
 
-# The gate engine's and the list update's unit gates are open about half the idle window, so their trees and the
-# ungated branch are sized down to a slew of 48 ps at the slow corner, against the sign-off limit of 60 ps at the
-# typical one.
+# The gate engine's and the list update's unit gates are open about half the idle window, so their trees, the
+# ungated branch and the axi_clk tree run in idle. Their buffers are sized down to a slew of 72 ps at the slow
+# corner with placement wires, from BUFx2 up; on routed layouts with extracted wires that left every register and
+# clock gate clock pin under 50 ps at the typical corner, against the sign-off limit of 60 ps.
 export CQM_BUSY_GATES = *u_gate.u_unit_gate* *u_link.u_unit_gate*
-export CQM_RUNNING_TREE_CELLS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export CQM_RUNNING_TREE_SLEW = 48
+export CQM_RUNNING_TREE_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+                                BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CQM_RUNNING_TREE_SLEW = 72
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(CQM_FLOW)/cts_prepare.tcl

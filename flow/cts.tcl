@@ -317,9 +317,9 @@ proc subtree_registers { net } {
   return $registers
 }
 
-# Size down the tree buffers that run in idle, on the ungated branch and below the busiest unit gates. The tree
-# builder sizes every leaf for a slew well under the limit, and these buffers draw power on every edge. Each takes
-# the smallest cell that keeps the slew at its loads within CQM_RUNNING_TREE_SLEW, leaves first.
+# Size down the tree buffers that run in idle: on the ungated branch, on axi_clk and below the busiest unit gates.
+# The tree builder sizes every leaf for a slew well under the limit, and these buffers draw power on every edge.
+# Each takes the smallest cell that keeps the slew at its loads within CQM_RUNNING_TREE_SLEW, leaves first.
 proc running_tree_cells { net } {
   set cells {}
   set pending [list $net]
@@ -351,7 +351,7 @@ proc load_slew { inst } {
 
 refresh_timing
 set slew_limit $::env(CQM_RUNNING_TREE_SLEW)
-set running_nets [list [[$free_driver getNet] getName]]
+set running_nets [list [[$free_driver getNet] getName] [[[$block findBTerm axi_clk] getNet] getName]]
 foreach inst [$block getInsts] {
   if { [string match ICG* [[$inst getMaster] getName]] } {
     foreach pattern $::env(CQM_BUSY_GATES) {
@@ -412,6 +412,36 @@ foreach inst $running_cells {
 detailed_placement
 utl::info FLW 957 [format "Sized down %d of %d tree buffers that run in idle; worst slew at their loads %.1f ps." \
   $resized [llength $running_cells] $worst]
+
+# Give the leaf nets of those trees the double-spacing rule that the tree builder gives the nets above them, which
+# lowers the coupling to neighbouring wires that every edge charges. The builder leaves leaf nets without it.
+set spacing_rule NULL
+set ruled_nets {}
+foreach name $running_nets {
+  lappend ruled_nets [$block findNet $name]
+}
+foreach inst $running_cells {
+  lappend ruled_nets [[$inst findITerm Y] getNet]
+}
+foreach net $ruled_nets {
+  set rule [$net getNonDefaultRule]
+  if { $rule ne "NULL" } {
+    set spacing_rule $rule
+    break
+  }
+}
+if { $spacing_rule eq "NULL" } {
+  utl::error FLW 958 "No spacing rule on the nets of the trees that run in idle."
+}
+set spaced 0
+foreach inst $running_cells {
+  set net [[$inst findITerm Y] getNet]
+  if { [$net getNonDefaultRule] eq "NULL" } {
+    $net setNonDefaultRule $spacing_rule
+    incr spaced
+  }
+}
+utl::info FLW 959 "Gave [$spacing_rule getName] to $spaced leaf nets of the trees that run in idle."
 
 # Align the top branches first: the ungated branch, each gate on a clock port with all that lies below it, and
 # axi_clk. Each is padded right after its gate or pin to the latest one's mean.
