@@ -129,12 +129,10 @@ which run shows it.
        the admit decision.
      - Slack at every load of the admit decision in the placed and routed
        run records (``scripts/admit_slack.tcl``)
-     - closed: 89.7 ps over the 1,678 register inputs and clock gate
+     - closed: 90.4 ps over the 1,678 register inputs and clock gate
        enables that the decision loads, read with extracted parasitics on
-       the routed layout of commit 692466a in the fourth release run
-       (``runs/signoff_release4.rst``), built again with the same figure
-       in the fifth (``runs/signoff_release5.rst``), whose timing ECO repaired those
-       paths from 22.1 ps in its own extraction. Synthesis folds the occupancy select behind the decision into
+       the routed layout of commit bdb7733 in the sixth release run
+       (``runs/signoff_release6.rst``), of which ECO 1 uses 53.9 ps. Synthesis folds the occupancy select behind the decision into
        an 11-bit adder, which left 47.7 ps on the layout of 5095eca and
        35.4 ps on that of 1f4b96a. The routed timing ECO repairs every path
        into these loads until the reserve is kept.

@@ -1225,9 +1225,9 @@ object by query and register name:
   size and place, and the next of at most three rounds leaves it alone.
 
 Selection, compare and the reserve test use SLVT cells. On the layout of
-revision A the change adds 271 cells, removes 4 and resizes 21 in place,
+revision A the change adds 268 cells, removes 4 and resizes 6 in place,
 against the estimate of 270 and the limit of 300 added or moved.
-``runs/signoff_release4.rst`` has the counts and checks, and
+``runs/signoff_release6.rst`` has the counts and checks, and
 ``runs/eco1.rst`` the first application of the change.
 
 Launch-miss flag (ECO 2)

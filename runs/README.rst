@@ -405,6 +405,33 @@ uncertainty; area is standard-cell area.
      - 0
      - 67,654 synthesized (revision A)
      - ``signoff_release5.rst``
+   * - Trees that run in idle sized to 72 ps, with ``axi_clk``'s, leaf nets
+       spaced; seven attempts from a62c242's placement
+     - a62c242 and the attempts' settings
+     - Detailed route, ECO, GDS, ``make idle-power``; idle power 17.53% before,
+       17.05% with the settings taken
+     - +31.0 ps at the eco stage (E5b, the settings taken)
+     - 0
+     - +7.0 ps at the eco stage
+     - 8 tracks on 7 gcell edges above the adjusted capacity, all with
+       free tracks (E5b)
+     - 0
+     - 67,654 synthesized (revision A)
+     - ``idle_power_fourth.rst``
+   * - Sixth release run, revision A laid out anew with those trees
+     - bdb7733 for the layouts, the three configurations and the own checks
+     - Whole runs of three configurations, recorded: revision A, ECO 1 and
+       revision B SIGNOFF PASS; idle power 17.05%, 17.05% and 17.07%,
+       missed against 16%; ECO 1's equivalence case without an answer
+       from the team's check
+     - +35.7 ps (B +26.2 ps)
+     - 0
+     - +1.3 ps (B +2.2 ps)
+     - 8 tracks on 7 gcell edges above the adjusted capacity, all with
+       free tracks
+     - 0
+     - 67,654 synthesized (revision A)
+     - ``signoff_release6.rst``
 
 The survivors of the fourth release run's mutation check, the step that now
 catches one of them and the reasons why the other five stay are in
