@@ -144,4 +144,5 @@ Open
 CI
 --
 
-Not yet run on this run's records when this file was written.
+``bash .ci/run`` on a fresh clone of 23b8d24, with an empty ``HOME`` and
+only the system ``PATH``: 10 passed, 0 failed, in 5 minutes 49 seconds.

@@ -32,8 +32,9 @@ The sixth release run (`runs/signoff_release6.rst`, figures in
 applied ECO 1 and ECO 2 to it again with their scripts unchanged, and the
 three configurations ran with `signoff run --record` beside each revision's
 own checks (`make own-checks-a`, `own-checks-eco1`, `own-checks-b`).
-Later commits change documents and run records only. CI on this
-run's records is given in `runs/signoff_release6.rst`.
+Later commits change documents and run records only. CI (`bash .ci/run`
+with an empty `HOME`) passed on a fresh clone of 23b8d24 in 6 minutes,
+10 steps.
 
 | Configuration | Sign-off command | Own checks |
 |---|---|---|
